@@ -1,0 +1,120 @@
+..
+   -----------------------------------------------------------------------------
+   design_review.rst : review findings, fixes and covering tests
+   -----------------------------------------------------------------------------
+
+======================================
+ilkn Design Review: Findings and Tests
+======================================
+
+1 Review of the Plan
+====================
+
+The architecture plan was reviewed against the requirements before any
+design work, by working concrete cases through it. The findings and their
+fixes are listed in the table below. A test named run=NAME is the testbench
+run +test=NAME.
+
+===  ==============================================  ========  ==============================================  ===============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ===============================
+1    A one-beat packet on an idle link reaches the   serious   tx_ingress admits a beat only in a cycle from   run=latency, every cadence
+     holding registers just after the last payload             which its first word reaches a payload slot     phase and every position to a
+     row of a metaframe. The four framing slots                within the bound, counting the burst control    metaframe boundary, 16 lanes
+     push the gearbox sample to edge 30 to 34,                 word. us_tx_ready closes for about 25 cycles    and run=latency_one_lane
+     against the bound of 13.                                  in 10,977 at MFL 2048.
+2    Lanes A and B tie at lock, A is taken as the    serious   The reference lane is the latest over a full    run=phase_skew, lane phases
+     latest, and B writes one edge later on some               cadence period, and the read comes two edges    one cycle apart and sub-word
+     rows. A read one edge after A's write meets               after its write.                                skews, every word checked
+     B's write and returns the entry 64 rows
+     older.
+3    Lane 4 has the least fill. Disabling lane 0     serious   The word of lane l always leaves in segment     run=mask_switch, latency of
+     moves it from row position 4 to 3, so its                 l mod 4 in cycle floor(l/4) of its row.         each lane before and after
+     latency drops by one cycle under traffic.                 A disabled lane's segment is not valid.         disabling a lane below the
+                                                                                                               reference lane
+4    The mask 0x0001 is changed to 0x0003 and        serious   The receiver takes the announced mask from any  run=mask_switch, enabled
+     lane 0's diagnostic word fails CRC32. The                 lane, enabled or not, whose diagnostic word     lanes' diagnostic words
+     receiver keeps 0x0001 and loses lane 1's                  passes CRC32.                                   corrupted in the announcing
+     words of the next metaframe.                                                                              metaframe
+5    The far end turns channel 3 off, its queue is   serious   The bypass is taken only for a channel that     run=calendar_xoff
+     empty and the scheduler is idle. A channel 3              the far end's calendar leaves on.
+     beat passes the bypass onto the lanes.
+6    A two-beat packet arrives in consecutive        serious   The bypass also applies while the scheduler     run=latency, every beat of
+     cycles. Beat 2 finds the scheduler busy with              serves the beat's own channel and that          multi-beat packets below
+     its channel, goes through the channel buffer              channel's queue is empty.                       line rate
+     and reaches the gearbox at edge 14.
+7    The four channel buffer macros and about        serious   The strip is about 40 um wide and the block     first placement of ilkn_top,
+     770 um2 of hub registers do not fit a 20 um               about 122 x 350 um, with the macros as a        congestion map and
+     strip beside quads 1 and 2.                               two-by-two cluster east of the hub.             utilization
+8    Bits 57:42 hold 16 lanes, but five lanes per    minor     The field takes bits 57 down to 58-NUM_LANES.   synthesis at
+     quad give 20.                                                                                             LANES_PER_QUAD = 5
+===  ==============================================  ========  ==============================================  ===============================
+
+2 Findings of the Specification and the Models
+==============================================
+
+The faults in the table below were found while the specification was
+written and the Murphi models were run. The models' configurations are
+named as in the ilkn Specification, section 13.
+
+===  ==============================================  ========  ==============================================  ===============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ===============================
+9    A lane whose cadence phase differs from the     serious   The receive latency is counted from the row's   run=latency, spread printed
+     reference lane's by part of a word gets its               arrival edge (the last lane's sample of the     over lanes at different
+     words one edge earlier on some rows. Its                  row), so the spread is 0 by construction of     phases, and run=phase_skew.
+     latency from its own ln_rx_data sample                    the read schedule.                              Model: rx_align_own_latency
+     alternates between two values, so a spread
+     of 0 counted per lane cannot be met.
+10   The reference lane is taken from the first      serious   The reference search runs for a full cadence    run=phase_skew, case of two
+     payload word alone. Lane 2 is later than                  period after the last first write (134          lanes tied at the first
+     lane 1 on some rows only. The read finds the              edges), and a lane with fewer writes than the   payload write and one cycle
+     right words, but the time from a row's last               candidate at any edge replaces it.              apart later, spread 0.
+     write to its read changes by one cycle.                                                                   Model: rx_align_lockrow
+11   As in 10, with the read one edge after the      serious   As in 10, and the read stays two edges after    run=phase_skew, same case,
+     reference lane's write. Lane 1 writes row 0               the reference lane's write.                     every word checked.
+     of the next metaframe in the edge of the                                                                  Model: rx_align_read1_lockrow
+     read, and the read returns the entry of the
+     previous metaframe.
+12   LANE_MASK is written with 1 and every lane's    minor     None. The next metaframe's diagnostic words     run=mask_switch, every lane's
+     diagnostic word fails CRC32 in the announcing             repeat the mask in use, so the receiver is      diagnostic word corrupted in
+     metaframe. The receiver keeps the old mask and            back in step one metaframe later. The packets   the announcing metaframe:
+     takes lane 1's idle fill as a stream word for             in the lost metaframe end with us_rx_err.       error flags, recovery, no hang.
+     one metaframe.                                                                                            Model: mask_switch_all_crc32
+13   A lane runs more words ahead than a metaframe   minor     The receiver holds one next mask, which needs   run=mask_switch at MFL 128
+     has payload rows. Its diagnostic word arrives             the skew below the payload length. The deskew   with the largest lane skew.
+     before the first row of the same metaframe is             depth (64) is below the smallest payload        Model: mask_switch_short_mf
+     read, and the new mask is applied one                     length (124), so MF_LEN's range ensures it.
+     metaframe early.
+14   The mask changes while the quads form their     serious   The announced mask is loaded at the             run=mask_switch, a write timed
+     diagnostic words, so lanes or quads announce              metaframe's last payload slot and held          at the last payload slot: every
+     different masks.                                          through the diagnostic slot.                    lane's diagnostic word carries
+                                                                                                               the same mask
+15   core_rst_n asserts while an AHB access waits    serious   The hclk side ends a waiting transfer with      run=reset_core, access in
+     for the core's acknowledge. The core is in                ERROR as soon as it sees the core reset.        flight at the assertion
+     reset and never answers, so the bus hangs.
+16   hresetn asserts with an access in flight. The   serious   The first access after hresetn waits until      run=reset_fabric, access in
+     core finishes it after the hclk side has been             the core side has finished the dropped          flight and an access in the
+     reset, and a new access could take the old                access. It completes within 20 hclk cycles.     first hclk cycle after the
+     acknowledge.                                                                                              release
+17   MF_LEN is written under traffic. The            minor     None. A change of MF_LEN is not hitless. The    run=errors, MF_LEN written
+     transmitter and the receive lanes change at               receiver counts metaframe errors and aligns     under traffic: realignment
+     different boundaries, and the receiver loses              again.                                          and traffic afterwards
+     metaframe lock.
+18   A lane that was not locked during the           serious   Enabling such a lane, or its loss of lock       run=errors, lane held out of
+     reference search is enabled later. Its words              while enabled, clears alignment and starts a    lock during alignment and
+     can arrive after the reference lane's, and                new search.                                     enabled afterwards
+     the reads return stale entries.
+===  ==============================================  ========  ==============================================  ===============================
+
+3 Model Runs
+============
+
+Every configuration of model/murphi/run.sh gave the expected result in the
+last run, as given in the ilkn Specification, section 13. The passing
+configurations cover the mask switch with any order of two mask writes
+(zero included), CRC32 failures on some lanes and a skew of up to two words,
+and the receive alignment with every cadence phase, a skew of up to one
+word either way and a mask switch at any metaframe. The models do not cover
+word lock, scrambling, CRC values, resets or the register crossing, which
+the testbench runs above cover.

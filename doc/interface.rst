@@ -1,0 +1,339 @@
+..
+   -----------------------------------------------------------------------------
+   interface.rst : ports, registers and access rules of ilkn
+   -----------------------------------------------------------------------------
+
+============================
+ilkn Interface Specification
+============================
+
+1 Conventions
+=============
+
+Lane l of a lane vector sits in bits 67l+66 to 67l of the data ports and in
+bit l of the strobes. Every ln\_ and us\_ port is timed on the rising edge
+of core_clk, and every ahb\_ port on the rising edge of hclk. An input is
+sampled at the edge, and an output is driven from a register that changes
+after the edge. No output depends combinationally on an input. "Reset" below
+means the value while the reset of the port's domain is asserted and until
+the first edge after its release. The protocol that these ports carry is
+defined in the ilkn Specification, sections 4 to 6.
+
+2 ilkn_top Ports
+================
+
+2.1 Clocks, Resets and Test
+---------------------------
+
+The clock, reset and test ports are listed in the table below.
+
+=============  ===  =====  ========================================================
+Port           Dir  Width  Function
+=============  ===  =====  ========================================================
+core_clk       in   1      1.0 GHz in func, 200 MHz in shift
+hclk           in   1      250 MHz in func, 200 MHz in shift, asynchronous to
+                           core_clk
+core_rst_n     in   1      core reset, active low, asserted asynchronously
+hresetn        in   1      AHB reset, active low, asserted asynchronously
+scan_en        in   1      scan shift enable, also the clock gates' test enable
+test_mode      in   1      1 in shift mode: resets follow their ports directly
+scan_in        in   21     chain inputs (quad q on bits 4q+3 to 4q, top core
+                           chains on 19 to 16, top hclk chain on 20)
+scan_out       out  21     chain outputs, same order, 0 in the RTL
+=============  ===  =====  ========================================================
+
+In func, scan_en and test_mode must be 0.
+
+2.2 Lanes
+---------
+
+The lane ports face the PHY gearboxes on the west edge and are listed in the
+table below.
+
+============  ===  ==========  ===========  ==================================================
+Port          Dir  Width       Reset        Function
+============  ===  ==========  ===========  ==================================================
+ln_tx_data    out  67 x 16     0            word for the transmit gearbox, meaningful while
+                                            ln_tx_valid is high
+ln_tx_valid   out  16          0            word presented, in cycles floor(134k/25) of every
+                                            134-cycle period (k = 0 to 24), on all lanes at
+                                            once
+ln_rx_data    in   67 x 16                  word from the receive gearbox
+ln_rx_valid   in   16                       word present, 25 in every 134 cycles, each lane
+                                            at its own phase, gaps of 5 or 6 cycles
+ln_rx_slip    out  16          0            one-cycle pulse: shift that gearbox's word
+                                            boundary by one bit
+============  ===  ==========  ===========  ==================================================
+
+The gearbox samples ln_tx_data at the edge that ends a cycle with
+ln_tx_valid high. ln_tx_valid starts within one cadence period after the
+release of core_rst_n, with word 0 (synchronization) of a metaframe on every
+lane. Two ln_rx_slip pulses of one lane are at least 5 words apart.
+
+2.3 Transmit User Bus
+---------------------
+
+The transmit user bus is listed in the table below.
+
+============  ===  =====  ======  =======================================================
+Port          Dir  Width  Reset   Function
+============  ===  =====  ======  =======================================================
+us_tx_valid   in   1              beat present
+us_tx_ready   out  8      0       one bit per channel: the block takes a beat of that
+                                  channel at this edge
+us_tx_data    in   256            four 64-bit words, word 0 in bits 63:0, sent first
+us_tx_sop     in   1              first beat of a packet
+us_tx_eop     in   1              last beat of a packet
+us_tx_bytes   in   5              valid bytes of the last beat, 0 means 32, from word 0
+                                  byte 0 on
+us_tx_err     in   1              packet is sent with EOP with error (last beat only)
+us_tx_chan    in   3              channel of the beat
+us_fc_xoff    in   8              near end's flow-control state per channel, 1 = off
+============  ===  =====  ======  =======================================================
+
+A beat moves at an edge where us_tx_valid and us_tx_ready[us_tx_chan] are
+both high. A beat that is not taken may be changed or withdrawn in the next
+cycle, because ready is given per channel. The beats of one packet use one
+channel and come in order, and beats of different channels may interleave.
+Every beat other than the last of a packet carries 32 bytes. us_tx_bytes and
+us_tx_err are used only with us_tx_eop. us_fc_xoff is a level, sampled when a
+control word is formed.
+
+2.4 Receive User Bus
+--------------------
+
+The receive user bus has no back-pressure. It is listed in the table below.
+
+============  ===  =====  ======  ========================================================
+Port          Dir  Width  Reset   Function
+============  ===  =====  ======  ========================================================
+us_rx_valid   out  4      0       segment s holds a data word
+us_rx_data    out  256    0       four 64-bit segments, segment 0 in bits 63:0
+us_rx_chan    out  12     0       channel of segment s in bits 3s+2 to 3s
+us_rx_sop     out  4      0       segment s is a start marker
+us_rx_eop     out  4      0       segment s is an end marker
+us_rx_bytes   out  12     0       valid bytes of the packet's last word, bits 3s+2 to
+                                  3s, 0 means 8
+us_rx_err     out  4      0       error flag of the packet that ends at this marker
+============  ===  =====  ======  ========================================================
+
+Segment s of cycle c of a row carries lane 4c + s. Every field of a segment
+is 0 when the segment is neither a data word nor a marker. While the link is
+not aligned (STATUS bit 0 low), every segment is 0.
+
+2.5 AHB-Lite Slave
+------------------
+
+The AHB-Lite slave is listed in the table below.
+
+==============  ===  =====  ======  =================================================
+Port            Dir  Width  Reset   Function
+==============  ===  =====  ======  =================================================
+ahb_hsel        in   1              slave selected
+ahb_haddr       in   12             byte address, bits 1:0 ignored
+ahb_htrans      in   2              NONSEQ and SEQ start a transfer, IDLE and BUSY
+                                    do not
+ahb_hwrite      in   1              write
+ahb_hsize       in   3              only 2 (word) writes change a register
+ahb_hwdata      in   32             write data, in the data phase
+ahb_hready      in   1              address phase is valid
+ahb_hreadyout   out  1      1       transfer done
+ahb_hresp       out  1      0       1 = ERROR
+ahb_hrdata      out  32     0       read data, valid with ahb_hreadyout high
+==============  ===  =====  ======  =================================================
+
+A transfer starts at an hclk edge with ahb_hsel, ahb_hready and ahb_htrans
+NONSEQ or SEQ. It takes wait states while the access crosses into the core
+and back, and completes within 10 hclk cycles of its address phase, or 20
+after the release of hresetn (section 4.3). IDLE and BUSY transfers complete
+with zero wait states and OKAY. The ERROR response takes two cycles:
+ahb_hresp high with ahb_hreadyout low, then both high.
+
+3 ilkn_quad Ports
+=================
+
+3.1 Port List
+-------------
+
+ilkn_quad has the ports listed in the table below, with L = LANES_PER_QUAD
+and N = NUM_LANES. Every port is timed on core_clk.
+
+================  ===  ======  =====  ==================================================
+Port              Dir  Width   Reset  Function
+================  ===  ======  =====  ==================================================
+core_clk          in   1              clock
+tq_rst_n          in   1              synchronized core reset, registered once more
+tq_lane_base      in   5              index of the quad's lane 0, tied to L x q
+tq_cfg_mfl        in   14             metaframe length, 128 to 8192
+ln_tx_data        out  67 x L  0      as at the top
+ln_tx_valid       out  L       0      as at the top
+ln_rx_data        in   67 x L         as at the top
+ln_rx_valid       in   L              as at the top
+ln_rx_slip        out  L       0      as at the top
+tq_tx_word        in   64 x L         holding register input
+tq_tx_ctrl        in   L              that word is a control word (header 10)
+tq_tx_load        in   L              load the holding register at this edge
+tq_tx_slot        in   1              common slot strobe
+tq_tx_kind        in   3              kind of the slot's word, with tq_tx_slot
+tq_tx_mask_next   in   N              mask for the diagnostic words
+tq_link_up        in   1              link status for the diagnostic words
+tq_rx_rd_en       in   1              read one row at this edge
+tq_rx_rd_addr     in   6              deskew row address
+tq_rx_word        out  64 x L  0      read data, zero outside the cycle after the read
+tq_rx_ctrl        out  L       0      control flag of that entry, same timing
+tq_rx_wr          out  L       0      lane writes a payload word at the next edge
+tq_rx_wr_first    out  L       0      that write is at address 0
+tq_rx_locked      out  L       0      lane metaframe-locked
+tq_rx_mask        out  N       0      mask of a diagnostic word that passed CRC32
+tq_rx_mask_valid  out  1       0      pulse: tq_rx_mask is new
+tq_cnt_addr       in   6              {lane [2:0], counter [2:0]}
+tq_cnt_clear      in   1              pulse: clear every counter of the quad
+tq_cnt_data       out  32      0      selected counter
+scan_en           in   1
+test_mode         in   1
+scan_in           in   4              one chain per lane band
+scan_out          out  4              0 in the RTL
+================  ===  ======  =====  ==================================================
+
+Every tq\_ input is registered inside the quad before use, except
+tq_tx_word, tq_tx_ctrl and tq_tx_load (loading the holding register
+directly), tq_tx_slot and tq_tx_kind (used by the first transmit stage) and
+tq_rx_rd_en and tq_rx_rd_addr (going to the memories' read pins). Every
+tq\_ output is driven by a register.
+
+3.2 Transmit Slot Timing
+------------------------
+
+When tq_tx_slot is sampled high at edge X, the lane's holding register as it
+stands before edge X enters the scrambler stage at X. For a framing kind in
+tq_tx_kind the lane's own framing word enters instead. The encoder and output
+register take the word at X+1, and ln_tx_valid is high with the word during
+the cycle after X+1, so the gearbox samples it at X+2. The holding register
+must be loaded (tq_tx_load sampled high) at X-1 or earlier. A load at X
+itself takes effect for the next slot, and the slot at X uses the old
+content. tq_tx_slot is high in exactly the cycles that make ln_tx_valid
+follow the 25-in-134 cadence. tq_tx_mask_next must be stable from the last
+payload slot of a metaframe to its diagnostic slot.
+
+3.3 Deskew Handshake Timing
+---------------------------
+
+tq_rx_wr[l] is high during the cycle that ends with the edge at which lane l
+writes its deskew memory. When tq_rx_rd_en is sampled high at edge E, every
+lane of the quad reads tq_rx_rd_addr at E. The read data are registered at
+the quad's east edge at E+1 and stand on tq_rx_word and tq_rx_ctrl during
+the cycle after E+1 only. tq_rx_mask_valid pulses for the first diagnostic
+word of a metaframe in this quad that passes CRC32 with a mask other than 0.
+tq_cnt_data shows the counter selected by tq_cnt_addr one cycle after the
+address is sampled.
+
+4 Registers
+===========
+
+4.1 Register Map
+----------------
+
+The registers are 32 bits wide, in the core domain, and listed in the table
+below. Bits not listed read 0 and ignore writes. N is NUM_LANES.
+
+=========================  ==============  ======  ==============  ==================================================
+Address                    Name            Access  Reset           Fields
+=========================  ==============  ======  ==============  ==================================================
+0x000                      ID              RO      0x494C4B4E      identification
+0x004                      LANE_MASK       RW      all N ones      [N-1:0] enabled lanes, last accepted write
+0x008                      MF_LEN          RW      2048            [13:0] metaframe length, writes outside 128 to
+                                                                   8192 ignored
+0x00C                      CAL_LEN         RW      3               [1:0] 0: 16, 1: 32, 2: 48, 3: 64 entries
+0x010                      STATUS          RO/W1C  0               bit 0 link aligned, bit 1 mask switch pending,
+                                                                   bit 2 mask_rejected (write 1 to clear)
+0x014                      LANE_LOCK       RO      0               [N-1:0] metaframe lock per lane
+0x018                      TX_MASK         RO      all N ones      [N-1:0] mask striping the current metaframe
+0x01C                      RX_MASK         RO      all N ones      [N-1:0] mask destriping the current metaframe
+0x020                      FAR_XON         RO      0xFF            [7:0] far end's calendar state per channel, 1 = on
+0x024                      CRC24_ERRORS    RO      0               stream control words that failed CRC24,
+                                                                   saturating
+0x028                      COUNTER_CLEAR   WO      none            any word write clears every counter, reads 0
+0x100 + 0x20 l + 4 k       LANE_COUNTER    RO      0               counter k of lane l, saturating (k 0 to 4, 5 to
+                                                                   7 read 0)
+=========================  ==============  ======  ==============  ==================================================
+
+The lane counters are, by k: 0 CRC32 errors, 1 sync header errors, 2 word
+lock losses, 3 scrambler state mismatches and 4 metaframe errors. Addresses
+of lanes at or above N read 0. Every address outside the map reads 0 and
+ignores writes, with OKAY. Reads of any size return the whole word. Byte and
+halfword writes are ignored and complete OKAY.
+
+4.2 Register Behaviour
+----------------------
+
+LANE_MASK takes effect as given in the ilkn Specification, section 6.
+STATUS bit 1 is high while LANE_MASK differs from TX_MASK. STATUS bit 0 is
+high while the receiver is aligned. FAR_XON follows the ilkn Specification,
+section 5.8. CRC24_ERRORS counts only control words of the stream
+(enabled lanes) while the link is aligned. A counter stops at 0xFFFFFFFF.
+
+4.3 Register Crossing
+---------------------
+
+The AHB side holds the address and write data of a transfer and raises a
+request that passes sync_2ff into core_clk. The core performs the access and
+returns an acknowledge through sync_2ff, and the AHB side then ends the
+transfer with ahb_hreadyout. A write takes effect in the core at one core_clk
+edge, and a read samples the register at one core_clk edge. Only one access
+is in flight at a time.
+
+5 Concurrent Requests
+=====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, or says that the order is free.
+
+=====================================  ========================================================================
+Case                                   Outcome
+=====================================  ========================================================================
+Mask write while a switch is pending   The pending switch applies as announced at the next metaframe. The new
+                                       value is announced in that metaframe and applies one metaframe later.
+Two mask writes in one metaframe       The last write before the metaframe's last payload slot is announced.
+                                       The earlier value never appears on the link.
+Mask write of zero                     Ignored. LANE_MASK keeps its value, STATUS bit 2 is set, and the access
+                                       completes OKAY.
+Mask write in the cycle of the         A write that the core performs at or before the edge that issues the
+announcement                           last payload slot is announced in this metaframe, a later one in the
+                                       next. The order is fixed by that edge.
+Beat on a channel whose ready falls    us_tx_ready is a registered output. The beat is taken exactly when
+in the same cycle                      us_tx_ready[us_tx_chan] is high in the cycle it is presented. A beat
+                                       presented in a cycle with ready low is not taken and may be offered
+                                       again.
+Beats of two channels in one cycle     Not possible: one beat per cycle. Channels interleave in any order.
+Write and read of one deskew address   The memory returns the old word. rx_align never does this: every lane
+in one edge                            writes a row at or before the reference lane's write W, and the row
+                                       is read at W + 2 or later.
+Holding register load at the slot      The slot at edge X takes the content as it stood before X. The load
+edge                                   at X is for the next slot.
+AHB access during a core reset         Completes with ERROR without a core access. An access in flight when
+                                       core_rst_n asserts also completes with ERROR, and its write may or
+                                       may not have been performed.
+AHB access in the first cycle after    Completes with ERROR: the hclk side sees the release through sync_2ff
+core reset                             at least one hclk edge late. An address phase sampled later than
+                                       2 core_clk edges plus 3 hclk edges after core_rst_n rises completes
+                                       normally.
+Access in flight when hresetn asserts  The core performs the access and the result is dropped. The bus is
+                                       in reset and no ERROR is given.
+AHB access in the first cycle after    Completes normally with OKAY and correct data. It may wait for the
+hresetn                                dropped access to finish, within 20 hclk cycles of its address phase.
+COUNTER_CLEAR while a counter          The clear wins. An event in the same core_clk cycle as the clear is
+increments                             not counted, and later events are.
+Counter read while it increments       The read returns the value before or after the increment (order free).
+STATUS bit 2 write 1 and a new zero    Not possible: accesses are serialized, so each is applied in order.
+mask write
+MF_LEN written under traffic           Not hitless. The transmitter uses the new length from its next
+                                       metaframe boundary, the receive lanes from their own next boundary.
+                                       The receiver may lose metaframe lock for one boundary, count metaframe
+                                       errors, clear STATUS bit 0 and align again. Words sent in between can
+                                       be lost, and the packets they belong to end with us_rx_err or are
+                                       lost. Both ends of a link must use the same length.
+CAL_LEN written under traffic          Applies from the next control word whose first entry is entry 0. The
+                                       calendar position continues.
+us_fc_xoff change while a control      The control word formed at edge 2 of the framer carries the value
+word is formed                         sampled at that edge. The order against the change is free.
+=====================================  ========================================================================

@@ -1,0 +1,911 @@
+..
+   -----------------------------------------------------------------------------
+   spec.rst : ilkn specification
+   -----------------------------------------------------------------------------
+
+==================
+ilkn Specification
+==================
+
+1 Design
+========
+
+ilkn is an Interlaken controller for one bonded link of 16 lanes at
+12.5 Gb/s with 64b/67b framing. It connects the network processor's 256-bit
+user bus on the east edge to 16 PHY gearboxes on the west edge and is
+configured over AHB-Lite on the north edge. The core runs at 1.0 GHz, so a
+lane moves one 67-bit word every 5.36 cycles, which is exactly 25 words in
+every 134 cycles.
+
+The block has two levels. ilkn_quad carries four lanes in both directions
+with one deskew memory per lane. It is hardened once and placed four times
+(u_quad0 for lanes 0 to 3 in the south, up to u_quad3 in the north).
+ilkn_top holds the framing, scheduling, striping and register logic and the
+channel buffer.
+
+The link is synchronous. Both ends use the same reference clock, so each
+gearbox moves exactly 25 words in 134 cycles and no clock compensation is
+done. Skip words are sent and removed, never added or dropped. This is what
+makes a constant receive latency possible.
+
+The lane protocol follows the Interlaken Protocol Definition, Revision 1.2,
+with the project choices given in section 5. The ports and registers are
+specified in the ilkn Interface Specification, which this document does not
+repeat.
+
+The sizes below come from the package ilkn_pkg.
+
+===================  =======  ===========================================
+Parameter            Value    Meaning
+===================  =======  ===========================================
+LANES_PER_QUAD       4        lanes per quad, 3 to 5 allowed
+NUM_QUADS            4
+NUM_LANES            16       NUM_QUADS x LANES_PER_QUAD
+NUM_CHANNELS         8
+WORD_BITS            64       payload bits of a lane word
+LANE_BITS            67       bits of a lane word on the gearbox port
+CADENCE_CYCLES       134      cycles of one cadence period
+CADENCE_WORDS        25       lane words in one cadence period
+MFL_DEFAULT          2048     metaframe length in words after reset
+CAL_LEN_DEFAULT      64       calendar entries after reset
+===================  =======  ===========================================
+
+2 Clocks, Resets, Modes and Scan
+================================
+
+2.1 Clocks
+----------
+
+Everything runs on core_clk except the AHB-Lite slave, which runs on hclk.
+The two clocks are asynchronous and the register access path is the only
+crossing (section 7). The modes are given in the table below.
+
+=====  ========  ========  =================  ==========
+Mode   core_clk  hclk      scan_en/test_mode  Use
+=====  ========  ========  =================  ==========
+func   1.0 GHz   250 MHz   0 / 0              operation
+shift  200 MHz   200 MHz   1 / 1              scan shift
+=====  ========  ========  =================  ==========
+
+The clock gates are integrated clock-gating cells behind the clock_gate
+wrapper. Their test enable is scan_en, so the gated registers shift in
+shift mode. Clock gates are used where a wide register loads rarely: lane
+holding registers, deskew control flags, per-lane counters, the channel
+buffer sideband and the configuration registers.
+
+2.2 Resets
+----------
+
+core_rst_n and hresetn are active low. Each is asserted asynchronously and
+released through reset_sync (two flip-flops) in its own domain. Every other
+flip-flop has a synchronous reset or none, so that it can be a scan
+flip-flop. The four reset synchronizer flip-flops are the only flip-flops
+outside the scan chains. In test_mode the synchronized resets follow their
+ports directly. A quad receives the synchronized core reset on tq_rst_n and
+registers it once more before use.
+
+A reset of one domain alone has the following effect.
+
+While core_rst_n is asserted:
+
+* us_tx_ready is low, ln_tx_valid is low, ln_rx_slip is low and the
+  us_rx_* outputs are 0, so no port accepts or presents a transfer;
+* the core registers return to their reset values, including LANE_MASK,
+  MF_LEN, CAL_LEN and all counters, and the lanes lose word lock;
+* an AHB transfer to any address completes with the two-cycle ERROR
+  response, without a core access. The hclk side sees the core reset
+  through a sync_2ff of the core's synchronized reset, so this view lags
+  the core by up to three hclk edges at both ends of the reset. An access
+  in flight when core_rst_n asserts completes with ERROR as well, and a
+  write in it may or may not have been performed before the reset.
+
+After core_rst_n is released the transmitter starts a new metaframe on all
+lanes with the reset seeds, and the receiver searches for word lock, then
+metaframe lock, then alignment (section 4.3), as after power-up.
+
+While hresetn is asserted:
+
+* the core keeps running on its last configuration, traffic continues and
+  no counter or status bit changes;
+* ahb_hreadyout is high and ahb_hresp is OKAY, and no transfer is taken;
+* an access that was in flight when hresetn asserted completes on the core
+  side (a write is performed) and its result is dropped. The first access
+  after the release completes normally, but it may be held by wait states
+  until the core side has finished the dropped access.
+
+2.3 Scan
+--------
+
+Scan chains stay within one clock domain. Each quad has four chains, one per
+lane band, on scan_in[3:0] and scan_out[3:0]. The top has 21 chain ports.
+
+==================  ========================================================
+scan_in bits        Chain
+==================  ========================================================
+4q+3 to 4q          the four chains of u_quad q (q = 0 to 3)
+19 to 16            the top's four core_clk chains
+20                  the top's hclk chain
+==================  ========================================================
+
+In the RTL scan_out is tied to 0 at both levels. The chains are stitched in
+layout.
+
+3 Transmit Path
+===============
+
+3.1 Units
+---------
+
+A beat passes the transmit units in the order of the table below.
+
+============  =======================  =========================================
+Unit          Level                    Function
+============  =======================  =========================================
+tx_ingress    top                      input register, per-channel ready,
+                                       admission, bypass or write into chan_buf
+chan_buf      top                      four 128 x 64 memories, word i of a beat
+                                       in memory i at address {channel,
+                                       slot[3:0]}, sideband in flip-flops
+tx_sched      top                      round robin over channels with a beat
+                                       that the far end's calendar leaves on
+tx_framer     top                      control words, CRC24, calendar, row
+                                       positions of the cadence
+tx_cadence    top                      cadence and metaframe slot counter,
+                                       tq_tx_slot and tq_tx_kind
+tx_rotator    top, one slice per quad  stream word to lane (section 5.9)
+tx_lane       quad, per lane           holding register, framing words,
+                                       scrambler, encoder, output register
+============  =======================  =========================================
+
+3.2 Channel Buffer and Scheduling
+---------------------------------
+
+chan_buf holds 16 beats per channel, which is two bursts of 256 bytes. A
+beat's sideband (SOP, EOP, byte count, error) is held in flip-flops beside
+the memories. us_tx_ready[c] is high while channel c has room for one more
+beat, the core is out of reset and the admission rule of section 3.4 allows
+it.
+
+tx_sched serves the channels in round robin. A channel is eligible when it
+holds a beat and the far end's calendar leaves it on (FAR_XON bit set). A
+burst is up to 8 beats (256 bytes) and ends early at EOP. The scheduler
+serves one channel until its burst ends. An idle control word is placed in
+the stream while the served channel's next beat has not yet arrived.
+
+3.3 Bypass
+----------
+
+A beat bypasses chan_buf and goes from tx_ingress straight into framer stage
+A when all of the following hold in the cycle it is sampled:
+
+* its channel's queue in chan_buf is empty;
+* the far end's calendar leaves its channel on;
+* the scheduler is idle, or it is serving that same channel.
+
+Otherwise the beat is written into chan_buf and reaches the framer two edges
+later than a bypassing beat. Each beat of a multi-beat packet that arrives
+no faster than the lanes drain it takes the bypass.
+
+3.4 Pipeline and Admission
+--------------------------
+
+The transmit latency is counted in rising edges of core_clk from edge 0, at
+which tx_ingress samples an accepted beat (us_tx_valid and
+us_tx_ready[us_tx_chan] high). The stages of a bypassing beat's first word
+are given in the table below.
+
+=========  ===============================================================
+Edge       Stage
+=========  ===============================================================
+0          beat sampled into the tx_ingress register
+1          framer stage A: row position, control word insertion, per-word
+           CRC24 contributions
+2          framer stage B: CRC24 combination, calendar, row group register
+3          rotator slice loads the lane holding register (tq_tx_load)
+X          slot strobe sampled (tq_tx_slot), scrambler stage, 4 <= X <= 10
+X+1        encoder with running disparity and output register
+X+2        gearbox samples the word on ln_tx_data (ln_tx_valid high)
+=========  ===============================================================
+
+The holding register must be loaded at edge X-1 or earlier and may be
+reloaded from edge X on. The bound is 13 edges, so X may not exceed 11.
+The design keeps one spare edge and limits X to 10.
+
+tx_ingress admits a beat only if its first data word can reach a payload
+slot with X <= 10. The row position is counted with the burst control word
+that precedes the first data word, because with few enabled lanes that
+control word can push the data word into the next row. Slots that carry
+framing words (diagnostic, synchronization, scrambler state, skip) are not
+payload slots. When the rule fails, us_tx_ready is low on all channels for
+that cycle. At MFL 2048 this closes us_tx_ready for about 25 cycles in
+10,977, at the four framing slots of each metaframe boundary, and costs no
+throughput because the lanes carry no payload in those slots.
+
+4 Receive Path
+==============
+
+4.1 Units
+---------
+
+A lane word passes the receive units in the order of the table below.
+
+============  ==============  ================================================
+Unit          Level           Function
+============  ==============  ================================================
+rx_lane       quad, per lane  input register, word lock and slip, decoder,
+                              descrambler, metaframe lock, CRC32 check,
+                              framing word removal, deskew write
+deskew        quad, per lane  one 64 x 64 memory of payload words, control
+                              flag of each entry in flip-flops
+rx_align      top             reference lane, row read schedule, mask apply
+rx_destripe   top             segment select, transport to the hub
+rx_deframer   top             control words, CRC24, channel, far end's
+                              calendar, user bus output registers
+============  ==============  ================================================
+
+4.2 Pipeline
+------------
+
+Receive edges are counted from edge 0, at which a word is sampled into the
+rx_lane input register (ln_rx_valid high). The stages are given in the table
+below for a word of the reference lane. A row is read one quad per cycle, so
+the words of quad c are c edges later from edge 4 on.
+
+=========  ===============================================================
+Edge       Stage
+=========  ===============================================================
+0          word sampled into the rx_lane input register
+1          decoder and descrambler
+2          deskew write (W)
+4          deskew read of quad 0 (W + 2)
+5          read data register at the quad's east edge
+6          destripe select and transport to the hub
+7          deframer
+8          user bus output register
+9          user side samples quad 0's segments (quad c at 9 + c)
+=========  ===============================================================
+
+The largest receive latency is therefore 12 edges, against a bound of 15.
+
+4.3 Deskew Write and Alignment
+------------------------------
+
+Each lane writes its payload words into its own deskew memory at successive
+addresses modulo 64, starting at address 0 with the first payload word of
+each metaframe. Framing words are not written. The lane's tq_rx_wr bit is
+high in the cycle that ends with the write edge, and tq_rx_wr_first marks
+the write at address 0.
+
+The link is aligned when every lane enabled in RX_MASK is metaframe-locked
+and rx_align has chosen a reference lane. The reference lane is the lane
+whose writes come latest. It is chosen among the lanes that are
+metaframe-locked when the search starts, enabled or not, as follows.
+
+1. The search starts when each of these lanes has written the first payload
+   word of one metaframe. The lane that wrote it last is the candidate. Of
+   several lanes that wrote it in the same edge, the lowest-numbered one is
+   taken.
+2. For the next 134 edges, a lane whose count of writes since its first
+   payload word is lower than the candidate's, at any edge, becomes the
+   candidate. Of several such lanes, the one with the lowest count is taken,
+   and of equal counts the lowest-numbered one.
+3. At the end of the 134 edges the candidate is the reference lane.
+
+The receive gearboxes follow the same 25-in-134 cadence, each from its own
+phase, so for any two lanes the difference between their write edges of one
+row takes at most two adjacent values. One full period shows both values. The
+lane found by the rule is therefore later than or level with the other
+lanes on each row.
+
+Reading starts with the reference lane's next write at address 0. Each
+write of the reference lane at edge W starts the read of the same row at
+edge W + 2 in quad 0, W + 3 in quad 1, W + 4 in quad 2 and W + 5 in quad 3,
+with one read address for all lanes of a quad. The read data stand on
+tq_rx_word for one cycle and are zero otherwise, so the four quads' data are
+ORed into one bus on each side of the hub. The read never meets a write of
+the same address in one edge, because each lane writes the row at W or
+earlier.
+
+The word of lane l always leaves in segment l mod 4 in cycle floor(l/4) of
+its row. A disabled lane's segment is not valid. Its place in the row is
+kept, so no lane's output cycle changes when the mask changes.
+
+If a lane enabled in RX_MASK loses metaframe lock, or a mask is applied that
+enables a lane which was not locked when the reference was chosen, the link
+is no longer aligned. STATUS bit 0 clears, the receive outputs carry no
+valid segment, and the search of this section starts again.
+
+4.4 Decisions from the Receive Model
+------------------------------------
+
+The receive alignment was model-checked cycle by cycle (section 13). The
+model decided the following.
+
+* The read two edges after the reference lane's write never finds a stale
+  entry, with any cadence phase and any skew up to one word either way, the
+  mask switch included.
+* A read one edge after the write returns a stale entry when the reference
+  lane is chosen from the first payload word alone. Two lanes that write
+  that word in the same edge can differ by one edge on later rows, and the
+  lower-numbered one is taken. This is the case of the design review's
+  finding 2.
+* With the full-period rule, one edge would also be enough. Two edges are
+  kept because the hub sees tq_rx_wr through one transport register and
+  because they tolerate a reference lane that is latest on only some rows.
+* The full-period rule is needed for a constant latency. With the reference
+  taken from the first payload word alone, the read still finds the right
+  words, but the time from a row's last write to its read changes by one
+  cycle from row to row.
+* A lane whose cadence phase differs from the reference lane's by part of a
+  word has its own words arriving one edge earlier on some rows. Its latency
+  counted from its own ln_rx_data sample therefore alternates between two
+  values, which no design can avoid while a row leaves together. The latency
+  figures of section 10 are counted from the row's arrival for this reason.
+
+4.5 Receive User Bus
+--------------------
+
+Segment s of cycle c of a row carries the word of lane 4c + s. A data word
+shows as us_rx_valid[s] = 1 with its data and the current channel. A burst
+control word is a marker with us_rx_valid[s] = 0: us_rx_sop[s] is set when
+it starts a packet, us_rx_eop[s] with us_rx_bytes and us_rx_err when it ends
+one, and us_rx_chan gives the channel that follows. An idle control word
+that carries an EOP is an end marker as well, with the current channel.
+us_rx_err at an end marker is set for EOP with error, or for a CRC24 failure
+on this control word or on any earlier control word of the same packet. All
+us_rx_* outputs are 0 outside data words and markers.
+
+4.6 Word Lock and Metaframe Lock
+--------------------------------
+
+A lane is word-locked after 64 consecutive words with a valid sync header
+(01 or 10). While it is not locked, an invalid header pulses ln_rx_slip for
+one cycle and restarts the count, and the lane ignores the next 4 words
+while the gearbox settles. Word lock is lost after 16 invalid headers within
+64 words. After word lock, the lane is metaframe-locked after 4
+synchronization words at MFL spacing. Metaframe lock is lost after 4
+consecutive missing synchronization words.
+
+Each lane has five saturating 32-bit counters, listed in the table below.
+
+=====  ==================================================================
+Index  Counts
+=====  ==================================================================
+0      diagnostic words that fail CRC32
+1      words with an invalid sync header
+2      losses of word lock
+3      scrambler state words that differ from the lane's own state, once
+       metaframe-locked
+4      metaframe errors: a missing synchronization word or a framing word
+       out of place
+=====  ==================================================================
+
+5 Lane Protocol
+===============
+
+5.1 Lane Word
+-------------
+
+A lane word has 67 bits. Bit 66 is the inversion flag, bits 65:64 are the
+sync header (01 data, 10 control) and bits 63:0 are the payload. Bit 66 is
+sent first on the line, then bits 65 down to 0 (Interlaken Protocol
+Definition, Revision 1.2, section 5.4).
+
+5.2 Disparity
+-------------
+
+The running disparity D starts at 0 on each lane after reset. For each
+word, w is the number of ones minus the number of zeros over bits 65:0 as
+formed. If D > 0 and w > 0, or D < 0 and w < 0, bits 63:0 are inverted and
+bit 66 is set. Otherwise bit 66 is 0. D then adds the ones minus the zeros
+over all 67 transmitted bits. The receiver inverts bits 63:0 when bit 66 is
+1.
+
+5.3 Metaframe
+-------------
+
+A metaframe has MFL words, at the same slots on every lane. MFL is set by
+MF_LEN from 128 to 8192 (default 2048). The slots are given in the table
+below.
+
+============  ================  =====  =========
+Word          Kind              Code   Scrambled
+============  ================  =====  =========
+0             synchronization   1      no
+1             scrambler state   2      no
+2             skip              3      yes
+3 to MFL-2    payload           0      yes
+MFL-1         diagnostic        4      yes
+============  ================  =====  =========
+
+The code is the 3-bit kind of tq_tx_kind (KIND_PAYLOAD 0, KIND_SYNC 1,
+KIND_SCRAM 2, KIND_SKIP 3, KIND_DIAG 4). All framing words carry sync
+header 10. A new MF_LEN value applies from the next metaframe boundary of
+the transmitter. A metaframe holds MFL - 4 payload words, which is at least
+124 and so more than the deskew depth of 64 (section 6.4 gives why this
+matters).
+
+The framing words have the formats below (bits 63:0, before scrambling).
+
+================  ==========================================================
+Word              Bits 63:0
+================  ==========================================================
+synchronization   64'h78F6_78F6_78F6_78F6
+scrambler state   {6'b001010, S[57:0]}, S the scrambler state (section 5.4)
+skip              64'h1E00_0000_0000_0000
+diagnostic        {6'b011001, mask in bits 57 down to 58-NUM_LANES, zeros
+                  down to bit 34, bit 33 lane status, bit 32 link status,
+                  bits 31:0 CRC32}
+================  ==========================================================
+
+In the diagnostic word, the mask is the lane mask that applies from the next
+metaframe (57:42 at 16 lanes, 57:38 at 20). Lane status is set when this
+lane's own receiver is metaframe-locked. Link status is tq_link_up, which is
+STATUS bit 0 of the near end. All lanes send the same mask, enabled or
+not.
+
+5.4 Scrambler
+-------------
+
+The scrambler is additive (frame-synchronous) with the polynomial
+x^58 + x^39 + 1 and a 58-bit state s. For each payload bit i, from bit 63
+down to bit 0, k = s[57] ^ s[38], s becomes {s[56:0], k} and the output bit
+is the input bit XOR k. The state advances by 64 steps for each lane word,
+whatever its kind. Synchronization and scrambler state words are sent
+unscrambled. The scrambler state word carries the state as it stands before
+the 64 steps of that word.
+
+The seed after reset for lane l is 58'h123_4567_89AB_CDEF ^ (l << 8), with
+l = tq_lane_base + lane within the quad. The receiver loads its state from
+every scrambler state word and then advances it 64 steps for that word as
+well. Once metaframe-locked, it counts a mismatch (counter 3) when the
+received state differs from its own.
+
+5.5 CRC32
+---------
+
+The diagnostic word carries a CRC32 with the polynomial 0x1EDC6F41. The
+register starts at all ones. Bits 63 down to 0 of each word enter MSB
+first, not reflected, over the unscrambled payload bits of all words of the
+metaframe in order: the synchronization word, the scrambler state word with
+bits 57:0 taken as zero, the skip word, the payload words, and the
+diagnostic word with bits 31:0 taken as zero. The field holds the complement
+of the final register.
+
+5.6 Burst and Idle Control Words
+--------------------------------
+
+Burst and idle control words stand in payload slots with sync header 10 and
+bit 63 set. The fields are given in the table below.
+
+=======  ====================================================================
+Bits     Field
+=======  ====================================================================
+63       1
+62       1 burst control word, 0 idle control word
+61       SOP: the burst that follows starts a packet
+60:57    EOP format of the data before this word: 0000 none, 0001 EOP with
+         error, 1bbb EOP with bbb valid bytes in the last data word
+         (000 means 8)
+56       reset calendar: the first of the 16 entries is entry 0
+55:40    in-band flow control, 16 calendar entries, bit 55 first, 1 = XON
+39:32    channel of the burst that follows (0 in idle control words)
+31:24    0
+23:0     CRC24
+=======  ====================================================================
+
+Data words have sync header 01 and carry 8 bytes, byte 0 in bits 63:56.
+Word 0 of a user beat (us_tx_data[63:0]) is sent first, and the stream word
+equals the user word without a byte swap.
+
+5.7 CRC24
+---------
+
+The CRC24 uses the polynomial 0x328B63. The register starts at all ones for
+each control word. Bits 63:0 of each covered word enter MSB first, not
+reflected: the data words since the previous control word of the stream
+(burst or idle), then the control word itself with bits 23:0 taken as zero.
+The field holds the complement of the final register.
+
+5.8 Calendar
+------------
+
+The calendar has CAL_LEN entries (16, 32, 48 or 64 by register, default 64).
+Entry e names channel e mod 8. The near end's entry value is
+~us_fc_xoff[channel], sampled when the control word is formed. Each burst
+or idle control word of the stream carries the next 16 entries, continuing
+from where the previous control word stopped and wrapping at CAL_LEN.
+Bit 56 is set when the first of the 16 is entry 0. The position is reset to
+entry 0 by core reset only. A new CAL_LEN applies from the next control word
+whose first entry is entry 0.
+
+The receiver keeps the far end's XON state per channel (FAR_XON) and gives
+it to tx_sched. FAR_XON is all ones after reset and while the link is not
+aligned. Because every control word starts at a multiple of 16 entries,
+entry k of a word names channel k mod 8 for every CAL_LEN, so the receiver
+needs no calendar position. FAR_XON[c] is the AND of entries c and c + 8 of
+the last stream control word that passed CRC24.
+
+5.9 Striping and Cadence
+------------------------
+
+Stream word i goes on the enabled lane at position i mod N of row
+floor(i/N), where N is the number of enabled lanes and positions count
+enabled lanes in lane order. A row is one payload slot on every lane. An
+enabled lane with no stream word for its position gets an idle control word,
+which is part of the stream and carries the calendar. A disabled lane gets
+an idle control word in each payload slot. That word is not part of the
+stream: its bits 62:24 are zero and its CRC24 covers the word alone. The
+receiver discards it.
+
+Word k of every 134-cycle period is presented in cycle floor(134k/25),
+k = 0 to 24, so the gaps are 5 or 6 cycles. ln_tx_valid is high in exactly
+those cycles, on all lanes together.
+
+6 Lane Mask Switch
+==================
+
+6.1 Transmitter
+---------------
+
+LANE_MASK is written over AHB and holds the last accepted value (reset all
+ones). The transmitter keeps two masks: the active mask (TX_MASK), which
+stripes the current metaframe, and the announced mask, which the diagnostic
+words of the current metaframe carry on all lanes. The announced mask is
+loaded from LANE_MASK at the edge at which the metaframe's last payload slot
+is issued to the quads (tq_tx_slot with word MFL-2). It then stays stable
+through the diagnostic slot. At the first payload row of the next metaframe
+the active mask takes the announced mask. The striping of section 5.9
+continues with the next stream word on the new set of lanes, and the
+calendar position carries on.
+
+The cases where requests meet are decided as follows.
+
+* A write that reaches the core before the sampling edge is announced in
+  this metaframe and applies from the next one. A later write is announced
+  one metaframe later.
+* Two writes before one sampling edge: the last one wins, and the earlier
+  value never appears on the link.
+* A write while a switch is announced but not yet applied: the announced
+  switch still applies at the next metaframe, and the new value is announced
+  in that metaframe and applies one metaframe later.
+* A write of zero is ignored. LANE_MASK keeps its value, STATUS bit 2
+  (mask_rejected) is set and stays set until written with 1, and the access
+  completes OKAY.
+* A write equal to the active mask changes nothing on the link.
+
+STATUS bit 1 (mask switch pending) is high while LANE_MASK differs from
+TX_MASK.
+
+6.2 Receiver
+------------
+
+Each diagnostic word that passes CRC32, on any lane, enabled or not, loads
+the receiver's next mask with the mask it announces. A quad reports it on
+tq_rx_mask with a tq_rx_mask_valid pulse. An announced mask of zero is
+ignored. At the read of the first payload row of the next metaframe in
+quad 0, RX_MASK takes the next mask, and the whole row is destriped with it.
+
+If no diagnostic word of a metaframe passes CRC32, the next mask keeps its
+value. That value is the mask in use, so nothing changes unless this
+metaframe announced a switch (section 6.4).
+
+6.3 Order and Loss
+------------------
+
+Both ends change the mask at the same payload row, so the stream word order
+continues across a switch and no word is lost or repeated. The lane mask
+model (section 13) checks this for all orders of mask writes, diagnostic
+slots, per-lane skew and CRC32 failures on some lanes, and also checks that
+the calendar position continues and that no state is left without a next
+step.
+
+6.4 Limits
+----------
+
+The model showed two limits, which the design accepts.
+
+If the diagnostic words of all lanes fail CRC32 in the metaframe that
+announces a switch, the receiver keeps the old mask for one metaframe. That
+metaframe's words are destriped wrongly and the packets in it end with
+us_rx_err, through CRC24 failures. Because each diagnostic word announces
+the mask in use, the receiver is back in step from the next metaframe.
+
+The receiver holds one next mask. A lane's diagnostic word of a metaframe
+must therefore not arrive before that metaframe's first row is read. The
+skew that the deskew memory can absorb (64 words) is below the smallest
+payload length (124 words), so this holds for all MF_LEN values. The model
+loses words when the skew reaches the payload length.
+
+7 Registers
+===========
+
+The registers live in the core domain (module csr) behind the AHB-Lite slave
+on hclk (module ahb_slave). The map is given in the table below. Fields,
+reset values and the outcome of each access are specified in the ilkn
+Interface Specification, section 4.
+
+============================  =============  ================================
+Address                       Name           Function
+============================  =============  ================================
+0x000                         ID             0x494C4B4E
+0x004                         LANE_MASK      enabled lanes
+0x008                         MF_LEN         metaframe length
+0x00C                         CAL_LEN        calendar length code
+0x010                         STATUS         aligned, pending, mask_rejected
+0x014                         LANE_LOCK      metaframe lock per lane
+0x018                         TX_MASK        mask used by the transmitter
+0x01C                         RX_MASK        mask used by the receiver
+0x020                         FAR_XON        far end's calendar per channel
+0x024                         CRC24_ERRORS   control words failing CRC24
+0x028                         COUNTER_CLEAR  any write clears every counter
+0x100 + 0x20 x lane + 4 x k   LANE_COUNTER   counter k (0 to 4) of a lane
+============================  =============  ================================
+
+An access crosses as follows. The AHB side holds the address and write data
+and toggles a request, which passes sync_2ff into core_clk. The core performs
+the access and toggles an acknowledge, which passes sync_2ff back, and the
+AHB side ends the transfer with ahb_hreadyout. The counters of the quads are
+read over tq_cnt_addr and tq_cnt_data, registered one cycle after the
+address.
+
+8 Memories
+==========
+
+The 20 memories are the kit's fake register files, two-port with separate
+read and write clocks (both on core_clk here), a registered read 218 ps
+after the clock, and a bit write mask. Setup and hold are 50 ps. A read and
+a write of one address in one edge return the old word. Their Liberty is one
+typical view, so they carry a 10% derate, and the figures that rest on
+them are estimates. They have no GDS and are black boxes in DRC and LVS.
+All signal pins lie on the west edge in M4, and M1 to M4 are blocked over
+the macro.
+
+===================  =============  ===========  ==========================
+Macro                Count          Size (um)    Use
+===================  =============  ===========  ==========================
+fakeregfile_64x64    16 (4 a quad)  8.36 x 28.0  deskew, one per lane
+fakeregfile_128x64   4              8.36 x 33.6  channel buffer
+===================  =============  ===========  ==========================
+
+9 Throughput
+============
+
+The payload throughput follows from the cadence and the framing overhead,
+as derived in the table below.
+
+==========================================  ===================================
+Quantity                                    Value
+==========================================  ===================================
+lane words per cycle, 16 lanes              16 x 25/134 = 2.985
+lane word rate                              186.57 Mwords/s
+framing overhead at MFL 2048                4/2048
+control word overhead, 256-byte bursts      1/33
+payload per lane                            186.57 x 64 x 2044/2048 x 32/33
+                                            = 11,555 Mb/s
+payload per link, 16 lanes                  184.9 Gb/s
+payload words per cycle, 16 lanes           2.889, against 4 on the user bus
+==========================================  ===================================
+
+The testbench prints payload_mbps as the receive payload over the steady
+window, all lanes together, at 1.0 GHz.
+
+10 Latency Figures
+==================
+
+The testbench prints the figures below. Edges are rising edges of core_clk.
+
+=========================  =====  ============================================
+Figure                     Bound  Definition
+=========================  =====  ============================================
+tx_latency_cycles          13     largest, over the beats measured, of the
+                                  edges from the edge that samples an
+                                  accepted beat (us_tx_valid and
+                                  us_tx_ready[us_tx_chan]) to the edge at
+                                  which the gearbox samples the beat's first
+                                  word on ln_tx_data (ln_tx_valid high),
+                                  without contention
+rx_latency_cycles          15     largest, over the words measured, of the
+                                  edges from the row's arrival edge to the
+                                  edge at which the word is sampled on
+                                  us_rx_*
+rx_latency_spread_cycles   0      largest, over the lanes, of the maximum
+                                  minus the minimum of that lane's receive
+                                  latency after alignment, across mask
+                                  changes
+=========================  =====  ============================================
+
+The row's arrival edge is the last edge at which a word of that row is
+sampled at ln_rx_data, over all lanes that are metaframe-locked, enabled or
+not. It is the reference lane's sampling edge. A beat is without contention
+when no other beat is queued or being sent and the link is idle. The design
+values are 12 for the transmit figure, 9 + floor(l/4) for lane l on receive
+(12 at most) and 0 for the spread.
+
+11 Port Budgets
+===============
+
+11.1 Functional Mode
+--------------------
+
+The port delays of the functional mode are those of the requirements and the
+locked limits: 350 ps on the lane ports, 500 ps on the user bus and 1.8 ns
+on AHB. Budgets are counted from the mean clock arrival at the registers.
+
+11.2 Shift Mode
+---------------
+
+In shift mode both clocks run at 200 MHz (5.0 ns). The locked limits fix
+the clocks but leave the port delays to the project. An input and output
+delay of 1.0 ns (20% of the period) is set on all ports other than the
+clocks, including scan_in and scan_out.
+
+In shift mode only the scan path moves data, from scan_in through one chain
+to scan_out, with a flip-flop at each end. 1.0 ns covers the scan routing
+outside the block at either end and leaves 4.0 ns for the first or last
+flip-flop and its wire, so the shift timing is set by the chains' hold and
+never by a port. No functional transfer is timed in shift mode, so the
+other ports take the same value. It keeps the paths through them
+constrained, because an unconstrained endpoint fails the flow.
+
+11.3 Quad Ports
+---------------
+
+A quad's budgets are derived from the top's transport cycle beside it, as
+given in the table below.
+
+=============  ========  =======================================================
+Ports          Delay     Derivation
+=============  ========  =======================================================
+tq_* inputs    0.25 ns   driven by top registers through about 60 um of wire
+                         and one buffer
+tq_* outputs   0.25 ns   registered in the quad, received by a top register
+                         after the same distance
+ln_* ports     0.38 ns   the top's 0.35 ns plus a few um of feed-through from
+                         the block edge
+=============  ========  =======================================================
+
+All tq_* outputs are driven by registers. tq_rx_rd_en and tq_rx_rd_addr go
+straight to the memories' read pins, so the 0.25 ns input delay plus wire
+must leave the macro's 50 ps setup within the 1.0 ns cycle.
+
+12 Floorplan (first estimate)
+=============================
+
+This section holds the plan's first estimates and will be replaced with the
+areas measured after the first synthesis and placement. The outline is
+estimated from an average ASAP7 cell of 0.1 um2, as given in the table
+below.
+
+==========  =======  ==========  ==========  =============  ==================
+Level       Cells    Cell area   Macro area  Core at 52%    Outline
+                     (um2)       (um2)       (um2)
+==========  =======  ==========  ==========  =============  ==================
+ilkn_quad   24,000   2,400       936         6,400          80 x 80 um
+top logic   17,000   1,700       1,124       5,400          strip 40 x 350 um
+block       113,000                                         122 x 350 um
+==========  =======  ==========  ==========  =============  ==================
+
+The quad's core at 52% is (2,400 + 936) / 0.52 = 6,415 um2, which an
+80 x 80 um outline holds. The block height is four quads of 80 um and three
+channels of 8 um, 344 um, inside 350 um with 2 um from the die edge at each
+end. The block is 122 um wide: 80 um of quad, 2 um to the west edge and
+about 40 um of top strip. Its aspect ratio is 2.9:1.
+
+The strip width follows from the hub. The four 8.36 x 33.6 um channel buffer
+macros stand as a two-by-two cluster of about 17 x 67 um at the east side of
+the hub, and the hub's registers need about 770 um2 of scan flip-flops,
+which a 20 um strip cannot hold beside the macros.
+
+The pin counts per edge are given in the table below.
+
+============  =====================  ========  =============================
+Level, edge   Ports                  Pins      Pitch
+============  =====================  ========  =============================
+quad west     ln_* of 4 lanes        548       about 0.15 um over 80 um
+quad east     tq_*, clock, scan      651       about 0.12 um over 80 um
+block west    ln_* of 16 lanes       2,192     about 0.16 um over 344 um
+block east    us_*, core_clk         581       about 0.2 um over the middle
+                                               third
+block north   ahb_*, hclk            87        within 122 um
+block south   resets, scan, modes    46        within 122 um
+============  =====================  ========  =============================
+
+The static IR drop of 3% per rail is shared as 1% in a quad and 2% at the
+top, because the drops of the two levels add.
+
+13 Model Checking
+=================
+
+The ordering rules of the link were model-checked with Murphi (rumur) before
+the RTL of tx_rotator, rx_align and rx_destripe was written. The models are
+model/murphi/mask_switch.m and model/murphi/rx_align.m. model/murphi/run.sh
+builds each configuration, compiles the verifier with -O2 -mcx16, runs it
+with 2 threads and a time-out of 300 s, and fails on an unexpected result.
+
+13.1 Models
+-----------
+
+The lane mask model covers the transmitter striping stream words onto the
+enabled lanes, the announcement in the diagnostic words, the application at
+the next metaframe's first payload row, lanes with independent bounded skew,
+a receiver taking the mask from any lane whose diagnostic word passes CRC32,
+and destriping. Its size is 3 lanes, 3 payload rows a metaframe, 4 calendar
+groups of 16 entries, a skew of up to 2 words and two mask writes of any
+value, zero included. Burst and idle control words are chosen freely for
+every stream word. A word that a state does not expect is an error.
+
+The alignment model runs the receive side cycle by cycle: 3 lanes in two
+quads, a cadence of 2 words in 11 cycles (gaps of 5 and 6), a metaframe of
+9 words with 5 payload rows, a deskew table of 4 entries per lane, the
+reference search, the row read and a mask switch at any metaframe. Lanes 1
+and 2 start at any cadence phase and up to one word ahead of or behind
+lane 0.
+
+The models leave out word lock, scrambling, the CRC computations and the
+value of data words. The synchronization, scrambler state and skip words are
+one framing word in the lane mask model. The lane mask model has no cycle
+timing, and the alignment model has no stream content.
+
+13.2 Results
+------------
+
+The results of the last run are given in the table below. The whole run
+takes about 3 minutes. An expected counterexample is searched with one
+thread, so its trace is the shortest one and the same on every run.
+
+=========================  ========  ===========  ============  =====  =============================
+Configuration              Expected  States       Rules fired   Time   Result
+=========================  ========  ===========  ============  =====  =============================
+mask_switch                pass      1,021,872    4,064,944     8 s    no error
+mask_switch_all_crc32      fail      206,495      877,185       4 s    fill word taken as stream word
+mask_switch_short_mf       fail      100,729      259,293       1 s    stream word dropped
+rx_align                   pass      19,313,965   19,908,559    63 s   no error
+rx_align_read1             pass      18,802,135   19,396,729    64 s   no error
+rx_align_read1_lockrow     fail      407,722      407,722       2 s    stale entry read
+rx_align_lockrow           fail      511,084      511,084       3 s    output cycle changed
+rx_align_own_latency       fail      511,084      511,084       2 s    output cycle changed
+=========================  ========  ===========  ============  =====  =============================
+
+The configurations differ from the models only in constants.
+mask_switch_all_crc32 lets the diagnostic words of all lanes fail.
+mask_switch_short_mf has 2 payload rows and a deskew of 2 words.
+rx_align_read1 reads one edge after the reference lane's write.
+rx_align_read1_lockrow also takes the reference from the first payload word
+alone, and rx_align_lockrow does so with the read two edges after the write.
+rx_align_own_latency measures a lane's latency from its own write instead
+of the row's last write.
+
+13.3 Counterexamples
+--------------------
+
+mask_switch_all_crc32: LANE_MASK is written with 1 (lane 0 only) in the
+first metaframe, and the diagnostic words of all three lanes fail CRC32.
+The transmitter stripes the next metaframe on lane 0 alone, while the
+receiver keeps mask 7 and takes the idle fill of lane 1 as a stream word
+(33 steps).
+
+mask_switch_short_mf: LANE_MASK is written with 1 in the first metaframe.
+The first row waits in the deskew buffer while lane 0 delivers the rest of
+the metaframe and its diagnostic word. The receiver applies mask 1 to that
+first row, one metaframe early, and drops the stream word of lane 1
+(16 steps).
+
+rx_align_read1_lockrow: lanes 0 and 2 start at cadence phase 0 and lane 1
+at phase 5, all at the same word. All three write the first payload word in
+one edge, and lane 0 becomes the reference. On the next metaframe lane 1
+writes row 0 one edge after lane 0, which is the edge of the read, and the
+read returns the entry of the previous metaframe (62 cycles).
+
+rx_align_lockrow: lanes 0 and 1 start at phase 0 and lane 2 at phase 5,
+all at the same word. Lane 0 becomes the reference. Lane 2 writes the first
+row one edge after lane 0 and a later row in the same edge, so the time
+from a row's last write to its read differs by one cycle between the two
+rows (69 cycles).
+
+rx_align_own_latency: the same start. The full-period rule takes lane 2 as
+the reference, and every read finds its row. Lane 0 writes one row one edge
+before lane 2 and another in the same edge, so its latency counted from its
+own write differs by one cycle between the two rows (69 cycles).
+
+Each counterexample is a testbench case, listed in the design review table.
