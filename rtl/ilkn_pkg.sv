@@ -47,4 +47,21 @@ package ilkn_pkg;
   localparam logic [23:0] CRC24_POLY     = 24'h328B63;
   localparam logic [31:0] CRC32_POLY     = 32'h1EDC6F41;
 
+  // Register write data carried across the AHB crossing
+  localparam int REG_DATA_BITS   = (NUM_LANES > 14) ? NUM_LANES : 14;
+
+  // Receive user bus fields
+  localparam int CHANNEL_BITS    = $clog2(NUM_CHANNELS);
+  localparam int FAIL_COUNT_BITS = $clog2(SEGMENTS + 1);
+
+  // Deskew buffer row address
+  localparam int DESKEW_ADDR_BITS = 6;
+
+  // Transmit rows are built in groups of four stream words
+  localparam int ROW_GROUPS      = (NUM_LANES + SEGMENTS - 1) / SEGMENTS;
+  localparam int ROW_GROUP_BITS  = (ROW_GROUPS > 1) ? $clog2(ROW_GROUPS) : 1;
+
+  // Idle control word for disabled lanes: calendar all off, CRC24 over itself
+  localparam logic [63:0] IDLE_FILL_WORD = 64'h8000_0000_00D6_3DBA;
+
 endpackage
