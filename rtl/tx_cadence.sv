@@ -154,7 +154,7 @@ module tx_cadence
   logic [ROW_GROUP_BITS-1:0] group_index_next;
   logic [ROW_GROUP_BITS-1:0] group_last;
 
-  assign row_start  = payload[groups + 3'd4];
+  assign row_start  = payload[4'(groups) + 4'd4];
   assign group_last = ROW_GROUP_BITS'(groups - 3'd1);
 
   always_comb begin
