@@ -1,0 +1,303 @@
+// -----------------------------------------------------------------------------
+// rx_align.sv : reference lane search and deskew row reads
+// -----------------------------------------------------------------------------
+
+module rx_align
+  import ilkn_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // Deskew write reports and lock from the quads
+  input  logic [NUM_LANES-1:0]                  tq_rx_wr,
+  input  logic [NUM_LANES-1:0]                  tq_rx_wr_first,
+  input  logic [NUM_LANES-1:0]                  tq_rx_locked,
+  input  logic [NUM_QUADS*NUM_LANES-1:0]        tq_rx_mask,
+  input  logic [NUM_QUADS-1:0]                  tq_rx_mask_valid,
+
+  // Row reads
+  output logic [NUM_QUADS-1:0]                  tq_rx_rd_en,
+  output logic [NUM_QUADS*DESKEW_ADDR_BITS-1:0] tq_rx_rd_addr,
+  output logic [LANES_PER_QUAD-1:0]             row_valid,
+
+  // Status
+  output logic                                  aligned,
+  output logic [NUM_LANES-1:0]                  lane_locked,
+  output logic [NUM_LANES-1:0]                  rx_mask
+);
+
+  localparam int                    LANE_INDEX_BITS = $clog2(NUM_LANES);
+  localparam int                    COUNT_BITS      = 6;
+  localparam int                    WINDOW_BITS     = $clog2(CADENCE_CYCLES + 1);
+  localparam logic [COUNT_BITS-1:0] COUNT_FULL      = '1;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SEARCH,
+    OBSERVE,
+    WAIT_FIRST,
+    READ
+  } state_t;
+
+  // ---------------------------------------------------------------------------
+  // Transport registers
+  // ---------------------------------------------------------------------------
+  logic [NUM_LANES-1:0]                write;
+  logic [NUM_LANES-1:0]                first;
+  logic [NUM_QUADS-1:0][NUM_LANES-1:0] announced;
+  logic [NUM_QUADS-1:0]                announced_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write           <= '0;
+      first           <= '0;
+      lane_locked     <= '0;
+      announced_valid <= '0;
+    end else begin
+      write           <= tq_rx_wr;
+      first           <= tq_rx_wr_first;
+      lane_locked     <= tq_rx_locked;
+      announced_valid <= tq_rx_mask_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    announced <= tq_rx_mask;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Announced mask
+  // ---------------------------------------------------------------------------
+  // Any quad's announcement will do, because every lane carries the same mask
+  // and each one has passed its CRC32.
+  logic [NUM_LANES-1:0] mask_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_next <= '1;
+    end else begin
+      for (int q = NUM_QUADS - 1; q >= 0; q--) begin
+        if (announced_valid[q] && (announced[q] != '0)) begin
+          mask_next <= announced[q];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write counts since each lane's first payload word
+  // ---------------------------------------------------------------------------
+  state_t                               state;
+  logic [NUM_LANES-1:0]                 member;
+  logic [NUM_LANES-1:0]                 seen;
+  logic [NUM_LANES-1:0][COUNT_BITS-1:0] count;
+  logic [NUM_LANES-1:0]                 seen_next;
+  logic [NUM_LANES-1:0][COUNT_BITS-1:0] count_next;
+  logic                                 all_seen;
+  logic                                 count_overflow;
+  logic                                 lock_lost;
+
+  always_comb begin
+    all_seen       = 1'b1;
+    count_overflow = 1'b0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      seen_next[l]  = seen[l];
+      count_next[l] = count[l];
+      if (first[l] && !seen[l]) begin
+        seen_next[l]  = 1'b1;
+        count_next[l] = COUNT_BITS'(1);
+      end else if (seen[l] && write[l] && (count[l] != COUNT_FULL)) begin
+        count_next[l] = count[l] + COUNT_BITS'(1);
+      end
+      if (member[l]) begin
+        all_seen       = all_seen & seen_next[l];
+        count_overflow = count_overflow | (count_next[l] == COUNT_FULL);
+      end
+    end
+  end
+
+  // Every lane enabled in the mask in use must be locked and must have taken
+  // part in the reference search. Until the reads start, every lane of the
+  // search must stay locked as well.
+  assign lock_lost = |(rx_mask & ~(lane_locked & member))
+                   | ((state != READ) & |(member & ~lane_locked));
+
+  // ---------------------------------------------------------------------------
+  // Reference lane
+  // ---------------------------------------------------------------------------
+  // Over one cadence period the latest lane never has more writes than any
+  // other. The lowest such lane becomes the reference. The minimum is followed
+  // one edge behind the counts, which moves the window but not its length.
+  logic [COUNT_BITS-1:0]      minimum;
+  logic [NUM_LANES-1:0]       at_minimum;
+  logic [NUM_LANES-1:0]       one_above;
+  logic [NUM_LANES-1:0]       ahead;
+  logic                       minimum_held;
+  logic [WINDOW_BITS-1:0]     window;
+  logic [LANE_INDEX_BITS-1:0] reference;
+  logic [LANE_INDEX_BITS-1:0] latest;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      at_minimum[l] = member[l] & (count[l] == minimum);
+      one_above[l]  = member[l] & (count[l] == minimum + COUNT_BITS'(1));
+    end
+  end
+
+  assign minimum_held = |at_minimum;
+
+  always_comb begin
+    latest = '0;
+    for (int l = NUM_LANES - 1; l >= 0; l--) begin
+      if (member[l] && !ahead[l]) begin
+        latest = LANE_INDEX_BITS'(l);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Alignment state
+  // ---------------------------------------------------------------------------
+  logic reference_write;
+  logic reference_first;
+
+  assign reference_first = first[reference];
+  assign reference_write = write[reference] & ((state == READ) | ((state == WAIT_FIRST) & reference_first));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (state != IDLE && lock_lost) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (!(|(rx_mask & ~lane_locked))) begin
+            state <= SEARCH;
+          end
+        end
+        SEARCH: begin
+          if (all_seen && !count_overflow) begin
+            state <= OBSERVE;
+          end
+        end
+        OBSERVE: begin
+          if (window == '0) begin
+            state <= WAIT_FIRST;
+          end
+        end
+        WAIT_FIRST: begin
+          if (reference_write) begin
+            state <= READ;
+          end
+        end
+        // READ holds until a lane is lost
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // A lane seen one metaframe early overflows its count, and the search starts
+  // again from the first payload words written in this edge.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      member <= lane_locked;
+      seen   <= '0;
+      count  <= '0;
+    end else if (state == SEARCH && all_seen && count_overflow) begin
+      seen <= first & member;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        count[l] <= COUNT_BITS'(first[l] & member[l]);
+      end
+    end else begin
+      seen  <= seen_next & member;
+      count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SEARCH) begin
+      minimum <= COUNT_BITS'(1);
+      ahead   <= '0;
+      window  <= WINDOW_BITS'(CADENCE_CYCLES);
+    end else if (state == OBSERVE) begin
+      minimum <= minimum_held ? minimum : minimum + COUNT_BITS'(1);
+      ahead   <= ahead | (member & ~(minimum_held ? at_minimum : one_above));
+      window  <= window - WINDOW_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == OBSERVE && window == '0) begin
+      reference <= latest;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row reads
+  // ---------------------------------------------------------------------------
+  // Quad q reads the row in cycle q after the read of quad 0, which comes two
+  // edges after the reference lane's write. The address restarts at 0 with the
+  // first payload word of every metaframe.
+  logic [NUM_QUADS-1:0]                       read;
+  logic [NUM_QUADS-1:0][DESKEW_ADDR_BITS-1:0] read_addr;
+  logic [LANES_PER_QUAD-1:0]                  row_mask;
+  logic [LANES_PER_QUAD-1:0]                  row_mask_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read <= '0;
+    end else begin
+      read <= {read[NUM_QUADS-2:0], reference_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reference_write) begin
+      read_addr[0] <= reference_first ? '0 : read_addr[0] + DESKEW_ADDR_BITS'(1);
+    end
+    for (int q = 1; q < NUM_QUADS; q++) begin
+      read_addr[q] <= read_addr[q-1];
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUADS; q++) begin
+      tq_rx_rd_en[q]                                        = read[q];
+      tq_rx_rd_addr[q*DESKEW_ADDR_BITS +: DESKEW_ADDR_BITS] = read_addr[q];
+    end
+  end
+
+  // Mask switch at the first payload row
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_mask <= '1;
+    end else if (reference_write && reference_first) begin
+      rx_mask <= mask_next;
+    end
+  end
+
+  // Segment valid bits follow the read data: quad register, then transport
+  always_comb begin
+    row_mask = '0;
+    for (int q = 0; q < NUM_QUADS; q++) begin
+      if (read[q]) begin
+        row_mask = rx_mask[q*LANES_PER_QUAD +: LANES_PER_QUAD];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_mask_read <= '0;
+      row_valid     <= '0;
+    end else begin
+      row_mask_read <= row_mask;
+      row_valid     <= row_mask_read;
+    end
+  end
+
+  assign aligned = (state == READ);
+
+endmodule
