@@ -1,0 +1,275 @@
+# -----------------------------------------------------------------------------
+# common.tcl : kit, design loading and shared layout procedures
+# -----------------------------------------------------------------------------
+
+set level   $::env(LEVEL)
+set results build/$level
+source flow/$level.tcl
+if {[info exists ::env(FLOW_OVERRIDE)]} {
+  eval $::env(FLOW_OVERRIDE)
+}
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+
+set platform   $::env(FLOW_HOME)/platforms/asap7
+set site       asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Macro and block origins on a multiple of the M4 to M7 pitches (48 and 64 nm)
+# keep their pins on the routing tracks of the level above
+set track_grid 0.192
+
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Layout steps time the slow corner (SS, 0.63 V, 100 C); block views are
+# written for each corner in a session of its own
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
+set corner_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    set found [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_code}_nldm_2*.lib*]
+    lappend corner_libs [lindex [lsort $found] end]
+  }
+}
+
+# Scan twins keep the drive and the threshold flavour of the plain flop
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+proc read_kit {} {
+  global tech_lef cell_lefs corner_libs macro_lefs macro_libs
+  read_lef -tech $tech_lef
+  foreach lef $cell_lefs { read_lef -library $lef }
+  foreach lef $macro_lefs { read_lef -library $lef }
+  foreach lib $corner_libs { read_liberty $lib }
+  foreach lib $macro_libs { read_liberty $lib }
+}
+
+proc read_list {path} {
+  if {![file exists $path]} {
+    error "missing cell list $path"
+  }
+  set names {}
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} { continue }
+    lappend names [lindex $line 0]
+  }
+  close $channel
+  return $names
+}
+
+# Every step may add only approved cells, so the rest of the kit is dont-use
+proc restrict_cells {} {
+  global approved_cells
+  set approved_cells [read_list build/cells/approved.txt]
+  set approved [dict create]
+  foreach name $approved_cells { dict set approved $name 1 }
+  set barred {}
+  foreach cell [get_lib_cells */*] {
+    set name [get_name $cell]
+    if {![dict exists $approved $name]} { lappend barred $name }
+  }
+  set_dont_use $barred
+  foreach pattern [read_list build/cells/dont_use.txt] {
+    set_dont_use [get_lib_cells -quiet */$pattern]
+  }
+  puts "cells: [llength $approved_cells] approved, [llength $barred] barred"
+}
+
+proc require_approved {names} {
+  global approved_cells
+  foreach name $names {
+    if {[lsearch -exact $approved_cells $name] < 0} {
+      error "$name is needed by the flow but is not on the approved list"
+    }
+  }
+}
+
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  # The kit leaves M8 and M9 without resistance, which stops the grid analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc load_netlist {} {
+  global level
+  read_kit
+  read_verilog build/$level/synth/$level.v
+  link_design $level
+  read_sdc constraints/$level.func.sdc
+  set_parasitics
+  restrict_cells
+}
+
+proc load_stage {db} {
+  global level
+  read_kit
+  read_db $db
+  read_sdc constraints/$level.func.sdc
+  set_parasitics
+  restrict_cells
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+# -----------------------------------------------------------------------------
+# Database queries
+# -----------------------------------------------------------------------------
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc to_um {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc master_area {master} {
+  return [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found [$inst getName] }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc scan_twin_of {master_name} {
+  global scan_twins
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> base flavour]} {
+    return ""
+  }
+  if {![dict exists $scan_twins $base]} { return "" }
+  return "[dict get $scan_twins $base]_$flavour"
+}
+
+# Areas as they will stand after scan insertion and port buffering: plain
+# flops count as their twins, and each signal port adds one buffer
+proc netlist_areas {} {
+  global port_buffer
+  set db [ord::get_db]
+  set areas [dict create cells 0.0]
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set name [$master getName]
+      if {![dict exists $areas $name]} { dict set areas $name 0.0 }
+      dict set areas $name [expr {[dict get $areas $name] + [master_area $master]}]
+      continue
+    }
+    set twin [scan_twin_of [$master getName]]
+    if {$twin ne ""} { set master [$db findMaster $twin] }
+    dict set areas cells [expr {[dict get $areas cells] + [master_area $master]}]
+  }
+  set buffers [expr {[llength [all_port_names]] * [master_area [$db findMaster $port_buffer]]}]
+  dict set areas cells [expr {[dict get $areas cells] + $buffers}]
+  return $areas
+}
+
+# -----------------------------------------------------------------------------
+# Floorplan helpers
+# -----------------------------------------------------------------------------
+
+# Routing tracks of the kit; M2 has seven tracks in every row
+proc make_kit_tracks {} {
+  make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+  foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+  }
+  make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+  make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+  make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+  make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+  make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+  foreach layer {M8 M9} {
+    make_tracks $layer -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+  }
+}
+
+# Two-by-two cluster with every macro's pins facing west. Each macro keeps a
+# pin-access channel on its west side and a halo elsewhere, and the channel is
+# covered by a soft blockage so that only buffers are placed in it.
+proc place_macro_cluster {names east_x center_y} {
+  global macro_halo macro_channel track_grid
+  set first [[block] findInst [lindex $names 0]]
+  set width [to_um [[$first getMaster] getWidth]]
+  set height [to_um [[$first getMaster] getHeight]]
+  set column_pitch [expr {$width + $macro_channel + $macro_halo}]
+  set row_pitch [expr {$height + $macro_halo}]
+  set x0 [expr {$east_x - 2 * $width - $macro_channel - 2 * $macro_halo}]
+  set y0 [expr {$center_y - ($height + $row_pitch) / 2.0}]
+  set x0 [expr {floor($x0 / $track_grid) * $track_grid}]
+  set y0 [expr {floor($y0 / $track_grid) * $track_grid}]
+
+  foreach name $names index {0 1 2 3} {
+    set x [expr {$x0 + ($index % 2) * $column_pitch}]
+    set y [expr {$y0 + ($index / 2) * $row_pitch}]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    create_blockage -soft -region [list \
+      [expr {$x - $macro_channel}] [expr {$y - $macro_halo}] \
+      $x [expr {$y + $height + $macro_halo}]]
+  }
+}
+
+proc insert_taps {} {
+  global macro_halo tap_cell tap_distance row_min_width
+  require_approved $tap_cell
+  tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+}
+
+# Bits of one port, lowest first
+proc port_bits {port} {
+  set bits {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $port || [string match "$port\\\[*\\\]" $name]} { lappend bits $name }
+  }
+  return [lsort -dictionary $bits]
+}
+
+proc all_port_names {} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+    lappend names [$bterm getName]
+  }
+  return [lsort -dictionary $names]
+}
+
+proc bit_index {name} {
+  if {[regexp {\[(\d+)\]$} $name -> index]} { return $index }
+  return 0
+}

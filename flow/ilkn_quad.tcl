@@ -1,0 +1,81 @@
+# -----------------------------------------------------------------------------
+# ilkn_quad.tcl : layout settings of the lane quad
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef]
+set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib]
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set core_utilization  0.52
+set aspect_ratio      1.0
+set core_margin       0.540
+set deskew_macro      fakeregfile_64x64
+set macro_halo        2.0
+set macro_channel     6.0
+set row_min_width     2.0
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_hor     M4
+set pin_layer_ver     M5
+set clock_port        core_clk
+
+# Per-lane ports, in their order within each lane group from the south
+set lane_ports_west   {ln_rx_data ln_rx_valid ln_rx_slip ln_tx_data ln_tx_valid}
+set lane_ports_east   {tq_tx_word tq_tx_ctrl tq_tx_load tq_rx_word tq_rx_ctrl
+                       tq_rx_wr tq_rx_wr_first tq_rx_locked scan_in scan_out}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_strap          {-width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.700}
+set m6_strap          {-width 0.288 -spacing 0.096 -pitch 10.80 -offset 2.700}
+set macro_m5_strap    {-width 0.120 -spacing 0.072 -pitch  2.16 -offset 1.080}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set signal_layers     {M1 M6}
+set supply_pin_layer  M6
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_enable       scan_en
+set scan_in_bus       scan_in
+set scan_out_bus      scan_out
+
+# One chain per lane band, counted from the south
+set scan_chains {
+  {clock core_clk band 0 of 4 bit 0}
+  {clock core_clk band 1 of 4 bit 1}
+  {clock core_clk band 2 of 4 bit 2}
+  {clock core_clk band 3 of 4 bit 3}
+}
+set sync_first_stages {}
+set scan_row_height     1.08
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density     0.60
+set port_buffer       BUFx2_ASAP7_75t_R
+set facing_distance   5.0
+set report_paths      10

@@ -1,0 +1,87 @@
+# -----------------------------------------------------------------------------
+# ilkn_top.tcl : layout settings of the top level
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+# The quad's views are estimates from its placed database until it is routed
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+                     build/ilkn_quad/ilkn_quad.lef]
+set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+                     build/ilkn_quad/ilkn_quad_slow.lib]
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set core_utilization  0.52
+set core_margin       1.080
+set quad_master       ilkn_quad
+set quad_channel      8.0
+set chan_buf_macro    fakeregfile_128x64
+set macro_halo        2.0
+set macro_channel     6.0
+set logic_band        8.0
+set row_min_width     2.0
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_hor     M4
+set pin_layer_ver     M5
+set clock_port        core_clk
+set north_ports       {ahb_* hclk}
+set south_ports       {scan_* test_mode core_rst_n hresetn}
+set user_ports        {us_*}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_strap          {-width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.700}
+set m8_strap          {-width 1.600 -spacing 1.000 -pitch 21.60 -offset 5.400}
+set m9_strap          {-width 1.600 -spacing 1.000 -pitch 21.60 -offset 5.400}
+set macro_m5_strap    {-width 0.120 -spacing 0.072 -pitch  2.16 -offset 1.080}
+set upper_cut_pitch   0.114
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set signal_layers     {M1 M7}
+set supply_pin_layer  M9
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_enable       scan_en
+set scan_in_bus       scan_in
+set scan_out_bus      scan_out
+
+# Bits 15:0 pass straight to the quads; the top's own chains follow
+set scan_chains {
+  {clock core_clk band 0 of 4 bit 16}
+  {clock core_clk band 1 of 4 bit 17}
+  {clock core_clk band 2 of 4 bit 18}
+  {clock core_clk band 3 of 4 bit 19}
+  {clock hclk     band 0 of 1 bit 20}
+}
+set sync_first_stages {*sync*.meta*}
+set scan_row_height   1.08
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density     0.60
+set port_buffer       BUFx2_ASAP7_75t_R
+set facing_distance   5.0
+set report_paths      10

@@ -1,0 +1,214 @@
+# -----------------------------------------------------------------------------
+# place.tcl : global placement, scan stitching, repair and legalization
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+load_stage $results/2_scan.odb
+file mkdir $results/reports
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Clock port behind a clock pin, through buffers and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+      if {$next eq "NULL" || [[$input getMTerm] getName] eq "CLK"} { set next [$input getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Net on a port or an output pin, made if the netlist left it open
+proc net_of {term name} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $term connect $net
+  }
+  return $net
+}
+
+# Cells left driving nothing once a port is moved to its chain: the tie cell
+# and buffer that held scan_out at 0. Flops and blocks are never removed.
+proc remove_dead_drivers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} { return }
+  }
+  if {[llength [$net getBTerms]]} { return }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] { remove_dead_drivers $input }
+}
+
+# Flops of one clock, split into equal bands from the south, each stitched in
+# rows that run east and west in turn
+proc stitch_chain {flops spec} {
+  global scan_in_bus scan_out_bus sync_first_stages scan_row_height
+  set bands [dict get $spec of]
+  set band [dict get $spec band]
+  set bit [dict get $spec bit]
+
+  set by_y [lsort -real -index 2 $flops]
+  set count [llength $by_y]
+  set first [expr {$band * $count / $bands}]
+  set last [expr {($band + 1) * $count / $bands - 1}]
+  set rows [dict create]
+  foreach flop [lrange $by_y $first $last] {
+    dict lappend rows [expr {int([lindex $flop 2] / $scan_row_height)}] $flop
+  }
+  set order {}
+  set eastward 1
+  foreach row [lsort -integer [dict keys $rows]] {
+    set sorted [lsort -real -index 1 [dict get $rows $row]]
+    if {!$eastward} { set sorted [lreverse $sorted] }
+    lappend order {*}$sorted
+    set eastward [expr {!$eastward}]
+  }
+
+  # A chain must not end on the first stage of a synchronizer
+  set tail [lindex $order end 0]
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern [$tail getName]]} {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+      break
+    }
+  }
+
+  set in "$scan_in_bus\[$bit\]"
+  set net [net_of [[block] findBTerm $in] $in]
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $net
+    set net [net_of [$inst findITerm QN] "[$inst getName]_scan_out"]
+  }
+  set out [[block] findBTerm "$scan_out_bus\[$bit\]"]
+  set old [$out getNet]
+  $out disconnect
+  $out connect $net
+  if {$old ne "NULL"} { remove_dead_drivers $old }
+  puts "scan: chain $bit, [dict get $spec clock] band $band, [llength $order] flops"
+}
+
+set flops_by_clock [dict create]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} { continue }
+  lassign [$inst getLocation] x y
+  dict lappend flops_by_clock [clock_source [$inst findITerm CLK]] \
+    [list $inst [to_um $x] [to_um $y]]
+}
+foreach spec $scan_chains {
+  set clock [dict get $spec clock]
+  if {![dict exists $flops_by_clock $clock]} { error "no scan flops on $clock" }
+  stitch_chain [dict get $flops_by_clock $clock] $spec
+}
+dict for {clock flops} $flops_by_clock {
+  if {[lsearch -index 1 -exact $scan_chains $clock] < 0} {
+    error "[llength $flops] scan flops on $clock have no chain"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Repair and legalization
+# -----------------------------------------------------------------------------
+
+# A port that faces a block pin across the die margin (the top's lane ports)
+# gets no buffer, because the block buffers its own pin and no row lies
+# between them: a buffer would be placed far off and the wire run back.
+set block_nets {}
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { continue }
+  set port [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} { continue }
+    set pin [$iterm getBBox]
+    set gap [expr {abs([$pin xCenter] - [$port xCenter]) + abs([$pin yCenter] - [$port yCenter])}]
+    if {[to_um $gap] < $facing_distance} { lappend block_nets [$net getName] }
+  }
+}
+set block_nets [lsort -unique $block_nets]
+if {[llength $block_nets]} { set_dont_touch [get_nets $block_nets] }
+
+require_approved $port_buffer
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+if {[llength $block_nets]} { unset_dont_touch [get_nets $block_nets] }
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 3_place
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+set instances 0
+set slvt 0
+set area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [master_area $master]}]
+  if {[$master getType] ne "CORE"} { continue }
+  incr instances
+  if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set core [[block] getCoreArea]
+set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+
+set report [open $results/reports/3_place.rpt w]
+foreach line [list \
+    [format "setup_wns_ps       %8.1f" [sta::worst_slack -max]] \
+    [format "setup_tns_ps       %8.1f" [sta::total_negative_slack -max]] \
+    [format "hold_wns_ps        %8.1f" [sta::worst_slack -min]] \
+    [format "instances          %8d"   $instances] \
+    [format "slvt_share_pct     %8.1f" [expr {100.0 * $slvt / $instances}]] \
+    [format "area_um2           %8.1f" $area] \
+    [format "core_area_um2      %8.1f" $core_area] \
+    [format "utilization_pct    %8.1f" [expr {100.0 * $area / $core_area}]]] {
+  puts $line
+  puts $report $line
+}
+close $report
+report_checks -path_delay max -group_path_count $report_paths -fields {slew cap fanout} \
+  -digits 1 > $results/reports/3_place_paths.rpt
+report_checks -path_delay max -group_path_count 3 -digits 1
+
+# -----------------------------------------------------------------------------
+# Routability estimate
+# -----------------------------------------------------------------------------
+
+# Global routing runs after the database is saved, so its guides stay out of
+# the placed stage. M1 carries only cell pins and rails.
+set_routing_layers -signal M2-[lindex $signal_layers 1]
+global_route -congestion_report_file $results/reports/3_place_congestion.rpt -allow_congestion -verbose

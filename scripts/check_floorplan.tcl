@@ -1,0 +1,476 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+set level $::env(LEVEL)
+source flow/$level.tcl
+if {[info exists ::env(FLOW_OVERRIDE)]} {
+  eval $::env(FLOW_OVERRIDE)
+}
+read_db build/$level/3_place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set failures 0
+
+proc check {condition message} {
+  global failures
+  if {$condition} {
+    puts "ok    $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# -----------------------------------------------------------------------------
+# Targets of the specification
+# -----------------------------------------------------------------------------
+
+# Utilization counts cells, taps and macros over the core. Placement repair
+# may add up to four points over the floorplan's 52%. The top has no target
+# of its own, since its strip is as wide as the channel-buffer cluster needs.
+set targets [dict create \
+  ilkn_quad {
+    utilization {51 56}  aspect {1.0 1.2}  signal_layers {M1 M6}  supply_pins M6
+    chains {core_clk 4}  macro fakeregfile_64x64
+  } \
+  ilkn_top {
+    utilization {}       aspect {2.6 3.4}  signal_layers {M1 M7}  supply_pins M9
+    chains {core_clk 4 hclk 1}  macro fakeregfile_128x64
+  }]
+set target [dict get $targets $level]
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# -----------------------------------------------------------------------------
+# Outline and utilization
+# -----------------------------------------------------------------------------
+
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+lassign [dict get $target aspect] low high
+check [expr {$aspect >= $low && $aspect <= $high}] \
+  [format "die %.2f x %.2f um, aspect %.2f within %s to %s" $die_width $die_height $aspect $low $high]
+if {$level eq "ilkn_top"} {
+  check [expr {$die_height > $die_width}] "die is taller than wide"
+}
+
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+if {[llength [dict get $target utilization]]} {
+  lassign [dict get $target utilization] low high
+  check [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f%% within %s to %s%%" $utilization $low $high]
+  check [expr {abs($core_utilization - 0.52) < 1e-6}] "floorplan sized at 52% utilization"
+} else {
+  puts [format "      utilization %.1f%%, quads included" $utilization]
+}
+
+# -----------------------------------------------------------------------------
+# Macros and keep-outs
+# -----------------------------------------------------------------------------
+
+set macros {}
+set blocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} { continue }
+  if {[$master getName] eq [dict get $target macro]} {
+    lappend macros $inst
+  } else {
+    lappend blocks $inst
+  }
+}
+check [expr {[llength $macros] == 4}] "four [dict get $target macro] macros"
+check [expr {abs($macro_halo - 2.0) < 1e-6 && abs($macro_channel - 6.0) < 1e-6}] \
+  "settings keep a 2 um halo and a 6 um pin-access channel"
+
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { lappend soft [$blockage getBBox] }
+}
+
+set cells {}
+foreach inst [$block getInsts] {
+  if {[string match CORE* [[$inst getMaster] getType]]} { lappend cells [$inst getBBox] }
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+  return [expr {[um [$box xMin]] < $x2 && [um [$box xMax]] > $x1 &&
+                [um [$box yMin]] < $y2 && [um [$box yMax]] > $y1}]
+}
+
+set xs {}
+set ys {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set x1 [um [$box xMin]]
+  set y1 [um [$box yMin]]
+  set x2 [um [$box xMax]]
+  set y2 [um [$box yMax]]
+  lappend xs $x1
+  lappend ys $y1
+  check [expr {[$inst getOrient] eq "R0"}] "$name in R0, pins facing west"
+  check [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}] "$name on the manufacturing grid"
+  check [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
+               [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] "$name inside the core"
+
+  set intruders 0
+  foreach cell $cells {
+    if {[overlaps $cell [expr {$x1 - 2.0}] [expr {$y1 - 2.0}] [expr {$x2 + 2.0}] [expr {$y2 + 2.0}]]} {
+      incr intruders
+    }
+  }
+  check [expr {$intruders == 0}] "$name: no cell within its 2 um halo ($intruders found)"
+
+  set covered 0
+  foreach area $soft {
+    if {[um [$area xMin]] <= $x1 - 6.0 + 0.01 && [um [$area xMax]] >= $x1 - 0.01 &&
+        [um [$area yMin]] <= $y1 + 0.01 && [um [$area yMax]] >= $y2 - 0.01} {
+      set covered 1
+    }
+  }
+  check $covered "$name: 6 um west channel under a soft blockage"
+}
+
+# Two-by-two cluster: two columns and two rows of macros
+check [expr {[llength [lsort -unique -real $xs]] == 2 && [llength [lsort -unique -real $ys]] == 2}] \
+  "macros form a two-by-two cluster"
+if {$level eq "ilkn_quad"} {
+  check [expr {[tcl::mathfunc::min {*}$xs] >= $die_width / 2.0}] "deskew cluster in the east half"
+} else {
+  set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  check [expr {abs($middle - $die_height / 2.0) < 0.1 * $die_height}] "channel-buffer cluster at mid-height"
+  check [expr {[tcl::mathfunc::max {*}$xs] > $die_width * 0.6}] "channel-buffer cluster at the east side"
+}
+
+# -----------------------------------------------------------------------------
+# Quads at the top
+# -----------------------------------------------------------------------------
+
+if {$level eq "ilkn_top"} {
+  set named {}
+  foreach inst $blocks {
+    if {[[$inst getMaster] getName] eq "ilkn_quad"} { lappend named [list [$inst getName] $inst] }
+  }
+  set stack [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+  check [expr {[llength $stack] == 4}] "four ilkn_quad blocks"
+  set previous ""
+  foreach inst $stack {
+    set box [$inst getBBox]
+    check [expr {[um [expr {[$box xMin] - [$die xMin]}]] <= 2.0}] "[$inst getName] within 2 um of the west die edge"
+    check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] in R0"
+    if {$previous ne ""} {
+      set channel [um [expr {[$box yMin] - [$previous yMax]}]]
+      check [expr {$channel >= 0 && $channel <= 10.0}] \
+        [format "[$inst getName] stacked north of the one before, channel %.2f um" $channel]
+    } else {
+      check [expr {[um [expr {[$box yMin] - [$die yMin]}]] <= 2.0}] "[$inst getName] within 2 um of the south die edge"
+    }
+    set previous $box
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Pin sides
+# -----------------------------------------------------------------------------
+
+proc pin_side {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return none
+}
+
+proc pin_y {bterm} {
+  set box [$bterm getBBox]
+  return [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {$level eq "ilkn_quad"} {
+  set sides {
+    ln_* west  tq_* east  scan_* east  test_mode east  core_clk east
+  }
+} else {
+  set sides {
+    ln_* west  us_* east  ahb_* north  core_clk east  hclk north
+    scan_* south  test_mode south  core_rst_n south  hresetn south
+  }
+}
+
+set misplaced {}
+set bterms {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+  lappend bterms $bterm
+  set name [$bterm getName]
+  set side ""
+  foreach {pattern edge} $sides {
+    if {[string match $pattern $name]} { set side $edge; break }
+  }
+  if {[pin_side $bterm] ne $side} { lappend misplaced "$name ([pin_side $bterm])" }
+}
+check [expr {[llength $misplaced] == 0}] \
+  "[llength $bterms] pins on their edges [lrange $misplaced 0 4]"
+
+# Lane order from the south: every pin of lane l lies below every pin of lane
+# l+1. A lane port carries 1, 64 or 67 bits of each lane.
+set widths [dict create]
+foreach bterm $bterms {
+  regexp {^([^\[]*)} [$bterm getName] -> port
+  dict incr widths $port
+}
+set lanes [dict get $widths ln_tx_valid]
+
+proc lane_of {name} {
+  global widths lanes
+  if {![regexp {^(.*)\[(\d+)\]$} $name -> port index]} { return -1 }
+  set per_lane [expr {[dict get $widths $port] / $lanes}]
+  if {[dict get $widths $port] % $lanes || $per_lane ni {1 64 67}} { return -1 }
+  return [expr {$index / $per_lane}]
+}
+
+foreach edge {west east} {
+  set ranges [dict create]
+  foreach bterm $bterms {
+    set name [$bterm getName]
+    if {[pin_side $bterm] ne $edge} { continue }
+    if {$level eq "ilkn_top" && ![string match ln_* $name]} { continue }
+    set lane [lane_of $name]
+    if {$lane < 0} { continue }
+    set y [pin_y $bterm]
+    if {[dict exists $ranges $lane]} {
+      lassign [dict get $ranges $lane] low high
+      dict set ranges $lane [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
+    } else {
+      dict set ranges $lane [list $y $y]
+    }
+  }
+  if {![dict size $ranges]} { continue }
+  set ordered 1
+  set found [lsort -integer [dict keys $ranges]]
+  foreach lane [lrange $found 1 end] {
+    if {[lindex [dict get $ranges $lane] 0] <= [lindex [dict get $ranges [expr {$lane - 1}]] 1]} {
+      set ordered 0
+    }
+  }
+  check $ordered "$edge lane pins grouped in lane order from the south ([llength $found] lanes)"
+}
+
+if {$level eq "ilkn_top"} {
+  set outside 0
+  set user 0
+  foreach bterm $bterms {
+    set name [$bterm getName]
+    if {[string match us_* $name]} {
+      incr user
+      set y [pin_y $bterm]
+      if {$y < $die_height / 3.0 || $y > 2.0 * $die_height / 3.0} { incr outside }
+    }
+  }
+  check [expr {$outside == 0}] "$user user bus pins in the middle third of the east edge"
+  set clock [pin_y [$block findBTerm core_clk]]
+  check [expr {abs($clock - $die_height / 2.0) < 0.05 * $die_height}] "core_clk at mid-height"
+
+  # Each lane pin beside its own quad
+  set astray 0
+  foreach bterm $bterms {
+    set name [$bterm getName]
+    if {![string match ln_* $name]} { continue }
+    set box [[lindex $stack [expr {[lane_of $name] * 4 / $lanes}]] getBBox]
+    set y [pin_y $bterm]
+    if {$y < [um [$box yMin]] || $y > [um [$box yMax]]} { incr astray }
+  }
+  check [expr {$astray == 0}] "lane pins beside their quads ($astray astray)"
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers and supply pins
+# -----------------------------------------------------------------------------
+
+check [expr {$signal_layers eq [dict get $target signal_layers]}] \
+  "signal layers $signal_layers, target [dict get $target signal_layers]"
+check [expr {$supply_pin_layer eq [dict get $target supply_pins]}] \
+  "supply pins on $supply_pin_layer, target [dict get $target supply_pins]"
+
+set top_signal [[[[ord::get_db] getTech] findLayer [lindex [dict get $target signal_layers] 1]] getRoutingLevel]
+set high_pins 0
+foreach bterm $bterms {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_signal} { incr high_pins }
+    }
+  }
+}
+check [expr {$high_pins == 0}] "no signal pin above [lindex [dict get $target signal_layers] 1]"
+
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set layers {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+    }
+  }
+  set layers [lsort -unique $layers]
+  check [expr {$layers eq [dict get $target supply_pins]}] "$name pins on $layers"
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Source port of a net, through buffers, inverters and clock gates
+proc source_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set net "NULL"
+    foreach input [$driver getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+      if {$net eq "NULL" || [[$input getMTerm] getName] eq "CLK"} { set net [$input getNet] }
+    }
+  }
+  return ""
+}
+
+set scan_flops [dict create]
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SI] ne "NULL"} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[$master isSequential]} {
+    incr plain_flops
+  }
+}
+puts "      [dict size $scan_flops] scan flops, $plain_flops other sequential cells"
+
+set bad_enables 0
+dict for {name unused} $scan_flops {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [source_port $net] ne $scan_enable} { incr bad_enables }
+}
+check [expr {$bad_enables == 0}] "every scan enable driven from $scan_enable ($bad_enables not)"
+
+# Loads of a net, looking through repeaters (one input, one output) that
+# port buffering and repair put in
+proc repeater_output {inst} {
+  set inputs 0
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { incr inputs }
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$inputs == 1 && $output ne ""} { return [$output getNet] }
+  return "NULL"
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [list port $bterm] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set next [repeater_output [$iterm getInst]]
+    if {$next ne "NULL"} {
+      lappend loads {*}[loads_of $next]
+    } else {
+      lappend loads [list pin $iterm]
+    }
+  }
+  return $loads
+}
+
+# Trace each chain from its scan_in port along SI and QN to its scan_out port
+set chains_by_clock [dict create]
+for {set bit 0} {$bit < [dict get $widths $scan_in_bus]} {incr bit} {
+  set in [$block findBTerm "$scan_in_bus\[$bit\]"]
+  set out [$block findBTerm "$scan_out_bus\[$bit\]"]
+  set net [$in getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set broken ""
+  set ends 0
+  set quad_bits 0
+  while {$net ne "NULL"} {
+    set next ""
+    foreach load [loads_of $net] {
+      lassign $load kind what
+      if {$kind eq "port"} {
+        if {$what eq $out} { set ends 1 }
+        continue
+      }
+      if {[[$what getMTerm] getName] eq "SI"} { set next [$what getInst] }
+      if {[[[$what getInst] getMaster] getName] eq "ilkn_quad"} { incr quad_bits }
+    }
+    if {$next eq "" || $ends} { break }
+    set name [$next getName]
+    if {[dict get $scan_flops $name]} { set broken "loop at $name"; break }
+    dict set scan_flops $name 1
+    lappend clocks [source_port [[$next findITerm CLK] getNet]]
+    set last $name
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$length == 0} {
+    # A scan bit that goes straight to a quad is traced inside the quad
+    check [expr {$quad_bits == 1}] "scan bit $bit passes to a quad"
+    continue
+  }
+  set clocks [lsort -unique $clocks]
+  check [expr {$broken eq "" && $ends}] "chain $bit: $length flops from $scan_in_bus\[$bit\] to $scan_out_bus\[$bit\] $broken"
+  check [expr {[llength $clocks] == 1}] "chain $bit in one clock domain ($clocks)"
+  set bad_end 0
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern $last]} { set bad_end 1 }
+  }
+  check [expr {!$bad_end}] "chain $bit does not end on a synchronizer's first stage"
+  dict incr chains_by_clock [lindex $clocks 0]
+}
+
+set unchained 0
+dict for {name seen} $scan_flops {
+  if {!$seen} { incr unchained }
+}
+check [expr {$unchained == 0}] "every scan flop in a chain ($unchained left out)"
+dict for {clock count} [dict get $target chains] {
+  set found [expr {[dict exists $chains_by_clock $clock] ? [dict get $chains_by_clock $clock] : 0}]
+  check [expr {$found == $count}] "$count chains on $clock (found $found)"
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "check_floorplan: $level FAILED, $failures checks"
+  exit 1
+}
+puts "check_floorplan: $level passed"

@@ -1,0 +1,25 @@
+# -----------------------------------------------------------------------------
+# picture.tcl : layout picture of one stage from its DEF
+# -----------------------------------------------------------------------------
+
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+if {$level eq "ilkn_top"} {
+  read_lef build/ilkn_quad/ilkn_quad.lef
+}
+read_def build/$level/$stage.def
+
+# Supply nets would hide the cells, so they are left out
+save_image -width 1200 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  [file normalize build/$level/$stage.png]
