@@ -1,0 +1,99 @@
+# -----------------------------------------------------------------------------
+# layout.mk : layout stages run in laypnr, from floorplan to placement
+# -----------------------------------------------------------------------------
+
+LAYOUT          ?= laypnr
+LAYOUT_THREADS  ?= 4
+PLACE_THREADS   ?= 8
+PICTURE         ?= openroad
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+# $(1) level, $(2) stage, $(3) script, $(4) threads, $(5) corner of a view
+define run_stage
+	@mkdir -p build/$(1)/logs
+	@echo "layout: $(1) $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) CORNER=$(or $(5),slow) \
+	$(LAYOUT) -threads $(4) -no_splash -exit -log build/$(1)/logs/$(2).log $(3) \
+	  > /dev/null 2>&1 || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }; \
+	echo "layout: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# $(1) level, $(2) floorplan script
+define layout_level
+$(1)_inputs := build/$(1)/synth/$(1).v constraints/$(1).func.sdc \
+               build/cells/approved.txt build/cells/dont_use.txt \
+               flow/common.tcl flow/$(1).tcl
+
+build/$(1)/1_floorplan.odb: $$($(1)_inputs) $(2)
+	$$(call run_stage,$(1),1_floorplan,$(2),$(LAYOUT_THREADS))
+
+build/$(1)/2_scan.odb: build/$(1)/1_floorplan.odb flow/scan.tcl
+	$$(call run_stage,$(1),2_scan,flow/scan.tcl,$(LAYOUT_THREADS))
+
+build/$(1)/3_place.odb: build/$(1)/2_scan.odb flow/place.tcl
+	$$(call run_stage,$(1),3_place,flow/place.tcl,$(PLACE_THREADS))
+endef
+
+$(eval $(call layout_level,ilkn_quad,flow/floorplan_quad.tcl))
+$(eval $(call layout_level,ilkn_top,flow/floorplan_top.tcl))
+
+# The top reads the quad as a block through views of its placed database,
+# each corner's written in a session of its own
+QUAD_VIEWS := $(foreach corner,slow typical fast,build/ilkn_quad/ilkn_quad_$(corner).lib)
+
+build/ilkn_quad/ilkn_quad.lef $(QUAD_VIEWS) &: build/ilkn_quad/3_place.odb flow/abstract.tcl
+	$(call run_stage,ilkn_quad,4_abstract_slow,flow/abstract.tcl,$(LAYOUT_THREADS),slow)
+	$(call run_stage,ilkn_quad,4_abstract_typical,flow/abstract.tcl,$(LAYOUT_THREADS),typical)
+	$(call run_stage,ilkn_quad,4_abstract_fast,flow/abstract.tcl,$(LAYOUT_THREADS),fast)
+
+build/ilkn_top/1_floorplan.odb: build/ilkn_quad/ilkn_quad.lef $(QUAD_VIEWS)
+
+.PHONY: floorplan-quad scan-quad place-quad abstract-quad
+floorplan-quad: build/ilkn_quad/1_floorplan.odb
+scan-quad: build/ilkn_quad/2_scan.odb
+place-quad: build/ilkn_quad/3_place.odb
+abstract-quad: build/ilkn_quad/ilkn_quad.lef
+
+.PHONY: floorplan-top scan-top place-top
+floorplan-top: build/ilkn_top/1_floorplan.odb
+scan-top: build/ilkn_top/2_scan.odb
+place-top: build/ilkn_top/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-bad
+check-floorplan: check-floorplan-quad check-floorplan-top
+
+check-floorplan-quad: build/ilkn_quad/3_place.odb
+	LEVEL=ilkn_quad $(LAYOUT) -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: build/ilkn_top/3_place.odb
+	LEVEL=ilkn_top $(LAYOUT) -no_splash -exit scripts/check_floorplan.tcl
+
+# Passes only when the check rejects a quad whose settings route signals on M7
+check-floorplan-bad: build/ilkn_quad/3_place.odb
+	@LEVEL=ilkn_quad FLOW_OVERRIDE='set signal_layers {M1 M7}' \
+	  $(LAYOUT) -no_splash -exit scripts/check_floorplan.tcl > build/ilkn_quad/logs/check_bad.log 2>&1; \
+	status=$$?; grep '^FAIL' build/ilkn_quad/logs/check_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  signal layers M1 M7' build/ilkn_quad/logs/check_bad.log; then \
+	  echo "check-floorplan-bad: the check failed as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not reject the bad settings"; exit 1; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+.PHONY: picture-quad picture-top
+picture-quad: build/ilkn_quad/3_place.odb
+	LEVEL=ilkn_quad STAGE=3_place QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit scripts/picture.tcl
+
+picture-top: build/ilkn_top/3_place.odb
+	LEVEL=ilkn_top STAGE=3_place QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit scripts/picture.tcl
