@@ -21,8 +21,8 @@ No.  Failing case                                    Severity  Fix              
 1    A one-beat packet on an idle link reaches the   serious   tx_ingress admits a beat only in a cycle from   run=latency, every cadence
      holding registers just after the last payload             which its first word reaches a payload slot     phase and every position to a
      row of a metaframe. The four framing slots                within the bound, counting the burst control    metaframe boundary, 16 lanes
-     push the gearbox sample to edge 30 to 34,                 word. us_tx_ready closes for about 25 cycles    and run=latency_one_lane
-     against the bound of 13.                                  in 10,977 at MFL 2048.
+     push the gearbox sample to edge 30 to 34,                 word. us_tx_ready closes for 19 or 20 cycles    and run=latency_one_lane
+     against the bound of 13.                                  in 10,977 at MFL 2048 and 16 lanes.
 2    Lanes A and B tie at lock, A is taken as the    serious   The reference lane is the latest over a full    run=phase_skew, lane phases
      latest, and B writes one edge later on some               cadence period, and the read comes two edges    one cycle apart and sub-word
      rows. A read one edge after A's write meets               after its write.                                skews, every word checked
@@ -98,8 +98,9 @@ No.  Failing case                                    Severity  Fix              
      reset, and a new access could take the old                access. It completes within 20 hclk cycles.     first hclk cycle after the
      acknowledge.                                                                                              release
 17   MF_LEN is written under traffic. The            minor     None. A change of MF_LEN is not hitless. The    run=errors, MF_LEN written
-     transmitter and the receive lanes change at               receiver counts metaframe errors and aligns     under traffic: realignment
-     different boundaries, and the receiver loses              again.                                          and traffic afterwards
+     transmitter changes the metaframe in                      receiver counts metaframe errors and aligns     under traffic: realignment
+     progress, the receive lanes change at their               again.                                          and traffic afterwards
+     next word 0, and the receiver loses
      metaframe lock.
 18   A lane that was not locked during the           serious   Enabling such a lane, or its loss of lock       run=errors, lane held out of
      reference search is enabled later. Its words              while enabled, clears alignment and starts a    lock during alignment and

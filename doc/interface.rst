@@ -66,9 +66,20 @@ ln_rx_slip    out  16          0            one-cycle pulse: shift that gearbox'
 ============  ===  ==========  ===========  ==================================================
 
 The gearbox samples ln_tx_data at the edge that ends a cycle with
-ln_tx_valid high. ln_tx_valid starts within one cadence period after the
-release of core_rst_n, with word 0 (synchronization) of a metaframe on every
-lane. Two ln_rx_slip pulses of one lane are at least 5 words apart.
+ln_tx_valid high. ln_tx_data holds its last word while ln_tx_valid is low.
+Edge 0 is the first core_clk edge that samples core_rst_n high (test_mode
+0). The gearbox then samples the k-th word after reset (k = 1, 2, and so on)
+at edge floor(134k/25) + 15, the first one at edge 20. The first word is
+word 0 (synchronization) of a metaframe on every lane. While MF_LEN keeps
+its value, word w of metaframe m is the word k = m x MFL + w + 1.
+
+ln_rx_slip rises at the edge after the one that samples the word with the
+invalid header and stays high for one cycle. Two ln_rx_slip pulses of one
+lane are at least 5 words apart.
+
+ln_tx_valid and ln_rx_slip come from the quads, which register the core
+reset once more. They are low from the second core_clk edge after
+core_rst_n asserts.
 
 2.3 Transmit User Bus
 ---------------------
@@ -96,8 +107,36 @@ both high. A beat that is not taken may be changed or withdrawn in the next
 cycle, because ready is given per channel. The beats of one packet use one
 channel and come in order, and beats of different channels may interleave.
 Every beat other than the last of a packet carries 32 bytes. us_tx_bytes and
-us_tx_err are used only with us_tx_eop. us_fc_xoff is a level, sampled when a
-control word is formed.
+us_tx_err are used only with us_tx_eop. us_fc_xoff is a level, sampled for
+each control word at the edge given in the ilkn Specification, section 5.8.
+
+us_tx_ready is driven by a register and is low while the core is in reset.
+us_tx_ready[c] is high in the cycle that ends with edge E exactly when both
+of these conditions hold:
+
+* Room. B + I + R + 1 <= 16, where B is the number of channel c beats held
+  in chan_buf in the cycle that ends with edge E-1, I is 1 if a beat of
+  channel c was taken at edge E-2, and R is us_tx_ready[c] in the cycle that
+  ends with edge E-1. A beat that takes the bypass is never held in chan_buf.
+* Window. A beat taken at edge E can place its first data word in a payload
+  slot that the gearbox samples by edge E+12. The condition is given in the
+  table below, where G is the edge at which the gearbox samples a payload
+  word (word 3 to MFL-2 of a metaframe) and N is the number of lanes in the
+  TX_MASK that stripes that word's row. The second row applies to N = 5, 9
+  and 13.
+
+==============  =================================================================
+N               Condition
+==============  =================================================================
+1               two payload words with E+6 <= G <= E+12
+N mod 4 = 1     at least one payload word with E+7 <= G <= E+12
+any other       at least one payload word with E+6 <= G <= E+12
+==============  =================================================================
+
+The window depends only on the slot schedule, so it closes us_tx_ready on
+all channels together. The first data word of a beat taken without
+contention is sampled by the gearbox by edge E+12 (ilkn Specification,
+section 3.4).
 
 2.4 Receive User Bus
 --------------------
@@ -211,21 +250,45 @@ register take the word at X+1, and ln_tx_valid is high with the word during
 the cycle after X+1, so the gearbox samples it at X+2. The holding register
 must be loaded (tq_tx_load sampled high) at X-1 or earlier. A load at X
 itself takes effect for the next slot, and the slot at X uses the old
-content. tq_tx_slot is high in exactly the cycles that make ln_tx_valid
-follow the 25-in-134 cadence. tq_tx_mask_next must be stable from the last
-payload slot of a metaframe to its diagnostic slot.
+content. A holding register that is not loaded again keeps its word, which
+is then sent again in the next payload slot. tq_tx_slot is high in exactly
+the cycles that make ln_tx_valid follow the 25-in-134 cadence.
+
+Let X be the slot edge of word MFL-2. Each lane builds its diagnostic word
+from tq_tx_mask_next and tq_link_up as sampled at edge X+1 and from its own
+metaframe lock as it stands before edge X+2. tx_cadence holds
+tq_tx_mask_next constant from edge X-1 until it issues the next word 0
+(ilkn Specification, section 6.1).
 
 3.3 Deskew Handshake Timing
 ---------------------------
 
-tq_rx_wr[l] is high during the cycle that ends with the edge at which lane l
-writes its deskew memory. When tq_rx_rd_en is sampled high at edge E, every
-lane of the quad reads tq_rx_rd_addr at E. The read data are registered at
-the quad's east edge at E+1 and stand on tq_rx_word and tq_rx_ctrl during
-the cycle after E+1 only. tq_rx_mask_valid pulses for the first diagnostic
-word of a metaframe in this quad that passes CRC32 with a mask other than 0.
-tq_cnt_data shows the counter selected by tq_cnt_addr one cycle after the
-address is sampled.
+Receive edges are counted from edge 0, at which the quad samples a word at
+ln_rx_data. A payload word is written into the lane's deskew memory at edge
+2, so tq_rx_wr[l] is high in the cycle that ends with edge 2, and
+tq_rx_wr_first[l] is high with it when the write is at address 0.
+tq_rx_locked[l] changes at edge 2 of the word that completes or ends
+metaframe lock.
+
+When tq_rx_rd_en is sampled high at edge E, every lane of the quad reads
+tq_rx_rd_addr at E. The read data are registered at the quad's east edge at
+E+1 and stand on tq_rx_word and tq_rx_ctrl during the cycle after E+1 only.
+
+The CRC32 check of a diagnostic word ends at edge 4. The quad reports one
+mask per metaframe: tq_rx_mask takes the mask of the first diagnostic word
+that passes CRC32 on a metaframe-locked lane of the quad, and
+tq_rx_mask_valid is high for one cycle, both from edge 5 of that word. If
+several lanes pass in the same cycle, the lowest-numbered lane's mask is
+taken. The report is armed after reset and again by the next tq_rx_wr_first
+of any lane of the quad. The quad passes every mask value, zero included.
+
+When tq_cnt_addr is sampled at edge E, tq_cnt_data holds the selected
+counter during the cycle after edge E+1, with the value the counter had
+between edges E and E+1. A counter field of 5 to 7, or a lane field of L or
+more, reads 0. When tq_cnt_clear is sampled high at edge E, every counter of
+the quad is 0 from edge E+1. An event that would count at edge E+1 is lost,
+and counting resumes at edge E+2. The edge at which each event counts is
+given in the ilkn Specification, section 4.6.
 
 4 Registers
 ===========
@@ -267,7 +330,10 @@ halfword writes are ignored and complete OKAY.
 ----------------------
 
 LANE_MASK takes effect as given in the ilkn Specification, section 6.
-STATUS bit 1 is high while LANE_MASK differs from TX_MASK. STATUS bit 0 is
+STATUS bit 1 is high while LANE_MASK, or the mask announced in the last
+diagnostic words, differs from TX_MASK (ilkn Specification, section 6.1).
+TX_MASK changes at the edge that issues word 0 of the metaframe it stripes.
+STATUS bit 0 is
 high while the receiver is aligned. FAR_XON follows the ilkn Specification,
 section 5.8. CRC24_ERRORS counts only control words of the stream
 (enabled lanes) while the link is aligned. A counter stops at 0xFFFFFFFF.
@@ -293,13 +359,14 @@ Case                                   Outcome
 =====================================  ========================================================================
 Mask write while a switch is pending   The pending switch applies as announced at the next metaframe. The new
                                        value is announced in that metaframe and applies one metaframe later.
-Two mask writes in one metaframe       The last write before the metaframe's last payload slot is announced.
-                                       The earlier value never appears on the link.
+Two mask writes in one metaframe       The last write that the core performs by edge X-2 is announced, X being
+                                       the quads' slot edge of the last payload word (ilkn Specification,
+                                       section 6.1). The earlier value never appears on the link.
 Mask write of zero                     Ignored. LANE_MASK keeps its value, STATUS bit 2 is set, and the access
                                        completes OKAY.
-Mask write in the cycle of the         A write that the core performs at or before the edge that issues the
-announcement                           last payload slot is announced in this metaframe, a later one in the
-                                       next. The order is fixed by that edge.
+Mask write in the cycle of the         A write that the core performs at edge X-2 or earlier is announced in
+announcement                           this metaframe, and a write at edge X-1 or later in the next one. The
+                                       order is fixed by edge X-1, at which the announced mask is loaded.
 Beat on a channel whose ready falls    us_tx_ready is a registered output. The beat is taken exactly when
 in the same cycle                      us_tx_ready[us_tx_chan] is high in the cycle it is presented. A beat
                                        presented in a cycle with ready low is not taken and may be offered
@@ -326,14 +393,21 @@ increments                             not counted, and later events are.
 Counter read while it increments       The read returns the value before or after the increment (order free).
 STATUS bit 2 write 1 and a new zero    Not possible: accesses are serialized, so each is applied in order.
 mask write
-MF_LEN written under traffic           Not hitless. The transmitter uses the new length from its next
-                                       metaframe boundary, the receive lanes from their own next boundary.
+MF_LEN written under traffic           Not hitless. The transmitter applies the new length to the metaframe in
+                                       progress (ilkn Specification, section 5.3), the receive lanes from
+                                       their next word 0.
                                        The receiver may lose metaframe lock for one boundary, count metaframe
                                        errors, clear STATUS bit 0 and align again. Words sent in between can
                                        be lost, and the packets they belong to end with us_rx_err or are
                                        lost. Both ends of a link must use the same length.
-CAL_LEN written under traffic          Applies from the next control word whose first entry is entry 0. The
-                                       calendar position continues.
-us_fc_xoff change while a control      The control word formed at edge 2 of the framer carries the value
-word is formed                         sampled at that edge. The order against the change is free.
+CAL_LEN written under traffic          Applies from the next control word that the framer forms. The calendar
+                                       count continues modulo the new length (ilkn Specification,
+                                       section 5.8).
+us_fc_xoff change while a control      A control word carries the value sampled at framer stage A, one edge
+word is formed                         before stage B forms it (edge 1 for the burst control word of a
+                                       bypassing beat). The order against the change is free.
+Far end turns a channel off during     The burst continues to its end (EOP or 8 beats), from chan_buf or
+its burst                              through the bypass. FAR_XON is checked only when a burst starts.
+FAR_XON change and a burst start in    The scheduler sees FAR_XON one cycle late. A burst decided in the first
+the same cycle                         cycle after a change of FAR_XON follows the old value.
 =====================================  ========================================================================

@@ -99,9 +99,16 @@ While core_rst_n is asserted:
   in flight when core_rst_n asserts completes with ERROR as well, and a
   write in it may or may not have been performed before the reset.
 
+The quads register the synchronized reset once more (tq_rst_n), so their
+outputs (ln_tx_valid, ln_rx_slip and the tq_rx_* ports) may still be active
+in the two cycles after the assertion and leave reset one cycle after the
+top logic.
+
 After core_rst_n is released the transmitter starts a new metaframe on all
 lanes with the reset seeds, and the receiver searches for word lock, then
-metaframe lock, then alignment (section 4.3), as after power-up.
+metaframe lock, then alignment (section 4.3), as after power-up. The first
+word on the lanes is a synchronization word. Its edges are given in the ilkn
+Interface Specification, section 2.2.
 
 While hresetn is asserted:
 
@@ -164,27 +171,40 @@ chan_buf holds 16 beats per channel, which is two bursts of 256 bytes. A
 beat's sideband (SOP, EOP, byte count, error) is held in flip-flops beside
 the memories. us_tx_ready[c] is high while channel c has room for one more
 beat, the core is out of reset and the admission rule of section 3.4 allows
-it.
+it. The exact rule is given in the ilkn Interface Specification, section
+2.3.
 
-tx_sched serves the channels in round robin. A channel is eligible when it
-holds a beat and the far end's calendar leaves it on (FAR_XON bit set). A
-burst is up to 8 beats (256 bytes) and ends early at EOP. The scheduler
-serves one channel until its burst ends. An idle control word is placed in
-the stream while the served channel's next beat has not yet arrived.
+tx_sched serves the channels in round robin, starting from the channel after
+the one whose burst started last. A channel is eligible when it holds a beat
+in chan_buf and the far end's calendar leaves it on. The scheduler sees
+FAR_XON through its own register, one cycle late, and checks it only when a
+burst starts. A burst is up to 8 beats (256 bytes) and ends early at EOP.
+Once started, a burst continues until it ends, from chan_buf or through the
+bypass, even if the far end turns its channel off in the meantime. While the
+served channel's next beat has not yet arrived, no other channel is served
+and the framer fills the row positions with idle control words. A packet
+longer than 8 beats is sent as several bursts, and bursts of other channels
+may come in between.
 
 3.3 Bypass
 ----------
 
-A beat bypasses chan_buf and goes from tx_ingress straight into framer stage
-A when all of the following hold in the cycle it is sampled:
+A beat bypasses chan_buf and goes from the tx_ingress register straight into
+framer stage A when all of the following hold in the cycle after the edge
+that samples it:
 
-* its channel's queue in chan_buf is empty;
-* the far end's calendar leaves its channel on;
-* the scheduler is idle, or it is serving that same channel.
+* its channel has no beat in chan_buf;
+* no beat read from chan_buf in the two previous cycles is still on its way
+  to the framer;
+* the framer's word queue (12 words) has room for four more words;
+* either a burst of the beat's own channel is open, or no burst is open, no
+  channel is eligible and the far end's calendar leaves the beat's channel
+  on.
 
-Otherwise the beat is written into chan_buf and reaches the framer two edges
-later than a bypassing beat. Each beat of a multi-beat packet that arrives
-no faster than the lanes drain it takes the bypass.
+Otherwise the beat is written into chan_buf. It then reaches framer stage A
+three edges later than a bypassing beat (buffer write, buffer read and read
+register). Each beat of a multi-beat packet that arrives no faster than the
+lanes drain it takes the bypass.
 
 3.4 Pipeline and Admission
 --------------------------
@@ -212,14 +232,27 @@ reloaded from edge X on. The bound is 13 edges, so X may not exceed 11.
 The design keeps one spare edge and limits X to 10.
 
 tx_ingress admits a beat only if its first data word can reach a payload
-slot with X <= 10. The row position is counted with the burst control word
-that precedes the first data word, because with few enabled lanes that
-control word can push the data word into the next row. Slots that carry
-framing words (diagnostic, synchronization, scrambler state, skip) are not
-payload slots. When the rule fails, us_tx_ready is low on all channels for
-that cycle. At MFL 2048 this closes us_tx_ready for about 25 cycles in
-10,977, at the four framing slots of each metaframe boundary, and costs no
-throughput because the lanes carry no payload in those slots.
+slot with X <= 10. Slots that carry framing words (diagnostic,
+synchronization, scrambler state, skip) are not payload slots. The rule
+counts the burst control word that precedes the first data word. Framer
+stage A takes a row in groups of up to four positions, the last one at edge
+X-3. A beat sampled at edge 0 enters the first group taken at edge 1 or
+later, and its control word and first data word share that group unless the
+group has a single position. With one enabled lane every group has a single
+position, so the data word always takes the next payload slot. With 5, 9 or
+13 enabled lanes
+(N > 1 and N mod 4 = 1) the last group of each row has a single position,
+and the data word may move to the next row.
+
+The rule is evaluated from the slot schedule two edges ahead, and when it
+fails us_tx_ready is low on all channels. Its exact form is given in the
+ilkn Interface Specification, section 2.3. With 16 lanes at MFL 2048 it
+closes us_tx_ready for 19 or 20 consecutive cycles in each metaframe of
+about 10,977 cycles, around the four framing slots (20 or 21 with 5, 9 or 13
+lanes). With one enabled lane it closes us_tx_ready in about 7,630 cycles of
+each metaframe, because two payload slots must fall within seven edges. No
+throughput is lost, because the lanes carry no payload in the framing slots
+and a single lane takes only one word in 5.36 cycles.
 
 4 Receive Path
 ==============
@@ -270,9 +303,11 @@ The largest receive latency is therefore 12 edges, against a bound of 15.
 4.3 Deskew Write and Alignment
 ------------------------------
 
-Each lane writes its payload words into its own deskew memory at successive
-addresses modulo 64, starting at address 0 with the first payload word of
-each metaframe. Framing words are not written. The lane's tq_rx_wr bit is
+Each metaframe-locked lane writes its payload words, data and control
+alike, into its own deskew memory at successive addresses modulo 64,
+starting at address 0 with the first payload word of each metaframe.
+Framing words are not written, and a lane that is not metaframe-locked
+writes nothing. The lane's tq_rx_wr bit is
 high in the cycle that ends with the write edge, and tq_rx_wr_first marks
 the write at address 0.
 
@@ -361,24 +396,46 @@ us_rx_* outputs are 0 outside data words and markers.
 A lane is word-locked after 64 consecutive words with a valid sync header
 (01 or 10). While it is not locked, an invalid header pulses ln_rx_slip for
 one cycle and restarts the count, and the lane ignores the next 4 words
-while the gearbox settles. Word lock is lost after 16 invalid headers within
-64 words. After word lock, the lane is metaframe-locked after 4
-synchronization words at MFL spacing. Metaframe lock is lost after 4
-consecutive missing synchronization words.
+while the gearbox settles. Once locked, the lane counts invalid headers in
+blocks of 64 words, the first block starting with the word after the one
+that completed the lock. The 16th invalid header within one block ends word
+lock at once, and the count restarts at 0 with each block. After a loss the
+search starts again with the next word, and the word that caused the loss
+does not pulse ln_rx_slip.
+
+Metaframe lock needs word lock. The first synchronization word found after
+word lock sets the metaframe position (word 0). The lane is metaframe-locked
+when three more synchronization words follow, each exactly MFL words after
+the previous one. A word that is not a synchronization word where one is
+expected restarts the search. A synchronization word is a control word
+(header 10) equal to 64'h78F6_78F6_78F6_78F6. While locked, a missing
+synchronization word does not move the metaframe position, and the fourth
+consecutive missing one ends metaframe lock. A loss of word lock ends
+metaframe lock at once. The receive lane takes MF_LEN at each word 0, so a
+new value applies from its next metaframe.
 
 Each lane has five saturating 32-bit counters, listed in the table below.
+Every count is made only in the lock state given. The edge is the edge at
+which the counter changes, counted from edge 0 of the word as in
+section 4.2.
 
-=====  ==================================================================
-Index  Counts
-=====  ==================================================================
-0      diagnostic words that fail CRC32
-1      words with an invalid sync header
-2      losses of word lock
-3      scrambler state words that differ from the lane's own state, once
-       metaframe-locked
-4      metaframe errors: a missing synchronization word or a framing word
-       out of place
-=====  ==================================================================
+=====  ==========================================================  ===========  ====
+Index  Counts                                                      Lock state   Edge
+=====  ==========================================================  ===========  ====
+0      diagnostic words that fail CRC32                            metaframe    5
+1      words with an invalid sync header (00 or 11)                word         2
+2      losses of word lock                                         word         2
+3      scrambler state words (header 10, bits 63:58 = 001010, in   metaframe    3
+       word 1) that differ from the lane's own state
+4      metaframe errors, one for each word that is not the word    metaframe    3
+       expected in its slot: a missing or wrong synchronization
+       word, a word 1, 2 or MFL-1 without header 10 and the type
+       bits 63:58 of its framing word, or a control word with bit
+       63 = 0 in a payload slot
+=====  ==========================================================  ===========  ====
+
+A counter that reaches 0xFFFFFFFF stays there. Each of the four missing
+synchronization words that end metaframe lock counts as a metaframe error.
 
 5 Lane Protocol
 ===============
@@ -420,10 +477,16 @@ MFL-1         diagnostic        4      yes
 
 The code is the 3-bit kind of tq_tx_kind (KIND_PAYLOAD 0, KIND_SYNC 1,
 KIND_SCRAM 2, KIND_SKIP 3, KIND_DIAG 4). All framing words carry sync
-header 10. A new MF_LEN value applies from the next metaframe boundary of
-the transmitter. A metaframe holds MFL - 4 payload words, which is at least
-124 and so more than the deskew depth of 64 (section 6.4 gives why this
+header 10. A metaframe holds MFL - 4 payload words, which is at least 124
+and so more than the deskew depth of 64 (section 6.4 gives why this
 matters).
+
+The transmitter compares its word count with MF_LEN for every slot it
+schedules, 12 edges before the slot. A new MF_LEN therefore also sets the
+length of the metaframe in progress. Its diagnostic word comes at word MFL-1
+of the new length, or in the next slot scheduled if that word has already
+passed. The receive lanes take the new value at their next word 0
+(section 4.6).
 
 The framing words have the formats below (bits 63:0, before scrambling).
 
@@ -442,7 +505,8 @@ In the diagnostic word, the mask is the lane mask that applies from the next
 metaframe (57:42 at 16 lanes, 57:38 at 20). Lane status is set when this
 lane's own receiver is metaframe-locked. Link status is tq_link_up, which is
 STATUS bit 0 of the near end. All lanes send the same mask, enabled or
-not.
+not. The mask and both status bits are taken just after the lane sends word
+MFL-2, as given in the ilkn Interface Specification, section 3.2.
 
 5.4 Scrambler
 -------------
@@ -456,9 +520,11 @@ unscrambled. The scrambler state word carries the state as it stands before
 the 64 steps of that word.
 
 The seed after reset for lane l is 58'h123_4567_89AB_CDEF ^ (l << 8), with
-l = tq_lane_base + lane within the quad. The receiver loads its state from
-every scrambler state word and then advances it 64 steps for that word as
-well. Once metaframe-locked, it counts a mismatch (counter 3) when the
+l = tq_lane_base + lane within the quad. The receiver advances its state by
+64 steps for every word it receives. From the first synchronization word
+found after word lock, it also loads its state from the word in slot 1 when
+that word has header 10 and type bits 001010, advanced 64 steps for that
+word. Once metaframe-locked, it counts a mismatch (counter 3) when the
 received state differs from its own.
 
 5.5 CRC32
@@ -511,13 +577,20 @@ The field holds the complement of the final register.
 ------------
 
 The calendar has CAL_LEN entries (16, 32, 48 or 64 by register, default 64).
-Entry e names channel e mod 8. The near end's entry value is
-~us_fc_xoff[channel], sampled when the control word is formed. Each burst
-or idle control word of the stream carries the next 16 entries, continuing
-from where the previous control word stopped and wrapping at CAL_LEN.
-Bit 56 is set when the first of the 16 is entry 0. The position is reset to
-entry 0 by core reset only. A new CAL_LEN applies from the next control word
-whose first entry is entry 0.
+Entry e names channel e mod 8. Each burst or idle control word of the
+stream carries the next 16 entries, continuing from where the previous
+control word stopped and wrapping at CAL_LEN. Every control word therefore
+starts at a multiple of 16, and its bit 55-k (k = 0 to 15) holds
+~us_fc_xoff[k mod 8]. us_fc_xoff is sampled at the framer stage A edge of
+the group that holds the control word, one edge before stage B forms it
+(edge 1 for the burst control word of a bypassing beat).
+
+The framer counts control words modulo G = CAL_LEN/16 with a counter n,
+which core reset alone sets to 0. A control word sets bit 56 when n is 0,
+and n then becomes (n + 1) mod G. A new CAL_LEN takes effect with the next
+control word that the framer forms: that word sets bit 56 when n mod G is 0
+for the new G, and the count continues from there. A mask switch does not
+touch the count.
 
 The receiver keeps the far end's XON state per channel (FAR_XON) and gives
 it to tx_sched. FAR_XON is all ones after reset and while the link is not
@@ -534,13 +607,17 @@ floor(i/N), where N is the number of enabled lanes and positions count
 enabled lanes in lane order. A row is one payload slot on every lane. An
 enabled lane with no stream word for its position gets an idle control word,
 which is part of the stream and carries the calendar. A disabled lane gets
-an idle control word in each payload slot. That word is not part of the
-stream: its bits 62:24 are zero and its CRC24 covers the word alone. The
-receiver discards it.
+the fill word 64'h8000_0000_00D6_3DBA with header 10 in each payload slot.
+It is an idle control word with bits 62:24 zero (no EOP, bit 56 clear, every
+calendar entry off) and a CRC24 over the word alone. The fill word is not
+part of the stream. It does not advance the calendar count or restart the
+stream's CRC24, and the receiver discards it. The framing words of a
+disabled lane are sent as on every other lane.
 
 Word k of every 134-cycle period is presented in cycle floor(134k/25),
 k = 0 to 24, so the gaps are 5 or 6 cycles. ln_tx_valid is high in exactly
-those cycles, on all lanes together.
+those cycles, on all lanes together. The phase of the periods after reset is
+given in the ilkn Interface Specification, section 2.2.
 
 6 Lane Mask Switch
 ==================
@@ -550,21 +627,36 @@ those cycles, on all lanes together.
 
 LANE_MASK is written over AHB and holds the last accepted value (reset all
 ones). The transmitter keeps two masks: the active mask (TX_MASK), which
-stripes the current metaframe, and the announced mask, which the diagnostic
-words of the current metaframe carry on all lanes. The announced mask is
-loaded from LANE_MASK at the edge at which the metaframe's last payload slot
-is issued to the quads (tq_tx_slot with word MFL-2). It then stays stable
-through the diagnostic slot. At the first payload row of the next metaframe
-the active mask takes the announced mask. The striping of section 5.9
-continues with the next stream word on the new set of lanes, and the
-calendar position carries on.
+stripes the current metaframe, and the announced mask (tq_tx_mask_next),
+which the diagnostic words of the current metaframe carry on all lanes.
+tx_cadence loads the announced mask from LANE_MASK at every edge that sets
+tq_tx_slot, except for the slot of a diagnostic word. The switch then follows the edges in the table below. X is
+the edge at which the quads sample the slot of word MFL-2, the last payload
+word, which the gearbox samples at X+2. Xs is the same edge for word 0 of
+the next metaframe.
+
+=========  ===================================================================
+Edge       Action
+=========  ===================================================================
+X-1        last load of the announced mask in this metaframe, with LANE_MASK
+           as it stands before the edge
+X+1        the quads sample tq_tx_mask_next
+X+2        each lane takes the mask, its lane status and the link status
+           into its diagnostic word
+Xs-1       TX_MASK takes the announced mask, and the announced mask is
+           loaded again for the next metaframe
+=========  ===================================================================
+
+The first payload row of the next metaframe and every row after it are
+striped with the new TX_MASK. The striping of section 5.9 continues with the
+next stream word on the new set of lanes, and the calendar count carries on.
 
 The cases where requests meet are decided as follows.
 
-* A write that reaches the core before the sampling edge is announced in
-  this metaframe and applies from the next one. A later write is announced
-  one metaframe later.
-* Two writes before one sampling edge: the last one wins, and the earlier
+* A write that the core performs at edge X-2 or earlier is announced in this
+  metaframe and applies from the next one. A write at edge X-1 or later is
+  announced one metaframe later.
+* Two writes before one announcement: the last one wins, and the earlier
   value never appears on the link.
 * A write while a switch is announced but not yet applied: the announced
   switch still applies at the next metaframe, and the new value is announced
@@ -575,16 +667,19 @@ The cases where requests meet are decided as follows.
 * A write equal to the active mask changes nothing on the link.
 
 STATUS bit 1 (mask switch pending) is high while LANE_MASK differs from
-TX_MASK.
+TX_MASK, and also while the mask announced in the last diagnostic words
+differs from TX_MASK. It follows both conditions one core_clk cycle late.
 
 6.2 Receiver
 ------------
 
-Each diagnostic word that passes CRC32, on any lane, enabled or not, loads
-the receiver's next mask with the mask it announces. A quad reports it on
-tq_rx_mask with a tq_rx_mask_valid pulse. An announced mask of zero is
-ignored. At the read of the first payload row of the next metaframe in
-quad 0, RX_MASK takes the next mask, and the whole row is destriped with it.
+Each diagnostic word that passes CRC32 on a metaframe-locked lane, enabled
+or not, loads the receiver's next mask with the mask it announces. A quad
+reports the first such word of each metaframe on tq_rx_mask with a
+tq_rx_mask_valid pulse (ilkn Interface Specification, section 3.3).
+rx_align ignores an announced mask of zero. At the read of the first payload
+row of the next metaframe in quad 0, RX_MASK takes the next mask, and the
+whole row is destriped with it.
 
 If no diagnostic word of a metaframe passes CRC32, the next mask keeps its
 value. That value is the mask in use, so nothing changes unless this
@@ -646,8 +741,9 @@ An access crosses as follows. The AHB side holds the address and write data
 and toggles a request, which passes sync_2ff into core_clk. The core performs
 the access and toggles an acknowledge, which passes sync_2ff back, and the
 AHB side ends the transfer with ahb_hreadyout. The counters of the quads are
-read over tq_cnt_addr and tq_cnt_data, registered one cycle after the
-address.
+read over tq_cnt_addr and tq_cnt_data. The quad registers both, so the data
+stand on tq_cnt_data two edges after the address is driven (ilkn Interface
+Specification, section 3.3).
 
 8 Memories
 ==========
