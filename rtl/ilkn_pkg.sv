@@ -5,15 +5,15 @@
 package ilkn_pkg;
 
   // Sizes
-  localparam int LANES_PER_QUAD  = 4;
-  localparam int NUM_QUADS       = 4;
-  localparam int NUM_LANES       = NUM_QUADS * LANES_PER_QUAD;
-  localparam int NUM_CHANNELS    = 8;
-  localparam int WORD_BITS       = 64;
-  localparam int LANE_BITS       = 67;
-  localparam int SEGMENTS        = 4;
-  localparam int SCAN_CHAINS_QUAD = 4;
-  localparam int SCAN_CHAINS_TOP   = NUM_QUADS * SCAN_CHAINS_QUAD + 5;
+  localparam int LANES_PER_QUAD   = 3;
+  localparam int NUM_QUADS        = 4;
+  localparam int NUM_LANES        = NUM_QUADS * LANES_PER_QUAD;
+  localparam int NUM_CHANNELS     = 8;
+  localparam int WORD_BITS        = 64;
+  localparam int LANE_BITS        = 67;
+  localparam int SEGMENTS         = 4;
+  localparam int SCAN_CHAINS_QUAD = LANES_PER_QUAD;
+  localparam int SCAN_CHAINS_TOP  = NUM_QUADS * SCAN_CHAINS_QUAD + 5;
 
   // Transmit cadence: 25 words in every 134 cycles
   localparam int CADENCE_CYCLES  = 134;

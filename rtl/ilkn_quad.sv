@@ -24,7 +24,7 @@ module ilkn_quad
   input  logic [NUM_LANES-1:0]          tq_tx_mask_next,
   input  logic                          tq_link_up,
 
-  input  logic                          tq_rx_rd_en,
+  input  logic [LANES_PER_QUAD-1:0]     tq_rx_rd_en,
   input  logic [5:0]                    tq_rx_rd_addr,
   output logic [WORD_BITS*LANES_PER_QUAD-1:0] tq_rx_word,
   output logic [LANES_PER_QUAD-1:0]     tq_rx_ctrl,
@@ -152,7 +152,7 @@ module ilkn_quad
       .write_addr   (deskew_addr),
       .write_data   (deskew_data),
       .write_ctrl   (deskew_ctrl),
-      .read_enable  (tq_rx_rd_en),
+      .read_enable  (tq_rx_rd_en[l]),
       .read_addr    (tq_rx_rd_addr),
       .read_data    (read_data[l]),
       .read_ctrl    (read_ctrl[l])
@@ -172,12 +172,12 @@ module ilkn_quad
   // Read data at the east edge
   // ---------------------------------------------------------------------------
 
-  // Zero outside the cycle after a read, so the top can OR the quads
-  logic read_pending;
+  // Zero outside the cycle after the lane's own read, so the top can OR lanes
+  logic [L-1:0] read_pending;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
+      read_pending <= '0;
     end else begin
       read_pending <= tq_rx_rd_en;
     end
@@ -185,8 +185,8 @@ module ilkn_quad
 
   always_ff @(posedge core_clk) begin
     for (int l = 0; l < L; l++) begin
-      tq_rx_word[64*l +: 64] <= read_pending ? read_data[l] : '0;
-      tq_rx_ctrl[l]          <= read_pending && read_ctrl[l];
+      tq_rx_word[64*l +: 64] <= read_pending[l] ? read_data[l] : '0;
+      tq_rx_ctrl[l]          <= read_pending[l] && read_ctrl[l];
     end
   end
 

@@ -197,15 +197,15 @@ module ilkn_top
   // ---------------------------------------------------------------------------
   // Receive path
   // ---------------------------------------------------------------------------
-  logic [NUM_QUADS*QUAD_WORD_BITS-1:0]         tq_rx_word;
-  logic [NUM_LANES-1:0]                        tq_rx_ctrl;
-  logic [NUM_LANES-1:0]                        tq_rx_wr;
-  logic [NUM_LANES-1:0]                        tq_rx_wr_first;
-  logic [NUM_LANES-1:0]                        tq_rx_locked;
-  logic [NUM_QUADS*NUM_LANES-1:0]              tq_rx_mask;
-  logic [NUM_QUADS-1:0]                        tq_rx_mask_valid;
-  logic [NUM_QUADS-1:0]                        tq_rx_rd_en;
-  logic [NUM_QUADS*DESKEW_ADDR_BITS-1:0]       tq_rx_rd_addr;
+  logic [NUM_LANES*WORD_BITS-1:0]        tq_rx_word;
+  logic [NUM_LANES-1:0]                  tq_rx_ctrl;
+  logic [NUM_LANES-1:0]                  tq_rx_wr;
+  logic [NUM_LANES-1:0]                  tq_rx_wr_first;
+  logic [NUM_LANES-1:0]                  tq_rx_locked;
+  logic [NUM_QUADS*NUM_LANES-1:0]        tq_rx_mask;
+  logic [NUM_QUADS-1:0]                  tq_rx_mask_valid;
+  logic [NUM_LANES-1:0]                  tq_rx_rd_en;
+  logic [NUM_QUADS*DESKEW_ADDR_BITS-1:0] tq_rx_rd_addr;
 
   rx_path u_rx_path (
     .clk              (core_clk),
@@ -258,7 +258,7 @@ module ilkn_top
     .tq_tx_kind       (tq_tx_kind),
     .tq_tx_mask_next  (tq_tx_mask_next),
     .tq_link_up       (link_up),
-    .tq_rx_rd_en      (tq_rx_rd_en[0]),
+    .tq_rx_rd_en      (tq_rx_rd_en[0*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .tq_rx_rd_addr    (tq_rx_rd_addr[0*DESKEW_ADDR_BITS +: DESKEW_ADDR_BITS]),
     .tq_rx_word       (tq_rx_word[0*QUAD_WORD_BITS +: QUAD_WORD_BITS]),
     .tq_rx_ctrl       (tq_rx_ctrl[0*LANES_PER_QUAD +: LANES_PER_QUAD]),
@@ -293,7 +293,7 @@ module ilkn_top
     .tq_tx_kind       (tq_tx_kind),
     .tq_tx_mask_next  (tq_tx_mask_next),
     .tq_link_up       (link_up),
-    .tq_rx_rd_en      (tq_rx_rd_en[1]),
+    .tq_rx_rd_en      (tq_rx_rd_en[1*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .tq_rx_rd_addr    (tq_rx_rd_addr[1*DESKEW_ADDR_BITS +: DESKEW_ADDR_BITS]),
     .tq_rx_word       (tq_rx_word[1*QUAD_WORD_BITS +: QUAD_WORD_BITS]),
     .tq_rx_ctrl       (tq_rx_ctrl[1*LANES_PER_QUAD +: LANES_PER_QUAD]),
@@ -328,7 +328,7 @@ module ilkn_top
     .tq_tx_kind       (tq_tx_kind),
     .tq_tx_mask_next  (tq_tx_mask_next),
     .tq_link_up       (link_up),
-    .tq_rx_rd_en      (tq_rx_rd_en[2]),
+    .tq_rx_rd_en      (tq_rx_rd_en[2*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .tq_rx_rd_addr    (tq_rx_rd_addr[2*DESKEW_ADDR_BITS +: DESKEW_ADDR_BITS]),
     .tq_rx_word       (tq_rx_word[2*QUAD_WORD_BITS +: QUAD_WORD_BITS]),
     .tq_rx_ctrl       (tq_rx_ctrl[2*LANES_PER_QUAD +: LANES_PER_QUAD]),
@@ -363,7 +363,7 @@ module ilkn_top
     .tq_tx_kind       (tq_tx_kind),
     .tq_tx_mask_next  (tq_tx_mask_next),
     .tq_link_up       (link_up),
-    .tq_rx_rd_en      (tq_rx_rd_en[3]),
+    .tq_rx_rd_en      (tq_rx_rd_en[3*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .tq_rx_rd_addr    (tq_rx_rd_addr[3*DESKEW_ADDR_BITS +: DESKEW_ADDR_BITS]),
     .tq_rx_word       (tq_rx_word[3*QUAD_WORD_BITS +: QUAD_WORD_BITS]),
     .tq_rx_ctrl       (tq_rx_ctrl[3*LANES_PER_QUAD +: LANES_PER_QUAD]),

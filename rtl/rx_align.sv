@@ -16,9 +16,9 @@ module rx_align
   input  logic [NUM_QUADS-1:0]                  tq_rx_mask_valid,
 
   // Row reads
-  output logic [NUM_QUADS-1:0]                  tq_rx_rd_en,
+  output logic [NUM_LANES-1:0]                  tq_rx_rd_en,
   output logic [NUM_QUADS*DESKEW_ADDR_BITS-1:0] tq_rx_rd_addr,
-  output logic [LANES_PER_QUAD-1:0]             row_valid,
+  output logic [SEGMENTS-1:0]                   row_valid,
 
   // Status
   output logic                                  aligned,
@@ -26,10 +26,9 @@ module rx_align
   output logic [NUM_LANES-1:0]                  rx_mask
 );
 
-  localparam int                    LANE_INDEX_BITS = $clog2(NUM_LANES);
-  localparam int                    COUNT_BITS      = 6;
-  localparam int                    WINDOW_BITS     = $clog2(CADENCE_CYCLES + 1);
-  localparam logic [COUNT_BITS-1:0] COUNT_FULL      = '1;
+  localparam int                    COUNT_BITS  = 6;
+  localparam int                    WINDOW_BITS = $clog2(CADENCE_CYCLES + 1);
+  localparam logic [COUNT_BITS-1:0] COUNT_FULL  = '1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -128,14 +127,16 @@ module rx_align
   // Over one cadence period the latest lane never has more writes than any
   // other. The lowest such lane becomes the reference. The minimum is followed
   // one edge behind the counts, which moves the window but not its length.
-  logic [COUNT_BITS-1:0]      minimum;
-  logic [NUM_LANES-1:0]       at_minimum;
-  logic [NUM_LANES-1:0]       one_above;
-  logic [NUM_LANES-1:0]       ahead;
-  logic                       minimum_held;
-  logic [WINDOW_BITS-1:0]     window;
-  logic [LANE_INDEX_BITS-1:0] reference;
-  logic [LANE_INDEX_BITS-1:0] latest;
+  // The reference is kept one-hot, because NUM_LANES need not be a power of
+  // two and an index could then select past the last lane.
+  logic [COUNT_BITS-1:0]  minimum;
+  logic [NUM_LANES-1:0]   at_minimum;
+  logic [NUM_LANES-1:0]   one_above;
+  logic [NUM_LANES-1:0]   ahead;
+  logic                   minimum_held;
+  logic [WINDOW_BITS-1:0] window;
+  logic [NUM_LANES-1:0]   reference;
+  logic [NUM_LANES-1:0]   latest;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
@@ -147,10 +148,11 @@ module rx_align
   assign minimum_held = |at_minimum;
 
   always_comb begin
-    latest = '0;
+    latest = NUM_LANES'(1);
     for (int l = NUM_LANES - 1; l >= 0; l--) begin
       if (member[l] && !ahead[l]) begin
-        latest = LANE_INDEX_BITS'(l);
+        latest    = '0;
+        latest[l] = 1'b1;
       end
     end
   end
@@ -161,8 +163,8 @@ module rx_align
   logic reference_write;
   logic reference_first;
 
-  assign reference_first = first[reference];
-  assign reference_write = write[reference] & ((state == READ) | ((state == WAIT_FIRST) & reference_first));
+  assign reference_first = |(first & reference);
+  assign reference_write = |(write & reference) & ((state == READ) | ((state == WAIT_FIRST) & reference_first));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,19 +239,22 @@ module rx_align
   // ---------------------------------------------------------------------------
   // Row reads
   // ---------------------------------------------------------------------------
-  // Quad q reads the row in cycle q after the read of quad 0, which comes two
-  // edges after the reference lane's write. The address restarts at 0 with the
+  // Lane l reads the row floor(l/4) edges after lanes 0 to 3, which read two
+  // edges after the reference lane's write, so that its word always leaves in
+  // segment l mod 4 of cycle floor(l/4). The address restarts at 0 with the
   // first payload word of every metaframe.
-  logic [NUM_QUADS-1:0]                       read;
-  logic [NUM_QUADS-1:0][DESKEW_ADDR_BITS-1:0] read_addr;
-  logic [LANES_PER_QUAD-1:0]                  row_mask;
-  logic [LANES_PER_QUAD-1:0]                  row_mask_read;
+  localparam int ADDR_STAGES = LANES_PER_QUAD * (NUM_QUADS - 1) / SEGMENTS + 1;
+
+  logic [NUM_LANES-1:0]                         read;
+  logic [ADDR_STAGES-1:0][DESKEW_ADDR_BITS-1:0] read_addr;
+  logic [SEGMENTS-1:0]                          row_mask;
+  logic [SEGMENTS-1:0]                          row_mask_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read <= '0;
     end else begin
-      read <= {read[NUM_QUADS-2:0], reference_write};
+      read <= {read[NUM_LANES-SEGMENTS-1:0], {SEGMENTS{reference_write}}};
     end
   end
 
@@ -257,15 +262,18 @@ module rx_align
     if (reference_write) begin
       read_addr[0] <= reference_first ? '0 : read_addr[0] + DESKEW_ADDR_BITS'(1);
     end
-    for (int q = 1; q < NUM_QUADS; q++) begin
-      read_addr[q] <= read_addr[q-1];
+    for (int c = 1; c < ADDR_STAGES; c++) begin
+      read_addr[c] <= read_addr[c-1];
     end
   end
 
+  // A quad whose lanes span two cycles of the row reads in both with the
+  // address of its first cycle. That address stands for five edges or more,
+  // because the reference lane writes its rows at least five edges apart.
   always_comb begin
+    tq_rx_rd_en = read;
     for (int q = 0; q < NUM_QUADS; q++) begin
-      tq_rx_rd_en[q]                                        = read[q];
-      tq_rx_rd_addr[q*DESKEW_ADDR_BITS +: DESKEW_ADDR_BITS] = read_addr[q];
+      tq_rx_rd_addr[q*DESKEW_ADDR_BITS +: DESKEW_ADDR_BITS] = read_addr[LANES_PER_QUAD * q / SEGMENTS];
     end
   end
 
@@ -281,10 +289,8 @@ module rx_align
   // Segment valid bits follow the read data: quad register, then transport
   always_comb begin
     row_mask = '0;
-    for (int q = 0; q < NUM_QUADS; q++) begin
-      if (read[q]) begin
-        row_mask = rx_mask[q*LANES_PER_QUAD +: LANES_PER_QUAD];
-      end
+    for (int l = 0; l < NUM_LANES; l++) begin
+      row_mask[l % SEGMENTS] = row_mask[l % SEGMENTS] | (read[l] & rx_mask[l]);
     end
   end
 

@@ -9,14 +9,14 @@ module rx_path
   input  logic                                    rst_n,
 
   // Quads
-  input  logic [NUM_QUADS*LANES_PER_QUAD*64-1:0]  tq_rx_word,
-  input  logic [NUM_QUADS*LANES_PER_QUAD-1:0]     tq_rx_ctrl,
+  input  logic [NUM_LANES*64-1:0]                 tq_rx_word,
+  input  logic [NUM_LANES-1:0]                    tq_rx_ctrl,
   input  logic [NUM_LANES-1:0]                    tq_rx_wr,
   input  logic [NUM_LANES-1:0]                    tq_rx_wr_first,
   input  logic [NUM_LANES-1:0]                    tq_rx_locked,
   input  logic [NUM_QUADS*NUM_LANES-1:0]          tq_rx_mask,
   input  logic [NUM_QUADS-1:0]                    tq_rx_mask_valid,
-  output logic [NUM_QUADS-1:0]                    tq_rx_rd_en,
+  output logic [NUM_LANES-1:0]                    tq_rx_rd_en,
   output logic [NUM_QUADS*DESKEW_ADDR_BITS-1:0]   tq_rx_rd_addr,
 
   // Receive user bus
@@ -36,10 +36,10 @@ module rx_path
   output logic [FAIL_COUNT_BITS-1:0]              crc24_fail_count
 );
 
-  logic [LANES_PER_QUAD-1:0] row_valid;
-  logic [SEGMENTS-1:0]       seg_valid;
-  logic [SEGMENTS-1:0]       seg_ctrl;
-  logic [SEGMENTS*64-1:0]    seg_word;
+  logic [SEGMENTS-1:0]    row_valid;
+  logic [SEGMENTS-1:0]    seg_valid;
+  logic [SEGMENTS-1:0]    seg_ctrl;
+  logic [SEGMENTS*64-1:0] seg_word;
 
   rx_align u_align (
     .clk              (clk),
