@@ -1,0 +1,1401 @@
+// -----------------------------------------------------------------------------
+// ilkn_tb.sv : self-checking top-level testbench of ilkn_top
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module ilkn_tb;
+
+  import ilkn_ref_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  localparam logic [11:0] ID            = 12'h000;
+  localparam logic [11:0] LANE_MASK     = 12'h004;
+  localparam logic [11:0] MF_LEN        = 12'h008;
+  localparam logic [11:0] CAL_LEN       = 12'h00C;
+  localparam logic [11:0] STATUS        = 12'h010;
+  localparam logic [11:0] LANE_LOCK     = 12'h014;
+  localparam logic [11:0] TX_MASK       = 12'h018;
+  localparam logic [11:0] RX_MASK       = 12'h01C;
+  localparam logic [11:0] FAR_XON       = 12'h020;
+  localparam logic [11:0] CRC24_ERRORS  = 12'h024;
+  localparam logic [11:0] COUNTER_CLEAR = 12'h028;
+  localparam logic [11:0] LANE_COUNTER  = 12'h100;
+
+  localparam logic [31:0] ID_VALUE      = 32'h494C_4B4E;
+  localparam logic [31:0] ALL_LANES     = 32'((64'd1 << LANES) - 1);
+  localparam logic [31:0] LOWER_HALF    = 32'((64'd1 << (LANES / 2)) - 1);
+
+  localparam int COUNTER_CRC32      = 0;
+  localparam int COUNTER_HEADER     = 1;
+  localparam int COUNTER_WORD_LOCK  = 2;
+  localparam int COUNTER_SCRAMBLER  = 3;
+  localparam int COUNTER_METAFRAME  = 4;
+
+  // Workload
+  localparam int WORKLOAD_MFL       = 2048;
+  localparam int WORKLOAD_PACKETS   = 1600;
+  localparam int SHORT_MFL          = 128;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+
+  real    period_ns = 1.0;
+  logic   core_clk  = 1'b0;
+  logic   hclk      = 1'b0;
+  logic   core_rst_n = 1'b0;
+  logic   hresetn    = 1'b0;
+  longint cycle      = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The fabric clock starts at an odd offset, so its edges drift against core_clk
+  initial begin
+    #1.37;
+    forever #2.0 hclk = ~hclk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic [67*LANES-1:0] ln_tx_data;
+  logic [LANES-1:0]    ln_tx_valid;
+  logic [67*LANES-1:0] ln_rx_data;
+  logic [LANES-1:0]    ln_rx_valid;
+  logic [LANES-1:0]    ln_rx_slip;
+
+  logic                us_tx_valid;
+  logic [7:0]          us_tx_ready;
+  logic [255:0]        us_tx_data;
+  logic                us_tx_sop;
+  logic                us_tx_eop;
+  logic [4:0]          us_tx_bytes;
+  logic                us_tx_err;
+  logic [2:0]          us_tx_chan;
+  logic [7:0]          us_fc_xoff = 8'h00;
+
+  logic [3:0]          us_rx_valid;
+  logic [255:0]        us_rx_data;
+  logic [11:0]         us_rx_chan;
+  logic [3:0]          us_rx_sop;
+  logic [3:0]          us_rx_eop;
+  logic [11:0]         us_rx_bytes;
+  logic [3:0]          us_rx_err;
+
+  logic                ahb_hsel;
+  logic                ahb_hwrite;
+  logic                ahb_hready;
+  logic [11:0]         ahb_haddr;
+  logic [1:0]          ahb_htrans;
+  logic [2:0]          ahb_hsize;
+  logic [31:0]         ahb_hwdata;
+  logic                ahb_hreadyout;
+  logic                ahb_hresp;
+  logic [31:0]         ahb_hrdata;
+
+  logic [ilkn_pkg::SCAN_CHAINS_TOP-1:0] scan_out;
+
+  // Every input reaches its pin 100 ps after the edge that launched it. A
+  // flop on a gated clock could otherwise take the new value at that edge in
+  // a simulator that settles derived clocks after the bench's assignments.
+  localparam realtime PIN_DELAY = 0.1;
+
+  logic [67*LANES-1:0] ln_rx_data_pin;
+  logic [LANES-1:0]    ln_rx_valid_pin;
+  logic                us_tx_valid_pin;
+  logic [255:0]        us_tx_data_pin;
+  logic                us_tx_sop_pin;
+  logic                us_tx_eop_pin;
+  logic [4:0]          us_tx_bytes_pin;
+  logic                us_tx_err_pin;
+  logic [2:0]          us_tx_chan_pin;
+  logic [7:0]          us_fc_xoff_pin;
+  logic                ahb_hsel_pin;
+  logic                ahb_hwrite_pin;
+  logic                ahb_hready_pin;
+  logic [11:0]         ahb_haddr_pin;
+  logic [1:0]          ahb_htrans_pin;
+  logic [2:0]          ahb_hsize_pin;
+  logic [31:0]         ahb_hwdata_pin;
+
+  assign #PIN_DELAY ln_rx_data_pin  = ln_rx_data;
+  assign #PIN_DELAY ln_rx_valid_pin = ln_rx_valid;
+  assign #PIN_DELAY us_tx_valid_pin = us_tx_valid;
+  assign #PIN_DELAY us_tx_data_pin  = us_tx_data;
+  assign #PIN_DELAY us_tx_sop_pin   = us_tx_sop;
+  assign #PIN_DELAY us_tx_eop_pin   = us_tx_eop;
+  assign #PIN_DELAY us_tx_bytes_pin = us_tx_bytes;
+  assign #PIN_DELAY us_tx_err_pin   = us_tx_err;
+  assign #PIN_DELAY us_tx_chan_pin  = us_tx_chan;
+  assign #PIN_DELAY us_fc_xoff_pin  = us_fc_xoff;
+  assign #PIN_DELAY ahb_hsel_pin    = ahb_hsel;
+  assign #PIN_DELAY ahb_hwrite_pin  = ahb_hwrite;
+  assign #PIN_DELAY ahb_hready_pin  = ahb_hready;
+  assign #PIN_DELAY ahb_haddr_pin   = ahb_haddr;
+  assign #PIN_DELAY ahb_htrans_pin  = ahb_htrans;
+  assign #PIN_DELAY ahb_hsize_pin   = ahb_hsize;
+  assign #PIN_DELAY ahb_hwdata_pin  = ahb_hwdata;
+
+  ilkn_top dut (
+    .core_clk      (core_clk),
+    .hclk          (hclk),
+    .core_rst_n    (core_rst_n),
+    .hresetn       (hresetn),
+    .ln_tx_data    (ln_tx_data),
+    .ln_tx_valid   (ln_tx_valid),
+    .ln_rx_data    (ln_rx_data_pin),
+    .ln_rx_valid   (ln_rx_valid_pin),
+    .ln_rx_slip    (ln_rx_slip),
+    .us_tx_valid   (us_tx_valid_pin),
+    .us_tx_ready   (us_tx_ready),
+    .us_tx_data    (us_tx_data_pin),
+    .us_tx_sop     (us_tx_sop_pin),
+    .us_tx_eop     (us_tx_eop_pin),
+    .us_tx_bytes   (us_tx_bytes_pin),
+    .us_tx_err     (us_tx_err_pin),
+    .us_tx_chan    (us_tx_chan_pin),
+    .us_fc_xoff    (us_fc_xoff_pin),
+    .us_rx_valid   (us_rx_valid),
+    .us_rx_data    (us_rx_data),
+    .us_rx_chan    (us_rx_chan),
+    .us_rx_sop     (us_rx_sop),
+    .us_rx_eop     (us_rx_eop),
+    .us_rx_bytes   (us_rx_bytes),
+    .us_rx_err     (us_rx_err),
+    .ahb_hsel      (ahb_hsel_pin),
+    .ahb_hwrite    (ahb_hwrite_pin),
+    .ahb_hready    (ahb_hready_pin),
+    .ahb_haddr     (ahb_haddr_pin),
+    .ahb_htrans    (ahb_htrans_pin),
+    .ahb_hsize     (ahb_hsize_pin),
+    .ahb_hwdata    (ahb_hwdata_pin),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench units
+  // ---------------------------------------------------------------------------
+
+  int   mfl_expected = 2048;
+  int   mfl_before   = 2048;
+  logic mfl_switch   = 1'b0;
+  logic mfl_free     = 1'b0;
+  int   cal_len_expected = 64;
+  logic cal_len_changed  = 1'b0;
+  logic [7:0] xoff_before = 8'h00;
+  logic [7:0] far_xoff    = 8'h00;
+
+  logic [LANES-1:0]            word_valid;
+  logic [LANES-1:0][66:0]      word_line;
+  logic [LANES-1:0][2:0]       word_kind;
+  logic [LANES-1:0][1:0]       word_header;
+  logic [LANES-1:0][63:0]      word_clear;
+  logic [LANES-1:0][31:0]      word_count;
+  longint                      word_cycle;
+  logic [LANES-1:0][LANES-1:0] announced_mask;
+  logic [LANES-1:0][1:0]       announced_status;
+  logic [LANES-1:0]            active_mask;
+  longint                      stream_words;
+
+  int monitor_errors;
+  int gearbox_errors;
+  int stream_errors;
+  int scoreboard_errors;
+  int ahb_errors;
+  int bench_errors = 0;
+
+  lane_monitor u_monitor (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .cycle            (cycle),
+    .ln_tx_data       (ln_tx_data),
+    .ln_tx_valid      (ln_tx_valid),
+    .mfl              (mfl_expected),
+    .mfl_before       (mfl_before),
+    .mfl_switch       (mfl_switch),
+    .mfl_free         (mfl_free),
+    .word_valid       (word_valid),
+    .word_line        (word_line),
+    .word_kind        (word_kind),
+    .word_header      (word_header),
+    .word_clear       (word_clear),
+    .word_count       (word_count),
+    .word_cycle       (word_cycle),
+    .announced_mask   (announced_mask),
+    .announced_status (announced_status),
+    .errors           (monitor_errors)
+  );
+
+  gearbox u_gearbox (
+    .clk         (core_clk),
+    .cycle       (cycle),
+    .tx_valid    (word_valid),
+    .tx_line     (word_line),
+    .tx_kind     (word_kind),
+    .tx_count    (word_count),
+    .ln_rx_data  (ln_rx_data),
+    .ln_rx_valid (ln_rx_valid),
+    .ln_rx_slip  (ln_rx_slip),
+    .errors      (gearbox_errors)
+  );
+
+  tx_stream_checker u_stream (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .cycle           (cycle),
+    .word_valid      (word_valid),
+    .word_kind       (word_kind),
+    .word_header     (word_header),
+    .word_clear      (word_clear),
+    .announced_mask  (announced_mask),
+    .cal_len         (cal_len_expected),
+    .cal_len_changed (cal_len_changed),
+    .xoff            (us_fc_xoff),
+    .xoff_before     (xoff_before),
+    .far_xoff        (far_xoff),
+    .active_mask     (active_mask),
+    .stream_words    (stream_words),
+    .errors          (stream_errors)
+  );
+
+  rx_scoreboard u_scoreboard (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .cycle       (cycle),
+    .us_rx_valid (us_rx_valid),
+    .us_rx_data  (us_rx_data),
+    .us_rx_chan  (us_rx_chan),
+    .us_rx_sop   (us_rx_sop),
+    .us_rx_eop   (us_rx_eop),
+    .us_rx_bytes (us_rx_bytes),
+    .us_rx_err   (us_rx_err),
+    .errors      (scoreboard_errors)
+  );
+
+  user_tx_driver u_driver (
+    .clk         (core_clk),
+    .us_tx_ready (us_tx_ready),
+    .us_tx_valid (us_tx_valid),
+    .us_tx_data  (us_tx_data),
+    .us_tx_sop   (us_tx_sop),
+    .us_tx_eop   (us_tx_eop),
+    .us_tx_bytes (us_tx_bytes),
+    .us_tx_err   (us_tx_err),
+    .us_tx_chan  (us_tx_chan)
+  );
+
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata),
+    .errors    (ahb_errors)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Error reporting
+  // ---------------------------------------------------------------------------
+
+  string test_name = "workload";
+  logic  verbose   = $test$plusargs("verbose");
+
+  function automatic int total_errors();
+    return bench_errors + monitor_errors + gearbox_errors + stream_errors + scoreboard_errors + ahb_errors;
+  endfunction
+
+  task automatic fail(string message);
+    bench_errors++;
+    if (bench_errors <= 20) $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors (bench %0d, lane monitor %0d, gearbox %0d, transmit stream %0d, receive %0d, AHB %0d)",
+               test_name, total_errors(), bench_errors, monitor_errors, gearbox_errors, stream_errors,
+               scoreboard_errors, ahb_errors);
+    end
+    $finish;
+  endtask
+
+  // A run stops early once the log holds enough to diagnose it
+  always @(posedge core_clk) begin
+    if (total_errors() >= 60) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, total_errors());
+      $finish;
+    end
+  end
+
+  longint watchdog_cycles = 400_000;
+
+  always @(posedge core_clk) begin
+    if (cycle >= watchdog_cycles) begin
+      $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port rules during core reset
+  // ---------------------------------------------------------------------------
+
+  int reset_cycles = 0;
+
+  always @(posedge core_clk) begin
+    reset_cycles <= core_rst_n ? 0 : reset_cycles + 1;
+    if (!core_rst_n && reset_cycles >= 4) begin
+      if (us_tx_ready != '0) fail($sformatf("us_tx_ready %h during core reset", us_tx_ready));
+      if (ln_tx_valid != '0) fail("ln_tx_valid during core reset");
+      if (ln_rx_slip != '0)  fail("ln_rx_slip during core reset");
+      if (us_rx_valid != '0 || us_rx_sop != '0 || us_rx_eop != '0) fail("receive segment during core reset");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Calendar values as sampled by the transmitter
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] xoff_last = 8'h00;
+  longint     xoff_changed_at = 0;
+
+  always @(posedge core_clk) begin
+    if (us_fc_xoff != xoff_last) begin
+      xoff_before     <= xoff_last;
+      xoff_changed_at <= cycle;
+    end else if (cycle - xoff_changed_at > 100) begin
+      xoff_before <= us_fc_xoff;
+    end
+    xoff_last <= us_fc_xoff;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Latency
+  // ---------------------------------------------------------------------------
+
+  longint      accept_edge [logic [63:0]];
+  logic [63:0] word_place  [logic [63:0]];
+  logic        measure_tx = 1'b0;
+  logic        measure_rx = 1'b0;
+  int          tx_latency_max = -1;
+  int          tx_measured = 0;
+  int          tx_late     = 0;
+  int          rx_measured = 0;
+  int          rx_min   [LANES];
+  int          rx_max   [LANES];
+  int          rx_count [LANES];
+
+  task automatic latency_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_min[lane]   = 1 << 30;
+      rx_max[lane]   = -1;
+      rx_count[lane] = 0;
+    end
+  endtask
+
+  initial latency_clear();
+
+  // Last edge at which a word of the row was sampled on any locked lane;
+  // lanes that are not on a word boundary have no edge for it
+  function automatic longint row_arrival(logic [31:0] count);
+    longint latest = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint edge_in = u_gearbox.rx_edge(lane, count);
+      if (edge_in > latest) latest = edge_in;
+    end
+    return latest;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      accept_edge.delete();
+      word_place.delete();
+    end else begin
+
+      // Beat taken on the user bus
+      if (us_tx_valid && us_tx_ready[us_tx_chan]) accept_edge[us_tx_data[63:0]] = cycle;
+
+      // First word of a beat on the lanes, and where every data word went
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (word_valid[lane] && word_kind[lane] == KIND_PAYLOAD && word_header[lane] == HEADER_DATA) begin
+          logic [63:0] word;
+          word = word_clear[lane];
+          if (accept_edge.exists(word)) begin
+            if (measure_tx) begin
+              int latency;
+              latency = int'(word_cycle - accept_edge[word]);
+              if (latency > tx_latency_max) tx_latency_max = latency;
+              if (latency > 13) tx_late++;
+              if (latency > 13 && tx_late <= 10) begin
+                $display("NOTE beat taken at edge %0d (channel %0d packet %0d word %0d) reached lane %0d at edge %0d",
+                         accept_edge[word], word_channel(word), word_number(word), word_index(word), lane, word_cycle);
+              end
+              tx_measured++;
+            end
+            accept_edge.delete(word);
+          end
+          word_place[word] = {32'(lane), word_count[lane]};
+        end
+      end
+
+      // Receive latency of every data word, per lane, from its row's arrival
+      for (int s = 0; s < 4; s++) begin
+        logic [63:0] word;
+        word = us_rx_data[64*s +: 64];
+        if (us_rx_valid[s] && word_place.exists(word)) begin
+          int     lane;
+          longint edge_in;
+          lane    = int'(word_place[word][63:32]);
+          edge_in = row_arrival(word_place[word][31:0]);
+          if (measure_rx && edge_in >= 0) begin
+            int latency;
+            latency = int'(cycle - edge_in);
+            if (latency < rx_min[lane]) rx_min[lane] = latency;
+            if (latency > rx_max[lane]) rx_max[lane] = latency;
+            rx_count[lane]++;
+            rx_measured++;
+          end
+          word_place.delete(word);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Metaframe events on lane 0 and announced masks
+  // ---------------------------------------------------------------------------
+
+  longint          sync_count = 0;
+  logic [LANES-1:0] forbidden_mask = '0;
+
+  always @(posedge core_clk) begin
+    if (word_valid[0] && word_kind[0] == KIND_SYNC) begin
+      sync_count <= sync_count + 1;
+      if (verbose) $display("NOTE cycle %0d: metaframe starts on lane 0", word_cycle);
+    end
+    if (word_valid[0] && word_kind[0] == KIND_DIAG && forbidden_mask != '0 &&
+        announced_mask[0] == forbidden_mask) begin
+      fail($sformatf("mask %h was announced although a later write replaced it", forbidden_mask));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Traffic source
+  // ---------------------------------------------------------------------------
+
+  localparam int FEED_OFF      = 0;
+  localparam int FEED_WORKLOAD = 1;
+  localparam int FEED_RANDOM   = 2;
+
+  logic [15:0] workload_list [WORKLOAD_PACKETS];
+  int          workload_next = 0;
+  int          feed_mode     = FEED_OFF;
+  int          feed_limit    = 16;
+  int          feed_min      = 8;
+  int          feed_max      = 512;
+  logic [7:0]  feed_channels = 8'hFF;
+  logic [63:0] random_state  = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int random_below(int limit);
+    random_state = next_random(random_state);
+    return int'(random_state[47:16] % 32'(limit));
+  endfunction
+
+  function automatic int random_channel(logic [7:0] allowed);
+    int channel;
+    do channel = random_below(CHANNELS); while (!allowed[channel]);
+    return channel;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && feed_mode != FEED_OFF && u_driver.queued_total() < feed_limit) begin
+      if (feed_mode == FEED_WORKLOAD) begin
+        u_driver.queue_packet(int'(workload_list[workload_next][15:12]),
+                              int'(workload_list[workload_next][11:0]), 1'b0);
+        workload_next = (workload_next + 1) % WORKLOAD_PACKETS;
+      end else begin
+        u_driver.queue_packet(random_channel(feed_channels),
+                              feed_min + random_below(feed_max - feed_min + 1), random_below(16) == 0);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequence helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_cycles(longint count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_metaframes(int count);
+    wait_cycles(longint'(count) * mfl_expected * CADENCE_CYCLES / CADENCE_WORDS + 10);
+  endtask
+
+  // Returns just after lane 0 sent a synchronization word
+  task automatic wait_metaframe_start();
+    longint seen = sync_count;
+    while (sync_count == seen) @(posedge core_clk);
+  endtask
+
+  task automatic wait_register(logic [11:0] address, logic [31:0] value, logic [31:0] mask,
+                               longint timeout, string what);
+    logic [31:0] data;
+    longint      start = cycle;
+    forever begin
+      u_ahb.read(address, data);
+      if (verbose) $display("NOTE cycle %0d: %s, register %03h reads %08h", cycle, what, address, data);
+      if ((data & mask) == (value & mask)) return;
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, value & mask));
+        return;
+      end
+      wait_cycles(150);
+    end
+  endtask
+
+  function automatic logic [11:0] counter_address(int lane, int counter);
+    return LANE_COUNTER + 12'(32 * lane + 4 * counter);
+  endfunction
+
+  // Lanes with word skews of up to 40, any phase and any bit offset
+  int max_skew = 40;
+
+  task automatic lanes_spread(int reference);
+    void'($value$plusargs("max_skew=%d", max_skew));
+    for (int lane = 0; lane < LANES; lane++) begin
+      int lane_skew = lane == reference ? max_skew : random_below(max_skew * 9 / 10 + 1);
+      u_gearbox.configure(lane, lane_skew, random_below(CADENCE_CYCLES), random_below(67));
+    end
+  endtask
+
+  task automatic release_resets();
+    wait_cycles(16);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    wait_cycles(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  // Lock of every lane and alignment of the link
+  task automatic wait_link(longint timeout);
+    wait_register(LANE_LOCK, ALL_LANES, ALL_LANES, timeout, "metaframe lock");
+    wait_register(STATUS, 32'h1, 32'h1, timeout, "link alignment");
+  endtask
+
+  // The checker accepts the old or the new length until the first word that
+  // starts at entry 0 after the write
+  task automatic write_cal_len(int value);
+    cal_len_changed = 1'b1;
+    u_ahb.write(CAL_LEN, value);
+    cal_len_expected = 16 * (value + 1);
+    wait_cycles(64);
+    cal_len_changed = 1'b0;
+  endtask
+
+  task automatic set_mfl(int mfl);
+    mfl_free = 1'b1;
+    u_ahb.write(MF_LEN, mfl);
+    mfl_expected = mfl;
+  endtask
+
+  // Resets, a short metaframe and lock
+  task automatic bring_up(int mfl);
+    release_resets();
+    if (mfl != 2048) set_mfl(mfl);
+    wait_link(100_000);
+    wait_metaframes(2);
+    mfl_free = 1'b0;
+  endtask
+
+  task automatic drain(longint timeout);
+    longint start = cycle;
+    logic    done;
+    feed_mode = FEED_OFF;
+    do begin
+      wait_cycles(50);
+      done = u_driver.queued_total() == 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (u_scoreboard.packets[c] != u_driver.sent[c] || u_stream.packets[c] != u_driver.sent[c]) done = 1'b0;
+      end
+    end while (!done && cycle - start < timeout);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (u_driver.queued(c) != 0 || u_scoreboard.packets[c] != u_driver.sent[c] ||
+          u_stream.packets[c] != u_driver.sent[c]) begin
+        fail($sformatf("channel %0d: %0d packets sent, %0d on the lanes, %0d received, %0d still queued",
+                       c, u_driver.sent[c], u_stream.packets[c], u_scoreboard.packets[c], u_driver.queued(c)));
+      end
+    end
+  endtask
+
+  function automatic int sent_total();
+    int total = 0;
+    for (int c = 0; c < CHANNELS; c++) total += u_driver.sent[c];
+    return total;
+  endfunction
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // workload: sustained traffic on every channel and lane
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    longint window_start;
+    longint window_bytes;
+    longint window_cycles = WORKLOAD_MFL * CADENCE_CYCLES / CADENCE_WORDS;
+    real    payload_mbps;
+
+    watchdog_cycles = 150_000;
+    $readmemh("tests/cases/workload_packets.hex", workload_list);
+    if ($isunknown(workload_list[0]) || workload_list[0] == '0) begin
+      fail("tests/cases/workload_packets.hex is missing or empty");
+      return;
+    end
+
+    // Word skews are left to the other runs, which lock at a short metaframe
+    for (int lane = 0; lane < LANES; lane++) u_gearbox.configure(lane, 0, random_below(CADENCE_CYCLES), random_below(67));
+    bring_up(WORKLOAD_MFL);
+
+    feed_limit = 64;
+    feed_mode  = FEED_WORKLOAD;
+    wait_cycles(2000);
+
+    // Steady window of one metaframe
+    window_start = cycle;
+    window_bytes = u_scoreboard.payload_bytes;
+    wait_cycles(window_cycles);
+    window_bytes = u_scoreboard.payload_bytes - window_bytes;
+    payload_mbps = real'(window_bytes) * 8.0 * 1000.0 / real'(cycle - window_start);
+
+    drain(20_000);
+    $display("FIGURE lanes %0d", $countones(active_mask));
+    $display("FIGURE payload_mbps %0.1f", payload_mbps);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // latency: one packet at a time, every cadence phase, all lanes then one
+  // ---------------------------------------------------------------------------
+
+  localparam int SWEEP_PACKETS = CADENCE_CYCLES;
+  localparam int SWEEP_STEP    = CADENCE_CYCLES + 1;
+
+  logic [SHORT_MFL-1:0]      positions_seen;
+  logic [CADENCE_CYCLES-1:0] phases_seen;
+  longint                    last_sync_cycle = 0;
+
+  always @(posedge core_clk) if (word_valid[0] && word_kind[0] == KIND_SYNC) last_sync_cycle <= word_cycle;
+
+  // Offers every 135 cycles step through all 134 phases of the cadence and,
+  // against the 686-cycle metaframe, through its word positions. Packets of
+  // more than two beats are left out, because their later beats wait for
+  // the earlier ones and so are not free of contention.
+  task automatic latency_sweep(input int max_length, output int beats);
+    beats = 0;
+    for (int k = 0; k < SWEEP_PACKETS; k++) begin
+      longint start  = cycle;
+      int     length = k % 2 ? 33 + random_below(max_length - 32) : 8 + random_below(25);
+      int     slot   = int'((cycle - last_sync_cycle) * CADENCE_WORDS / CADENCE_CYCLES);
+      u_driver.queue_packet(k % CHANNELS, length, 1'b0);
+      beats += (length + 31) / 32;
+      phases_seen[cycle % CADENCE_CYCLES] = 1'b1;
+      if (slot < SHORT_MFL) positions_seen[slot] = 1'b1;
+      wait_cycles(SWEEP_STEP - (cycle - start));
+    end
+  endtask
+
+  task automatic run_latency();
+    int beats_wide;
+    int beats_narrow;
+    int rx_latency = -1;
+    int spread     = 0;
+
+    watchdog_cycles = 120_000;
+    lanes_spread(7);
+    bring_up(SHORT_MFL);
+
+    latency_clear();
+    positions_seen = '0;
+    phases_seen    = '0;
+    measure_tx     = 1'b1;
+    measure_rx     = 1'b1;
+    latency_sweep(64, beats_wide);
+
+    // One lane. A beat of four words and its control word leave within 37
+    // cycles of being taken, so beats 40 cycles apart never wait for each
+    // other, and two of them fit between offers.
+    u_ahb.write(LANE_MASK, 32'h1);
+    wait_register(TX_MASK, 32'h1, '1, 20_000, "transmit mask 0x0001");
+    wait_register(RX_MASK, 32'h1, '1, 20_000, "receive mask 0x0001");
+    u_driver.beat_gap = 40;
+    latency_sweep(64, beats_narrow);
+    drain(10_000);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rx_count[lane] > 0) begin
+        if (rx_max[lane] > rx_latency) rx_latency = rx_max[lane];
+        if (rx_max[lane] - rx_min[lane] > spread) spread = rx_max[lane] - rx_min[lane];
+        $display("NOTE lane %0d receive latency %0d to %0d over %0d words", lane, rx_min[lane], rx_max[lane], rx_count[lane]);
+      end
+    end
+    $display("NOTE offers covered %0d of %0d cadence phases and %0d of %0d metaframe positions",
+             $countones(phases_seen), CADENCE_CYCLES, $countones(positions_seen), SHORT_MFL);
+    if (tx_measured != beats_wide + beats_narrow) begin
+      fail($sformatf("%0d beats sent, %0d found on the lanes", beats_wide + beats_narrow, tx_measured));
+    end
+    if (rx_measured == 0) fail("no receive latency measured");
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    $display("FIGURE rx_latency_cycles %0d", rx_latency);
+    $display("FIGURE rx_latency_spread_cycles %0d", spread);
+    if (tx_latency_max > 13) fail($sformatf("transmit latency %0d exceeds 13 cycles", tx_latency_max));
+    if (rx_latency > 15)     fail($sformatf("receive latency %0d exceeds 15 cycles", rx_latency));
+    if (spread != 0)         fail($sformatf("receive latency varies by %0d cycles", spread));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // mask_switch: lanes disabled and enabled again under traffic
+  // ---------------------------------------------------------------------------
+
+  int base_min [LANES];
+  int base_max [LANES];
+
+  // Each lane keeps the receive latency it had before the first switch
+  task automatic compare_latency(string phase);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rx_count[lane] > 0 && (rx_min[lane] != base_min[lane] || rx_max[lane] != base_max[lane] ||
+                                 rx_min[lane] != rx_max[lane])) begin
+        fail($sformatf("%s: lane %0d receive latency %0d to %0d, before the switch %0d to %0d",
+                       phase, lane, rx_min[lane], rx_max[lane], base_min[lane], base_max[lane]));
+      end
+    end
+    latency_clear();
+  endtask
+
+  task automatic switch_mask(logic [31:0] mask, string phase);
+    wait_metaframe_start();
+    u_ahb.write(LANE_MASK, 32'(mask));
+    u_ahb.expect_value(STATUS, 32'h2, 32'h2);
+    wait_register(TX_MASK, 32'(mask), '1, 20_000, phase);
+    wait_register(RX_MASK, 32'(mask), '1, 20_000, phase);
+    wait_metaframes(1);
+    u_ahb.expect_value(STATUS, 32'h1, 32'h3);
+    wait_metaframes(1);
+    compare_latency(phase);
+  endtask
+
+  task automatic run_mask_switch();
+    watchdog_cycles = 150_000;
+    lanes_spread(5);
+    bring_up(SHORT_MFL);
+    u_ahb.write(COUNTER_CLEAR, 32'h1);
+
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 12;
+    wait_metaframes(1);
+    latency_clear();
+    measure_rx = 1'b1;
+    wait_metaframes(2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      base_min[lane] = rx_min[lane];
+      base_max[lane] = rx_max[lane];
+      if (rx_count[lane] == 0) fail($sformatf("no receive latency measured on lane %0d", lane));
+    end
+    latency_clear();
+
+    // Lane 2, below the reference lane 5, off and on again
+    switch_mask(ALL_LANES & ~32'h4, "lane 2 disabled");
+    switch_mask(ALL_LANES, "lane 2 enabled again");
+
+    // Two writes before one diagnostic slot: the second wins
+    wait_metaframe_start();
+    forbidden_mask = LANES'(LOWER_HALF);
+    u_ahb.write(LANE_MASK, LOWER_HALF);
+    u_ahb.write(LANE_MASK, ALL_LANES & ~LOWER_HALF);
+    wait_register(TX_MASK, ALL_LANES & ~LOWER_HALF, '1, 20_000, "second of two writes");
+    wait_register(RX_MASK, ALL_LANES & ~LOWER_HALF, '1, 20_000, "second of two writes");
+    wait_metaframes(2);
+    forbidden_mask = '0;
+    u_ahb.expect_value(LANE_MASK, ALL_LANES & ~LOWER_HALF);
+    compare_latency("two writes");
+    switch_mask(ALL_LANES, "all lanes after two writes");
+
+    // A mask of zero is ignored
+    u_ahb.write(LANE_MASK, 32'h0);
+    u_ahb.expect_value(LANE_MASK, ALL_LANES);
+    u_ahb.expect_value(STATUS, 32'h4, 32'h4);
+    u_ahb.write(STATUS, 32'h0);
+    u_ahb.expect_value(STATUS, 32'h4, 32'h4);
+    u_ahb.write(STATUS, 32'h4);
+    u_ahb.expect_value(STATUS, 32'h0, 32'h4);
+    wait_metaframes(2);
+    u_ahb.expect_value(TX_MASK, ALL_LANES);
+
+    // Lane 1 added while the announcing diagnostic word of lane 0 is corrupted
+    switch_mask(32'h1, "lane 0 alone");
+    wait_metaframe_start();
+    u_ahb.write(LANE_MASK, 32'h3);
+    u_gearbox.flip_diag(0, 9);
+    wait_register(TX_MASK, 32'h3, '1, 20_000, "lanes 0 and 1");
+    wait_register(RX_MASK, 32'h3, '1, 20_000, "lanes 0 and 1, lane 0 diagnostic word corrupted");
+    if (u_gearbox.diag_done[0] != 1) fail("the diagnostic word of lane 0 was not corrupted");
+    wait_metaframes(2);
+    compare_latency("lanes 0 and 1");
+    switch_mask(ALL_LANES, "all lanes at the end");
+
+    drain(20_000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int counter = 0; counter <= COUNTER_METAFRAME; counter++) begin
+        u_ahb.expect_value(counter_address(lane, counter), lane == 0 && counter == COUNTER_CRC32 ? 1 : 0);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // errors: CRC24, CRC32, sync headers, word lock, and the counters
+  // ---------------------------------------------------------------------------
+
+  int expected_count [LANES][5];
+
+  task automatic run_errors();
+    int flip_lanes [3] = '{1, 6, LANES - 2};
+    int damaged_before;
+
+    watchdog_cycles = 150_000;
+    lanes_spread(9);
+    bring_up(SHORT_MFL);
+    u_ahb.write(COUNTER_CLEAR, 32'h1);
+    for (int lane = 0; lane < LANES; lane++) for (int k = 0; k < 5; k++) expected_count[lane][k] = 0;
+
+    // One bit of a data word flipped on the line; its lane also fails CRC32
+    damaged_before = u_scoreboard.bad_packets;
+    foreach (flip_lanes[i]) begin
+      int lane = flip_lanes[i];
+      int done = u_gearbox.flips_done[lane];
+      u_gearbox.flip_data(lane, 3 + lane);
+      while (u_gearbox.flips_done[lane] == done) begin
+        u_driver.queue_packet(random_below(CHANNELS), 64, 1'b0);
+        wait_cycles(300);
+      end
+      expected_count[lane][COUNTER_CRC32]++;
+      drain(5_000);
+    end
+    wait_metaframes(1);
+    if (u_scoreboard.bad_packets - damaged_before != 3) begin
+      fail($sformatf("%0d packets delivered with a damaged word, 3 injected", u_scoreboard.bad_packets - damaged_before));
+    end
+    u_ahb.expect_value(CRC24_ERRORS, 32'd3);
+
+    // Diagnostic words
+    for (int i = 0; i < 3; i++) begin
+      int lane = i < 2 ? 3 : 9;
+      int done = u_gearbox.diag_done[lane];
+      u_gearbox.flip_diag(lane, i < 2 ? 7 : 0);
+      while (u_gearbox.diag_done[lane] == done) wait_cycles(50);
+      expected_count[lane][COUNTER_CRC32]++;
+    end
+    wait_metaframes(1);
+
+    // Five bad sync headers, too few to lose word lock
+    u_gearbox.break_headers(7, 5, 9);
+    while (u_gearbox.headers_done[7] < 5) wait_cycles(50);
+    expected_count[7][COUNTER_HEADER] = 5;
+    expected_count[7][COUNTER_CRC32]  = -1;
+    wait_metaframes(1);
+    u_ahb.expect_value(LANE_LOCK, ALL_LANES);
+
+    // Twenty in a row lose word lock; the lane slips and locks again
+    u_gearbox.break_headers(11, 20, 1);
+    while (u_gearbox.headers_done[11] < 20) wait_cycles(50);
+    for (int k = 0; k < 5; k++) expected_count[11][k] = -1;
+    expected_count[11][COUNTER_WORD_LOCK] = 1;
+    mfl_free = 1'b1;
+    wait_cycles(200);
+    wait_link(60_000);
+    wait_metaframes(2);
+    mfl_free = 1'b0;
+
+    // Traffic after relock
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 16;
+    wait_metaframes(2);
+    drain(20_000);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int counter = 0; counter <= COUNTER_METAFRAME; counter++) begin
+        if (expected_count[lane][counter] >= 0) begin
+          u_ahb.expect_value(counter_address(lane, counter), expected_count[lane][counter]);
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_core: core reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+
+    watchdog_cycles = 120_000;
+    lanes_spread(3);
+    bring_up(SHORT_MFL);
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 16;
+    wait_cycles(1500);
+
+    // Reset between edges, during a read, with beats offered all through it
+    fork
+      begin
+        @(posedge hclk);
+        u_ahb.access(1'b0, CAL_LEN, 32'd0, 3'd2, data, error, aborted);
+      end
+      begin
+        @(posedge hclk);
+        #(period_ns * 1.3);
+        core_rst_n = 1'b0;
+      end
+    join
+    if (!error) fail("read in flight when core_rst_n asserted completed with OKAY");
+    u_gearbox.allow_underflow = 1'b1;
+    feed_mode    = FEED_OFF;
+    mfl_free     = 1'b1;
+    mfl_expected = 2048;
+    u_driver.flush();
+    for (int c = 0; c < CHANNELS; c++) u_driver.queue_packet(c, 64, 1'b0);
+    wait_cycles(20);
+
+    // Register accesses end with ERROR while the core is in reset
+    @(posedge hclk);
+    u_ahb.access(1'b0, ID, 32'd0, 3'd2, data, error, aborted);
+    if (!error) fail("read during core reset completed with OKAY");
+    @(posedge hclk);
+    u_ahb.access(1'b1, CAL_LEN, 32'd1, 3'd2, data, error, aborted);
+    if (!error) fail("write during core reset completed with OKAY");
+    wait_cycles(200);
+
+    // Release, with a read in the first hclk cycle after it
+    @(posedge hclk);
+    #0.5;
+    core_rst_n = 1'b1;
+    u_driver.flush();
+    u_ahb.access(1'b0, CAL_LEN, 32'd0, 3'd2, data, error, aborted);
+    if (!error) fail("read in the first hclk cycle after core reset completed with OKAY");
+    wait_cycles(20);
+    u_ahb.expect_value(CAL_LEN, 32'd3);
+    u_ahb.expect_value(MF_LEN, 32'd2048);
+
+    // Relock and traffic
+    set_mfl(SHORT_MFL);
+    wait_link(60_000);
+    wait_metaframes(2);
+    mfl_free = 1'b0;
+    u_gearbox.allow_underflow = 1'b0;
+    feed_mode = FEED_RANDOM;
+    wait_metaframes(2);
+    drain(20_000);
+    if (sent_total() == 0) fail("no packet sent after core reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_fabric: AHB reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic fabric_reset_pulse(int hclk_cycles);
+    @(posedge hclk);
+    #0.7;
+    hresetn = 1'b0;
+    repeat (hclk_cycles) @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+  endtask
+
+  task automatic run_reset_fabric();
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+
+    watchdog_cycles = 100_000;
+    lanes_spread(12);
+    bring_up(SHORT_MFL);
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 16;
+    wait_cycles(1500);
+
+    // Reset while a write to CAL_LEN waits for its acknowledge
+    cal_len_changed = 1'b1;
+    fork
+      begin
+        @(posedge hclk);
+        u_ahb.access(1'b1, CAL_LEN, 32'd2, 3'd2, data, error, aborted);
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        #0.7;
+        hresetn = 1'b0;
+      end
+    join
+    if (!aborted) fail("the write to CAL_LEN was not in flight when hresetn was asserted");
+    cal_len_expected = 48;
+    repeat (10) @(posedge hclk);
+
+    // Release, with a read in the first hclk cycle after it; it may wait
+    // for the dropped write
+    #0.5;
+    hresetn = 1'b1;
+    u_ahb.completion_limit = 20;
+    u_ahb.access(1'b0, MF_LEN, 32'd0, 3'd2, data, error, aborted);
+    u_ahb.completion_limit = 10;
+    if (error || data != SHORT_MFL) begin
+      fail($sformatf("read in the first cycle after hresetn: %s, %08h", error ? "ERROR" : "OKAY", data));
+    end
+    cal_len_changed = 1'b0;
+    u_ahb.expect_value(CAL_LEN, 32'd2);
+    u_ahb.expect_value(LANE_MASK, ALL_LANES);
+    u_ahb.expect_value(STATUS, 32'h1, 32'h1);
+
+    // A write in the first hclk cycle after a second pulse
+    cal_len_changed = 1'b1;
+    fabric_reset_pulse(5);
+    u_ahb.completion_limit = 20;
+    u_ahb.access(1'b1, CAL_LEN, 32'd3, 3'd2, data, error, aborted);
+    u_ahb.completion_limit = 10;
+    if (error) fail("write in the first cycle after hresetn completed with ERROR");
+    cal_len_expected = 64;
+    wait_cycles(64);
+    cal_len_changed  = 1'b0;
+    u_ahb.expect_value(CAL_LEN, 32'd3);
+
+    wait_metaframes(2);
+    drain(20_000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // registers: reset values, read/write, read-only and W1C
+  // ---------------------------------------------------------------------------
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    logic [11:0] read_only [7] = '{ID, LANE_LOCK, TX_MASK, RX_MASK, FAR_XON, CRC24_ERRORS, LANE_COUNTER};
+    logic [11:0] unmapped  [9] = '{12'h02C, 12'h030, 12'h0FC, 12'h114, 12'h118, 12'h11C,
+                                   LANE_COUNTER + 12'(32 * LANES), 12'h7FC, 12'hFFC};
+    logic [31:0] rejected  [3] = '{32'd127, 32'd8193, 32'd0};
+    logic [31:0] accepted  [4] = '{32'd8192, 32'd4000, 32'd2048, 32'd128};
+
+    watchdog_cycles = 100_000;
+    u_gearbox.connected = 1'b0;
+    release_resets();
+
+    // Reset values, with the receive lanes silent
+    u_ahb.expect_value(ID, ID_VALUE);
+    u_ahb.expect_value(LANE_MASK, ALL_LANES);
+    u_ahb.expect_value(MF_LEN, 32'd2048);
+    u_ahb.expect_value(CAL_LEN, 32'd3);
+    u_ahb.expect_value(STATUS, 32'd0);
+    u_ahb.expect_value(LANE_LOCK, 32'd0);
+    u_ahb.expect_value(TX_MASK, ALL_LANES);
+    u_ahb.expect_value(RX_MASK, ALL_LANES);
+    u_ahb.expect_value(FAR_XON, 32'hFF);
+    u_ahb.expect_value(CRC24_ERRORS, 32'd0);
+    u_ahb.expect_value(COUNTER_CLEAR, 32'd0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int counter = 0; counter <= COUNTER_METAFRAME; counter++) begin
+        u_ahb.expect_value(counter_address(lane, counter), 32'd0);
+      end
+    end
+    foreach (unmapped[i]) u_ahb.expect_value(unmapped[i], 32'd0);
+
+    // MF_LEN, written while the first metaframe is sent: it must end with
+    // its own length, and the next one takes the last value written
+    mfl_before   = 2048;
+    mfl_expected = SHORT_MFL;
+    mfl_switch   = 1'b1;
+    foreach (rejected[i]) begin
+      u_ahb.write(MF_LEN, rejected[i]);
+      u_ahb.expect_value(MF_LEN, 32'd2048);
+    end
+    foreach (accepted[i]) begin
+      u_ahb.write(MF_LEN, accepted[i]);
+      u_ahb.expect_value(MF_LEN, accepted[i]);
+    end
+    if (sync_count > 1) fail("the first metaframe ended before the MF_LEN writes");
+
+    // Read/write fields
+    u_ahb.write(LANE_MASK, 32'h1234_5A5A);
+    u_ahb.expect_value(LANE_MASK, 32'h1234_5A5A & ALL_LANES);
+    u_ahb.write(LANE_MASK, ALL_LANES);
+    cal_len_changed = 1'b1;
+    for (int value = 0; value < 4; value++) begin
+      u_ahb.write(CAL_LEN, value);
+      u_ahb.expect_value(CAL_LEN, value);
+    end
+    u_ahb.write(CAL_LEN, 32'hFFFF_FFFE);
+    u_ahb.expect_value(CAL_LEN, 32'd2);
+    u_ahb.write(CAL_LEN, 32'd3);
+    cal_len_expected = 64;
+    wait_cycles(64);
+    cal_len_changed = 1'b0;
+
+    // Byte and halfword writes are ignored
+    for (int size = 0; size < 2; size++) begin
+      @(posedge hclk);
+      u_ahb.access(1'b1, LANE_MASK, 32'h0000_0001, 3'(size), data, error, aborted);
+      if (error) fail($sformatf("write of size %0d completed with ERROR", size));
+      u_ahb.expect_value(LANE_MASK, ALL_LANES);
+    end
+
+    // Read-only registers and unmapped addresses ignore writes
+    foreach (read_only[i]) begin
+      u_ahb.read(read_only[i], data);
+      u_ahb.write(read_only[i], ~data);
+      u_ahb.expect_value(read_only[i], data);
+    end
+    foreach (unmapped[i]) begin
+      u_ahb.write(unmapped[i], 32'hFFFF_FFFF);
+      u_ahb.expect_value(unmapped[i], 32'd0);
+    end
+
+    // STATUS: mask_rejected is set by a mask of zero and cleared by writing one
+    u_ahb.write(LANE_MASK, 32'd0);
+    u_ahb.expect_value(LANE_MASK, ALL_LANES);
+    u_ahb.expect_value(STATUS, 32'h4, 32'hFFFF_FFFD);
+    u_ahb.write(STATUS, 32'h3);
+    u_ahb.expect_value(STATUS, 32'h4, 32'hFFFF_FFFD);
+    u_ahb.write(STATUS, 32'h4);
+    u_ahb.expect_value(STATUS, 32'h0, 32'hFFFF_FFFD);
+
+    // Live registers with the lanes looped back
+    while (sync_count < 3) wait_cycles(100);
+    mfl_switch = 1'b0;
+    u_gearbox.connected = 1'b1;
+    wait_link(60_000);
+    wait_metaframes(2);
+    u_ahb.expect_value(STATUS, 32'h1);
+    u_ahb.expect_value(FAR_XON, 32'hFF);
+    u_ahb.write(COUNTER_CLEAR, 32'h0);
+    u_ahb.expect_value(counter_address(2, COUNTER_HEADER), 32'd0);
+    u_gearbox.break_headers(2, 3, 10);
+    while (u_gearbox.headers_done[2] < 3) wait_cycles(50);
+    wait_cycles(100);
+    u_ahb.expect_value(counter_address(2, COUNTER_HEADER), 32'd3);
+    u_ahb.write(COUNTER_CLEAR, 32'h0);
+    u_ahb.expect_value(counter_address(2, COUNTER_HEADER), 32'd0);
+    u_ahb.expect_value(LANE_LOCK, ALL_LANES);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // phase_skew: lanes one cycle apart and sub-word skews, every word checked
+  // ---------------------------------------------------------------------------
+
+  task automatic run_phase_skew();
+    watchdog_cycles = 100_000;
+    for (int lane = 0; lane < 8; lane++) u_gearbox.configure(lane, 0, 30 + lane, random_below(67));
+    for (int lane = 8; lane < LANES; lane++) u_gearbox.configure(lane, (lane - 8) % 3, 27 * (lane - 8), random_below(67));
+    bring_up(SHORT_MFL);
+
+    latency_clear();
+    measure_rx = 1'b1;
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 32;
+    wait_metaframes(6);
+    drain(20_000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rx_count[lane] == 0) fail($sformatf("no word received on lane %0d", lane));
+      if (rx_max[lane] != rx_min[lane]) begin
+        fail($sformatf("lane %0d receive latency varies from %0d to %0d", lane, rx_min[lane], rx_max[lane]));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // calendar_xoff: near end's calendar, far end turning a channel off
+  // ---------------------------------------------------------------------------
+
+  task automatic set_xoff(logic [7:0] xoff);
+    far_xoff      = '0;
+    us_fc_xoff    = xoff;
+    feed_channels = ~xoff;
+    wait_register(FAR_XON, 32'(~xoff), 32'hFF, 20_000, "far end calendar");
+    wait_cycles(300);
+    far_xoff = xoff;
+  endtask
+
+  task automatic run_calendar_xoff();
+    logic [7:0] patterns [4] = '{8'h21, 8'h84, 8'h10, 8'h00};
+    int         bursts_before;
+    int         packets_before [CHANNELS];
+
+    watchdog_cycles = 120_000;
+    lanes_spread(0);
+    bring_up(SHORT_MFL);
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 12;
+
+    // Every calendar length, with channels turned off in it
+    for (int value = 0; value < 4; value++) begin
+      set_xoff(patterns[value]);
+      write_cal_len(value);
+      wait_metaframes(2);
+    end
+    set_xoff(8'h00);
+    drain(20_000);
+
+    // Channel 3 off on an idle link: its packet waits, channel 5 goes
+    set_xoff(8'h08);
+    bursts_before = u_stream.bursts[3];
+    for (int c = 0; c < CHANNELS; c++) packets_before[c] = u_scoreboard.packets[c];
+    u_driver.queue_packet(3, 64, 1'b0);
+    u_driver.queue_packet(5, 64, 1'b0);
+    wait_cycles(3000);
+    if (u_stream.bursts[3] != bursts_before) fail("a burst of channel 3 was sent while the far end had it off");
+    if (u_scoreboard.packets[3] != packets_before[3]) fail("a packet of channel 3 arrived while the far end had it off");
+    if (u_scoreboard.packets[5] != packets_before[5] + 1) fail("the packet of channel 5 did not arrive");
+    set_xoff(8'h00);
+    drain(20_000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // model_check: reference functions and idle lane words against the model
+  // ---------------------------------------------------------------------------
+
+  localparam int VECTOR_LINES = 1024;
+  localparam int IDLE_WORDS   = 2100;
+
+  logic [407:0] vectors   [VECTOR_LINES];
+  logic [66:0]  idle_first [IDLE_WORDS];
+  logic [66:0]  idle_last  [IDLE_WORDS];
+  logic         compare_idle = 1'b0;
+  int           idle_index   = 0;
+  int           idle_errors  = 0;
+
+  always @(posedge core_clk) begin
+    if (compare_idle && core_rst_n && ln_tx_valid[0] && idle_index < IDLE_WORDS) begin
+      for (int i = 0; i < 2; i++) begin
+        int          lane;
+        logic [66:0] line;
+        logic [66:0] model;
+        lane  = i == 0 ? 0 : LANES - 1;
+        line  = ln_tx_data[67*lane +: 67];
+        model = i == 0 ? idle_first[idle_index] : idle_last[idle_index];
+        if (line != model) begin
+          idle_errors++;
+          if (idle_errors <= 5) fail($sformatf("lane %0d word %0d is %017h, model %017h", lane, idle_index, line, model));
+        end
+      end
+      idle_index++;
+    end
+  end
+
+  task automatic check_vectors();
+    int checked [16];
+    int total = 0;
+
+    foreach (checked[i]) checked[i] = 0;
+    $readmemh("tests/cases/ref_vectors.hex", vectors);
+    for (int line = 0; line < VECTOR_LINES; line++) begin
+      logic [7:0]  kind = vectors[line][407:400];
+      logic [79:0] a    = vectors[line][399:320];
+      logic [79:0] b    = vectors[line][319:240];
+      logic [79:0] c    = vectors[line][239:160];
+      logic [79:0] d    = vectors[line][159:80];
+      logic [79:0] e    = vectors[line][79:0];
+      logic        good;
+      if ($isunknown(kind) || kind == 0 || kind > 10) break;
+      case (kind)
+        1:  good = scramble(a[57:0], b[63:0]) == {c[63:0], d[57:0]};
+        2:  good = crc24_update(a[23:0], b[63:0]) == c[23:0];
+        3:  good = crc32_update(a[31:0], b[63:0]) == c[31:0];
+        4:  good = encode(int'(signed'(a[31:0])), b[1:0], c[63:0]) == {d[66:0], e[31:0]};
+        5:  good = decode(a[66:0]) == {b[1:0], c[63:0]};
+        6:  good = control_word(a[5], a[4], a[3:0], int'(b[7:0]), int'(b[15:8]), b[23:16],
+                                {5'd0, b[26:24]}, c[23:0]) == d[63:0];
+        7:  good = diag_word(a[LANES-1:0], b[1], b[0], c[31:0]) == d[63:0];
+        8:  good = data_word(a[2:0], a[23:8], a[32:24], a[51:40], a[56]) == d[63:0];
+        9:  good = scrambler_seed(int'(a[4:0])) == d[57:0];
+        default: good = calendar_bits(int'(a[7:0]), int'(b[7:0]), c[7:0]) == d[15:0];
+      endcase
+      if (!good) fail($sformatf("reference vector %0d of kind %0d disagrees with the model", line, kind));
+      checked[kind]++;
+      total++;
+    end
+    for (int kind = 1; kind <= 10; kind++) begin
+      if (checked[kind] == 0) fail($sformatf("no reference vector of kind %0d in tests/cases/ref_vectors.hex", kind));
+    end
+    $display("NOTE %0d reference vectors compared", total);
+  endtask
+
+  task automatic run_model_check();
+    watchdog_cycles = 60_000;
+    us_fc_xoff = 8'h5A;
+    check_vectors();
+
+    $readmemh("tests/cases/idle_first_lane.hex", idle_first);
+    $readmemh("tests/cases/idle_last_lane.hex", idle_last);
+    if (idle_first[0] !== {3'b010, SYNC_WORD} || idle_last[0] !== {3'b010, SYNC_WORD}) begin
+      fail("tests/cases/idle_first_lane.hex or idle_last_lane.hex is missing");
+      return;
+    end
+
+    lanes_spread(0);
+    compare_idle = 1'b1;
+    release_resets();
+    while (idle_index < IDLE_WORDS) wait_cycles(100);
+    $display("NOTE %0d words of lanes 0 and %0d compared with the model, %0d differ", IDLE_WORDS, LANES - 1, idle_errors);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $display("RUN %s, core_clk period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "mask_switch":   run_mask_switch();
+      "errors":        run_errors();
+      "reset_core":    run_reset_core();
+      "reset_fabric":  run_reset_fabric();
+      "registers":     run_registers();
+      "phase_skew":    run_phase_skew();
+      "calendar_xoff": run_calendar_xoff();
+      "model_check":   run_model_check();
+      default:         fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
