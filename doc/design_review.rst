@@ -20,9 +20,9 @@ No.  Failing case                                    Severity  Fix              
 ===  ==============================================  ========  ==============================================  ===============================
 1    A one-beat packet on an idle link reaches the   serious   tx_ingress admits a beat only in a cycle from   run=latency, every cadence
      holding registers just after the last payload             which its first word reaches a payload slot     phase and every position to a
-     row of a metaframe. The four framing slots                within the bound, counting the burst control    metaframe boundary, 16 lanes
+     row of a metaframe. The four framing slots                within the bound, counting the burst control    metaframe boundary, 12 lanes
      push the gearbox sample to edge 30 to 34,                 word. us_tx_ready closes for 19 or 20 cycles    and run=latency_one_lane
-     against the bound of 13.                                  in 10,977 at MFL 2048 and 16 lanes.
+     against the bound of 13.                                  in 10,977 at MFL 2048 with all lanes enabled.
 2    Lanes A and B tie at lock, A is taken as the    serious   The reference lane is the latest over a full    run=phase_skew, lane phases
      latest, and B writes one edge later on some               cadence period, and the read comes two edges    one cycle apart and sub-word
      rows. A read one edge after A's write meets               after its write.                                skews, every word checked
@@ -43,9 +43,10 @@ No.  Failing case                                    Severity  Fix              
      cycles. Beat 2 finds the scheduler busy with              serves the beat's own channel and that          multi-beat packets below
      its channel, goes through the channel buffer              channel's queue is empty.                       line rate
      and reaches the gearbox at edge 14.
-7    The four channel buffer macros and about        serious   The strip is about 40 um wide and the block     first placement of ilkn_top,
-     770 um2 of hub registers do not fit a 20 um               about 122 x 350 um, with the macros as a        congestion map and
-     strip beside quads 1 and 2.                               two-by-two cluster east of the hub.             utilization
+7    The four channel buffer macros and about        serious   The strip is about 40 um wide, with the macros  first placement of ilkn_top,
+     770 um2 of hub registers do not fit a 20 um               as a two-by-two cluster east of the hub. The    congestion map and
+     strip beside quads 1 and 2.                               block is about 127 x 368 um at three lanes      utilization
+                                                               per quad.
 8    Bits 57:42 hold 16 lanes, but five lanes per    minor     The field takes bits 57 down to 58-NUM_LANES.   synthesis at
      quad give 20.                                                                                             LANES_PER_QUAD = 5
 ===  ==============================================  ========  ==============================================  ===============================
@@ -68,9 +69,9 @@ No.  Failing case                                    Severity  Fix              
      of 0 counted per lane cannot be met.
 10   The reference lane is taken from the first      serious   The reference search runs for a full cadence    run=phase_skew, case of two
      payload word alone. Lane 2 is later than                  period after the last first write (134          lanes tied at the first
-     lane 1 on some rows only. The read finds the              edges), and a lane with fewer writes than the   payload write and one cycle
-     right words, but the time from a row's last               candidate at any edge replaces it.              apart later, spread 0.
-     write to its read changes by one cycle.                                                                   Model: rx_align_lockrow
+     lane 1 on some rows only. The read finds the              edges) and takes the lowest-numbered lane       payload write and one cycle
+     right words, but the time from a row's last               whose write count is the lowest at every edge   apart later, spread 0.
+     write to its read changes by one cycle.                   of the window.                                  Model: rx_align_lockrow
 11   As in 10, with the read one edge after the      serious   As in 10, and the read stays two edges after    run=phase_skew, same case,
      reference lane's write. Lane 1 writes row 0               the reference lane's write.                     every word checked.
      of the next metaframe in the edge of the                                                                  Model: rx_align_read1_lockrow
@@ -119,3 +120,27 @@ and the receive alignment with every cadence phase, a skew of up to one
 word either way and a mask switch at any metaframe. The models do not cover
 word lock, scrambling, CRC values, resets or the register crossing, which
 the testbench runs above cover.
+
+The alignment model chooses the reference lane with a candidate rule, while
+the RTL uses the rule of finding 10, which was not model-checked. The RTL's
+rule takes a lane that is latest or level on every row, and the model's
+passing results follow from that property (ilkn Specification, section 4.4).
+
+4 Changes after the Review
+==========================
+
+The changes in the table below alter the reviewed plan. The figures that
+depend on them were recomputed in the ilkn Specification, but the changes
+have not yet had a review of their own by reviewers outside the design.
+
+==================================  ==============================================  ===============================
+Change                              Effect                                          Specification
+==================================  ==============================================  ===============================
+LANES_PER_QUAD 3 instead of 4,      12 lanes, 12 deskew and 4 channel buffer        sections 1.2, 9 and 12
+after the first synthesis           macros (16, not 20), payload 138.7 Gb/s,
+                                    quad outline about 85 x 85 um
+Deframer of four stages (edges      Receive latency 11 + floor(l/4), 13 at most     section 4.2
+7 to 10) instead of two             with 12 lanes and 15 with 20, bound 15
+Reference lane rule of the RTL      Same property as the model's rule, not          section 4.4
+                                    model-checked itself
+==================================  ==============================================  ===============================

@@ -14,10 +14,20 @@ Lane l of a lane vector sits in bits 67l+66 to 67l of the data ports and in
 bit l of the strobes. Every ln\_ and us\_ port is timed on the rising edge
 of core_clk, and every ahb\_ port on the rising edge of hclk. An input is
 sampled at the edge, and an output is driven from a register that changes
-after the edge. No output depends combinationally on an input. "Reset" below
-means the value while the reset of the port's domain is asserted and until
-the first edge after its release. The protocol that these ports carry is
-defined in the ilkn Specification, sections 4 to 6.
+after the edge. No output depends combinationally on an input. The protocol
+that these ports carry is defined in the ilkn Specification, sections 4
+to 6.
+
+Widths are given for LANES_PER_QUAD = 3 (NUM_LANES = 12). Lane vectors scale
+with NUM_LANES, and the scan vectors of ilkn_top have
+4 x LANES_PER_QUAD + 5 bits.
+
+The Reset column gives the value of an output while the reset of its domain
+is asserted. The output takes it at the first edge of its clock after the
+reset asserts, because the reset synchronizer asserts at once and the
+registers clear at that edge. It keeps that value while its logic is held in
+reset after the reset port rises: for two more edges in the top logic and
+the AHB slave, and for three in the quads.
 
 2 ilkn_top Ports
 ================
@@ -37,9 +47,9 @@ core_rst_n     in   1      core reset, active low, asserted asynchronously
 hresetn        in   1      AHB reset, active low, asserted asynchronously
 scan_en        in   1      scan shift enable, also the clock gates' test enable
 test_mode      in   1      1 in shift mode: resets follow their ports directly
-scan_in        in   21     chain inputs (quad q on bits 4q+3 to 4q, top core
-                           chains on 19 to 16, top hclk chain on 20)
-scan_out       out  21     chain outputs, same order, 0 in the RTL
+scan_in        in   17     chain inputs (quad q on bits 3q+2 to 3q, top core
+                           chains on 15 to 12, top hclk chain on 16)
+scan_out       out  17     chain outputs, same order, 0 in the RTL
 =============  ===  =====  ========================================================
 
 In func, scan_en and test_mode must be 0.
@@ -53,15 +63,15 @@ table below.
 ============  ===  ==========  ===========  ==================================================
 Port          Dir  Width       Reset        Function
 ============  ===  ==========  ===========  ==================================================
-ln_tx_data    out  67 x 16     0            word for the transmit gearbox, meaningful while
+ln_tx_data    out  67 x 12     0            word for the transmit gearbox, meaningful while
                                             ln_tx_valid is high
-ln_tx_valid   out  16          0            word presented, in cycles floor(134k/25) of every
+ln_tx_valid   out  12          0            word presented, in cycles floor(134k/25) of every
                                             134-cycle period (k = 0 to 24), on all lanes at
                                             once
-ln_rx_data    in   67 x 16                  word from the receive gearbox
-ln_rx_valid   in   16                       word present, 25 in every 134 cycles, each lane
+ln_rx_data    in   67 x 12                  word from the receive gearbox
+ln_rx_valid   in   12                       word present, 25 in every 134 cycles, each lane
                                             at its own phase, gaps of 5 or 6 cycles
-ln_rx_slip    out  16          0            one-cycle pulse: shift that gearbox's word
+ln_rx_slip    out  12          0            one-cycle pulse: shift that gearbox's word
                                             boundary by one bit
 ============  ===  ==========  ===========  ==================================================
 
@@ -78,8 +88,8 @@ invalid header and stays high for one cycle. Two ln_rx_slip pulses of one
 lane are at least 5 words apart.
 
 ln_tx_valid and ln_rx_slip come from the quads, which register the core
-reset once more. They are low from the second core_clk edge after
-core_rst_n asserts.
+reset once more for its release. Like every other registered output they
+are low from the first core_clk edge after core_rst_n asserts.
 
 2.3 Transmit User Bus
 ---------------------
@@ -122,8 +132,8 @@ of these conditions hold:
   slot that the gearbox samples by edge E+12. The condition is given in the
   table below, where G is the edge at which the gearbox samples a payload
   word (word 3 to MFL-2 of a metaframe) and N is the number of lanes in the
-  TX_MASK that stripes that word's row. The second row applies to N = 5, 9
-  and 13.
+  TX_MASK that stripes that word's row. The second row applies to N = 5
+  and 9.
 
 ==============  =================================================================
 N               Condition
@@ -156,9 +166,14 @@ us_rx_bytes   out  12     0       valid bytes of the packet's last word, bits 3s
 us_rx_err     out  4      0       error flag of the packet that ends at this marker
 ============  ===  =====  ======  ========================================================
 
-Segment s of cycle c of a row carries lane 4c + s. Every field of a segment
-is 0 when the segment is neither a data word nor a marker. While the link is
-not aligned (STATUS bit 0 low), every segment is 0.
+Segment s of cycle c of a row carries lane 4c + s (c = 0 to 2 with 12
+lanes). A row therefore takes three consecutive cycles, and rows follow the
+reference lane's cadence, so at least two cycles without a row lie between
+them. Every field of a segment is 0 when the segment is neither a data word
+nor a marker. The markers, the error flag, the start of the stream after
+alignment and the words dropped when alignment is lost are specified in the
+ilkn Specification, section 4.5. us_rx_valid is 0 from the third core_clk
+edge after the link loses alignment until the stream is taken up again.
 
 2.5 AHB-Lite Slave
 ------------------
@@ -183,10 +198,12 @@ ahb_hrdata      out  32     0       read data, valid with ahb_hreadyout high
 
 A transfer starts at an hclk edge with ahb_hsel, ahb_hready and ahb_htrans
 NONSEQ or SEQ. It takes wait states while the access crosses into the core
-and back, and completes within 10 hclk cycles of its address phase, or 20
-after the release of hresetn (section 4.3). IDLE and BUSY transfers complete
-with zero wait states and OKAY. The ERROR response takes two cycles:
-ahb_hresp high with ahb_hreadyout low, then both high.
+and back (section 4.3), and completes within 10 hclk cycles of its address
+phase. The first access after hresetn may wait for an access dropped by the
+reset and completes within 20 hclk cycles of its address phase (section 5).
+IDLE and BUSY transfers complete with zero wait states and OKAY. The ERROR
+response takes two cycles: ahb_hresp high with ahb_hreadyout low, then both
+high.
 
 3 ilkn_quad Ports
 =================
@@ -202,6 +219,7 @@ Port              Dir  Width   Reset  Function
 ================  ===  ======  =====  ==================================================
 core_clk          in   1              clock
 tq_rst_n          in   1              synchronized core reset, registered once more
+                                        for its release
 tq_lane_base      in   5              index of the quad's lane 0, tied to L x q
 tq_cfg_mfl        in   14             metaframe length, 128 to 8192
 ln_tx_data        out  67 x L  0      as at the top
@@ -216,7 +234,7 @@ tq_tx_slot        in   1              common slot strobe
 tq_tx_kind        in   3              kind of the slot's word, with tq_tx_slot
 tq_tx_mask_next   in   N              mask for the diagnostic words
 tq_link_up        in   1              link status for the diagnostic words
-tq_rx_rd_en       in   1              read one row at this edge
+tq_rx_rd_en       in   L              read lane i's entry at this edge
 tq_rx_rd_addr     in   6              deskew row address
 tq_rx_word        out  64 x L  0      read data, zero outside the cycle after the read
 tq_rx_ctrl        out  L       0      control flag of that entry, same timing
@@ -230,15 +248,16 @@ tq_cnt_clear      in   1              pulse: clear every counter of the quad
 tq_cnt_data       out  32      0      selected counter
 scan_en           in   1
 test_mode         in   1
-scan_in           in   4              one chain per lane band
-scan_out          out  4              0 in the RTL
+scan_in           in   L              one chain per lane band
+scan_out          out  L              0 in the RTL
 ================  ===  ======  =====  ==================================================
 
 Every tq\_ input is registered inside the quad before use, except
 tq_tx_word, tq_tx_ctrl and tq_tx_load (loading the holding register
 directly), tq_tx_slot and tq_tx_kind (used by the first transmit stage) and
 tq_rx_rd_en and tq_rx_rd_addr (going to the memories' read pins). Every
-tq\_ output is driven by a register.
+tq\_ output is driven by a register. tq_rx_word and tq_rx_ctrl follow the
+read enables and are 0 from the second edge after tq_rst_n falls.
 
 3.2 Transmit Slot Timing
 ------------------------
@@ -270,9 +289,14 @@ tq_rx_wr_first[l] is high with it when the write is at address 0.
 tq_rx_locked[l] changes at edge 2 of the word that completes or ends
 metaframe lock.
 
-When tq_rx_rd_en is sampled high at edge E, every lane of the quad reads
-tq_rx_rd_addr at E. The read data are registered at the quad's east edge at
-E+1 and stand on tq_rx_word and tq_rx_ctrl during the cycle after E+1 only.
+When tq_rx_rd_en[i] is sampled high at edge E, lane i of the quad reads
+tq_rx_rd_addr at E. Its read data are registered at the quad's east edge at
+E+1 and stand on its field of tq_rx_word and on tq_rx_ctrl[i] during the
+cycle after E+1 only. For a row that the reference lane writes at edge W,
+rx_align reads lane l = L x q + i at W + 2 + floor(l/4). There is one enable
+per lane because the lanes of one quad can fall into two cycles of the row.
+rx_align sets tq_rx_rd_addr of quad q at W + 1 + floor(L x q / 4) and holds
+it until every lane of the quad has read the row.
 
 The CRC32 check of a diagnostic word ends at edge 4. The quad reports one
 mask per metaframe: tq_rx_mask takes the mask of the first diagnostic word
@@ -333,20 +357,26 @@ LANE_MASK takes effect as given in the ilkn Specification, section 6.
 STATUS bit 1 is high while LANE_MASK, or the mask announced in the last
 diagnostic words, differs from TX_MASK (ilkn Specification, section 6.1).
 TX_MASK changes at the edge that issues word 0 of the metaframe it stripes.
-STATUS bit 0 is
-high while the receiver is aligned. FAR_XON follows the ilkn Specification,
-section 5.8. CRC24_ERRORS counts only control words of the stream
-(enabled lanes) while the link is aligned. A counter stops at 0xFFFFFFFF.
+RX_MASK changes one edge before the first row of a metaframe is read
+(ilkn Specification, section 6.2). STATUS bit 0 is high while the receiver
+is aligned (ilkn Specification, section 4.3). FAR_XON follows the ilkn
+Specification, section 5.8. CRC24_ERRORS counts the control words of the
+stream (enabled lanes) that fail CRC24 while the link is aligned. The first
+control word after alignment is not checked and never counts. A counter
+stops at 0xFFFFFFFF.
 
 4.3 Register Crossing
 ---------------------
 
-The AHB side holds the address and write data of a transfer and raises a
-request that passes sync_2ff into core_clk. The core performs the access and
-returns an acknowledge through sync_2ff, and the AHB side then ends the
-transfer with ahb_hreadyout. A write takes effect in the core at one core_clk
-edge, and a read samples the register at one core_clk edge. Only one access
-is in flight at a time.
+The crossing uses a level request and acknowledge. The AHB side takes the
+address at the address phase and the write data in the data phase. It then
+raises the request, once the acknowledge of the previous access is seen low,
+and the request passes sync_2ff into core_clk. The core performs the access
+in six core_clk cycles. A write takes effect at one core_clk edge, and a
+read samples the register at one core_clk edge. The core then raises the
+acknowledge, which passes sync_2ff back. The AHB side lowers the request and
+ends the transfer with ahb_hreadyout, and the core lowers the acknowledge
+when it sees the request low. Only one access is in flight at a time.
 
 5 Concurrent Requests
 =====================
@@ -362,7 +392,8 @@ Mask write while a switch is pending   The pending switch applies as announced a
 Two mask writes in one metaframe       The last write that the core performs by edge X-2 is announced, X being
                                        the quads' slot edge of the last payload word (ilkn Specification,
                                        section 6.1). The earlier value never appears on the link.
-Mask write of zero                     Ignored. LANE_MASK keeps its value, STATUS bit 2 is set, and the access
+Mask write of zero                     A write with bits N-1:0 all zero is ignored, whatever the higher bits.
+                                       LANE_MASK keeps its value, STATUS bit 2 is set, and the access
                                        completes OKAY.
 Mask write in the cycle of the         A write that the core performs at edge X-2 or earlier is announced in
 announcement                           this metaframe, and a write at edge X-1 or later in the next one. The
@@ -372,22 +403,31 @@ in the same cycle                      us_tx_ready[us_tx_chan] is high in the cy
                                        presented in a cycle with ready low is not taken and may be offered
                                        again.
 Beats of two channels in one cycle     Not possible: one beat per cycle. Channels interleave in any order.
+Mask reports of two quads in one       The lowest-numbered quad's mask is taken. All lanes announce the same
+edge                                   mask, so the reports differ only after an error that CRC32 missed.
 Write and read of one deskew address   The memory returns the old word. rx_align never does this: every lane
 in one edge                            writes a row at or before the reference lane's write W, and the row
                                        is read at W + 2 or later.
 Holding register load at the slot      The slot at edge X takes the content as it stood before X. The load
 edge                                   at X is for the next slot.
 AHB access during a core reset         Completes with ERROR without a core access. An access in flight when
-                                       core_rst_n asserts also completes with ERROR, and its write may or
-                                       may not have been performed.
+                                       core_rst_n asserts completes with OKAY if the hclk side sees its
+                                       acknowledge before it sees the core reset, and otherwise with ERROR.
+                                       After an ERROR its write may or may not have been performed.
 AHB access in the first cycle after    Completes with ERROR: the hclk side sees the release through sync_2ff
 core reset                             at least one hclk edge late. An address phase sampled later than
                                        2 core_clk edges plus 3 hclk edges after core_rst_n rises completes
                                        normally.
 Access in flight when hresetn asserts  The core performs the access and the result is dropped. The bus is
                                        in reset and no ERROR is given.
-AHB access in the first cycle after    Completes normally with OKAY and correct data. It may wait for the
-hresetn                                dropped access to finish, within 20 hclk cycles of its address phase.
+AHB transfer in the two hclk cycles    The slave is still held by its reset synchronizer. A transfer whose
+after hresetn rises                    address phase is sampled at the first or second hclk edge after
+                                       hresetn rises completes OKAY with no wait state and has no effect: a
+                                       write is not performed and a read returns 0.
+First access after hresetn             The first access that is performed is one whose address phase is
+                                       sampled at the third hclk edge after hresetn rises or later. It
+                                       completes OKAY with correct data, and it may wait for a dropped access
+                                       to finish, within 20 hclk cycles of its address phase.
 COUNTER_CLEAR while a counter          The clear wins. An event in the same core_clk cycle as the clear is
 increments                             not counted, and later events are.
 Counter read while it increments       The read returns the value before or after the increment (order free).

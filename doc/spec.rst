@@ -10,18 +10,18 @@ ilkn Specification
 1 Design
 ========
 
-ilkn is an Interlaken controller for one bonded link of 16 lanes at
+ilkn is an Interlaken controller for one bonded link of 12 lanes at
 12.5 Gb/s with 64b/67b framing. It connects the network processor's 256-bit
-user bus on the east edge to 16 PHY gearboxes on the west edge and is
+user bus on the east edge to 12 PHY gearboxes on the west edge and is
 configured over AHB-Lite on the north edge. The core runs at 1.0 GHz, so a
 lane moves one 67-bit word every 5.36 cycles, which is exactly 25 words in
 every 134 cycles.
 
-The block has two levels. ilkn_quad carries four lanes in both directions
+The block has two levels. ilkn_quad carries three lanes in both directions
 with one deskew memory per lane. It is hardened once and placed four times
-(u_quad0 for lanes 0 to 3 in the south, up to u_quad3 in the north).
-ilkn_top holds the framing, scheduling, striping and register logic and the
-channel buffer.
+(u_quad0 for lanes 0 to 2 in the south, up to u_quad3 for lanes 9 to 11 in
+the north). ilkn_top holds the framing, scheduling, striping and register
+logic and the channel buffer.
 
 The link is synchronous. Both ends use the same reference clock, so each
 gearbox moves exactly 25 words in 134 cycles and no clock compensation is
@@ -33,15 +33,21 @@ with the project choices given in section 5. The ports and registers are
 specified in the ilkn Interface Specification, which this document does not
 repeat.
 
-The sizes below come from the package ilkn_pkg.
+1.1 Parameters
+--------------
+
+The sizes below come from the package ilkn_pkg. The rules of this document
+hold for any LANES_PER_QUAD from 3 to 5, and its figures are for the built
+size of 3.
 
 ===================  =======  ===========================================
 Parameter            Value    Meaning
 ===================  =======  ===========================================
-LANES_PER_QUAD       4        lanes per quad, 3 to 5 allowed
+LANES_PER_QUAD       3        lanes per quad, 3 to 5 allowed
 NUM_QUADS            4
-NUM_LANES            16       NUM_QUADS x LANES_PER_QUAD
+NUM_LANES            12       NUM_QUADS x LANES_PER_QUAD
 NUM_CHANNELS         8
+SEGMENTS             4        64-bit segments of the receive user bus
 WORD_BITS            64       payload bits of a lane word
 LANE_BITS            67       bits of a lane word on the gearbox port
 CADENCE_CYCLES       134      cycles of one cadence period
@@ -49,6 +55,26 @@ CADENCE_WORDS        25       lane words in one cadence period
 MFL_DEFAULT          2048     metaframe length in words after reset
 CAL_LEN_DEFAULT      64       calendar entries after reset
 ===================  =======  ===========================================
+
+1.2 Lanes per Quad
+------------------
+
+The plan has four lanes per quad. LANES_PER_QUAD was set to 3 after the
+first synthesis, whose cell counts are given in the table below.
+
+===============  ===============  ==============  ==========
+LANES_PER_QUAD   ilkn_quad, each  ilkn_top, own   Block
+===============  ===============  ==============  ==========
+4                27,044           35,492          143,668
+3                20,214           34,091          114,947
+===============  ===============  ==============  ==========
+
+Three lanes per quad give the size nearest to the requirements' estimate of
+113,000 cells, and five would only add cells. The requirements accept 3 to
+5 lanes per quad after trial synthesis, with throughput in proportion, so
+the link has 12 lanes and carries 12 x 11,555 Mb/s of payload (section 9).
+The block therefore has 16 memories (12 deskew and 4 channel buffer), not
+the 20 of the requirements' estimate.
 
 2 Clocks, Resets, Modes and Scan
 ================================
@@ -95,14 +121,15 @@ While core_rst_n is asserted:
 * an AHB transfer to any address completes with the two-cycle ERROR
   response, without a core access. The hclk side sees the core reset
   through a sync_2ff of the core's synchronized reset, so this view lags
-  the core by up to three hclk edges at both ends of the reset. An access
-  in flight when core_rst_n asserts completes with ERROR as well, and a
-  write in it may or may not have been performed before the reset.
+  the core by up to three hclk edges at both ends of the reset. The
+  outcome of an access in flight at the assertion is given in the ilkn
+  Interface Specification, section 5.
 
-The quads register the synchronized reset once more (tq_rst_n), so their
-outputs (ln_tx_valid, ln_rx_slip and the tq_rx_* ports) may still be active
-in the two cycles after the assertion and leave reset one cycle after the
-top logic.
+Every output port that is driven by a register takes its reset value at
+the first edge of its own clock after the reset asserts. The synchronizer
+output asserts at once and the registers clear at that edge. The quads
+register the synchronized reset (tq_rst_n) once more for the release only,
+so they leave reset one cycle after the top logic.
 
 After core_rst_n is released the transmitter starts a new metaframe on all
 lanes with the reset seeds, and the receiver searches for word lock, then
@@ -116,22 +143,28 @@ While hresetn is asserted:
   no counter or status bit changes;
 * ahb_hreadyout is high and ahb_hresp is OKAY, and no transfer is taken;
 * an access that was in flight when hresetn asserted completes on the core
-  side (a write is performed) and its result is dropped. The first access
-  after the release completes normally, but it may be held by wait states
-  until the core side has finished the dropped access.
+  side (a write is performed) and its result is dropped.
+
+The AHB slave stays in reset for two more hclk edges after hresetn rises,
+which is the release of its reset synchronizer. The outcome of a transfer in
+those cycles and of the first access after them is given in the ilkn
+Interface Specification, section 5.
 
 2.3 Scan
 --------
 
-Scan chains stay within one clock domain. Each quad has four chains, one per
-lane band, on scan_in[3:0] and scan_out[3:0]. The top has 21 chain ports.
+Scan chains stay within one clock domain. Each quad has one chain per lane
+band, LANES_PER_QUAD in all, on scan_in and scan_out of the same width. The
+top has 4 x LANES_PER_QUAD + 5 chain ports, which is 17 (12 in the quads,
+four core_clk chains and one hclk chain of its own). Their bits are assigned
+as given in the table below for L = LANES_PER_QUAD.
 
 ==================  ========================================================
 scan_in bits        Chain
 ==================  ========================================================
-4q+3 to 4q          the four chains of u_quad q (q = 0 to 3)
-19 to 16            the top's four core_clk chains
-20                  the top's hclk chain
+Lq+L-1 to Lq        the chains of u_quad q (q = 0 to 3), bits 3q+2 to 3q
+4L+3 to 4L          the top's four core_clk chains, bits 15 to 12
+4L+4                the top's hclk chain, bit 16
 ==================  ========================================================
 
 In the RTL scan_out is tied to 0 at both levels. The chains are stitched in
@@ -239,20 +272,19 @@ stage A takes a row in groups of up to four positions, the last one at edge
 X-3. A beat sampled at edge 0 enters the first group taken at edge 1 or
 later, and its control word and first data word share that group unless the
 group has a single position. With one enabled lane every group has a single
-position, so the data word always takes the next payload slot. With 5, 9 or
-13 enabled lanes
-(N > 1 and N mod 4 = 1) the last group of each row has a single position,
-and the data word may move to the next row.
+position, so the data word always takes the next payload slot. With N > 1
+and N mod 4 = 1 enabled lanes (5 or 9 of 12) the last group of each row has
+a single position, and the data word may move to the next row.
 
 The rule is evaluated from the slot schedule two edges ahead, and when it
 fails us_tx_ready is low on all channels. Its exact form is given in the
-ilkn Interface Specification, section 2.3. With 16 lanes at MFL 2048 it
-closes us_tx_ready for 19 or 20 consecutive cycles in each metaframe of
-about 10,977 cycles, around the four framing slots (20 or 21 with 5, 9 or 13
-lanes). With one enabled lane it closes us_tx_ready in about 7,630 cycles of
-each metaframe, because two payload slots must fall within seven edges. No
-throughput is lost, because the lanes carry no payload in the framing slots
-and a single lane takes only one word in 5.36 cycles.
+ilkn Interface Specification, section 2.3. With all 12 lanes enabled at
+MFL 2048 it closes us_tx_ready for 19 or 20 consecutive cycles in each
+metaframe of about 10,977 cycles, around the four framing slots (20 or 21
+with 5 or 9 lanes). With one enabled lane it closes us_tx_ready in about
+7,630 cycles of each metaframe, because two payload slots must fall within
+seven edges. No throughput is lost, because the lanes carry no payload in
+the framing slots and a single lane takes only one word in 5.36 cycles.
 
 4 Receive Path
 ==============
@@ -271,9 +303,10 @@ rx_lane       quad, per lane  input register, word lock and slip, decoder,
 deskew        quad, per lane  one 64 x 64 memory of payload words, control
                               flag of each entry in flip-flops
 rx_align      top             reference lane, row read schedule, mask apply
-rx_destripe   top             segment select, transport to the hub
-rx_deframer   top             control words, CRC24, channel, far end's
-                              calendar, user bus output registers
+rx_destripe   top             lanes onto segments, transport to the hub
+rx_deframer   top             stream start, control words, CRC24, channel,
+                              packet errors, far end's calendar, user bus
+                              output registers
 ============  ==============  ================================================
 
 4.2 Pipeline
@@ -281,24 +314,32 @@ rx_deframer   top             control words, CRC24, channel, far end's
 
 Receive edges are counted from edge 0, at which a word is sampled into the
 rx_lane input register (ln_rx_valid high). The stages are given in the table
-below for a word of the reference lane. A row is read one quad per cycle, so
-the words of quad c are c edges later from edge 4 on.
+below for a word of the reference lane. Lanes 4c to 4c+3 are read in cycle c
+of the row, so the word of lane l passes every stage from the deskew read on
+floor(l/4) edges later.
 
 =========  ===============================================================
 Edge       Stage
 =========  ===============================================================
 0          word sampled into the rx_lane input register
 1          decoder and descrambler
-2          deskew write (W)
-4          deskew read of quad 0 (W + 2)
+2          deskew write (W), tq_rx_wr sampled by rx_align
+3          rx_align registers tq_rx_rd_en and tq_rx_rd_addr
+4          deskew read of lanes 0 to 3 (W + 2)
 5          read data register at the quad's east edge
-6          destripe select and transport to the hub
-7          deframer
-8          user bus output register
-9          user side samples quad 0's segments (quad c at 9 + c)
+6          destripe OR and transport register at the hub
+7          deframer stage 1: input copy, CRC24 term of each word
+8          deframer stage 2: channel in stream order, CRC24 runs
+9          deframer stage 3: markers, packet error marks, CRC24 syndromes
+10         deframer stage 4: CRC24 result, packet errors, calendar, user
+           bus output register
+11         user side samples the segments of lanes 0 to 3
 =========  ===============================================================
 
-The largest receive latency is therefore 12 edges, against a bound of 15.
+The receive latency of lane l is therefore 11 + floor(l/4) edges, and the
+largest is 11 + floor((NUM_LANES - 1)/4). This is 13 with 12 lanes, 14 with
+16 and 15 with 20, against a bound of 15. A row takes ceil(NUM_LANES/4)
+consecutive cycles of the user bus, three with 12 lanes.
 
 4.3 Deskew Write and Alignment
 ------------------------------
@@ -307,48 +348,55 @@ Each metaframe-locked lane writes its payload words, data and control
 alike, into its own deskew memory at successive addresses modulo 64,
 starting at address 0 with the first payload word of each metaframe.
 Framing words are not written, and a lane that is not metaframe-locked
-writes nothing. The lane's tq_rx_wr bit is
-high in the cycle that ends with the write edge, and tq_rx_wr_first marks
-the write at address 0.
+writes nothing. The lane's tq_rx_wr bit is high in the cycle that ends with
+the write edge, and tq_rx_wr_first marks the write at address 0.
 
-The link is aligned when every lane enabled in RX_MASK is metaframe-locked
-and rx_align has chosen a reference lane. The reference lane is the lane
-whose writes come latest. It is chosen among the lanes that are
-metaframe-locked when the search starts, enabled or not, as follows.
+rx_align chooses a reference lane, the lane whose writes come latest, as
+follows.
 
-1. The search starts when each of these lanes has written the first payload
-   word of one metaframe. The lane that wrote it last is the candidate. Of
-   several lanes that wrote it in the same edge, the lowest-numbered one is
-   taken.
-2. For the next 134 edges, a lane whose count of writes since its first
-   payload word is lower than the candidate's, at any edge, becomes the
-   candidate. Of several such lanes, the one with the lowest count is taken,
-   and of equal counts the lowest-numbered one.
-3. At the end of the 134 edges the candidate is the reference lane.
+1. The search starts when every lane enabled in RX_MASK is
+   metaframe-locked. The lanes locked at that edge take part, enabled or
+   not.
+2. Each of these lanes counts its writes from its next first payload word,
+   which counts as 1.
+3. When every lane has written its first payload word, a window of 134
+   edges starts. If a count has reached 63 by then, the lanes did not start
+   on the same metaframe. The lanes that wrote their first payload word in
+   that edge then count again from 1, the others wait for their next one,
+   and this step is repeated.
+4. At every edge of the window, each lane whose count is above the lowest
+   count of the lanes is marked as ahead.
+5. At the end of the window the reference lane is the lowest-numbered lane
+   that was never marked.
 
 The receive gearboxes follow the same 25-in-134 cadence, each from its own
-phase, so for any two lanes the difference between their write edges of one
-row takes at most two adjacent values. One full period shows both values. The
-lane found by the rule is therefore later than or level with the other
-lanes on each row.
+phase, so the order in which two lanes write a row repeats every 134 edges.
+A lane that is never ahead during one full period is therefore latest or
+level with every other lane on every row. Such a lane always exists, because
+a later gearbox phase never makes a word arrive earlier.
 
-Reading starts with the reference lane's next write at address 0. Each
-write of the reference lane at edge W starts the read of the same row at
-edge W + 2 in quad 0, W + 3 in quad 1, W + 4 in quad 2 and W + 5 in quad 3,
-with one read address for all lanes of a quad. The read data stand on
-tq_rx_word for one cycle and are zero otherwise, so the four quads' data are
-ORed into one bus on each side of the hub. The read never meets a write of
-the same address in one edge, because each lane writes the row at W or
-earlier.
+Reading starts with the reference lane's next write at address 0, and the
+link is aligned (STATUS bit 0) from then on. Each write of the reference
+lane at edge W starts the read of the same row, and lane l reads it at edge
+W + 2 + floor(l/4). All lanes of a quad read one address, so a quad whose
+lanes fall into two cycles of the row reads both with the address of the
+first. The read data stand on tq_rx_word for one cycle and are zero
+otherwise. The lanes of quads 0 and 1 are therefore ORed onto one
+four-segment bus and those of quads 2 and 3 onto another, one bus on each
+side of the hub, and the transport register at the hub takes the OR of both.
+The read never meets a write of the same address in one edge, because each
+lane writes the row at W or earlier.
 
 The word of lane l always leaves in segment l mod 4 in cycle floor(l/4) of
 its row. A disabled lane's segment is not valid. Its place in the row is
 kept, so no lane's output cycle changes when the mask changes.
 
-If a lane enabled in RX_MASK loses metaframe lock, or a mask is applied that
-enables a lane which was not locked when the reference was chosen, the link
-is no longer aligned. STATUS bit 0 clears, the receive outputs carry no
-valid segment, and the search of this section starts again.
+The link is no longer aligned when a lane enabled in RX_MASK is not
+metaframe-locked or did not take part in the search (a mask is applied that
+enables it), or when a lane of the search loses lock before reading starts.
+STATUS bit 0 then clears, reading stops and the search starts again.
+RX_MASK returns to all ones only at core reset, so after a core reset every
+lane must be metaframe-locked before the link can align.
 
 4.4 Decisions from the Receive Model
 ------------------------------------
@@ -364,10 +412,10 @@ model decided the following.
   that word in the same edge can differ by one edge on later rows, and the
   lower-numbered one is taken. This is the case of the design review's
   finding 2.
-* With the full-period rule, one edge would also be enough. Two edges are
+* With a full-period rule, one edge would also be enough. Two edges are
   kept because the hub sees tq_rx_wr through one transport register and
   because they tolerate a reference lane that is latest on only some rows.
-* The full-period rule is needed for a constant latency. With the reference
+* A full-period rule is needed for a constant latency. With the reference
   taken from the first payload word alone, the read still finds the right
   words, but the time from a row's last write to its read changes by one
   cycle from row to row.
@@ -377,18 +425,69 @@ model decided the following.
   values, which no design can avoid while a row leaves together. The latency
   figures of section 10 are counted from the row's arrival for this reason.
 
+The model's full-period rule keeps a candidate: the lane that wrote the
+first payload word last, replaced during the 134 edges by any lane with
+fewer writes. The RTL uses the rule of section 4.3 instead, which was not
+model-checked. It chooses a lane that is latest or level on every row, and
+the model's two passing results follow directly from that property: each
+row's last write is the reference lane's, two edges before the first read of
+the row. The model measures the time from a row's last write to its read,
+so the stages after the read, the four deframer stages included, do not
+change its results.
+
 4.5 Receive User Bus
 --------------------
 
-Segment s of cycle c of a row carries the word of lane 4c + s. A data word
-shows as us_rx_valid[s] = 1 with its data and the current channel. A burst
-control word is a marker with us_rx_valid[s] = 0: us_rx_sop[s] is set when
-it starts a packet, us_rx_eop[s] with us_rx_bytes and us_rx_err when it ends
-one, and us_rx_chan gives the channel that follows. An idle control word
-that carries an EOP is an end marker as well, with the current channel.
-us_rx_err at an end marker is set for EOP with error, or for a CRC24 failure
-on this control word or on any earlier control word of the same packet. All
-us_rx_* outputs are 0 outside data words and markers.
+Segment s of cycle c of a row carries the word of lane 4c + s, and the
+segments of one cycle follow stream order from segment 0. A segment shows
+its word as given in the table below. Fields that the table does not set
+are 0, and us_rx_data is 0 in every segment that is not a data word.
+
+==========================  ==============  ======================================
+Word                        Shown as        Fields
+==========================  ==============  ======================================
+data word                   data            us_rx_valid 1, us_rx_data, us_rx_chan
+                                            the current channel
+burst control word with     start marker    us_rx_sop 1, us_rx_chan the channel
+SOP                                         that follows
+burst control word with     end marker      us_rx_eop 1, us_rx_bytes, us_rx_err,
+EOP                                         us_rx_chan the channel that follows
+idle control word with EOP  end marker      us_rx_eop 1, us_rx_bytes, us_rx_err,
+                                            us_rx_chan the current channel
+any other control word      nothing
+==========================  ==============  ======================================
+
+A burst control word with both SOP and EOP shows both markers in its
+segment. The current channel is the channel field (bits 34:32) of the last
+burst control word of the stream, whether or not it passed CRC24, or 0 if
+there has been none since alignment. The packet that an end marker ends is
+on the current channel. us_rx_bytes is bbb for the EOP format 1bbb (0 means
+8) and 0 for EOP with error.
+
+us_rx_err is set at an end marker when any of the following holds:
+
+* the control word carries EOP with error;
+* the control word fails CRC24;
+* the packet's channel is marked by an earlier CRC24 failure.
+
+A control word that fails CRC24 marks the current channel unless it ends
+that packet, and a failing burst control word also marks the channel that
+follows. A start marker clears the mark of its channel, except for a mark by
+its own failure, and an end marker clears the mark of the channel that ends.
+
+After alignment the stream is taken up at the first control word that
+reaches the deframer, and the words before it are dropped. That control
+word is not checked against CRC24, ends no packet and does not update
+FAR_XON, because the words that its CRC24 covers were not seen. A burst
+control word with SOP still shows as a start marker. A packet in progress
+at this point is delivered from there on without a start marker, on channel
+0 if the first control word is an idle control word.
+
+When alignment is lost, every word that reaches deframer stage 2 after the
+edge at which STATUS bit 0 clears is dropped, except that a burst control
+word with SOP among them still shows as a start marker. A packet in progress
+then gets no end marker. The channel, the packet error marks and FAR_XON are
+held at their reset values while the link is not aligned.
 
 4.6 Word Lock and Metaframe Lock
 --------------------------------
@@ -502,11 +601,12 @@ diagnostic        {6'b011001, mask in bits 57 down to 58-NUM_LANES, zeros
 ================  ==========================================================
 
 In the diagnostic word, the mask is the lane mask that applies from the next
-metaframe (57:42 at 16 lanes, 57:38 at 20). Lane status is set when this
-lane's own receiver is metaframe-locked. Link status is tq_link_up, which is
-STATUS bit 0 of the near end. All lanes send the same mask, enabled or
-not. The mask and both status bits are taken just after the lane sends word
-MFL-2, as given in the ilkn Interface Specification, section 3.2.
+metaframe (57:46 at 12 lanes, 57:42 at 16 and 57:38 at 20). Lane status is
+set when this lane's own receiver is metaframe-locked. Link status is
+tq_link_up, which is STATUS bit 0 of the near end. All lanes send the same
+mask, enabled or not. The mask and both status bits are taken just after the
+lane sends word MFL-2, as given in the ilkn Interface Specification, section
+3.2.
 
 5.4 Scrambler
 -------------
@@ -593,11 +693,14 @@ for the new G, and the count continues from there. A mask switch does not
 touch the count.
 
 The receiver keeps the far end's XON state per channel (FAR_XON) and gives
-it to tx_sched. FAR_XON is all ones after reset and while the link is not
-aligned. Because every control word starts at a multiple of 16 entries,
-entry k of a word names channel k mod 8 for every CAL_LEN, so the receiver
-needs no calendar position. FAR_XON[c] is the AND of entries c and c + 8 of
-the last stream control word that passed CRC24.
+it to tx_sched. Because every control word starts at a multiple of 16
+entries, entry k of a word names channel k mod 8 for every CAL_LEN, so the
+receiver needs no calendar position. Entries c and c + 8 both name channel
+c, and the later one holds the far end's latest state. FAR_XON[c] is
+therefore entry c + 8 (bit 47 - c) of the last stream control word that
+passed CRC24. It changes at deframer stage 4 of that word's row (section
+4.2). FAR_XON is all ones after reset and while the link is not aligned,
+and the first control word after alignment is not used (section 4.5).
 
 5.9 Striping and Cadence
 ------------------------
@@ -630,10 +733,10 @@ ones). The transmitter keeps two masks: the active mask (TX_MASK), which
 stripes the current metaframe, and the announced mask (tq_tx_mask_next),
 which the diagnostic words of the current metaframe carry on all lanes.
 tx_cadence loads the announced mask from LANE_MASK at every edge that sets
-tq_tx_slot, except for the slot of a diagnostic word. The switch then follows the edges in the table below. X is
-the edge at which the quads sample the slot of word MFL-2, the last payload
-word, which the gearbox samples at X+2. Xs is the same edge for word 0 of
-the next metaframe.
+tq_tx_slot, except for the slot of a diagnostic word. The switch then
+follows the edges in the table below. X is the edge at which the quads
+sample the slot of word MFL-2, the last payload word, which the gearbox
+samples at X+2. Xs is the same edge for word 0 of the next metaframe.
 
 =========  ===================================================================
 Edge       Action
@@ -673,13 +776,15 @@ differs from TX_MASK. It follows both conditions one core_clk cycle late.
 6.2 Receiver
 ------------
 
-Each diagnostic word that passes CRC32 on a metaframe-locked lane, enabled
-or not, loads the receiver's next mask with the mask it announces. A quad
-reports the first such word of each metaframe on tq_rx_mask with a
-tq_rx_mask_valid pulse (ilkn Interface Specification, section 3.3).
-rx_align ignores an announced mask of zero. At the read of the first payload
-row of the next metaframe in quad 0, RX_MASK takes the next mask, and the
-whole row is destriped with it.
+A quad reports the mask of the first diagnostic word of each metaframe that
+passes CRC32 on one of its metaframe-locked lanes, enabled or not, on
+tq_rx_mask with a tq_rx_mask_valid pulse (ilkn Interface Specification,
+section 3.3). Each report loads the receiver's next mask, except that a mask
+of zero is ignored. Of several quads that report in the same edge, the
+lowest-numbered one is taken. RX_MASK takes the next mask at edge W + 1,
+where W is the edge at which the reference lane writes the first payload
+word of a metaframe, so the whole first row, read from W + 2 on, is
+destriped with it.
 
 If no diagnostic word of a metaframe passes CRC32, the next mask keeps its
 value. That value is the mask in use, so nothing changes unless this
@@ -737,10 +842,13 @@ Address                       Name           Function
 0x100 + 0x20 x lane + 4 x k   LANE_COUNTER   counter k (0 to 4) of a lane
 ============================  =============  ================================
 
-An access crosses as follows. The AHB side holds the address and write data
-and toggles a request, which passes sync_2ff into core_clk. The core performs
-the access and toggles an acknowledge, which passes sync_2ff back, and the
-AHB side ends the transfer with ahb_hreadyout. The counters of the quads are
+An access crosses with a level request and acknowledge. The AHB side holds
+the address and write data and raises the request, which passes sync_2ff
+into core_clk. The core performs the access in six core_clk cycles and
+raises the acknowledge, which passes sync_2ff back. The AHB side then ends
+the transfer with ahb_hreadyout and lowers the request, and the core lowers
+the acknowledge when it sees the request low. A new request is raised only
+while the acknowledge is seen low. The counters of the quads are
 read over tq_cnt_addr and tq_cnt_data. The quad registers both, so the data
 stand on tq_cnt_data two edges after the address is driven (ilkn Interface
 Specification, section 3.3).
@@ -748,7 +856,7 @@ Specification, section 3.3).
 8 Memories
 ==========
 
-The 20 memories are the kit's fake register files, two-port with separate
+The 16 memories are the kit's fake register files, two-port with separate
 read and write clocks (both on core_clk here), a registered read 218 ps
 after the clock, and a bit write mask. Setup and hold are 50 ps. A read and
 a write of one address in one edge return the old word. Their Liberty is one
@@ -760,7 +868,7 @@ the macro.
 ===================  =============  ===========  ==========================
 Macro                Count          Size (um)    Use
 ===================  =============  ===========  ==========================
-fakeregfile_64x64    16 (4 a quad)  8.36 x 28.0  deskew, one per lane
+fakeregfile_64x64    12 (3 a quad)  8.36 x 28.0  deskew, one per lane
 fakeregfile_128x64   4              8.36 x 33.6  channel buffer
 ===================  =============  ===========  ==========================
 
@@ -768,20 +876,23 @@ fakeregfile_128x64   4              8.36 x 33.6  channel buffer
 ============
 
 The payload throughput follows from the cadence and the framing overhead,
-as derived in the table below.
+as derived in the table below. It scales with NUM_LANES.
 
 ==========================================  ===================================
 Quantity                                    Value
 ==========================================  ===================================
-lane words per cycle, 16 lanes              16 x 25/134 = 2.985
 lane word rate                              186.57 Mwords/s
+lane words per cycle, 12 lanes              12 x 25/134 = 2.239
 framing overhead at MFL 2048                4/2048
 control word overhead, 256-byte bursts      1/33
 payload per lane                            186.57 x 64 x 2044/2048 x 32/33
                                             = 11,555 Mb/s
-payload per link, 16 lanes                  184.9 Gb/s
-payload words per cycle, 16 lanes           2.889, against 4 on the user bus
+payload per link, 12 lanes                  12 x 11,555 Mb/s = 138.7 Gb/s
+payload words per cycle, 12 lanes           2.167, against 4 on the user bus
 ==========================================  ===================================
+
+The requirements' figure of about three of the bus's four words per cycle is
+for 16 lanes. At 12 lanes the link carries three quarters of it.
 
 The testbench prints payload_mbps as the receive payload over the steady
 window, all lanes together, at 1.0 GHz.
@@ -815,8 +926,8 @@ The row's arrival edge is the last edge at which a word of that row is
 sampled at ln_rx_data, over all lanes that are metaframe-locked, enabled or
 not. It is the reference lane's sampling edge. A beat is without contention
 when no other beat is queued or being sent and the link is idle. The design
-values are 12 for the transmit figure, 9 + floor(l/4) for lane l on receive
-(12 at most) and 0 for the spread.
+values are 12 for the transmit figure, 11 + floor(l/4) for lane l on
+receive (13 at most with 12 lanes, section 4.2) and 0 for the spread.
 
 11 Port Budgets
 ===============
@@ -865,47 +976,54 @@ All tq_* outputs are driven by registers. tq_rx_rd_en and tq_rx_rd_addr go
 straight to the memories' read pins, so the 0.25 ns input delay plus wire
 must leave the macro's 50 ps setup within the 1.0 ns cycle.
 
-12 Floorplan (first estimate)
-=============================
+12 Floorplan (estimate)
+=======================
 
-This section holds the plan's first estimates and will be replaced with the
-areas measured after the first synthesis and placement. The outline is
-estimated from an average ASAP7 cell of 0.1 um2, as given in the table
-below.
+The outline is estimated from the synthesis netlists at three lanes per
+quad, before scan insertion and repair, as given in the table below. The
+average cell is about 0.15 um2, against the plan's estimate of 0.1 um2. The
+floorplan scripts derive the outline from the netlist by the same rule, and
+the figures of the first placement replace these.
 
 ==========  =======  ==========  ==========  =============  ==================
 Level       Cells    Cell area   Macro area  Core at 52%    Outline
                      (um2)       (um2)       (um2)
 ==========  =======  ==========  ==========  =============  ==================
-ilkn_quad   24,000   2,400       936         6,400          80 x 80 um
-top logic   17,000   1,700       1,124       5,400          strip 40 x 350 um
-block       113,000                                         122 x 350 um
+ilkn_quad   20,214   2,980       702         7,080          85 x 85 um
+top logic   34,091   4,750       1,124       11,300         strip 40 x 364 um
+block       114,947                                         127 x 368 um
 ==========  =======  ==========  ==========  =============  ==================
 
-The quad's core at 52% is (2,400 + 936) / 0.52 = 6,415 um2, which an
-80 x 80 um outline holds. The block height is four quads of 80 um and three
-channels of 8 um, 344 um, inside 350 um with 2 um from the die edge at each
-end. The block is 122 um wide: 80 um of quad, 2 um to the west edge and
-about 40 um of top strip. Its aspect ratio is 2.9:1.
+The quad's core at 52% is (2,980 + 702) / 0.52 = 7,080 um2, which an
+85 x 85 um outline holds. The block height is four quads of 85 um and three
+channels of 8 um, 364 um, with 2 um from the die edge at each end. The block
+is 127 um wide: 85 um of quad, 2 um to the west edge and about 40 um of top
+strip. Its aspect ratio is 2.9:1.
 
-The strip width follows from the hub. The four 8.36 x 33.6 um channel buffer
-macros stand as a two-by-two cluster of about 17 x 67 um at the east side of
-the hub, and the hub's registers need about 770 um2 of scan flip-flops,
-which a 20 um strip cannot hold beside the macros.
+The strip width follows from the hub, not from the area, which alone would
+need about 31 um. The four 8.36 x 33.6 um channel buffer macros stand as a
+two-by-two cluster of about 17 x 67 um at the east side of the hub, and the
+hub's registers need about 770 um2 of scan flip-flops, which a 20 um strip
+cannot hold beside the macros.
 
 The pin counts per edge are given in the table below.
 
 ============  =====================  ========  =============================
 Level, edge   Ports                  Pins      Pitch
 ============  =====================  ========  =============================
-quad west     ln_* of 4 lanes        548       about 0.15 um over 80 um
-quad east     tq_*, clock, scan      651       about 0.12 um over 80 um
-block west    ln_* of 16 lanes       2,192     about 0.16 um over 344 um
-block east    us_*, core_clk         581       about 0.2 um over the middle
+quad west     ln_* of 3 lanes        411       about 0.21 um over 85 um
+quad east     tq_*, clock, scan      509       about 0.17 um over 85 um
+block west    ln_* of 12 lanes       1,644     about 0.22 um over 364 um
+block east    us_*, core_clk         581       about 0.21 um over the middle
                                                third
-block north   ahb_*, hclk            87        within 122 um
-block south   resets, scan, modes    46        within 122 um
+block north   ahb_*, hclk            87        within 127 um
+block south   resets, scan, modes    38        within 127 um
 ============  =====================  ========  =============================
+
+A quad has 137 pins per lane on its west edge. Its east edge also has 137
+per lane (two 64-bit words, seven strobes and the lane band's scan pair),
+2 x NUM_LANES for the two lane masks and 74 shared pins, which gives
+3 x 137 + 24 + 74 = 509.
 
 The static IR drop of 3% per rail is shared as 1% in a quad and 2% at the
 top, because the drops of the two levels add.
@@ -934,7 +1052,8 @@ every stream word. A word that a state does not expect is an error.
 The alignment model runs the receive side cycle by cycle: 3 lanes in two
 quads, a cadence of 2 words in 11 cycles (gaps of 5 and 6), a metaframe of
 9 words with 5 payload rows, a deskew table of 4 entries per lane, the
-reference search, the row read and a mask switch at any metaframe. Lanes 1
+reference search with the candidate rule of section 4.4, the row read and a
+mask switch at any metaframe. Lanes 1
 and 2 start at any cadence phase and up to one word ahead of or behind
 lane 0.
 
