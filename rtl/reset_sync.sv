@@ -22,7 +22,15 @@ module reset_sync (
     end
   end
 
-  // Scan shifts with the raw reset pin in control of every flop
-  assign rst_n_out = test_mode ? rst_n_in : stable;
+  // Test-mode select, kept as one cell so that case analysis on test_mode
+  // cuts the raw pin from the synchronous reset fanout. No inverted select is
+  // needed because the raw pin clears stable asynchronously: in test mode the
+  // output follows rst_n_in, and in functional mode it is stable.
+  AO21x2_ASAP7_75t_R u_select (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B  (stable),
+    .Y  (rst_n_out)
+  );
 
 endmodule

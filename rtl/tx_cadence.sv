@@ -122,25 +122,47 @@ module tx_cadence
     end
   end
 
-  // Row shape of the active mask
+  // Row shape of the announced mask, counted in the slots before the switch
+  logic [4:0] sent_lanes;
+  logic [2:0] sent_groups;
+  logic [2:0] sent_last_size;
+
+  always_ff @(posedge clk) begin
+    logic [4:0] total;
+    if (!rst_n) begin
+      sent_lanes     <= 5'(NUM_LANES);
+      sent_groups    <= 3'(ROW_GROUPS);
+      sent_last_size <= 3'(NUM_LANES - SEGMENTS * (ROW_GROUPS - 1));
+    end else begin
+      total = '0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        total = total + 5'(mask_sent[l]);
+      end
+      sent_lanes     <= total;
+      sent_groups    <= 3'((sent_lanes + 5'd3) >> 2);
+      sent_last_size <= 3'(sent_lanes - 5'd1) % 3'd4 + 3'd1;
+    end
+  end
+
+  // Row shape of the active mask, taken the edge after the switch
+  logic       switched;
   logic [4:0] lanes_on;
   logic [2:0] groups;
   logic [2:0] last_size;
 
   always_ff @(posedge clk) begin
-    logic [4:0] total;
     if (!rst_n) begin
+      switched  <= 1'b0;
       lanes_on  <= 5'(NUM_LANES);
       groups    <= 3'(ROW_GROUPS);
       last_size <= 3'(NUM_LANES - SEGMENTS * (ROW_GROUPS - 1));
     end else begin
-      total = '0;
-      for (int l = 0; l < NUM_LANES; l++) begin
-        total = total + 5'(tx_mask_active[l]);
+      switched <= slot_now && pipe[SLOT_EDGE] == KIND_SYNC;
+      if (switched) begin
+        lanes_on  <= sent_lanes;
+        groups    <= sent_groups;
+        last_size <= sent_last_size;
       end
-      lanes_on  <= total;
-      groups    <= 3'((total + 5'd3) >> 2);
-      last_size <= 3'(total - 5'd1) % 3'd4 + 3'd1;
     end
   end
 
@@ -154,8 +176,16 @@ module tx_cadence
   logic [ROW_GROUP_BITS-1:0] group_index_next;
   logic [ROW_GROUP_BITS-1:0] group_last;
 
-  assign row_start  = payload[4'(groups) + 4'd4];
   assign group_last = ROW_GROUP_BITS'(groups - 3'd1);
+
+  // Row start one edge ahead, from the group count that the edge will hold
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_start <= 1'b0;
+    end else begin
+      row_start <= payload[4'(switched ? sent_groups : groups) + 4'd5];
+    end
+  end
 
   always_comb begin
     group_valid_next = 1'b0;

@@ -144,7 +144,7 @@ module tx_framer
   // Word queue
   // ---------------------------------------------------------------------------
   entry_t     queue [QUEUE_DEPTH];
-  logic [3:0] read_ptr;
+  logic [SEGMENTS-1:0][3:0] read_slot;
   logic [3:0] write_ptr;
   logic [3:0] count;
   logic [3:0] pending_eop;
@@ -183,7 +183,7 @@ module tx_framer
     for (int k = 0; k < SEGMENTS; k++) begin
       from_beat[k] = 4'(k) >= count;
       present[k]   = 5'(k) < 5'(count) + 5'(beat_words);
-      window[k]    = queue[queue_wrap(5'(read_ptr) + 5'(k))];
+      window[k]    = queue[read_slot[k]];
       for (int j = 0; j < SEGMENTS; j++) begin
         if (5'(count) + 5'(j) == 5'(k)) begin
           window[k] = incoming[j];
@@ -241,15 +241,21 @@ module tx_framer
   assign words_out  = group_valid ? consumed   : 3'd0;
   assign count_next = 5'(count) + 5'(words_in) - 5'(words_out);
 
+  // Each window position keeps its own wrapped read index, so that the
+  // modulo-12 sum stays off the window mux
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ptr    <= '0;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        read_slot[k] <= 4'(k);
+      end
       write_ptr   <= '0;
       count       <= '0;
       head_opened <= 1'b0;
       pending_eop <= 4'b0000;
     end else begin
-      read_ptr  <= queue_wrap(5'(read_ptr) + 5'(words_out));
+      for (int k = 0; k < SEGMENTS; k++) begin
+        read_slot[k] <= queue_wrap(5'(read_slot[k]) + 5'(words_out));
+      end
       write_ptr <= queue_wrap(5'(write_ptr) + 5'(words_in));
       count     <= count_next[3:0];
       if (group_valid) begin

@@ -46,15 +46,12 @@ module tx_ingress
 
   localparam logic [5:0] BEATS_PER_CHANNEL = 6'd16;
 
-  logic [NUM_CHANNELS-1:0] ready_q;
-
   // ---------------------------------------------------------------------------
   // Input register
   // ---------------------------------------------------------------------------
   logic accept;
 
-  assign us_tx_ready = ready_q & {NUM_CHANNELS{rst_n}};
-  assign accept      = us_tx_valid && us_tx_ready[us_tx_chan];
+  assign accept = us_tx_valid && us_tx_ready[us_tx_chan];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,15 +76,16 @@ module tx_ingress
   // Ready per channel
   // ---------------------------------------------------------------------------
   // The count reserves the beat in the input register, a beat that may be
-  // taken at this edge and the one that the new ready allows.
+  // taken at this edge and the one that the new ready allows. Ready comes
+  // straight from its flop, so it falls one edge after reset is asserted.
   always_ff @(posedge clk) begin
     logic [5:0] reserved;
     if (!rst_n) begin
-      ready_q <= '0;
+      us_tx_ready <= '0;
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        reserved   = 6'(wr_ptr[c] - rd_ptr[c]) + 6'(in_valid && in_chan == 3'(c)) + 6'(ready_q[c]) + 6'd1;
-        ready_q[c] <= accept_next && reserved <= BEATS_PER_CHANNEL;
+        reserved   = 6'(wr_ptr[c] - rd_ptr[c]) + 6'(in_valid && in_chan == 3'(c)) + 6'(us_tx_ready[c]) + 6'd1;
+        us_tx_ready[c] <= accept_next && reserved <= BEATS_PER_CHANNEL;
       end
     end
   end

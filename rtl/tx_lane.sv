@@ -23,10 +23,8 @@ module tx_lane
 
   localparam logic [6:0] HALF_WORD = 7'd32;
 
-  // Ones per byte, then the sum of the eight byte counts. The disparity
-  // decision has only the encoder cycle, so every candidate word has its
-  // count ready at the slot: byte counts are loaded with the holding
-  // register, and framing words are counted in the gap before their slot.
+  // Ones per byte in the scrambler stage, summed in the encoder stage.
+  // Framing words are counted in the gap before their slot.
   function automatic logic [31:0] byte_ones(logic [63:0] word);
     logic [31:0] counts;
     for (int b = 0; b < 8; b++) begin
@@ -93,31 +91,21 @@ module tx_lane
   // Holding register
   // ---------------------------------------------------------------------------
 
-  // The word is held already scrambled with the keystream of the next slot.
-  // A slot that does not consume it moves it on to the following keystream,
-  // and a load in a slot cycle takes the following keystream directly.
-  logic [63:0] hold_scrambled;
+  // Loaded straight from the pins, because the word arrives late from the top
+  logic [63:0] hold_word;
   logic        hold_ctrl;
-  logic [31:0] hold_byte_ones;
-  logic [63:0] hold_next;
   logic        hold_clock;
-
-  assign hold_next = tx_load ? tx_word ^ (tx_slot ? keystream_following : keystream)
-                             : hold_scrambled ^ keystream ^ keystream_following;
 
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (tx_load | tx_slot),
+    .enable      (tx_load),
     .test_enable (scan_en),
     .gated_clk   (hold_clock)
   );
 
   always_ff @(posedge hold_clock) begin
-    hold_scrambled <= hold_next;
-    hold_byte_ones <= byte_ones(hold_next);
-    if (tx_load) begin
-      hold_ctrl <= tx_ctrl;
-    end
+    hold_word <= tx_word;
+    hold_ctrl <= tx_ctrl;
   end
 
   // ---------------------------------------------------------------------------
@@ -128,6 +116,7 @@ module tx_lane
 
   logic [31:0] crc;
   logic [31:0] crc_after_word;
+  logic [31:0] crc_after_sync;
   logic [31:0] crc_after_diag;
   logic [63:0] crc_word;
   logic        crc_step;
@@ -140,9 +129,17 @@ module tx_lane
   logic        diag_clock;
 
   crc32_word u_crc (
-    .crc      (crc_restart ? 32'hFFFF_FFFF : crc),
+    .crc      (crc),
     .data     (crc_word),
     .crc_next (crc_after_word)
+  );
+
+  // Every metaframe restarts on the sync word, so its CRC is a constant and
+  // the restart selects after the XOR tree rather than ahead of it
+  crc32_word u_sync_crc (
+    .crc      (32'hFFFF_FFFF),
+    .data     (SYNC_WORD),
+    .crc_next (crc_after_sync)
   );
 
   clock_gate u_crc_gate (
@@ -153,12 +150,12 @@ module tx_lane
   );
 
   always_ff @(posedge crc_clock) begin
-    crc <= crc_after_word;
+    crc <= crc_restart ? crc_after_sync : crc_after_word;
   end
 
   // Status and CRC of the diagnostic word are taken two edges after each
   // slot, when the CRC of the previous word is complete, and held until the
-  // next slot. This leaves two edges to count the word's ones.
+  // next slot. Its ones are counted at the edge after.
   assign diag_fields = {DIAG_TYPE, mask_next, {PAD_BITS{1'b0}}, lane_locked, link_up, 32'b0};
 
   crc32_word u_diag_crc (
@@ -185,7 +182,7 @@ module tx_lane
   // Framing word candidates and ones counts
   // ---------------------------------------------------------------------------
 
-  localparam logic [6:0] SYNC_ONES = word_ones(byte_ones(SYNC_WORD));
+  localparam logic [31:0] SYNC_BYTE_ONES = byte_ones(SYNC_WORD);
 
   logic [63:0] scram_word;
   logic [63:0] skip_word;
@@ -193,9 +190,6 @@ module tx_lane
   logic [31:0] scram_byte_ones;
   logic [31:0] skip_byte_ones;
   logic [31:0] diag_byte_ones;
-  logic [6:0]  scram_ones;
-  logic [6:0]  skip_ones;
-  logic [6:0]  diag_ones;
 
   assign scram_word = {SCRAM_TYPE, scrambler_state};
   assign skip_word  = SKIP_WORD ^ keystream;
@@ -205,9 +199,6 @@ module tx_lane
     scram_byte_ones <= byte_ones(scram_word);
     skip_byte_ones  <= byte_ones(skip_word);
     diag_byte_ones  <= byte_ones(diag_word);
-    scram_ones      <= word_ones(scram_byte_ones);
-    skip_ones       <= word_ones(skip_byte_ones);
-    diag_ones       <= word_ones(diag_byte_ones);
   end
 
   // ---------------------------------------------------------------------------
@@ -216,9 +207,12 @@ module tx_lane
 
   logic [63:0] stage_word;
   logic [1:0]  stage_header;
-  logic [6:0]  stage_ones;
+  logic [31:0] stage_byte_ones;
   logic        stage_valid;
   logic        stage_clock;
+  logic [63:0] payload_word;
+
+  assign payload_word = hold_word ^ keystream;
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -231,30 +225,30 @@ module tx_lane
     stage_header <= HEADER_CONTROL;
     case (tx_kind)
       KIND_SYNC: begin
-        stage_word <= SYNC_WORD;
-        stage_ones <= SYNC_ONES;
-        crc_word   <= SYNC_WORD;
+        stage_word      <= SYNC_WORD;
+        stage_byte_ones <= SYNC_BYTE_ONES;
+        crc_word        <= SYNC_WORD;
       end
       KIND_SCRAM: begin
-        stage_word <= scram_word;
-        stage_ones <= scram_ones;
-        crc_word   <= {SCRAM_TYPE, 58'b0};
+        stage_word      <= scram_word;
+        stage_byte_ones <= scram_byte_ones;
+        crc_word        <= {SCRAM_TYPE, 58'b0};
       end
       KIND_SKIP: begin
-        stage_word <= skip_word;
-        stage_ones <= skip_ones;
-        crc_word   <= SKIP_WORD;
+        stage_word      <= skip_word;
+        stage_byte_ones <= skip_byte_ones;
+        crc_word        <= SKIP_WORD;
       end
       KIND_DIAG: begin
-        stage_word <= diag_word;
-        stage_ones <= diag_ones;
-        crc_word   <= '0;
+        stage_word      <= diag_word;
+        stage_byte_ones <= diag_byte_ones;
+        crc_word        <= '0;
       end
       default: begin
-        stage_word   <= hold_scrambled;
-        stage_ones   <= word_ones(hold_byte_ones);
-        stage_header <= hold_ctrl ? HEADER_CONTROL : HEADER_DATA;
-        crc_word     <= hold_scrambled ^ keystream;
+        stage_word      <= payload_word;
+        stage_byte_ones <= byte_ones(payload_word);
+        stage_header    <= hold_ctrl ? HEADER_CONTROL : HEADER_DATA;
+        crc_word        <= hold_word;
       end
     endcase
   end
@@ -276,13 +270,15 @@ module tx_lane
   // ---------------------------------------------------------------------------
 
   logic signed [9:0] disparity;
+  logic [6:0]        stage_ones;
   logic              invert;
   logic [6:0]        sent_ones;
   logic              sent_invert;
   logic              output_clock;
 
-  assign invert = (disparity > 0 && stage_ones > HALF_WORD)
-               || (disparity < 0 && stage_ones < HALF_WORD);
+  assign stage_ones = word_ones(stage_byte_ones);
+  assign invert     = (disparity > 0 && stage_ones > HALF_WORD)
+                   || (disparity < 0 && stage_ones < HALF_WORD);
 
   clock_gate u_output_gate (
     .clk         (clk),

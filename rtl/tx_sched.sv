@@ -116,7 +116,6 @@ module tx_sched
   always_comb begin
     logic [2:0] candidate;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      has_beat[c] = wr_ptr[c] != rd_ptr[c];
       eligible[c] = has_beat[c] && far_xon_q[c];
     end
 
@@ -211,6 +210,28 @@ module tx_sched
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       head_slot[c] = rd_ptr[c][3:0] + 4'(read_go && read_chan == 3'(c));
     end
+  end
+
+  // Channel occupancy flags, kept as registers because the pointer compare
+  // would sit at the head of the bypass and read decisions
+  always_ff @(posedge clk) begin
+    logic [4:0] level;
+    logic       write;
+    logic       read;
+    if (!rst_n) begin
+      has_beat <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        level       = wr_ptr[c] - rd_ptr[c];
+        write       = in_valid && !bypass && in_chan == 3'(c);
+        read        = read_go && read_chan == 3'(c);
+        has_beat[c] <= write || (has_beat[c] && !(read && level == 5'd1));
+      end
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_occupancy
+    occupancy : assert property (@(posedge clk) disable iff (!rst_n) has_beat[c] == (wr_ptr[c] != rd_ptr[c]));
   end
 
   always_ff @(posedge clk) begin
