@@ -211,29 +211,39 @@ proc make_kit_tracks {} {
   }
 }
 
-# Two-by-two cluster with every macro's pins facing west. Each macro keeps a
-# pin-access channel on its west side and a halo elsewhere, and the channel is
-# covered by a soft blockage so that only buffers are placed in it.
-proc place_macro_cluster {names east_x center_y} {
+# Macros in columns and rows, lowest index at the south-west, every macro's
+# pins facing west. Each macro keeps a pin-access channel on its west side
+# and a halo elsewhere, and the channel is covered by a soft blockage so that
+# only buffers are placed in it.
+proc place_macro_cluster {names columns east_x center_y} {
   global macro_halo macro_channel track_grid
-  set first [[block] findInst [lindex $names 0]]
-  set width [to_um [[$first getMaster] getWidth]]
-  set height [to_um [[$first getMaster] getHeight]]
+  set master [[[block] findInst [lindex $names 0]] getMaster]
+  set width [to_um [$master getWidth]]
+  set height [to_um [$master getHeight]]
+  set rows [expr {([llength $names] + $columns - 1) / $columns}]
   set column_pitch [expr {$width + $macro_channel + $macro_halo}]
   set row_pitch [expr {$height + $macro_halo}]
-  set x0 [expr {$east_x - 2 * $width - $macro_channel - 2 * $macro_halo}]
-  set y0 [expr {$center_y - ($height + $row_pitch) / 2.0}]
+  set x0 [expr {$east_x - $columns * $column_pitch + $macro_channel}]
+  set y0 [expr {$center_y - ($rows * $row_pitch - $macro_halo) / 2.0}]
   set x0 [expr {floor($x0 / $track_grid) * $track_grid}]
   set y0 [expr {floor($y0 / $track_grid) * $track_grid}]
+  set core [[block] getCoreArea]
+  set core_low [to_um [$core yMin]]
+  set core_high [to_um [$core yMax]]
+  if {$y0 < $core_low} { set y0 [snap $core_low $track_grid] }
 
-  foreach name $names index {0 1 2 3} {
-    set x [expr {$x0 + ($index % 2) * $column_pitch}]
-    set y [expr {$y0 + ($index / 2) * $row_pitch}]
+  set index 0
+  foreach name $names {
+    set x [expr {$x0 + ($index % $columns) * $column_pitch}]
+    set y [expr {$y0 + ($index / $columns) * $row_pitch}]
+    incr index
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     create_blockage -soft -region [list \
-      [expr {$x - $macro_channel}] [expr {$y - $macro_halo}] \
-      $x [expr {$y + $height + $macro_halo}]]
+      [expr {$x - $macro_channel}] [expr {max($y - $macro_halo, $core_low)}] \
+      $x [expr {min($y + $height + $macro_halo, $core_high)}]]
   }
+  puts [format "floorplan: %d %s in %d columns of %d, from (%.3f, %.3f)" \
+    [llength $names] [$master getName] $columns $rows $x0 $y0]
 }
 
 proc insert_taps {} {

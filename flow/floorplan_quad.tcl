@@ -9,16 +9,47 @@ load_netlist
 # Die and core
 # -----------------------------------------------------------------------------
 
+set lanes [llength [port_bits ln_tx_valid]]
+set deskew [macros_of $deskew_macro]
+if {[llength $deskew] != $lanes} {
+  error "expected one $deskew_macro per lane ($lanes), found [llength $deskew]"
+}
+set macro_lib [[ord::get_db] findMaster $deskew_macro]
+set macro_height [to_um [$macro_lib getHeight]]
+
 set areas [netlist_areas]
 set cell_area [dict get $areas cells]
 set macro_area [dict get $areas $deskew_macro]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+
+# A single column keeps each deskew macro in its own lane band, level with
+# the lane's logic to the west and its group of tq_ pins to the east, and
+# leaves the west of the core whole. The core is stretched to the column's
+# height when the aspect limit allows (three lanes need 88.2 um against a
+# square core of about 85 um); otherwise the macros fold into more columns.
+proc column_height {rows} {
+  global macro_height macro_halo track_grid
+  return [expr {$rows * ($macro_height + $macro_halo) - $macro_halo + $track_grid}]
+}
+set columns 1
+set stretched [column_height $lanes]
+if {$stretched > $core_height} {
+  if {$stretched * $stretched / $core_area <= $max_aspect} {
+    set core_height $stretched
+  } else {
+    while {[column_height [expr {($lanes + $columns - 1) / $columns}]] > $core_height} {
+      incr columns
+    }
+  }
+}
+
+set core_height [snap $core_height $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: %d lanes, cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $lanes $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -30,13 +61,9 @@ make_kit_tracks
 # Deskew macros
 # -----------------------------------------------------------------------------
 
-# Lane l's macro goes to row l/2 and column l%2 of the cluster, flush with the
-# east edge of the core so that no short row is left beside it
-set deskew [macros_of $deskew_macro]
-if {[llength $deskew] != 4} {
-  error "expected four $deskew_macro instances, found [llength $deskew]"
-}
-place_macro_cluster $deskew [expr {$die_width - $core_margin}] [expr {$die_height / 2.0}]
+# Lane l's macro goes to row l/columns and column l%columns of the cluster,
+# against the east edge of the core so that no short row is left beside it
+place_macro_cluster $deskew $columns [expr {$die_width - $core_margin}] [expr {$die_height / 2.0}]
 
 # -----------------------------------------------------------------------------
 # Rows and taps
@@ -48,9 +75,9 @@ insert_taps
 # Pins
 # -----------------------------------------------------------------------------
 
-# Lane ports stand in four bands on the west edge and tq_ ports in four groups
-# on the east edge, lane 0 at the south; shared ports sit between lanes 1 and 2
-set lanes [llength [port_bits ln_tx_valid]]
+# Lane ports stand in one band per lane on the west edge and tq_ ports in one
+# group per lane on the east edge, lane 0 at the south. The shared ports sit
+# near the middle of the east edge, just below the group of lane lanes/2.
 set groups [dict create]
 set grouped [list $clock_port]
 foreach {edge ports} [list west $lane_ports_west east $lane_ports_east] {
@@ -77,11 +104,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set_io_pin_constraint -group -order -pin_names $pins
 }
 
-# East edge split by pin count: lanes 0 and 1, shared ports, lanes 2 and 3.
-# The shared ports are not kept in one group, because the clock pin stands
-# in the middle of their stretch.
-set east_order [list [dict get $groups east,0] [dict get $groups east,1] $shared \
-                    [dict get $groups east,2] [dict get $groups east,3]]
+# East edge split by pin count. The shared ports are not kept in one group,
+# so that the clock pin can stand in the middle of their stretch.
+set east_order {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {$lane == $lanes / 2} { lappend east_order $shared }
+  lappend east_order [dict get $groups east,$lane]
+}
 set total 0
 foreach group $east_order { incr total [llength $group] }
 set low 0.5
@@ -90,12 +119,14 @@ foreach group $east_order {
   set_io_pin_constraint -region right:$low-$high -pin_names $group
   if {$group ne $shared} {
     set_io_pin_constraint -group -order -pin_names $group
+  } else {
+    set clock_y [expr {($low + $high) / 2.0}]
   }
   set low $high
 }
 
 place_pin -pin_name $clock_port -layer $pin_layer_hor \
-  -location [list $die_width [expr {$die_height / 2.0}]] -force_to_die_boundary
+  -location [list $die_width $clock_y] -force_to_die_boundary
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
 
 # -----------------------------------------------------------------------------

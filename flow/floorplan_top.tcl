@@ -9,13 +9,13 @@ load_netlist
 # Die and core
 # -----------------------------------------------------------------------------
 
-# Height from the four stacked quads; the top's own logic takes a strip east
+# Height from the stacked quads; the top's own logic takes a strip east
 # of them, wide enough for its area at the target utilization and for the
 # channel-buffer cluster beside a band of logic
 set quads [macros_of $quad_master]
 set chan_buf [macros_of $chan_buf_macro]
-if {[llength $quads] != 4 || [llength $chan_buf] != 4} {
-  error "expected four $quad_master and four $chan_buf_macro instances"
+if {![llength $quads] || ![llength $chan_buf]} {
+  error "no $quad_master or no $chan_buf_macro instance in the netlist"
 }
 set quad_lib [[ord::get_db] findMaster $quad_master]
 set quad_width [to_um [$quad_lib getWidth]]
@@ -34,7 +34,7 @@ set core_height [snap [expr {$stack_top + $quad_x - 2 * $core_margin}] $row_heig
 set areas [netlist_areas]
 set own_area [expr {[dict get $areas cells] + [dict get $areas $chan_buf_macro]}]
 set strip_for_area [expr {$own_area / $core_utilization / $core_height}]
-set cluster_width [expr {2 * ($macro_width + $macro_channel + $macro_halo)}]
+set cluster_width [expr {$chan_buf_columns * ($macro_width + $macro_channel + $macro_halo)}]
 set strip_width [expr {max($strip_for_area, $cluster_width + $logic_band)}]
 
 set core_width [snap [expr {$quad_x - $core_margin + $quad_width + $macro_halo + $strip_width}] $site_width]
@@ -56,7 +56,7 @@ make_kit_tracks
 foreach quad $quads y $quad_ys {
   place_macro -macro_name $quad -location [list $quad_x $y] -orientation R0 -exact
 }
-place_macro_cluster $chan_buf [expr {$die_width - $core_margin}] [expr {$die_height / 2.0}]
+place_macro_cluster $chan_buf $chan_buf_columns [expr {$die_width - $core_margin}] [expr {$die_height / 2.0}]
 
 # -----------------------------------------------------------------------------
 # Rows and taps

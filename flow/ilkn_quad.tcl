@@ -15,6 +15,7 @@ set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x6
 
 set core_utilization  0.52
 set aspect_ratio      1.0
+set max_aspect        1.2
 set core_margin       0.540
 set deskew_macro      fakeregfile_64x64
 set macro_halo        2.0
@@ -33,8 +34,9 @@ set clock_port        core_clk
 
 # Per-lane ports, in their order within each lane group from the south
 set lane_ports_west   {ln_rx_data ln_rx_valid ln_rx_slip ln_tx_data ln_tx_valid}
-set lane_ports_east   {tq_tx_word tq_tx_ctrl tq_tx_load tq_rx_word tq_rx_ctrl
-                       tq_rx_wr tq_rx_wr_first tq_rx_locked scan_in scan_out}
+set lane_ports_east   {tq_tx_word tq_tx_ctrl tq_tx_load tq_rx_rd_en tq_rx_word
+                       tq_rx_ctrl tq_rx_wr tq_rx_wr_first tq_rx_locked
+                       scan_in scan_out}
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -61,15 +63,10 @@ set scan_enable       scan_en
 set scan_in_bus       scan_in
 set scan_out_bus      scan_out
 
-# One chain per lane band, counted from the south
-set scan_chains {
-  {clock core_clk band 0 of 4 bit 0}
-  {clock core_clk band 1 of 4 bit 1}
-  {clock core_clk band 2 of 4 bit 2}
-  {clock core_clk band 3 of 4 bit 3}
-}
+# One chain per lane band, counted from the south, on every bit of the bus
+set scan_chains       {core_clk lanes}
 set sync_first_stages {}
-set scan_row_height     1.08
+set scan_row_height   1.08
 
 # -----------------------------------------------------------------------------
 # Placement

@@ -21,6 +21,7 @@ set core_margin       1.080
 set quad_master       ilkn_quad
 set quad_channel      8.0
 set chan_buf_macro    fakeregfile_128x64
+set chan_buf_columns  2
 set macro_halo        2.0
 set macro_channel     6.0
 set logic_band        8.0
@@ -66,14 +67,9 @@ set scan_enable       scan_en
 set scan_in_bus       scan_in
 set scan_out_bus      scan_out
 
-# Bits 15:0 pass straight to the quads; the top's own chains follow
-set scan_chains {
-  {clock core_clk band 0 of 4 bit 16}
-  {clock core_clk band 1 of 4 bit 17}
-  {clock core_clk band 2 of 4 bit 18}
-  {clock core_clk band 3 of 4 bit 19}
-  {clock hclk     band 0 of 1 bit 20}
-}
+# The top's own chains take the last bits of the bus, in this order; the
+# bits below pass straight to the quads
+set scan_chains       {core_clk 4 hclk 1}
 set sync_first_stages {*sync*.meta*}
 set scan_row_height   1.08
 
@@ -81,7 +77,11 @@ set scan_row_height   1.08
 # Placement
 # -----------------------------------------------------------------------------
 
-set place_density     0.60
+# The top's own cells fill only about 40% of the strip beside the quads. At a
+# target density of 0.60 the placer spreads them over the full height of the
+# stack, and the scheduler lands 100 um from the channel-buffer macros whose
+# read address it drives, so the strip is packed to 0.80 instead.
+set place_density     0.80
 set port_buffer       BUFx2_ASAP7_75t_R
 set facing_distance   5.0
 set report_paths      10

@@ -71,11 +71,8 @@ proc remove_dead_drivers {net} {
 
 # Flops of one clock, split into equal bands from the south, each stitched in
 # rows that run east and west in turn
-proc stitch_chain {flops spec} {
+proc stitch_chain {flops clock band bands bit} {
   global scan_in_bus scan_out_bus sync_first_stages scan_row_height
-  set bands [dict get $spec of]
-  set band [dict get $spec band]
-  set bit [dict get $spec bit]
 
   set by_y [lsort -real -index 2 $flops]
   set count [llength $by_y]
@@ -115,7 +112,7 @@ proc stitch_chain {flops spec} {
   $out disconnect
   $out connect $net
   if {$old ne "NULL"} { remove_dead_drivers $old }
-  puts "scan: chain $bit, [dict get $spec clock] band $band, [llength $order] flops"
+  puts "scan: chain $bit, $clock band $band of $bands, [llength $order] flops"
 }
 
 set flops_by_clock [dict create]
@@ -125,13 +122,25 @@ foreach inst [[block] getInsts] {
   dict lappend flops_by_clock [clock_source [$inst findITerm CLK]] \
     [list $inst [to_um $x] [to_um $y]]
 }
-foreach spec $scan_chains {
-  set clock [dict get $spec clock]
+
+# The level's own chains take the last bits of the scan bus
+set chains {}
+set own 0
+foreach {clock count} $scan_chains {
+  if {$count eq "lanes"} { set count [llength [port_bits ln_tx_valid]] }
+  lappend chains $clock $count
+  incr own $count
+}
+set bit [expr {[llength [port_bits $scan_in_bus]] - $own}]
+foreach {clock count} $chains {
   if {![dict exists $flops_by_clock $clock]} { error "no scan flops on $clock" }
-  stitch_chain [dict get $flops_by_clock $clock] $spec
+  for {set band 0} {$band < $count} {incr band} {
+    stitch_chain [dict get $flops_by_clock $clock] $clock $band $count $bit
+    incr bit
+  }
 }
 dict for {clock flops} $flops_by_clock {
-  if {[lsearch -index 1 -exact $scan_chains $clock] < 0} {
+  if {![dict exists $chains $clock]} {
     error "[llength $flops] scan flops on $clock have no chain"
   }
 }
@@ -200,7 +209,7 @@ foreach line [list \
   puts $report $line
 }
 close $report
-report_checks -path_delay max -group_path_count $report_paths -fields {slew cap fanout} \
+report_checks -path_delay max -group_path_count $report_paths -fields {input_pin slew cap fanout} \
   -digits 1 > $results/reports/3_place_paths.rpt
 report_checks -path_delay max -group_path_count 3 -digits 1
 

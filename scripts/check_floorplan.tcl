@@ -36,16 +36,30 @@ proc um {value} {
 # Utilization counts cells, taps and macros over the core. Placement repair
 # may add up to four points over the floorplan's 52%. The top has no target
 # of its own, since its strip is as wide as the channel-buffer cluster needs.
+# Counts of "lanes" follow the lane ports of the placed design, and a level's
+# own chains take the last bits of the scan bus in the order given.
 set targets [dict create \
   ilkn_quad {
     utilization {51 56}  aspect {1.0 1.2}  signal_layers {M1 M6}  supply_pins M6
-    chains {core_clk 4}  macro fakeregfile_64x64
+    chains {core_clk lanes}  macro fakeregfile_64x64  macros lanes
+    lane_ports {ln_rx_data ln_rx_valid ln_rx_slip ln_tx_data ln_tx_valid
+                tq_tx_word tq_tx_ctrl tq_tx_load tq_rx_rd_en tq_rx_word tq_rx_ctrl
+                tq_rx_wr tq_rx_wr_first tq_rx_locked scan_in scan_out}
   } \
   ilkn_top {
     utilization {}       aspect {2.6 3.4}  signal_layers {M1 M7}  supply_pins M9
-    chains {core_clk 4 hclk 1}  macro fakeregfile_128x64
+    chains {core_clk 4 hclk 1}  macro fakeregfile_128x64  macros 4
+    lane_ports {ln_rx_data ln_rx_valid ln_rx_slip ln_tx_data ln_tx_valid}
   }]
 set target [dict get $targets $level]
+
+set lanes 0
+foreach bterm [$block getBTerms] {
+  if {[string match {ln_tx_valid*} [$bterm getName]]} { incr lanes }
+}
+foreach key {chains macros} {
+  dict set target $key [string map [list lanes $lanes] [dict get $target $key]]
+}
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -94,7 +108,8 @@ foreach inst [$block getInsts] {
     lappend blocks $inst
   }
 }
-check [expr {[llength $macros] == 4}] "four [dict get $target macro] macros"
+check [expr {[llength $macros] == [dict get $target macros]}] \
+  "[llength $macros] [dict get $target macro] macros, target [dict get $target macros] ($lanes lanes)"
 check [expr {abs($macro_halo - 2.0) < 1e-6 && abs($macro_channel - 6.0) < 1e-6}] \
   "settings keep a 2 um halo and a 6 um pin-access channel"
 
@@ -147,12 +162,25 @@ foreach inst $macros {
   check $covered "$name: 6 um west channel under a soft blockage"
 }
 
-# Two-by-two cluster: two columns and two rows of macros
-check [expr {[llength [lsort -unique -real $xs]] == 2 && [llength [lsort -unique -real $ys]] == 2}] \
-  "macros form a two-by-two cluster"
+# A cluster fills its columns and rows with no empty row. The quad's deskew
+# macros rise in lane order; the channel buffers form a two-by-two cluster.
+set columns [llength [lsort -unique -real $xs]]
+set rows [llength [lsort -unique -real $ys]]
+check [expr {$columns * $rows >= [llength $macros] && $columns * ($rows - 1) < [llength $macros]}] \
+  "macros form a cluster of $columns columns and $rows rows"
 if {$level eq "ilkn_quad"} {
   check [expr {[tcl::mathfunc::min {*}$xs] >= $die_width / 2.0}] "deskew cluster in the east half"
+  set by_name [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]]
+  set ordered 1
+  set previous -1
+  foreach pair $by_name {
+    set y [um [[[lindex $pair 1] getBBox] yMin]]
+    if {$y < $previous} { set ordered 0 }
+    set previous $y
+  }
+  check $ordered "deskew macros in lane order from the south"
 } else {
+  check [expr {$columns == 2 && $rows == 2}] "channel buffers form a two-by-two cluster"
   set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
   check [expr {abs($middle - $die_height / 2.0) < 0.1 * $die_height}] "channel-buffer cluster at mid-height"
   check [expr {[tcl::mathfunc::max {*}$xs] > $die_width * 0.6}] "channel-buffer cluster at the east side"
@@ -231,17 +259,19 @@ check [expr {[llength $misplaced] == 0}] \
   "[llength $bterms] pins on their edges [lrange $misplaced 0 4]"
 
 # Lane order from the south: every pin of lane l lies below every pin of lane
-# l+1. A lane port carries 1, 64 or 67 bits of each lane.
+# l+1. A lane port carries 1, 64 or 67 bits of each lane. Shared ports can be
+# as wide as the lane count (tq_tx_kind at three lanes), so the lane ports
+# are named.
 set widths [dict create]
 foreach bterm $bterms {
   regexp {^([^\[]*)} [$bterm getName] -> port
   dict incr widths $port
 }
-set lanes [dict get $widths ln_tx_valid]
 
 proc lane_of {name} {
-  global widths lanes
+  global widths lanes target
   if {![regexp {^(.*)\[(\d+)\]$} $name -> port index]} { return -1 }
+  if {$port ni [dict get $target lane_ports]} { return -1 }
   set per_lane [expr {[dict get $widths $port] / $lanes}]
   if {[dict get $widths $port] % $lanes || $per_lane ni {1 64 67}} { return -1 }
   return [expr {$index / $per_lane}]
@@ -294,7 +324,7 @@ if {$level eq "ilkn_top"} {
   foreach bterm $bterms {
     set name [$bterm getName]
     if {![string match ln_* $name]} { continue }
-    set box [[lindex $stack [expr {[lane_of $name] * 4 / $lanes}]] getBBox]
+    set box [[lindex $stack [expr {[lane_of $name] / ($lanes / [llength $stack])}]] getBBox]
     set y [pin_y $bterm]
     if {$y < [um [$box yMin]] || $y > [um [$box yMax]]} { incr astray }
   }
@@ -407,9 +437,34 @@ proc loads_of {net} {
   return $loads
 }
 
+# Bit of each chain: the level's own chains on the last bits of the bus, in
+# the order of the target, and below them the quads' bits, lanes per quad each
+set bus_width [dict get $widths $scan_in_bus]
+set expected {}
+foreach {clock count} [dict get $target chains] {
+  lappend expected {*}[lrepeat $count $clock]
+}
+set quad_bits [expr {$bus_width - [llength $expected]}]
+set expected [concat [lrepeat $quad_bits quad] $expected]
+
+# Output pin behind a net, looking back through repeaters
+proc driver_of {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [repeater_output [$driver getInst]] eq "NULL"} { return $driver }
+    set net "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  return ""
+}
+
 # Trace each chain from its scan_in port along SI and QN to its scan_out port
-set chains_by_clock [dict create]
-for {set bit 0} {$bit < [dict get $widths $scan_in_bus]} {incr bit} {
+for {set bit 0} {$bit < $bus_width} {incr bit} {
   set in [$block findBTerm "$scan_in_bus\[$bit\]"]
   set out [$block findBTerm "$scan_out_bus\[$bit\]"]
   set net [$in getNet]
@@ -418,7 +473,7 @@ for {set bit 0} {$bit < [dict get $widths $scan_in_bus]} {incr bit} {
   set last ""
   set broken ""
   set ends 0
-  set quad_bits 0
+  set quad_pins {}
   while {$net ne "NULL"} {
     set next ""
     foreach load [loads_of $net] {
@@ -428,7 +483,9 @@ for {set bit 0} {$bit < [dict get $widths $scan_in_bus]} {incr bit} {
         continue
       }
       if {[[$what getMTerm] getName] eq "SI"} { set next [$what getInst] }
-      if {[[[$what getInst] getMaster] getName] eq "ilkn_quad"} { incr quad_bits }
+      if {[[[$what getInst] getMaster] getName] eq "ilkn_quad"} {
+        lappend quad_pins "[[$what getInst] getName]/[[$what getMTerm] getName]"
+      }
     }
     if {$next eq "" || $ends} { break }
     set name [$next getName]
@@ -439,20 +496,31 @@ for {set bit 0} {$bit < [dict get $widths $scan_in_bus]} {incr bit} {
     incr length
     set net [[$next findITerm QN] getNet]
   }
-  if {$length == 0} {
-    # A scan bit that goes straight to a quad is traced inside the quad
-    check [expr {$quad_bits == 1}] "scan bit $bit passes to a quad"
+
+  if {[lindex $expected $bit] eq "quad"} {
+    # A bit that goes straight to a quad is traced inside the quad
+    set per_quad [expr {$quad_bits / [llength $stack]}]
+    set quad [[lindex $stack [expr {$bit / $per_quad}]] getName]
+    set index [expr {$bit % $per_quad}]
+    set source [driver_of [$out getNet]]
+    if {$source ne ""} {
+      set source "[[$source getInst] getName]/[[$source getMTerm] getName]"
+    }
+    check [expr {$length == 0 && $quad_pins eq [list "$quad/$scan_in_bus\[$index\]"] &&
+                 $source eq "$quad/$scan_out_bus\[$index\]"}] \
+      "scan bit $bit passes through $quad bit $index (in to [join $quad_pins], out from $source)"
     continue
   }
   set clocks [lsort -unique $clocks]
-  check [expr {$broken eq "" && $ends}] "chain $bit: $length flops from $scan_in_bus\[$bit\] to $scan_out_bus\[$bit\] $broken"
-  check [expr {[llength $clocks] == 1}] "chain $bit in one clock domain ($clocks)"
+  check [expr {$length > 0 && $broken eq "" && $ends}] \
+    "chain $bit: $length flops from $scan_in_bus\[$bit\] to $scan_out_bus\[$bit\] $broken"
+  check [expr {$clocks eq [list [lindex $expected $bit]]}] \
+    "chain $bit in one clock domain ($clocks), target [lindex $expected $bit]"
   set bad_end 0
   foreach pattern $sync_first_stages {
     if {[string match $pattern $last]} { set bad_end 1 }
   }
   check [expr {!$bad_end}] "chain $bit does not end on a synchronizer's first stage"
-  dict incr chains_by_clock [lindex $clocks 0]
 }
 
 set unchained 0
@@ -460,10 +528,8 @@ dict for {name seen} $scan_flops {
   if {!$seen} { incr unchained }
 }
 check [expr {$unchained == 0}] "every scan flop in a chain ($unchained left out)"
-dict for {clock count} [dict get $target chains] {
-  set found [expr {[dict exists $chains_by_clock $clock] ? [dict get $chains_by_clock $clock] : 0}]
-  check [expr {$found == $count}] "$count chains on $clock (found $found)"
-}
+check [expr {$quad_bits == ($level eq "ilkn_top" ? $lanes : 0)}] \
+  "$bus_width scan bits, $quad_bits of them to the quads, one per lane"
 
 # -----------------------------------------------------------------------------
 # Verdict

@@ -18,8 +18,15 @@ if {$level eq "ilkn_top"} {
 }
 read_def build/$level/$stage.def
 
+# About 1600 pixels on the long side, margins included. The viewer leaves out
+# cells less than a pixel high, so a row is never drawn smaller than that.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+set resolution [expr {min(max([$die dx], [$die dy]) / 1460.0, $row / 1.02) / [$block getDbUnitsPerMicron]}]
+
 # Supply nets would hide the cells, so they are left out
-save_image -width 1200 \
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   [file normalize build/$level/$stage.png]
