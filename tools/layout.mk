@@ -97,3 +97,25 @@ picture-quad: build/ilkn_quad/3_place.odb
 
 picture-top: build/ilkn_top/3_place.odb
 	LEVEL=ilkn_top STAGE=3_place QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit scripts/picture.tcl
+
+# -----------------------------------------------------------------------------
+# Placed design against its constraints, macros and supplies
+# -----------------------------------------------------------------------------
+
+.PHONY: check-place-quad check-place-top check-place-bad
+check-place-quad: build/ilkn_quad/3_place.odb
+	LEVEL=ilkn_quad $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_place.tcl
+
+check-place-top: build/ilkn_top/3_place.odb
+	LEVEL=ilkn_top $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_place.tcl
+
+# Passes only when the check refuses a constraint that matches nothing
+check-place-bad: build/ilkn_quad/3_place.odb
+	@LEVEL=ilkn_quad EXTRA_SDC=tests/cases/bad_query.sdc $(LAYOUT) -threads $(LAYOUT_THREADS) \
+	  -no_splash -exit flow/check_place.tcl > build/ilkn_quad/logs/check_place_bad.log 2>&1; \
+	status=$$?; grep '^FAIL' build/ilkn_quad/logs/check_place_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  tests/cases/bad_query.sdc' build/ilkn_quad/logs/check_place_bad.log; then \
+	  echo "check-place-bad: the check failed as it must"; \
+	else \
+	  echo "check-place-bad: the check did not refuse the bad constraint"; exit 1; \
+	fi
