@@ -90,6 +90,7 @@ module rx_align
   logic [NUM_LANES-1:0]                 member;
   logic [NUM_LANES-1:0]                 seen;
   logic [NUM_LANES-1:0][COUNT_BITS-1:0] count;
+  logic [NUM_LANES-1:0]                 full;
   logic [NUM_LANES-1:0]                 seen_next;
   logic [NUM_LANES-1:0][COUNT_BITS-1:0] count_next;
   logic                                 all_seen;
@@ -100,17 +101,18 @@ module rx_align
     all_seen       = 1'b1;
     count_overflow = 1'b0;
     for (int l = 0; l < NUM_LANES; l++) begin
+      full[l]       = count[l] == COUNT_FULL;
       seen_next[l]  = seen[l];
       count_next[l] = count[l];
-      if (first[l] && !seen[l]) begin
+      if (first[l] && (!seen[l] || full[l])) begin
         seen_next[l]  = 1'b1;
         count_next[l] = COUNT_BITS'(1);
-      end else if (seen[l] && write[l] && (count[l] != COUNT_FULL)) begin
+      end else if (seen[l] && write[l] && !full[l]) begin
         count_next[l] = count[l] + COUNT_BITS'(1);
       end
       if (member[l]) begin
         all_seen       = all_seen & seen_next[l];
-        count_overflow = count_overflow | (count_next[l] == COUNT_FULL);
+        count_overflow = count_overflow | full[l];
       end
     end
   end
@@ -200,18 +202,17 @@ module rx_align
     end
   end
 
-  // A lane seen one metaframe early overflows its count, and the search starts
-  // again from the first payload words written in this edge.
+  // A full count shows that the lane's first payload word came one metaframe
+  // before the latest lane's, because a metaframe has at least 124 payload
+  // words and the lanes are less than 62 words apart. Such a lane counts
+  // again from its next first payload word, and the window waits until no
+  // count is full. It may open one edge late, which is harmless because a
+  // lane writes at most once in five edges.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       member <= lane_locked;
       seen   <= '0;
       count  <= '0;
-    end else if (state == SEARCH && all_seen && count_overflow) begin
-      seen <= first & member;
-      for (int l = 0; l < NUM_LANES; l++) begin
-        count[l] <= COUNT_BITS'(first[l] & member[l]);
-      end
     end else begin
       seen  <= seen_next & member;
       count <= count_next;

@@ -30,7 +30,7 @@ module rx_deframer
 
   // A control word carries 16 calendar entries from a multiple of 16, so its
   // entry i always names channel i mod 8 and the calendar position is not
-  // needed. Channel c is on when both of its entries are.
+  // needed. Entry c + 8 is the later of the two that name channel c.
   localparam int CAL_FIRST = 55;
 
   typedef logic [SEGMENTS-1:0][63:0]             words_t;
@@ -74,8 +74,9 @@ module rx_deframer
   // ---------------------------------------------------------------------------
   // Stage 2: channel tracking in stream order
   // ---------------------------------------------------------------------------
-  // The stream is taken up at the first control word after alignment: words
-  // before it are dropped and that word's CRC24 is not checked.
+  // The stream is taken up at the first burst control word after alignment:
+  // words before it are dropped and that word's CRC24 is not checked. A
+  // control word with bit 63 clear carries no field.
   logic                    synced;
   logic [CHANNEL_BITS-1:0] channel;
   logic [SEGMENTS-1:0]     synced_before;
@@ -89,11 +90,9 @@ module rx_deframer
     for (int s = 0; s < SEGMENTS; s++) begin
       synced_before[s]  = synced_next;
       channel_before[s] = channel_next;
-      if (ctrl1[s]) begin
-        synced_next = 1'b1;
-        if (word1[s][62]) begin
-          channel_next = word1[s][32 +: CHANNEL_BITS];
-        end
+      if (ctrl1[s] && word1[s][63] && word1[s][62]) begin
+        synced_next  = 1'b1;
+        channel_next = word1[s][32 +: CHANNEL_BITS];
       end
     end
   end
@@ -101,6 +100,7 @@ module rx_deframer
   logic [SEGMENTS-1:0] valid2;
   logic [SEGMENTS-1:0] ctrl2;
   logic [SEGMENTS-1:0] synced2;
+  logic                aligned2;
   channels_t           channel2;
   words_t              word2;
 
@@ -116,13 +116,15 @@ module rx_deframer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid2  <= '0;
-      ctrl2   <= '0;
-      synced2 <= '0;
+      valid2   <= '0;
+      ctrl2    <= '0;
+      synced2  <= '0;
+      aligned2 <= 1'b0;
     end else begin
-      valid2  <= valid1;
-      ctrl2   <= ctrl1;
-      synced2 <= synced_before & {SEGMENTS{aligned}};
+      valid2   <= valid1;
+      ctrl2    <= ctrl1;
+      synced2  <= synced_before & {SEGMENTS{aligned}};
+      aligned2 <= aligned;
     end
   end
 
@@ -140,6 +142,7 @@ module rx_deframer
   // masks below let stage 4 apply a cycle's four updates in one step.
   logic [SEGMENTS-1:0]                 data3_next;
   logic [SEGMENTS-1:0]                 check3_next;
+  logic [SEGMENTS-1:0]                 malformed3_next;
   logic [SEGMENTS-1:0]                 sop3_next;
   logic [SEGMENTS-1:0]                 eop3_next;
   logic [SEGMENTS-1:0]                 eop_error3_next;
@@ -156,20 +159,23 @@ module rx_deframer
   always_comb begin
     for (int t = 0; t < SEGMENTS; t++) begin
       logic                    burst;
+      logic                    fielded;
       logic [3:0]              format;
       logic [CHANNEL_BITS-1:0] next;
       logic [NUM_CHANNELS-1:0] next_set;
 
-      burst  = ctrl2[t] & word2[t][62];
+      burst  = ctrl2[t] & word2[t][63] & word2[t][62];
       format = word2[t][60:57];
       next   = word2[t][32 +: CHANNEL_BITS];
 
       data3_next[t]      = valid2[t] & ~ctrl2[t] & synced2[t];
       check3_next[t]     = ctrl2[t] & synced2[t];
-      sop3_next[t]       = burst & word2[t][61];
-      eop3_next[t]       = check3_next[t] & (format[3] | (format == 4'b0001));
-      eop_error3_next[t] = check3_next[t] & (format == 4'b0001);
-      bytes3_next[t]     = (check3_next[t] & format[3]) ? format[2:0] : 3'd0;
+      fielded            = check3_next[t] & word2[t][63];
+      malformed3_next[t] = check3_next[t] & ~word2[t][63];
+      sop3_next[t]       = burst & word2[t][61] & aligned2;
+      eop3_next[t]       = fielded & (format[3] | (format == 4'b0001));
+      eop_error3_next[t] = fielded & (format == 4'b0001);
+      bytes3_next[t]     = (fielded & format[3]) ? format[2:0] : 3'd0;
 
       if (data3_next[t] || (eop3_next[t] && !burst)) begin
         chan3_next[t] = channel2[t];
@@ -215,6 +221,7 @@ module rx_deframer
 
   logic [SEGMENTS-1:0]               data3;
   logic [SEGMENTS-1:0]               check3;
+  logic [SEGMENTS-1:0]               malformed3;
   logic [SEGMENTS-1:0]               sop3;
   logic [SEGMENTS-1:0]               eop3;
   logic [SEGMENTS-1:0]               eop_error3;
@@ -228,15 +235,17 @@ module rx_deframer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data3  <= '0;
-      check3 <= '0;
-      sop3   <= '0;
-      eop3   <= '0;
+      data3      <= '0;
+      check3     <= '0;
+      malformed3 <= '0;
+      sop3       <= '0;
+      eop3       <= '0;
     end else begin
-      data3  <= data3_next;
-      check3 <= check3_next;
-      sop3   <= sop3_next;
-      eop3   <= eop3_next;
+      data3      <= data3_next;
+      check3     <= check3_next;
+      malformed3 <= malformed3_next;
+      sop3       <= sop3_next;
+      eop3       <= eop3_next;
     end
   end
 
@@ -262,7 +271,8 @@ module rx_deframer
 
   logic [FAIL_COUNT_BITS-1:0] fail_count;
 
-  assign fail = check3 & crc_bad;
+  // A control word with bit 63 clear counts as a CRC24 failure
+  assign fail = (check3 & crc_bad) | malformed3;
 
   always_comb begin
     fail_count = '0;
@@ -282,9 +292,9 @@ module rx_deframer
       if (fail[t]) begin
         flag_next = flag_next | mark_survives3[t];
       end
-      if (check3[t] && !crc_bad[t]) begin
+      if (check3[t] && !fail[t]) begin
         for (int c = 0; c < NUM_CHANNELS; c++) begin
-          far_xon_next[c] = word3[t][CAL_FIRST - c] & word3[t][CAL_FIRST - NUM_CHANNELS - c];
+          far_xon_next[c] = word3[t][CAL_FIRST - NUM_CHANNELS - c];
         end
       end
     end
@@ -318,10 +328,16 @@ module rx_deframer
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < SEGMENTS; t++) begin
-      us_rx_data[t*64 +: 64]                     <= data3[t] ? word3[t] : 64'h0;
-      us_rx_chan[t*CHANNEL_BITS +: CHANNEL_BITS] <= chan3[t];
-      us_rx_bytes[t*3 +: 3]                      <= bytes3[t];
+    if (!rst_n) begin
+      us_rx_data  <= '0;
+      us_rx_chan  <= '0;
+      us_rx_bytes <= '0;
+    end else begin
+      for (int t = 0; t < SEGMENTS; t++) begin
+        us_rx_data[t*64 +: 64]                     <= data3[t] ? word3[t] : 64'h0;
+        us_rx_chan[t*CHANNEL_BITS +: CHANNEL_BITS] <= chan3[t];
+        us_rx_bytes[t*3 +: 3]                      <= bytes3[t];
+      end
     end
   end
 

@@ -73,6 +73,7 @@ module rx_lane
   logic [63:0] dec_word;
   logic        dec_valid;
   logic        dec_ctrl;
+  logic        dec_not_data;
   logic        dec_sync;
   logic        dec_scram;
   logic        dec_write;
@@ -96,13 +97,17 @@ module rx_lane
     .gated_clk   (dec_clock)
   );
 
-  // Synchronization and scrambler state words travel unscrambled
+  // Synchronization and scrambler state words travel unscrambled. Only
+  // header 01 makes a data word in the deskew buffer: a damaged header turns
+  // a data word into a control word that fails CRC24, so its packet ends with
+  // an error instead of carrying the word as good data.
   always_ff @(posedge dec_clock) begin
-    dec_word  <= (tracking && (expect_sync || expect_scram)) ? raw_word : raw_word ^ rx_keystream;
-    dec_ctrl  <= in_data[65:64] == HEADER_CONTROL;
-    dec_sync  <= in_data[65:64] == HEADER_CONTROL && raw_word == SYNC_WORD;
-    dec_scram <= in_data[65:64] == HEADER_CONTROL && raw_word[63:58] == SCRAM_TYPE;
-    dec_addr  <= expect_first ? 6'd0 : next_addr;
+    dec_word     <= (tracking && (expect_sync || expect_scram)) ? raw_word : raw_word ^ rx_keystream;
+    dec_ctrl     <= in_data[65:64] == HEADER_CONTROL;
+    dec_not_data <= in_data[65:64] != HEADER_DATA;
+    dec_sync     <= in_data[65:64] == HEADER_CONTROL && raw_word == SYNC_WORD;
+    dec_scram    <= in_data[65:64] == HEADER_CONTROL && raw_word[63:58] == SCRAM_TYPE;
+    dec_addr     <= expect_first ? 6'd0 : next_addr;
   end
 
   // The write strobe and its report copy come from separate flops so that
@@ -128,7 +133,7 @@ module rx_lane
   assign deskew_write = dec_write;
   assign deskew_addr  = dec_addr;
   assign deskew_data  = dec_word;
-  assign deskew_ctrl  = dec_ctrl;
+  assign deskew_ctrl  = dec_not_data;
 
   always_ff @(posedge clk) begin
     if (dec_write) begin

@@ -39,17 +39,19 @@ module tx_cadence
   // Cadence and metaframe position, LEAD edges ahead
   // ---------------------------------------------------------------------------
   // Edge c carries a slot when 25c mod 134 is 0 or above 109, which is word k
-  // of the period at cycle floor(134k/25).
+  // of the period at cycle floor(134k/25). MF_LEN is taken with the last word
+  // of a metaframe, so the metaframe in progress keeps its length.
   logic [7:0]  phase;
   logic [7:0]  phase_next;
   logic        lead_slot;
   logic [13:0] word_count;
+  logic [13:0] last_count;
   logic        last_word;
   logic [2:0]  lead_kind;
 
   assign phase_next = (phase >= PHASE_WRAP) ? phase - PHASE_WRAP : phase + PHASE_STEP;
   assign lead_slot  = phase_next == 8'd0 || phase_next > PHASE_WRAP;
-  assign last_word  = word_count >= cfg_mfl - 14'd1;
+  assign last_word  = word_count == last_count;
 
   always_comb begin
     case (word_count)
@@ -66,6 +68,7 @@ module tx_cadence
     if (!rst_n) begin
       phase      <= '0;
       word_count <= '0;
+      last_count <= 14'(MFL_DEFAULT - 1);
       pipe       <= {(LEAD - SLOT_EDGE + 1){NO_SLOT}};
     end else begin
       phase      <= phase_next;
@@ -75,6 +78,9 @@ module tx_cadence
       end
       if (lead_slot) begin
         word_count <= last_word ? 14'd0 : word_count + 14'd1;
+      end
+      if (lead_slot && last_word) begin
+        last_count <= cfg_mfl - 14'd1;
       end
     end
   end
