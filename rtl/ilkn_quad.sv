@@ -68,8 +68,9 @@ module ilkn_quad
     cnt_addr  <= tq_cnt_addr;
   end
 
-  // In test mode the quad reset follows its pin, as the top's synchronizers do
-  assign rst_n = test_mode ? tq_rst_n : reset_q;
+  // The register delays only the release: the pin asserts the reset at the
+  // next edge, as at the top, and in test mode it alone controls the reset.
+  assign rst_n = tq_rst_n & (reset_q | test_mode);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
