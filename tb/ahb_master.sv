@@ -28,6 +28,16 @@ module ahb_master (
 
   // hclk edges from the address phase to the end of the data phase
   int          completion_limit;
+  int          last_cycles;
+
+  // Transfers of a back-to-back sequence, filled in by the caller
+  localparam int SEQUENCE_MAX = 8;
+  logic        sequence_write   [SEQUENCE_MAX];
+  logic [11:0] sequence_address [SEQUENCE_MAX];
+  logic [31:0] sequence_wdata   [SEQUENCE_MAX];
+  logic [31:0] sequence_rdata   [SEQUENCE_MAX];
+  logic        sequence_error   [SEQUENCE_MAX];
+  int          sequence_cycles  [SEQUENCE_MAX];
 
   assign hready = hreadyout;
 
@@ -40,6 +50,7 @@ module ahb_master (
   initial begin
     errors           = 0;
     completion_limit = 10;
+    last_cycles      = 0;
     hsel   = 1'b0;
     haddr  = '0;
     htrans = IDLE;
@@ -105,12 +116,69 @@ module ahb_master (
       end
     end while (!ready_before);
 
-    rdata = rdata_before;
-    error = resp_before;
+    rdata       = rdata_before;
+    error       = resp_before;
+    last_cycles = wait_cycles;
     if (wait_cycles > completion_limit) begin
       fail($sformatf("access to %03h took %0d hclk cycles, limit %0d", address, wait_cycles, completion_limit));
     end
     if (error && !error_first) fail($sformatf("ERROR response at %03h without its first cycle", address));
+  endtask
+
+  // Transfers 0 to count-1 of the sequence arrays without idle cycles: the
+  // address phase of each overlaps the data phase of the one before. Starts
+  // at once like access, and returns just after the last data phase, or when
+  // hresetn is seen low.
+  task automatic run_sequence(int count, output logic aborted);
+    int address_index = 0;
+    int data_index    = -1;
+
+    aborted = 1'b0;
+    hsel   <= 1'b1;
+    htrans <= NONSEQ;
+    haddr  <= sequence_address[0];
+    hwrite <= sequence_write[0];
+    hsize  <= 3'd2;
+
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1'b1;
+        go_idle();
+        return;
+      end
+      if (data_index >= 0) sequence_cycles[data_index]++;
+      if (ready_before) begin
+
+        // Data phase ends, next address phase sampled
+        if (data_index >= 0) begin
+          sequence_rdata[data_index] = rdata_before;
+          sequence_error[data_index] = resp_before;
+          if (sequence_cycles[data_index] > completion_limit) begin
+            fail($sformatf("transfer %0d of a sequence took %0d hclk cycles, limit %0d",
+                           data_index, sequence_cycles[data_index], completion_limit));
+          end
+        end
+        data_index = address_index < count ? address_index : -1;
+        if (data_index < 0) return;
+        sequence_cycles[data_index] = 0;
+        sequence_error[data_index]  = 1'b0;
+        sequence_rdata[data_index]  = '0;
+        hwdata <= sequence_write[data_index] ? sequence_wdata[data_index] : 32'd0;
+
+        address_index++;
+        if (address_index < count) begin
+          haddr  <= sequence_address[address_index];
+          hwrite <= sequence_write[address_index];
+        end else begin
+          go_idle();
+        end
+      end else if (data_index >= 0 && sequence_cycles[data_index] > 400) begin
+        fail($sformatf("no response to transfer %0d of a sequence", data_index));
+        go_idle();
+        return;
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module gearbox
   input  logic [LANES-1:0]       tx_valid,
   input  logic [LANES-1:0][66:0] tx_line,
   input  logic [LANES-1:0][2:0]  tx_kind,
+  input  logic [LANES-1:0][63:0] tx_clear,
   input  logic [LANES-1:0][31:0] tx_count,
   output logic [67*LANES-1:0]    ln_rx_data,
   output logic [LANES-1:0]       ln_rx_valid,
@@ -28,8 +29,9 @@ module gearbox
   logic connected;
 
   // Serial stream between the transmit and receive sides
-  logic [66:0] ring_line  [LANES][DEPTH];
-  logic [31:0] ring_count [LANES][DEPTH];
+  logic [66:0] ring_line   [LANES][DEPTH];
+  logic [31:0] ring_count  [LANES][DEPTH];
+  logic        ring_header [LANES][DEPTH];
   int          head       [LANES];
   int          fill       [LANES];
   logic        running    [LANES];
@@ -47,6 +49,19 @@ module gearbox
   int          flips_done    [LANES];
   int          diag_done     [LANES];
   int          headers_done  [LANES];
+  int          scram_bit     [LANES];
+  int          scram_done    [LANES];
+  logic        data_header   [LANES];
+  int          data_done     [LANES];
+  logic [63:0] data_damaged  [LANES];
+
+  // Calendar entries changed in every burst and idle control word, with or
+  // without the matching change of its CRC24
+  logic [15:0] calendar_flip [LANES];
+  logic        calendar_crc;
+
+  // Receive edge of every damaged sync header, oldest first
+  longint      header_edges  [LANES][$];
 
   logic [CADENCE_CYCLES-1:0] cadence;
 
@@ -71,13 +86,19 @@ module gearbox
       flips_done[lane]    = 0;
       diag_done[lane]     = 0;
       headers_done[lane]  = 0;
+      scram_bit[lane]     = -1;
+      scram_done[lane]    = 0;
+      data_header[lane]   = 1'b0;
+      data_done[lane]     = 0;
+      calendar_flip[lane] = '0;
       for (int i = 0; i < HISTORY; i++) begin
         sample_edge[lane][i]  = -1;
         sample_count[lane][i] = '1;
       end
     end
-    ln_rx_valid = '0;
-    ln_rx_data  = '0;
+    calendar_crc = 1'b1;
+    ln_rx_valid  = '0;
+    ln_rx_data   = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -96,6 +117,15 @@ module gearbox
 
   task automatic flip_diag(int lane, int bit_number);
     diag_bit[lane] = bit_number;
+  endtask
+
+  task automatic flip_scram(int lane, int bit_number);
+    scram_bit[lane] = bit_number;
+  endtask
+
+  // The next data word of the lane gets header 00
+  task automatic break_data_header(int lane);
+    data_header[lane] = 1'b1;
   endtask
 
   task automatic break_headers(int lane, int faults, int spacing);
@@ -135,6 +165,27 @@ module gearbox
           flip_bit[lane]       = -1;
           flips_done[lane]     = flips_done[lane] + 1;
         end
+        if (tx_kind[lane] == KIND_SCRAM && scram_bit[lane] >= 0) begin
+          line[scram_bit[lane]] = ~line[scram_bit[lane]];
+          scram_bit[lane]       = -1;
+          scram_done[lane]      = scram_done[lane] + 1;
+        end
+        if (tx_kind[lane] == KIND_PAYLOAD && line[65:64] == HEADER_DATA && data_header[lane]) begin
+          line[65:64]        = 2'b00;
+          data_header[lane]  = 1'b0;
+          data_damaged[lane] = tx_clear[lane];
+          data_done[lane]    = data_done[lane] + 1;
+        end
+
+        // The scrambler is additive and the inversion covers all payload
+        // bits, so a bit flipped on the line flips the same bit in clear
+        if (tx_kind[lane] == KIND_PAYLOAD && line[65:64] == HEADER_CONTROL && tx_clear[lane][63] &&
+            calendar_flip[lane] != '0) begin
+          logic [63:0] change;
+          change = {8'd0, calendar_flip[lane], 40'd0};
+          if (calendar_crc) change[23:0] = crc24_update(24'd0, change);
+          line[63:0] = line[63:0] ^ change;
+        end
         if (tx_kind[lane] == KIND_DIAG && diag_bit[lane] >= 0) begin
           line[diag_bit[lane]] = ~line[diag_bit[lane]];
           diag_bit[lane]       = -1;
@@ -160,6 +211,7 @@ module gearbox
         end else begin
           ring_line[lane][(head[lane] + fill[lane]) % DEPTH]  = line;
           ring_count[lane][(head[lane] + fill[lane]) % DEPTH] = tx_count[lane];
+          ring_header[lane][(head[lane] + fill[lane]) % DEPTH] = line[65:64] == 2'b00 || line[65:64] == 2'b11;
           fill[lane] = fill[lane] + 1;
         end
       end
@@ -193,6 +245,7 @@ module gearbox
           pair = {ring_line[lane][head[lane]], ring_line[lane][(head[lane] + 1) % DEPTH]};
           ln_rx_data[67*lane +: 67] <= pair[133 - bit_offset[lane] -: 67];
           ln_rx_valid[lane]         <= 1'b1;
+          if (bit_offset[lane] == 0 && ring_header[lane][head[lane]]) header_edges[lane].push_back(cycle + 1);
           if (bit_offset[lane] == 0) begin
             sample_edge[lane][ring_count[lane][head[lane]] % HISTORY]  = cycle + 1;
             sample_count[lane][ring_count[lane][head[lane]] % HISTORY] = ring_count[lane][head[lane]];

@@ -47,9 +47,17 @@ module ilkn_tb;
   real    period_ns = 1.0;
   logic   core_clk  = 1'b0;
   logic   hclk      = 1'b0;
-  logic   core_rst_n = 1'b0;
-  logic   hresetn    = 1'b0;
+  logic   core_rst_n = 1'b1;
+  logic   hresetn    = 1'b1;
   longint cycle      = 0;
+
+  // Both resets fall before the first edge, so that the synchronizers see an
+  // asserting edge even when their flops start at one
+  initial begin
+    #0.2;
+    core_rst_n = 1'b0;
+    hresetn    = 1'b0;
+  end
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -248,6 +256,7 @@ module ilkn_tb;
     .tx_valid    (word_valid),
     .tx_line     (word_line),
     .tx_kind     (word_kind),
+    .tx_clear    (word_clear),
     .tx_count    (word_count),
     .ln_rx_data  (ln_rx_data),
     .ln_rx_valid (ln_rx_valid),
@@ -365,15 +374,30 @@ module ilkn_tb;
   // Port rules during core reset
   // ---------------------------------------------------------------------------
 
-  int reset_cycles = 0;
+  // Registered outputs clear at the first edge after core_rst_n falls, so
+  // they are checked from the second edge on. The reset at power-up is left
+  // out, because flops that start unknown may need more edges.
+  int   reset_cycles   = 0;
+  logic core_was_ready = 1'b0;
 
   always @(posedge core_clk) begin
     reset_cycles <= core_rst_n ? 0 : reset_cycles + 1;
-    if (!core_rst_n && reset_cycles >= 4) begin
-      if (us_tx_ready != '0) fail($sformatf("us_tx_ready %h during core reset", us_tx_ready));
-      if (ln_tx_valid != '0) fail("ln_tx_valid during core reset");
-      if (ln_rx_slip != '0)  fail("ln_rx_slip during core reset");
-      if (us_rx_valid != '0 || us_rx_sop != '0 || us_rx_eop != '0) fail("receive segment during core reset");
+    if (core_rst_n) core_was_ready <= 1'b1;
+    if (!core_rst_n && core_was_ready && reset_cycles >= 1) begin
+      string late;
+      late = "";
+      if (us_tx_ready !== '0) late = {late, " us_tx_ready"};
+      if (ln_tx_valid !== '0) late = {late, " ln_tx_valid"};
+      if (ln_tx_data !== '0)  late = {late, " ln_tx_data"};
+      if (ln_rx_slip !== '0)  late = {late, " ln_rx_slip"};
+      if (us_rx_valid !== '0) late = {late, " us_rx_valid"};
+      if (us_rx_data !== '0)  late = {late, " us_rx_data"};
+      if (us_rx_chan !== '0)  late = {late, " us_rx_chan"};
+      if (us_rx_sop !== '0)   late = {late, " us_rx_sop"};
+      if (us_rx_eop !== '0)   late = {late, " us_rx_eop"};
+      if (us_rx_bytes !== '0) late = {late, " us_rx_bytes"};
+      if (us_rx_err !== '0)   late = {late, " us_rx_err"};
+      if (late != "") fail($sformatf("not at reset value at edge %0d after core_rst_n fell:%s", reset_cycles + 1, late));
     end
   end
 
@@ -765,6 +789,12 @@ module ilkn_tb;
         if (rx_max[lane] > rx_latency) rx_latency = rx_max[lane];
         if (rx_max[lane] - rx_min[lane] > spread) spread = rx_max[lane] - rx_min[lane];
         $display("NOTE lane %0d receive latency %0d to %0d over %0d words", lane, rx_min[lane], rx_max[lane], rx_count[lane]);
+        if (rx_min[lane] != 11 + lane / 4 || rx_max[lane] != 11 + lane / 4) begin
+          fail($sformatf("lane %0d receive latency %0d to %0d, design value %0d",
+                         lane, rx_min[lane], rx_max[lane], 11 + lane / 4));
+        end
+      end else if (lane == 0) begin
+        fail("no receive latency measured on lane 0");
       end
     end
     $display("NOTE offers covered %0d of %0d cadence phases and %0d of %0d metaframe positions",
@@ -813,6 +843,8 @@ module ilkn_tb;
   endtask
 
   task automatic run_mask_switch();
+    int scrambled_lane = LANES - 3;
+
     watchdog_cycles = 150_000;
     lanes_spread(5);
     bring_up(SHORT_MFL);
@@ -861,6 +893,15 @@ module ilkn_tb;
 
     // Lane 1 added while the announcing diagnostic word of lane 0 is corrupted
     switch_mask(32'h1, "lane 0 alone");
+
+    // Scrambler state word of a disabled lane corrupted. The lane loads the
+    // wrong state, so the correct word of the next metaframe mismatches too.
+    begin
+      int done = u_gearbox.scram_done[scrambled_lane];
+      u_gearbox.flip_scram(scrambled_lane, 10);
+      while (u_gearbox.scram_done[scrambled_lane] == done) wait_cycles(50);
+      wait_metaframes(2);
+    end
     wait_metaframe_start();
     u_ahb.write(LANE_MASK, 32'h3);
     u_gearbox.flip_diag(0, 9);
@@ -874,7 +915,11 @@ module ilkn_tb;
     drain(20_000);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int counter = 0; counter <= COUNTER_METAFRAME; counter++) begin
-        u_ahb.expect_value(counter_address(lane, counter), lane == 0 && counter == COUNTER_CRC32 ? 1 : 0);
+        if (lane == scrambled_lane && counter == COUNTER_SCRAMBLER) begin
+          u_ahb.expect_value(counter_address(lane, counter), 2);
+        end else if (lane != scrambled_lane || counter == COUNTER_HEADER || counter == COUNTER_WORD_LOCK) begin
+          u_ahb.expect_value(counter_address(lane, counter), lane == 0 && counter == COUNTER_CRC32 ? 1 : 0);
+        end
       end
     end
   endtask
@@ -914,6 +959,41 @@ module ilkn_tb;
     end
     u_ahb.expect_value(CRC24_ERRORS, 32'd3);
 
+    // A data word with header 00 reads as a control word. Words of channel 4
+    // begin with 1000000, so it reads as an idle control word without EOP
+    // and fails CRC24, as does the next control word, whose CRC24 covers it.
+    damaged_before = u_scoreboard.bad_packets;
+    begin
+      int          lane = 5;
+      int          done = u_gearbox.data_done[lane];
+      logic [63:0] word;
+      u_gearbox.break_data_header(lane);
+      while (u_gearbox.data_done[lane] == done) begin
+        u_driver.queue_packet(4, 64, 1'b0);
+        for (int i = 0; i < 300 && u_gearbox.data_done[lane] == done; i++) wait_cycles(1);
+      end
+      word = u_gearbox.data_damaged[lane];
+      if (word[63:57] != 7'b100_0000) fail($sformatf("damaged data word %h does not read as an idle control word", word));
+      u_scoreboard.expect_missing(word);
+      expected_count[lane][COUNTER_HEADER]++;
+      drain(5_000);
+    end
+    wait_metaframes(1);
+    if (u_scoreboard.bad_packets - damaged_before != 1) begin
+      fail("the packet whose data word lost its header did not end with us_rx_err");
+    end
+    u_ahb.expect_value(CRC24_ERRORS, 32'd5);
+
+    // Scrambler state word with a wrong type: a metaframe error, and a CRC32
+    // error because the type bits are covered
+    begin
+      int done = u_gearbox.scram_done[4];
+      u_gearbox.flip_scram(4, 60);
+      while (u_gearbox.scram_done[4] == done) wait_cycles(50);
+      expected_count[4][COUNTER_METAFRAME]++;
+      expected_count[4][COUNTER_CRC32]++;
+    end
+
     // Diagnostic words
     for (int i = 0; i < 3; i++) begin
       int lane = i < 2 ? 3 : 9;
@@ -928,8 +1008,8 @@ module ilkn_tb;
     u_gearbox.break_headers(7, 5, 9);
     while (u_gearbox.headers_done[7] < 5) wait_cycles(50);
     expected_count[7][COUNTER_HEADER] = 5;
-    expected_count[7][COUNTER_CRC32]  = -1;
     wait_metaframes(1);
+    u_ahb.expect_value(CRC24_ERRORS, 32'd5);
     u_ahb.expect_value(LANE_LOCK, ALL_LANES);
 
     // Twenty in a row lose word lock; the lane slips and locks again
@@ -983,11 +1063,11 @@ module ilkn_tb;
       begin
         @(posedge hclk);
         #(period_ns * 1.3);
+        u_gearbox.allow_underflow = 1'b1;
         core_rst_n = 1'b0;
       end
     join
     if (!error) fail("read in flight when core_rst_n asserted completed with OKAY");
-    u_gearbox.allow_underflow = 1'b1;
     feed_mode    = FEED_OFF;
     mfl_free     = 1'b1;
     mfl_expected = 2048;
@@ -1040,6 +1120,26 @@ module ilkn_tb;
     hresetn = 1'b1;
   endtask
 
+  task automatic sequence_entry(int index, logic write, logic [11:0] address, logic [31:0] data = '0);
+    u_ahb.sequence_write[index]   = write;
+    u_ahb.sequence_address[index] = address;
+    u_ahb.sequence_wdata[index]   = data;
+  endtask
+
+  // Transfers 0 and 1 of a sequence that starts just after hresetn rises
+  // are sampled at the first and second hclk edges, while the slave is still
+  // held: OKAY without wait state, no effect, reads 0. Transfer 2, at the
+  // third edge, is the first one performed.
+  task automatic check_held_transfers(string phase);
+    for (int i = 0; i < 2; i++) begin
+      if (u_ahb.sequence_error[i] || u_ahb.sequence_cycles[i] != 1 || u_ahb.sequence_rdata[i] != '0) begin
+        fail($sformatf("%s: transfer at hclk edge %0d after hresetn: %s, %0d cycles, %08h", phase, i + 1,
+                       u_ahb.sequence_error[i] ? "ERROR" : "OKAY", u_ahb.sequence_cycles[i], u_ahb.sequence_rdata[i]));
+      end
+    end
+    if (u_ahb.sequence_error[2]) fail($sformatf("%s: transfer at hclk edge 3 after hresetn completed with ERROR", phase));
+  endtask
+
   task automatic run_reset_fabric();
     logic [31:0] data;
     logic        error;
@@ -1069,28 +1169,43 @@ module ilkn_tb;
     cal_len_expected = 48;
     repeat (10) @(posedge hclk);
 
-    // Release, with a read in the first hclk cycle after it; it may wait
-    // for the dropped write
+    // Release, then a write and a read while the slave is held, and a read
+    // at the third edge, which may wait for the dropped write
     #0.5;
     hresetn = 1'b1;
+    sequence_entry(0, 1'b1, CAL_LEN, 32'd0);
+    sequence_entry(1, 1'b0, CAL_LEN);
+    sequence_entry(2, 1'b0, CAL_LEN);
     u_ahb.completion_limit = 20;
-    u_ahb.access(1'b0, MF_LEN, 32'd0, 3'd2, data, error, aborted);
+    u_ahb.run_sequence(3, aborted);
     u_ahb.completion_limit = 10;
-    if (error || data != SHORT_MFL) begin
-      fail($sformatf("read in the first cycle after hresetn: %s, %08h", error ? "ERROR" : "OKAY", data));
+    check_held_transfers("first release");
+    if (u_ahb.sequence_rdata[2] != 32'd2) begin
+      fail($sformatf("CAL_LEN reads %08h at the third hclk edge after hresetn, the write in flight set 2",
+                     u_ahb.sequence_rdata[2]));
     end
     cal_len_changed = 1'b0;
     u_ahb.expect_value(CAL_LEN, 32'd2);
+    u_ahb.expect_value(MF_LEN, SHORT_MFL);
     u_ahb.expect_value(LANE_MASK, ALL_LANES);
     u_ahb.expect_value(STATUS, 32'h1, 32'h1);
 
-    // A write in the first hclk cycle after a second pulse
+    // Second pulse: a read of ID and a write while held, then a read and a
+    // write performed back to back
     cal_len_changed = 1'b1;
     fabric_reset_pulse(5);
+    sequence_entry(0, 1'b0, ID);
+    sequence_entry(1, 1'b1, CAL_LEN, 32'd1);
+    sequence_entry(2, 1'b0, CAL_LEN);
+    sequence_entry(3, 1'b1, CAL_LEN, 32'd3);
     u_ahb.completion_limit = 20;
-    u_ahb.access(1'b1, CAL_LEN, 32'd3, 3'd2, data, error, aborted);
+    u_ahb.run_sequence(4, aborted);
     u_ahb.completion_limit = 10;
-    if (error) fail("write in the first cycle after hresetn completed with ERROR");
+    check_held_transfers("second release");
+    if (u_ahb.sequence_rdata[2] != 32'd2) begin
+      fail($sformatf("CAL_LEN reads %08h at the third hclk edge after hresetn, expected 2", u_ahb.sequence_rdata[2]));
+    end
+    if (u_ahb.sequence_error[3]) fail("write after the first performed transfer completed with ERROR");
     cal_len_expected = 64;
     wait_cycles(64);
     cal_len_changed  = 1'b0;
@@ -1210,9 +1325,61 @@ module ilkn_tb;
     while (u_gearbox.headers_done[2] < 3) wait_cycles(50);
     wait_cycles(100);
     u_ahb.expect_value(counter_address(2, COUNTER_HEADER), 32'd3);
+    u_ahb.expect_value(CRC24_ERRORS, 32'd0);
     u_ahb.write(COUNTER_CLEAR, 32'h0);
     u_ahb.expect_value(counter_address(2, COUNTER_HEADER), 32'd0);
     u_ahb.expect_value(LANE_LOCK, ALL_LANES);
+
+    // COUNTER_CLEAR while header errors count on lane 2. The core edge of the
+    // clear lies somewhere in the access, so the count must be that of the
+    // events after some edge within it.
+    for (int trial = 0; trial < 6; trial++) begin
+      longint clear_start;
+      longint clear_end;
+      int     low  = 0;
+      int     high = 0;
+      u_gearbox.header_edges[2].delete();
+      u_gearbox.break_headers(2, 8, 5);
+      wait_cycles(40 + 23 * trial);
+      @(posedge hclk);
+      clear_start = cycle;
+      u_ahb.access(1'b1, COUNTER_CLEAR, 32'd0, 3'd2, data, error, aborted);
+      clear_end = cycle;
+      while (u_gearbox.header_faults[2] > 0) wait_cycles(20);
+      wait_cycles(100);
+      foreach (u_gearbox.header_edges[2][i]) begin
+        longint count_edge = u_gearbox.header_edges[2][i] + 2;
+        if (count_edge > clear_end) low++;
+        if (count_edge >= clear_start) high++;
+      end
+      u_ahb.read(counter_address(2, COUNTER_HEADER), data);
+      if (error || int'(data) < low || int'(data) > high) begin
+        fail($sformatf("header errors %0d after COUNTER_CLEAR at cycles %0d to %0d, expected %0d to %0d",
+                       data, clear_start, clear_end, low, high));
+      end
+      if (verbose) $display("NOTE clear race %0d: count %0d, bounds %0d to %0d", trial, data, low, high);
+    end
+    u_ahb.write(COUNTER_CLEAR, 32'h0);
+
+    // Back-to-back transfers, each read seeing the write before it
+    sequence_entry(0, 1'b1, CAL_LEN, 32'd1);
+    sequence_entry(1, 1'b0, CAL_LEN);
+    sequence_entry(2, 1'b0, ID);
+    sequence_entry(3, 1'b1, CAL_LEN, 32'd3);
+    sequence_entry(4, 1'b0, CAL_LEN);
+    sequence_entry(5, 1'b0, counter_address(2, COUNTER_HEADER));
+    cal_len_changed = 1'b1;
+    @(posedge hclk);
+    u_ahb.run_sequence(6, aborted);
+    for (int i = 0; i < 6; i++) if (u_ahb.sequence_error[i]) fail($sformatf("back-to-back transfer %0d completed with ERROR", i));
+    if (u_ahb.sequence_rdata[1] != 32'd1 || u_ahb.sequence_rdata[2] != ID_VALUE ||
+        u_ahb.sequence_rdata[4] != 32'd3 || u_ahb.sequence_rdata[5] != 32'd0) begin
+      fail($sformatf("back-to-back reads %08h %08h %08h %08h", u_ahb.sequence_rdata[1], u_ahb.sequence_rdata[2],
+                     u_ahb.sequence_rdata[4], u_ahb.sequence_rdata[5]));
+    end
+    wait_cycles(64);
+    cal_len_changed = 1'b0;
+    u_ahb.expect_value(STATUS, 32'h1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1253,8 +1420,10 @@ module ilkn_tb;
   endtask
 
   task automatic run_calendar_xoff();
-    logic [7:0] patterns [4] = '{8'h21, 8'h84, 8'h10, 8'h00};
-    int         bursts_before;
+    logic [7:0]  patterns [4] = '{8'h21, 8'h84, 8'h10, 8'h00};
+    int          bursts_before;
+    logic [31:0] crc24_before;
+    logic [31:0] data;
     int         packets_before [CHANNELS];
 
     watchdog_cycles = 120_000;
@@ -1284,6 +1453,38 @@ module ilkn_tb;
     if (u_scoreboard.packets[5] != packets_before[5] + 1) fail("the packet of channel 5 did not arrive");
     set_xoff(8'h00);
     drain(20_000);
+
+    // FAR_XON[2] follows entry 10, the later of the two entries of channel 2,
+    // and only in control words that pass CRC24
+    change_calendar(16'h0020, 1'b1);
+    wait_register(FAR_XON, 32'hFB, 32'hFF, 5_000, "entry 10 off with a good CRC24");
+    change_calendar(16'h0000, 1'b1);
+    wait_register(FAR_XON, 32'hFF, 32'hFF, 5_000, "calendar restored");
+    change_calendar(16'h2000, 1'b1);
+    far_xon_steady("entry 2 off with a good CRC24");
+    change_calendar(16'h0000, 1'b1);
+    wait_register(FAR_XON, 32'hFF, 32'hFF, 5_000, "calendar restored");
+    u_ahb.read(CRC24_ERRORS, crc24_before);
+    change_calendar(16'h0020, 1'b0);
+    far_xon_steady("entry 10 off with a failing CRC24");
+    change_calendar(16'h0000, 1'b1);
+    u_ahb.read(CRC24_ERRORS, data);
+    if (data == crc24_before) fail("control words with a damaged calendar did not count as CRC24 errors");
+    wait_register(FAR_XON, 32'hFF, 32'hFF, 5_000, "calendar restored");
+  endtask
+
+  task automatic change_calendar(logic [15:0] entries, logic good_crc);
+    u_gearbox.calendar_crc = good_crc;
+    for (int lane = 0; lane < LANES; lane++) u_gearbox.calendar_flip[lane] = entries;
+  endtask
+
+  task automatic far_xon_steady(string what);
+    wait_cycles(300);
+    for (int i = 0; i < 3; i++) begin
+      u_ahb.expect_value(FAR_XON, 32'hFF);
+      wait_cycles(150);
+    end
+    if (verbose) $display("NOTE %s: FAR_XON stayed 0xFF", what);
   endtask
 
   // ---------------------------------------------------------------------------

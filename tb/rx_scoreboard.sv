@@ -32,6 +32,11 @@ module rx_scoreboard
   logic        damaged    [CHANNELS];
   int          last_channel;
 
+  // Data word that reaches the receiver as a control word and is not shown
+  logic        missing_set    [CHANNELS];
+  logic [15:0] missing_number [CHANNELS];
+  int          missing_index  [CHANNELS];
+
   task automatic fail(int segment, string message);
     errors++;
     if (errors <= 20) $display("ERROR cycle %0d segment %0d receive: %s", cycle, segment, message);
@@ -45,8 +50,18 @@ module rx_scoreboard
     errors        = 0;
     bad_packets   = 0;
     payload_bytes = 0;
-    for (int c = 0; c < CHANNELS; c++) packets[c] = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      packets[c]     = 0;
+      missing_set[c] = 1'b0;
+    end
   end
+
+  task automatic expect_missing(logic [63:0] word);
+    int channel = int'(word_channel(word));
+    missing_set[channel]    = 1'b1;
+    missing_number[channel] = word_number(word);
+    missing_index[channel]  = int'(word_index(word));
+  endtask
 
   // A word may differ from its expected value in one bit of its hash field,
   // which is where the error test flips a bit on the line.
@@ -72,6 +87,15 @@ module rx_scoreboard
       number[channel]  = word_number(word);
       numbered[channel] = 1'b1;
     end
+    if (missing_set[channel] && missing_number[channel] == number[channel] && missing_index[channel] == index) begin
+      missing_set[channel] = 1'b0;
+      if (int'(word_index(word)) == index) begin
+        fail(segment, $sformatf("channel %0d packet %0d word %0d, sent with a damaged sync header, delivered as data",
+                                channel, number[channel], index));
+      end
+      damaged[channel]     = 1'b1;
+      index++;
+    end
     if (index >= word_total(length[channel])) begin
       fail(segment, $sformatf("channel %0d packet %0d has more than %0d bytes", channel, number[channel], length[channel]));
       return;
@@ -93,6 +117,12 @@ module rx_scoreboard
     if (channel < 0 || !open[channel]) begin
       fail(segment, "end of packet outside a packet");
       return;
+    end
+    if (missing_set[channel] && missing_number[channel] == number[channel] &&
+        missing_index[channel] == words_in[channel]) begin
+      missing_set[channel] = 1'b0;
+      damaged[channel]     = 1'b1;
+      words_in[channel]++;
     end
     last = length[channel] - 8 * (word_total(length[channel]) - 1);
     if (words_in[channel] != word_total(length[channel])) begin
