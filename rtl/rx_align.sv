@@ -68,18 +68,46 @@ module rx_align
   // Announced mask
   // ---------------------------------------------------------------------------
   // Any quad's announcement will do, because every lane carries the same mask
-  // and each one has passed its CRC32.
+  // and each one has passed its CRC32. A mask is confirmed when one quad
+  // reports it twice with no other mask reported in between, which shows that
+  // the far end has it in use.
   logic [NUM_LANES-1:0] mask_next;
+  logic [NUM_QUADS-1:0] fresh;
+  logic [NUM_QUADS-1:0] same;
+  logic [NUM_LANES-1:0] report;
+  logic [NUM_QUADS-1:0] report_quad;
+  logic                 report_new;
+  logic [NUM_QUADS-1:0] reported;
+  logic                 confirmed;
+
+  always_comb begin
+    report      = mask_next;
+    report_quad = '0;
+    for (int q = NUM_QUADS - 1; q >= 0; q--) begin
+      fresh[q] = announced_valid[q] & (announced[q] != '0);
+      same[q]  = announced[q] == mask_next;
+      if (fresh[q]) begin
+        report         = announced[q];
+        report_quad    = '0;
+        report_quad[q] = 1'b1;
+      end
+    end
+  end
+
+  assign report_new = |(fresh & ~same);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_next <= '1;
+      reported  <= '0;
+      confirmed <= 1'b0;
+    end else if (report_new) begin
+      mask_next <= report;
+      reported  <= report_quad;
+      confirmed <= 1'b0;
     end else begin
-      for (int q = NUM_QUADS - 1; q >= 0; q--) begin
-        if (announced_valid[q] && (announced[q] != '0)) begin
-          mask_next <= announced[q];
-        end
-      end
+      reported  <= reported | (fresh & same);
+      confirmed <= confirmed | (|(fresh & same & reported));
     end
   end
 
@@ -88,6 +116,7 @@ module rx_align
   // ---------------------------------------------------------------------------
   state_t                               state;
   logic [NUM_LANES-1:0]                 member;
+  logic [NUM_LANES-1:0]                 candidate;
   logic [NUM_LANES-1:0]                 seen;
   logic [NUM_LANES-1:0][COUNT_BITS-1:0] count;
   logic [NUM_LANES-1:0]                 full;
@@ -110,49 +139,57 @@ module rx_align
       end else if (seen[l] && write[l] && !full[l]) begin
         count_next[l] = count[l] + COUNT_BITS'(1);
       end
+      if (candidate[l]) begin
+        all_seen = all_seen & seen_next[l];
+      end
       if (member[l]) begin
-        all_seen       = all_seen & seen_next[l];
         count_overflow = count_overflow | full[l];
       end
     end
   end
 
-  // Every lane enabled in the mask in use must be locked and must have taken
-  // part in the reference search. Until the reads start, every lane of the
-  // search must stay locked as well.
-  assign lock_lost = |(rx_mask & ~(lane_locked & member))
-                   | ((state != READ) & |(member & ~lane_locked));
-
   // ---------------------------------------------------------------------------
   // Reference lane
   // ---------------------------------------------------------------------------
-  // Over one cadence period the latest lane never has more writes than any
-  // other. The lowest such lane becomes the reference. The minimum is followed
-  // one edge behind the counts, which moves the window but not its length.
-  // The reference is kept one-hot, because NUM_LANES need not be a power of
-  // two and an index could then select past the last lane.
+  // Over one cadence period the latest enabled lane never has more writes
+  // than any other enabled lane. The lowest such lane becomes the reference.
+  // The minimum is followed one edge behind the counts, which moves the window
+  // but not its length. The reference is kept one-hot, because NUM_LANES need
+  // not be a power of two and an index could then select past the last lane.
   logic [COUNT_BITS-1:0]  minimum;
   logic [NUM_LANES-1:0]   at_minimum;
   logic [NUM_LANES-1:0]   one_above;
   logic [NUM_LANES-1:0]   ahead;
+  logic [NUM_LANES-1:0]   behind;
+  logic [NUM_LANES-1:0]   lagging;
   logic                   minimum_held;
   logic [WINDOW_BITS-1:0] window;
   logic [NUM_LANES-1:0]   reference;
   logic [NUM_LANES-1:0]   latest;
 
+  assign candidate = member & rx_mask;
+
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      at_minimum[l] = member[l] & (count[l] == minimum);
-      one_above[l]  = member[l] & (count[l] == minimum + COUNT_BITS'(1));
+      at_minimum[l] = candidate[l] & (count[l] == minimum);
+      one_above[l]  = candidate[l] & (count[l] == minimum + COUNT_BITS'(1));
     end
   end
 
   assign minimum_held = |at_minimum;
 
+  // A disabled lane that writes a row after the enabled lanes could not be
+  // read with them, so it leaves the search and its enable forces a new one
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      behind[l] = (count[l] < minimum) | (!minimum_held & (count[l] == minimum));
+    end
+  end
+
   always_comb begin
     latest = NUM_LANES'(1);
     for (int l = NUM_LANES - 1; l >= 0; l--) begin
-      if (member[l] && !ahead[l]) begin
+      if (candidate[l] && !ahead[l]) begin
         latest    = '0;
         latest[l] = 1'b1;
       end
@@ -162,6 +199,19 @@ module rx_align
   // ---------------------------------------------------------------------------
   // Alignment state
   // ---------------------------------------------------------------------------
+  // Every lane enabled in the mask in use must be locked and must have taken
+  // part in the reference search. The reference lane must stay locked even
+  // after a mask switch has disabled it, because its writes time every read.
+  assign lock_lost = |(rx_mask & ~(lane_locked & member))
+                   | ((state == READ) & |(reference & ~lane_locked));
+
+  // Before alignment a confirmed mask replaces RX_MASK and restarts the
+  // search, so that a lane which the far end has disabled and which never
+  // locks cannot hold the link down.
+  logic mask_restart;
+
+  assign mask_restart = (state != READ) & confirmed & (mask_next != rx_mask);
+
   logic reference_write;
   logic reference_first;
 
@@ -171,7 +221,7 @@ module rx_align
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-    end else if (state != IDLE && lock_lost) begin
+    end else if ((state != IDLE && lock_lost) || mask_restart) begin
       state <= IDLE;
     end else begin
       case (state)
@@ -207,15 +257,25 @@ module rx_align
   // words and the lanes are less than 62 words apart. Such a lane counts
   // again from its next first payload word, and the window waits until no
   // count is full. It may open one edge late, which is harmless because a
-  // lane writes at most once in five edges.
+  // lane writes at most once in five edges. A lane that loses lock leaves the
+  // search for good, because it may relock at another word.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       member <= lane_locked;
       seen   <= '0;
       count  <= '0;
     end else begin
-      seen  <= seen_next & member;
-      count <= count_next;
+      member <= member & lane_locked & ~(lagging & ~rx_mask);
+      seen   <= seen_next & member;
+      count  <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      lagging <= '0;
+    end else if (state == OBSERVE) begin
+      lagging <= lagging | behind;
     end
   end
 
@@ -226,7 +286,7 @@ module rx_align
       window  <= WINDOW_BITS'(CADENCE_CYCLES);
     end else if (state == OBSERVE) begin
       minimum <= minimum_held ? minimum : minimum + COUNT_BITS'(1);
-      ahead   <= ahead | (member & ~(minimum_held ? at_minimum : one_above));
+      ahead   <= ahead | (candidate & ~(minimum_held ? at_minimum : one_above));
       window  <= window - WINDOW_BITS'(1);
     end
   end
@@ -278,11 +338,12 @@ module rx_align
     end
   end
 
-  // Mask switch at the first payload row
+  // Mask switch at the first payload row, or a confirmed mask before
+  // alignment
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_mask <= '1;
-    end else if (reference_write && reference_first) begin
+    end else if ((reference_write && reference_first) || mask_restart) begin
       rx_mask <= mask_next;
     end
   end
