@@ -177,6 +177,7 @@ check_placement
 estimate_parasitics -placement
 
 save_stage 3_place
+write_verilog $results/3_place.v
 
 # -----------------------------------------------------------------------------
 # Reports
