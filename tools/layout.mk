@@ -119,3 +119,42 @@ check-place-bad: build/ilkn_quad/3_place.odb
 	else \
 	  echo "check-place-bad: the check did not refuse the bad constraint"; exit 1; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Equivalence of the placed quad with the RTL
+# -----------------------------------------------------------------------------
+# The placed netlist has scan flops and stitched chains. It is compared in
+# functional mode (scan_en held at 0), with scan_out taken off both sides and
+# the taps dropped. eqcheck refuses paths through links and inputs in its
+# working folder, so the job runs in the real build folder on files one
+# folder below.
+
+EQ_PLACED_DIR  := build/ilkn_quad/eqcheck_placed
+EQ_PLACED_LIBS  = $(shell sed -n 's/^liberty_files: //p' build/ilkn_quad/synth/eqcheck.yaml)
+
+.PHONY: eqcheck-placed-quad
+eqcheck-placed-quad: build/ilkn_quad/3_place.odb
+	@mkdir -p $(EQ_PLACED_DIR)
+	$(SYNTH) ref --top ilkn_quad --remove-port scan_out \
+	    $(foreach lib,$(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" build/ilkn_quad/synth/eqcheck.yaml | tr -d "',"),--lib $(lib)) \
+	    -o $(EQ_PLACED_DIR)/reference.v $(RTL_FILES) > $(EQ_PLACED_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQ_PLACED_DIR)/reference.log; exit 1; }
+	$(PYTHON) scripts/functional_netlist.py build/ilkn_quad/3_place.v $(EQ_PLACED_DIR)/ilkn_quad.v \
+	    --port scan_out --drop TAPCELL_ASAP7_75t
+	@{ echo "input_paths:"; \
+	   echo "  - ['eqcheck_placed/reference.v', 'eqcheck_placed/reference.v.boxes']"; \
+	   echo "  - ['eqcheck_placed/ilkn_quad.v', 'eqcheck_placed/reference.v.boxes']"; \
+	   echo "verilog_design1_top: 'ilkn_quad'"; \
+	   echo "verilog_design2_top: 'ilkn_quad'"; \
+	   echo "liberty_files: $(EQ_PLACED_LIBS)"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['core_clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "threads: $(LAYOUT_THREADS)"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "report_json: 'eqcheck_placed/eqcheck.json'"; \
+	   echo "log_file: 'eqcheck_placed/eqcheck.log'"; } > $(EQ_PLACED_DIR)/job.yaml
+	cd $(realpath build/ilkn_quad) && $(EQCHECK) --config eqcheck_placed/job.yaml > eqcheck_placed/run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" eqcheck_placed/eqcheck.log; exit $$status
