@@ -1,0 +1,99 @@
+# -----------------------------------------------------------------------------
+# ilkn_top.toml : controller top-level sign-off configuration
+# -----------------------------------------------------------------------------
+
+include = "signoff/ilkn_top.limits.toml"
+design  = "designs/ilkn_top.json"
+
+# The quad's timing views; an early run before all three exist may point the
+# missing ones at the slow view (-D quad_typical=...)
+[vars]
+quad_slow    = "build/ilkn_quad/ilkn_quad_slow.lib"
+quad_typical = "build/ilkn_quad/ilkn_quad_typical.lib"
+quad_fast    = "build/ilkn_quad/ilkn_quad_fast.lib"
+
+[files]
+synth = "build/ilkn_top/synth/ilkn_top.v"
+def   = "build/ilkn_top/final.def"
+gds   = "build/ilkn_top/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ilkn_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ilkn_top.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Test port and shift budgets
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]   # south edge
+modes      = ["func"]
+input_pct  = [0, 20]                         # of the chain's own clock
+output_pct = [0, 20]
+
+[[timing.port]]
+name      = ["ln_*", "us_*", "ahb_*", "scan_in*", "scan_out*", "scan_en", "test_mode", "core_rst_n", "hresetn"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]                       # 20% of the shift period
+output_ns = [0.0, 1.0]
+
+# -----------------------------------------------------------------------------
+# Macros and the hardened quad
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "ilkn_quad"
+lef  = "build/ilkn_quad/ilkn_quad.lef"
+gds  = "build/ilkn_quad/final.gds"
+lib  = { slow = "$quad_slow", typical = "$quad_typical", fast = "$quad_fast" }
+
+# -----------------------------------------------------------------------------
+# Scan, added by the layout
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties scan_out to 0"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "hresetn"]
+reason = "test_mode routes the raw reset ports past reset_sync to every flop, so the tester controls reset during shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+reason = "asserted asynchronously and released through reset_sync in their own domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.reg_req", "u_csr.reg_ack", "u_core_reset.stable"]
+reason = "access request and acknowledge, and the synchronized core reset seen from hclk, each pass one sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.reg_addr", "u_ahb_slave.reg_write", "u_ahb_slave.reg_wdata", "u_csr.reg_rdata"]
+reason = "address and data stand still while the synchronized request or acknowledge loads them"
