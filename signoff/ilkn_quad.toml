@@ -57,6 +57,11 @@ load_ff = 5.0
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# The channel buffer lies outside the quad; the top's testbench needs its model
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
 # -----------------------------------------------------------------------------
 # Scan, added by the layout
 # -----------------------------------------------------------------------------
