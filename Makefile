@@ -24,11 +24,13 @@ bench-quad:
 bench-top:
 	$(SIGNOFF) run signoff/ilkn_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
 
+MUTANT_CORES ?= 8
+
 mutants-quad:
-	$(SIGNOFF) run signoff/ilkn_quad.toml --only mutants --out $(SIGNOFF_OUT)/mutants_quad
+	$(SIGNOFF) run signoff/ilkn_quad.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_quad
 
 mutants-top:
-	$(SIGNOFF) run signoff/ilkn_top.toml --only mutants --out $(SIGNOFF_OUT)/mutants_top
+	$(SIGNOFF) run signoff/ilkn_top.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -58,7 +60,7 @@ CI_CHECKS := bench-quad bench-top \
              cells check-cells-bad synth-quad synth-top check-cells \
              place-quad check-place-quad check-place-bad \
              check-floorplan-quad check-floorplan-bad eqcheck-placed-quad \
-             early-quad early-top
+             early-quad early-top mutants-quad mutants-top
 
 .PHONY: ci
 ci:
