@@ -177,7 +177,12 @@ module csr
     .gated_clk   (config_clk)
   );
 
-  assign mfl_in_range = (wdata[13:0] >= 14'(MFL_MIN)) & (wdata[13:0] <= 14'(MFL_MAX));
+  // Only multiples of 64 are taken. Otherwise the last rows of a metaframe
+  // share deskew addresses with the first rows of the next one a few words
+  // later, and a lane ahead by more than those few words would overwrite an
+  // entry before the reference lane's row is read.
+  assign mfl_in_range = (wdata[13:0] >= 14'(MFL_MIN)) & (wdata[13:0] <= 14'(MFL_MAX))
+                      & (wdata[5:0] == 6'd0);
 
   always_ff @(posedge config_clk) begin
     if (!rst_n) begin
