@@ -32,6 +32,8 @@ module gearbox
   logic [66:0] ring_line   [LANES][DEPTH];
   logic [31:0] ring_count  [LANES][DEPTH];
   logic        ring_header [LANES][DEPTH];
+  logic        ring_sync   [LANES][DEPTH];
+  logic        ring_broken [LANES][DEPTH];
   int          head       [LANES];
   int          fill       [LANES];
   logic        running    [LANES];
@@ -54,6 +56,14 @@ module gearbox
   logic        data_header   [LANES];
   int          data_done     [LANES];
   logic [63:0] data_damaged  [LANES];
+  int          sync_faults   [LANES];
+  int          syncs_done    [LANES];
+
+  // Synchronization slots presented on a word boundary, and the number of
+  // them at the last damaged one
+  int          syncs_seen        [LANES];
+  int          broken_syncs_seen [LANES];
+  int          last_broken_sync  [LANES];
 
   // Calendar entries changed in every burst and idle control word, with or
   // without the matching change of its CRC24
@@ -90,6 +100,11 @@ module gearbox
       scram_done[lane]    = 0;
       data_header[lane]   = 1'b0;
       data_done[lane]     = 0;
+      sync_faults[lane]       = 0;
+      syncs_done[lane]        = 0;
+      syncs_seen[lane]        = 0;
+      broken_syncs_seen[lane] = 0;
+      last_broken_sync[lane]  = 0;
       calendar_flip[lane] = '0;
       for (int i = 0; i < HISTORY; i++) begin
         sample_edge[lane][i]  = -1;
@@ -128,10 +143,15 @@ module gearbox
     data_header[lane] = 1'b1;
   endtask
 
-  task automatic break_headers(int lane, int faults, int spacing);
+  task automatic break_headers(int lane, int faults, int spacing, int delay = 0);
     header_faults[lane] = faults;
     header_gap[lane]    = spacing;
-    header_wait[lane]   = 0;
+    header_wait[lane]   = delay;
+  endtask
+
+  // The next synchronization words of the lane, each with bit 0 flipped
+  task automatic break_syncs(int lane, int faults);
+    sync_faults[lane] = faults;
   endtask
 
   // Edge at which the receiver sampled transmitted word number count of a
@@ -186,6 +206,11 @@ module gearbox
           if (calendar_crc) change[23:0] = crc24_update(24'd0, change);
           line[63:0] = line[63:0] ^ change;
         end
+        if (tx_kind[lane] == KIND_SYNC && sync_faults[lane] > 0) begin
+          line[0]           = ~line[0];
+          sync_faults[lane] = sync_faults[lane] - 1;
+          syncs_done[lane]  = syncs_done[lane] + 1;
+        end
         if (tx_kind[lane] == KIND_DIAG && diag_bit[lane] >= 0) begin
           line[diag_bit[lane]] = ~line[diag_bit[lane]];
           diag_bit[lane]       = -1;
@@ -212,6 +237,8 @@ module gearbox
           ring_line[lane][(head[lane] + fill[lane]) % DEPTH]  = line;
           ring_count[lane][(head[lane] + fill[lane]) % DEPTH] = tx_count[lane];
           ring_header[lane][(head[lane] + fill[lane]) % DEPTH] = line[65:64] == 2'b00 || line[65:64] == 2'b11;
+          ring_sync[lane][(head[lane] + fill[lane]) % DEPTH]   = tx_kind[lane] == KIND_SYNC;
+          ring_broken[lane][(head[lane] + fill[lane]) % DEPTH] = tx_kind[lane] == KIND_SYNC && line != tx_line[lane];
           fill[lane] = fill[lane] + 1;
         end
       end
@@ -246,6 +273,13 @@ module gearbox
           ln_rx_data[67*lane +: 67] <= pair[133 - bit_offset[lane] -: 67];
           ln_rx_valid[lane]         <= 1'b1;
           if (bit_offset[lane] == 0 && ring_header[lane][head[lane]]) header_edges[lane].push_back(cycle + 1);
+          if (bit_offset[lane] == 0 && ring_sync[lane][head[lane]]) begin
+            syncs_seen[lane] = syncs_seen[lane] + 1;
+            if (ring_broken[lane][head[lane]]) begin
+              broken_syncs_seen[lane] = broken_syncs_seen[lane] + 1;
+              last_broken_sync[lane]  = syncs_seen[lane];
+            end
+          end
           if (bit_offset[lane] == 0) begin
             sample_edge[lane][ring_count[lane][head[lane]] % HISTORY]  = cycle + 1;
             sample_count[lane][ring_count[lane][head[lane]] % HISTORY] = ring_count[lane][head[lane]];

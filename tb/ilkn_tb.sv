@@ -402,6 +402,16 @@ module ilkn_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Slip pulses
+  // ---------------------------------------------------------------------------
+
+  int slip_count [LANES] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) if (ln_rx_slip[lane] === 1'b1) slip_count[lane]++;
+  end
+
+  // ---------------------------------------------------------------------------
   // Calendar values as sampled by the transmitter
   // ---------------------------------------------------------------------------
 
@@ -930,8 +940,51 @@ module ilkn_tb;
 
   int expected_count [LANES][5];
 
+  task automatic check_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int counter = 0; counter <= COUNTER_METAFRAME; counter++) begin
+        if (expected_count[lane][counter] >= 0) begin
+          u_ahb.expect_value(counter_address(lane, counter), expected_count[lane][counter]);
+        end
+      end
+    end
+  endtask
+
+  // Four synchronization words missing in a row end metaframe lock at the
+  // fourth, and the lane locks again at the fourth good one after it. The
+  // lock bit is polled without pause, so each read lands well within one
+  // metaframe of the word that changed it.
+  task automatic sync_relock(int lane);
+    logic [31:0] data;
+    int          broken_before = u_gearbox.broken_syncs_seen[lane];
+    int          state         = 0;
+    longint      start         = cycle;
+
+    u_gearbox.break_syncs(lane, 4);
+    while (state < 2 && cycle - start < 12 * mfl_expected * CADENCE_CYCLES / CADENCE_WORDS) begin
+      u_ahb.read(LANE_LOCK, data);
+      if (state == 0 && !data[lane]) begin
+        if (u_gearbox.broken_syncs_seen[lane] - broken_before != 4) begin
+          fail($sformatf("lane %0d lost metaframe lock after %0d missing synchronization words, expected 4",
+                         lane, u_gearbox.broken_syncs_seen[lane] - broken_before));
+        end
+        state = 1;
+      end else if (state == 1 && data[lane]) begin
+        if (u_gearbox.syncs_seen[lane] - u_gearbox.last_broken_sync[lane] != 4) begin
+          fail($sformatf("lane %0d locked again at synchronization word %0d after the missing ones, expected 4",
+                         lane, u_gearbox.syncs_seen[lane] - u_gearbox.last_broken_sync[lane]));
+        end
+        state = 2;
+      end
+    end
+    if (state < 2) fail($sformatf("lane %0d: metaframe lock %s", lane, state == 0 ? "not lost" : "not regained"));
+  endtask
+
   task automatic run_errors();
-    int flip_lanes [3] = '{1, 6, LANES - 2};
+    int flip_lanes   [3] = '{1, 6, LANES - 2};
+    int sync_lanes   [3] = '{0, 7, LANES - 2};
+    int spread_lanes [3] = '{1, 7, LANES - 2};
+    int unlock_lanes [4] = '{0, 2, 8, LANES - 1};
     int damaged_before;
 
     watchdog_cycles = 150_000;
@@ -1004,19 +1057,48 @@ module ilkn_tb;
     end
     wait_metaframes(1);
 
-    // Five bad sync headers, too few to lose word lock
-    u_gearbox.break_headers(7, 5, 9);
-    while (u_gearbox.headers_done[7] < 5) wait_cycles(50);
-    expected_count[7][COUNTER_HEADER] = 5;
+    // One missing synchronization word: a metaframe error, and a CRC32
+    // error because the word is covered
+    foreach (sync_lanes[i]) begin
+      u_gearbox.break_syncs(sync_lanes[i], 1);
+      expected_count[sync_lanes[i]][COUNTER_METAFRAME]++;
+      expected_count[sync_lanes[i]][COUNTER_CRC32]++;
+    end
+    foreach (sync_lanes[i]) while (u_gearbox.syncs_done[sync_lanes[i]] == 0) wait_cycles(50);
+    wait_metaframes(2);
+    u_ahb.expect_value(LANE_LOCK, ALL_LANES);
+    u_ahb.expect_value(STATUS, 32'h1, 32'h1);
+
+    // Four in a row on lane 4. The first three metaframes still end with a
+    // checked diagnostic word.
+    sync_relock(4);
+    expected_count[4][COUNTER_METAFRAME] += 4;
+    expected_count[4][COUNTER_CRC32]     += 3;
+    wait_link(60_000);
+    wait_metaframes(1);
+
+    // Fifteen bad sync headers within 60 words are too few to lose word lock
+    foreach (spread_lanes[i]) u_gearbox.break_headers(spread_lanes[i], 15, 4);
+    foreach (spread_lanes[i]) begin
+      while (u_gearbox.headers_done[spread_lanes[i]] < 15) wait_cycles(50);
+      expected_count[spread_lanes[i]][COUNTER_HEADER] += 15;
+    end
     wait_metaframes(1);
     u_ahb.expect_value(CRC24_ERRORS, 32'd5);
     u_ahb.expect_value(LANE_LOCK, ALL_LANES);
+    check_counters();
 
-    // Twenty in a row lose word lock; the lane slips and locks again
-    u_gearbox.break_headers(11, 20, 1);
-    while (u_gearbox.headers_done[11] < 20) wait_cycles(50);
-    for (int k = 0; k < 5; k++) expected_count[11][k] = -1;
-    expected_count[11][COUNTER_WORD_LOCK] = 1;
+    // Word lock loss. A bad header at every second word puts at least 16 in
+    // one window of 64 wherever the windows start; twenty in a row on the
+    // last lane. Each lane slips and locks again.
+    foreach (unlock_lanes[i]) begin
+      int lane = unlock_lanes[i];
+      if (lane == LANES - 1) u_gearbox.break_headers(lane, 20, 1);
+      else                   u_gearbox.break_headers(lane, 32, 2);
+      for (int k = 0; k < 5; k++) expected_count[lane][k] = -1;
+      expected_count[lane][COUNTER_WORD_LOCK] = 1;
+    end
+    foreach (unlock_lanes[i]) while (u_gearbox.header_faults[unlock_lanes[i]] > 0) wait_cycles(50);
     mfl_free = 1'b1;
     wait_cycles(200);
     wait_link(60_000);
@@ -1028,24 +1110,25 @@ module ilkn_tb;
     feed_limit = 16;
     wait_metaframes(2);
     drain(20_000);
-
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int counter = 0; counter <= COUNTER_METAFRAME; counter++) begin
-        if (expected_count[lane][counter] >= 0) begin
-          u_ahb.expect_value(counter_address(lane, counter), expected_count[lane][counter]);
-        end
-      end
-    end
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
   // reset_core: core reset alone in mid-traffic
   // ---------------------------------------------------------------------------
 
+  localparam int LOCKED_LANE = 0;
+
+  function automatic logic gearbox_busy();
+    for (int lane = 0; lane < LANES; lane++) if (u_gearbox.running[lane]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic        error;
     logic        aborted;
+    int          early_lanes [4] = '{LOCKED_LANE, 3, 6, LANES - 1};
 
     watchdog_cycles = 120_000;
     lanes_spread(3);
@@ -1084,6 +1167,17 @@ module ilkn_tb;
     if (!error) fail("write during core reset completed with OKAY");
     wait_cycles(200);
 
+    // Word lock from reset on lanes without bit offset. A bad header after
+    // 45 good ones comes before lock and must slip the lane; one after 73
+    // good ones comes after lock and must count.
+    while (gearbox_busy()) wait_cycles(10);
+    foreach (early_lanes[i]) begin
+      int lane = early_lanes[i];
+      u_gearbox.configure(lane, u_gearbox.skew[lane], u_gearbox.phase[lane], 0);
+      u_gearbox.break_headers(lane, 1, 1, lane == LOCKED_LANE ? 70 : 42);
+      slip_count[lane] = 0;
+    end
+
     // Release, with a read in the first hclk cycle after it
     @(posedge hclk);
     #0.5;
@@ -1101,6 +1195,15 @@ module ilkn_tb;
     wait_metaframes(2);
     mfl_free = 1'b0;
     u_gearbox.allow_underflow = 1'b0;
+    foreach (early_lanes[i]) begin
+      int lane = early_lanes[i];
+      if (lane == LOCKED_LANE ? slip_count[lane] != 0 : slip_count[lane] == 0) begin
+        fail($sformatf("lane %0d slipped %0d times after a bad header at word %0d from core reset",
+                       lane, slip_count[lane], lane == LOCKED_LANE ? 73 : 45));
+      end
+      u_ahb.expect_value(counter_address(lane, COUNTER_HEADER), lane == LOCKED_LANE ? 1 : 0);
+      u_ahb.expect_value(counter_address(lane, COUNTER_WORD_LOCK), 0);
+    end
     feed_mode = FEED_RANDOM;
     wait_metaframes(2);
     drain(20_000);
@@ -1226,8 +1329,8 @@ module ilkn_tb;
     logic [11:0] read_only [7] = '{ID, LANE_LOCK, TX_MASK, RX_MASK, FAR_XON, CRC24_ERRORS, LANE_COUNTER};
     logic [11:0] unmapped  [9] = '{12'h02C, 12'h030, 12'h0FC, 12'h114, 12'h118, 12'h11C,
                                    LANE_COUNTER + 12'(32 * LANES), 12'h7FC, 12'hFFC};
-    logic [31:0] rejected  [3] = '{32'd127, 32'd8193, 32'd0};
-    logic [31:0] accepted  [4] = '{32'd8192, 32'd4000, 32'd2048, 32'd128};
+    logic [31:0] rejected  [6] = '{32'd127, 32'd8193, 32'd0, 32'd4000, 32'd130, 32'd2050};
+    logic [31:0] accepted  [4] = '{32'd8192, 32'd4032, 32'd2048, 32'd128};
 
     watchdog_cycles = 100_000;
     u_gearbox.connected = 1'b0;
