@@ -98,9 +98,9 @@ No.  Failing case                                    Severity  Fix              
      core finishes it after the hclk side has been             the core side has finished the dropped          flight and an access in the
      reset, and a new access could take the old                access. It completes within 20 hclk cycles.     first hclk cycle after the
      acknowledge.                                                                                              release
-17   MF_LEN is written under traffic. The            minor     None. A change of MF_LEN is not hitless. The    run=errors, MF_LEN written
-     transmitter changes the metaframe in                      receiver counts metaframe errors and aligns     under traffic: realignment
-     progress, the receive lanes change at their               again.                                          and traffic afterwards
+17   MF_LEN is written under traffic. The            minor     None at first, because a change of MF_LEN is    run=registers, as for M4
+     transmitter changes the metaframe in                      not hitless. Revised after finding M4 of the
+     progress, the receive lanes change at their               second review.
      next word 0, and the receiver loses
      metaframe lock.
 18   A lane that was not locked during the           serious   Enabling such a lane, or its loss of lock       run=errors, lane held out of
@@ -125,13 +125,15 @@ The alignment model chooses the reference lane with a candidate rule, while
 the RTL uses the rule of finding 10, which was not model-checked. The RTL's
 rule takes a lane that is latest or level on every row, and the model's
 passing results follow from that property (ilkn Specification, section 4.4).
+The rules added after findings S2 to S5 (search set, disabled lanes,
+confirmed mask) were not model-checked either.
 
-4 Changes after the Review
-==========================
+4 Changes after the First Review
+================================
 
 The changes in the table below alter the reviewed plan. The figures that
-depend on them were recomputed in the ilkn Specification, but the changes
-have not yet had a review of their own by reviewers outside the design.
+depend on them were recomputed in the ilkn Specification, and the second
+review (section 5) covered them.
 
 ==================================  ==============================================  ===============================
 Change                              Effect                                          Specification
@@ -144,3 +146,73 @@ Deframer of four stages (edges      Receive latency 11 + floor(l/4), 13 at most 
 Reference lane rule of the RTL      Same property as the model's rule, not          section 4.4
                                     model-checked itself
 ==================================  ==============================================  ===============================
+
+5 Second Review
+===============
+
+The changed plan was reviewed a second time, against the requirements and
+the ilkn Specification alone, by working concrete cases through it as in the
+first review. The findings are listed in the table below.
+
+===  ==============================================  ========  ==============================================  ===============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ===============================
+S1   MF_LEN is 2000 and one lane runs 20 words       serious   MF_LEN takes multiples of 64 only, so every     run=registers, rejected and
+     ahead. The last 12 rows of a metaframe share              deskew address is written again exactly 64      accepted MF_LEN values.
+     deskew addresses with the first 12 rows of the            words later. The skew tolerance is 62 words at  run=phase_skew
+     next one, written only 16 words later. The                every MF_LEN.
+     lane ahead overwrites them before they are
+     read, so 12 words are lost and 12 repeated in
+     every metaframe.
+S2   Lane 7 never locks and the far end writes       serious   In rx_align: while the link is not aligned, a   rx_align unit bench only
+     0xF7F. RX_MASK still enables lane 7, so the               mask that one quad reports twice with no other
+     search never starts and the link never aligns.            mask in between loads RX_MASK and restarts the
+                                                               search.
+S3   A mask switch disables the reference lane,      serious   In rx_align: a loss of lock of the reference    rx_align unit bench only
+     which then loses lock. Its writes time every              lane clears alignment, enabled or not.
+     read, so reads stop while STATUS shows the
+     link aligned.
+S4   A disabled lane is the latest and is chosen as  serious   The reference lane is chosen among the enabled  rx_align unit bench only
+     the reference. The enabled lanes are read as              lanes only, and a disabled lane that falls
+     late as it, which holds the receive latency               behind them leaves the search set.
+     above the bound.
+S5   A disabled lane loses lock and locks again one  serious   A lane leaves the search set when it loses      rx_align unit bench only
+     word later. It is then enabled without a new              lock, and a mask that enables a lane outside
+     search and read one word stale.                           the set clears alignment.
+S6   A port accepts a transfer while its logic is    serious   None. Every flip-flop but the four              run=reset_fabric, accesses at
+     in reset. AHB transfers in the first two hclk             synchronizer flip-flops has a synchronous       the first, second and third
+     cycles after hresetn rises complete OKAY                  reset so that it can be a scan flip-flop, and   hclk edges. run=reset_core,
+     without effect, and a beat offered in the                 the raw resets may reach only the               outputs from the first edge
+     cycle in which core_rst_n asserts is taken and            synchronizers, so neither port can react
+     lost.                                                     before the first edge. The outcomes are
+                                                               specified.
+M1   Pin access to the channel-buffer cluster is     minor     The floorplan keeps a 6 um pin-access channel   run place-02, global route
+     not planned. Every macro has its signal pins              under a soft blockage west of each macro,       overflow 0
+     on its west edge in M4, under M1 to M4                    halos of 2 um elsewhere and the two columns
+     blockage.                                                 8 um apart.
+M2   The quad outline leaves no margin for scan. It  minor     The floorplan sizes the core from the areas of  run place-03, 53.4% after
+     is sized from the netlist before scan                     the scan flip-flops and one buffer per port.    placement
+     insertion, which has plain flip-flops and no
+     port buffers.
+M3   The quad's port budgets assume 60 um of wire    minor     Open. To be checked by flat timing across both  not run yet
+     from the top's registers, while quads 0 and 3             levels.
+     stand 95 to 180 um from the hub.
+M4   The outcome of an MF_LEN change is              minor     The transmitter applies a new MF_LEN at the     run=registers
+     understated. The transmitter changes the                  next metaframe boundary and the receive lanes
+     metaframe in progress, the receive lanes                  at their next word 0. The window in which a
+     change at their next word 0, so the two                   write still makes them disagree is specified.
+     disagree for one metaframe at every write
+     under traffic.
+M5   A lane more than 62 words ahead keeps the       minor     Open, no status bit. Left for a later change    none
+     search from ending, and nothing shows why the             because it is minor.
+     link does not align.
+===  ==============================================  ========  ==============================================  ===============================
+
+Findings S2 to S5 were checked only on a unit bench of rx_align, which is
+not part of the project's testbench. The testbench has no run for them yet,
+because its gearbox model of a lane that keeps slipping reports underflow.
+The registers run checks that the metaframe in progress keeps its length
+when MF_LEN is written, but no run writes MF_LEN under traffic. Findings M3
+and M5 are open, and S6 is accepted with its outcomes specified in the ilkn
+Specification, section 2.2, and the ilkn Interface Specification,
+section 5.

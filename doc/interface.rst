@@ -120,7 +120,9 @@ Every beat other than the last of a packet carries 32 bytes. us_tx_bytes and
 us_tx_err are used only with us_tx_eop. us_fc_xoff is a level, sampled for
 each control word at the edge given in the ilkn Specification, section 5.8.
 
-us_tx_ready is driven by a register and is low while the core is in reset.
+us_tx_ready is driven by a register. It is low from the first core_clk edge
+after core_rst_n asserts until the core leaves reset, and a beat offered in
+the cycle of the assertion is taken and lost (section 5).
 us_tx_ready[c] is high in the cycle that ends with edge E exactly when both
 of these conditions hold:
 
@@ -172,8 +174,9 @@ reference lane's cadence, so at least two cycles without a row lie between
 them. Every field of a segment is 0 when the segment is neither a data word
 nor a marker. The markers, the error flag, the start of the stream after
 alignment and the words dropped when alignment is lost are specified in the
-ilkn Specification, section 4.5. us_rx_valid is 0 from the third core_clk
-edge after the link loses alignment until the stream is taken up again.
+ilkn Specification, section 4.5. Every us_rx output is 0 from the third
+core_clk edge after the link loses alignment until the stream is taken up
+again.
 
 2.5 AHB-Lite Slave
 ------------------
@@ -218,10 +221,11 @@ and N = NUM_LANES. Every port is timed on core_clk.
 Port              Dir  Width   Reset  Function
 ================  ===  ======  =====  ==================================================
 core_clk          in   1              clock
-tq_rst_n          in   1              synchronized core reset, registered once more
-                                        for its release
+tq_rst_n          in   1              synchronized core reset, asserts the quad's
+                                      reset at once, release one edge later
 tq_lane_base      in   5              index of the quad's lane 0, tied to L x q
-tq_cfg_mfl        in   14             metaframe length, 128 to 8192
+tq_cfg_mfl        in   14             metaframe length, a multiple of 64 from 128
+                                      to 8192
 ln_tx_data        out  67 x L  0      as at the top
 ln_tx_valid       out  L       0      as at the top
 ln_rx_data        in   67 x L         as at the top
@@ -254,8 +258,10 @@ scan_out          out  L              0 in the RTL
 
 Every tq\_ input is registered inside the quad before use, except
 tq_tx_word, tq_tx_ctrl and tq_tx_load (loading the holding register
-directly), tq_tx_slot and tq_tx_kind (used by the first transmit stage) and
-tq_rx_rd_en and tq_rx_rd_addr (going to the memories' read pins). Every
+directly), tq_tx_slot and tq_tx_kind (used by the first transmit stage),
+tq_rx_rd_en and tq_rx_rd_addr (going to the memories' read pins) and
+tq_rst_n, whose fall resets the quad at the next edge and whose rise is
+registered (rst_n = tq_rst_n & (reset_q | test_mode)). Every
 tq\_ output is driven by a register. tq_rx_word and tq_rx_ctrl follow the
 read enables and are 0 from the second edge after tq_rst_n falls.
 
@@ -328,8 +334,8 @@ Address                    Name            Access  Reset           Fields
 =========================  ==============  ======  ==============  ==================================================
 0x000                      ID              RO      0x494C4B4E      identification
 0x004                      LANE_MASK       RW      all N ones      [N-1:0] enabled lanes, last accepted write
-0x008                      MF_LEN          RW      2048            [13:0] metaframe length, writes outside 128 to
-                                                                   8192 ignored
+0x008                      MF_LEN          RW      2048            [13:0] metaframe length, a multiple of 64 from
+                                                                   128 to 8192, other writes ignored
 0x00C                      CAL_LEN         RW      3               [1:0] 0: 16, 1: 32, 2: 48, 3: 64 entries
 0x010                      STATUS          RO/W1C  0               bit 0 link aligned, bit 1 mask switch pending,
                                                                    bit 2 mask_rejected (write 1 to clear)
@@ -358,12 +364,21 @@ STATUS bit 1 is high while LANE_MASK, or the mask announced in the last
 diagnostic words, differs from TX_MASK (ilkn Specification, section 6.1).
 TX_MASK changes at the edge that issues word 0 of the metaframe it stripes.
 RX_MASK changes one edge before the first row of a metaframe is read
-(ilkn Specification, section 6.2). STATUS bit 0 is high while the receiver
-is aligned (ilkn Specification, section 4.3). FAR_XON follows the ilkn
-Specification, section 5.8. CRC24_ERRORS counts the control words of the
-stream (enabled lanes) that fail CRC24 while the link is aligned. The first
-control word after alignment is not checked and never counts. A counter
-stops at 0xFFFFFFFF.
+(ilkn Specification, section 6.2), and while the link is not aligned also
+when a confirmed mask is loaded (ilkn Specification, section 4.3). STATUS
+bit 0 is high while the receiver is aligned. FAR_XON follows the ilkn
+Specification, section 5.8.
+
+An ignored MF_LEN write leaves the register unchanged, sets no status bit
+and completes OKAY. A new length applies as given in the ilkn
+Specification, section 5.3.
+
+CRC24_ERRORS counts the control words of the stream (enabled lanes) that
+fail CRC24 while the link is aligned. A control word with bit 63 clear
+counts as a failure. The control words up to and including the first burst
+control word after alignment are not checked and never count. A data word
+received with a damaged sync header adds two (ilkn Specification,
+section 4.5). A counter stops at 0xFFFFFFFF.
 
 4.3 Register Crossing
 ---------------------
@@ -403,11 +418,16 @@ in the same cycle                      us_tx_ready[us_tx_chan] is high in the cy
                                        presented in a cycle with ready low is not taken and may be offered
                                        again.
 Beats of two channels in one cycle     Not possible: one beat per cycle. Channels interleave in any order.
+Beat offered in the cycle in which     us_tx_ready still stands from the edge before. The beat is taken at
+core_rst_n asserts                     the next edge and lost, because tx_ingress is cleared at that edge.
+                                       From that edge on us_tx_ready is low.
 Mask reports of two quads in one       The lowest-numbered quad's mask is taken. All lanes announce the same
 edge                                   mask, so the reports differ only after an error that CRC32 missed.
 Write and read of one deskew address   The memory returns the old word. rx_align never does this: every lane
 in one edge                            writes a row at or before the reference lane's write W, and the row
-                                       is read at W + 2 or later.
+                                       is read at W + 2 or later. No lane writes the address again before the
+                                       read, because MF_LEN is a multiple of 64 and the lanes are at most 62
+                                       words apart (ilkn Specification, section 4.3).
 Holding register load at the slot      The slot at edge X takes the content as it stood before X. The load
 edge                                   at X is for the next slot.
 AHB access during a core reset         Completes with ERROR without a core access. An access in flight when
@@ -433,13 +453,13 @@ increments                             not counted, and later events are.
 Counter read while it increments       The read returns the value before or after the increment (order free).
 STATUS bit 2 write 1 and a new zero    Not possible: accesses are serialized, so each is applied in order.
 mask write
-MF_LEN written under traffic           Not hitless. The transmitter applies the new length to the metaframe in
-                                       progress (ilkn Specification, section 5.3), the receive lanes from
-                                       their next word 0.
-                                       The receiver may lose metaframe lock for one boundary, count metaframe
-                                       errors, clear STATUS bit 0 and align again. Words sent in between can
-                                       be lost, and the packets they belong to end with us_rx_err or are
-                                       lost. Both ends of a link must use the same length.
+MF_LEN written under traffic           The transmitter finishes the metaframe in progress and applies the new
+                                       length from the next one, and each receive lane from its next word 0.
+                                       A write within the window given in the ilkn Specification, section
+                                       5.3, reaches a lane one metaframe before the transmitter. That lane
+                                       loses metaframe lock and locks again, the link aligns again, and the
+                                       words in between are lost. Both ends of a link must use the same
+                                       length.
 CAL_LEN written under traffic          Applies from the next control word that the framer forms. The calendar
                                        count continues modulo the new length (ilkn Specification,
                                        section 5.8).

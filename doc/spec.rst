@@ -107,12 +107,17 @@ released through reset_sync (two flip-flops) in its own domain. Every other
 flip-flop has a synchronous reset or none, so that it can be a scan
 flip-flop. The four reset synchronizer flip-flops are the only flip-flops
 outside the scan chains. In test_mode the synchronized resets follow their
-ports directly. A quad receives the synchronized core reset on tq_rst_n and
-registers it once more before use.
+ports directly.
+
+A quad receives the synchronized core reset on tq_rst_n. The quad's reset
+asserts with tq_rst_n, so its registers clear at the next edge as those of
+the top do. A register in the quad delays only the release, by one edge
+(ilkn Interface Specification, section 3.1).
 
 A reset of one domain alone has the following effect.
 
-While core_rst_n is asserted:
+From the first core_clk edge after core_rst_n asserts, and while it stays
+asserted:
 
 * us_tx_ready is low, ln_tx_valid is low, ln_rx_slip is low and the
   us_rx_* outputs are 0, so no port accepts or presents a transfer;
@@ -125,11 +130,21 @@ While core_rst_n is asserted:
   outcome of an access in flight at the assertion is given in the ilkn
   Interface Specification, section 5.
 
-Every output port that is driven by a register takes its reset value at
-the first edge of its own clock after the reset asserts. The synchronizer
-output asserts at once and the registers clear at that edge. The quads
-register the synchronized reset (tq_rst_n) once more for the release only,
-so they leave reset one cycle after the top logic.
+Every registered output of both levels takes its reset value at the first
+edge of its own clock after the reset asserts, because the synchronizer
+output asserts at once and the registers clear at that edge. The quad's
+tq_rx_word and tq_rx_ctrl follow one edge later, because they follow the
+read enables (ilkn Interface Specification, section 3.1). The quads leave
+reset one cycle after the top logic.
+
+No port can refuse a transfer before that first edge. us_tx_ready comes
+straight from a flip-flop, so a beat offered in the cycle in which
+core_rst_n asserts is accepted at the next edge and then lost, because the
+tx_ingress register is cleared at the same edge. The requirements ask that no
+port accept a transfer while its logic is in reset. This cannot be met in
+that cycle, nor in the two hclk cycles after hresetn rises (below), because
+only the reset synchronizers see the raw resets (the design review's
+finding S6).
 
 After core_rst_n is released the transmitter starts a new metaframe on all
 lanes with the reset seeds, and the receiver searches for word lock, then
@@ -351,29 +366,47 @@ Framing words are not written, and a lane that is not metaframe-locked
 writes nothing. The lane's tq_rx_wr bit is high in the cycle that ends with
 the write edge, and tq_rx_wr_first marks the write at address 0.
 
-rx_align chooses a reference lane, the lane whose writes come latest, as
-follows.
+The control flag of an entry is set for every word whose sync header is not
+01. A word is therefore stored as a data word only with header 01, and a
+data word whose header was damaged on the line (10, or the invalid 00 and
+11) reaches the deframer as a control word (section 4.5).
+
+rx_align chooses the reference lane among the lanes enabled in RX_MASK. It
+is the enabled lane whose writes come latest, found as follows.
 
 1. The search starts when every lane enabled in RX_MASK is
-   metaframe-locked. The lanes locked at that edge take part, enabled or
-   not.
-2. Each of these lanes counts its writes from its next first payload word,
-   which counts as 1.
-3. When every lane has written its first payload word, a window of 134
-   edges starts. If a count has reached 63 by then, the lanes did not start
-   on the same metaframe. The lanes that wrote their first payload word in
-   that edge then count again from 1, the others wait for their next one,
-   and this step is repeated.
-4. At every edge of the window, each lane whose count is above the lowest
-   count of the lanes is marked as ahead.
-5. At the end of the window the reference lane is the lowest-numbered lane
-   that was never marked.
+   metaframe-locked. The lanes locked at that edge form the search set,
+   enabled or not.
+2. Each lane of the set counts its writes from its next first payload word,
+   which counts as 1. A count stops when it is full (63). A full count shows
+   that the lane started one metaframe ahead of the latest lane, so a lane
+   whose count is full counts again from 1 at its next first payload word.
+3. A window of 134 edges starts at the first edge at which every enabled
+   lane of the set has written its first payload word and no lane of the
+   set has a full count.
+4. At every edge of the window, each enabled lane whose count is above the
+   lowest count of the enabled lanes is marked as ahead. A disabled lane
+   whose count is below that lowest count writes some row after the enabled
+   lanes and could not be read with them, so it leaves the set.
+5. At the end of the window the reference lane is the lowest-numbered
+   enabled lane that was never marked.
+
+A lane also leaves the set when it loses metaframe lock, because it may
+lock again at another word. It rejoins only at the next search.
 
 The receive gearboxes follow the same 25-in-134 cadence, each from its own
 phase, so the order in which two lanes write a row repeats every 134 edges.
 A lane that is never ahead during one full period is therefore latest or
 level with every other lane on every row. Such a lane always exists, because
 a later gearbox phase never makes a word arrive earlier.
+
+The lanes of the search set must write each row within 62 words (about 332
+cycles) of each other, the difference of cadence phase included. This skew
+tolerance holds at every MF_LEN, and skews of 0 to 62 words were measured at
+MFL 128 and 2048. A lane that is further ahead has a full count in every
+metaframe, so the window never starts and the link does not align. This
+holds for a disabled lane of the set as well, and no status bit shows it
+(the design review's finding M5).
 
 Reading starts with the reference lane's next write at address 0, and the
 link is aligned (STATUS bit 0) from then on. Each write of the reference
@@ -385,18 +418,27 @@ otherwise. The lanes of quads 0 and 1 are therefore ORed onto one
 four-segment bus and those of quads 2 and 3 onto another, one bus on each
 side of the hub, and the transport register at the hub takes the OR of both.
 The read never meets a write of the same address in one edge, because each
-lane writes the row at W or earlier.
+lane writes the row at W or earlier. No lane writes the address again before
+the read, because each address is written again exactly 64 words after its
+previous write (section 5.3) and the lanes are at most 62 words apart.
 
 The word of lane l always leaves in segment l mod 4 in cycle floor(l/4) of
 its row. A disabled lane's segment is not valid. Its place in the row is
 kept, so no lane's output cycle changes when the mask changes.
 
-The link is no longer aligned when a lane enabled in RX_MASK is not
-metaframe-locked or did not take part in the search (a mask is applied that
-enables it), or when a lane of the search loses lock before reading starts.
-STATUS bit 0 then clears, reading stops and the search starts again.
-RX_MASK returns to all ones only at core reset, so after a core reset every
-lane must be metaframe-locked before the link can align.
+The link is no longer aligned when the reference lane loses lock, when a
+lane enabled in RX_MASK is not metaframe-locked, or when a new RX_MASK
+enables a lane outside the search set. STATUS bit 0 then clears, reading
+stops and the search starts again. The reference lane must stay locked even
+after a mask switch has disabled it, because its writes time every read.
+
+Before alignment RX_MASK can also change without a mask switch. A mask that
+one quad reports twice (section 6.2), with no other mask reported by any quad
+in between, is confirmed, which shows that the far end has it in use. While
+the link is not aligned, a confirmed mask that differs from RX_MASK is
+loaded into RX_MASK at once and the search starts again. A lane that the far
+end has disabled and that never locks therefore cannot hold the link down.
+RX_MASK is all ones after core reset.
 
 4.4 Decisions from the Receive Model
 ------------------------------------
@@ -428,12 +470,13 @@ model decided the following.
 The model's full-period rule keeps a candidate: the lane that wrote the
 first payload word last, replaced during the 134 edges by any lane with
 fewer writes. The RTL uses the rule of section 4.3 instead, which was not
-model-checked. It chooses a lane that is latest or level on every row, and
-the model's two passing results follow directly from that property: each
-row's last write is the reference lane's, two edges before the first read of
-the row. The model measures the time from a row's last write to its read,
-so the stages after the read, the four deframer stages included, do not
-change its results.
+model-checked, and neither were the search set, the disabled lanes and the
+confirmed mask of that section. The RTL's rule chooses a lane that is
+latest or level on every row, and the model's two passing results follow
+directly from that property: each row's last write is the reference lane's,
+two edges before the first read of the row. The model measures the time from
+a row's last write to its read, so the stages after the read, the four
+deframer stages included, do not change its results.
 
 4.5 Receive User Bus
 --------------------
@@ -459,10 +502,9 @@ any other control word      nothing
 
 A burst control word with both SOP and EOP shows both markers in its
 segment. The current channel is the channel field (bits 34:32) of the last
-burst control word of the stream, whether or not it passed CRC24, or 0 if
-there has been none since alignment. The packet that an end marker ends is
-on the current channel. us_rx_bytes is bbb for the EOP format 1bbb (0 means
-8) and 0 for EOP with error.
+burst control word of the stream, whether or not it passed CRC24. The packet
+that an end marker ends is on the current channel. us_rx_bytes is bbb for
+the EOP format 1bbb (0 means 8) and 0 for EOP with error.
 
 us_rx_err is set at an end marker when any of the following holds:
 
@@ -470,24 +512,39 @@ us_rx_err is set at an end marker when any of the following holds:
 * the control word fails CRC24;
 * the packet's channel is marked by an earlier CRC24 failure.
 
-A control word that fails CRC24 marks the current channel unless it ends
-that packet, and a failing burst control word also marks the channel that
-follows. A start marker clears the mark of its channel, except for a mark by
-its own failure, and an end marker clears the mark of the channel that ends.
+A control word with bit 63 clear counts as a CRC24 failure and carries no
+field. A control word that fails CRC24 marks the current channel unless it
+ends that packet, and a failing burst control word also marks the channel
+that follows. A start marker clears the mark of its channel, except for a
+mark by its own failure, and an end marker clears the mark of the channel
+that ends.
 
-After alignment the stream is taken up at the first control word that
-reaches the deframer, and the words before it are dropped. That control
-word is not checked against CRC24, ends no packet and does not update
-FAR_XON, because the words that its CRC24 covers were not seen. A burst
-control word with SOP still shows as a start marker. A packet in progress
-at this point is delivered from there on without a start marker, on channel
-0 if the first control word is an idle control word.
+A data word whose sync header was damaged reaches the deframer as a control
+word (section 4.3) and is not delivered. Its CRC24 fails, or its bit 63 is
+clear, which also counts as a failure. The next control word of the stream
+fails CRC24 as well, because its check starts after the damaged word, so
+CRC24_ERRORS counts two. The packet then ends with us_rx_err. The fields of
+a damaged word with bit 63 set act as those of any failing control word, so
+it can end the packet early, with the rest of the packet following without
+a start marker. If it carries the burst bit (bit 62) and names another
+channel, the rest of the packet is delivered on that channel and ends there
+with us_rx_err, and the packet on its own channel gets no end marker.
+
+After alignment the stream is taken up at the first burst control word that
+reaches the deframer, and the words before it are dropped. That word is not
+checked against CRC24, ends no packet and does not update FAR_XON, because
+the words that its CRC24 covers were not seen. It sets the current channel
+and shows as a start marker if it carries SOP. If it continues a packet
+instead, the tail of that packet is delivered from there on without a start
+marker. This is a known limitation.
 
 When alignment is lost, every word that reaches deframer stage 2 after the
-edge at which STATUS bit 0 clears is dropped, except that a burst control
-word with SOP among them still shows as a start marker. A packet in progress
-then gets no end marker. The channel, the packet error marks and FAR_XON are
-held at their reset values while the link is not aligned.
+edge at which STATUS bit 0 clears is dropped, start markers included,
+because stage 2 gates them with a registered copy of the aligned state. A
+packet in progress then gets no end marker. The channel, the packet error
+marks and FAR_XON are held at their reset values while the link is not
+aligned. us_rx_data, us_rx_chan and us_rx_bytes, like the other us_rx_*
+outputs, are 0 after reset.
 
 4.6 Word Lock and Metaframe Lock
 --------------------------------
@@ -511,7 +568,7 @@ expected restarts the search. A synchronization word is a control word
 synchronization word does not move the metaframe position, and the fourth
 consecutive missing one ends metaframe lock. A loss of word lock ends
 metaframe lock at once. The receive lane takes MF_LEN at each word 0, so a
-new value applies from its next metaframe.
+new value applies from its next metaframe (section 5.3).
 
 Each lane has five saturating 32-bit counters, listed in the table below.
 Every count is made only in the lock state given. The edge is the edge at
@@ -535,6 +592,10 @@ Index  Counts                                                      Lock state   
 
 A counter that reaches 0xFFFFFFFF stays there. Each of the four missing
 synchronization words that end metaframe lock counts as a metaframe error.
+
+The framing checks and counters 3 and 4 take only header 10 as a control
+word, unlike the deskew flag of section 4.3. A data word received with
+header 00 or 11 is counted in counter 1 and in no other lane counter.
 
 5 Lane Protocol
 ===============
@@ -561,8 +622,8 @@ over all 67 transmitted bits. The receiver inverts bits 63:0 when bit 66 is
 -------------
 
 A metaframe has MFL words, at the same slots on every lane. MFL is set by
-MF_LEN from 128 to 8192 (default 2048). The slots are given in the table
-below.
+MF_LEN to a multiple of 64 from 128 to 8192 (default 2048). The slots are
+given in the table below.
 
 ============  ================  =====  =========
 Word          Kind              Code   Scrambled
@@ -580,12 +641,33 @@ header 10. A metaframe holds MFL - 4 payload words, which is at least 124
 and so more than the deskew depth of 64 (section 6.4 gives why this
 matters).
 
-The transmitter compares its word count with MF_LEN for every slot it
-schedules, 12 edges before the slot. A new MF_LEN therefore also sets the
-length of the metaframe in progress. Its diagnostic word comes at word MFL-1
-of the new length, or in the next slot scheduled if that word has already
-passed. The receive lanes take the new value at their next word 0
-(section 4.6).
+MF_LEN takes only multiples of 64 because of the deskew addressing
+(section 4.3). A lane writes its payload words at successive addresses
+modulo 64 and starts again at address 0 with each metaframe. When MFL is a
+multiple of 64, the last payload word lands at address 59 and the four
+framing words take the places of addresses 60 to 63, so every address is
+written again exactly 64 words after its previous write, across the
+metaframe boundary as well. With any other length the first rows of the
+next metaframe reuse the addresses of the last rows of this one after only
+(MFL - 4) mod 64 + 4 words, and a lane further ahead than that overwrites
+those rows before they are read. At MFL 2000, for example, a lane 20 words
+ahead loses 12 words and repeats 12 in every metaframe.
+
+The transmitter takes MF_LEN for the next metaframe when it schedules the
+diagnostic word, 12 edges before the quads' slot edge X of that word (word
+MFL-1). The metaframe in progress therefore keeps its length, and a value
+written by the core at edge X-13 or earlier applies from the next
+metaframe. Each receive lane takes MF_LEN at edge 2 of its word 0
+(section 4.2), with the value that the core held at edge 0 of that word,
+because the quad registers tq_cfg_mfl once.
+
+A write performed from edge X-12 up to edge 0 of a receive lane's next
+word 0 reaches that lane one metaframe before the transmitter, so the two
+disagree for one metaframe. The lane then misses its synchronization words,
+counts metaframe errors, loses metaframe lock at the fourth miss and locks
+again, and the link aligns again. Words sent in between are lost. A write
+outside that window changes the transmitter and the receive lanes at the
+same metaframe boundary. Both ends of a link must use the same length.
 
 The framing words have the formats below (bits 63:0, before scrambling).
 
@@ -699,8 +781,9 @@ receiver needs no calendar position. Entries c and c + 8 both name channel
 c, and the later one holds the far end's latest state. FAR_XON[c] is
 therefore entry c + 8 (bit 47 - c) of the last stream control word that
 passed CRC24. It changes at deframer stage 4 of that word's row (section
-4.2). FAR_XON is all ones after reset and while the link is not aligned,
-and the first control word after alignment is not used (section 4.5).
+4.2). FAR_XON is all ones after reset and while the link is not aligned.
+The control words up to and including the first burst control word after
+alignment are not used (section 4.5).
 
 5.9 Striping and Cadence
 ------------------------
@@ -784,7 +867,8 @@ of zero is ignored. Of several quads that report in the same edge, the
 lowest-numbered one is taken. RX_MASK takes the next mask at edge W + 1,
 where W is the edge at which the reference lane writes the first payload
 word of a metaframe, so the whole first row, read from W + 2 on, is
-destriped with it.
+destriped with it. While the link is not aligned, a confirmed mask is loaded
+at once instead (section 4.3).
 
 If no diagnostic word of a metaframe passes CRC32, the next mask keeps its
 value. That value is the mask in use, so nothing changes unless this
@@ -813,9 +897,9 @@ the mask in use, the receiver is back in step from the next metaframe.
 
 The receiver holds one next mask. A lane's diagnostic word of a metaframe
 must therefore not arrive before that metaframe's first row is read. The
-skew that the deskew memory can absorb (64 words) is below the smallest
-payload length (124 words), so this holds for all MF_LEN values. The model
-loses words when the skew reaches the payload length.
+skew that the receiver tolerates (62 words, section 4.3) is below the
+smallest payload length (124 words), so this holds for all MF_LEN values.
+The model loses words when the skew reaches the payload length.
 
 7 Registers
 ===========
