@@ -26,6 +26,7 @@ module tx_framer
   input  logic                          group_valid,
   input  logic [ROW_GROUP_BITS-1:0]     group_index,
   input  logic [2:0]                    group_size,
+  input  logic [2:0]                    group_size_next,
 
   // Row group register
   output logic                          row_load,
@@ -155,6 +156,27 @@ module tx_framer
 
   assign queue_words = count;
 
+  // Group positions in use and the last one, decoded a cycle ahead
+  logic [SEGMENTS-1:0] group_span;
+  logic [SEGMENTS-1:0] group_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_span <= '0;
+      group_end  <= '0;
+    end else begin
+      for (int p = 0; p < SEGMENTS; p++) begin
+        group_span[p] <= 3'(p) < group_size_next;
+        group_end[p]  <= 3'(p) == group_size_next - 3'd1;
+      end
+    end
+  end
+
+  span_matches_size : assert property (@(posedge clk) disable iff (!rst_n)
+                                       group_span == 4'((5'b1 << group_size) - 5'd1));
+  valid_matches_size : assert property (@(posedge clk) disable iff (!rst_n)
+                                        group_valid == (group_size != 3'd0));
+
   // ---------------------------------------------------------------------------
   // Stage A: positions of the group
   // ---------------------------------------------------------------------------
@@ -168,17 +190,19 @@ module tx_framer
   logic   [SEGMENTS-1:0][2:0]  place;
   logic   [SEGMENTS-1:0]       take_data;
   logic   [SEGMENTS-1:0]       take_start;
+  logic   [SEGMENTS-1:0]       taken;
   logic   [SEGMENTS-1:0][1:0]  source;
   logic   [SEGMENTS-1:0][3:0]  eop_before;
-  logic   [2:0]                consumed;
   logic                        opened_next;
   logic   [3:0]                pending_next;
 
   always_comb begin
     logic [2:0] opened_so_far;
     logic       live;
+    logic [7:0] covered;
 
     // Window of the next four words
+    covered       = 8'(group_span);
     opened_so_far = '0;
     for (int k = 0; k < SEGMENTS; k++) begin
       from_beat[k] = 4'(k) >= count;
@@ -192,10 +216,10 @@ module tx_framer
       opens[k]      = present[k] && window[k].tag.first && !(k == 0 && head_opened);
       opened_so_far = opened_so_far + 3'(opens[k]);
       place[k]      = 3'(k) + opened_so_far;
+      taken[k]      = present[k] && (!from_beat[k] || beat_valid) && covered[place[k]];
     end
 
     // Token at each position
-    consumed     = '0;
     opened_next  = 1'b0;
     pending_next = 4'b0000;
     for (int p = 0; p < SEGMENTS; p++) begin
@@ -205,15 +229,14 @@ module tx_framer
       for (int k = 0; k < SEGMENTS; k++) begin
         live = !from_beat[k] || beat_valid;
         if (present[k] && live && place[k] == 3'(p)) begin
-          take_data[p] = 3'(p) < group_size;
+          take_data[p] = group_span[p];
           source[p]    = 2'(k);
         end
         if (opens[k] && live && place[k] == 3'(p + 1)) begin
-          take_start[p] = 3'(p) < group_size;
+          take_start[p] = group_span[p];
           source[p]     = 2'(k);
         end
       end
-      consumed = consumed + 3'(take_data[p]);
 
       if (p == 0) begin
         eop_before[p] = pending_eop;
@@ -223,7 +246,7 @@ module tx_framer
         eop_before[p] = 4'b0000;
       end
 
-      if (3'(p) == group_size - 3'd1) begin
+      if (group_end[p]) begin
         opened_next = take_start[p];
         if (take_data[p] && window[source[p]].tag.eop) begin
           pending_next = eop_format(window[source[p]].tag.err, window[source[p]].tag.bytes);
@@ -233,13 +256,36 @@ module tx_framer
   end
 
   // Queue pointers
-  logic [2:0] words_in;
-  logic [2:0] words_out;
-  logic [4:0] count_next;
+  logic [2:0]                           words_in;
+  logic [SEGMENTS:0][4:0]               count_after;
+  logic [SEGMENTS:0][SEGMENTS-1:0][3:0] slot_after;
+  logic [4:0]                           count_next;
+  logic [SEGMENTS-1:0][3:0]             read_slot_next;
 
-  assign words_in   = beat_valid  ? beat_words : 3'd0;
-  assign words_out  = group_valid ? consumed   : 3'd0;
-  assign count_next = 5'(count) + 5'(words_in) - 5'(words_out);
+  assign words_in = beat_valid ? beat_words : 3'd0;
+
+  // The words taken are a prefix of the window, so taken is their count in
+  // thermometer code. Both pointers are summed ahead for every count and taken
+  // only selects one, which keeps the adders off the group path.
+  always_comb begin
+    for (int n = 0; n <= SEGMENTS; n++) begin
+      count_after[n] = 5'(count) + 5'(words_in) - 5'(n);
+      for (int k = 0; k < SEGMENTS; k++) begin
+        slot_after[n][k] = queue_wrap(5'(read_slot[k]) + 5'(n));
+      end
+    end
+
+    count_next     = count_after[0];
+    read_slot_next = slot_after[0];
+    for (int n = 1; n <= SEGMENTS; n++) begin
+      if (taken[n-1]) begin
+        count_next     = count_after[n];
+        read_slot_next = slot_after[n];
+      end
+    end
+  end
+
+  taken_prefix : assert property (@(posedge clk) disable iff (!rst_n) (taken & (taken + 4'd1)) == 4'b0000);
 
   // Each window position keeps its own wrapped read index, so that the
   // modulo-12 sum stays off the window mux
@@ -254,7 +300,7 @@ module tx_framer
       pending_eop <= 4'b0000;
     end else begin
       for (int k = 0; k < SEGMENTS; k++) begin
-        read_slot[k] <= queue_wrap(5'(read_slot[k]) + 5'(words_out));
+        read_slot[k] <= read_slot_next[k];
       end
       write_ptr <= queue_wrap(5'(write_ptr) + 5'(words_in));
       count     <= count_next[3:0];
