@@ -142,7 +142,7 @@ module rx_align
       if (candidate[l]) begin
         all_seen = all_seen & seen_next[l];
       end
-      if (member[l]) begin
+      if (candidate[l]) begin
         count_overflow = count_overflow | full[l];
       end
     end
@@ -256,16 +256,25 @@ module rx_align
   // before the latest lane's, because a metaframe has at least 124 payload
   // words and the lanes are less than 62 words apart. Such a lane counts
   // again from its next first payload word, and the window waits until no
-  // count is full. It may open one edge late, which is harmless because a
-  // lane writes at most once in five edges. A lane that loses lock leaves the
-  // search for good, because it may relock at another word.
+  // enabled lane's count is full. It may open one edge late, which is
+  // harmless because a lane writes at most once in five edges. A disabled
+  // lane whose count is still full at the first edge of the window is too
+  // far ahead of the enabled lanes or behind them, so it leaves the search. A
+  // lane that loses lock leaves the search for good, because it may relock at
+  // another word.
+  logic                 window_first;
+  logic [NUM_LANES-1:0] stranded;
+
+  assign window_first = (state == OBSERVE) & (window == WINDOW_BITS'(CADENCE_CYCLES));
+  assign stranded     = {NUM_LANES{window_first}} & full & ~first & ~rx_mask;
+
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       member <= lane_locked;
       seen   <= '0;
       count  <= '0;
     end else begin
-      member <= member & lane_locked & ~(lagging & ~rx_mask);
+      member <= member & lane_locked & ~(lagging & ~rx_mask) & ~stranded;
       seen   <= seen_next & member;
       count  <= count_next;
     end

@@ -74,6 +74,7 @@ module rx_lane
   logic        dec_valid;
   logic        dec_ctrl;
   logic        dec_not_data;
+  logic        dec_invalid;
   logic        dec_sync;
   logic        dec_scram;
   logic        dec_write;
@@ -105,6 +106,7 @@ module rx_lane
     dec_word     <= (tracking && (expect_sync || expect_scram)) ? raw_word : raw_word ^ rx_keystream;
     dec_ctrl     <= in_data[65:64] == HEADER_CONTROL;
     dec_not_data <= in_data[65:64] != HEADER_DATA;
+    dec_invalid  <= in_data[65] == in_data[64];
     dec_sync     <= in_data[65:64] == HEADER_CONTROL && raw_word == SYNC_WORD;
     dec_scram    <= in_data[65:64] == HEADER_CONTROL && raw_word[63:58] == SCRAM_TYPE;
     dec_addr     <= expect_first ? 6'd0 : next_addr;
@@ -130,9 +132,12 @@ module rx_lane
   // Deskew write, edge 2
   // ---------------------------------------------------------------------------
 
+  // A word with header 00 or 11 is stored with bit 63 clear, so the deframer
+  // takes none of its fields. Its bits could otherwise act as a burst control
+  // word and move the rest of the packet to another channel.
   assign deskew_write = dec_write;
   assign deskew_addr  = dec_addr;
-  assign deskew_data  = dec_word;
+  assign deskew_data  = {dec_word[63] & !dec_invalid, dec_word[62:0]};
   assign deskew_ctrl  = dec_not_data;
 
   always_ff @(posedge clk) begin
