@@ -216,3 +216,34 @@ when MF_LEN is written, but no run writes MF_LEN under traffic. Findings M3
 and M5 are open, and S6 is accepted with its outcomes specified in the ilkn
 Specification, section 2.2, and the ilkn Interface Specification,
 section 5.
+
+6 Faults Found Since
+====================
+
+Reading the RTL against the second review's fixes found three more faults.
+They are listed in the table below.
+
+===  ==============================================  ========  ==============================================  ===============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ===============================
+P1   Header 00 on a data word of channel 2 whose     serious   A word with header 00 or 11 is stored with bit  run=errors (header damage on
+     bits 63:62 are 11 and bits 34:32 are 5. It is             63 clear, so the deframer takes it as a CRC24   data and control words), and a
+     stored as a control word and acts as a burst              failure with no fields.                         scratch copy of the testbench
+     control word, so the rest of the packet is                                                                with this exact word
+     delivered on channel 5 and the packet on
+     channel 2 gets no end marker.
+P2   Lanes 0 to 10 enabled, lane 11 disabled and 80  serious   The overflow test counts enabled lanes only,    scratch copy of the testbench
+     words ahead at MFL 2048. Its write count is               and a disabled lane still full when the window  (lane 11 80 to 90 words ahead)
+     full whenever the enabled lanes report, so the            opens leaves the search set.
+     search never ends and the link never aligns.
+P3   Lane 11 disabled and 10 to 20 words behind the  serious   The same change: the window now opens on the    scratch copy of the testbench
+     enabled lanes. The window opened late, every              enabled lanes' counts, and the trailing         (lane 11 10 to 20 words
+     enabled count stood above the minimum, every              disabled lane leaves the set by step 4 of the   behind)
+     lane was marked ahead and lane 0 became the               search.
+     reference, so words were read stale.
+===  ==============================================  ========  ==============================================  ===============================
+
+The scratch copy of the testbench that showed P1 to P3 before and after the
+fix is not part of the project's testbench; its two added runs are not in
+the ten runs of the sign-off configuration.
+

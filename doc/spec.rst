@@ -382,8 +382,10 @@ is the enabled lane whose writes come latest, found as follows.
    that the lane started one metaframe ahead of the latest lane, so a lane
    whose count is full counts again from 1 at its next first payload word.
 3. A window of 134 edges starts at the first edge at which every enabled
-   lane of the set has written its first payload word and no lane of the
-   set has a full count.
+   lane of the set has written its first payload word and no enabled lane
+   of the set has a full count. A disabled lane whose count is still full
+   at the first edge of the window leaves the set, so a disabled lane far
+   ahead does not hold the link down (enabling it later realigns).
 4. At every edge of the window, each enabled lane whose count is above the
    lowest count of the enabled lanes is marked as ahead. A disabled lane
    whose count is below that lowest count writes some row after the enabled
@@ -404,9 +406,9 @@ The lanes of the search set must write each row within 62 words (about 332
 cycles) of each other, the difference of cadence phase included. This skew
 tolerance holds at every MF_LEN, and skews of 0 to 62 words were measured at
 MFL 128 and 2048. A lane that is further ahead has a full count in every
-metaframe, so the window never starts and the link does not align. This
-holds for a disabled lane of the set as well, and no status bit shows it
-(the design review's finding M5).
+metaframe, so the window never starts and the link does not align, and no
+status bit shows it (the design review's finding M5). A disabled lane that
+far ahead leaves the set instead (step 3).
 
 Reading starts with the reference lane's next write at address 0, and the
 link is aligned (STATUS bit 0) from then on. Each write of the reference
@@ -520,15 +522,17 @@ mark by its own failure, and an end marker clears the mark of the channel
 that ends.
 
 A data word whose sync header was damaged reaches the deframer as a control
-word (section 4.3) and is not delivered. Its CRC24 fails, or its bit 63 is
-clear, which also counts as a failure. The next control word of the stream
-fails CRC24 as well, because its check starts after the damaged word, so
-CRC24_ERRORS counts two. The packet then ends with us_rx_err. The fields of
-a damaged word with bit 63 set act as those of any failing control word, so
-it can end the packet early, with the rest of the packet following without
-a start marker. If it carries the burst bit (bit 62) and names another
-channel, the rest of the packet is delivered on that channel and ends there
-with us_rx_err, and the packet on its own channel gets no end marker.
+word (section 4.3) and is not delivered. A word with the invalid header 00
+or 11 is stored with bit 63 clear, so it counts as a CRC24 failure and
+carries no field. The next control word of the stream fails CRC24 as well,
+because its check starts after the damaged word, so CRC24_ERRORS counts two,
+and the packet ends with us_rx_err. A data word whose header was damaged to
+10 keeps its bit 63. If that bit is set, its fields act as those of any
+failing control word: it can end the packet early, with the rest following
+without a start marker, and if it carries the burst bit (bit 62) and names
+another channel, the rest of the packet is delivered on that channel and
+ends there with us_rx_err. Changing the header from 01 to 10 takes two bit
+errors on the line.
 
 After alignment the stream is taken up at the first burst control word that
 reaches the deframer, and the words before it are dropped. That word is not
