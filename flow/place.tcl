@@ -171,6 +171,18 @@ require_approved $port_buffer
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design
+
+# Setup repair only sizes, buffers and swaps threshold flavours, so that the
+# logic stays as synthesized and the placed netlist is proved against the RTL
+# with ease. The slack before it is reported, because that shows the paths
+# that the RTL must shorten.
+set repair_report [open $results/reports/3_place_before_repair.rpt w]
+puts $repair_report [format "setup_wns_ps       %8.1f" [sta::worst_slack -max]]
+puts $repair_report [format "setup_tns_ps       %8.1f" [sta::total_negative_slack -max]]
+close $repair_report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $results/reports/3_place_before_repair.rpt
+repair_timing -setup -sequence {size buffer unbuffer vt_swap}
+
 if {[llength $block_nets]} { unset_dont_touch [get_nets $block_nets] }
 detailed_placement
 check_placement
