@@ -57,6 +57,7 @@ module gearbox
   int          data_done     [LANES];
   logic [63:0] data_damaged  [LANES];
   int          sync_faults   [LANES];
+  logic [31:0] sync_pattern  [LANES];
   int          syncs_done    [LANES];
 
   // Synchronization slots presented on a word boundary, and the number of
@@ -101,6 +102,7 @@ module gearbox
       data_header[lane]   = 1'b0;
       data_done[lane]     = 0;
       sync_faults[lane]       = 0;
+      sync_pattern[lane]      = '0;
       syncs_done[lane]        = 0;
       syncs_seen[lane]        = 0;
       broken_syncs_seen[lane] = 0;
@@ -149,9 +151,11 @@ module gearbox
     header_wait[lane]   = delay;
   endtask
 
-  // The next synchronization words of the lane, each with bit 0 flipped
-  task automatic break_syncs(int lane, int faults);
-    sync_faults[lane] = faults;
+  // Bit 0 flipped in the next synchronization words of the lane, or in
+  // those of them that the pattern marks, first word in bit 0
+  task automatic break_syncs(int lane, int words, logic [31:0] pattern = '1);
+    sync_faults[lane]  = words;
+    sync_pattern[lane] = pattern;
   endtask
 
   // Edge at which the receiver sampled transmitted word number count of a
@@ -207,9 +211,12 @@ module gearbox
           line[63:0] = line[63:0] ^ change;
         end
         if (tx_kind[lane] == KIND_SYNC && sync_faults[lane] > 0) begin
-          line[0]           = ~line[0];
-          sync_faults[lane] = sync_faults[lane] - 1;
-          syncs_done[lane]  = syncs_done[lane] + 1;
+          if (sync_pattern[lane][0]) begin
+            line[0]          = ~line[0];
+            syncs_done[lane] = syncs_done[lane] + 1;
+          end
+          sync_pattern[lane] = sync_pattern[lane] >> 1;
+          sync_faults[lane]  = sync_faults[lane] - 1;
         end
         if (tx_kind[lane] == KIND_DIAG && diag_bit[lane] >= 0) begin
           line[diag_bit[lane]] = ~line[diag_bit[lane]];

@@ -65,12 +65,24 @@ module ilkn_tb;
   end
 
   // The fabric clock starts at an odd offset, so its edges drift against core_clk
+  localparam realtime HCLK_PERIOD = 4.0;
+
   initial begin
     #1.37;
-    forever #2.0 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Core reset as the bench units see it. A pulse between two edges resets
+  // the design through its asynchronous synchronizer, so it is held here
+  // until the next edge.
+  logic core_pulse = 1'b0;
+  logic bench_rst_n;
+
+  always @(negedge core_rst_n) core_pulse = 1'b1;
+  always @(posedge core_clk) if (core_rst_n) core_pulse <= 1'b0;
+  assign bench_rst_n = core_rst_n & ~core_pulse;
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -230,7 +242,7 @@ module ilkn_tb;
 
   lane_monitor u_monitor (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (bench_rst_n),
     .cycle            (cycle),
     .ln_tx_data       (ln_tx_data),
     .ln_tx_valid      (ln_tx_valid),
@@ -266,7 +278,7 @@ module ilkn_tb;
 
   tx_stream_checker u_stream (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (bench_rst_n),
     .cycle           (cycle),
     .word_valid      (word_valid),
     .word_kind       (word_kind),
@@ -285,7 +297,7 @@ module ilkn_tb;
 
   rx_scoreboard u_scoreboard (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (bench_rst_n),
     .cycle       (cycle),
     .us_rx_valid (us_rx_valid),
     .us_rx_data  (us_rx_data),
@@ -405,10 +417,23 @@ module ilkn_tb;
   // Slip pulses
   // ---------------------------------------------------------------------------
 
+  // The lane ignores 4 words after each slip, so the next pulse can come
+  // from the fifth word at the earliest
   int slip_count [LANES] = '{default: 0};
+  int slip_words [LANES] = '{default: 5};
 
   always @(posedge core_clk) begin
-    for (int lane = 0; lane < LANES; lane++) if (ln_rx_slip[lane] === 1'b1) slip_count[lane]++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!bench_rst_n) begin
+        slip_words[lane] = 5;
+      end else if (ln_rx_slip[lane] === 1'b1) begin
+        if (slip_words[lane] < 5) fail($sformatf("lane %0d: ln_rx_slip %0d words after the previous pulse", lane, slip_words[lane]));
+        slip_count[lane]++;
+        slip_words[lane] = 0;
+      end else if (ln_rx_valid[lane]) begin
+        slip_words[lane]++;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -466,7 +491,7 @@ module ilkn_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!bench_rst_n) begin
       accept_edge.delete();
       word_place.delete();
     end else begin
@@ -740,8 +765,9 @@ module ilkn_tb;
   // latency: one packet at a time, every cadence phase, all lanes then one
   // ---------------------------------------------------------------------------
 
-  localparam int SWEEP_PACKETS = CADENCE_CYCLES;
-  localparam int SWEEP_STEP    = CADENCE_CYCLES + 1;
+  localparam int SWEEP_PACKETS      = CADENCE_CYCLES;
+  localparam int SWEEP_STEP         = CADENCE_CYCLES + 1;
+  localparam int SWITCH_OFFERS_FROM = SHORT_MFL * CADENCE_CYCLES / CADENCE_WORDS - 120;
 
   logic [SHORT_MFL-1:0]      positions_seen;
   logic [CADENCE_CYCLES-1:0] phases_seen;
@@ -792,6 +818,26 @@ module ilkn_tb;
     wait_register(RX_MASK, 32'h1, '1, 20_000, "receive mask 0x0001");
     u_driver.beat_gap = 40;
     latency_sweep(64, beats_narrow);
+    drain(10_000);
+
+    // Single beats every 40 cycles across the boundary at which one lane
+    // becomes all lanes, from a different start in each trial
+    for (int trial = 0; trial < 4; trial++) begin
+      longint start;
+      wait_metaframe_start();
+      start = cycle;
+      u_ahb.write(LANE_MASK, ALL_LANES);
+      wait_cycles(start + SWITCH_OFFERS_FROM + 10 * trial - cycle);
+      for (int offer = 0; offer < 6; offer++) begin
+        u_driver.queue_packet(offer % CHANNELS, 8 + random_below(25), 1'b0);
+        beats_narrow++;
+        wait_cycles(40);
+      end
+      wait_register(TX_MASK, ALL_LANES, '1, 20_000, "transmit mask, all lanes after one");
+      u_ahb.write(LANE_MASK, 32'h1);
+      wait_register(TX_MASK, 32'h1, '1, 20_000, "transmit mask 0x0001 again");
+      wait_register(RX_MASK, 32'h1, '1, 20_000, "receive mask 0x0001 again");
+    end
     drain(10_000);
 
     for (int lane = 0; lane < LANES; lane++) begin
@@ -951,17 +997,17 @@ module ilkn_tb;
   endtask
 
   // Four synchronization words missing in a row end metaframe lock at the
-  // fourth, and the lane locks again at the fourth good one after it. The
-  // lock bit is polled without pause, so each read lands well within one
-  // metaframe of the word that changed it.
-  task automatic sync_relock(int lane);
+  // fourth, and the lane locks again at the fourth good one after the last
+  // missing word. The lock bit is polled without pause, so each read lands
+  // well within one metaframe of the word that changed it.
+  task automatic sync_relock(int lane, int words, logic [31:0] pattern);
     logic [31:0] data;
     int          broken_before = u_gearbox.broken_syncs_seen[lane];
     int          state         = 0;
     longint      start         = cycle;
 
-    u_gearbox.break_syncs(lane, 4);
-    while (state < 2 && cycle - start < 12 * mfl_expected * CADENCE_CYCLES / CADENCE_WORDS) begin
+    u_gearbox.break_syncs(lane, words, pattern);
+    while (state < 2 && cycle - start < (words + 8) * mfl_expected * CADENCE_CYCLES / CADENCE_WORDS) begin
       u_ahb.read(LANE_LOCK, data);
       if (state == 0 && !data[lane]) begin
         if (u_gearbox.broken_syncs_seen[lane] - broken_before != 4) begin
@@ -1049,7 +1095,7 @@ module ilkn_tb;
 
     // Diagnostic words
     for (int i = 0; i < 3; i++) begin
-      int lane = i < 2 ? 3 : 9;
+      int lane = i < 2 ? 3 : LANES - 1;
       int done = u_gearbox.diag_done[lane];
       u_gearbox.flip_diag(lane, i < 2 ? 7 : 0);
       while (u_gearbox.diag_done[lane] == done) wait_cycles(50);
@@ -1069,11 +1115,12 @@ module ilkn_tb;
     u_ahb.expect_value(LANE_LOCK, ALL_LANES);
     u_ahb.expect_value(STATUS, 32'h1, 32'h1);
 
-    // Four in a row on lane 4. The first three metaframes still end with a
-    // checked diagnostic word.
-    sync_relock(4);
-    expected_count[4][COUNTER_METAFRAME] += 4;
-    expected_count[4][COUNTER_CRC32]     += 3;
+    // Four in a row on lane 3, then one more after the first good one, which
+    // restarts the search for metaframe lock. The first three metaframes
+    // still end with a checked diagnostic word.
+    sync_relock(3, 6, 32'b10_1111);
+    expected_count[3][COUNTER_METAFRAME] += 4;
+    expected_count[3][COUNTER_CRC32]     += 3;
     wait_link(60_000);
     wait_metaframes(1);
 
@@ -1124,11 +1171,36 @@ module ilkn_tb;
     return 1'b0;
   endfunction
 
+  // A core reset pulse placed a given time after the address phase of a
+  // write to MF_LEN. Returns the time from the address phase to the edge
+  // that ended the transfer.
+  task automatic write_with_pulse(realtime offset, realtime width, output logic error, output realtime ended);
+    logic [31:0] data;
+    logic        aborted;
+    realtime     address_phase;
+    fork
+      begin
+        @(posedge hclk);
+        address_phase = $realtime + HCLK_PERIOD;
+        u_ahb.access(1'b1, MF_LEN, SHORT_MFL, 3'd2, data, error, aborted);
+        ended = $realtime - address_phase;
+      end
+      begin
+        @(posedge hclk);
+        #(HCLK_PERIOD + offset);
+        core_rst_n = 1'b0;
+        #(width);
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic        error;
     logic        aborted;
     int          early_lanes [4] = '{LOCKED_LANE, 3, 6, LANES - 1};
+    realtime     pulse_offsets [8] = '{4.0, 5.5, 8.0, 12.0, 16.0, 18.0, 20.05, 22.0};
 
     watchdog_cycles = 120_000;
     lanes_spread(3);
@@ -1167,15 +1239,11 @@ module ilkn_tb;
     if (!error) fail("write during core reset completed with OKAY");
     wait_cycles(200);
 
-    // Word lock from reset on lanes without bit offset. A bad header after
-    // 45 good ones comes before lock and must slip the lane; one after 73
-    // good ones comes after lock and must count.
+    // Lanes without bit offset and with little skew for the word lock checks
     while (gearbox_busy()) wait_cycles(10);
     foreach (early_lanes[i]) begin
       int lane = early_lanes[i];
-      u_gearbox.configure(lane, u_gearbox.skew[lane], u_gearbox.phase[lane], 0);
-      u_gearbox.break_headers(lane, 1, 1, lane == LOCKED_LANE ? 70 : 42);
-      slip_count[lane] = 0;
+      u_gearbox.configure(lane, u_gearbox.skew[lane] > 8 ? 8 : u_gearbox.skew[lane], u_gearbox.phase[lane], 0);
     end
 
     // Release, with a read in the first hclk cycle after it
@@ -1188,6 +1256,49 @@ module ilkn_tb;
     wait_cycles(20);
     u_ahb.expect_value(CAL_LEN, 32'd3);
     u_ahb.expect_value(MF_LEN, 32'd2048);
+
+    // Core reset pulses within one hclk cycle during writes to MF_LEN. The
+    // AHB side ends a transfer two hclk edges after it first samples the
+    // acknowledge, and an acknowledge standing before a pulse is cleared
+    // by the next core edge. A later OKAY therefore answers an access that
+    // the core performed after the pulse, and its write must hold.
+    foreach (pulse_offsets[i]) begin
+      realtime ended;
+      write_with_pulse(pulse_offsets[i], 0.6, error, ended);
+      wait_cycles(20);
+      u_ahb.read(MF_LEN, data);
+      if (verbose) begin
+        $display("NOTE pulse %0.2f ns after the address phase: %s at %0.2f ns, MF_LEN %0d",
+                 pulse_offsets[i], error ? "ERROR" : "OKAY", ended, data);
+      end
+      if (!error && ended - 2 * HCLK_PERIOD > pulse_offsets[i] + period_ns && data != SHORT_MFL) begin
+        fail($sformatf("write of MF_LEN ended OKAY %0.2f ns after a core reset pulse at %0.2f ns, reads %0d",
+                       ended, pulse_offsets[i], data));
+      end
+    end
+
+    // A second reset while lane N-1 still hunts for word lock. Each lane
+    // counts from zero again, so a bad header after 45 good words must slip
+    // it, and one after 73 good words on lane 0 comes after lock and counts.
+    begin
+      int words = 0;
+      while (words < 30) begin
+        @(posedge core_clk);
+        if (ln_rx_valid[LANES-1]) words++;
+      end
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(3);
+    foreach (early_lanes[i]) begin
+      int lane = early_lanes[i];
+      u_gearbox.break_headers(lane, 1, 1, lane == LOCKED_LANE ? 70 : 42);
+      slip_count[lane] = 0;
+    end
+    wait_cycles(5);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(20);
 
     // Relock and traffic
     set_mfl(SHORT_MFL);
@@ -1506,6 +1617,34 @@ module ilkn_tb;
       if (rx_max[lane] != rx_min[lane]) begin
         fail($sformatf("lane %0d receive latency varies from %0d to %0d", lane, rx_min[lane], rx_max[lane]));
       end
+    end
+
+    // A lane that never locks holds the link down until the far end
+    // disables it. The lanes of a quad lie within 4 words of each other
+    // here, so each quad reports once per metaframe, and RX_MASK must keep
+    // its value until the diagnostic words of the second metaframe that
+    // announces the new mask arrive, at least 686 cycles after the first.
+    begin
+      int          silent  = 4;
+      logic [31:0] without = ALL_LANES & ~(32'd1 << silent);
+      longint      announced;
+      u_gearbox.break_syncs(silent, 1 << 20);
+      wait_register(STATUS, 32'h0, 32'h1, 10_000, "alignment lost with lane 4 unlocked");
+      wait_metaframes(1);
+      wait_metaframe_start();
+      u_ahb.write(LANE_MASK, without);
+      do @(posedge core_clk); while (!(word_valid[0] && word_kind[0] == KIND_DIAG));
+      announced = cycle;
+      wait_cycles(320);
+      u_ahb.expect_value(RX_MASK, ALL_LANES);
+      wait_cycles(announced + 600 - cycle);
+      u_ahb.expect_value(RX_MASK, ALL_LANES);
+      wait_register(RX_MASK, without, '1, 5_000, "mask confirmed while not aligned");
+      wait_register(STATUS, 32'h1, 32'h1, 20_000, "alignment without lane 4");
+      u_gearbox.break_syncs(silent, 0);
+      u_ahb.write(LANE_MASK, ALL_LANES);
+      wait_register(RX_MASK, ALL_LANES, '1, 20_000, "all lanes after the unlocked lane");
+      wait_link(40_000);
     end
   endtask
 
