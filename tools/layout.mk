@@ -132,8 +132,8 @@ check-place-bad: build/ilkn_quad/3_place.odb
 EQ_PLACED_DIR  := build/ilkn_quad/eqcheck_placed
 EQ_PLACED_LIBS  = $(shell sed -n 's/^liberty_files: //p' build/ilkn_quad/synth/eqcheck.yaml)
 
-.PHONY: eqcheck-placed-quad
-eqcheck-placed-quad: build/ilkn_quad/3_place.odb
+.PHONY: equiv-placed-quad
+equiv-placed-quad: build/ilkn_quad/3_place.odb
 	@mkdir -p $(EQ_PLACED_DIR)
 	$(SYNTH) ref --top ilkn_quad --remove-port scan_out \
 	    $(foreach lib,$(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" build/ilkn_quad/synth/eqcheck.yaml | tr -d "',"),--lib $(lib)) \
