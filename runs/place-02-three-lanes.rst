@@ -3,9 +3,9 @@
    place-02-three-lanes.rst : placement at three lanes per quad
    -----------------------------------------------------------------------------
 
-==============================================
+===============================================
 Run place-02: placement at three lanes per quad
-==============================================
+===============================================
 
 Both levels were placed at three lanes per quad from the RTL of commit
 bb78b26 (netlists of 00:17 and 00:18) with the layout stages of commit
