@@ -31,7 +31,7 @@ CHECK_CELLS   := $(PYTHON) scripts/check_cells.py --approved $(APPROVED) --physi
                  --macro 'fakeregfile_*' --macro ilkn_quad
 
 .PHONY: cells synth synth-quad synth-top check-cells check-cells-quad check-cells-top \
-        check-cells-bad eqcheck-quad eqcheck-top
+        check-cells-placed-quad check-cells-bad eqcheck-quad eqcheck-top
 
 # -----------------------------------------------------------------------------
 # Cell lists
@@ -75,6 +75,10 @@ check-cells-quad: $(QUAD_NETLIST) $(APPROVED)
 
 check-cells-top: $(TOP_NETLIST) $(APPROVED)
 	$(CHECK_CELLS) $(TOP_NETLIST)
+
+# The placed quad holds the scan flops, port buffers and repair cells too
+check-cells-placed-quad: $(BUILD_DIR)/ilkn_quad/3_place.odb $(APPROVED)
+	$(CHECK_CELLS) $(BUILD_DIR)/ilkn_quad/3_place.v
 
 # Passes only when the check refuses the bad netlist for both of its faults
 check-cells-bad: $(APPROVED)
