@@ -58,7 +58,7 @@ model:
 
 CI_CHECKS := bench-quad bench-top \
              cells check-cells-bad synth-quad synth-top check-cells \
-             place-quad check-place-quad check-place-bad \
+             place-quad check-cells-placed-quad check-place-quad check-place-bad \
              check-floorplan-quad check-floorplan-bad equiv-placed-quad \
              early-quad early-top mutants-quad mutants-top
 
