@@ -1064,35 +1064,40 @@ All tq_* outputs are driven by registers. tq_rx_rd_en and tq_rx_rd_addr go
 straight to the memories' read pins, so the 0.25 ns input delay plus wire
 must leave the macro's 50 ps setup within the 1.0 ns cycle.
 
-12 Floorplan (estimate)
-=======================
+12 Floorplan
+============
 
-The outline is estimated from the synthesis netlists at three lanes per
-quad, before scan insertion and repair, as given in the table below. The
-average cell is about 0.15 um2, against the plan's estimate of 0.1 um2. The
-floorplan scripts derive the outline from the netlist by the same rule, and
-the figures of the first placement replace these.
+The outline is derived by the floorplan scripts from the synthesized netlist
+at three lanes per quad. Plain flip-flops are counted at the area of their
+scan twins and every port adds one buffer, so the core holds the cells at
+52% once scan is inserted. The figures below were measured in the placement
+run place-03 and replace the plan's estimate, which took an average cell of
+0.1 um2 where the netlists average about 0.19 um2 after scan insertion.
 
-==========  =======  ==========  ==========  =============  ==================
-Level       Cells    Cell area   Macro area  Core at 52%    Outline
-                     (um2)       (um2)       (um2)
-==========  =======  ==========  ==========  =============  ==================
-ilkn_quad   20,214   2,980       702         7,080          85 x 85 um
-top logic   34,091   4,750       1,124       11,300         strip 40 x 364 um
-block       114,947                                         127 x 368 um
-==========  =======  ==========  ==========  =============  ==================
+==========  ===========  ==========  ==========  ======================  =============
+Level       Cells        Cell area   Macro area  Die (um), aspect        Utilization
+            placed       (um2)       (um2)                               placed
+==========  ===========  ==========  ==========  ======================  =============
+ilkn_quad   19,557       3,057       702         83.00 x 89.37, 1.08     53.3%
+ilkn_top    45,162       5,422       1,124       127.98 x 384.48, 3.00   77.2%
+==========  ===========  ==========  ==========  ======================  =============
 
-The quad's core at 52% is (2,980 + 702) / 0.52 = 7,080 um2, which an
-85 x 85 um outline holds. The block height is four quads of 85 um and three
-channels of 8 um, 364 um, with 2 um from the die edge at each end. The block
-is 127 um wide: 85 um of quad, 2 um to the west edge and about 40 um of top
-strip. Its aspect ratio is 2.9:1.
+The cell area is the floorplan's count, with scan twins and port buffers.
+The top's utilization counts the four quads as macros.
 
-The strip width follows from the hub, not from the area, which alone would
-need about 31 um. The four 8.36 x 33.6 um channel buffer macros stand as a
-two-by-two cluster of about 17 x 67 um at the east side of the hub, and the
-hub's registers need about 770 um2 of scan flip-flops, which a 20 um strip
-cannot hold beside the macros.
+The quad's core is 81.92 x 88.29 um. Its height is set by the column of
+three deskew macros (three 28.0 um macros with 2 um halos, 88.2 um), which
+stands against the east edge with one macro beside each lane band, so the
+core is stretched from the square of about 85 um to an aspect of 1.08,
+within the 1.2:1 limit. Placement repair added about one point of
+utilization.
+
+The top stacks the four quads 1.15 um from the west die edge, 8.17 um apart,
+quad 0 in the south. The strip east of them is 40.7 um wide. Its width is set
+by the hub, not by the area, which alone would need 32.9 um: the four
+8.36 x 33.6 um channel-buffer macros stand as a two-by-two cluster with 6 um
+pin-access channels west of each column (32.7 um), and a band of logic of
+8 um lies west of the cluster. The block is 3.00:1.
 
 The pin counts per edge are given in the table below.
 
