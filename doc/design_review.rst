@@ -13,42 +13,62 @@ ilkn Design Review: Findings and Tests
 The architecture plan was reviewed against the requirements before any
 design work, by working concrete cases through it. The findings and their
 fixes are listed in the table below. A test named run=NAME is the testbench
-run +test=NAME.
+run +test=NAME, and a run named place-NN is a layout run with its own
+record. An entry that starts with "partly" gives what is covered and then
+what is not.
 
 ===  ==============================================  ========  ==============================================  ===============================
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ===============================
-1    A one-beat packet on an idle link reaches the   serious   tx_ingress admits a beat only in a cycle from   run=latency, every cadence
-     holding registers just after the last payload             which its first word reaches a payload slot     phase and every position to a
-     row of a metaframe. The four framing slots                within the bound, counting the burst control    metaframe boundary, 12 lanes
-     push the gearbox sample to edge 30 to 34,                 word. us_tx_ready closes for 19 or 20 cycles    and run=latency_one_lane
-     against the bound of 13.                                  in 10,977 at MFL 2048 with all lanes enabled.
-2    Lanes A and B tie at lock, A is taken as the    serious   The reference lane is the latest over a full    run=phase_skew, lane phases
-     latest, and B writes one edge later on some               cadence period, and the read comes two edges    one cycle apart and sub-word
-     rows. A read one edge after A's write meets               after its write.                                skews, every word checked
-     B's write and returns the entry 64 rows
-     older.
-3    Lane 4 has the least fill. Disabling lane 0     serious   The word of lane l always leaves in segment     run=mask_switch, latency of
-     moves it from row position 4 to 3, so its                 l mod 4 in cycle floor(l/4) of its row.         each lane before and after
-     latency drops by one cycle under traffic.                 A disabled lane's segment is not valid.         disabling a lane below the
-                                                                                                               reference lane
-4    The mask 0x0001 is changed to 0x0003 and        serious   The receiver takes the announced mask from any  run=mask_switch, enabled
-     lane 0's diagnostic word fails CRC32. The                 lane, enabled or not, whose diagnostic word     lanes' diagnostic words
-     receiver keeps 0x0001 and loses lane 1's                  passes CRC32.                                   corrupted in the announcing
-     words of the next metaframe.                                                                              metaframe
-5    The far end turns channel 3 off, its queue is   serious   The bypass is taken only for a channel that     run=calendar_xoff
-     empty and the scheduler is idle. A channel 3              the far end's calendar leaves on.
-     beat passes the bypass onto the lanes.
-6    A two-beat packet arrives in consecutive        serious   The bypass also applies while the scheduler     run=latency, every beat of
-     cycles. Beat 2 finds the scheduler busy with              serves the beat's own channel and that          multi-beat packets below
-     its channel, goes through the channel buffer              channel's queue is empty.                       line rate
-     and reaches the gearbox at edge 14.
-7    The four channel buffer macros and about        serious   The strip is about 40 um wide, with the macros  first placement of ilkn_top,
-     770 um2 of hub registers do not fit a 20 um               as a two-by-two cluster east of the hub. The    congestion map and
-     strip beside quads 1 and 2.                               block is about 127 x 368 um at three lanes      utilization
-                                                               per quad.
-8    Bits 57:42 hold 16 lanes, but five lanes per    minor     The field takes bits 57 down to 58-NUM_LANES.   synthesis at
-     quad give 20.                                                                                             LANES_PER_QUAD = 5
+1    A one-beat packet on an idle link reaches the   serious   tx_ingress admits a beat only in a cycle from   partly: run=latency, one- and
+     holding registers just after the last payload             which its first word reaches a payload slot     two-beat packets 135 cycles
+     row of a metaframe. The four framing slots                within the bound, counting the burst control    apart at MFL 128 with all lanes
+     push the gearbox sample to edge 30 to 34,                 word. us_tx_ready closes for 19 or 20 cycles    and with lane 0 alone, every
+     against the bound of 13.                                  in 10,977 at MFL 2048 with all lanes enabled.   cadence phase, bound 13. The
+                                                                                                               metaframe positions reached
+                                                                                                               are printed, not required, and
+                                                                                                               the closed share of us_tx_ready
+                                                                                                               at MFL 2048 is not measured
+2    Lanes A and B tie at lock, A is taken as the    serious   The reference lane is the latest over a full    partly: run=phase_skew, lanes 0
+     latest, and B writes one edge later on some               cadence period, and the read comes two edges    to 7 one cycle apart in phase,
+     rows. A read one edge after A's write meets               after its write.                                lanes 8 to 11 with word skews
+     B's write and returns the entry 64 rows                                                                   of 0 to 2, every word checked.
+     older.                                                                                                    No tie at the first payload
+                                                                                                               write is forced or confirmed.
+                                                                                                               Model: rx_align passes with
+                                                                                                               its own reference rule, and
+                                                                                                               rx_align_read1_lockrow shows
+                                                                                                               the fault
+3    Lane 4 has the least fill. Disabling lane 0     serious   The word of lane l always leaves in segment     run=mask_switch, every lane's
+     moves it from row position 4 to 3, so its                 l mod 4 in cycle floor(l/4) of its row.         receive latency before and
+     latency drops by one cycle under traffic.                 A disabled lane's segment is not valid.         after disabling lane 2, below
+                                                                                                               the reference lane 5, under
+                                                                                                               traffic
+4    The mask 0x0001 is changed to 0x0003 and        serious   The receiver takes the announced mask from any  run=mask_switch, 0x0001 to
+     lane 0's diagnostic word fails CRC32. The                 lane, enabled or not, whose diagnostic word     0x0003 with lane 0's diagnostic
+     receiver keeps 0x0001 and loses lane 1's                  passes CRC32.                                   word corrupted in the
+     words of the next metaframe.                                                                              announcing metaframe
+5    The far end turns channel 3 off, its queue is   serious   The bypass is taken only for a channel that     run=calendar_xoff, channel 3
+     empty and the scheduler is idle. A channel 3              the far end's calendar leaves on.               off at the far end on an idle
+     beat passes the bypass onto the lanes.                                                                    link, no burst of it sent and
+                                                                                                               the packet of channel 5
+                                                                                                               delivered
+6    A two-beat packet arrives in consecutive        serious   The bypass also applies while the scheduler     run=latency, second beats of
+     cycles. Beat 2 finds the scheduler busy with              serves the beat's own channel and that          two-beat packets offered in
+     its channel, goes through the channel buffer              channel's queue is empty.                       consecutive cycles on an idle
+     and reaches the gearbox at edge 14.                                                                       link with all lanes, bound 13
+7    The four channel buffer macros and about        serious   The strip is about 40 um wide, with the macros  partly: runs place-02 and
+     770 um2 of hub registers do not fit a 20 um               as a two-by-two cluster east of the hub. The    place-03, top placed at 76.9%
+     strip beside quads 1 and 2.                               block is about 127 x 368 um at three lanes      and 77.2% in a die of about
+                                                               per quad.                                       128 x 384 um, setup met. The
+                                                                                                               global route of place-03 has
+                                                                                                               39 short gcell edges, all in
+                                                                                                               the west strip. No congestion
+                                                                                                               map or detailed route yet
+8    Bits 57:42 hold 16 lanes, but five lanes per    minor     The field takes bits 57 down to 58-NUM_LANES.   no run record. A scratch
+     quad give 20.                                                                                             synthesis and loopback at
+                                                                                                               LANES_PER_QUAD = 5 were made
+                                                                                                               but are not recorded in runs/
 ===  ==============================================  ========  ==============================================  ===============================
 
 2 Findings of the Specification and the Models
@@ -61,52 +81,71 @@ named as in the ilkn Specification, section 13.
 ===  ==============================================  ========  ==============================================  ===============================
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ===============================
-9    A lane whose cadence phase differs from the     serious   The receive latency is counted from the row's   run=latency, spread printed
-     reference lane's by part of a word gets its               arrival edge (the last lane's sample of the     over lanes at different
-     words one edge earlier on some rows. Its                  row), so the spread is 0 by construction of     phases, and run=phase_skew.
-     latency from its own ln_rx_data sample                    the read schedule.                              Model: rx_align_own_latency
-     alternates between two values, so a spread
-     of 0 counted per lane cannot be met.
-10   The reference lane is taken from the first      serious   The reference search runs for a full cadence    run=phase_skew, case of two
-     payload word alone. Lane 2 is later than                  period after the last first write (134          lanes tied at the first
-     lane 1 on some rows only. The read finds the              edges) and takes the lowest-numbered lane       payload write and one cycle
-     right words, but the time from a row's last               whose write count is the lowest at every edge   apart later, spread 0.
-     write to its read changes by one cycle.                   of the window.                                  Model: rx_align_lockrow
-11   As in 10, with the read one edge after the      serious   As in 10, and the read stays two edges after    run=phase_skew, same case,
-     reference lane's write. Lane 1 writes row 0               the reference lane's write.                     every word checked.
-     of the next metaframe in the edge of the                                                                  Model: rx_align_read1_lockrow
-     read, and the read returns the entry of the
-     previous metaframe.
-12   LANE_MASK is written with 1 and every lane's    minor     None. The next metaframe's diagnostic words     run=mask_switch, every lane's
-     diagnostic word fails CRC32 in the announcing             repeat the mask in use, so the receiver is      diagnostic word corrupted in
-     metaframe. The receiver keeps the old mask and            back in step one metaframe later. The packets   the announcing metaframe:
-     takes lane 1's idle fill as a stream word for             in the lost metaframe end with us_rx_err.       error flags, recovery, no hang.
-     one metaframe.                                                                                            Model: mask_switch_all_crc32
-13   A lane runs more words ahead than a metaframe   minor     The receiver holds one next mask, which needs   run=mask_switch at MFL 128
-     has payload rows. Its diagnostic word arrives             the skew below the payload length. The deskew   with the largest lane skew.
-     before the first row of the same metaframe is             depth (64) is below the smallest payload        Model: mask_switch_short_mf
-     read, and the new mask is applied one                     length (124), so MF_LEN's range ensures it.
-     metaframe early.
-14   The mask changes while the quads form their     serious   The announced mask is loaded at the             run=mask_switch, a write timed
-     diagnostic words, so lanes or quads announce              metaframe's last payload slot and held          at the last payload slot: every
-     different masks.                                          through the diagnostic slot.                    lane's diagnostic word carries
-                                                                                                               the same mask
-15   core_rst_n asserts while an AHB access waits    serious   The hclk side ends a waiting transfer with      run=reset_core, access in
-     for the core's acknowledge. The core is in                ERROR as soon as it sees the core reset.        flight at the assertion
-     reset and never answers, so the bus hangs.
-16   hresetn asserts with an access in flight. The   serious   The first access after hresetn waits until      run=reset_fabric, access in
-     core finishes it after the hclk side has been             the core side has finished the dropped          flight and an access in the
-     reset, and a new access could take the old                access. It completes within 20 hclk cycles.     first hclk cycle after the
-     acknowledge.                                                                                              release
-17   MF_LEN is written under traffic. The            minor     None at first, because a change of MF_LEN is    run=registers, as for M4
+9    A lane whose cadence phase differs from the     serious   The receive latency is counted from the row's   run=latency, each lane at
+     reference lane's by part of a word gets its               arrival edge (the last lane's sample of the     11 + floor(l/4) from the row's
+     words one edge earlier on some rows. Its                  row), so the spread is 0 by construction of     arrival at random phases and
+     latency from its own ln_rx_data sample                    the read schedule.                              skews, spread 0 required.
+     alternates between two values, so a spread                                                                run=phase_skew, constant
+     of 0 counted per lane cannot be met.                                                                      latency per lane. Model:
+                                                                                                               rx_align passes, and
+                                                                                                               rx_align_own_latency shows
+                                                                                                               the fault
+10   The reference lane is taken from the first      serious   The reference search runs for a full cadence    partly: run=phase_skew and
+     payload word alone. Lane 2 is later than                  period after the last first write (134          run=latency require a constant
+     lane 1 on some rows only. The read finds the              edges) and takes the lowest-numbered lane       latency per lane over many
+     right words, but the time from a row's last               whose write count is the lowest at every edge   phases, but no tie at the first
+     write to its read changes by one cycle.                   of the window.                                  payload write is forced. Model:
+                                                                                                               rx_align_lockrow shows the
+                                                                                                               fault. The RTL's rule is not
+                                                                                                               model-checked
+11   As in 10, with the read one edge after the      serious   As in 10, and the read stays two edges after    partly: run=phase_skew, every
+     reference lane's write. Lane 1 writes row 0               the reference lane's write.                     word checked, with no tie at
+     of the next metaframe in the edge of the                                                                  the first payload write forced.
+     read, and the read returns the entry of the                                                               Model: rx_align passes with its
+     previous metaframe.                                                                                       own reference rule, and
+                                                                                                               rx_align_read1_lockrow shows
+                                                                                                               the fault
+12   LANE_MASK is written with 1 and every lane's    minor     None. The next metaframe's diagnostic words     partly: model configuration
+     diagnostic word fails CRC32 in the announcing             repeat the mask in use, so the receiver is      mask_switch_all_crc32 shows
+     metaframe. The receiver keeps the old mask and            back in step one metaframe later. The packets   the loss. No run corrupts every
+     takes lane 1's idle fill as a stream word for             in the lost metaframe end with us_rx_err.       lane's diagnostic word, so the
+     one metaframe.                                                                                            us_rx_err marks and the
+                                                                                                               recovery are not checked
+13   A lane runs more words ahead than a metaframe   minor     The receiver holds one next mask, which needs   partly: run=mask_switch at MFL
+     has payload rows. Its diagnostic word arrives             the skew below the payload length. The deskew   128 with lane skews up to 40
+     before the first row of the same metaframe is             depth (64) is below the smallest payload        words, not the 62 allowed.
+     read, and the new mask is applied one                     length (124), so MF_LEN's range ensures it.     Model: mask_switch passes with
+     metaframe early.                                                                                          the skew below the payload
+                                                                                                               length, mask_switch_short_mf
+                                                                                                               shows the fault
+14   The mask changes while the quads form their     serious   The announced mask is loaded at the             partly: every run compares the
+     diagnostic words, so lanes or quads announce              metaframe's last payload slot and held          masks that all lanes announce
+     different masks.                                          through the diagnostic slot.                    at every diagnostic slot, but
+                                                                                                               no mask write is timed at the
+                                                                                                               last payload slot
+15   core_rst_n asserts while an AHB access waits    serious   The hclk side ends a waiting transfer with      run=reset_core, a read of
+     for the core's acknowledge. The core is in                ERROR as soon as it sees the core reset.        CAL_LEN in flight when
+     reset and never answers, so the bus hangs.                                                                core_rst_n asserts must end
+                                                                                                               with ERROR
+16   hresetn asserts with an access in flight. The   serious   The first access after hresetn waits until      run=reset_fabric, a write to
+     core finishes it after the hclk side has been             the core side has finished the dropped          CAL_LEN in flight at hresetn,
+     reset, and a new access could take the old                access. It completes within 20 hclk cycles.     then transfers at the first
+     acknowledge.                                                                                              three hclk edges after the
+                                                                                                               release. The third returns the
+                                                                                                               dropped write's value within
+                                                                                                               20 hclk cycles
+17   MF_LEN is written under traffic. The            minor     None at first, because a change of MF_LEN is    partly: as for M4
      transmitter changes the metaframe in                      not hitless. Revised after finding M4 of the
      progress, the receive lanes change at their               second review.
      next word 0, and the receiver loses
      metaframe lock.
-18   A lane that was not locked during the           serious   Enabling such a lane, or its loss of lock       run=errors, lane held out of
-     reference search is enabled later. Its words              while enabled, clears alignment and starts a    lock during alignment and
-     can arrive after the reference lane's, and                new search.                                     enabled afterwards
-     the reads return stale entries.
+18   A lane that was not locked during the           serious   Enabling such a lane, or its loss of lock       partly: run=phase_skew checks
+     reference search is enabled later. Its words              while enabled, clears alignment and starts a    that lane 4's loss of lock
+     can arrive after the reference lane's, and                new search.                                     clears alignment, aligns
+     the reads return stale entries.                                                                           without it, then enables it
+                                                                                                               again and requires a new
+                                                                                                               alignment, but sends no
+                                                                                                               traffic after
 ===  ==============================================  ========  ==============================================  ===============================
 
 3 Model Runs
@@ -157,60 +196,68 @@ first review. The findings are listed in the table below.
 ===  ==============================================  ========  ==============================================  ===============================
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ===============================
-S1   MF_LEN is 2000 and one lane runs 20 words       serious   MF_LEN takes multiples of 64 only, so every     run=registers, rejected and
-     ahead. The last 12 rows of a metaframe share              deskew address is written again exactly 64      accepted MF_LEN values.
-     deskew addresses with the first 12 rows of the            words later. The skew tolerance is 62 words at  run=phase_skew
-     next one, written only 16 words later. The                every MF_LEN.
-     lane ahead overwrites them before they are
-     read, so 12 words are lost and 12 repeated in
+S1   MF_LEN is 2000 and one lane runs 20 words       serious   MF_LEN takes multiples of 64 only, so every     partly: run=registers ignores
+     ahead. The last 12 rows of a metaframe share              deskew address is written again exactly 64      MF_LEN values that are not
+     deskew addresses with the first 12 rows of the            words later. The skew tolerance is 62 words at  multiples of 64. Runs that
+     next one, written only 16 words later. The                every MF_LEN.                                   spread the lanes reach 40
+     lane ahead overwrites them before they are                                                                words of skew at MFL 128, not
+     read, so 12 words are lost and 12 repeated in                                                             62, and none at other MF_LEN
      every metaframe.
-S2   Lane 7 never locks and the far end writes       serious   In rx_align: while the link is not aligned, a   rx_align unit bench only
-     0xF7F. RX_MASK still enables lane 7, so the               mask that one quad reports twice with no other
-     search never starts and the link never aligns.            mask in between loads RX_MASK and restarts the
-                                                               search.
-S3   A mask switch disables the reference lane,      serious   In rx_align: a loss of lock of the reference    rx_align unit bench only
-     which then loses lock. Its writes time every              lane clears alignment, enabled or not.
+S2   Lane 7 never locks and the far end writes       serious   In rx_align: while the link is not aligned, a   run=phase_skew, lane 4 never
+     0xF7F. RX_MASK still enables lane 7, so the               mask that one quad reports twice with no other  locks and LANE_MASK drops it.
+     search never starts and the link never aligns.            mask in between loads RX_MASK and restarts the  RX_MASK must keep its value
+                                                               search.                                         until the second announcing
+                                                                                                               metaframe, then the link
+                                                                                                               aligns. Also an rx_align unit
+                                                                                                               bench, not part of the project
+S3   A mask switch disables the reference lane,      serious   In rx_align: a loss of lock of the reference    rx_align unit bench only,
+     which then loses lock. Its writes time every              lane clears alignment, enabled or not.          not part of the project
      read, so reads stop while STATUS shows the
      link aligned.
-S4   A disabled lane is the latest and is chosen as  serious   The reference lane is chosen among the enabled  rx_align unit bench only
-     the reference. The enabled lanes are read as              lanes only, and a disabled lane that falls
+S4   A disabled lane is the latest and is chosen as  serious   The reference lane is chosen among the enabled  rx_align unit bench only,
+     the reference. The enabled lanes are read as              lanes only, and a disabled lane that falls      not part of the project
      late as it, which holds the receive latency               behind them leaves the search set.
      above the bound.
-S5   A disabled lane loses lock and locks again one  serious   A lane leaves the search set when it loses      rx_align unit bench only
-     word later. It is then enabled without a new              lock, and a mask that enables a lane outside
+S5   A disabled lane loses lock and locks again one  serious   A lane leaves the search set when it loses      rx_align unit bench only,
+     word later. It is then enabled without a new              lock, and a mask that enables a lane outside    not part of the project
      search and read one word stale.                           the set clears alignment.
-S6   A port accepts a transfer while its logic is    serious   None. Every flip-flop but the four              run=reset_fabric, accesses at
-     in reset. AHB transfers in the first two hclk             synchronizer flip-flops has a synchronous       the first, second and third
-     cycles after hresetn rises complete OKAY                  reset so that it can be a scan flip-flop, and   hclk edges. run=reset_core,
-     without effect, and a beat offered in the                 the raw resets may reach only the               outputs from the first edge
-     cycle in which core_rst_n asserts is taken and            synchronizers, so neither port can react
-     lost.                                                     before the first edge. The outcomes are
-                                                               specified.
-M1   Pin access to the channel-buffer cluster is     minor     The floorplan keeps a 6 um pin-access channel   run place-02, global route
-     not planned. Every macro has its signal pins              under a soft blockage west of each macro,       overflow 0
-     on its west edge in M4, under M1 to M4                    halos of 2 um elsewhere and the two columns
-     blockage.                                                 8 um apart.
-M2   The quad outline leaves no margin for scan. It  minor     The floorplan sizes the core from the areas of  run place-03, 53.4% after
-     is sized from the netlist before scan                     the scan flip-flops and one buffer per port.    placement
-     insertion, which has plain flip-flops and no
-     port buffers.
-M3   The quad's port budgets assume 60 um of wire    minor     Open. To be checked by flat timing across both  not run yet
+S6   A port accepts a transfer while its logic is    serious   None. Every flip-flop but the four              partly: run=reset_fabric,
+     in reset. AHB transfers in the first two hclk             synchronizer flip-flops has a synchronous       transfers at the first, second
+     cycles after hresetn rises complete OKAY                  reset so that it can be a scan flip-flop, and   and third hclk edges after
+     without effect, and a beat offered in the                 the raw resets may reach only the               hresetn. run=reset_core,
+     cycle in which core_rst_n asserts is taken and            synchronizers, so neither port can react        outputs at reset value from
+     lost.                                                     before the first edge. The outcomes are         the second edge after
+                                                               specified.                                      core_rst_n falls. The beat
+                                                                                                               taken at the assertion is not
+                                                                                                               checked
+M1   Pin access to the channel-buffer cluster is     minor     The floorplan keeps a 6 um pin-access channel   partly: run place-03, the
+     not planned. Every macro has its signal pins              under a soft blockage west of each macro,       floorplan check of the halos
+     on its west edge in M4, under M1 to M4                    halos of 2 um elsewhere and the two columns     and 6 um channels passes, and
+     blockage.                                                 8 um apart.                                     its global route shows no
+                                                                                                               overflow at the cluster. No
+                                                                                                               detailed route yet
+M2   The quad outline leaves no margin for scan. It  minor     The floorplan sizes the core from the areas of  run place-03, quad at 53.3%
+     is sized from the netlist before scan                     the scan flip-flops and one buffer per port.    utilization after scan swap
+     insertion, which has plain flip-flops and no                                                              and placement, global route
+     port buffers.                                                                                             overflow 0
+M3   The quad's port budgets assume 60 um of wire    minor     Open. To be checked by flat timing across both  no run yet
      from the top's registers, while quads 0 and 3             levels.
      stand 95 to 180 um from the hub.
-M4   The outcome of an MF_LEN change is              minor     The transmitter applies a new MF_LEN at the     run=registers
-     understated. The transmitter changes the                  next metaframe boundary and the receive lanes
-     metaframe in progress, the receive lanes                  at their next word 0. The window in which a
-     change at their next word 0, so the two                   write still makes them disagree is specified.
-     disagree for one metaframe at every write
-     under traffic.
-M5   A lane more than 62 words ahead keeps the       minor     Open, no status bit. Left for a later change    none
+M4   The outcome of an MF_LEN change is              minor     The transmitter applies a new MF_LEN at the     partly: run=registers, the
+     understated. The transmitter changes the                  next metaframe boundary and the receive lanes   metaframe in progress keeps
+     metaframe in progress, the receive lanes                  at their next word 0. The window in which a     its length and the next takes
+     change at their next word 0, so the two                   write still makes them disagree is specified.   the last value written. No run
+     disagree for one metaframe at every write                                                                 writes MF_LEN under traffic or
+     under traffic.                                                                                            checks the receive lanes
+M5   A lane more than 62 words ahead keeps the       minor     Open, no status bit. Left for a later change    no run yet
      search from ending, and nothing shows why the             because it is minor.
      link does not align.
 ===  ==============================================  ========  ==============================================  ===============================
 
-Findings S2 to S5 were checked only on a unit bench of rx_align, which is
-not part of the project's testbench. The testbench has no run for them yet,
-because its gearbox model of a lane that keeps slipping reports underflow.
+Finding S2 is covered by the phase_skew run. Findings S3 to S5 were
+checked only on a unit bench of rx_align, which is not part of the
+project's testbench. The testbench has no run for them yet, because its
+gearbox model of a lane that keeps slipping reports underflow.
 The registers run checks that the metaframe in progress keeps its length
 when MF_LEN is written, but no run writes MF_LEN under traffic. Findings M3
 and M5 are open, and S6 is accepted with its outcomes specified in the ilkn
@@ -226,20 +273,21 @@ They are listed in the table below.
 ===  ==============================================  ========  ==============================================  ===============================
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ===============================
-P1   Header 00 on a data word of channel 2 whose     serious   A word with header 00 or 11 is stored with bit  run=errors (header damage on
-     bits 63:62 are 11 and bits 34:32 are 5. It is             63 clear, so the deframer takes it as a CRC24   data and control words), and a
-     stored as a control word and acts as a burst              failure with no fields.                         scratch copy of the testbench
-     control word, so the rest of the packet is                                                                with this exact word
-     delivered on channel 5 and the packet on
-     channel 2 gets no end marker.
+P1   Header 00 on a data word of channel 2 whose     serious   A word with header 00 or 11 is stored with bit  partly: run=errors, header 00
+     bits 63:62 are 11 and bits 34:32 are 5. It is             63 clear, so the deframer takes it as a CRC24   on a data word of channel 4,
+     stored as a control word and acts as a burst              failure with no fields.                         which reads as an idle control
+     control word, so the rest of the packet is                                                                word. The exact word of the
+     delivered on channel 5 and the packet on                                                                  finding was tried only on a
+     channel 2 gets no end marker.                                                                             scratch copy of the testbench,
+                                                                                                               not part of the project
 P2   Lanes 0 to 10 enabled, lane 11 disabled and 80  serious   The overflow test counts enabled lanes only,    scratch copy of the testbench
-     words ahead at MFL 2048. Its write count is               and a disabled lane still full when the window  (lane 11 80 to 90 words ahead)
-     full whenever the enabled lanes report, so the            opens leaves the search set.
+     words ahead at MFL 2048. Its write count is               and a disabled lane still full when the window  only (lane 11 80 to 90 words
+     full whenever the enabled lanes report, so the            opens leaves the search set.                    ahead), not part of the project
      search never ends and the link never aligns.
 P3   Lane 11 disabled and 10 to 20 words behind the  serious   The same change: the window now opens on the    scratch copy of the testbench
-     enabled lanes. The window opened late, every              enabled lanes' counts, and the trailing         (lane 11 10 to 20 words
-     enabled count stood above the minimum, every              disabled lane leaves the set by step 4 of the   behind)
-     lane was marked ahead and lane 0 became the               search.
+     enabled lanes. The window opened late, every              enabled lanes' counts, and the trailing         only (lane 11 10 to 20 words
+     enabled count stood above the minimum, every              disabled lane leaves the set by step 4 of the   behind), not part of the
+     lane was marked ahead and lane 0 became the               search.                                         project
      reference, so words were read stale.
 ===  ==============================================  ========  ==============================================  ===============================
 
