@@ -58,9 +58,10 @@ Open, for the next work:
 - The top's global route after placement leaves 39 gcell edges short of
   tracks in the strip between the die edge and the quads (run place-03).
 - Review findings M3 (quad port budgets against real distances, to be
-  checked by flat timing) and M5 (no status bit for excessive skew). S2 to
-  S5 and P1 to P3 are fixed but shown only on benches outside the
-  project's testbench (`doc/design_review.rst`).
+  checked by flat timing) and M5 (no status bit for excessive skew). S3 to
+  S5, P2 and P3 are fixed but shown only on benches outside the project's
+  testbench, and several findings are covered only in part
+  (`doc/design_review.rst` says which).
 - Mutants that survive and why are listed in `tb/README.rst`.
 - Synthesis warns that the framer's 12-entry queue is indexed by a 4-bit
   slot (`rtl/tx_framer.sv`); the slot never passes 11 by construction, but
