@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# layout.mk : layout stages run in laypnr, from floorplan to placement
+# layout.mk : layout stages run in laypnr, from floorplan to final views
 # -----------------------------------------------------------------------------
 
 LAYOUT          ?= laypnr
@@ -11,12 +11,17 @@ PICTURE         ?= openroad
 # Stages
 # -----------------------------------------------------------------------------
 
-# $(1) level, $(2) stage, $(3) script, $(4) threads, $(5) corner of a view
+# From the clock tree on, the fast corner is loaded beside the slow one for
+# hold repair; a block view is written with its own corner alone
+ROUTE_CORNERS := slow fast
+
+# $(1) level, $(2) stage, $(3) script, $(4) threads, $(5) corner of a view,
+# $(6) corners loaded
 define run_stage
 	@mkdir -p build/$(1)/logs
 	@echo "layout: $(1) $(2)"
 	@start=$$(date +%s); \
-	LEVEL=$(1) CORNER=$(or $(5),slow) \
+	LEVEL=$(1) CORNER=$(or $(5),slow) CORNERS="$(or $(6),$(or $(5),slow))" \
 	$(LAYOUT) -threads $(4) -no_splash -exit -log build/$(1)/logs/$(2).log $(3) \
 	  > /dev/null 2>&1 || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }; \
 	echo "layout: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
@@ -36,16 +41,25 @@ build/$(1)/2_scan.odb: build/$(1)/1_floorplan.odb flow/scan.tcl
 
 build/$(1)/3_place.odb: build/$(1)/2_scan.odb flow/place.tcl
 	$$(call run_stage,$(1),3_place,flow/place.tcl,$(PLACE_THREADS))
+
+build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl
+	$$(call run_stage,$(1),4_cts,flow/cts.tcl,$(PLACE_THREADS),,$(ROUTE_CORNERS))
+
+build/$(1)/5_route.odb: build/$(1)/4_cts.odb flow/route.tcl
+	$$(call run_stage,$(1),5_route,flow/route.tcl,$(PLACE_THREADS),,$(ROUTE_CORNERS))
+
+build/$(1)/final.odb: build/$(1)/5_route.odb flow/finish.tcl
+	$$(call run_stage,$(1),6_finish,flow/finish.tcl,$(PLACE_THREADS),,$(ROUTE_CORNERS))
 endef
 
 $(eval $(call layout_level,ilkn_quad,flow/floorplan_quad.tcl))
 $(eval $(call layout_level,ilkn_top,flow/floorplan_top.tcl))
 
-# The top reads the quad as a block through views of its placed database,
+# The top reads the quad as a block through views of its routed database,
 # each corner's written in a session of its own
 QUAD_VIEWS := $(foreach corner,slow typical fast,build/ilkn_quad/ilkn_quad_$(corner).lib)
 
-build/ilkn_quad/ilkn_quad.lef $(QUAD_VIEWS) &: build/ilkn_quad/3_place.odb flow/abstract.tcl
+build/ilkn_quad/ilkn_quad.lef $(QUAD_VIEWS) &: build/ilkn_quad/final.odb flow/abstract.tcl
 	$(call run_stage,ilkn_quad,4_abstract_slow,flow/abstract.tcl,$(LAYOUT_THREADS),slow)
 	$(call run_stage,ilkn_quad,4_abstract_typical,flow/abstract.tcl,$(LAYOUT_THREADS),typical)
 	$(call run_stage,ilkn_quad,4_abstract_fast,flow/abstract.tcl,$(LAYOUT_THREADS),fast)
@@ -58,10 +72,18 @@ scan-quad: build/ilkn_quad/2_scan.odb
 place-quad: build/ilkn_quad/3_place.odb
 abstract-quad: build/ilkn_quad/ilkn_quad.lef
 
-.PHONY: floorplan-top scan-top place-top
+.PHONY: cts-quad route-quad finish-quad
+cts-quad: build/ilkn_quad/4_cts.odb
+route-quad: build/ilkn_quad/5_route.odb
+finish-quad: build/ilkn_quad/final.odb
+
+.PHONY: floorplan-top scan-top place-top cts-top route-top finish-top
 floorplan-top: build/ilkn_top/1_floorplan.odb
 scan-top: build/ilkn_top/2_scan.odb
 place-top: build/ilkn_top/3_place.odb
+cts-top: build/ilkn_top/4_cts.odb
+route-top: build/ilkn_top/5_route.odb
+finish-top: build/ilkn_top/final.odb
 
 # -----------------------------------------------------------------------------
 # Checks
