@@ -8,6 +8,8 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/layout.mk
+include tools/sim.mk
+include tools/timing.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
@@ -43,6 +45,41 @@ early-quad: build/ilkn_quad/3_place.odb
 
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ilkn_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
+
+# -----------------------------------------------------------------------------
+# GDS, streamed by KLayout with the platform's layer map
+# -----------------------------------------------------------------------------
+# The DEF's LEF paths are written relative to its folder, as the reader wants
+# them, or the GDS loses its vias with only a warning. The fake register
+# files have no layout and stay empty cells.
+
+KLAYOUT       ?= klayout
+KIT_DIR        = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS       = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS        = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS     = $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+
+# $(1) level, $(2) extra LEFs, $(3) extra GDS
+define gds_level
+build/$(1)/final.gds: build/$(1)/final.odb $(3)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_DIR)/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
+	  --lef-files $(KIT_LEFS) $(MACRO_LEFS) $(2) --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+	  -rd in_def=build/$(1)/final.def -rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" \
+	  -rd out_file=build/$(1)/final.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/7_gds.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/7_gds.log; exit 1; }
+	@! grep -n "ERROR" build/$(1)/logs/7_gds.log
+endef
+
+$(eval $(call gds_level,ilkn_quad,,))
+$(eval $(call gds_level,ilkn_top,build/ilkn_quad/ilkn_quad.lef,build/ilkn_quad/final.gds))
+
+.PHONY: gds-quad gds-top
+gds-quad: build/ilkn_quad/final.gds
+gds-top: build/ilkn_top/final.gds
 
 # -----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -22,22 +22,33 @@ set site_width 0.054
 # keep their pins on the routing tracks of the level above
 set track_grid 0.192
 
+# Macro pins are on M4, so macros of one cluster lie a whole number of M4
+# pitches apart, or the pins of all but the first fall between tracks
+set m4_pitch 0.048
+
 set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 foreach vt {R L SL} {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# Layout steps time the slow corner (SS, 0.63 V, 100 C); block views are
-# written for each corner in a session of its own
+# Placement times the slow corner (SS, 0.63 V, 100 C). From the clock tree
+# on, the fast corner (FF) is loaded beside it for hold. Block views are
+# written for each corner in a session of its own.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_code [dict get {slow SS typical TT fast FF} $corner]
-set corner_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_code}_nldm_2*.lib*]
-    lappend corner_libs [lindex [lsort $found] end]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+
+proc corner_libs {corner} {
+  global platform
+  set code [dict get {slow SS typical TT fast FF} $corner]
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+      set found [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${code}_nldm_2*.lib*]
+      lappend libs [lindex [lsort $found] end]
+    }
   }
+  return $libs
 }
 
 # Scan twins keep the drive and the threshold flavour of the plain flop
@@ -47,13 +58,25 @@ set scan_twins {
   DFFHQNx3 SDFHx3
 }
 
+# The macros have one view, read at every corner; a block's view per corner
+# stands in macro_libs under the corner's name
 proc read_kit {} {
-  global tech_lef cell_lefs corner_libs macro_lefs macro_libs
+  global tech_lef cell_lefs macro_lefs macro_libs corners
   read_lef -tech $tech_lef
   foreach lef $cell_lefs { read_lef -library $lef }
   foreach lef $macro_lefs { read_lef -library $lef }
-  foreach lib $corner_libs { read_liberty $lib }
-  foreach lib $macro_libs { read_liberty $lib }
+  if {[llength $corners] > 1} { define_corners {*}$corners }
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [concat [corner_libs $corner] [macro_libs_of $corner]] {
+      read_liberty {*}$option $lib
+    }
+  }
+}
+
+proc macro_libs_of {corner} {
+  global macro_libs
+  return [string map [list @corner@ $corner] $macro_libs]
 }
 
 proc read_list {path} {
@@ -116,13 +139,100 @@ proc load_netlist {} {
   restrict_cells
 }
 
-proc load_stage {db} {
-  global level
+# Up to placement a stage is timed in the functional mode alone. From the
+# clock tree on, the tree is built and its SDC is read as such, and scan_en
+# is left free, so that hold repair also covers the shift paths between scan
+# flops, which the functional mode never times. test_mode stays at 0: it
+# only switches the reset sources, and freed it times the reset bypass into
+# every quad at the core period, a path that no mode has.
+proc load_stage {db {timing placed}} {
+  global level results
   read_kit
   read_db $db
-  read_sdc constraints/$level.func.sdc
+  if {$timing eq "placed"} {
+    read_sdc constraints/$level.func.sdc
+  } else {
+    read_built_sdc
+  }
   set_parasitics
   restrict_cells
+}
+
+proc read_built_sdc {} {
+  global level results
+  set ::clock_tree_built 1
+  read_sdc [filtered_sdc constraints/$level.func.sdc $results/flow.sdc {set_case_analysis .*scan_en}]
+  set_propagated_clock [all_clocks]
+}
+
+# Copy of an SDC without the statements that match a pattern
+proc filtered_sdc {path copy_path pattern} {
+  set source [open $path]
+  set copy [open $copy_path w]
+  set statement ""
+  foreach line [split [read $source] "\n"] {
+    append statement $line "\n"
+    if {[string index $line end] eq "\\"} { continue }
+    if {![regexp "^\\s*$pattern" $statement]} { puts -nonewline $copy $statement }
+    set statement ""
+  }
+  close $source
+  close $copy
+  return $copy_path
+}
+
+# Slack, threshold mix and area of a stage, and its worst paths
+proc stage_report {stage} {
+  global results report_paths
+  set instances 0
+  set slvt 0
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} { continue }
+    set area [expr {$area + [master_area $master]}]
+    if {[$master getType] ne "CORE"} { continue }
+    incr instances
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  set core [[block] getCoreArea]
+  set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+
+  set report [open $results/reports/$stage.rpt w]
+  foreach line [list \
+      [format "setup_wns_ps       %8.1f" [sta::worst_slack -max]] \
+      [format "setup_tns_ps       %8.1f" [sta::total_negative_slack -max]] \
+      [format "hold_wns_ps        %8.1f" [sta::worst_slack -min]] \
+      [format "hold_tns_ps        %8.1f" [sta::total_negative_slack -min]] \
+      [format "instances          %8d"   $instances] \
+      [format "slvt_share_pct     %8.1f" [expr {100.0 * $slvt / $instances}]] \
+      [format "area_um2           %8.1f" $area] \
+      [format "core_area_um2      %8.1f" $core_area] \
+      [format "utilization_pct    %8.1f" [expr {100.0 * $area / $core_area}]]] {
+    puts $line
+    puts $report $line
+  }
+  close $report
+  report_checks -path_delay max -group_path_count $report_paths -fields {input_pin slew cap fanout} \
+    -digits 1 > $results/reports/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count $report_paths -fields {input_pin slew cap fanout} \
+    -digits 1 > $results/reports/${stage}_hold_paths.rpt
+  report_checks -path_delay max -group_path_count 3 -digits 1
+}
+
+# Slack before a stage's repair, then setup repair by sizing, buffering and
+# threshold swaps only, so the logic stays as synthesized, then hold repair
+# at every corner loaded
+proc repair_stage {stage} {
+  global results setup_margin hold_margin
+  set report [open $results/reports/${stage}_before_repair.rpt w]
+  puts $report [format "setup_wns_ps       %8.1f" [sta::worst_slack -max]]
+  puts $report [format "setup_tns_ps       %8.1f" [sta::total_negative_slack -max]]
+  puts $report [format "hold_wns_ps        %8.1f" [sta::worst_slack -min]]
+  puts $report [format "hold_tns_ps        %8.1f" [sta::total_negative_slack -min]]
+  close $report
+  repair_timing -setup -sequence {size buffer unbuffer vt_swap} -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 proc save_stage {name} {
@@ -191,6 +301,27 @@ proc netlist_areas {} {
   return $areas
 }
 
+# Nets that join a port straight to a block pin across the die margin, kept
+# as they are by every repair
+proc keep_block_nets {} {
+  global facing_distance
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { continue }
+    set port [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} { continue }
+      set pin [$iterm getBBox]
+      set gap [expr {abs([$pin xCenter] - [$port xCenter]) + abs([$pin yCenter] - [$port yCenter])}]
+      if {[to_um $gap] < $facing_distance} { lappend names [$net getName] }
+    }
+  }
+  set names [lsort -unique $names]
+  if {[llength $names]} { set_dont_touch [get_nets $names] }
+  return $names
+}
+
 # -----------------------------------------------------------------------------
 # Floorplan helpers
 # -----------------------------------------------------------------------------
@@ -216,13 +347,13 @@ proc make_kit_tracks {} {
 # and a halo elsewhere, and the channel is covered by a soft blockage so that
 # only buffers are placed in it.
 proc place_macro_cluster {names columns east_x center_y} {
-  global macro_halo macro_channel track_grid
+  global macro_halo macro_channel track_grid m4_pitch
   set master [[[block] findInst [lindex $names 0]] getMaster]
   set width [to_um [$master getWidth]]
   set height [to_um [$master getHeight]]
   set rows [expr {([llength $names] + $columns - 1) / $columns}]
-  set column_pitch [expr {$width + $macro_channel + $macro_halo}]
-  set row_pitch [expr {$height + $macro_halo}]
+  set column_pitch [snap [expr {$width + $macro_channel + $macro_halo}] $m4_pitch]
+  set row_pitch [snap [expr {$height + $macro_halo}] $m4_pitch]
   set x0 [expr {$east_x - $columns * $column_pitch + $macro_channel}]
   set y0 [expr {$center_y - ($rows * $row_pitch - $macro_halo) / 2.0}]
   set x0 [expr {floor($x0 / $track_grid) * $track_grid}]

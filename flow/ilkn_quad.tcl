@@ -44,9 +44,13 @@ set lane_ports_east   {tq_tx_word tq_tx_ctrl tq_tx_load tq_rx_rd_en tq_rx_word
 
 set rail_width        0.018
 set rail_pitch        0.54
+# The quad's share of the drop is 1%. Straps of 0.288 um on M6 and 0.120 um
+# on M5 at 10.8 um dropped 1.27% at the deskew macro of lane 2 (run
+# signoff-01), so the M6 straps are nearly twice as wide and twice as many,
+# and the macros' own M5 straps are widened to 0.216 um.
 set m5_strap          {-width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.700}
-set m6_strap          {-width 0.288 -spacing 0.096 -pitch 10.80 -offset 2.700}
-set macro_m5_strap    {-width 0.120 -spacing 0.072 -pitch  2.16 -offset 1.080}
+set m6_strap          {-width 0.544 -spacing 0.096 -pitch  5.40 -offset 2.700}
+set macro_m5_strap    {-width 0.216 -spacing 0.096 -pitch  2.16 -offset 1.080}
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -73,6 +77,25 @@ set scan_row_height   1.08
 # -----------------------------------------------------------------------------
 
 set place_density     0.60
+set place_options     {}
 set port_buffer       BUFx2_ASAP7_75t_R
 set facing_distance   5.0
 set report_paths      10
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew    30
+set setup_margin      10
+set hold_margin       10
+set route_adjustment  0.25
+set route_iterations  64
+set pin_via_keepout_macros {}
+set pin_via_keepout   0.060
+# Each threshold flavour has its own implant, so each needs its own fillers
+set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                       FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

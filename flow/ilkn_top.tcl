@@ -10,7 +10,7 @@
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
                      build/ilkn_quad/ilkn_quad.lef]
 set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
-                     build/ilkn_quad/ilkn_quad_slow.lib]
+                     build/ilkn_quad/ilkn_quad_@corner@.lib]
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -78,10 +78,32 @@ set scan_row_height   1.08
 # -----------------------------------------------------------------------------
 
 # The top's own cells fill only about 40% of the strip beside the quads. At a
-# target density of 0.60 the placer spreads them over the full height of the
-# stack, and the scheduler lands 100 um from the channel-buffer macros whose
-# read address it drives, so the strip is packed to 0.80 instead.
-set place_density     0.80
+# target density of 0.60 the placer spread them over the full height of the
+# stack and the scheduler landed 100 um from the channel-buffer macros whose
+# read address it drives. At 0.80 the hub beside the macros was packed so
+# tight that 1,825 shorts and spacing faults stayed on M4 at their pins after
+# detailed routing (run route-01), so the hub is placed at 0.72 and cells in
+# crowded routes are swelled.
+set place_density     0.72
+set place_options     {-routability_driven}
 set port_buffer       BUFx2_ASAP7_75t_R
 set facing_distance   5.0
 set report_paths      10
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew    30
+set setup_margin      10
+set hold_margin       10
+set route_adjustment  0.25
+set route_iterations  64
+set pin_via_keepout_macros {fakeregfile_128x64}
+set pin_via_keepout   0.060
+# Each threshold flavour has its own implant, so each needs its own fillers
+set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                       FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -10,7 +10,13 @@ file mkdir $results/reports
 # Global placement
 # -----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# A port that faces a block pin across the die margin (the top's lane ports)
+# gets no buffer, because the block buffers its own pin and no row lies
+# between them: a buffer would be placed far off and the wire run back. The
+# nets are kept before placement, whose timing-driven passes buffer too.
+keep_block_nets
+
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -149,24 +155,6 @@ dict for {clock flops} $flops_by_clock {
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
-# A port that faces a block pin across the die margin (the top's lane ports)
-# gets no buffer, because the block buffers its own pin and no row lies
-# between them: a buffer would be placed far off and the wire run back.
-set block_nets {}
-foreach bterm [[block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} { continue }
-  set port [$bterm getBBox]
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} { continue }
-    set pin [$iterm getBBox]
-    set gap [expr {abs([$pin xCenter] - [$port xCenter]) + abs([$pin yCenter] - [$port yCenter])}]
-    if {[to_um $gap] < $facing_distance} { lappend block_nets [$net getName] }
-  }
-}
-set block_nets [lsort -unique $block_nets]
-if {[llength $block_nets]} { set_dont_touch [get_nets $block_nets] }
-
 require_approved $port_buffer
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
@@ -183,7 +171,6 @@ close $repair_report
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $results/reports/3_place_before_repair.rpt
 repair_timing -setup -sequence {size buffer unbuffer vt_swap}
 
-if {[llength $block_nets]} { unset_dont_touch [get_nets $block_nets] }
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -195,36 +182,7 @@ write_verilog $results/3_place.v
 # Reports
 # -----------------------------------------------------------------------------
 
-set instances 0
-set slvt 0
-set area 0.0
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {$area + [master_area $master]}]
-  if {[$master getType] ne "CORE"} { continue }
-  incr instances
-  if {[string match *_SL [$master getName]]} { incr slvt }
-}
-set core [[block] getCoreArea]
-set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
-
-set report [open $results/reports/3_place.rpt w]
-foreach line [list \
-    [format "setup_wns_ps       %8.1f" [sta::worst_slack -max]] \
-    [format "setup_tns_ps       %8.1f" [sta::total_negative_slack -max]] \
-    [format "hold_wns_ps        %8.1f" [sta::worst_slack -min]] \
-    [format "instances          %8d"   $instances] \
-    [format "slvt_share_pct     %8.1f" [expr {100.0 * $slvt / $instances}]] \
-    [format "area_um2           %8.1f" $area] \
-    [format "core_area_um2      %8.1f" $core_area] \
-    [format "utilization_pct    %8.1f" [expr {100.0 * $area / $core_area}]]] {
-  puts $line
-  puts $report $line
-}
-close $report
-report_checks -path_delay max -group_path_count $report_paths -fields {input_pin slew cap fanout} \
-  -digits 1 > $results/reports/3_place_paths.rpt
-report_checks -path_delay max -group_path_count 3 -digits 1
+stage_report 3_place
 
 # -----------------------------------------------------------------------------
 # Routability estimate

@@ -63,6 +63,15 @@ name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["tq_cfg_mfl[13]"]
+reason = "MFL is at most 8192, so the last framing position, MFL - 1, fits in 13 bits and never depends on bit 13; the port keeps the register's width"
+
+# -----------------------------------------------------------------------------
 # Scan, added by the layout
 # -----------------------------------------------------------------------------
 
