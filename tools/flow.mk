@@ -22,8 +22,9 @@ QUAD_NETLIST  := $(QUAD_SYNTH)/ilkn_quad.v
 TOP_NETLIST   := $(TOP_SYNTH)/ilkn_top.v
 
 QUAD_MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_64x64.lib
-# The quad's timing view is used once its layout has written it
-QUAD_VIEW       ?= $(wildcard $(BUILD_DIR)/ilkn_quad/ilkn_quad_slow.lib)
+# The top is synthesized against the timing view of the routed quad, so the
+# quad is laid out first
+QUAD_VIEW       := $(BUILD_DIR)/ilkn_quad/ilkn_quad_slow.lib
 TOP_MACRO_LIBS  := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(QUAD_VIEW)
 
 PHYSICAL      := $(CELLS_DIR)/physical.txt
@@ -79,6 +80,16 @@ check-cells-top: $(TOP_NETLIST) $(APPROVED)
 # The placed quad holds the scan flops, port buffers and repair cells too
 check-cells-placed-quad: $(BUILD_DIR)/ilkn_quad/3_place.odb $(APPROVED)
 	$(CHECK_CELLS) $(BUILD_DIR)/ilkn_quad/3_place.v
+
+# The routed netlists hold every clock, hold and repair cell and the fillers
+.PHONY: check-cells-final check-cells-final-quad check-cells-final-top
+check-cells-final: check-cells-final-quad check-cells-final-top
+
+check-cells-final-quad: $(BUILD_DIR)/ilkn_quad/final.odb $(APPROVED)
+	$(CHECK_CELLS) $(BUILD_DIR)/ilkn_quad/final.v
+
+check-cells-final-top: $(BUILD_DIR)/ilkn_top/final.odb $(APPROVED)
+	$(CHECK_CELLS) $(BUILD_DIR)/ilkn_top/final.v
 
 # Passes only when the check refuses the bad netlist for both of its faults
 check-cells-bad: $(APPROVED)

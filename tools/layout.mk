@@ -55,22 +55,30 @@ endef
 $(eval $(call layout_level,ilkn_quad,flow/floorplan_quad.tcl))
 $(eval $(call layout_level,ilkn_top,flow/floorplan_top.tcl))
 
-# The top reads the quad as a block through views of its routed database,
-# each corner's written in a session of its own
-QUAD_VIEWS := $(foreach corner,slow typical fast,build/ilkn_quad/ilkn_quad_$(corner).lib)
+# Each level's LEF abstract and timing views come from its routed database,
+# each corner's view written in a session of its own. The top reads the
+# quad's as a block; the top's own are hand-off views.
+views_of = build/$(1)/$(1).lef $(foreach corner,slow typical fast,build/$(1)/$(1)_$(corner).lib)
 
-build/ilkn_quad/ilkn_quad.lef $(QUAD_VIEWS) &: build/ilkn_quad/final.odb flow/abstract.tcl
-	$(call run_stage,ilkn_quad,4_abstract_slow,flow/abstract.tcl,$(LAYOUT_THREADS),slow)
-	$(call run_stage,ilkn_quad,4_abstract_typical,flow/abstract.tcl,$(LAYOUT_THREADS),typical)
-	$(call run_stage,ilkn_quad,4_abstract_fast,flow/abstract.tcl,$(LAYOUT_THREADS),fast)
+define views_level
+$$(call views_of,$(1)) &: build/$(1)/final.odb flow/abstract.tcl
+	$$(call run_stage,$(1),7_abstract_slow,flow/abstract.tcl,$(LAYOUT_THREADS),slow)
+	$$(call run_stage,$(1),7_abstract_typical,flow/abstract.tcl,$(LAYOUT_THREADS),typical)
+	$$(call run_stage,$(1),7_abstract_fast,flow/abstract.tcl,$(LAYOUT_THREADS),fast)
+endef
 
-build/ilkn_top/1_floorplan.odb: build/ilkn_quad/ilkn_quad.lef $(QUAD_VIEWS)
+$(eval $(call views_level,ilkn_quad))
+$(eval $(call views_level,ilkn_top))
+QUAD_VIEWS := $(call views_of,ilkn_quad)
 
-.PHONY: floorplan-quad scan-quad place-quad abstract-quad
+build/ilkn_top/1_floorplan.odb: $(QUAD_VIEWS)
+
+.PHONY: floorplan-quad scan-quad place-quad abstract-quad abstract-top
 floorplan-quad: build/ilkn_quad/1_floorplan.odb
 scan-quad: build/ilkn_quad/2_scan.odb
 place-quad: build/ilkn_quad/3_place.odb
 abstract-quad: build/ilkn_quad/ilkn_quad.lef
+abstract-top: build/ilkn_top/ilkn_top.lef
 
 .PHONY: cts-quad route-quad finish-quad
 cts-quad: build/ilkn_quad/4_cts.odb
