@@ -21,10 +21,10 @@ SIGNOFF_OUT := build/signoff
 .PHONY: bench-quad bench-top mutants-quad mutants-top
 
 bench-quad:
-	$(SIGNOFF) run signoff/ilkn_quad.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_quad
+	$(SIGNOFF) run signoff/ilkn_quad.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_quad
 
 bench-top:
-	$(SIGNOFF) run signoff/ilkn_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
+	$(SIGNOFF) run signoff/ilkn_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top
 
 MUTANT_CORES ?= 8
 
@@ -82,6 +82,66 @@ gds-quad: build/ilkn_quad/final.gds
 gds-top: build/ilkn_top/final.gds
 
 # -----------------------------------------------------------------------------
+# Hand-off views of each level
+# -----------------------------------------------------------------------------
+# GDS, LEF abstract, Liberty at SS, TT and FF, routed netlist, extracted
+# parasitics, the constraints of both modes and the cell-list script, each
+# level in build/handoff/LEVEL
+
+HANDOFF := build/handoff
+
+# $(1) level
+define handoff_level
+.PHONY: handoff-$(1)
+handoff-$(1): build/$(1)/final.gds $(call views_of,$(1))
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)
+	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp build/$(1)/$(1).lef $(foreach corner,slow typical fast,build/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cp scripts/cell_list.tcl build/cells/approved.txt $(HANDOFF)/$(1)/
+	@ls $(HANDOFF)/$(1)
+endef
+
+$(eval $(call handoff_level,ilkn_quad))
+$(eval $(call handoff_level,ilkn_top))
+
+.PHONY: handoff
+handoff: handoff-ilkn_quad handoff-ilkn_top
+
+# -----------------------------------------------------------------------------
+# Sign-off of both levels (outside CI)
+# -----------------------------------------------------------------------------
+# Every level is rebuilt to GDS, the quad is signed off whole before the top,
+# whose check of levels reads the quad's run, and the project's own checks
+# run on the routed netlists. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 6
+FINAL_NETLISTS := QUAD_SIM_NETLIST=build/ilkn_quad/final.v TOP_SIM_NETLIST=build/ilkn_top/final.v
+
+.PHONY: signoff signoff-quad signoff-top signoff-scripts scan-shift-final xcheck-final
+signoff: signoff-quad signoff-top signoff-scripts handoff
+
+signoff-quad: build/ilkn_quad/final.gds
+	$(SIGNOFF) run signoff/ilkn_quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ilkn_quad
+
+signoff-top: build/ilkn_top/final.gds signoff-quad
+	$(SIGNOFF) run signoff/ilkn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ilkn_top
+
+signoff-scripts: build/ilkn_quad/final.gds build/ilkn_top/final.gds
+	bash scripts/run_checks.sh check-cells-final check-scan-bad scan-shift-final xcheck-final \
+	  flat-timing clock-report
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift $(FINAL_NETLISTS)
+
+xcheck-final:
+	$(MAKE) --no-print-directory xcheck $(FINAL_NETLISTS)
+
+# -----------------------------------------------------------------------------
 # Protocol models (outside CI)
 # -----------------------------------------------------------------------------
 
@@ -97,6 +157,7 @@ CI_CHECKS := bench-quad bench-top \
              cells check-cells-bad synth-quad synth-top check-cells \
              place-quad check-cells-placed-quad check-place-quad check-place-bad \
              check-floorplan-quad check-floorplan-bad equiv-placed-quad \
+             scan-shift-quad check-scan-bad xcheck-quad \
              early-quad early-top mutants-quad mutants-top
 
 .PHONY: ci
