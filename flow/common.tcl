@@ -301,27 +301,6 @@ proc netlist_areas {} {
   return $areas
 }
 
-# Nets that join a port straight to a block pin across the die margin, kept
-# as they are by every repair
-proc keep_block_nets {} {
-  global facing_distance
-  set names {}
-  foreach bterm [[block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} { continue }
-    set port [$bterm getBBox]
-    foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} { continue }
-      set pin [$iterm getBBox]
-      set gap [expr {abs([$pin xCenter] - [$port xCenter]) + abs([$pin yCenter] - [$port yCenter])}]
-      if {[to_um $gap] < $facing_distance} { lappend names [$net getName] }
-    }
-  }
-  set names [lsort -unique $names]
-  if {[llength $names]} { set_dont_touch [get_nets $names] }
-  return $names
-}
-
 # -----------------------------------------------------------------------------
 # Floorplan helpers
 # -----------------------------------------------------------------------------

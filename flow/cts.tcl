@@ -4,7 +4,6 @@
 
 source flow/common.tcl
 load_stage $results/3_place.odb
-keep_block_nets
 file mkdir $results/reports
 
 # The kit's estimate for clock wires is 51 ohm/um, nearly three times the

@@ -23,13 +23,15 @@ set quad_height [to_um [$quad_lib getHeight]]
 set macro_lib [[ord::get_db] findMaster $chan_buf_macro]
 set macro_width [to_um [$macro_lib getWidth]]
 
-set quad_x [snap $core_margin $track_grid]
-set quad_ys [list [snap $core_margin $track_grid]]
+# A band of rows west of the quads holds the buffers of the top's lane ports
+set quad_x [snap [expr {$core_margin + $lane_buffer_band}] $track_grid]
+set quad_y [snap $core_margin $track_grid]
+set quad_ys [list $quad_y]
 foreach quad [lrange $quads 1 end] {
   lappend quad_ys [snap [expr {[lindex $quad_ys end] + $quad_height + $quad_channel}] $track_grid]
 }
 set stack_top [expr {[lindex $quad_ys end] + $quad_height}]
-set core_height [snap [expr {$stack_top + $quad_x - 2 * $core_margin}] $row_height]
+set core_height [snap [expr {$stack_top + $quad_y - 2 * $core_margin}] $row_height]
 
 set areas [netlist_areas]
 set own_area [expr {[dict get $areas cells] + [dict get $areas $chan_buf_macro]}]
@@ -56,6 +58,15 @@ make_kit_tracks
 foreach quad $quads y $quad_ys {
   place_macro -macro_name $quad -location [list $quad_x $y] -orientation R0 -exact
 }
+
+# The band west of the quads and the channels between them take buffers
+# only. Left open, they drew hub registers 60 um west into the channel
+# between quads 1 and 2, and the global route overflowed there.
+set quad_east [expr {$quad_x + $quad_width}]
+create_blockage -soft -region [list $core_margin $core_margin $quad_x [expr {$die_height - $core_margin}]]
+foreach y [lrange $quad_ys 1 end] {
+  create_blockage -soft -region [list $core_margin [expr {$y - $quad_channel}] $quad_east $y]
+}
 place_macro_cluster $chan_buf $chan_buf_columns [expr {$die_width - $core_margin}] [expr {$die_height / 2.0}]
 
 # -----------------------------------------------------------------------------
@@ -69,7 +80,7 @@ insert_taps
 # -----------------------------------------------------------------------------
 
 # Each lane pin faces the quad pin that it connects to, so the wire runs
-# straight across the 1 um margin
+# straight through its port buffer in the band of rows
 set unmatched {}
 foreach port [all_port_names] {
   if {![string match ln_* $port]} { continue }
@@ -92,7 +103,7 @@ if {[llength $unmatched]} {
 place_pin -pin_name $clock_port -layer $pin_layer_hor \
   -location [list $die_width [expr {$die_height / 2.0}]] -force_to_die_boundary
 
-set strip_x [expr {$quad_x + $quad_width}]
+set strip_x $quad_east
 foreach {patterns region} [list \
     $user_ports  right:[expr {$die_height / 3.0}]-[expr {2.0 * $die_height / 3.0}] \
     $north_ports top:$strip_x-[expr {$die_width - 1.0}] \
@@ -134,7 +145,7 @@ add_pdn_connect -grid quads -layers {M6 M9} -cut_pitch $upper_cut_pitch
 
 # Channel-buffer macros: M5 straps on their M4 bars, up to M8
 define_pdn_grid -name chan_buf -macro -cells $chan_buf_macro -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_stripe -grid chan_buf -layer M5 {*}$macro_m5_strap
 add_pdn_connect -grid chan_buf -layers {M4 M5}
 add_pdn_connect -grid chan_buf -layers {M5 M8} -cut_pitch $upper_cut_pitch

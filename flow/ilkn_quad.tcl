@@ -79,7 +79,6 @@ set scan_row_height   1.08
 set place_density     0.60
 set place_options     {}
 set port_buffer       BUFx2_ASAP7_75t_R
-set facing_distance   5.0
 set report_paths      10
 
 # -----------------------------------------------------------------------------

@@ -20,6 +20,10 @@ set core_utilization  0.52
 set core_margin       1.080
 set quad_master       ilkn_quad
 set quad_channel      8.0
+# Every port of the block is buffered, the lane ports too, so their 1,644
+# buffers get a band of rows between the die's west edge and the quads. The
+# band is cut back by the quads' 2 um halo, and a 4 um band left no row.
+set lane_buffer_band  6.0
 set chan_buf_macro    fakeregfile_128x64
 set chan_buf_columns  2
 set macro_halo        2.0
@@ -46,10 +50,17 @@ set user_ports        {us_*}
 
 set rail_width        0.018
 set rail_pitch        0.54
+# The top's share of the drop is 2%. The first grid dropped 2.07% on VDD in
+# the rows just above the channel-buffer cluster, whose rails met no M5 strap
+# because the macros' grid cut the core's straps 2 um around them, and 2.38%
+# on VSS at a channel-buffer macro (run signoff-02). The macros' grid now
+# cuts them 0.5 um around, their own straps are 0.216 um wide, and M8 and
+# M9, which carry no signals, are twice as dense.
 set m5_strap          {-width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.700}
-set m8_strap          {-width 1.600 -spacing 1.000 -pitch 21.60 -offset 5.400}
-set m9_strap          {-width 1.600 -spacing 1.000 -pitch 21.60 -offset 5.400}
-set macro_m5_strap    {-width 0.120 -spacing 0.072 -pitch  2.16 -offset 1.080}
+set m8_strap          {-width 1.600 -spacing 1.000 -pitch 10.80 -offset 5.400}
+set m9_strap          {-width 1.600 -spacing 1.000 -pitch 10.80 -offset 5.400}
+set macro_grid_halo   0.5
+set macro_m5_strap    {-width 0.216 -spacing 0.096 -pitch  2.16 -offset 1.080}
 set upper_cut_pitch   0.114
 
 # -----------------------------------------------------------------------------
@@ -87,7 +98,6 @@ set scan_row_height   1.08
 set place_density     0.72
 set place_options     {-routability_driven}
 set port_buffer       BUFx2_ASAP7_75t_R
-set facing_distance   5.0
 set report_paths      10
 
 # -----------------------------------------------------------------------------

@@ -10,12 +10,6 @@ file mkdir $results/reports
 # Global placement
 # -----------------------------------------------------------------------------
 
-# A port that faces a block pin across the die margin (the top's lane ports)
-# gets no buffer, because the block buffers its own pin and no row lies
-# between them: a buffer would be placed far off and the wire run back. The
-# nets are kept before placement, whose timing-driven passes buffer too.
-keep_block_nets
-
 global_placement -timing_driven -density $place_density {*}$place_options
 
 # -----------------------------------------------------------------------------

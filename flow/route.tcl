@@ -4,7 +4,6 @@
 
 source flow/common.tcl
 load_stage $results/4_cts.odb built
-keep_block_nets
 set_wire_rc -clock -layer M5
 
 # -----------------------------------------------------------------------------

@@ -200,7 +200,9 @@ if {$level eq "ilkn_top"} {
   set previous ""
   foreach inst $stack {
     set box [$inst getBBox]
-    check [expr {[um [expr {[$box xMin] - [$die xMin]}]] <= 2.0}] "[$inst getName] within 2 um of the west die edge"
+    set west [um [expr {[$box xMin] - [$die xMin]}]]
+    check [expr {$west <= $core_margin + $lane_buffer_band + 0.2}] \
+      [format "[$inst getName] %.2f um from the west die edge, behind the lane buffer band" $west]
     check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] in R0"
     if {$previous ne ""} {
       set channel [um [expr {[$box yMin] - [$previous yMax]}]]
