@@ -27,7 +27,8 @@ is asserted. The output takes it at the first edge of its clock after the
 reset asserts, because the reset synchronizer asserts at once and the
 registers clear at that edge. It keeps that value while its logic is held in
 reset after the reset port rises: for two more edges in the top logic and
-the AHB slave, and for three in the quads.
+the AHB slave, and for three in the quads. ahb_hreadyout is the exception
+given in section 2.5.
 
 2 ilkn_top Ports
 ================
@@ -44,7 +45,8 @@ core_clk       in   1      1.0 GHz in func, 200 MHz in shift
 hclk           in   1      250 MHz in func, 200 MHz in shift, asynchronous to
                            core_clk
 core_rst_n     in   1      core reset, active low, asserted asynchronously
-hresetn        in   1      AHB reset, active low, asserted asynchronously
+hresetn        in   1      AHB reset, active low, asserted asynchronously,
+                           released synchronously to hclk
 scan_en        in   1      scan shift enable, also the clock gates' test enable
 test_mode      in   1      1 in shift mode: resets follow their ports directly
 scan_in        in   17     chain inputs (quad q on bits 3q+2 to 3q, top core
@@ -160,7 +162,10 @@ Port          Dir  Width  Reset   Function
 ============  ===  =====  ======  ========================================================
 us_rx_valid   out  4      0       segment s holds a data word
 us_rx_data    out  256    0       four 64-bit segments, segment 0 in bits 63:0
-us_rx_chan    out  12     0       channel of segment s in bits 3s+2 to 3s
+us_rx_chan    out  12     0       channel of segment s in bits 3s+2 to 3s: the
+                                  data word's channel, or at a burst control
+                                  word marker the channel of the burst that
+                                  follows
 us_rx_sop     out  4      0       segment s is a start marker
 us_rx_eop     out  4      0       segment s is an end marker
 us_rx_bytes   out  12     0       valid bytes of the packet's last word, bits 3s+2 to
@@ -177,6 +182,11 @@ alignment and the words dropped when alignment is lost are specified in the
 ilkn Specification, section 4.5. Every us_rx output is 0 from the third
 core_clk edge after the link loses alignment until the stream is taken up
 again.
+
+An end marker ends the packet of the last data word shown before it, and
+its us_rx_bytes and us_rx_err belong to that packet. For example, after a
+data word of channel 2, a segment with us_rx_eop 1, us_rx_sop 1 and
+us_rx_chan 5 ends the packet of channel 2 and starts one on channel 5.
 
 2.5 AHB-Lite Slave
 ------------------
@@ -202,11 +212,17 @@ ahb_hrdata      out  32     0       read data, valid with ahb_hreadyout high
 A transfer starts at an hclk edge with ahb_hsel, ahb_hready and ahb_htrans
 NONSEQ or SEQ. It takes wait states while the access crosses into the core
 and back (section 4.3), and completes within 10 hclk cycles of its address
-phase. The first access after hresetn may wait for an access dropped by the
-reset and completes within 20 hclk cycles of its address phase (section 5).
-IDLE and BUSY transfers complete with zero wait states and OKAY. The ERROR
-response takes two cycles: ahb_hresp high with ahb_hreadyout low, then both
-high.
+phase. IDLE and BUSY transfers complete with zero wait states and OKAY. The
+ERROR response takes two cycles: ahb_hresp high with ahb_hreadyout low, then
+both high.
+
+ahb_hreadyout is high while hresetn is low, and a master must keep
+ahb_htrans IDLE then. A transfer whose address phase is sampled at the first
+or second hclk edge after hresetn rises, while the reset synchronizer still
+holds the slave, is taken: ahb_hreadyout is low from the next edge, and the
+access is performed once the slave leaves reset. This transfer, and the
+first one after an access interrupted by hresetn, completes within 20 hclk
+cycles of its address phase (section 5).
 
 3 ilkn_quad Ports
 =================
@@ -346,6 +362,8 @@ Address                    Name            Access  Reset           Fields
 0x024                      CRC24_ERRORS    RO      0               stream control words that failed CRC24,
                                                                    saturating
 0x028                      COUNTER_CLEAR   WO      none            any word write clears every counter, reads 0
+0x02C                      ALIGN_SET       RO      0               [N-1:0] lanes of the alignment search set, 0
+                                                                   while STATUS bit 0 is 0
 0x100 + 0x20 l + 4 k       LANE_COUNTER    RO      0               counter k of lane l, saturating (k 0 to 4, 5 to
                                                                    7 read 0)
 =========================  ==============  ======  ==============  ==================================================
@@ -369,6 +387,12 @@ when a confirmed mask is loaded (ilkn Specification, section 4.3). STATUS
 bit 0 is high while the receiver is aligned. FAR_XON follows the ilkn
 Specification, section 5.8.
 
+ALIGN_SET bit l is high while the link is aligned and lane l took part in
+the search of that alignment, still holds metaframe lock and writes each row
+no later than the reference lane (ilkn Specification, section 4.3). A mask
+switch that enables a lane whose bit is low ends the alignment at the first
+payload row of the new mask, and the search starts again.
+
 An ignored MF_LEN write leaves the register unchanged, sets no status bit
 and completes OKAY. A new length applies as given in the ilkn
 Specification, section 5.3.
@@ -384,14 +408,17 @@ section 4.5). A counter stops at 0xFFFFFFFF.
 ---------------------
 
 The crossing uses a level request and acknowledge. The AHB side takes the
-address at the address phase and the write data in the data phase. It then
-raises the request, once the acknowledge of the previous access is seen low,
-and the request passes sync_2ff into core_clk. The core performs the access
-in six core_clk cycles. A write takes effect at one core_clk edge, and a
-read samples the register at one core_clk edge. The core then raises the
+address at the address phase and the write data at the first edge of the
+data phase. It raises the request one edge later, once the request and the
+acknowledge of the previous access are both seen low, and the request passes
+sync_2ff into core_clk. The core performs the access in six core_clk
+cycles. A write takes effect at one core_clk edge, and a read samples the
+register at one core_clk edge. The core then raises the
 acknowledge, which passes sync_2ff back. The AHB side lowers the request and
 ends the transfer with ahb_hreadyout, and the core lowers the acknowledge
-when it sees the request low. Only one access is in flight at a time.
+when it sees the request low. Only one access is in flight at a time. The
+request is cleared by the acknowledge or by the core reset, never by
+hresetn.
 
 5 Concurrent Requests
 =====================
@@ -438,16 +465,18 @@ AHB access in the first cycle after    Completes with ERROR: the hclk side sees 
 core reset                             at least one hclk edge late. An address phase sampled later than
                                        2 core_clk edges plus 3 hclk edges after core_rst_n rises completes
                                        normally.
-Access in flight when hresetn asserts  The core performs the access and the result is dropped. The bus is
-                                       in reset and no ERROR is given.
-AHB transfer in the two hclk cycles    The slave is still held by its reset synchronizer. A transfer whose
-after hresetn rises                    address phase is sampled at the first or second hclk edge after
-                                       hresetn rises completes OKAY with no wait state and has no effect: a
-                                       write is not performed and a read returns 0.
-First access after hresetn             The first access that is performed is one whose address phase is
-                                       sampled at the third hclk edge after hresetn rises or later. It
-                                       completes OKAY with correct data, and it may wait for a dropped access
-                                       to finish, within 20 hclk cycles of its address phase.
+Access in flight when hresetn asserts  An access whose request was raised before hresetn asserts is
+                                       performed once and its result is dropped. An access whose request was
+                                       not yet raised is not performed. The bus is in reset and no ERROR is
+                                       given.
+hresetn asserted at the edge that      The order is free: the access is performed once or not at all, with
+raises the request                     the address and data of the transfer in either case.
+AHB transfer in the two hclk cycles    The slave is still held by its reset synchronizer but takes the
+after hresetn rises                    transfer. ahb_hreadyout is low from the edge after the address phase,
+                                       and the access is performed once the slave leaves reset. It completes
+                                       OKAY with correct data, or ERROR during a core reset.
+First access after hresetn             It may wait for an access interrupted by the reset to finish in the
+                                       core, and completes within 20 hclk cycles of its address phase.
 COUNTER_CLEAR while a counter          The clear wins. An event in the same core_clk cycle as the clear is
 increments                             not counted, and later events are.
 Counter read while it increments       The read returns the value before or after the increment (order free).
@@ -466,8 +495,13 @@ CAL_LEN written under traffic          Applies from the next control word that t
 us_fc_xoff change while a control      A control word carries the value sampled at framer stage A, one edge
 word is formed                         before stage B forms it (edge 1 for the burst control word of a
                                        bypassing beat). The order against the change is free.
-Far end turns a channel off during     The burst continues to its end (EOP or 8 beats), from chan_buf or
-its burst                              through the bypass. FAR_XON is checked only when a burst starts.
+Far end turns a channel off during     The burst continues to EOP, to 8 beats, or until its channel has
+its burst                              nothing left to send (ilkn Specification, section 3.2). FAR_XON is
+                                       checked only when the scheduler starts a burst, so the rest of the
+                                       packet then waits for the channel to be turned on again.
+Packet stalled on the user bus while   The stalled packet's burst ends once its channel has nothing left to
+another channel has beats              send, and the scheduler serves the other channel. The stalled packet
+                                       resumes with a burst control word without SOP.
 FAR_XON change and a burst start in    The scheduler sees FAR_XON one cycle late. A burst decided in the first
 the same cycle                         cycle after a change of FAR_XON follows the old value.
 =====================================  ========================================================================

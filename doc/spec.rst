@@ -103,7 +103,9 @@ buffer sideband and the configuration registers.
 ----------
 
 core_rst_n and hresetn are active low. Each is asserted asynchronously and
-released through reset_sync (two flip-flops) in its own domain. Every other
+released through reset_sync (two flip-flops) in its own domain. hresetn must
+be released synchronously to hclk, as AHB-Lite requires, because a master may
+start a transfer at the first hclk edge after the release. Every other
 flip-flop has a synchronous reset or none, so that it can be a scan
 flip-flop. The four reset synchronizer flip-flops are the only flip-flops
 outside the scan chains. In test_mode the synchronized resets follow their
@@ -142,9 +144,8 @@ straight from a flip-flop, so a beat offered in the cycle in which
 core_rst_n asserts is accepted at the next edge and then lost, because the
 tx_ingress register is cleared at the same edge. The requirements ask that no
 port accept a transfer while its logic is in reset. This cannot be met in
-that cycle, nor in the two hclk cycles after hresetn rises (below), because
-only the reset synchronizers see the raw resets (the design review's
-finding S6).
+that one cycle, because only the reset synchronizers see the raw resets (the
+design review's finding S6).
 
 After core_rst_n is released the transmitter starts a new metaframe on all
 lanes with the reset seeds, and the receiver searches for word lock, then
@@ -157,13 +158,32 @@ While hresetn is asserted:
 * the core keeps running on its last configuration, traffic continues and
   no counter or status bit changes;
 * ahb_hreadyout is high and ahb_hresp is OKAY, and no transfer is taken;
-* an access that was in flight when hresetn asserted completes on the core
-  side (a write is performed) and its result is dropped.
+* an access whose crossing request was raised before hresetn asserted is
+  performed by the core exactly once (a write takes effect) and its result
+  is dropped. An access whose request was not yet raised is not performed.
+
+An asynchronous assertion reaches the synchronously reset flip-flops at any
+point of the cycle, so at the first edge some of them may take their reset
+value and others their next value. In the core domain this is harmless,
+because core_rst_n clears every core register at the next edge anyway. On the
+hclk side the only state that outlives the reset is what the core does with
+a crossing request, which is handled as follows.
+
+The crossing request is not cleared by hresetn, so both resets must be
+asserted together at power-up. It stays high until the core acknowledges, and
+the hclk side never raises a new request while the core is still performing
+one that the reset interrupted. The request rises one hclk edge after the
+write data are taken. An hresetn assertion just before the edge that takes
+the address or the data, which may disturb what the master drives, has
+settled by the raise edge, and that access is not performed. An hresetn
+assertion never writes a value or an address that the master did not send.
 
 The AHB slave stays in reset for two more hclk edges after hresetn rises,
-which is the release of its reset synchronizer. The outcome of a transfer in
-those cycles and of the first access after them is given in the ilkn
-Interface Specification, section 5.
+which is the release of its reset synchronizer. A transfer started at one of
+these edges is still taken. The slave notes the start, drives ahb_hreadyout
+low from the next edge and performs the access once its reset has ended, so
+the first transfer after hresetn is never lost. The timing is given in the
+ilkn Interface Specification, sections 2.5 and 5.
 
 2.3 Scan
 --------
@@ -227,12 +247,24 @@ the one whose burst started last. A channel is eligible when it holds a beat
 in chan_buf and the far end's calendar leaves it on. The scheduler sees
 FAR_XON through its own register, one cycle late, and checks it only when a
 burst starts. A burst is up to 8 beats (256 bytes) and ends early at EOP.
-Once started, a burst continues until it ends, from chan_buf or through the
-bypass, even if the far end turns its channel off in the meantime. While the
-served channel's next beat has not yet arrived, no other channel is served
-and the framer fills the row positions with idle control words. A packet
-longer than 8 beats is sent as several bursts, and bursts of other channels
-may come in between.
+Once started, a burst continues from chan_buf or through the bypass, even if
+the far end turns its channel off in the meantime, as long as its channel
+keeps a beat coming. A packet longer than 8 beats is sent as several bursts,
+and bursts of other channels may come in between.
+
+A burst also ends, without EOP, at the first edge at which its channel has no
+beat in chan_buf, none in the tx_ingress register, none read from chan_buf
+and on its way to the framer, and the framer's word queue is empty. The
+scheduler is then free to serve any eligible channel, so a packet that stops
+on the user bus never blocks the other channels. The rest of the packet
+follows later as a new burst without SOP, which the scheduler starts like
+any other and so checks against FAR_XON.
+
+No data word follows an idle control word in the stream. When the framer
+has to fill a row position with an idle control word while a burst is still
+open, it places a burst control word of the same channel, without SOP,
+before the next data word. Such a burst continues the scheduler's burst and
+is not checked against FAR_XON.
 
 3.3 Bypass
 ----------
@@ -442,6 +474,19 @@ loaded into RX_MASK at once and the search starts again. A lane that the far
 end has disabled and that never locks therefore cannot hold the link down.
 RX_MASK is all ones after core reset.
 
+A lane can only be enabled without a new search if it is in the search set.
+A lane that was down at the search, or that locked or relocked after it, is
+not, and nothing is known of its skew against the reference lane, so its
+words could be read before they are written. The receiver never reads such a
+lane. When a mask switch enables it, alignment ends at the first payload row
+of that metaframe and the search starts again, so the words in flight are
+lost and no stale word is delivered. Register ALIGN_SET shows the search set
+while the link is aligned. Before the far end enables a lane, software
+should check that its ALIGN_SET bit is set, or else accept the new
+alignment. Every lane of the search set, enabled or not, writes each row no
+later than the reference lane, so enabling it keeps the alignment, the
+latency and every word.
+
 4.4 Decisions from the Receive Model
 ------------------------------------
 
@@ -503,10 +548,13 @@ any other control word      nothing
 ==========================  ==============  ======================================
 
 A burst control word with both SOP and EOP shows both markers in its
-segment. The current channel is the channel field (bits 34:32) of the last
-burst control word of the stream, whether or not it passed CRC24. The packet
-that an end marker ends is on the current channel. us_rx_bytes is bbb for
-the EOP format 1bbb (0 means 8) and 0 for EOP with error.
+segment. A burst control word with neither shows nothing. It continues the
+packet of its channel, which is how a packet resumes after a burst that
+ended without EOP (section 3.2). The current channel is the channel field
+(bits 34:32) of the last burst control word of the stream, whether or not it
+passed CRC24. The packet that an end marker ends is on the current channel.
+us_rx_bytes is bbb for the EOP format 1bbb (0 means 8) and 0 for EOP with
+error.
 
 us_rx_err is set at an end marker when any of the following holds:
 
@@ -927,19 +975,22 @@ Address                       Name           Function
 0x020                         FAR_XON        far end's calendar per channel
 0x024                         CRC24_ERRORS   control words failing CRC24
 0x028                         COUNTER_CLEAR  any write clears every counter
+0x02C                         ALIGN_SET      lanes that can be enabled
+                                             without a new alignment
 0x100 + 0x20 x lane + 4 x k   LANE_COUNTER   counter k (0 to 4) of a lane
 ============================  =============  ================================
 
 An access crosses with a level request and acknowledge. The AHB side holds
-the address and write data and raises the request, which passes sync_2ff
-into core_clk. The core performs the access in six core_clk cycles and
-raises the acknowledge, which passes sync_2ff back. The AHB side then ends
-the transfer with ahb_hreadyout and lowers the request, and the core lowers
-the acknowledge when it sees the request low. A new request is raised only
-while the acknowledge is seen low. The counters of the quads are
-read over tq_cnt_addr and tq_cnt_data. The quad registers both, so the data
-stand on tq_cnt_data two edges after the address is driven (ilkn Interface
-Specification, section 3.3).
+the address and write data and raises the request one hclk edge after it
+takes the write data. The request passes sync_2ff into core_clk. The core
+performs the access in six core_clk cycles and raises the acknowledge, which
+passes sync_2ff back. The AHB side then ends the transfer with ahb_hreadyout
+and lowers the request, and the core lowers the acknowledge when it sees the
+request low. A new request is raised only while both the request and the
+acknowledge are low. The counters of the quads are read over tq_cnt_addr and
+tq_cnt_data. The quad registers both, so the data stand on tq_cnt_data two
+edges after the address is driven (ilkn Interface Specification, section
+3.3).
 
 8 Memories
 ==========

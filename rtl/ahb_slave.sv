@@ -33,19 +33,23 @@ module ahb_slave
   input  logic [31:0]              reg_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    CAPTURE,
     REQUEST,
     WAIT_ACK,
     ERROR
   } state_t;
 
-  state_t state;
-  logic   start;
-  logic   core_ready;
-  logic   ack;
-  logic   hold_enable;
-  logic   hold_clk;
+  state_t     state;
+  logic       start;
+  logic       core_ready;
+  logic       ack;
+  logic       raise;
+  logic       hold_enable;
+  logic       hold_clk;
+  logic [1:0] held;
+  logic       held_start;
 
   // Synchronizers
   // They are not reset with hclk, so that the state of the core side is known
@@ -66,8 +70,22 @@ module ahb_slave
 
   assign start = ahb_hsel & ahb_hready & ahb_htrans[1];
 
+  // Transfers started while the reset synchronizer still holds the slave
+  // hresetn is released synchronously to hclk, so a master may start a
+  // transfer at either of the two edges before the synchronizer lets go. The
+  // start is kept until the first edge out of reset, which takes it up and
+  // clears both stages.
+  always_ff @(posedge hclk) begin
+    held <= {held[0], start} & {2{~hrst_n}};
+  end
+
+  assign held_start = |held;
+
   // Address and data holding registers
-  assign hold_enable = start | (state == REQUEST);
+  // The core copies them within three core_clk cycles of the request, so a
+  // start after an hclk reset may reload them while the request of the
+  // interrupted transfer is still high.
+  assign hold_enable = start | (state == CAPTURE);
 
   clock_gate u_hold_gate (
     .clk         (hclk),
@@ -81,61 +99,86 @@ module ahb_slave
       reg_addr  <= ahb_haddr[11:2];
       reg_write <= ahb_hwrite & (ahb_hsize == 3'd2);
     end
-    if (state == REQUEST) begin
+    if (state == CAPTURE) begin
       reg_wdata <= ahb_hwdata[REG_DATA_BITS-1:0];
     end
   end
 
+  // Crossing request
+  // The request rises one edge after the write data are taken, so that an
+  // hresetn assertion that may have disturbed the master's address or data is
+  // already settled low at the raise edge. Once raised it stays up until the
+  // core acknowledges, even through an hclk reset, so that the handshake never
+  // loses track of an access the core is still performing.
+  assign raise = hrst_n & (state == REQUEST) & ~reg_req;
+
+  always_ff @(posedge hclk) begin
+    if (!core_ready || ack) begin
+      reg_req <= 1'b0;
+    end else if (raise) begin
+      reg_req <= 1'b1;
+    end
+  end
+
   // Transfer control
-  // A new request waits for the acknowledge of the previous one to fall, so the
-  // four-phase handshake also recovers from an hclk reset in mid-access.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       state         <= IDLE;
-      reg_req       <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= ~(start | held_start);
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
     end else begin
       case (state)
+        // A late hresetn release can leave a held start behind, and setting
+        // ready here ends that transfer instead of stalling the bus
         IDLE: begin
           ahb_hresp <= 1'b0;
-          if (start) begin
+          if (start || held_start) begin
             ahb_hreadyout <= 1'b0;
             if (core_ready) begin
-              state <= REQUEST;
+              state <= CAPTURE;
             end else begin
               state     <= ERROR;
               ahb_hresp <= 1'b1;
             end
+          end else begin
+            ahb_hreadyout <= 1'b1;
           end
         end
 
+        CAPTURE: begin
+          if (!core_ready) begin
+            state     <= ERROR;
+            ahb_hresp <= 1'b1;
+          end else begin
+            state <= REQUEST;
+          end
+        end
+
+        // Wait here while the acknowledge of an earlier access is high or the
+        // request of a transfer interrupted by an hclk reset is still up
         REQUEST: begin
           if (!core_ready) begin
             state     <= ERROR;
             ahb_hresp <= 1'b1;
-          end else if (!ack) begin
-            state   <= WAIT_ACK;
-            reg_req <= 1'b1;
+          end else if (!ack && !reg_req) begin
+            state <= WAIT_ACK;
           end
         end
 
         WAIT_ACK: begin
           if (!core_ready) begin
             state     <= ERROR;
-            reg_req   <= 1'b0;
             ahb_hresp <= 1'b1;
           end else if (ack) begin
             state         <= IDLE;
-            reg_req       <= 1'b0;
             ahb_hreadyout <= 1'b1;
             ahb_hrdata    <= reg_rdata;
           end
         end
 
         // Second cycle of the two-cycle ERROR response
-        ERROR: begin
+        default: begin
           state         <= IDLE;
           ahb_hreadyout <= 1'b1;
         end

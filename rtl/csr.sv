@@ -28,6 +28,7 @@ module csr
   input  logic [NUM_LANES-1:0]          lane_locked,
   input  logic [NUM_LANES-1:0]          tx_mask_active,
   input  logic [NUM_LANES-1:0]          rx_mask_active,
+  input  logic [NUM_LANES-1:0]          align_set,
   input  logic [NUM_CHANNELS-1:0]       far_xon,
   input  logic [FAIL_COUNT_BITS-1:0] crc24_fail_count,
 
@@ -51,6 +52,7 @@ module csr
   localparam logic [9:0]  WORD_FAR_XON       = 10'h008;
   localparam logic [9:0]  WORD_CRC24_ERRORS  = 10'h009;
   localparam logic [9:0]  WORD_COUNTER_CLEAR = 10'h00A;
+  localparam logic [9:0]  WORD_ALIGN_SET     = 10'h00B;
   localparam logic [9:0]  WORD_COUNTER_BASE  = 10'h040;
   localparam int          COUNTERS_PER_LANE  = 5;
   localparam logic [31:0] ID_VALUE           = 32'h494C_4B4E;
@@ -259,6 +261,7 @@ module csr
       WORD_RX_MASK:      read_value[NUM_LANES-1:0] = rx_mask_active;
       WORD_FAR_XON:      read_value[NUM_CHANNELS-1:0] = far_xon;
       WORD_CRC24_ERRORS: read_value = crc24_errors;
+      WORD_ALIGN_SET:    read_value[NUM_LANES-1:0] = align_set;
       default: begin
         if (counter_hit) begin
           read_value = counter_value;

@@ -129,6 +129,7 @@ module ilkn_top
   logic [NUM_LANES-1:0]          lane_locked;
   logic [NUM_LANES-1:0]          tx_mask_active;
   logic [NUM_LANES-1:0]          rx_mask;
+  logic [NUM_LANES-1:0]          align_set;
   logic [NUM_CHANNELS-1:0]       far_xon;
   logic [FAIL_COUNT_BITS-1:0]    crc24_fail_count;
 
@@ -150,6 +151,7 @@ module ilkn_top
     .lane_locked       (lane_locked),
     .tx_mask_active    (tx_mask_active),
     .rx_mask_active    (rx_mask),
+    .align_set         (align_set),
     .far_xon           (far_xon),
     .crc24_fail_count  (crc24_fail_count),
     .tq_cnt_addr       (tq_cnt_addr),
@@ -229,6 +231,7 @@ module ilkn_top
     .aligned          (aligned),
     .lane_locked      (lane_locked),
     .rx_mask          (rx_mask),
+    .align_set        (align_set),
     .far_xon          (far_xon),
     .crc24_fail_count (crc24_fail_count)
   );

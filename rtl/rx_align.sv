@@ -23,7 +23,8 @@ module rx_align
   // Status
   output logic                                  aligned,
   output logic [NUM_LANES-1:0]                  lane_locked,
-  output logic [NUM_LANES-1:0]                  rx_mask
+  output logic [NUM_LANES-1:0]                  rx_mask,
+  output logic [NUM_LANES-1:0]                  align_set
 );
 
   localparam int                    COUNT_BITS  = 6;
@@ -376,5 +377,8 @@ module rx_align
   end
 
   assign aligned = (state == READ);
+
+  // Lanes that the mask may enable without a new search
+  assign align_set = member & {NUM_LANES{aligned}};
 
 endmodule

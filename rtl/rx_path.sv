@@ -32,6 +32,7 @@ module rx_path
   output logic                                    aligned,
   output logic [NUM_LANES-1:0]                    lane_locked,
   output logic [NUM_LANES-1:0]                    rx_mask,
+  output logic [NUM_LANES-1:0]                    align_set,
   output logic [NUM_CHANNELS-1:0]                 far_xon,
   output logic [FAIL_COUNT_BITS-1:0]              crc24_fail_count
 );
@@ -54,7 +55,8 @@ module rx_path
     .row_valid        (row_valid),
     .aligned          (aligned),
     .lane_locked      (lane_locked),
-    .rx_mask          (rx_mask)
+    .rx_mask          (rx_mask),
+    .align_set        (align_set)
   );
 
   rx_destripe u_destripe (

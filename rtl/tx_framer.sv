@@ -133,7 +133,7 @@ module tx_framer
       incoming[j].word         = beat_data[j*64 +: 64];
       incoming[j].contribution = beat_contribution[j];
       incoming[j].tag.first    = beat_first && (j == 0);
-      incoming[j].tag.sop      = beat_sop;
+      incoming[j].tag.sop      = beat_sop && (j == 0);
       incoming[j].tag.eop      = beat_eop && (3'(j) == beat_words - 3'd1);
       incoming[j].tag.err      = beat_err;
       incoming[j].tag.bytes    = beat_bytes;
@@ -153,6 +153,11 @@ module tx_framer
   // A burst control word placed in the last position of a group leaves its
   // first word at the head of the queue, which must not open a second burst.
   logic       head_opened;
+
+  // An idle control word in the last position of a group makes the head word
+  // open a burst of its own channel, because data may follow only a burst
+  // control word or another data word.
+  logic       head_reopens;
 
   assign queue_words = count;
 
@@ -194,6 +199,7 @@ module tx_framer
   logic   [SEGMENTS-1:0][1:0]  source;
   logic   [SEGMENTS-1:0][3:0]  eop_before;
   logic                        opened_next;
+  logic                        reopens_next;
   logic   [3:0]                pending_next;
 
   always_comb begin
@@ -213,7 +219,7 @@ module tx_framer
           window[k] = incoming[j];
         end
       end
-      opens[k]      = present[k] && window[k].tag.first && !(k == 0 && head_opened);
+      opens[k]      = present[k] && (window[k].tag.first || (k == 0 && head_reopens)) && !(k == 0 && head_opened);
       opened_so_far = opened_so_far + 3'(opens[k]);
       place[k]      = 3'(k) + opened_so_far;
       taken[k]      = present[k] && (!from_beat[k] || beat_valid) && covered[place[k]];
@@ -221,6 +227,7 @@ module tx_framer
 
     // Token at each position
     opened_next  = 1'b0;
+    reopens_next = 1'b0;
     pending_next = 4'b0000;
     for (int p = 0; p < SEGMENTS; p++) begin
       take_data[p]  = 1'b0;
@@ -247,7 +254,8 @@ module tx_framer
       end
 
       if (group_end[p]) begin
-        opened_next = take_start[p];
+        opened_next  = take_start[p];
+        reopens_next = !take_start[p] && !take_data[p];
         if (take_data[p] && window[source[p]].tag.eop) begin
           pending_next = eop_format(window[source[p]].tag.err, window[source[p]].tag.bytes);
         end
@@ -286,6 +294,7 @@ module tx_framer
   end
 
   taken_prefix : assert property (@(posedge clk) disable iff (!rst_n) (taken & (taken + 4'd1)) == 4'b0000);
+  no_data_after_idle : assert property (@(posedge clk) disable iff (!rst_n) !(group_valid && head_reopens && take_data[0]));
 
   // Each window position keeps its own wrapped read index, so that the
   // modulo-12 sum stays off the window mux
@@ -294,10 +303,11 @@ module tx_framer
       for (int k = 0; k < SEGMENTS; k++) begin
         read_slot[k] <= 4'(k);
       end
-      write_ptr   <= '0;
-      count       <= '0;
-      head_opened <= 1'b0;
-      pending_eop <= 4'b0000;
+      write_ptr    <= '0;
+      count        <= '0;
+      head_opened  <= 1'b0;
+      head_reopens <= 1'b0;
+      pending_eop  <= 4'b0000;
     end else begin
       for (int k = 0; k < SEGMENTS; k++) begin
         read_slot[k] <= read_slot_next[k];
@@ -305,8 +315,9 @@ module tx_framer
       write_ptr <= queue_wrap(5'(write_ptr) + 5'(words_in));
       count     <= count_next[3:0];
       if (group_valid) begin
-        head_opened <= opened_next;
-        pending_eop <= pending_next;
+        head_opened  <= opened_next;
+        head_reopens <= reopens_next;
+        pending_eop  <= pending_next;
       end
     end
   end

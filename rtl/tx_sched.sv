@@ -134,8 +134,15 @@ module tx_sched
   logic       read_go;
   logic [2:0] read_chan;
   logic       bypass_free;
+  logic       burst_drained;
 
   assign bypass_free = in_valid && !has_beat[in_chan] && in_flight == 2'd0 && bypass_room;
+
+  // An open burst whose channel has nothing buffered, arriving or queued is
+  // closed without EOP, so that a packet stalled on the user bus never holds
+  // the scheduler. Its next beat opens a new burst.
+  assign burst_drained = burst_open && !has_beat[burst_chan] && !(in_valid && in_chan == burst_chan)
+                      && in_flight == 2'd0 && queue_words == 4'd0;
 
   always_comb begin
     read_go   = 1'b0;
@@ -189,6 +196,8 @@ module tx_sched
       if (!burst_open) begin
         last_served <= move_tag.chan;
       end
+    end else if (burst_drained) begin
+      burst_open <= 1'b0;
     end
   end
 
