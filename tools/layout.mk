@@ -121,12 +121,14 @@ check-floorplan-bad: build/ilkn_quad/3_place.odb
 # Pictures
 # -----------------------------------------------------------------------------
 
-.PHONY: picture-quad picture-top
-picture-quad: build/ilkn_quad/3_place.odb
-	LEVEL=ilkn_quad STAGE=3_place QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit scripts/picture.tcl
+PICTURE_STAGE ?= final
 
-picture-top: build/ilkn_top/3_place.odb
-	LEVEL=ilkn_top STAGE=3_place QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit scripts/picture.tcl
+.PHONY: picture-quad picture-top
+picture-quad: build/ilkn_quad/$(PICTURE_STAGE).odb
+	LEVEL=ilkn_quad STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit scripts/picture.tcl
+
+picture-top: build/ilkn_top/$(PICTURE_STAGE).odb
+	LEVEL=ilkn_top STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit scripts/picture.tcl
 
 # -----------------------------------------------------------------------------
 # Placed design against its constraints, macros and supplies
