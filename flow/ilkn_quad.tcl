@@ -46,11 +46,13 @@ set rail_width        0.018
 set rail_pitch        0.54
 # The quad's share of the drop is 1%. Straps of 0.288 um on M6 and 0.120 um
 # on M5 at 10.8 um dropped 1.27% at the deskew macro of lane 2 (run
-# signoff-01), so the M6 straps are nearly twice as wide and twice as many,
-# and the macros' own M5 straps are widened to 0.216 um.
+# signoff-01), so the M6 straps are nearly twice as wide and twice as many.
+# The macros' own M5 straps stay 0.120 um wide but come twice as often:
+# 0.216 um straps made 0.096 um tall M4 via pads on the macros' bars, which
+# the deck refuses (M4.W.3, run signoff-03).
 set m5_strap          {-width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.700}
 set m6_strap          {-width 0.544 -spacing 0.096 -pitch  5.40 -offset 2.700}
-set macro_m5_strap    {-width 0.216 -spacing 0.096 -pitch  2.16 -offset 1.080}
+set macro_m5_strap    {-width 0.120 -spacing 0.072 -pitch  1.08 -offset 0.540}
 
 # -----------------------------------------------------------------------------
 # Routing

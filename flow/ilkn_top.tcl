@@ -54,13 +54,17 @@ set rail_pitch        0.54
 # the rows just above the channel-buffer cluster, whose rails met no M5 strap
 # because the macros' grid cut the core's straps 2 um around them, and 2.38%
 # on VSS at a channel-buffer macro (run signoff-02). The macros' grid now
-# cuts them 0.5 um around, their own straps are 0.216 um wide, and M8 and
-# M9, which carry no signals, are twice as dense.
+# cuts them 0.5 um around and their own 0.120 um straps come twice as often
+# (0.216 um straps made M4 via pads that the deck refuses, M4.W.3). The via
+# stacks from M5 to M8 and from the quads' M6 to M9 take the width of the
+# upper strap on M6 and M7, which the deck limits to 0.64 um (M6.W.2 and
+# M7.W.2, run signoff-03), so M8 and M9 carry 0.544 um straps at 5.4 um in
+# place of 1.6 um straps at 10.8 um.
 set m5_strap          {-width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.700}
-set m8_strap          {-width 1.600 -spacing 1.000 -pitch 10.80 -offset 5.400}
-set m9_strap          {-width 1.600 -spacing 1.000 -pitch 10.80 -offset 5.400}
+set m8_strap          {-width 0.544 -spacing 0.544 -pitch  5.40 -offset 2.700}
+set m9_strap          {-width 0.544 -spacing 0.544 -pitch  5.40 -offset 2.700}
 set macro_grid_halo   0.5
-set macro_m5_strap    {-width 0.216 -spacing 0.096 -pitch  2.16 -offset 1.080}
+set macro_m5_strap    {-width 0.120 -spacing 0.072 -pitch  1.08 -offset 0.540}
 set upper_cut_pitch   0.114
 
 # -----------------------------------------------------------------------------
