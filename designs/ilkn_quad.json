@@ -59,7 +59,9 @@
       "+test=registers",
       "+test=phase_skew",
       "+test=calendar_xoff",
-      "+test=model_check"
+      "+test=model_check",
+      "+test=stream_rules",
+      "+test=fabric_races"
     ]
   },
   "spec": "doc/spec.rst",

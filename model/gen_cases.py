@@ -129,8 +129,44 @@ def vector_cases(num_lanes):
     for lane in range(num_lanes):
         lines.append(vector(9, lane, 0, 0, m.scrambler_seed(lane)))
 
+    # Markers of control words, defined EOP formats only
+    for _ in range(VECTORS_PER_KIND):
+        burst, sop, eop = rand(1), rand(1), rng.choice((0, 1, 8 + rand(3)))
+        current = rand(3)
+        word = m.control_word(burst, sop, eop, 0, 64, rand(8), rand(3), rand(24))
+        _, sop_out, eop_out, err, last_bytes, channel = m.StreamReceiver(current).take(m.HEADER_CONTROL, word)
+        lines.append(vector(11, word, current, 0,
+                            (sop_out << 8) | (eop_out << 7) | (err << 6) | (last_bytes << 3) | channel))
+
     write("ref_vectors.hex",
           "kind, then five %d-bit fields of inputs and results" % FIELD_BITS, lines)
+
+
+# -----------------------------------------------------------------------------
+# Stream rules that the vectors rest on
+# -----------------------------------------------------------------------------
+
+def stream_examples():
+    """A joint end and start marker, and a packet resumed after an idle word."""
+    def word(burst, sop, eop, channel):
+        return m.control_word(burst, sop, eop, 0, 64, 0, channel, 0xFF_FFFF)
+
+    receiver = m.StreamReceiver()
+    receiver.take(m.HEADER_CONTROL, word(1, 1, 0, 2))
+    receiver.take(m.HEADER_DATA, 0)
+    if receiver.take(m.HEADER_CONTROL, word(1, 1, 8 + 3, 5)) != (0, 1, 1, 0, 3, 5):
+        raise ValueError("a marker that ends channel 2 and starts channel 5 must name channel 5")
+
+    receiver.take(m.HEADER_CONTROL, word(0, 0, 0, 0))
+    try:
+        receiver.take(m.HEADER_DATA, 0)
+    except ValueError:
+        pass
+    else:
+        raise ValueError("a data word after an idle control word must be refused")
+    receiver.take(m.HEADER_CONTROL, word(1, 0, 0, 5))
+    if receiver.take(m.HEADER_DATA, 0) != (1, 0, 0, 0, 0, 5):
+        raise ValueError("a burst without SOP must continue its channel")
 
 
 # -----------------------------------------------------------------------------
@@ -150,6 +186,7 @@ def workload_cases():
 if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)
     num_lanes = lane_count()
+    stream_examples()
     idle_cases(num_lanes)
     vector_cases(num_lanes)
     workload_cases()

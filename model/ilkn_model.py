@@ -161,6 +161,42 @@ def eop_format(last_bytes, error):
 
 
 # -----------------------------------------------------------------------------
+# Receive user bus view of the stream
+# -----------------------------------------------------------------------------
+
+class StreamReceiver:
+    """Turns stream words, in order, into receive user bus segments.
+
+    A burst control word sets the current channel. A data word may follow
+    only a burst control word or another data word.
+    """
+
+    def __init__(self, channel=0):
+        self.channel = channel
+        self.in_burst = False
+
+    def take(self, header, word):
+        """Return (valid, sop, eop, err, bytes, channel) of the segment."""
+        if header == HEADER_DATA:
+            if not self.in_burst:
+                raise ValueError("data word after an idle control word")
+            return 1, 0, 0, 0, 0, self.channel
+        if not word >> 63:
+            return 0, 0, 0, 0, 0, 0
+        burst = (word >> 62) & 1
+        eop_format = (word >> 57) & 0xF
+        sop = burst & (word >> 61) & 1
+        eop = int(eop_format >= 8 or eop_format == 1)
+        err = int(eop_format == 1)
+        last_bytes = eop_format & 7 if eop_format >= 8 else 0
+        if burst:
+            self.channel = (word >> 32) & 7
+        self.in_burst = bool(burst)
+        channel = self.channel if sop or eop else 0
+        return 0, sop, eop, err, last_bytes, channel
+
+
+# -----------------------------------------------------------------------------
 # Test data words
 # -----------------------------------------------------------------------------
 

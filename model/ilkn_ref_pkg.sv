@@ -180,6 +180,33 @@ package ilkn_ref_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Receive user bus marker of a control word that passed CRC24
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic       sop;
+    logic       eop;
+    logic       error;
+    logic [2:0] bytes;
+    logic [2:0] channel;
+  } marker_t;
+
+  // A burst control word names the channel that follows, even when it also
+  // ends the current channel's packet; an idle one names the current channel
+  function automatic marker_t marker_fields(logic [63:0] word, logic [2:0] current);
+    marker_t    marker = '0;
+    logic [3:0] eop    = word[60:57];
+    if (!word[63]) return marker;
+    marker.sop   = word[62] & word[61];
+    marker.eop   = eop[3] || eop == 4'b0001;
+    marker.error = eop == 4'b0001;
+    marker.bytes = eop[3] ? eop[2:0] : 3'd0;
+    if (word[62] && (marker.sop || marker.eop)) marker.channel = word[34:32];
+    else if (marker.eop)                         marker.channel = current;
+    return marker;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Test packet words: identity fields and a hash of them in bits 22:0
   // ---------------------------------------------------------------------------
 

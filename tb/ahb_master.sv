@@ -39,12 +39,31 @@ module ahb_master (
   logic        sequence_error   [SEQUENCE_MAX];
   int          sequence_cycles  [SEQUENCE_MAX];
 
-  assign hready = hreadyout;
+  // With a shared bus, hready comes from this slave only in its own data
+  // phase, and from the other slaves, which are always ready, otherwise
+  logic shared_bus = 1'b0;
+  logic data_phase = 1'b0;
+  logic sel_before;
+
+  assign hready = shared_bus && !data_phase ? 1'b1 : hreadyout;
 
   always @(negedge hclk) begin
-    ready_before = hreadyout;
+    ready_before = hready;
     resp_before  = hresp;
     rdata_before = hrdata;
+    sel_before   = hsel;
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn && ready_before) data_phase <= sel_before;
+  end
+
+  // The master's own flops clear as soon as hresetn falls, so no address
+  // phase is ever presented while the bus is in reset
+  always @(negedge hresetn) begin
+    hsel       = 1'b0;
+    htrans     = IDLE;
+    data_phase = 1'b0;
   end
 
   initial begin

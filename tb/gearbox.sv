@@ -25,6 +25,7 @@ module gearbox
   int   skew        [LANES];
   int   phase       [LANES];
   int   bit_offset  [LANES];
+  logic cut         [LANES];
   logic allow_underflow;
   logic connected;
 
@@ -86,6 +87,7 @@ module gearbox
       skew[lane]          = 0;
       phase[lane]         = 0;
       bit_offset[lane]    = 0;
+      cut[lane]           = 1'b0;
       head[lane]          = 0;
       fill[lane]          = 0;
       running[lane]       = 1'b0;
@@ -235,7 +237,7 @@ module gearbox
         end
 
         // Store, unless the line is cut
-        if (!connected) begin
+        if (!connected || cut[lane]) begin
           fill[lane] = 0;
         end else if (fill[lane] == DEPTH) begin
           errors++;
@@ -266,7 +268,7 @@ module gearbox
       // One word of margin, because the receive phase may take two words
       // within one transmit gap
       if (!running[lane] && connected && fill[lane] >= skew[lane] + 3) running[lane] = 1'b1;
-      if (!connected) running[lane] = 1'b0;
+      if (!connected || cut[lane]) running[lane] = 1'b0;
       slot = cadence[32'((cycle + 1 + 2 * CADENCE_CYCLES - phase[lane]) % CADENCE_CYCLES)];
       if (running[lane] && slot) begin
         if (fill[lane] < (bit_offset[lane] == 0 ? 1 : 2)) begin

@@ -23,11 +23,13 @@ module ilkn_tb;
   localparam logic [11:0] FAR_XON       = 12'h020;
   localparam logic [11:0] CRC24_ERRORS  = 12'h024;
   localparam logic [11:0] COUNTER_CLEAR = 12'h028;
+  localparam logic [11:0] ALIGN_SET     = 12'h02C;
   localparam logic [11:0] LANE_COUNTER  = 12'h100;
 
   localparam logic [31:0] ID_VALUE      = 32'h494C_4B4E;
   localparam logic [31:0] ALL_LANES     = 32'((64'd1 << LANES) - 1);
   localparam logic [31:0] LOWER_HALF    = 32'((64'd1 << (LANES / 2)) - 1);
+  localparam logic [31:0] FIVE_LANES    = 32'h25 | 32'(64'd5 << (LANES - 3));
 
   localparam int COUNTER_CRC32      = 0;
   localparam int COUNTER_HEADER     = 1;
@@ -413,6 +415,20 @@ module ilkn_tb;
     end
   end
 
+  // The AHB outputs idle from the second hclk edge after hresetn falls
+  int   fabric_reset_edges = 0;
+  logic fabric_was_ready   = 1'b0;
+
+  always @(posedge hclk) begin
+    fabric_reset_edges <= hresetn ? 0 : fabric_reset_edges + 1;
+    if (hresetn) fabric_was_ready <= 1'b1;
+    if (!hresetn && fabric_was_ready && fabric_reset_edges >= 1 &&
+        (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0)) begin
+      fail($sformatf("AHB outputs %b %b %h at edge %0d after hresetn fell", ahb_hreadyout, ahb_hresp, ahb_hrdata,
+                     fabric_reset_edges + 1));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Slip pulses
   // ---------------------------------------------------------------------------
@@ -795,6 +811,7 @@ module ilkn_tb;
 
   task automatic run_latency();
     int beats_wide;
+    int beats_five;
     int beats_narrow;
     int rx_latency = -1;
     int spread     = 0;
@@ -809,6 +826,15 @@ module ilkn_tb;
     measure_tx     = 1'b1;
     measure_rx     = 1'b1;
     latency_sweep(64, beats_wide);
+
+    // Five scattered lanes, so that every row ends in a group of a single
+    // position. The beats of a packet are 20 cycles apart, which is more than
+    // a beat and its control word take on five lanes.
+    u_ahb.write(LANE_MASK, FIVE_LANES);
+    wait_register(TX_MASK, FIVE_LANES, '1, 20_000, "transmit mask of five lanes");
+    wait_register(RX_MASK, FIVE_LANES, '1, 20_000, "receive mask of five lanes");
+    u_driver.beat_gap = 20;
+    latency_sweep(64, beats_five);
 
     // One lane. A beat of four words and its control word leave within 37
     // cycles of being taken, so beats 40 cycles apart never wait for each
@@ -855,8 +881,8 @@ module ilkn_tb;
     end
     $display("NOTE offers covered %0d of %0d cadence phases and %0d of %0d metaframe positions",
              $countones(phases_seen), CADENCE_CYCLES, $countones(positions_seen), SHORT_MFL);
-    if (tx_measured != beats_wide + beats_narrow) begin
-      fail($sformatf("%0d beats sent, %0d found on the lanes", beats_wide + beats_narrow, tx_measured));
+    if (tx_measured != beats_wide + beats_five + beats_narrow) begin
+      fail($sformatf("%0d beats sent, %0d found on the lanes", beats_wide + beats_five + beats_narrow, tx_measured));
     end
     if (rx_measured == 0) fail("no receive latency measured");
     $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
@@ -919,8 +945,10 @@ module ilkn_tb;
     end
     latency_clear();
 
-    // Lane 2, below the reference lane 5, off and on again
+    // Lane 2, below the reference lane 5, off and on again. It stays in the
+    // alignment set, so enabling it keeps the alignment.
     switch_mask(ALL_LANES & ~32'h4, "lane 2 disabled");
+    u_ahb.expect_value(ALIGN_SET, ALL_LANES);
     switch_mask(ALL_LANES, "lane 2 enabled again");
 
     // Two writes before one diagnostic slot: the second wins
@@ -1277,6 +1305,23 @@ module ilkn_tb;
       end
     end
 
+    // A core reset that the hclk side sees in the cycle after an address
+    // phase ends that transfer with ERROR
+    fork
+      begin
+        repeat (2) @(posedge hclk);
+        u_ahb.access(1'b1, MF_LEN, SHORT_MFL, 3'd2, data, error, aborted);
+      end
+      begin
+        @(posedge hclk);
+        #2.0;
+        core_rst_n = 1'b0;
+        #2.5;
+        core_rst_n = 1'b1;
+      end
+    join
+    if (!error) fail("write whose address phase met the core reset on the hclk side completed with OKAY");
+
     // A second reset while lane N-1 still hunts for word lock. Each lane
     // counts from zero again, so a bad header after 45 good words must slip
     // it, and one after 73 good words on lane 0 comes after lock and counts.
@@ -1340,18 +1385,17 @@ module ilkn_tb;
     u_ahb.sequence_wdata[index]   = data;
   endtask
 
-  // Transfers 0 and 1 of a sequence that starts just after hresetn rises
-  // are sampled at the first and second hclk edges, while the slave is still
-  // held: OKAY without wait state, no effect, reads 0. Transfer 2, at the
-  // third edge, is the first one performed.
-  task automatic check_held_transfers(string phase);
-    for (int i = 0; i < 2; i++) begin
-      if (u_ahb.sequence_error[i] || u_ahb.sequence_cycles[i] != 1 || u_ahb.sequence_rdata[i] != '0) begin
-        fail($sformatf("%s: transfer at hclk edge %0d after hresetn: %s, %0d cycles, %08h", phase, i + 1,
-                       u_ahb.sequence_error[i] ? "ERROR" : "OKAY", u_ahb.sequence_cycles[i], u_ahb.sequence_rdata[i]));
-      end
+  // A sequence that starts just after hresetn rises has its first address
+  // phase at the first hclk edge, while the synchronizer still holds the
+  // slave. Every transfer is performed and ends OKAY, the first one with
+  // wait states.
+  task automatic check_first_transfers(string phase, int count);
+    if (u_ahb.sequence_cycles[0] < 2) begin
+      fail($sformatf("%s: transfer at the first hclk edge after hresetn ended without a wait state", phase));
     end
-    if (u_ahb.sequence_error[2]) fail($sformatf("%s: transfer at hclk edge 3 after hresetn completed with ERROR", phase));
+    for (int i = 0; i < count; i++) begin
+      if (u_ahb.sequence_error[i]) fail($sformatf("%s: transfer %0d after hresetn completed with ERROR", phase, i));
+    end
   endtask
 
   task automatic run_reset_fabric();
@@ -1366,7 +1410,8 @@ module ilkn_tb;
     feed_limit = 16;
     wait_cycles(1500);
 
-    // Reset while a write to CAL_LEN waits for its acknowledge
+    // Reset while a write to CAL_LEN waits for its acknowledge. Its request
+    // is up, so the core performs it.
     cal_len_changed = 1'b1;
     fork
       begin
@@ -1374,58 +1419,289 @@ module ilkn_tb;
         u_ahb.access(1'b1, CAL_LEN, 32'd2, 3'd2, data, error, aborted);
       end
       begin
-        repeat (3) @(posedge hclk);
+        repeat (5) @(posedge hclk);
         #0.7;
         hresetn = 1'b0;
       end
     join
     if (!aborted) fail("the write to CAL_LEN was not in flight when hresetn was asserted");
-    cal_len_expected = 48;
     repeat (10) @(posedge hclk);
 
-    // Release, then a write and a read while the slave is held, and a read
-    // at the third edge, which may wait for the dropped write
+    // Release, then a read, a write and a read from the first edge. The
+    // first read comes after the interrupted write in the core.
     #0.5;
     hresetn = 1'b1;
-    sequence_entry(0, 1'b1, CAL_LEN, 32'd0);
-    sequence_entry(1, 1'b0, CAL_LEN);
+    sequence_entry(0, 1'b0, CAL_LEN);
+    sequence_entry(1, 1'b1, CAL_LEN, 32'd1);
     sequence_entry(2, 1'b0, CAL_LEN);
     u_ahb.completion_limit = 20;
     u_ahb.run_sequence(3, aborted);
     u_ahb.completion_limit = 10;
-    check_held_transfers("first release");
-    if (u_ahb.sequence_rdata[2] != 32'd2) begin
-      fail($sformatf("CAL_LEN reads %08h at the third hclk edge after hresetn, the write in flight set 2",
-                     u_ahb.sequence_rdata[2]));
+    check_first_transfers("first release", 3);
+    if (u_ahb.sequence_rdata[0] != 32'd2 || u_ahb.sequence_rdata[2] != 32'd1) begin
+      fail($sformatf("CAL_LEN reads %08h and %08h after hresetn, expected 2 from the interrupted write, then 1",
+                     u_ahb.sequence_rdata[0], u_ahb.sequence_rdata[2]));
     end
+    cal_len_expected = 32;
+    wait_cycles(64);
     cal_len_changed = 1'b0;
-    u_ahb.expect_value(CAL_LEN, 32'd2);
+    u_ahb.expect_value(CAL_LEN, 32'd1);
     u_ahb.expect_value(MF_LEN, SHORT_MFL);
     u_ahb.expect_value(LANE_MASK, ALL_LANES);
     u_ahb.expect_value(STATUS, 32'h1, 32'h1);
 
-    // Second pulse: a read of ID and a write while held, then a read and a
-    // write performed back to back
+    // Second pulse with nothing in flight: a read of ID, then writes and a
+    // read back to back
     cal_len_changed = 1'b1;
     fabric_reset_pulse(5);
     sequence_entry(0, 1'b0, ID);
-    sequence_entry(1, 1'b1, CAL_LEN, 32'd1);
+    sequence_entry(1, 1'b1, CAL_LEN, 32'd2);
     sequence_entry(2, 1'b0, CAL_LEN);
     sequence_entry(3, 1'b1, CAL_LEN, 32'd3);
     u_ahb.completion_limit = 20;
     u_ahb.run_sequence(4, aborted);
     u_ahb.completion_limit = 10;
-    check_held_transfers("second release");
-    if (u_ahb.sequence_rdata[2] != 32'd2) begin
-      fail($sformatf("CAL_LEN reads %08h at the third hclk edge after hresetn, expected 2", u_ahb.sequence_rdata[2]));
+    check_first_transfers("second release", 4);
+    if (u_ahb.sequence_rdata[0] != ID_VALUE || u_ahb.sequence_rdata[2] != 32'd2) begin
+      fail($sformatf("ID reads %08h and CAL_LEN %08h after hresetn, expected %08h and 2",
+                     u_ahb.sequence_rdata[0], u_ahb.sequence_rdata[2], ID_VALUE));
     end
-    if (u_ahb.sequence_error[3]) fail("write after the first performed transfer completed with ERROR");
     cal_len_expected = 64;
     wait_cycles(64);
     cal_len_changed  = 1'b0;
     u_ahb.expect_value(CAL_LEN, 32'd3);
 
     wait_metaframes(2);
+    drain(20_000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stream_rules: open bursts, joint end and start markers, a late lane
+  // ---------------------------------------------------------------------------
+
+  // Offers beats in the given channel order, each held until taken
+  task automatic offer_in_order(int channels [$], string what);
+    u_driver.order = channels;
+    while (u_driver.order.size() > 0 && u_driver.offered_cycles < 2000) wait_cycles(10);
+    if (u_driver.order.size() > 0) begin
+      fail($sformatf("%s: beat of channel %0d offered for %0d cycles with us_tx_ready %b, %0d beats left",
+                     what, u_driver.order[0], u_driver.offered_cycles, us_tx_ready, u_driver.order.size()));
+      u_driver.order.delete();
+    end
+  endtask
+
+  task automatic run_stream_rules();
+    int          reference = 5;
+    int          absent    = LANES - 1;
+    logic [31:0] present   = ALL_LANES & ~(32'd1 << absent);
+    int          order [$];
+    int          joint_sent;
+    int          joint_before;
+
+    watchdog_cycles = 60_000;
+
+    // Lane 5 latest by two words; the last lane's PHY is down and the lane
+    // is disabled before lock
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_gearbox.configure(lane, lane == reference ? 6 : random_below(5), random_below(CADENCE_CYCLES), random_below(67));
+    end
+    u_gearbox.cut[absent] = 1'b1;
+    release_resets();
+    set_mfl(SHORT_MFL);
+    u_ahb.write(LANE_MASK, present);
+    wait_register(LANE_LOCK, present, '1, 100_000, "metaframe lock without the absent lane");
+    wait_register(STATUS, 32'h1, 32'h1, 20_000, "link alignment without the absent lane");
+    u_ahb.expect_value(RX_MASK, present);
+    u_ahb.expect_value(ALIGN_SET, present);
+    wait_metaframes(2);
+    mfl_free = 1'b0;
+
+    // One beat of channel 0 opens a packet, and its next beat waits behind a
+    // packet of 40 beats on channel 1
+    u_driver.queue_packet(0, 96, 1'b0);
+    u_driver.queue_packet(1, 40 * 32, 1'b0);
+    order = {0};
+    repeat (40) order.push_back(1);
+    order.push_back(0);
+    order.push_back(0);
+    offer_in_order(order, "channel 0 open, 40 beats of channel 1");
+    drain(10_000);
+
+    // Channel 2's packet ends and channel 5's starts in one control word,
+    // with an error flag and a partial last word on the packet that ends.
+    // Channel 5's beats wait in the buffer while channel 2's seven are sent.
+    joint_sent   = u_stream.joint_markers;
+    joint_before = u_scoreboard.joint_markers;
+    for (int k = 0; k < 4; k++) begin
+      u_driver.queue_packet(2, 200 + 3 * k, k % 2 == 1);
+      u_driver.queue_packet(5, 64, 1'b0);
+      offer_in_order('{2, 2, 2, 2, 2, 2, 2, 5, 5}, "channel 2 then channel 5");
+    end
+    drain(10_000);
+    if (u_scoreboard.joint_markers - joint_before < 4 ||
+        u_scoreboard.joint_markers - joint_before != u_stream.joint_markers - joint_sent) begin
+      fail($sformatf("%0d markers ended channel 2 and started channel 5, %0d such control words sent, 4 or more expected",
+                     u_scoreboard.joint_markers - joint_before, u_stream.joint_markers - joint_sent));
+    end
+
+    // The absent lane comes up three words behind the reference lane. It
+    // locked after the search, so it stays out of the alignment set, and
+    // enabling it must start a new search. Every lane must then deliver its
+    // words at its design latency.
+    u_gearbox.configure(absent, u_gearbox.skew[reference] + 3, u_gearbox.phase[reference], random_below(67));
+    u_gearbox.cut[absent] = 1'b0;
+    wait_register(LANE_LOCK, ALL_LANES, '1, 20_000, "metaframe lock of the late lane");
+    u_ahb.expect_value(ALIGN_SET, present);
+    u_ahb.write(LANE_MASK, ALL_LANES);
+    wait_register(STATUS, 32'h0, 32'h1, 20_000, "new search after the late lane was enabled");
+    wait_register(STATUS, 32'h1, 32'h1, 20_000, "link alignment with the late lane");
+    u_ahb.expect_value(RX_MASK, ALL_LANES);
+    u_ahb.expect_value(ALIGN_SET, ALL_LANES);
+
+    latency_clear();
+    measure_rx   = 1'b1;
+    feed_mode    = FEED_RANDOM;
+    feed_limit   = 16;
+    joint_sent   = u_stream.joint_markers;
+    joint_before = u_scoreboard.joint_markers;
+    wait_metaframes(3);
+    drain(20_000);
+    if (u_scoreboard.joint_markers - joint_before != u_stream.joint_markers - joint_sent) begin
+      fail($sformatf("%0d joint end and start markers received, %0d sent",
+                     u_scoreboard.joint_markers - joint_before, u_stream.joint_markers - joint_sent));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rx_count[lane] == 0 || rx_min[lane] != 11 + lane / 4 || rx_max[lane] != 11 + lane / 4) begin
+        fail($sformatf("lane %0d receive latency %0d to %0d over %0d words after the late lane was enabled, design value %0d",
+                       lane, rx_min[lane], rx_max[lane], rx_count[lane], 11 + lane / 4));
+      end
+    end
+    u_ahb.expect_value(CRC24_ERRORS, 32'd0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // fabric_races: hresetn against writes in flight, first access after it
+  // ---------------------------------------------------------------------------
+
+  localparam int      CUT_TRIALS = 80;
+  localparam realtime CUT_STEP   = 0.41;
+
+  // hresetn asserted offset ns after the hclk edge before the address phase
+  // of a write and held for the given number of hclk edges. Returns just
+  // after the synchronous release.
+  task automatic cut_write(logic [11:0] address, logic [31:0] value, realtime offset, int hold);
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    fork
+      begin
+        @(posedge hclk);
+        u_ahb.access(1'b1, address, value, 3'd2, data, error, aborted);
+      end
+      begin
+        @(posedge hclk);
+        #(offset);
+        hresetn = 1'b0;
+      end
+    join
+    repeat (hold) @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+  endtask
+
+  // Access whose address phase is sampled at the next hclk edge, which the
+  // slave must take up even while its reset synchronizer still holds it
+  task automatic first_access(logic write, logic [11:0] address, logic [31:0] value,
+                              output logic [31:0] data, input string what);
+    logic error;
+    logic aborted;
+    u_ahb.access(write, address, value, 3'd2, data, error, aborted);
+    if (error)                      fail($sformatf("%s: ERROR", what));
+    else if (aborted)               fail($sformatf("%s: aborted", what));
+    else if (u_ahb.last_cycles < 2) fail($sformatf("%s: OKAY without a wait state", what));
+  endtask
+
+  // A write whose request rose before the reset must be performed, before
+  // the first access after the reset. Any other write may be lost. Nothing
+  // else may change, in particular no register may take a value that was
+  // never written.
+  task automatic cut_sweep();
+    logic [31:0] cal_len = 32'd3;
+    logic [31:0] data;
+
+    cal_len_changed = 1'b1;
+    u_ahb.completion_limit = 20;
+    for (int trial = 0; trial < CUT_TRIALS; trial++) begin
+      realtime     offset  = CUT_STEP * trial;
+      logic        to_mask = trial % 2 == 1;
+      logic [31:0] value   = cal_len % 3 + 1;
+      logic [31:0] fresh   = value % 3 + 1;
+      string       what;
+
+      if (to_mask) what = $sformatf("hresetn %0.2f ns into a write of %0h to LANE_MASK", offset, ALL_LANES);
+      else         what = $sformatf("hresetn %0.2f ns into a write of %0d to CAL_LEN", offset, value);
+      cut_write(to_mask ? LANE_MASK : CAL_LEN, to_mask ? ALL_LANES : value, offset, 1 + trial % 3);
+
+      // The first access reads, or writes a third value and reads it back
+      if (trial % 4 < 2) begin
+        first_access(1'b0, CAL_LEN, 32'd0, data, {what, ", first read after it"});
+        if (data != cal_len && (to_mask || data != value)) begin
+          fail($sformatf("%s: CAL_LEN reads %0d, before %0d", what, data, cal_len));
+        end else if (!to_mask && offset >= 16.0 && data != value) begin
+          fail($sformatf("%s: CAL_LEN reads %0d, the write was lost although its request had risen", what, data));
+        end
+        cal_len = data;
+      end else begin
+        first_access(1'b1, CAL_LEN, fresh, data, {what, ", first write after it"});
+        u_ahb.read(CAL_LEN, data);
+        if (data != fresh) begin
+          fail($sformatf("%s: CAL_LEN reads %0d after the first write after it, of %0d", what, data, fresh));
+        end
+        cal_len = data;
+      end
+      if (verbose) $display("NOTE %s: CAL_LEN %0d", what, cal_len);
+
+      u_ahb.expect_value(LANE_MASK, ALL_LANES);
+      u_ahb.expect_value(MF_LEN, SHORT_MFL);
+      u_ahb.expect_value(STATUS, 32'h1, 32'h7);
+    end
+    u_ahb.completion_limit = 10;
+    u_ahb.write(CAL_LEN, 32'd3);
+    cal_len_expected = 64;
+    wait_cycles(64);
+    cal_len_changed = 1'b0;
+  endtask
+
+  task automatic run_fabric_races();
+    logic [31:0] data;
+
+    watchdog_cycles = 80_000;
+    lanes_spread(6);
+    bring_up(SHORT_MFL);
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 8;
+
+    // hready comes from the other slaves outside this slave's data phase, so
+    // the slave cannot hold off a transfer at the first edges after hresetn
+    u_ahb.shared_bus = 1'b1;
+    cut_sweep();
+
+    // A transfer at the second edge after the release, and one at the first
+    // edge after a long reset
+    u_ahb.completion_limit = 20;
+    fabric_reset_pulse(2);
+    @(posedge hclk);
+    first_access(1'b0, ID, 32'd0, data, "read of ID at the second hclk edge after hresetn");
+    if (data != ID_VALUE) fail($sformatf("ID reads %08h at the second hclk edge after hresetn", data));
+    fabric_reset_pulse(8);
+    first_access(1'b1, LANE_MASK, 32'h1, data, "write of LANE_MASK at the first hclk edge after hresetn");
+    u_ahb.completion_limit = 10;
+    wait_register(TX_MASK, 32'h1, '1, 20_000, "lane 0 alone after hresetn");
+    u_ahb.write(LANE_MASK, ALL_LANES);
+    wait_register(RX_MASK, ALL_LANES, '1, 20_000, "all lanes again");
+    u_ahb.shared_bus = 1'b0;
+
+    wait_metaframes(1);
     drain(20_000);
   endtask
 
@@ -1437,8 +1713,8 @@ module ilkn_tb;
     logic [31:0] data;
     logic        error;
     logic        aborted;
-    logic [11:0] read_only [7] = '{ID, LANE_LOCK, TX_MASK, RX_MASK, FAR_XON, CRC24_ERRORS, LANE_COUNTER};
-    logic [11:0] unmapped  [9] = '{12'h02C, 12'h030, 12'h0FC, 12'h114, 12'h118, 12'h11C,
+    logic [11:0] read_only [8] = '{ID, LANE_LOCK, TX_MASK, RX_MASK, FAR_XON, CRC24_ERRORS, ALIGN_SET, LANE_COUNTER};
+    logic [11:0] unmapped  [9] = '{12'h030, 12'h034, 12'h0FC, 12'h114, 12'h118, 12'h11C,
                                    LANE_COUNTER + 12'(32 * LANES), 12'h7FC, 12'hFFC};
     logic [31:0] rejected  [6] = '{32'd127, 32'd8193, 32'd0, 32'd4000, 32'd130, 32'd2050};
     logic [31:0] accepted  [4] = '{32'd8192, 32'd4032, 32'd2048, 32'd128};
@@ -1459,6 +1735,7 @@ module ilkn_tb;
     u_ahb.expect_value(FAR_XON, 32'hFF);
     u_ahb.expect_value(CRC24_ERRORS, 32'd0);
     u_ahb.expect_value(COUNTER_CLEAR, 32'd0);
+    u_ahb.expect_value(ALIGN_SET, 32'd0);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int counter = 0; counter <= COUNTER_METAFRAME; counter++) begin
         u_ahb.expect_value(counter_address(lane, counter), 32'd0);
@@ -1533,6 +1810,7 @@ module ilkn_tb;
     wait_metaframes(2);
     u_ahb.expect_value(STATUS, 32'h1);
     u_ahb.expect_value(FAR_XON, 32'hFF);
+    u_ahb.expect_value(ALIGN_SET, ALL_LANES);
     u_ahb.write(COUNTER_CLEAR, 32'h0);
     u_ahb.expect_value(counter_address(2, COUNTER_HEADER), 32'd0);
     u_gearbox.break_headers(2, 3, 10);
@@ -1775,7 +2053,7 @@ module ilkn_tb;
       logic [79:0] d    = vectors[line][159:80];
       logic [79:0] e    = vectors[line][79:0];
       logic        good;
-      if ($isunknown(kind) || kind == 0 || kind > 10) break;
+      if ($isunknown(kind) || kind == 0 || kind > 11) break;
       case (kind)
         1:  good = scramble(a[57:0], b[63:0]) == {c[63:0], d[57:0]};
         2:  good = crc24_update(a[23:0], b[63:0]) == c[23:0];
@@ -1787,13 +2065,14 @@ module ilkn_tb;
         7:  good = diag_word(a[LANES-1:0], b[1], b[0], c[31:0]) == d[63:0];
         8:  good = data_word(a[2:0], a[23:8], a[32:24], a[51:40], a[56]) == d[63:0];
         9:  good = scrambler_seed(int'(a[4:0])) == d[57:0];
-        default: good = calendar_bits(int'(a[7:0]), int'(b[7:0]), c[7:0]) == d[15:0];
+        10: good = calendar_bits(int'(a[7:0]), int'(b[7:0]), c[7:0]) == d[15:0];
+        default: good = marker_fields(a[63:0], b[2:0]) == d[8:0];
       endcase
       if (!good) fail($sformatf("reference vector %0d of kind %0d disagrees with the model", line, kind));
       checked[kind]++;
       total++;
     end
-    for (int kind = 1; kind <= 10; kind++) begin
+    for (int kind = 1; kind <= 11; kind++) begin
       if (checked[kind] == 0) fail($sformatf("no reference vector of kind %0d in tests/cases/ref_vectors.hex", kind));
     end
     $display("NOTE %0d reference vectors compared", total);
@@ -1832,6 +2111,8 @@ module ilkn_tb;
       "errors":        run_errors();
       "reset_core":    run_reset_core();
       "reset_fabric":  run_reset_fabric();
+      "stream_rules":  run_stream_rules();
+      "fabric_races":  run_fabric_races();
       "registers":     run_registers();
       "phase_skew":    run_phase_skew();
       "calendar_xoff": run_calendar_xoff();

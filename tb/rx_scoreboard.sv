@@ -22,6 +22,7 @@ module rx_scoreboard
   int          packets [CHANNELS];
   int          bad_packets;
   longint      payload_bytes;
+  int          joint_markers;
 
   logic        open       [CHANNELS];
   logic        numbered  [CHANNELS];
@@ -50,6 +51,7 @@ module rx_scoreboard
     errors        = 0;
     bad_packets   = 0;
     payload_bytes = 0;
+    joint_markers = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       packets[c]     = 0;
       missing_set[c] = 1'b0;
@@ -172,8 +174,16 @@ module rx_scoreboard
           last_channel = channel;
         end else begin
           if (data != '0) fail(s, $sformatf("segment without a data word carries %h", data));
+
+          // The end belongs to the channel of the last data word. The channel
+          // field names the burst that follows, else that same channel.
           if (us_rx_eop[s]) begin
             take_end(s, last_channel, bytes, us_rx_err[s]);
+            if (us_rx_sop[s] && channel != last_channel) joint_markers++;
+            if (!us_rx_sop[s] && channel != last_channel && !open[channel]) begin
+              fail(s, $sformatf("end marker of channel %0d names channel %0d, which has no open packet",
+                                last_channel, channel));
+            end
           end else if (bytes != '0 || us_rx_err[s]) begin
             fail(s, "byte count or error outside an end marker");
           end

@@ -26,6 +26,7 @@ module tx_stream_checker
   // Counts since reset, read by the test number
   int               packets [CHANNELS];
   int               bursts  [CHANNELS];
+  int               joint_markers;
 
   // Stream state
   logic [LANES-1:0] next_mask;
@@ -33,6 +34,7 @@ module tx_stream_checker
   int               cal_position;
   logic             cal_resync;
   int               channel;
+  logic             burst_open;
   int               burst_words;
 
   // Packet state per channel
@@ -53,7 +55,8 @@ module tx_stream_checker
   endfunction
 
   initial begin
-    errors = 0;
+    errors        = 0;
+    joint_markers = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       packets[c] = 0;
       bursts[c]  = 0;
@@ -69,6 +72,7 @@ module tx_stream_checker
     int          index;
 
     crc = crc24_update(crc, word);
+    if (!burst_open) fail(lane, $sformatf("data word %h follows an idle control word", word));
     if (channel < 0 || !open[channel]) begin
       fail(lane, $sformatf("data word %h outside a packet", word));
       return;
@@ -106,7 +110,8 @@ module tx_stream_checker
   // ---------------------------------------------------------------------------
 
   task automatic take_control(int lane, logic [63:0] word);
-    logic [3:0] eop = word[60:57];
+    logic [3:0] eop    = word[60:57];
+    marker_t    marker = marker_fields(word, 3'(channel));
 
     if (!word[63]) fail(lane, $sformatf("payload slot holds a framing word %h", word));
     if (!crc24_good(crc, word)) fail(lane, $sformatf("CRC24 of control word %h", word));
@@ -150,7 +155,10 @@ module tx_stream_checker
       fail(lane, $sformatf("channel %0d packet %0d has no end of packet", channel, number[channel]));
     end
 
-    // Burst that follows
+    if (marker.sop && marker.eop && int'(marker.channel) != channel) joint_markers++;
+
+    // Burst that follows; a data word may come only after a burst control word
+    burst_open = word[62];
     if (word[62]) begin
       int next = int'(word[39:32]);
       if (next >= CHANNELS) begin
@@ -179,14 +187,16 @@ module tx_stream_checker
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      active_mask  = '1;
-      next_mask    = '1;
-      crc          = '1;
-      cal_position = 0;
-      cal_resync   = 1'b0;
-      channel      = -1;
-      burst_words  = 0;
-      stream_words = 0;
+      active_mask   = '1;
+      next_mask     = '1;
+      crc           = '1;
+      cal_position  = 0;
+      cal_resync    = 1'b0;
+      channel       = -1;
+      burst_open    = 1'b0;
+      burst_words   = 0;
+      stream_words  = 0;
+      joint_markers = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         packets[c]   = 0;
         bursts[c]    = 0;

@@ -34,17 +34,23 @@ module user_tx_driver
   int          beat_gap;
   int          gap_left;
 
+  // Channels of the next beats in the order the user offers them. Each beat
+  // stays on the bus until it is taken, as with a user that cannot withdraw.
+  int          order [$];
+  longint      offered_cycles;
+
   initial begin
-    last_channel = 0;
-    beat_gap     = 0;
-    gap_left     = 0;
-    us_tx_valid  = 1'b0;
-    us_tx_data   = '0;
-    us_tx_sop    = 1'b0;
-    us_tx_eop    = 1'b0;
-    us_tx_bytes  = '0;
-    us_tx_err    = 1'b0;
-    us_tx_chan   = '0;
+    last_channel   = 0;
+    beat_gap       = 0;
+    gap_left       = 0;
+    offered_cycles = 0;
+    us_tx_valid    = 1'b0;
+    us_tx_data     = '0;
+    us_tx_sop      = 1'b0;
+    us_tx_eop      = 1'b0;
+    us_tx_bytes    = '0;
+    us_tx_err      = 1'b0;
+    us_tx_chan     = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       head[c]          = 0;
       count[c]         = 0;
@@ -73,6 +79,7 @@ module user_tx_driver
 
   // Packets not yet accepted are dropped, and the counts start again
   task automatic flush();
+    order.delete();
     for (int c = 0; c < CHANNELS; c++) begin
       head[c]  = 0;
       count[c] = 0;
@@ -116,9 +123,13 @@ module user_tx_driver
       end else begin
         beat[channel] = beat[channel] + 1;
       end
-      gap_left = beat_gap;
+      gap_left       = beat_gap;
+      offered_cycles = 0;
+      if (order.size() > 0 && order[0] == channel) void'(order.pop_front());
     end else if (gap_left > 0) begin
       gap_left = gap_left - 1;
+    end else if (us_tx_valid) begin
+      offered_cycles = offered_cycles + 1;
     end
 
     // Next channel by round robin, preferring one whose ready is high
@@ -131,6 +142,9 @@ module user_tx_driver
       candidate = (last_channel + step) % CHANNELS;
       if (channel < 0 && count[candidate] > 0) channel = candidate;
     end
+
+    // A set order overrides the round robin
+    if (order.size() > 0) channel = count[order[0]] > 0 ? order[0] : -1;
 
     if (channel < 0 || gap_left > 0) begin
       us_tx_valid <= 1'b0;
