@@ -18,12 +18,14 @@ if {$level eq "ilkn_top"} {
 }
 read_def build/$level/$stage.def
 
-# About 1600 pixels on the long side, margins included. The viewer leaves out
-# cells less than a pixel high, so a row is never drawn smaller than that.
+# About 1600 pixels on the long side, margins included, or PICTURE_PIXELS.
+# The viewer leaves out cells less than a pixel high, so a row is never drawn
+# smaller than that.
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 1460}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set row [[[lindex [$block getRows] 0] getSite] getHeight]
-set resolution [expr {min(max([$die dx], [$die dy]) / 1460.0, $row / 1.02) / [$block getDbUnitsPerMicron]}]
+set resolution [expr {min(max([$die dx], [$die dy]) / double($pixels), $row / 1.02) / [$block getDbUnitsPerMicron]}]
 
 # Supply nets would hide the cells, so they are left out
 save_image -resolution $resolution \
