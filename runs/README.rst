@@ -9,20 +9,37 @@ Runs
 
 Each run that decided something has a record beside this file. The table
 below gives the figures of every run so far, at the slow corner (SS, 0.63 V,
-100 C) in func mode with 5% derates, 30 ps setup uncertainty and ideal clocks.
-No run has reached routing yet, so the DRC count is not available in any row.
+100 C) in func mode with 5% derates and 30 ps setup uncertainty. Placement
+runs use ideal clocks. From route-01 on, WNS and TNS are the layout's own
+figures after extraction with propagated clocks, hold is at the fast corner
+(FF), overflow is the global route's, and DRC counts the detailed router's
+violations; the sign-off runs give the sign-off command's figures where the
+row says so.
 
-=========  =========  ========  ========  =========  ========  ========  =====  ===========
-Run        Level      Stage     WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
-=========  =========  ========  ========  =========  ========  ========  =====  ===========
-synth-01   both       synth     n/a       n/a        n/a       n/a       n/a    see record
-place-01   quad       3_place   +14.4     0          +10.9     0         n/a    5,557
-place-01   top        3_place   -120.6    -1,487.8   +19.6     1         n/a    49,669
-place-02   quad       3_place   +97.2     0          +2.2      0         n/a    3,899
-place-02   top        3_place   +48.3     0          +19.7     0         n/a    37,249
-place-03   quad       3_place   +65.0     0          +6.9      0         n/a    3,855
-place-03   top        3_place   +36.4     0          +21.1     39        n/a    37,158
-=========  =========  ========  ========  =========  ========  ========  =====  ===========
+==========  =========  ========  ========  =========  ========  ========  =====  ===========
+Run         Level      Stage     WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
+==========  =========  ========  ========  =========  ========  ========  =====  ===========
+synth-01    both       synth     n/a       n/a        n/a       n/a       n/a    see record
+place-01    quad       3_place   +14.4     0          +10.9     0         n/a    5,557
+place-01    top        3_place   -120.6    -1,487.8   +19.6     1         n/a    49,669
+place-02    quad       3_place   +97.2     0          +2.2      0         n/a    3,899
+place-02    top        3_place   +48.3     0          +19.7     0         n/a    37,249
+place-03    quad       3_place   +65.0     0          +6.9      0         n/a    3,855
+place-03    top        3_place   +36.4     0          +21.1     39        n/a    37,158
+route-01    quad       final     +82.0     0          +9.7      0         0      3,968
+route-01    top        5_route   n/a       n/a        n/a       2         1,311  37,099
+route-02    top        final     +76.1     0          +8.0      0         0      37,763
+signoff-01  quad       signoff   +92.2     0          +9.7      0         0      3,968
+signoff-02  top        signoff   met       0          met       0         0      37,763
+signoff-03  top        drc       +17.7     0          +10.0     0         458    37,518
+signoff-04  quad       signoff   +115.7    0          +9.1      2         0      3,252
+signoff-04  top        signoff   +64.6     0          +2.0      131       0      6,514
+==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
-Area is the placed cell area, including the four quads at the top. Overflow
-is from a global route made after placement to judge routability.
+Area is the placed cell area without fillers, including the four quads at
+the top. Overflow is from a global route made after placement to judge
+routability. The DRC count of signoff-03 is the deck's, in the three rule
+classes that stock blocks do not have. The rows of signoff-04 give the
+sign-off command's slacks over both modes and every corner, the global
+route's overflow before detailed routing, and the cell area of the level's
+own cells (the quads and macros left out at the top).
