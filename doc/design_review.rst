@@ -221,28 +221,29 @@ S4   A disabled lane is the latest and is chosen as  serious   The reference lan
 S5   A disabled lane loses lock and locks again one  serious   A lane leaves the search set when it loses      rx_align unit bench only,
      word later. It is then enabled without a new              lock, and a mask that enables a lane outside    not part of the project
      search and read one word stale.                           the set clears alignment.
-S6   A port accepts a transfer while its logic is    serious   None. Every flip-flop but the four              partly: run=reset_fabric,
-     in reset. AHB transfers in the first two hclk             synchronizer flip-flops has a synchronous       transfers at the first, second
-     cycles after hresetn rises complete OKAY                  reset so that it can be a scan flip-flop, and   and third hclk edges after
-     without effect, and a beat offered in the                 the raw resets may reach only the               hresetn. run=reset_core,
-     cycle in which core_rst_n asserts is taken and            synchronizers, so neither port can react        outputs at reset value from
-     lost.                                                     before the first edge. The outcomes are         the second edge after
-                                                               specified.                                      core_rst_n falls. The beat
+S6   A port accepts a transfer while its logic is    serious   For AHB, fixed with case R3 (section 7): a      partly: run=reset_fabric,
+     in reset. AHB transfers in the first two hclk             transfer in the first two hclk edges after      transfers from the first hclk
+     cycles after hresetn rises complete OKAY                  hresetn rises is kept and performed. For the    edge after hresetn are
+     without effect, and a beat offered in the                 user bus none: the raw reset reaches only the   performed. run=reset_core,
+     cycle in which core_rst_n asserts is taken and            synchronizers, so the port cannot react before  outputs at reset value from
+     lost.                                                     the first edge, and the outcome is specified.   the second edge after
+                                                                                                               core_rst_n falls. The beat
                                                                                                                taken at the assertion is not
                                                                                                                checked
-M1   Pin access to the channel-buffer cluster is     minor     The floorplan keeps a 6 um pin-access channel   partly: run place-03, the
-     not planned. Every macro has its signal pins              under a soft blockage west of each macro,       floorplan check of the halos
-     on its west edge in M4, under M1 to M4                    halos of 2 um elsewhere and the two columns     and 6 um channels passes, and
-     blockage.                                                 8 um apart.                                     its global route shows no
-                                                                                                               overflow at the cluster. No
-                                                                                                               detailed route yet
+M1   Pin access to the channel-buffer cluster is     minor     The floorplan keeps a 6 um pin-access channel   runs route-01 and route-02: the
+     not planned. Every macro has its signal pins              under a soft blockage west of each macro,       first routes left 1,283 faults
+     on its west edge in M4, under M1 to M4                    halos of 2 um elsewhere and the two columns     at the pins, from vias beside
+     blockage.                                                 8 um apart. V4 is kept out of a 60 nm strip     the macros' supply bars. With
+                                                               along the pin edge, so that each pin is         the V4 strip the top routes
+                                                               reached by an M4 wire.                          with no fault
 M2   The quad outline leaves no margin for scan. It  minor     The floorplan sizes the core from the areas of  run place-03, quad at 53.3%
      is sized from the netlist before scan                     the scan flip-flops and one buffer per port.    utilization after scan swap
      insertion, which has plain flip-flops and no                                                              and placement, global route
      port buffers.                                                                                             overflow 0
-M3   The quad's port budgets assume 60 um of wire    minor     Open. To be checked by flat timing across both  no run yet
-     from the top's registers, while quads 0 and 3             levels.
-     stand 95 to 180 um from the hub.
+M3   The quad's port budgets assume 60 um of wire    minor     None. Flat timing of the routed levels meets    run flat-01: worst setup +87.3
+     from the top's registers, while quads 0 and 3             setup and hold on every path that crosses a     ps top to quad and +138.7 ps
+     stand 95 to 180 um from the hub.                          quad's edge, at SS and FF in both modes.        quad to top at SS, worst hold
+                                                                                                               +17.8 ps top to quad at FF
 M4   The outcome of an MF_LEN change is              minor     The transmitter applies a new MF_LEN at the     partly: run=registers, the
      understated. The transmitter changes the                  next metaframe boundary and the receive lanes   metaframe in progress keeps
      metaframe in progress, the receive lanes                  at their next word 0. The window in which a     its length and the next takes
@@ -259,8 +260,8 @@ checked only on a unit bench of rx_align, which is not part of the
 project's testbench. The testbench has no run for them yet, because its
 gearbox model of a lane that keeps slipping reports underflow.
 The registers run checks that the metaframe in progress keeps its length
-when MF_LEN is written, but no run writes MF_LEN under traffic. Findings M3
-and M5 are open, and S6 is accepted with its outcomes specified in the ilkn
+when MF_LEN is written, but no run writes MF_LEN under traffic. Finding M3
+is closed by flat timing (run flat-01), M5 is open, and S6 is fixed for AHB and accepted for the user bus with its outcomes specified in the ilkn
 Specification, section 2.2, and the ilkn Interface Specification,
 section 5.
 
@@ -294,4 +295,43 @@ P3   Lane 11 disabled and 10 to 20 words behind the  serious   The same change: 
 The scratch copy of the testbench that showed P1 to P3 before and after the
 fix is not part of the project's testbench; its two added runs are not in
 the ten runs of the sign-off configuration.
+
+7 Third Review
+==============
+
+A third review of the plan, by reading the plan and the requirements, sent
+the five cases in the table below. Each was run on the design as it stood,
+by a directed test, and the specification settles the behaviour that the
+plan had left open.
+
+===  ==============================================  ========  ==============================================  ===============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ===============================
+R1   One beat of channel 0 opens a burst with no     serious   Fixed. A burst closes without EOP once its      run=stream_rules: 40 beats of
+     EOP, and the user holds its next beat behind    (held)    channel has nothing buffered, arriving or       channel 1 behind an open
+     a long packet of channel 1. Channel 1's queue             queued, and the framer opens a new burst, SOP   channel 0 packet are all
+     fills, us_tx_ready[1] falls and neither side              0, before a data word that follows an idle      taken, and no data word
+     moves again. Data also followed idle control              control word.                                   follows an idle control word
+     words inside a burst.
+R2   hresetn falls just before the edge that         serious   Fixed. The register request rises one hclk      partly: run=fabric_races,
+     launches a write. The request flop takes 1      (held)    edge after the write data are taken and is      hresetn at 80 points across
+     while some data flops take their reset                    cleared only by the acknowledge or the core     the cycle of a write. The
+     value, and the core writes a wrong value.                 reset, so a disturbed request never rises.      hardware race itself cannot
+                                                                                                               be shown in RTL simulation
+R3   The first AHB transfer after hresetn rises is   serious   Fixed. A start in the two edges while the       run=reset_fabric and
+     taken by the bus while the slave is still in    (held)    reset synchronizer still holds the slave is     run=fabric_races, transfers
+     reset, completes OKAY and is lost.                        kept, ahb_hreadyout is low in its data phase,   from the first edge after each
+                                                               and the access is performed after the reset.    release
+R4   A marker that ends channel 2's packet and       minor     Already handled. us_rx_chan names the new       run=stream_rules: markers that
+     starts channel 5's has one channel field.       (held     burst's channel, and the end marker's byte      end channel 2 and start
+                                                     for the   count and error flag belong to the channel of   channel 5 carry 5 and close
+                                                     plan)     the data word before it.                        channel 2's packets
+R5   A lane absent at lock is enabled later, its     serious   Already handled. Only enabled lanes take part   run=stream_rules: the last
+     words arrive after the fixed read point, and    (held     in lock, and enabling a lane outside the        lane's PHY is down at lock,
+     stale words enter every row.                    for the   alignment search set starts a new search. The   it comes up three words
+                                                     plan)     new ALIGN_SET register shows that set.          behind, stays out of
+                                                                                                               ALIGN_SET, is enabled, and
+                                                                                                               the link searches again with
+                                                                                                               no CRC24 error
+===  ==============================================  ========  ==============================================  ===============================
 

@@ -9,76 +9,104 @@ list, in two levels: `ilkn_top` and four copies of the hardened partition
 (12 lanes, 16 SRAMs in all), which brings the block nearest the 113,000 cells
 of the requirements (run synth-01).
 
-<img src="runs/place-03-ilkn_top.png" alt="ilkn_top placed" width="160">
+<img src="runs/signoff-04-ilkn_top.png" alt="ilkn_top routed" width="160">
 
-The picture shows `ilkn_top` after placement (run place-03): the four quads
-stacked on the west edge, the top's logic in the strip east of them and the
-channel-buffer macros at mid-height.
+The picture shows `ilkn_top` routed (run signoff-04): the four quads stacked
+on the west edge behind the band of lane port buffers, and the top's logic
+and channel-buffer macros in the strip east of them.
 
 ## Targets and results
 
-Layout figures come from commit 629d4dc (run place-03) and testbench figures
-from the sign-off command's bench check on that commit. The design is not signed off: the
-placed levels have not been routed, and no whole sign-off run has been made.
+The figures below come from commit bf4b1a3: the layout of `make signoff`
+on a clean checkout and the whole sign-off run of each level in that build
+(run signoff-04), the flat timing of both levels (run flat-01), and the
+testbench figures of the sign-off command's bench check in that run. The
+quad is signed off; the top is not, and the design is therefore not signed
+off (see Status).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, func | 1.0 GHz, WNS within -50 ps at placement | quad +65.0 ps, top +36.4 ps (before the sizing repair: +47.8 and -15.7) | place-03 |
-| Payload per enabled lane | at least 11,400 Mb/s | 11,522 Mb/s (138,260 over 12 lanes) | bench workload |
+| Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +115.7 ps, top +64.6 ps; hold: quad +9.1 ps, top +2.0 ps | signoff-04 |
+| Flat timing of both levels, SS and FF | slack not negative | across the quads' edges: setup +87.3 ps, hold +17.8 ps; whole design: hold -1.1 ps at FF on one top input (open) | flat-01 |
+| Payload per enabled lane | at least 11,400 Mb/s | 11,511 Mb/s (138,130 over 12 lanes) | bench workload |
+| Coverage of lines and branches | at least 90% | quad 100% and 99.05%, top 99.84% and 99.52% | bench runs |
 | Transmit latency | at most 13 cycles | 12 | bench latency |
 | Receive latency | at most 15 cycles | 13 (11 + floor(l/4)) | bench latency |
 | Receive latency spread after lock | 0 | 0 | bench latency |
-| Cells, block | about 113,000 | 106,229 (4 x 17,917 + 34,561), at 3 lanes per quad | place-03, synth-01 |
-| SLVT share, each level | at most 28% | quad 0.0%, top 6.5% | place-03 |
-| Quad outline | square within 1.2:1 at 52% | 1.08:1, 53.3% after placement | place-03 |
-| Block outline | about 3:1, channels at most 10 um | 3.00:1, 8.17 um | place-03 |
-| Hold, IR drop, DRC, LVS, sign-off | pass | not run yet | |
+| Cells, block | about 113,000 | 106,010 synthesized (4 x 17,914 + 34,354), at 3 lanes per quad | signoff-04 |
+| Approved cells, SLVT share of each level | none outside the list, at most 28% | none outside; quad 0.1%, top 6.7% (routed netlists) | signoff-04 |
+| Quad outline | square within 1.2:1 at 52% | 83.00 x 89.37 um, 1.08:1, 55.1% after routing | signoff-04 |
+| Block outline | about 3:1, channels at most 10 um | 133.92 x 384.48 um, 2.87:1, channels 8.17 um | signoff-04 |
+| Static IR drop | 1% in a quad, 2% at the top | quad 0.41% VDD, 0.43% VSS; top 1.17% VDD, 1.29% VSS | signoff-04 |
+| DRC, LVS | no class of error beyond a stock block's | pass at both levels | signoff-04 |
+| Sign-off | SIGNOFF PASS at every level | quad SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 28 passed, electrical failed on one port without a buffer | signoff-04 |
 
 ## Status
 
-The trial netlist is closed with the items below.
+The RTL is frozen at commit fdcf7b1. From that commit on, a change to
+`rtl/` needs a reason from a report, a review or a failing test, written in
+its commit message.
+
+Closed:
 
 - Specification, interface specification, integration notes and the design
-  review table, with two rounds of review (`doc/`).
-- Murphi models of the mask switch and the receive alignment (`make model`).
-- RTL of every unit at full size, and the self-checking testbench with its
-  ten runs, all passing in the sign-off command's bench check, with mutants
-  at both levels.
-- The approved cell list and the netlist check, synthesis and equivalence
-  of both levels, constraints of both levels in both modes, and the early
-  sign-off run of both levels.
-- Both levels placed on the designed floorplan at 1.0 GHz, the quad proved
-  equal to the RTL after placement.
+  review table, with three rounds of review (`doc/`), and Murphi models of
+  the mask switch and the receive alignment (`make model`).
+- RTL of every unit, and the self-checking testbench with twelve runs,
+  including directed runs for the third review's five cases.
+- Both levels from synthesis through scan, floorplan, placement, clock
+  trees, routing and extraction to GDS (`flow/`), the quad's LEF and timing
+  views for each corner, and the hand-off views of both levels
+  (`make handoff`).
+- The project's own checks, run by `make signoff` on the routed netlists:
+  the cell list and SLVT cap, a scan shift through every chain at 200 MHz
+  (seen to fail on a cut chain), a four-state reset check, flat timing
+  across the hierarchy and the clock tree report.
+- The quad is signed off (SIGNOFF PASS, run signoff-04). The top passes
+  28 checks, DRC, LVS, IR drop, slack in both modes and the check of
+  levels among them.
+- CI (`make ci`) runs the bench with coverage and mutants at both levels,
+  synthesis, the quad's placement with its checks and equivalence, the scan
+  and reset checks on the placed quad, and the early sign-off of both levels.
 
-Open, for the next work:
+Open:
 
-- Clock trees, routing, GDS and the whole sign-off run of both levels. No
-  figure of hold, IR drop, DRC, LVS, power or shift-mode timing exists yet,
-  so nothing is signed off.
-- The top's global route after placement leaves 39 gcell edges short of
-  tracks in the strip between the die edge and the quads (run place-03).
-- Review findings M3 (quad port budgets against real distances, to be
-  checked by flat timing) and M5 (no status bit for excessive skew). S3 to
-  S5, P2 and P3 are fixed but shown only on benches outside the project's
-  testbench, and several findings are covered only in part
-  (`doc/design_review.rst` says which).
+- The top's sign-off fails on one item, listed in `signoff/pending`: the
+  user bus input `us_fc_xoff[3]` has lost its port buffer at placement,
+  most likely to the setup repair, whose moves include taking buffers out.
+  The repair must keep port buffers, and the top must be laid out and
+  signed off again.
+- Flat timing misses hold by 1.1 ps at FF on one top input
+  (`us_tx_bytes[1]`, also in `signoff/pending`), because flat the port
+  budget counts from a mean clock arrival that takes in the quads'
+  registers. The top's own sign-off meets that path by 2.0 ps, which is
+  thin.
+- Review findings M5 (no status bit for excessive skew) and, in part, the
+  coverage of several findings, as `doc/design_review.rst` says. The race
+  of review case R2 cannot be shown in RTL simulation.
+- The AHB slave reloads its address and data holding registers on a new
+  start while a request cut by an hclk reset is still up. It relies on the
+  core taking them within three core cycles, which holds because hclk runs
+  at a quarter of core_clk; no check states it.
+- The top's hold slack (+2.0 ps) and the flat miss leave no margin for the
+  4 to 6 ps by which flat timing can differ; a hold margin on the user bus
+  inputs is the next change to the top's repair.
 - Mutants that survive and why are listed in `tb/README.rst`.
-- Synthesis warns that the framer's 12-entry queue is indexed by a 4-bit
-  slot (`rtl/tx_framer.sv`); the slot never passes 11 by construction, but
-  no assertion states it yet.
 
 ## Use
 
 The project needs the `signoff` command, the ASAP7 platform under
-`$FLOW_HOME`, and the synthesis, layout, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst), with Verilator, Python 3 and
-tclsh.
+`$FLOW_HOME`, KLayout for the GDS, and the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), with
+Verilator, Python 3 and tclsh.
 
 | Command | Action |
 |---|---|
 | `make ci` | The checks that CI runs (the test command) |
-| `make synth-quad synth-top` | Synthesis of both levels |
-| `make place-quad place-top` | Floorplan, scan and placement of each level |
+| `make signoff` | Both levels from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI, about two hours) |
+| `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` |
+| `make gds-quad gds-top` | Each level to GDS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the cell-list script of each level in `build/handoff` |
 | `make model` | Murphi models (needs the Debian package rumur; outside CI) |
 
 Results go to `build/`. `runs/` keeps the table of runs and a record of each
