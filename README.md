@@ -28,11 +28,11 @@ off (see Status).
 |---|---|---|---|
 | Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +115.7 ps, top +64.6 ps; hold: quad +9.1 ps, top +2.0 ps | signoff-04 |
 | Flat timing of both levels, SS and FF | slack not negative | across the quads' edges: setup +87.3 ps, hold +17.8 ps; whole design: hold -1.1 ps at FF on one top input (open) | flat-01 |
-| Payload per enabled lane | at least 11,400 Mb/s | 11,511 Mb/s (138,130 over 12 lanes) | bench workload |
-| Coverage of lines and branches | at least 90% | quad 100% and 99.05%, top 99.84% and 99.52% | bench runs |
-| Transmit latency | at most 13 cycles | 12 | bench latency |
-| Receive latency | at most 15 cycles | 13 (11 + floor(l/4)) | bench latency |
-| Receive latency spread after lock | 0 | 0 | bench latency |
+| Payload per enabled lane | at least 11,400 Mb/s | 11,511 Mb/s (138,130 over 12 lanes) | signoff-04, bench workload |
+| Coverage of lines and branches | at least 90% | quad 100% and 99.05%, top 99.84% and 99.52% | signoff-04 |
+| Transmit latency | at most 13 cycles | 12 | signoff-04, bench latency |
+| Receive latency | at most 15 cycles | 13 (11 + floor(l/4)) | signoff-04, bench latency |
+| Receive latency spread after lock | 0 | 0 | signoff-04, bench latency |
 | Cells, block | about 113,000 | 106,010 synthesized (4 x 17,914 + 34,354), at 3 lanes per quad | signoff-04 |
 | Approved cells, SLVT share of each level | none outside the list, at most 28% | none outside; quad 0.1%, top 6.7% (routed netlists) | signoff-04 |
 | Quad outline | square within 1.2:1 at 52% | 83.00 x 89.37 um, 1.08:1, 55.1% after routing | signoff-04 |
