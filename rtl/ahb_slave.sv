@@ -50,6 +50,10 @@ module ahb_slave
   logic       hold_clk;
   logic [1:0] held;
   logic       held_start;
+  logic       crossing_idle;
+  logic       load;
+  logic [9:0] start_addr;
+  logic       start_write;
 
   // Synchronizers
   // They are not reset with hclk, so that the state of the core side is known
@@ -81,11 +85,12 @@ module ahb_slave
 
   assign held_start = |held;
 
-  // Address and data holding registers
-  // The core copies them within three core_clk cycles of the request, so a
-  // start after an hclk reset may reload them while the request of the
-  // interrupted transfer is still high.
-  assign hold_enable = start | (state == CAPTURE);
+  // Address of a started transfer
+  // The address phase lasts one edge, so the address is taken at the start
+  // even while the crossing registers are still busy with an earlier access.
+  assign crossing_idle = ~reg_req & ~ack;
+  assign load          = (state == CAPTURE) & crossing_idle;
+  assign hold_enable   = start | load;
 
   clock_gate u_hold_gate (
     .clk         (hclk),
@@ -96,10 +101,20 @@ module ahb_slave
 
   always_ff @(posedge hold_clk) begin
     if (start) begin
-      reg_addr  <= ahb_haddr[11:2];
-      reg_write <= ahb_hwrite & (ahb_hsize == 3'd2);
+      start_addr  <= ahb_haddr[11:2];
+      start_write <= ahb_hwrite & (ahb_hsize == 3'd2);
     end
-    if (state == CAPTURE) begin
+  end
+
+  // Crossing holding registers
+  // They load only while the request and its acknowledge are both low, so
+  // they stand still from the raise edge until the core has seen the request
+  // fall, whatever the ratio of the two clocks. An access that follows one
+  // interrupted by an hclk reset waits in CAPTURE until that handshake ends.
+  always_ff @(posedge hold_clk) begin
+    if (load) begin
+      reg_addr  <= start_addr;
+      reg_write <= start_write;
       reg_wdata <= ahb_hwdata[REG_DATA_BITS-1:0];
     end
   end
@@ -146,22 +161,22 @@ module ahb_slave
           end
         end
 
+        // Wait here while the acknowledge of an earlier access is high or the
+        // request of a transfer interrupted by an hclk reset is still up
         CAPTURE: begin
           if (!core_ready) begin
             state     <= ERROR;
             ahb_hresp <= 1'b1;
-          end else begin
+          end else if (crossing_idle) begin
             state <= REQUEST;
           end
         end
 
-        // Wait here while the acknowledge of an earlier access is high or the
-        // request of a transfer interrupted by an hclk reset is still up
         REQUEST: begin
           if (!core_ready) begin
             state     <= ERROR;
             ahb_hresp <= 1'b1;
-          end else if (!ack && !reg_req) begin
+          end else begin
             state <= WAIT_ACK;
           end
         end
