@@ -172,7 +172,13 @@ a crossing request, which is handled as follows.
 The crossing request is not cleared by hresetn, so both resets must be
 asserted together at power-up. It stays high until the core acknowledges, and
 the hclk side never raises a new request while the core is still performing
-one that the reset interrupted. The request rises one hclk edge after the
+one that the reset interrupted. The address of a transfer is taken at its
+start into a register of its own. The crossing's address, write flag and
+write data registers are loaded only while the request and the synchronized
+acknowledge are both low, so they stand still from the raise edge until the
+core has seen the request fall, whatever the ratio of the two clock
+frequencies. A transfer that starts while the handshake of an interrupted
+access is still in progress is held in wait states until it has ended. The request rises one hclk edge after the
 write data are taken. An hresetn assertion just before the edge that takes
 the address or the data, which may disturb what the master drives, has
 settled by the raise edge, and that access is not performed. An hresetn
@@ -980,9 +986,11 @@ Address                       Name           Function
 0x100 + 0x20 x lane + 4 x k   LANE_COUNTER   counter k (0 to 4) of a lane
 ============================  =============  ================================
 
-An access crosses with a level request and acknowledge. The AHB side holds
-the address and write data and raises the request one hclk edge after it
-takes the write data. The request passes sync_2ff into core_clk. The core
+An access crosses with a level request and acknowledge. The AHB side loads
+the address and write data into the crossing registers while the request and
+the acknowledge are both low, and raises the request at the next hclk edge.
+Those registers do not change again until the acknowledge has fallen, so the
+core may copy them at any time while it sees the request. The request passes sync_2ff into core_clk. The core
 performs the access in six core_clk cycles and raises the acknowledge, which
 passes sync_2ff back. The AHB side then ends the transfer with ahb_hreadyout
 and lowers the request, and the core lowers the acknowledge when it sees the
