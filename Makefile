@@ -34,6 +34,25 @@ mutants-quad:
 mutants-top:
 	$(SIGNOFF) run signoff/ilkn_top.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top
 
+# Unit testbench of rx_align. Its misses are listed in signoff/pending as
+# rx_align_bench:CASE. RX_ALIGN_RTL takes another copy of the unit.
+VERILATOR       ?= verilator
+BENCH_THREADS   ?= 4
+RX_ALIGN_RTL    ?= rtl/rx_align.sv
+RX_ALIGN_BENCH  := build/rx_align_bench
+
+.PHONY: rx-align-bench
+rx-align-bench:
+	@rm -rf $(RX_ALIGN_BENCH)
+	@mkdir -p $(RX_ALIGN_BENCH)
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) --top-module rx_align_tb -Wno-fatal \
+	  --Mdir $(RX_ALIGN_BENCH)/obj rtl/ilkn_pkg.sv $(RX_ALIGN_RTL) tb/rx_align/rx_align_tb.sv \
+	  > $(RX_ALIGN_BENCH)/build.log 2>&1 || { tail -20 $(RX_ALIGN_BENCH)/build.log; exit 1; }
+	timeout 300 $(RX_ALIGN_BENCH)/obj/Vrx_align_tb > $(RX_ALIGN_BENCH)/run.log 2>&1; \
+	  status=$$?; grep "^CASE\|^BENCH\|^ERROR" $(RX_ALIGN_BENCH)/run.log | head -60; \
+	  [ $$status -eq 0 ] || { echo "rx-align-bench: exit $$status"; exit 1; }
+	bash scripts/bench_misses.sh $(RX_ALIGN_BENCH)/run.log rx_align_bench signoff/pending
+
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing
 # -----------------------------------------------------------------------------
@@ -153,7 +172,7 @@ model:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_CHECKS := bench-quad bench-top \
+CI_CHECKS := bench-quad bench-top rx-align-bench \
              cells check-cells-bad synth-quad synth-top check-cells \
              place-quad check-cells-placed-quad check-place-quad check-place-bad \
              check-floorplan-quad check-floorplan-bad equiv-placed-quad \

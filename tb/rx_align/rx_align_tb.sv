@@ -1,0 +1,764 @@
+// -----------------------------------------------------------------------------
+// rx_align_tb.sv : unit testbench of the receive alignment
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rx_align_tb;
+
+  import ilkn_pkg::*;
+
+  localparam int     LANES      = NUM_LANES;
+  localparam int     QUADS      = NUM_QUADS;
+  localparam int     DEPTH      = 1 << DESKEW_ADDR_BITS;
+  localparam int     ROW_CYCLES = (LANES + SEGMENTS - 1) / SEGMENTS;
+  localparam longint NEVER      = 64'h0FFF_FFFF_FFFF_FFFF;
+
+  // Lane delays are counted in units of 1/25 cycle, so a word is 134 units
+  localparam longint WORD  = CADENCE_CYCLES;
+  localparam longint CYCLE = CADENCE_WORDS;
+
+  localparam logic [LANES-1:0] ALL_LANES = '1;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and device under test
+  // ---------------------------------------------------------------------------
+
+  logic   clk   = 1'b0;
+  logic   rst_n = 1'b0;
+  longint now   = 0;
+
+  always #0.5 clk = ~clk;
+  always @(posedge clk) now <= now + 1;
+
+  logic [LANES-1:0]                  tq_rx_wr         = '0;
+  logic [LANES-1:0]                  tq_rx_wr_first   = '0;
+  logic [LANES-1:0]                  tq_rx_locked     = '0;
+  logic [QUADS*LANES-1:0]            tq_rx_mask       = '0;
+  logic [QUADS-1:0]                  tq_rx_mask_valid = '0;
+  logic [LANES-1:0]                  tq_rx_rd_en;
+  logic [QUADS*DESKEW_ADDR_BITS-1:0] tq_rx_rd_addr;
+  logic [SEGMENTS-1:0]               row_valid;
+  logic                              aligned;
+  logic [LANES-1:0]                  lane_locked;
+  logic [LANES-1:0]                  rx_mask;
+  logic [LANES-1:0]                  align_set;
+
+  rx_align dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .tq_rx_wr         (tq_rx_wr),
+    .tq_rx_wr_first   (tq_rx_wr_first),
+    .tq_rx_locked     (tq_rx_locked),
+    .tq_rx_mask       (tq_rx_mask),
+    .tq_rx_mask_valid (tq_rx_mask_valid),
+    .tq_rx_rd_en      (tq_rx_rd_en),
+    .tq_rx_rd_addr    (tq_rx_rd_addr),
+    .row_valid        (row_valid),
+    .aligned          (aligned),
+    .lane_locked      (lane_locked),
+    .rx_mask          (rx_mask),
+    .align_set        (align_set)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Errors
+  // ---------------------------------------------------------------------------
+
+  string case_name = "start";
+  string failed_cases = "";
+  int    errors      = 0;
+  int    case_errors = 0;
+
+  task automatic fail(string message);
+    errors++;
+    case_errors++;
+    if (errors <= 40) $display("ERROR edge %0d %s: %s", now, case_name, message);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Far end and lanes
+  // ---------------------------------------------------------------------------
+  // Word k of the far end arrives on lane l at edge
+  // origin + floor((134 k + delay[l]) / 25), which gives every lane the
+  // 25-in-134 cadence at its own phase and word skew. A lane is locked for
+  // the words from lock_word (a synchronization word) up to unlock_word.
+
+  int     mfl    = 128;
+  longint origin = 0;
+
+  longint delay       [LANES];
+  longint lock_word   [LANES];
+  longint unlock_word [LANES];
+  longint memory      [LANES][DEPTH];
+  logic   armed       [QUADS];
+
+  longint           mask_from  [$];
+  logic [LANES-1:0] mask_value [$];
+
+  function automatic longint arrival(int lane, longint word);
+    return origin + (WORD * word + delay[lane]) / CYCLE;
+  endfunction
+
+  function automatic longint write_edge(int lane, longint word);
+    return arrival(lane, word) + 2;
+  endfunction
+
+  // Word that arrives at edge e, or -1
+  function automatic longint word_at(int lane, longint e);
+    longint units = CYCLE * (e - origin) - delay[lane];
+    longint word  = units <= 0 ? 0 : (units + WORD - 1) / WORD;
+    return arrival(lane, word) == e ? word : -1;
+  endfunction
+
+  // First word that arrives after edge e
+  function automatic longint word_after(int lane, longint e);
+    longint units = CYCLE * (e + 1 - origin) - delay[lane];
+    return units <= 0 ? 0 : (units + WORD - 1) / WORD;
+  endfunction
+
+  function automatic int position(longint word);
+    return int'(word % mfl);
+  endfunction
+
+  function automatic logic payload(longint word);
+    return position(word) >= 3 && position(word) <= mfl - 2;
+  endfunction
+
+  // Payload rows counted from word 0
+  function automatic longint row_of(longint word);
+    return (word / mfl) * (mfl - 4) + position(word) - 3;
+  endfunction
+
+  function automatic logic locked_for(int lane, longint word);
+    return lock_word[lane] >= 0 && word >= lock_word[lane] && word < unlock_word[lane];
+  endfunction
+
+  function automatic logic writes(int lane, longint word);
+    return locked_for(lane, word) && payload(word);
+  endfunction
+
+  function automatic logic locked_at(int lane, longint e);
+    if (lock_word[lane] < 0 || arrival(lane, lock_word[lane]) + 2 > e) return 1'b0;
+    return unlock_word[lane] == NEVER || arrival(lane, unlock_word[lane]) + 2 > e;
+  endfunction
+
+  // Mask that the far end stripes metaframe m with, announced in m - 1
+  function automatic logic [LANES-1:0] far_mask(longint metaframe);
+    logic [LANES-1:0] value = ALL_LANES;
+    foreach (mask_from[i]) if (metaframe >= mask_from[i]) value = mask_value[i];
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Row checks
+  // ---------------------------------------------------------------------------
+  // A row is checked when STATUS bit 0 still stands in the cycle after its
+  // last read. Rows cut by the end of alignment never reach the deframer's
+  // second stage (ilkn Specification, section 4.5), so they are not checked.
+
+  longint           row_edge     = -1;
+  longint           row_entry    [LANES];
+  logic [LANES-1:0] row_mask;
+  logic [LANES-1:0] row_set;
+  logic [LANES-1:0] mask_before  = '1;
+  logic [LANES-1:0] timing_set;
+  logic             was_aligned  = 1'b0;
+  longint           last_read    = 0;
+  logic             stalled      = 1'b0;
+  int               episode_rows = 0;
+  longint           last_row     = 0;
+  int               case_rows    = 0;
+  longint           row_latency  [$];
+  int               alias_lane   = -1;
+  logic [SEGMENTS-1:0] valid_expected [longint];
+
+  function automatic logic [DESKEW_ADDR_BITS-1:0] read_address(int lane);
+    return tq_rx_rd_addr[(lane / LANES_PER_QUAD) * DESKEW_ADDR_BITS +: DESKEW_ADDR_BITS];
+  endfunction
+
+  task automatic check_row();
+    logic [LANES-1:0] checked = row_mask | row_set;
+    longint           word    = -1;
+    longint           latest  = -1;
+    int               last_lane = -1;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (checked[lane] && lane != alias_lane && word < 0) word = row_entry[lane];
+    end
+    if (word < 0) begin
+      fail($sformatf("row read at edge %0d holds no written word", row_edge));
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint expected = lane == alias_lane ? word + mfl : word;
+      if (checked[lane] && row_entry[lane] != expected) begin
+        fail($sformatf("row read at edge %0d: lane %0d holds word %0d, expected word %0d", row_edge, lane,
+                       row_entry[lane], expected));
+      end
+    end
+
+    // Order of rows
+    if (episode_rows == 0) begin
+      timing_set = mask_before;
+      if (position(word) != 3) fail($sformatf("first row after alignment is word %0d at position %0d", word, position(word)));
+    end else if (row_of(word) != last_row + 1) begin
+      fail($sformatf("row %0d read after row %0d", row_of(word), last_row));
+    end
+
+    // Two edges from the last write of the lanes the search took part in
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint lane_word = lane == alias_lane ? word + mfl : word;
+      if (timing_set[lane] && row_set[lane] && writes(lane, lane_word) && write_edge(lane, lane_word) > latest) begin
+        latest    = write_edge(lane, lane_word);
+        last_lane = lane;
+      end
+    end
+    if (latest < 0) begin
+      fail($sformatf("row of word %0d has no write on the lanes of the search", word));
+    end else if (row_edge - latest != 2) begin
+      fail($sformatf("row of word %0d read %0d edges after its last write (lane %0d), expected 2",
+                     word, row_edge - latest, last_lane));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint lane_word = lane == alias_lane ? word + mfl : word;
+      if (checked[lane] && writes(lane, lane_word) && write_edge(lane, lane_word) > row_edge - 2) begin
+        fail($sformatf("lane %0d writes word %0d at edge %0d, %0d edges before its read", lane, lane_word,
+                       write_edge(lane, lane_word), row_edge - write_edge(lane, lane_word)));
+      end
+    end
+    row_latency.push_back(latest < 0 ? -1 : row_edge - latest);
+
+    // RX_MASK at the first row of a metaframe is the mask announced before it
+    if (position(word) == 3 && row_mask != far_mask(word / mfl)) begin
+      fail($sformatf("RX_MASK %h at the first row of metaframe %0d, announced %h", row_mask, word / mfl,
+                     far_mask(word / mfl)));
+    end
+
+    last_row = row_of(word);
+    episode_rows++;
+    case_rows++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Quad side of the deskew handshake, evaluated between edges t and t+1
+  // ---------------------------------------------------------------------------
+  // Reads are taken before the writes of the same edge, because the memory
+  // returns the old word then.
+
+  always @(negedge clk) begin
+    automatic longint t = now;
+    automatic longint read_at = t + 1;
+
+    // Reads sampled at edge t+1
+    if (rst_n) begin
+      automatic logic row_start = 1'b0;
+      for (int lane = 0; lane < SEGMENTS && lane < LANES; lane++) row_start |= tq_rx_rd_en[lane];
+      if (row_start) begin
+        for (int lane = 0; lane < SEGMENTS && lane < LANES; lane++) begin
+          if (!tq_rx_rd_en[lane]) fail($sformatf("lanes 0 to 3 do not read together at edge %0d", read_at));
+        end
+        if (!aligned && !was_aligned) fail($sformatf("row read at edge %0d while not aligned", read_at));
+        if (row_edge >= 0 && read_at - row_edge < ROW_CYCLES) fail("row started before the last one was read");
+        row_edge = read_at;
+        row_mask = rx_mask;
+        row_set  = align_set;
+        for (int c = 0; c < ROW_CYCLES; c++) begin
+          automatic logic [SEGMENTS-1:0] segments = '0;
+          for (int s = 0; s < SEGMENTS; s++) if (SEGMENTS * c + s < LANES) segments[s] = rx_mask[SEGMENTS * c + s];
+          valid_expected[read_at + 1 + c] = segments;
+        end
+        last_read = t;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        automatic logic due = row_edge >= 0 && read_at == row_edge + lane / SEGMENTS;
+        if (tq_rx_rd_en[lane] != due) begin
+          fail($sformatf("lane %0d read enable %0d at edge %0d, row read from edge %0d", lane, tq_rx_rd_en[lane],
+                         read_at, row_edge));
+        end
+        if (due) row_entry[lane] = memory[lane][read_address(lane)];
+      end
+    end
+
+    // Row complete: checked if still aligned
+    if (row_edge >= 0 && t == row_edge + ROW_CYCLES) begin
+      if (aligned) check_row();
+      row_edge = -1;
+    end
+
+    // Segment valid bits follow the read data
+    begin
+      automatic logic [SEGMENTS-1:0] expected = valid_expected.exists(t) ? valid_expected[t] : '0;
+      if (rst_n && row_valid !== expected) fail($sformatf("row_valid %b, expected %b", row_valid, expected));
+      valid_expected.delete(t);
+    end
+
+    // Alignment episodes and reads while aligned
+    if (aligned && !was_aligned) begin
+      episode_rows = 0;
+      last_read    = t;
+      stalled      = 1'b0;
+    end
+    if (aligned && t - last_read > 32 && !stalled) begin
+      fail($sformatf("aligned, but no row read for %0d edges", t - last_read));
+      stalled = 1'b1;
+    end
+    was_aligned = aligned;
+    mask_before = rx_mask;
+
+    // lane_locked is tq_rx_locked one edge later
+    if (rst_n && lane_locked !== tq_rx_locked) fail($sformatf("lane_locked %h, tq_rx_locked %h", lane_locked, tq_rx_locked));
+
+    // Writes at edge t+1 of the words that arrived at t-1, and the lock
+    // bits as registered at edge t
+    for (int lane = 0; lane < LANES; lane++) begin
+      automatic longint word = word_at(lane, t - 1);
+      automatic logic   write = word >= 0 && writes(lane, word);
+      tq_rx_wr[lane]       = write;
+      tq_rx_wr_first[lane] = write && position(word) == 3;
+      if (write) memory[lane][(position(word) - 3) % DEPTH] = word;
+      if (write && position(word) == 3) armed[lane / LANES_PER_QUAD] = 1'b1;
+      tq_rx_locked[lane] = locked_at(lane, t);
+    end
+
+    // Mask reports from edge 5 of the first diagnostic word of the quad
+    for (int q = 0; q < QUADS; q++) begin
+      tq_rx_mask_valid[q] = 1'b0;
+      if (armed[q]) begin
+        for (int i = 0; i < LANES_PER_QUAD; i++) begin
+          automatic int     lane = LANES_PER_QUAD * q + i;
+          automatic longint word = word_at(lane, t - 5);
+          if (!tq_rx_mask_valid[q] && word >= 0 && position(word) == mfl - 1 && locked_for(lane, word)) begin
+            tq_rx_mask[q*LANES +: LANES] = far_mask(word / mfl + 1);
+            tq_rx_mask_valid[q]          = 1'b1;
+            armed[q]                     = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Case helpers
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic longint random_below(longint limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return longint'(random_state[62:16] % 47'(limit));
+  endfunction
+
+  task automatic wait_edges(longint count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  string case_title;
+
+  task automatic start_case(string name, string title, int length);
+    rst_n = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      delay[lane]       = 0;
+      lock_word[lane]   = -1;
+      unlock_word[lane] = NEVER;
+      for (int a = 0; a < DEPTH; a++) memory[lane][a] = -1;
+    end
+    for (int q = 0; q < QUADS; q++) armed[q] = 1'b1;
+    mask_from.delete();
+    mask_value.delete();
+    row_latency.delete();
+    wait_edges(4);
+    case_name   = name;
+    case_title  = title;
+    alias_lane  = -1;
+    case_errors = 0;
+    case_rows   = 0;
+    mfl         = length;
+    origin      = now + 20;
+    rst_n       = 1'b1;
+  endtask
+
+  task automatic end_case(int rows_needed);
+    if (case_rows < rows_needed) fail($sformatf("%0d rows checked, at least %0d needed", case_rows, rows_needed));
+    $display("CASE %s %s: %s, MFL %0d, %0d rows checked, %0d errors", case_name, case_errors ? "FAIL" : "PASS",
+             case_title, mfl, case_rows, case_errors);
+    if (case_errors) failed_cases = {failed_cases, " ", case_name};
+  endtask
+
+  // Every listed lane locks at the synchronization word of one metaframe,
+  // the first that no lane has reached yet
+  task automatic lock_lanes(logic [LANES-1:0] lanes);
+    longint metaframe = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        longint next = (word_after(lane, now + 4) + mfl - 1) / mfl;
+        if (next > metaframe) metaframe = next;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        lock_word[lane]   = metaframe * mfl;
+        unlock_word[lane] = NEVER;
+      end
+    end
+  endtask
+
+  task automatic unlock_lane(int lane);
+    unlock_word[lane] = word_after(lane, now + 4);
+    while (tq_rx_locked[lane]) @(negedge clk);
+    wait_edges(10);
+  endtask
+
+  // Lock again at the next synchronization word with a new delay
+  task automatic relock_lane(int lane, longint lane_delay);
+    lock_word[lane]   = -1;
+    unlock_word[lane] = NEVER;
+    delay[lane]       = lane_delay;
+    lock_lanes(ALL_LANES & (LANES'(1) << lane));
+    while (!tq_rx_locked[lane]) @(negedge clk);
+  endtask
+
+  // The far end stripes with a new mask from the second metaframe that no
+  // lane has started yet, and announces it in the one before. Returns that
+  // metaframe.
+  task automatic far_end_mask(logic [LANES-1:0] mask, output longint metaframe);
+    metaframe = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (word_after(lane, now) / mfl > metaframe) metaframe = word_after(lane, now) / mfl;
+    end
+    metaframe += 2;
+    mask_from.push_back(metaframe);
+    mask_value.push_back(mask);
+  endtask
+
+  task automatic wait_aligned(logic level, longint timeout, string what);
+    longint start = now;
+    while (aligned !== level && now - start < timeout) @(negedge clk);
+    if (aligned !== level) fail($sformatf("%s: STATUS bit 0 not %0d within %0d edges", what, level, timeout));
+  endtask
+
+  task automatic wait_rows(int rows);
+    longint start  = now;
+    int     target = case_rows + rows;
+    while (case_rows < target && now - start < 4 * rows * 6 + 20 * mfl) @(negedge clk);
+    if (case_rows < target) fail($sformatf("only %0d of %0d rows read", case_rows - target + rows, rows));
+  endtask
+
+  task automatic wait_mask(logic [LANES-1:0] mask, string what);
+    longint start = now;
+    while (rx_mask !== mask && now - start < 4 * mfl * 6) @(negedge clk);
+    if (rx_mask !== mask) fail($sformatf("%s: RX_MASK %h, expected %h", what, rx_mask, mask));
+  endtask
+
+  function automatic longint metaframes(int count);
+    return longint'(count) * mfl * CADENCE_CYCLES / CADENCE_WORDS + 50;
+  endfunction
+
+  function automatic logic [LANES-1:0] lane_bit(int lane);
+    return LANES'(1) << lane;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cases
+  // ---------------------------------------------------------------------------
+
+  // Findings 2, 10 and 11: two lanes write their first payload word of the
+  // search at the same edge, and one of them writes one edge later on some
+  // rows. The other lanes are earlier. A lane given as level writes every
+  // row at the same edge as the later one.
+  task automatic case_ties(int early, int late, int level);
+    longint base  = 3 * WORD + random_below(WORD);
+    longint first = 0;
+    longint search = 0;
+    longint shift;
+    int     later = 0;
+
+    start_case($sformatf("ties_%0d_%0d", early, late),
+               $sformatf("lanes %0d and %0d level at the first payload write", early, late), 128);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
+    delay[early] = base + 5 * WORD;
+    delay[late]  = delay[early] + 12;
+    if (level >= 0) delay[level] = delay[late];
+    lock_lanes(ALL_LANES);
+
+    // Word 3 of the lock metaframe is the first payload word of the search
+    // for both lanes. Moving both by less than a cycle puts them level there.
+    first = lock_word[early] + 3;
+    shift = (5 - (WORD * first + delay[early]) % CYCLE + CYCLE) % CYCLE;
+    delay[early] += shift;
+    delay[late]  += shift;
+    if (level >= 0) delay[level] = delay[late];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (arrival(lane, lock_word[lane]) + 4 > search) search = arrival(lane, lock_word[lane]) + 4;
+    end
+    if (write_edge(early, first) != write_edge(late, first) || write_edge(early, first) < search + 3) begin
+      fail($sformatf("no tie: first payload writes at edges %0d and %0d, search from edge %0d",
+                     write_edge(early, first), write_edge(late, first), search));
+    end
+    for (longint word = first; word < first + mfl; word++) begin
+      if (payload(word) && write_edge(late, word) == write_edge(early, word) + 1) later++;
+    end
+    if (later == 0) fail("the later lane never writes after the earlier one");
+    $display("NOTE lanes %0d and %0d write the first payload word of the search at edge %0d; lane %0d is one edge later on %0d of the next %0d words",
+             early, late, write_edge(early, first), late, later, mfl);
+
+    wait_aligned(1'b1, metaframes(5), "alignment");
+    wait_rows(2 * (mfl - 4));
+    end_case(2 * (mfl - 4));
+  endtask
+
+  // Finding S1: the earliest and the latest lane 62 words apart, less the
+  // given delay
+  task automatic case_skew(int length, int earliest, int latest, longint less);
+    longint base  = random_below(WORD);
+    string  exact = less == 0 ? "_exact" : "";
+    start_case($sformatf("skew_%0d%s", length, exact),
+               $sformatf("lanes %0d to %0d 62 words apart, less %0d units", earliest, latest, less), length);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(62 * WORD);
+    delay[earliest] = base;
+    delay[latest]   = base + 62 * WORD - less;
+    lock_lanes(ALL_LANES);
+    wait_aligned(1'b1, metaframes(5), "alignment");
+    wait_rows(mfl + DEPTH);
+    end_case(mfl + DEPTH);
+  endtask
+
+  // Finding S3: a mask switch disables the reference lane, which then loses
+  // lock. Alignment must end and the link align on the other lanes.
+  task automatic case_reference_lost();
+    int     reference = LANES / 2 + 1;
+    longint from;
+    longint lost;
+
+    start_case("reference_lost", $sformatf("reference lane %0d disabled, then unlocked", reference), 128);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = WORD + random_below(2 * WORD);
+    delay[reference] = 4 * WORD + random_below(CYCLE);
+    lock_lanes(ALL_LANES);
+    wait_aligned(1'b1, metaframes(5), "first alignment");
+    wait_rows(mfl);
+
+    far_end_mask(ALL_LANES & ~lane_bit(reference), from);
+    wait_mask(ALL_LANES & ~lane_bit(reference), "reference lane disabled");
+    wait_rows(mfl);
+
+    unlock_word[reference] = word_after(reference, now + 4);
+    while (tq_rx_locked[reference]) @(negedge clk);
+    lost = now;
+    wait_aligned(1'b0, 8, "alignment after the reference lane lost lock");
+    if (!aligned) $display("NOTE alignment ended %0d edges after tq_rx_locked[%0d] fell", now - lost, reference);
+    wait_aligned(1'b1, metaframes(5), "alignment without the reference lane");
+    wait_rows(mfl);
+    if (align_set[reference]) fail($sformatf("ALIGN_SET keeps lane %0d, which is not locked", reference));
+    end_case(3 * mfl - 20);
+  endtask
+
+  // Finding S4: a disabled lane writes every row last. The lanes are locked
+  // only once the mask without it is confirmed, so that the search runs
+  // with it disabled.
+  task automatic case_disabled_latest();
+    int     disabled = LANES - 3;
+    longint from;
+
+    start_case("disabled_latest", $sformatf("disabled lane %0d is the latest", disabled), 128);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = WORD + random_below(2 * WORD);
+    delay[disabled] = 6 * WORD + random_below(WORD);
+    mask_from.push_back(0);
+    mask_value.push_back(ALL_LANES & ~lane_bit(disabled));
+    lock_lanes(ALL_LANES & ~lane_bit(0));
+    wait_mask(ALL_LANES & ~lane_bit(disabled), "confirmed mask before alignment");
+    lock_lanes(lane_bit(0));
+    wait_aligned(1'b1, metaframes(5), "alignment with the latest lane disabled");
+    wait_rows(mfl);
+    if (align_set[disabled]) fail($sformatf("ALIGN_SET keeps lane %0d, which writes after the enabled lanes", disabled));
+
+    far_end_mask(ALL_LANES, from);
+    wait_aligned(1'b0, metaframes(4), "alignment after enabling a lane outside the search set");
+    wait_aligned(1'b1, metaframes(5), "alignment with every lane");
+    wait_rows(mfl);
+    end_case(2 * mfl - 20);
+  endtask
+
+  // Finding S5: a disabled lane loses lock and locks again one word later,
+  // behind the reference lane, then is enabled
+  task automatic case_relock_later();
+    int     reference = LANES / 2 + 1;
+    int     moved     = 2;
+    longint from;
+
+    start_case("relock_later", $sformatf("disabled lane %0d locks again one word later", moved), 128);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = WORD + random_below(2 * WORD);
+    delay[reference] = 4 * WORD + random_below(CYCLE);
+    delay[moved]     = delay[reference] - 12;
+    lock_lanes(ALL_LANES);
+    wait_aligned(1'b1, metaframes(5), "first alignment");
+    wait_rows(mfl);
+    if (!align_set[moved]) fail($sformatf("ALIGN_SET lacks lane %0d, which is never later than the reference lane", moved));
+
+    far_end_mask(ALL_LANES & ~lane_bit(moved), from);
+    wait_mask(ALL_LANES & ~lane_bit(moved), "lane disabled");
+    unlock_lane(moved);
+    relock_lane(moved, delay[moved] + WORD);
+    wait_edges(10);
+    if (!aligned) fail("a disabled lane's loss of lock ended the alignment");
+    if (align_set[moved]) fail($sformatf("ALIGN_SET keeps lane %0d after it locked again one word later", moved));
+    wait_rows(mfl / 2);
+
+    far_end_mask(ALL_LANES, from);
+    wait_aligned(1'b0, metaframes(4), "alignment after enabling a lane that locked again");
+    wait_aligned(1'b1, metaframes(5), "alignment with every lane");
+    wait_rows(mfl);
+    end_case(2 * mfl);
+  endtask
+
+  // Finding 18: a lane that was down during the search comes up three words
+  // behind and is enabled, then an enabled lane loses lock and locks again
+  // one word later
+  task automatic case_late_lane();
+    int     late   = 4;
+    int     slip   = LANES - 6;
+    longint latest = 0;
+    longint from;
+
+    start_case("late_lane", $sformatf("lane %0d down during the search, enabled later", late), 128);
+    for (int lane = 0; lane < LANES; lane++) begin
+      delay[lane] = WORD + random_below(2 * WORD);
+      if (delay[lane] > latest) latest = delay[lane];
+    end
+    mask_from.push_back(0);
+    mask_value.push_back(ALL_LANES & ~lane_bit(late));
+    lock_lanes(ALL_LANES & ~lane_bit(late));
+    wait_mask(ALL_LANES & ~lane_bit(late), "confirmed mask without the lane that is down");
+    wait_aligned(1'b1, metaframes(5), "alignment without the lane that is down");
+    wait_rows(mfl);
+
+    relock_lane(late, latest + 3 * WORD);
+    wait_edges(10);
+    if (align_set[late]) fail($sformatf("ALIGN_SET has lane %0d, which was down during the search", late));
+    far_end_mask(ALL_LANES, from);
+    wait_aligned(1'b0, metaframes(4), "alignment after enabling the late lane");
+    wait_aligned(1'b1, metaframes(5), "alignment with the late lane");
+    wait_rows(mfl);
+
+    unlock_word[slip] = word_after(slip, now + 4);
+    while (tq_rx_locked[slip]) @(negedge clk);
+    wait_aligned(1'b0, 8, "alignment after an enabled lane lost lock");
+    relock_lane(slip, delay[slip] + WORD);
+    wait_aligned(1'b1, metaframes(5), "alignment after the lane locked again");
+    wait_rows(mfl);
+    end_case(3 * mfl - 20);
+  endtask
+
+  // Findings P2 and P3: a disabled lane far ahead of the enabled lanes or
+  // behind them at MFL 2048. Lane 6 is enabled and 5 words behind the other
+  // enabled lanes, and locks last, once the mask is confirmed. The search
+  // then starts after the others' first payload word, so they count from the
+  // next metaframe while lane 6 and the disabled lane may count from this
+  // one. Lane 0, which a search that marks every lane would take, is not the
+  // latest.
+  task automatic case_disabled_far(int words);
+    int     far  = LANES - 1;
+    int     last = LANES / 2;
+    longint base = 100 * WORD;
+    string  side = words < 0 ? "behind" : "ahead";
+
+    start_case($sformatf("disabled_%s_%0d", side, words < 0 ? -words : words),
+               $sformatf("disabled lane %0d %0d words %s", far, words < 0 ? -words : words, side), 2048);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(WORD);
+    delay[last] = base + 5 * WORD + random_below(CYCLE);
+    delay[far]  = delay[last] - words * WORD - random_below(CYCLE);
+    mask_from.push_back(0);
+    mask_value.push_back(ALL_LANES & ~lane_bit(far));
+    lock_lanes(ALL_LANES & ~lane_bit(last));
+    wait_mask(ALL_LANES & ~lane_bit(far), "confirmed mask");
+    lock_lanes(lane_bit(last));
+    wait_aligned(1'b1, metaframes(4), "alignment");
+    if (align_set[far]) fail($sformatf("ALIGN_SET keeps lane %0d", far));
+    wait_rows(mfl);
+    end_case(mfl);
+  endtask
+
+  // Finding M5: an enabled lane 70 words ahead of the latest lane at MFL
+  // 2048. The search does not end, STATUS bit 0 stays 0 with every lane
+  // locked, RX_MASK keeps its value and ALIGN_SET reads 0. Disabling the lane
+  // at the far end lets the link align without it.
+  task automatic case_far_ahead();
+    int     far  = 5;
+    longint base = 80 * WORD;
+    longint start;
+    longint from;
+
+    start_case("far_ahead", $sformatf("enabled lane %0d 70 words ahead", far), 2048);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
+    delay[far] = base - 70 * WORD;
+    lock_lanes(ALL_LANES);
+    while (tq_rx_locked != ALL_LANES) @(negedge clk);
+    start = now;
+    while (now - start < metaframes(6) && !aligned) @(negedge clk);
+    if (aligned) fail("aligned with a lane 70 words ahead");
+    if (lane_locked !== ALL_LANES || rx_mask !== ALL_LANES || align_set !== '0) begin
+      fail($sformatf("LANE_LOCK %h, RX_MASK %h, ALIGN_SET %h", lane_locked, rx_mask, align_set));
+    end
+
+    far_end_mask(ALL_LANES & ~lane_bit(far), from);
+    wait_mask(ALL_LANES & ~lane_bit(far), "confirmed mask without the lane ahead");
+    wait_aligned(1'b1, metaframes(4), "alignment without the lane ahead");
+    if (align_set[far]) fail($sformatf("ALIGN_SET keeps lane %0d", far));
+    wait_rows(mfl);
+    end_case(mfl);
+  endtask
+
+  // The same lane at MFL 128 is 58 words behind by its framing, since
+  // metaframes carry no number. The link aligns with it one metaframe out
+  // of step: its word in every row is that of the next metaframe.
+  task automatic case_far_ahead_short();
+    int     far  = 5;
+    longint base = 80 * WORD;
+
+    start_case("far_ahead_short", $sformatf("enabled lane %0d 70 words ahead", far), 128);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
+    delay[far] = base - 70 * WORD;
+    alias_lane = far;
+    lock_lanes(ALL_LANES);
+    wait_aligned(1'b1, metaframes(5), "alignment one metaframe out of step");
+    if (align_set !== ALL_LANES) fail($sformatf("ALIGN_SET %h", align_set));
+    wait_rows(mfl);
+    end_case(mfl);
+  endtask
+
+  initial begin
+    $display("RUN rx_align unit bench, %0d lanes", LANES);
+    wait_edges(8);
+    case_ties(1, 2, -1);
+    case_ties(0, LANES - 1, 5);
+    case_skew(128, 3, LANES - 2, CYCLE);
+    case_skew(192, LANES - 1, 0, CYCLE);
+    case_skew(320, 6, 1, CYCLE);
+    case_skew(2048, 0, LANES - 1, CYCLE);
+    case_skew(128, 4, LANES - 3, 0);
+    case_reference_lost();
+    case_disabled_latest();
+    case_relock_later();
+    case_late_lane();
+    case_disabled_far(80);
+    case_disabled_far(90);
+    case_disabled_far(-10);
+    case_disabled_far(-20);
+    case_far_ahead();
+    case_far_ahead_short();
+
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL: %0d errors in%s", errors, failed_cases);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    wait_edges(4_000_000);
+    $display("BENCH FAIL: watchdog at edge %0d in %s", now, case_name);
+    $finish;
+  end
+
+endmodule
