@@ -18,7 +18,7 @@ module gearbox
   output int                     errors
 );
 
-  localparam int DEPTH   = 64;
+  localparam int DEPTH   = 128;
   localparam int HISTORY = 256;
 
   // Settings per lane
@@ -55,6 +55,8 @@ module gearbox
   int          scram_bit     [LANES];
   int          scram_done    [LANES];
   logic        data_header   [LANES];
+  logic [63:0] data_pattern  [LANES];
+  logic [63:0] data_value    [LANES];
   int          data_done     [LANES];
   logic [63:0] data_damaged  [LANES];
   int          sync_faults   [LANES];
@@ -142,9 +144,12 @@ module gearbox
     scram_bit[lane] = bit_number;
   endtask
 
-  // The next data word of the lane gets header 00
-  task automatic break_data_header(int lane);
-    data_header[lane] = 1'b1;
+  // The next data word of the lane gets header 00, and the bits under
+  // pattern take those of value in clear
+  task automatic break_data_header(int lane, logic [63:0] pattern = '0, logic [63:0] value = '0);
+    data_header[lane]  = 1'b1;
+    data_pattern[lane] = pattern;
+    data_value[lane]   = value;
   endtask
 
   task automatic break_headers(int lane, int faults, int spacing, int delay = 0);
@@ -198,6 +203,7 @@ module gearbox
         end
         if (tx_kind[lane] == KIND_PAYLOAD && line[65:64] == HEADER_DATA && data_header[lane]) begin
           line[65:64]        = 2'b00;
+          line[63:0]         = line[63:0] ^ ((tx_clear[lane] ^ data_value[lane]) & data_pattern[lane]);
           data_header[lane]  = 1'b0;
           data_damaged[lane] = tx_clear[lane];
           data_done[lane]    = data_done[lane] + 1;

@@ -567,12 +567,14 @@ module ilkn_tb;
 
   longint          sync_count = 0;
   logic [LANES-1:0] forbidden_mask = '0;
+  logic [LANES-1:0] announced_in [longint];
 
   always @(posedge core_clk) begin
     if (word_valid[0] && word_kind[0] == KIND_SYNC) begin
       sync_count <= sync_count + 1;
       if (verbose) $display("NOTE cycle %0d: metaframe starts on lane 0", word_cycle);
     end
+    if (word_valid[0] && word_kind[0] == KIND_DIAG) announced_in[sync_count] = announced_mask[0];
     if (word_valid[0] && word_kind[0] == KIND_DIAG && forbidden_mask != '0 &&
         announced_mask[0] == forbidden_mask) begin
       fail($sformatf("mask %h was announced although a later write replaced it", forbidden_mask));
@@ -786,6 +788,7 @@ module ilkn_tb;
   localparam int SWITCH_OFFERS_FROM = SHORT_MFL * CADENCE_CYCLES / CADENCE_WORDS - 120;
 
   logic [SHORT_MFL-1:0]      positions_seen;
+  logic [SHORT_MFL-1:0]      sweep_positions [3];
   logic [CADENCE_CYCLES-1:0] phases_seen;
   longint                    last_sync_cycle = 0;
 
@@ -795,8 +798,9 @@ module ilkn_tb;
   // against the 686-cycle metaframe, through its word positions. Packets of
   // more than two beats are left out, because their later beats wait for
   // the earlier ones and so are not free of contention.
-  task automatic latency_sweep(input int max_length, output int beats);
+  task automatic latency_sweep(input int sweep, input int max_length, output int beats);
     beats = 0;
+    sweep_positions[sweep] = '0;
     for (int k = 0; k < SWEEP_PACKETS; k++) begin
       longint start  = cycle;
       int     length = k % 2 ? 33 + random_below(max_length - 32) : 8 + random_below(25);
@@ -805,7 +809,25 @@ module ilkn_tb;
       beats += (length + 31) / 32;
       phases_seen[cycle % CADENCE_CYCLES] = 1'b1;
       if (slot < SHORT_MFL) positions_seen[slot] = 1'b1;
+      if (slot < SHORT_MFL) sweep_positions[sweep][slot] = 1'b1;
       wait_cycles(SWEEP_STEP - (cycle - start));
+    end
+  endtask
+
+  // Single beats at the positions around the metaframe boundary that a
+  // sweep left out, one in each metaframe
+  task automatic boundary_offers(input int sweep, inout int beats);
+    for (int position = SHORT_MFL - 3; position <= SHORT_MFL + 3; position++) begin
+      int slot;
+      if (sweep_positions[sweep][position % SHORT_MFL]) continue;
+      do begin
+        wait_cycles(1);
+        slot = int'((cycle - last_sync_cycle) * CADENCE_WORDS / CADENCE_CYCLES);
+      end while (slot != position % SHORT_MFL);
+      u_driver.queue_packet(position % CHANNELS, 8 + random_below(25), 1'b0);
+      beats++;
+      sweep_positions[sweep][slot] = 1'b1;
+      wait_cycles(60);
     end
   endtask
 
@@ -825,7 +847,8 @@ module ilkn_tb;
     phases_seen    = '0;
     measure_tx     = 1'b1;
     measure_rx     = 1'b1;
-    latency_sweep(64, beats_wide);
+    latency_sweep(0, 64, beats_wide);
+    boundary_offers(0, beats_wide);
 
     // Five scattered lanes, so that every row ends in a group of a single
     // position. The beats of a packet are 20 cycles apart, which is more than
@@ -834,7 +857,7 @@ module ilkn_tb;
     wait_register(TX_MASK, FIVE_LANES, '1, 20_000, "transmit mask of five lanes");
     wait_register(RX_MASK, FIVE_LANES, '1, 20_000, "receive mask of five lanes");
     u_driver.beat_gap = 20;
-    latency_sweep(64, beats_five);
+    latency_sweep(1, 64, beats_five);
 
     // One lane. A beat of four words and its control word leave within 37
     // cycles of being taken, so beats 40 cycles apart never wait for each
@@ -843,7 +866,8 @@ module ilkn_tb;
     wait_register(TX_MASK, 32'h1, '1, 20_000, "transmit mask 0x0001");
     wait_register(RX_MASK, 32'h1, '1, 20_000, "receive mask 0x0001");
     u_driver.beat_gap = 40;
-    latency_sweep(64, beats_narrow);
+    latency_sweep(2, 64, beats_narrow);
+    boundary_offers(2, beats_narrow);
     drain(10_000);
 
     // Single beats every 40 cycles across the boundary at which one lane
@@ -881,6 +905,19 @@ module ilkn_tb;
     end
     $display("NOTE offers covered %0d of %0d cadence phases and %0d of %0d metaframe positions",
              $countones(phases_seen), CADENCE_CYCLES, $countones(positions_seen), SHORT_MFL);
+
+    // Finding 1: offers at every word position from the last two payload
+    // positions of a metaframe to the first of the next, with all lanes and
+    // with lane 0 alone
+    foreach (sweep_positions[sweep]) begin
+      string missed = "";
+      for (int position = SHORT_MFL - 3; position <= SHORT_MFL + 3; position++) begin
+        if (!sweep_positions[sweep][position % SHORT_MFL]) missed = {missed, $sformatf(" %0d", position % SHORT_MFL)};
+      end
+      $display("NOTE sweep %0d offered at %0d of %0d metaframe positions", sweep,
+               $countones(sweep_positions[sweep]), SHORT_MFL);
+      if (sweep != 1 && missed != "") fail($sformatf("sweep %0d made no offer at positions%s", sweep, missed));
+    end
     if (tx_measured != beats_wide + beats_five + beats_narrow) begin
       fail($sformatf("%0d beats sent, %0d found on the lanes", beats_wide + beats_five + beats_narrow, tx_measured));
     end
@@ -923,6 +960,9 @@ module ilkn_tb;
     wait_metaframes(1);
     compare_latency(phase);
   endtask
+
+  // Start of a write's address phase before the diagnostic slot, in cycles
+  localparam int SLOT_OFFSETS [4] = '{44, 36, 28, 20};
 
   task automatic run_mask_switch();
     int scrambled_lane = LANES - 3;
@@ -995,6 +1035,35 @@ module ilkn_tb;
     wait_metaframes(2);
     compare_latency("lanes 0 and 1");
     switch_mask(ALL_LANES, "all lanes at the end");
+
+    // Finding 14: writes whose core edge falls around the last payload slot
+    // of a metaframe, lane 2 off and on again. Every lane must announce the
+    // same mask, which every run checks at every diagnostic slot. The sweep
+    // must cross the edge that loads the announced mask: some writes are
+    // announced in their own metaframe and some in the next.
+    begin
+      int own  = 0;
+      int next = 0;
+      foreach (SLOT_OFFSETS[trial]) begin
+        logic [LANES-1:0] mask = LANES'(trial % 2 ? ALL_LANES : ALL_LANES & ~32'h4);
+        longint           metaframe;
+        longint           diagnostic;
+        wait_metaframe_start();
+        metaframe  = sync_count;
+        diagnostic = last_sync_cycle + (SHORT_MFL - 1) * CADENCE_CYCLES / CADENCE_WORDS;
+        wait_cycles(diagnostic - SLOT_OFFSETS[trial] - cycle);
+        u_ahb.write(LANE_MASK, 32'(mask));
+        while (!announced_in.exists(metaframe + 1)) wait_cycles(50);
+        if (announced_in[metaframe] == mask) own++;
+        else if (announced_in[metaframe + 1] == mask) next++;
+        else fail($sformatf("mask %h written before diagnostic slot of metaframe %0d is not announced", mask, metaframe));
+        if (verbose) $display("NOTE mask write %0d cycles before the diagnostic slot announced in metaframe %s",
+                              SLOT_OFFSETS[trial], announced_in[metaframe] == mask ? "of the write" : "after");
+        wait_register(RX_MASK, 32'(mask), '1, 20_000, "mask written at the last payload slot");
+      end
+      $display("NOTE %0d mask writes at the last payload slot announced at once, %0d one metaframe later", own, next);
+      if (own == 0 || next == 0) fail("the mask writes did not cross the edge that loads the announced mask");
+    end
 
     drain(20_000);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1111,6 +1180,35 @@ module ilkn_tb;
     end
     u_ahb.expect_value(CRC24_ERRORS, 32'd5);
 
+    // Finding P1: the same on a word of channel 2 whose bits 63:62 are 11
+    // and bits 34:32 are 5, which with its fields would open a burst of
+    // channel 5 and move the rest of the packet there. The bits are set on
+    // the line, so the lane also counts a CRC32 error.
+    damaged_before = u_scoreboard.bad_packets;
+    begin
+      int          lane     = 5;
+      int          done     = u_gearbox.data_done[lane];
+      int          before_5 = u_scoreboard.packets[5];
+      logic [63:0] word;
+      u_gearbox.break_data_header(lane, 64'hC000_0007_0000_0000, 64'hC000_0005_0000_0000);
+      while (u_gearbox.data_done[lane] == done) begin
+        u_driver.queue_packet(2, 64, 1'b0);
+        for (int i = 0; i < 300 && u_gearbox.data_done[lane] == done; i++) wait_cycles(1);
+      end
+      word = u_gearbox.data_damaged[lane];
+      if (word_channel(word) != 2) fail($sformatf("damaged data word %h is not of channel 2", word));
+      u_scoreboard.expect_missing(word);
+      expected_count[lane][COUNTER_HEADER]++;
+      expected_count[lane][COUNTER_CRC32]++;
+      drain(5_000);
+      if (u_scoreboard.packets[5] != before_5) fail("a packet was delivered on channel 5 after the damaged word");
+    end
+    wait_metaframes(1);
+    if (u_scoreboard.bad_packets - damaged_before != 1) begin
+      fail("the packet of channel 2 whose data word lost its header did not end with us_rx_err");
+    end
+    u_ahb.expect_value(CRC24_ERRORS, 32'd7);
+
     // Scrambler state word with a wrong type: a metaframe error, and a CRC32
     // error because the type bits are covered
     begin
@@ -1159,7 +1257,7 @@ module ilkn_tb;
       expected_count[spread_lanes[i]][COUNTER_HEADER] += 15;
     end
     wait_metaframes(1);
-    u_ahb.expect_value(CRC24_ERRORS, 32'd5);
+    u_ahb.expect_value(CRC24_ERRORS, 32'd7);
     u_ahb.expect_value(LANE_LOCK, ALL_LANES);
     check_counters();
 
@@ -1193,6 +1291,20 @@ module ilkn_tb;
   // ---------------------------------------------------------------------------
 
   localparam int LOCKED_LANE = 0;
+
+  // The beat taken at the first edge after core_rst_n asserts is lost
+  // (finding S6): its first word must never reach the lanes
+  logic [63:0] lost_beat     = '0;
+  logic        lost_beat_set = 1'b0;
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lost_beat_set && word_valid[lane] && word_kind[lane] == KIND_PAYLOAD && word_header[lane] == HEADER_DATA &&
+          word_clear[lane] == lost_beat) begin
+        fail($sformatf("lane %0d sent the beat taken as core_rst_n asserted", lane));
+      end
+    end
+  end
 
   function automatic logic gearbox_busy();
     for (int lane = 0; lane < LANES; lane++) if (u_gearbox.running[lane]) return 1'b1;
@@ -1246,8 +1358,19 @@ module ilkn_tb;
       begin
         @(posedge hclk);
         #(period_ns * 1.3);
+        for (int i = 0; i < 8 && !(us_tx_valid && us_tx_ready[us_tx_chan]); i++) #(period_ns);
+        if (us_tx_valid && us_tx_ready[us_tx_chan]) begin
+          lost_beat     = us_tx_data[63:0];
+          lost_beat_set = 1'b1;
+        end else begin
+          fail("no beat offered with us_tx_ready high when core_rst_n was to assert");
+        end
         u_gearbox.allow_underflow = 1'b1;
         core_rst_n = 1'b0;
+        @(posedge core_clk);
+        if (!(us_tx_valid && us_tx_ready[us_tx_chan] && us_tx_data[63:0] == lost_beat)) begin
+          fail("the beat offered in the cycle in which core_rst_n asserted was not taken");
+        end
       end
     join
     if (!error) fail("read in flight when core_rst_n asserted completed with OKAY");
@@ -1398,14 +1521,44 @@ module ilkn_tb;
     end
   endtask
 
+  // Lane 0 earliest and the reference lane latest by 62 words less about a
+  // cycle, the skew tolerance, at an MF_LEN that is not a power of two
+  // (finding S1). The others lie at random in between.
+  localparam int WIDE_MFL     = 192;
+  localparam int WIDE_SKEW    = 61;
+  localparam int WIDE_LATEST  = 7;
+  int            wide_phase_early = 0;
+  int            wide_phase_late  = 0;
+
   task automatic run_reset_fabric();
     logic [31:0] data;
     logic        error;
     logic        aborted;
+    longint      widest = 0;
 
     watchdog_cycles = 100_000;
-    lanes_spread(12);
-    bring_up(SHORT_MFL);
+    void'($value$plusargs("phase_early=%d", wide_phase_early));
+    void'($value$plusargs("phase_late=%d", wide_phase_late));
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_gearbox.configure(lane, 1 + random_below(WIDE_SKEW - 2), random_below(CADENCE_CYCLES), random_below(67));
+    end
+    u_gearbox.configure(0, 0, wide_phase_early, 0);
+    u_gearbox.configure(WIDE_LATEST, WIDE_SKEW, wide_phase_late, 0);
+    bring_up(WIDE_MFL);
+
+    // Skew measured over one metaframe of words
+    for (int count = int'(u_monitor.count[0]) - WIDE_MFL; count < int'(u_monitor.count[0]) - 80; count++) begin
+      longint first = -1;
+      longint last  = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint edge_in = u_gearbox.rx_edge(lane, count);
+        if (edge_in >= 0 && (first < 0 || edge_in < first)) first = edge_in;
+        if (edge_in > last) last = edge_in;
+      end
+      if (first >= 0 && last - first > widest) widest = last - first;
+    end
+    $display("NOTE lane skew up to %0d cycles (%0.2f words) at MFL %0d", widest, real'(widest) * CADENCE_WORDS / CADENCE_CYCLES, WIDE_MFL);
+    if (widest * CADENCE_WORDS < 61 * CADENCE_CYCLES) fail($sformatf("lane skew of %0d cycles is below 61 words", widest));
     feed_mode  = FEED_RANDOM;
     feed_limit = 16;
     wait_cycles(1500);
@@ -1446,7 +1599,7 @@ module ilkn_tb;
     wait_cycles(64);
     cal_len_changed = 1'b0;
     u_ahb.expect_value(CAL_LEN, 32'd1);
-    u_ahb.expect_value(MF_LEN, SHORT_MFL);
+    u_ahb.expect_value(MF_LEN, WIDE_MFL);
     u_ahb.expect_value(LANE_MASK, ALL_LANES);
     u_ahb.expect_value(STATUS, 32'h1, 32'h1);
 
@@ -1924,6 +2077,18 @@ module ilkn_tb;
       wait_register(RX_MASK, ALL_LANES, '1, 20_000, "all lanes after the unlocked lane");
       wait_link(40_000);
     end
+
+    // Traffic after the new alignment, every word checked (finding 18)
+    latency_clear();
+    feed_mode = FEED_RANDOM;
+    wait_metaframes(1);
+    drain(20_000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rx_count[lane] == 0) fail($sformatf("no word received on lane %0d after the new alignment", lane));
+      if (rx_max[lane] != rx_min[lane] || rx_min[lane] != 11 + lane / 4) begin
+        fail($sformatf("lane %0d receive latency %0d to %0d after the new alignment", lane, rx_min[lane], rx_max[lane]));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2021,6 +2186,26 @@ module ilkn_tb;
   int           idle_index   = 0;
   int           idle_errors  = 0;
 
+  // Closed cycles of us_tx_ready on the idle link, from word 10 of lane 0
+  // to the end of the comparison, which holds one metaframe boundary
+  int closed_cycles = 0;
+  int closed_runs   = 0;
+  int closed_now    = 0;
+  int closed_longest = 0;
+
+  always @(posedge core_clk) begin
+    if (compare_idle && core_rst_n && idle_index >= 10 && idle_index < IDLE_WORDS) begin
+      if (us_tx_ready != 8'hFF) begin
+        if (closed_now == 0) closed_runs++;
+        closed_now++;
+        closed_cycles++;
+        if (closed_now > closed_longest) closed_longest = closed_now;
+      end else begin
+        closed_now = 0;
+      end
+    end
+  end
+
   always @(posedge core_clk) begin
     if (compare_idle && core_rst_n && ln_tx_valid[0] && idle_index < IDLE_WORDS) begin
       for (int i = 0; i < 2; i++) begin
@@ -2095,6 +2280,15 @@ module ilkn_tb;
     release_resets();
     while (idle_index < IDLE_WORDS) wait_cycles(100);
     $display("NOTE %0d words of lanes 0 and %0d compared with the model, %0d differ", IDLE_WORDS, LANES - 1, idle_errors);
+
+    // Admission at MFL 2048 with every lane: one closure of 19 or 20 cycles
+    // around the framing slots (finding 1)
+    $display("NOTE us_tx_ready closed for %0d cycles in %0d runs over words 10 to %0d, %0.2f%% of a metaframe",
+             closed_cycles, closed_runs, IDLE_WORDS, 100.0 * closed_cycles * CADENCE_WORDS / (2048.0 * CADENCE_CYCLES));
+    if (closed_runs != 1 || closed_longest < 19 || closed_longest > 20) begin
+      fail($sformatf("us_tx_ready closed in %0d runs, the longest %0d cycles, expected one of 19 or 20",
+                     closed_runs, closed_longest));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
