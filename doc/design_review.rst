@@ -13,32 +13,38 @@ ilkn Design Review: Findings and Tests
 The architecture plan was reviewed against the requirements before any
 design work, by working concrete cases through it. The findings and their
 fixes are listed in the table below. A test named run=NAME is the testbench
-run +test=NAME, and a run named place-NN is a layout run with its own
-record. An entry that starts with "partly" gives what is covered and then
-what is not.
+run +test=NAME, a test named rx_align:NAME is a case of the unit testbench of
+rx_align (ilkn testbench, section 8), and a run named place-NN is a layout run
+with its own record. Both testbenches run in CI. An entry that starts with
+"partly" gives what is covered and then what is not.
 
 ===  ==============================================  ========  ==============================================  ===============================
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ===============================
-1    A one-beat packet on an idle link reaches the   serious   tx_ingress admits a beat only in a cycle from   partly: run=latency, one- and
-     holding registers just after the last payload             which its first word reaches a payload slot     two-beat packets 135 cycles
-     row of a metaframe. The four framing slots                within the bound, counting the burst control    apart at MFL 128 with all lanes
-     push the gearbox sample to edge 30 to 34,                 word. us_tx_ready closes for 19 or 20 cycles    and with lane 0 alone, every
-     against the bound of 13.                                  in 10,977 at MFL 2048 with all lanes enabled.   cadence phase, bound 13. The
-                                                                                                               metaframe positions reached
-                                                                                                               are printed, not required, and
-                                                                                                               the closed share of us_tx_ready
-                                                                                                               at MFL 2048 is not measured
-2    Lanes A and B tie at lock, A is taken as the    serious   The reference lane is the latest over a full    partly: run=phase_skew, lanes 0
-     latest, and B writes one edge later on some               cadence period, and the read comes two edges    to 7 one cycle apart in phase,
-     rows. A read one edge after A's write meets               after its write.                                lanes 8 to 11 with word skews
-     B's write and returns the entry 64 rows                                                                   of 0 to 2, every word checked.
-     older.                                                                                                    No tie at the first payload
-                                                                                                               write is forced or confirmed.
-                                                                                                               Model: rx_align passes with
-                                                                                                               its own reference rule, and
-                                                                                                               rx_align_read1_lockrow shows
-                                                                                                               the fault
+1    A one-beat packet on an idle link reaches the   serious   tx_ingress admits a beat only in a cycle from   run=latency: one- and two-beat
+     holding registers just after the last payload             which its first word reaches a payload slot     packets 135 cycles apart at MFL
+     row of a metaframe. The four framing slots                within the bound, counting the burst control    128, every cadence phase, bound
+     push the gearbox sample to edge 30 to 34,                 word. us_tx_ready closes for 19 or 20 cycles    13, with offers required at
+     against the bound of 13.                                  in 10,977 at MFL 2048 with all lanes enabled.   every word position from MFL-3
+                                                                                                               to 3 of the next metaframe with
+                                                                                                               all lanes and with lane 0
+                                                                                                               alone. run=model_check: at MFL
+                                                                                                               2048 with all lanes,
+                                                                                                               us_tx_ready must close once,
+                                                                                                               for 19 or 20 cycles, across one
+                                                                                                               metaframe boundary (20 cycles,
+                                                                                                               0.18%)
+2    Lanes A and B tie at lock, A is taken as the    serious   The reference lane is the latest over a full    rx_align:ties_1_2 and
+     latest, and B writes one edge later on some               cadence period, and the read comes two edges    ties_0_11: two lanes write the
+     rows. A read one edge after A's write meets               after its write.                                first payload word of the
+     B's write and returns the entry 64 rows                                                                   search in the same edge, which
+     older.                                                                                                    the bench confirms, and one is
+                                                                                                               a cycle later on 59 of 128
+                                                                                                               words. Every word is checked,
+                                                                                                               and each row must be read two
+                                                                                                               edges after its last write.
+                                                                                                               Model: rx_align_read1_lockrow
+                                                                                                               shows the fault
 3    Lane 4 has the least fill. Disabling lane 0     serious   The word of lane l always leaves in segment     run=mask_switch, every lane's
      moves it from row position 4 to 3, so its                 l mod 4 in cycle floor(l/4) of its row.         receive latency before and
      latency drops by one cycle under traffic.                 A disabled lane's segment is not valid.         after disabling lane 2, below
@@ -90,21 +96,23 @@ No.  Failing case                                    Severity  Fix              
                                                                                                                rx_align passes, and
                                                                                                                rx_align_own_latency shows
                                                                                                                the fault
-10   The reference lane is taken from the first      serious   The reference search runs for a full cadence    partly: run=phase_skew and
-     payload word alone. Lane 2 is later than                  period after the last first write (134          run=latency require a constant
-     lane 1 on some rows only. The read finds the              edges) and takes the lowest-numbered lane       latency per lane over many
-     right words, but the time from a row's last               whose write count is the lowest at every edge   phases, but no tie at the first
-     write to its read changes by one cycle.                   of the window.                                  payload write is forced. Model:
+10   The reference lane is taken from the first      serious   The reference search runs for a full cadence    rx_align:ties_1_2 and
+     payload word alone. Lane 2 is later than                  period after the last first write (134          ties_0_11, as for finding 2:
+     lane 1 on some rows only. The read finds the              edges) and takes the lowest-numbered lane       two edges from every row's last
+     right words, but the time from a row's last               whose write count is the lowest at every edge   write to its read.
+     write to its read changes by one cycle.                   of the window.                                  run=phase_skew and run=latency,
+                                                                                                               constant latency per lane at
+                                                                                                               the top. Model:
                                                                                                                rx_align_lockrow shows the
                                                                                                                fault. The RTL's rule is not
                                                                                                                model-checked
-11   As in 10, with the read one edge after the      serious   As in 10, and the read stays two edges after    partly: run=phase_skew, every
-     reference lane's write. Lane 1 writes row 0               the reference lane's write.                     word checked, with no tie at
-     of the next metaframe in the edge of the                                                                  the first payload write forced.
-     read, and the read returns the entry of the                                                               Model: rx_align passes with its
-     previous metaframe.                                                                                       own reference rule, and
-                                                                                                               rx_align_read1_lockrow shows
+11   As in 10, with the read one edge after the      serious   As in 10, and the read stays two edges after    rx_align:ties_1_2 and
+     reference lane's write. Lane 1 writes row 0               the reference lane's write.                     ties_0_11, as for finding 2. A
+     of the next metaframe in the edge of the                                                                  read one edge after the earlier
+     read, and the read returns the entry of the                                                               lane's write fails them. Model:
+     previous metaframe.                                                                                       rx_align_read1_lockrow shows
                                                                                                                the fault
+
 12   LANE_MASK is written with 1 and every lane's    minor     None. The next metaframe's diagnostic words     partly: model configuration
      diagnostic word fails CRC32 in the announcing             repeat the mask in use, so the receiver is      mask_switch_all_crc32 shows
      metaframe. The receiver keeps the old mask and            back in step one metaframe later. The packets   the loss. No run corrupts every
@@ -118,11 +126,15 @@ No.  Failing case                                    Severity  Fix              
      metaframe early.                                                                                          the skew below the payload
                                                                                                                length, mask_switch_short_mf
                                                                                                                shows the fault
-14   The mask changes while the quads form their     serious   The announced mask is loaded at the             partly: every run compares the
-     diagnostic words, so lanes or quads announce              metaframe's last payload slot and held          masks that all lanes announce
-     different masks.                                          through the diagnostic slot.                    at every diagnostic slot, but
-                                                                                                               no mask write is timed at the
-                                                                                                               last payload slot
+14   The mask changes while the quads form their     serious   The announced mask is loaded at the             run=mask_switch: four LANE_MASK
+     diagnostic words, so lanes or quads announce              metaframe's last payload slot and held          writes 44 to 20 cycles before
+     different masks.                                          through the diagnostic slot.                    the diagnostic slot, which must
+                                                                                                               be announced partly in their
+                                                                                                               own metaframe and partly in the
+                                                                                                               next (2 and 2). Every run
+                                                                                                               compares the masks that all
+                                                                                                               lanes announce at every
+                                                                                                               diagnostic slot
 15   core_rst_n asserts while an AHB access waits    serious   The hclk side ends a waiting transfer with      run=reset_core, a read of
      for the core's acknowledge. The core is in                ERROR as soon as it sees the core reset.        CAL_LEN in flight when
      reset and never answers, so the bus hangs.                                                                core_rst_n asserts must end
@@ -139,13 +151,17 @@ No.  Failing case                                    Severity  Fix              
      progress, the receive lanes change at their               second review.
      next word 0, and the receiver loses
      metaframe lock.
-18   A lane that was not locked during the           serious   Enabling such a lane, or its loss of lock       partly: run=phase_skew checks
-     reference search is enabled later. Its words              while enabled, clears alignment and starts a    that lane 4's loss of lock
-     can arrive after the reference lane's, and                new search.                                     clears alignment, aligns
-     the reads return stale entries.                                                                           without it, then enables it
-                                                                                                               again and requires a new
-                                                                                                               alignment, but sends no
-                                                                                                               traffic after
+18   A lane that was not locked during the           serious   Enabling such a lane, or its loss of lock       run=phase_skew: lane 4's loss
+     reference search is enabled later. Its words              while enabled, clears alignment and starts a    of lock clears alignment, the
+     can arrive after the reference lane's, and                new search.                                     link aligns without it, lane 4
+     the reads return stale entries.                                                                           is enabled again and a new
+                                                                                                               alignment is required, then
+                                                                                                               traffic with every word
+                                                                                                               checked. rx_align:late_lane, a
+                                                                                                               lane down at the search is
+                                                                                                               enabled three words late, and
+                                                                                                               an enabled lane relocks one
+                                                                                                               word later
 ===  ==============================================  ========  ==============================================  ===============================
 
 3 Model Runs
@@ -165,7 +181,8 @@ the RTL uses the rule of finding 10, which was not model-checked. The RTL's
 rule takes a lane that is latest or level on every row, and the model's
 passing results follow from that property (ilkn Specification, section 4.4).
 The rules added after findings S2 to S5 (search set, disabled lanes,
-confirmed mask) were not model-checked either.
+confirmed mask) were not model-checked either. They are simulated by the
+unit testbench of rx_align.
 
 4 Changes after the First Review
 ================================
@@ -196,40 +213,61 @@ first review. The findings are listed in the table below.
 ===  ==============================================  ========  ==============================================  ===============================
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ===============================
-S1   MF_LEN is 2000 and one lane runs 20 words       serious   MF_LEN takes multiples of 64 only, so every     partly: run=registers ignores
+S1   MF_LEN is 2000 and one lane runs 20 words       serious   MF_LEN takes multiples of 64 only, so every     partly: run=registers refuses
      ahead. The last 12 rows of a metaframe share              deskew address is written again exactly 64      MF_LEN values that are not
-     deskew addresses with the first 12 rows of the            words later. The skew tolerance is 62 words at  multiples of 64. Runs that
-     next one, written only 16 words later. The                every MF_LEN.                                   spread the lanes reach 40
-     lane ahead overwrites them before they are                                                                words of skew at MFL 128, not
-     read, so 12 words are lost and 12 repeated in                                                             62, and none at other MF_LEN
-     every metaframe.
+     deskew addresses with the first 12 rows of the            words later. The skew tolerance is 62 words at  multiples of 64.
+     next one, written only 16 words later. The                every MF_LEN.                                   run=reset_fabric, MFL 192 with
+     lane ahead overwrites them before they are                                                                61 words of lane skew.
+     read, so 12 words are lost and 12 repeated in                                                             rx_align:skew_128, skew_192,
+     every metaframe.                                                                                          skew_320 and skew_2048, 62
+                                                                                                               words less one cycle, every
+                                                                                                               word checked. Not met: at
+                                                                                                               exactly 62 words the search
+                                                                                                               never ends
+                                                                                                               (rx_align:skew_128_exact, a
+                                                                                                               listed miss)
 S2   Lane 7 never locks and the far end writes       serious   In rx_align: while the link is not aligned, a   run=phase_skew, lane 4 never
      0xF7F. RX_MASK still enables lane 7, so the               mask that one quad reports twice with no other  locks and LANE_MASK drops it.
      search never starts and the link never aligns.            mask in between loads RX_MASK and restarts the  RX_MASK must keep its value
                                                                search.                                         until the second announcing
                                                                                                                metaframe, then the link
-                                                                                                               aligns. Also an rx_align unit
-                                                                                                               bench, not part of the project
-S3   A mask switch disables the reference lane,      serious   In rx_align: a loss of lock of the reference    rx_align unit bench only,
-     which then loses lock. Its writes time every              lane clears alignment, enabled or not.          not part of the project
-     read, so reads stop while STATUS shows the
-     link aligned.
-S4   A disabled lane is the latest and is chosen as  serious   The reference lane is chosen among the enabled  rx_align unit bench only,
-     the reference. The enabled lanes are read as              lanes only, and a disabled lane that falls      not part of the project
-     late as it, which holds the receive latency               behind them leaves the search set.
-     above the bound.
-S5   A disabled lane loses lock and locks again one  serious   A lane leaves the search set when it loses      rx_align unit bench only,
-     word later. It is then enabled without a new              lock, and a mask that enables a lane outside    not part of the project
-     search and read one word stale.                           the set clears alignment.
-S6   A port accepts a transfer while its logic is    serious   For AHB, fixed with case R3 (section 7): a      partly: run=reset_fabric,
-     in reset. AHB transfers in the first two hclk             transfer in the first two hclk edges after      transfers from the first hclk
-     cycles after hresetn rises complete OKAY                  hresetn rises is kept and performed. For the    edge after hresetn are
-     without effect, and a beat offered in the                 user bus none: the raw reset reaches only the   performed. run=reset_core,
-     cycle in which core_rst_n asserts is taken and            synchronizers, so the port cannot react before  outputs at reset value from
-     lost.                                                     the first edge, and the outcome is specified.   the second edge after
-                                                                                                               core_rst_n falls. The beat
-                                                                                                               taken at the assertion is not
-                                                                                                               checked
+                                                                                                               aligns.
+                                                                                                               rx_align:disabled_latest,
+                                                                                                               late_lane and far_ahead also
+                                                                                                               load RX_MASK from a confirmed
+                                                                                                               mask
+S3   A mask switch disables the reference lane,      serious   In rx_align: a loss of lock of the reference    rx_align:reference_lost: the
+     which then loses lock. Its writes time every              lane clears alignment, enabled or not.          reference lane is disabled,
+     read, so reads stop while STATUS shows the                                                                reads keep its timing, then it
+     link aligned.                                                                                             loses lock. Alignment must end
+                                                                                                               within 8 edges and return
+                                                                                                               without it. Not at the top, for
+                                                                                                               the bench's time budget
+S4   A disabled lane is the latest and is chosen as  serious   The reference lane is chosen among the enabled  rx_align:disabled_latest: a
+     the reference. The enabled lanes are read as              lanes only, and a disabled lane that falls      lane disabled at the search and
+     late as it, which holds the receive latency               behind them leaves the search set.              5 words behind must leave
+     above the bound.                                                                                          ALIGN_SET, and the reads follow
+                                                                                                               the latest enabled lane. Not at
+                                                                                                               the top, for the bench's time
+                                                                                                               budget
+S5   A disabled lane loses lock and locks again one  serious   A lane leaves the search set when it loses      rx_align:relock_later: a
+     word later. It is then enabled without a new              lock, and a mask that enables a lane outside    disabled lane of the search
+     search and read one word stale.                           the set clears alignment.                       relocks one word later, leaves
+                                                                                                               ALIGN_SET without ending the
+                                                                                                               alignment, and its enable
+                                                                                                               starts a new search with no
+                                                                                                               stale word. Not at the top, for
+                                                                                                               the bench's time budget
+S6   A port accepts a transfer while its logic is    serious   For AHB, fixed with case R3 (section 7): a      run=reset_fabric, transfers
+     in reset. AHB transfers in the first two hclk             transfer in the first two hclk edges after      from the first hclk edge after
+     cycles after hresetn rises complete OKAY                  hresetn rises is kept and performed. For the    hresetn are performed.
+     without effect, and a beat offered in the                 user bus none: the raw reset reaches only the   run=reset_core: core_rst_n
+     cycle in which core_rst_n asserts is taken and            synchronizers, so the port cannot react before  asserts while a beat is offered
+     lost.                                                     the first edge, and the outcome is specified.   with us_tx_ready high. The beat
+                                                                                                               must be taken at the next edge
+                                                                                                               and never reach the lanes, and
+                                                                                                               the outputs are at reset value
+                                                                                                               from the second edge
 M1   Pin access to the channel-buffer cluster is     minor     The floorplan keeps a 6 um pin-access channel   runs route-01 and route-02: the
      not planned. Every macro has its signal pins              under a soft blockage west of each macro,       first routes left 1,283 faults
      on its west edge in M4, under M1 to M4                    halos of 2 um elsewhere and the two columns     at the pins, from vias beside
@@ -250,18 +288,32 @@ M4   The outcome of an MF_LEN change is              minor     The transmitter a
      change at their next word 0, so the two                   write still makes them disagree is specified.   the last value written. No run
      disagree for one metaframe at every write                                                                 writes MF_LEN under traffic or
      under traffic.                                                                                            checks the receive lanes
-M5   A lane more than 62 words ahead keeps the       minor     Open, no status bit. Left for a later change    no run yet
-     search from ending, and nothing shows why the             because it is minor.
-     link does not align.
+M5   A lane more than 62 words ahead keeps the       minor     No status bit. The outcome, and the search      rx_align:far_ahead: a lane 70
+     search from ending, and nothing shows why the             that finds the lane through the far end's       words ahead at MFL 2048, no
+     link does not align.                                      mask, are specified in the ilkn Interface       alignment for six metaframes
+                                                               Specification, section 4.2.                     with LANE_LOCK all ones and
+                                                                                                               ALIGN_SET 0, then the far end
+                                                                                                               disables it and the link
+                                                                                                               aligns.
+                                                                                                               rx_align:far_ahead_short, at
+                                                                                                               MFL 128 the link aligns one
+                                                                                                               metaframe out of step. Outcome
+                                                                                                               in the ilkn Interface
+                                                                                                               Specification, section 4.2
 ===  ==============================================  ========  ==============================================  ===============================
 
-Finding S2 is covered by the phase_skew run. Findings S3 to S5 were
-checked only on a unit bench of rx_align, which is not part of the
-project's testbench. The testbench has no run for them yet, because its
-gearbox model of a lane that keeps slipping reports underflow.
+Finding S2 is covered by the phase_skew run. Findings S3 to S5 are covered
+by the unit testbench of rx_align and not at the top, because each needs
+several metaframes of lock changes and the twelve runs of the top testbench
+already take about 40 s. The skew tolerance of finding S1 holds at 62 words
+less one cycle, and at exactly 62 words the search never ends, which is
+listed as a miss in the ilkn testbench, section 8.
 The registers run checks that the metaframe in progress keeps its length
 when MF_LEN is written, but no run writes MF_LEN under traffic. Finding M3
-is closed by flat timing (run flat-01), M5 is open, and S6 is fixed for AHB and accepted for the user bus with its outcomes specified in the ilkn
+is closed by flat timing (run flat-01), M5 has no status bit and its outcome is specified in the ilkn Interface
+Specification, section 4.2. At MFL 128 a lane 66 or more words ahead aligns
+one metaframe out of step instead of holding the search. S6 is fixed for AHB
+and accepted for the user bus with its outcomes specified in the ilkn
 Specification, section 2.2, and the ilkn Interface Specification,
 section 5.
 
@@ -274,27 +326,31 @@ They are listed in the table below.
 ===  ==============================================  ========  ==============================================  ===============================
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ===============================
-P1   Header 00 on a data word of channel 2 whose     serious   A word with header 00 or 11 is stored with bit  partly: run=errors, header 00
-     bits 63:62 are 11 and bits 34:32 are 5. It is             63 clear, so the deframer takes it as a CRC24   on a data word of channel 4,
-     stored as a control word and acts as a burst              failure with no fields.                         which reads as an idle control
-     control word, so the rest of the packet is                                                                word. The exact word of the
-     delivered on channel 5 and the packet on                                                                  finding was tried only on a
-     channel 2 gets no end marker.                                                                             scratch copy of the testbench,
-                                                                                                               not part of the project
-P2   Lanes 0 to 10 enabled, lane 11 disabled and 80  serious   The overflow test counts enabled lanes only,    scratch copy of the testbench
-     words ahead at MFL 2048. Its write count is               and a disabled lane still full when the window  only (lane 11 80 to 90 words
-     full whenever the enabled lanes report, so the            opens leaves the search set.                    ahead), not part of the project
-     search never ends and the link never aligns.
-P3   Lane 11 disabled and 10 to 20 words behind the  serious   The same change: the window now opens on the    scratch copy of the testbench
-     enabled lanes. The window opened late, every              enabled lanes' counts, and the trailing         only (lane 11 10 to 20 words
-     enabled count stood above the minimum, every              disabled lane leaves the set by step 4 of the   behind), not part of the
-     lane was marked ahead and lane 0 became the               search.                                         project
+P1   Header 00 on a data word of channel 2 whose     serious   A word with header 00 or 11 is stored with bit  run=errors: header 00 on a data
+     bits 63:62 are 11 and bits 34:32 are 5. It is             63 clear, so the deframer takes it as a CRC24   word of channel 2 whose bits
+     stored as a control word and acts as a burst              failure with no fields.                         63:62 are 11 and bits 34:32 are
+     control word, so the rest of the packet is                                                                5 (set on the line). The word
+     delivered on channel 5 and the packet on                                                                  is not delivered, nothing
+     channel 2 gets no end marker.                                                                             reaches channel 5, the packet
+                                                                                                               ends with us_rx_err and
+                                                                                                               CRC24_ERRORS rises by two
+P2   Lanes 0 to 10 enabled, lane 11 disabled and 80  serious   The overflow test counts enabled lanes only,    rx_align:disabled_ahead_80 and
+     words ahead at MFL 2048. Its write count is               and a disabled lane still full when the window  disabled_ahead_90 at MFL 2048:
+     full whenever the enabled lanes report, so the            opens leaves the search set.                    the link must align without the
+     search never ends and the link never aligns.                                                              lane in ALIGN_SET. Not at the
+                                                                                                               top, where each case takes
+                                                                                                               three metaframes of 10,977
+                                                                                                               cycles
+P3   Lane 11 disabled and 10 to 20 words behind the  serious   The same change: the window now opens on the    rx_align:disabled_behind_10 and
+     enabled lanes. The window opened late, every              enabled lanes' counts, and the trailing         disabled_behind_20 at MFL 2048,
+     enabled count stood above the minimum, every              disabled lane leaves the set by step 4 of the   every word checked. Not at the
+     lane was marked ahead and lane 0 became the               search.                                         top, as for P2
      reference, so words were read stale.
 ===  ==============================================  ========  ==============================================  ===============================
 
-The scratch copy of the testbench that showed P1 to P3 before and after the
-fix is not part of the project's testbench; its two added runs are not in
-the ten runs of the sign-off configuration.
+P1 is covered by the errors run, and P2 and P3 by the unit testbench of
+rx_align, which failed both on the unit as it stood before their fix. They
+are not run at the top, because each needs MFL 2048 for three metaframes.
 
 7 Third Review
 ==============

@@ -393,6 +393,33 @@ no later than the reference lane (ilkn Specification, section 4.3). A mask
 switch that enables a lane whose bit is low ends the alignment at the first
 payload row of the new mask, and the search starts again.
 
+A lane more than 62 words ahead of the latest enabled lane is outside the
+skew tolerance (ilkn Specification, section 4.3), and no status bit names it.
+While the lane is less than MFL - 62 words ahead, the reference search never
+ends. A lane MFL - 62 or more words ahead cannot be told from a lane MFL - D
+words behind, D being its lead, because metaframes carry no number, and the
+link aligns with that lane one metaframe out of step. At MFL 128 this holds
+from about 66 words on. The registers then read as given in the table below.
+
+=============  ===========================================  ==========================================
+Register       Lead of 63 to MFL - 63 words                 Lead of MFL - 62 words or more
+=============  ===========================================  ==========================================
+STATUS         bit 0 stays 0                                bit 0 is 1
+LANE_LOCK      1 for every locked lane                      1 for every locked lane
+RX_MASK        the last confirmed mask                      as in normal operation
+ALIGN_SET      0                                            every lane of the search
+CRC24_ERRORS   no change                                    rises, and packets end with us_rx_err
+Counters       no change                                    no change
+=============  ===========================================  ==========================================
+
+The CRC24 errors of the second case follow from the mixed words and were not
+simulated. In the first case software cannot tell which lane is too far ahead. The far end
+should disable the enabled lanes one at a time with its LANE_MASK. Once the
+mask without the lane that is too far ahead is confirmed, that lane leaves the
+search and the link aligns, with its ALIGN_SET bit at 0. The skew must be
+brought within 62 words before the lane is enabled again. In the second case
+the same search applies to the lane whose disabling stops the CRC24 errors.
+
 An ignored MF_LEN write leaves the register unchanged, sets no status bit
 and completes OKAY. A new length applies as given in the ilkn
 Specification, section 5.3.

@@ -81,9 +81,11 @@ Open:
   budget counts from a mean clock arrival that takes in the quads'
   registers. The top's own sign-off meets that path by 2.0 ps, which is
   thin.
-- Review findings M5 (no status bit for excessive skew) and, in part, the
-  coverage of several findings, as `doc/design_review.rst` says. The race
-  of review case R2 cannot be shown in RTL simulation.
+- Review finding M5 has no status bit for a lane too far ahead; its outcome
+  is specified. The receive alignment misses its skew tolerance by a
+  fraction of a cycle: at exactly 62 words the search never ends (listed in
+  `signoff/pending`). The race of review case R2 cannot be shown in RTL
+  simulation. `doc/design_review.rst` gives what covers each finding.
 - The AHB slave reloads its address and data holding registers on a new
   start while a request cut by an hclk reset is still up. It relies on the
   core taking them within three core cycles, which holds because hclk runs
