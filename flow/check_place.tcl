@@ -34,7 +34,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 }
 
 read_kit
-read_db $results/3_place.odb
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_place.odb"}]
+read_db $database
 set sdc_files [list constraints/$level.func.sdc constraints/$level.shift.sdc]
 if {[info exists ::env(EXTRA_SDC)]} { lappend sdc_files $::env(EXTRA_SDC) }
 foreach sdc $sdc_files {
@@ -85,6 +86,16 @@ foreach inst $macros {
   verdict $legal "[$inst getName] fixed, inside the die, on the grid, overlapping no macro"
 }
 verdict [expr {[llength $macros] > 0}] "[llength $macros] macros found"
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every signal port that switches meets one buffer and nothing else, so
+# that no repair has taken a port's buffer out
+set unbuffered [lmap bterm [unbuffered_ports] { $bterm getName }]
+verdict [expr {[llength $unbuffered] == 0}] \
+  "every switching signal port meets one buffer ([llength $unbuffered] do not: [lrange $unbuffered 0 4])"
 
 # -----------------------------------------------------------------------------
 # Supplies

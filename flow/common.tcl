@@ -380,6 +380,32 @@ proc port_bits {port} {
   return [lsort -dictionary $bits]
 }
 
+# Signal ports that switch but do not meet exactly one buffer. Clock ports
+# are left out, because the root buffer of the clock tree stands there.
+proc clock_ports {} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend names [get_full_name $source] }
+  }
+  return $names
+}
+
+proc unbuffered_ports {} {
+  set clock_ports [clock_ports]
+  set found {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[$bterm getName] in $clock_ports} { continue }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} { continue }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && [regexp {^(BUFx|HB[0-9])} [$master getName]]} { continue }
+    lappend found $bterm
+  }
+  return $found
+}
+
 proc all_port_names {} {
   set names {}
   foreach bterm [[block] getBTerms] {

@@ -152,6 +152,23 @@ dict for {clock flops} $flops_by_clock {
 require_approved $port_buffer
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+
+# buffer_ports leaves out the ports that the functional mode holds constant
+# (scan_en, test_mode) and the resets, which switch in other modes
+foreach bterm [unbuffered_ports] {
+  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -buffer_name port_buffer
+}
+
+# The port nets are left as they are from here on, so that no repair or ECO
+# takes a port's buffer out or puts a cell in front of it
+set port_nets {}
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+  if {[$bterm getName] in [clock_ports]} { continue }
+  lappend port_nets [$net getName]
+}
+set_dont_touch $port_nets
 repair_design
 
 # Setup repair only sizes, buffers and swaps threshold flavours, so that the
