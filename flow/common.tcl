@@ -163,6 +163,12 @@ proc read_built_sdc {} {
   set ::clock_tree_built 1
   read_sdc [filtered_sdc constraints/$level.func.sdc $results/flow.sdc {set_case_analysis .*scan_en}]
   set_propagated_clock [all_clocks]
+
+  # Freed, scan_en would be timed at the core period, and into hclk flops
+  # under the crossing's bound without clock latency, which left 80 ps of
+  # false misses on the AHB slave's scan enables. It switches only in shift,
+  # whose period is 5 ns.
+  set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # Copy of an SDC without the statements that match a pattern
