@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/common.tcl
-set stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_route"}]
+set stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "6_eco_shift"}]
 load_stage $results/$stage.odb built
 
 # -----------------------------------------------------------------------------

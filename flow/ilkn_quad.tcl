@@ -93,7 +93,11 @@ set clock_cluster_size 24
 set clock_max_skew    30
 set setup_margin      10
 set hold_margin       10
-set route_adjustment  0.25
+# The ECO on the extracted database keeps more hold in hand, for the few ps
+# by which the sign-off's extraction and flat timing can differ
+set eco_setup_margin  10
+set eco_hold_margin   15
+set route_adjustments {M2-M6 0.25}
 set route_iterations  64
 set pin_via_keepout_macros {}
 set pin_via_keepout   0.060

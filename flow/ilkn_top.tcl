@@ -114,7 +114,15 @@ set clock_cluster_size 24
 set clock_max_skew    30
 set setup_margin      10
 set hold_margin       10
-set route_adjustment  0.25
+# The ECO on the extracted database keeps more hold in hand, for the few ps
+# by which the sign-off's extraction and flat timing can differ
+set eco_setup_margin  10
+set eco_hold_margin   15
+# Above M4 the top has no pins to reach, so the detailed router needs less
+# spare room there. M6 is the only horizontal layer over the channel-buffer
+# macros, and all the nets to the second column of macros and to the user
+# pins facing the cluster cross the first column on it.
+set route_adjustments {M2-M4 0.25 M5-M7 0.10}
 set route_iterations  64
 set pin_via_keepout_macros {fakeregfile_128x64}
 set pin_via_keepout   0.060

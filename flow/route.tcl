@@ -12,7 +12,9 @@ set_wire_rc -clock -layer M5
 
 set top_layer [lindex $signal_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $results/reports/5_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

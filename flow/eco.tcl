@@ -1,0 +1,116 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed, extracted database
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+set mode $::env(ECO_MODE)
+set from [dict get {func 5_route shift 6_eco_func} $mode]
+set stage 6_eco_$mode
+
+read_kit
+read_db $results/$from.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+set_parasitics
+restrict_cells
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# The same rules and corner reading as the final views, so that the repair
+# sees the slacks that the routed design will be signed off with
+proc extract_corners {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_corners $results/${stage}_before.spef
+set report [open $results/reports/${stage}_before_repair.rpt w]
+foreach line [list \
+    [format "setup_wns_ps       %8.1f" [sta::worst_slack -max]] \
+    [format "setup_tns_ps       %8.1f" [sta::total_negative_slack -max]] \
+    [format "hold_wns_ps        %8.1f" [sta::worst_slack -min]] \
+    [format "hold_tns_ps        %8.1f" [sta::total_negative_slack -min]]] {
+  puts "eco $mode before: $line"
+  puts $report $line
+}
+close $report
+report_checks -path_delay min -group_path_count 10 -fields {input_pin slew cap fanout} \
+  -digits 1 > $results/reports/${stage}_before_hold_paths.rpt
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Cells as routed, so that only new, resized and displaced cells get new wires
+set routed [dict create]
+foreach inst [[block] getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set top_layer [lindex $signal_layers 1]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -sequence {size buffer vt_swap} -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Unchanged cells are locked while the new and resized ones are legalized
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} { continue }
+  if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} { continue }
+  if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Wires of every net that meets a new, resized or moved cell are taken up
+set touched [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco $mode: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Detailed route and fill
+# -----------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -output_drc $results/reports/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+filler_placement $filler_cells
+global_connect
+check_placement
+save_stage $stage
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+extract_corners $results/${stage}.spef
+stage_report $stage
