@@ -58,11 +58,14 @@ set rail_pitch        0.54
 # (0.216 um straps made M4 via pads that the deck refuses, M4.W.3). The via
 # stacks from M5 to M8 and from the quads' M6 to M9 take the width of the
 # upper strap on M6 and M7, which the deck limits to 0.64 um (M6.W.2 and
-# M7.W.2, run signoff-03), so M8 and M9 carry 0.544 um straps at 5.4 um in
-# place of 1.6 um straps at 10.8 um.
+# M7.W.2, run signoff-03), so M8 and M9 carry 0.544 um straps. Each M8
+# strap that crosses an M5 strap of its net takes a via stack whose M6 pad
+# blocks 0.544 um of M6 tracks, so at a 5.4 um pitch a fifth of M6 was lost
+# over the macros' dense M5 straps and the global route overflowed there
+# (run route-03). The straps stand 10.8 um apart.
 set m5_strap          {-width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.700}
-set m8_strap          {-width 0.544 -spacing 0.544 -pitch  5.40 -offset 2.700}
-set m9_strap          {-width 0.544 -spacing 0.544 -pitch  5.40 -offset 2.700}
+set m8_strap          {-width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.700}
+set m9_strap          {-width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.700}
 set macro_grid_halo   0.5
 set macro_m5_strap    {-width 0.120 -spacing 0.072 -pitch  1.08 -offset 0.540}
 set upper_cut_pitch   0.114
