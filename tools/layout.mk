@@ -16,12 +16,12 @@ PICTURE         ?= openroad
 ROUTE_CORNERS := slow fast
 
 # $(1) level, $(2) stage, $(3) script, $(4) threads, $(5) corner of a view,
-# $(6) corners loaded
+# $(6) corners loaded, $(7) more settings of the environment
 define run_stage
 	@mkdir -p build/$(1)/logs
 	@echo "layout: $(1) $(2)"
 	@start=$$(date +%s); \
-	LEVEL=$(1) CORNER=$(or $(5),slow) CORNERS="$(or $(6),$(or $(5),slow))" \
+	$(7) LEVEL=$(1) CORNER=$(or $(5),slow) CORNERS="$(or $(6),$(or $(5),slow))" \
 	$(LAYOUT) -threads $(4) -no_splash -exit -log build/$(1)/logs/$(2).log $(3) \
 	  > /dev/null 2>&1 || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }; \
 	echo "layout: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
@@ -48,8 +48,14 @@ build/$(1)/4_cts.odb: build/$(1)/3_place.odb flow/cts.tcl
 build/$(1)/5_route.odb: build/$(1)/4_cts.odb flow/route.tcl
 	$$(call run_stage,$(1),5_route,flow/route.tcl,$(PLACE_THREADS),,$(ROUTE_CORNERS))
 
-build/$(1)/final.odb: build/$(1)/5_route.odb flow/finish.tcl
-	$$(call run_stage,$(1),6_finish,flow/finish.tcl,$(PLACE_THREADS),,$(ROUTE_CORNERS))
+build/$(1)/6_eco_func.odb: build/$(1)/5_route.odb flow/eco.tcl
+	$$(call run_stage,$(1),6_eco_func,flow/eco.tcl,$(PLACE_THREADS),,$(ROUTE_CORNERS),ECO_MODE=func)
+
+build/$(1)/6_eco_shift.odb: build/$(1)/6_eco_func.odb flow/eco.tcl
+	$$(call run_stage,$(1),6_eco_shift,flow/eco.tcl,$(PLACE_THREADS),,$(ROUTE_CORNERS),ECO_MODE=shift)
+
+build/$(1)/final.odb: build/$(1)/6_eco_shift.odb flow/finish.tcl
+	$$(call run_stage,$(1),7_finish,flow/finish.tcl,$(PLACE_THREADS),,$(ROUTE_CORNERS))
 endef
 
 $(eval $(call layout_level,ilkn_quad,flow/floorplan_quad.tcl))
@@ -62,9 +68,9 @@ views_of = build/$(1)/$(1).lef $(foreach corner,slow typical fast,build/$(1)/$(1
 
 define views_level
 $$(call views_of,$(1)) &: build/$(1)/final.odb flow/abstract.tcl
-	$$(call run_stage,$(1),7_abstract_slow,flow/abstract.tcl,$(LAYOUT_THREADS),slow)
-	$$(call run_stage,$(1),7_abstract_typical,flow/abstract.tcl,$(LAYOUT_THREADS),typical)
-	$$(call run_stage,$(1),7_abstract_fast,flow/abstract.tcl,$(LAYOUT_THREADS),fast)
+	$$(call run_stage,$(1),8_abstract_slow,flow/abstract.tcl,$(LAYOUT_THREADS),slow)
+	$$(call run_stage,$(1),8_abstract_typical,flow/abstract.tcl,$(LAYOUT_THREADS),typical)
+	$$(call run_stage,$(1),8_abstract_fast,flow/abstract.tcl,$(LAYOUT_THREADS),fast)
 endef
 
 $(eval $(call views_level,ilkn_quad))
@@ -80,17 +86,19 @@ place-quad: build/ilkn_quad/3_place.odb
 abstract-quad: build/ilkn_quad/ilkn_quad.lef
 abstract-top: build/ilkn_top/ilkn_top.lef
 
-.PHONY: cts-quad route-quad finish-quad
+.PHONY: cts-quad route-quad eco-quad finish-quad
 cts-quad: build/ilkn_quad/4_cts.odb
 route-quad: build/ilkn_quad/5_route.odb
+eco-quad: build/ilkn_quad/6_eco_shift.odb
 finish-quad: build/ilkn_quad/final.odb
 
-.PHONY: floorplan-top scan-top place-top cts-top route-top finish-top
+.PHONY: floorplan-top scan-top place-top cts-top route-top eco-top finish-top
 floorplan-top: build/ilkn_top/1_floorplan.odb
 scan-top: build/ilkn_top/2_scan.odb
 place-top: build/ilkn_top/3_place.odb
 cts-top: build/ilkn_top/4_cts.odb
 route-top: build/ilkn_top/5_route.odb
+eco-top: build/ilkn_top/6_eco_shift.odb
 finish-top: build/ilkn_top/final.odb
 
 # -----------------------------------------------------------------------------
@@ -141,15 +149,27 @@ check-place-quad: build/ilkn_quad/3_place.odb
 check-place-top: build/ilkn_top/3_place.odb
 	LEVEL=ilkn_top $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit flow/check_place.tcl
 
-# Passes only when the check refuses a constraint that matches nothing
+# Passes only when the check refuses a constraint that matches nothing, and
+# a copy of the placed quad with one port buffer taken out
 check-place-bad: build/ilkn_quad/3_place.odb
 	@LEVEL=ilkn_quad EXTRA_SDC=tests/cases/bad_query.sdc $(LAYOUT) -threads $(LAYOUT_THREADS) \
 	  -no_splash -exit flow/check_place.tcl > build/ilkn_quad/logs/check_place_bad.log 2>&1; \
 	status=$$?; grep '^FAIL' build/ilkn_quad/logs/check_place_bad.log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL  tests/cases/bad_query.sdc' build/ilkn_quad/logs/check_place_bad.log; then \
-	  echo "check-place-bad: the check failed as it must"; \
+	  echo "check-place-bad: the check refused the bad constraint, as it must"; \
 	else \
 	  echo "check-place-bad: the check did not refuse the bad constraint"; exit 1; \
+	fi
+	@LEVEL=ilkn_quad $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit tests/cases/drop_port_buffer.tcl \
+	  > build/ilkn_quad/logs/drop_port_buffer.log 2>&1 || { tail -n 20 build/ilkn_quad/logs/drop_port_buffer.log; exit 1; }
+	@LEVEL=ilkn_quad CHECK_DB=build/ilkn_quad/3_place_bad_ports.odb $(LAYOUT) -threads $(LAYOUT_THREADS) \
+	  -no_splash -exit flow/check_place.tcl > build/ilkn_quad/logs/check_place_bad_ports.log 2>&1; \
+	status=$$?; grep '^FAIL' build/ilkn_quad/logs/check_place_bad_ports.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  every switching signal port meets one buffer (1 do not' \
+	    build/ilkn_quad/logs/check_place_bad_ports.log; then \
+	  echo "check-place-bad: the check refused the port without a buffer, as it must"; \
+	else \
+	  echo "check-place-bad: the check did not refuse the port without a buffer"; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------
