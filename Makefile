@@ -10,6 +10,7 @@ include tools/flow.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/timing.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
@@ -84,32 +85,47 @@ gds-top: build/ilkn_top/final.gds
 # -----------------------------------------------------------------------------
 # Hand-off views of each level
 # -----------------------------------------------------------------------------
-# GDS, LEF abstract, Liberty at SS, TT and FF, routed netlist, extracted
-# parasitics, the constraints of both modes and the cell-list script, each
-# level in build/handoff/LEVEL
+# Every view comes from the routed build in build/LEVEL. The SDC of each mode
+# and corner stands alone (tools/handoff.mk), and the netlists are checked
+# against the approved list as they lie in the hand-off.
 
 HANDOFF := build/handoff
 
-# $(1) level
+# $(1) level, $(2) block whose views the level's sign-off read
 define handoff_level
 .PHONY: handoff-$(1)
-handoff-$(1): build/$(1)/final.gds $(call views_of,$(1))
+handoff-$(1): build/$(1)/final.gds $(call views_of,$(1)) $(call handoff_sdc_of,$(1)) $(APPROVED) \
+              $(if $(2),build/$(2)/final.gds $(call views_of,$(2)))
 	@rm -rf $(HANDOFF)/$(1)
 	@mkdir -p $(HANDOFF)/$(1)
 	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/$(1)/$(1).lef $(foreach corner,slow typical fast,build/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
 	cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
-	cp scripts/cell_list.tcl build/cells/approved.txt $(HANDOFF)/$(1)/
-	@ls $(HANDOFF)/$(1)
+	cp $(call views_of,$(1)) $(call handoff_sdc_of,$(1)) $(HANDOFF)/$(1)/
+	cp scripts/cell_list.tcl $(APPROVED) $(HANDOFF)/$(1)/
+	$(if $(2),mkdir -p $(HANDOFF)/$(1)/$(2))
+	$(if $(2),cp build/$(2)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds)
+	$(if $(2),cp build/$(2)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v)
+	$(if $(2),cp $(call views_of,$(2)) $(HANDOFF)/$(1)/$(2)/)
+	@for netlist in $(HANDOFF)/$(1)/$(1).v $(if $(2),$(HANDOFF)/$(1)/$(2)/$(2).v); do \
+	  echo "cells: $$$$netlist"; \
+	  $(CHECK_CELLS) $$$$netlist || { rm -rf $(HANDOFF)/$(1); exit 1; }; \
+	done
 endef
 
-$(eval $(call handoff_level,ilkn_quad))
-$(eval $(call handoff_level,ilkn_top))
+$(eval $(call handoff_level,ilkn_quad,))
+$(eval $(call handoff_level,ilkn_top,ilkn_quad))
 
 .PHONY: handoff
 handoff: handoff-ilkn_quad handoff-ilkn_top
+	@mkdir -p $(HANDOFF)/doc
+	cp doc/integration.rst $(HANDOFF)/README.rst
+	cp doc/spec.rst doc/interface.rst $(HANDOFF)/doc/
+	@{ echo "commit   $$(git rev-parse --short HEAD)"; \
+	   git diff --quiet HEAD || echo "changes  the working tree differs from the commit"; \
+	   echo "built    $$(date -u +%Y-%m-%dT%H:%MZ)"; } > $(HANDOFF)/BUILD
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/BUILD
 
 # -----------------------------------------------------------------------------
 # Sign-off of both levels (outside CI)
