@@ -12,32 +12,129 @@ ilkn Integration Notes
 
 ilkn is delivered as one hard block, ilkn_top, which holds four placed
 copies of the hardened partition ilkn_quad. The chip instantiates ilkn_top
-only. The quad's views are needed to build the top and to time across both
-levels. After placement (run place-02) the top's die is 128.84 x 384.48 um
-and the quad's 83.86 x 89.37 um.
+only. Its die is 133.92 x 384.48 um and the quad's 83.00 x 89.37 um (run
+signoff-04). The four quads are stacked on the west edge behind a band of
+lane port buffers, and the top's own logic and the four channel-buffer
+memories lie in a strip east of them. The block uses every metal layer from
+M1 to M9, so no chip signal can be routed over it.
 
-1.1 Hand-off Views
-------------------
+2 Hand-off Views
+================
 
-The hand-off views and their state are given in the table below. Views
-marked as estimates are written from the placed database, before the clock
-tree and routing, and say so in their header.
+2.1 Contents
+------------
 
-======================  ======================================  ======================================
-View                    ilkn_quad                               ilkn_top
-======================  ======================================  ======================================
-SDC, func and shift     now (constraints/)                      now (constraints/)
-netlist                 now, from synthesis and from placement  now, from synthesis and from placement
-                        with scan chains stitched               with scan chains stitched
-LEF abstract            after placement, estimate               with routing
-Liberty, slow, typical  after placement, estimate               with routing
-and fast
-SPEF                    with routing                            with routing
-GDS                     with routing                            with routing
-======================  ======================================  ======================================
+``make handoff`` builds the views of both levels in ``build/handoff`` from
+the routed build that ``make signoff`` lays out and signs off. The files of
+each level are given in the table below, with LEVEL for ilkn_quad or
+ilkn_top.
 
-2 Clocks and Resets
+=============================  ======================================================
+File                           Content
+=============================  ======================================================
+LEVEL.gds                      layout, streamed from the final DEF with the kit's
+                               cells and, for the top, the quad's GDS
+LEVEL.lef                      abstract with pins, obstructions on every layer used
+                               and the supply pins
+LEVEL_slow.lib, _typical.lib,  timing view at SS, TT and FF
+_fast.lib
+LEVEL.v                        routed netlist with scan chains, clock trees, repair
+                               buffers, taps and fillers
+LEVEL.spef                     parasitics of the routed layout (section 2.2)
+LEVEL.MODE.CORNER.sdc          constraints of the func and shift modes at slow,
+                               typical and fast (section 2.3)
+cell_list.tcl, approved.txt    the script that cuts the approved cell list from the
+                               kit, and the list it cuts
+=============================  ======================================================
+
+The top's folder also holds, in ``ilkn_quad/``, the quad's LEF, Liberty at
+the three corners, GDS and netlist as the top's sign-off read them. The
+hand-off carries this document as ``README.rst``, the ilkn Specification and
+the ilkn Interface Specification in ``doc/``, a ``BUILD`` note with the
+commit it was built from, and ``SHA256SUMS``.
+
+``make handoff`` checks every netlist in the hand-off against the approved
+list, with the SLVT share of each at most 28%, and fails and removes the
+level's folder when one does not pass.
+
+2.2 Provenance
+--------------
+
+Every view below comes from the layout of run signoff-04, made by
+``make signoff`` on a clean checkout of commit bf4b1a3. The column Estimate
+names what a view rests on other than the layout and the kit.
+
+==================  ===========  ==========================  ==================================
+View                Corner       Built from                  Estimate
+==================  ===========  ==========================  ==================================
+GDS, both levels    none         final DEF of each level     the 16 memories are empty cells
+                                                             (section 8)
+LEF, both levels    none         routed database             none
+Liberty, both       SS, TT, FF   routed database and SPEF,   arcs through the memories use
+levels                           one session each corner     their typical-only Liberty with a
+                                                             10% derate
+Netlist, both       none         routed database             none
+levels
+SPEF, both levels   all          one extraction with the     one set of rules serves every
+                                 kit's rules                 corner
+SDC, both levels    SS, TT, FF   the level's SDC of each     as the Liberty, for the arcs
+                                 mode on the routed          through the memories
+                                 database and SPEF
+Quad views at the   SS, TT, FF   as the quad's own views     as the quad's own views
+top
+IR drop figures     none         signoff-04                  2 mW per deskew memory and 3 mW
+                                                             per channel-buffer memory, assumed
+DRC and LVS         none         signoff-04                  the memories are black boxes
+==================  ===========  ==========================  ==================================
+
+The kit has one set of extraction rules (``rcx_patterns.rules``), so the
+flow extracts each level once, after routing, and every corner uses that
+SPEF with its own Liberty.
+
+2.3 Constraints
+---------------
+
+The project's SDC counts every port budget from the mean clock arrival at
+the level's registers, which it takes from the sign-off command's helper at
+run time. The hand-off SDC needs no file outside the hand-off. For each mode
+and corner, ``make handoff`` reads the project's SDC on the routed database
+with its SPEF and the clock trees built, and writes a copy in which each
+port delay holds that arrival as a number. The helper names the register
+whose arrival is nearest the mean, and the copy takes its late arrival for
+an input's maximum and an output's minimum and its early arrival for the
+other two. The clocks are propagated in the copy.
+
+The copy is read back alone in a new session, which must give no warning
+while it is read. The arrival at every input port and the required time at
+every output port must equal those of the project's SDC within 0.01 ps,
+compared without reconvergence pessimism removal. The project's SDC earns
+that credit between its reference register and each path's own registers,
+path by path, so the copy can be pessimistic by up to the credit of a port
+path. The worst setup and hold slack of every mode and corner came out the
+same with both files (``make handoff`` at commit b5d7899).
+
+The mean arrivals of that build are given in the table below, in ps. They
+count from the clock port as driven by BUFx2_ASAP7_75t_R, the driving cell
+of the SDC.
+
+=========  ========  ===========  ===========  ===========
+Level      Clock     SS           TT           FF
+=========  ========  ===========  ===========  ===========
+ilkn_top   core_clk  305.7        223.9        178.2
+ilkn_top   hclk      110.3        78.9         61.5
+ilkn_quad  core_clk  175.5        128.0        101.7
+=========  ========  ===========  ===========  ===========
+
+The chip's clock tree must therefore balance the registers outside the
+block against the block's clock pins plus these arrivals. The Liberty view
+of each level gives its insertion delay as the min_clock_tree_path and
+max_clock_tree_path arcs of its clock pins.
+
+3 Clocks and Resets
 ===================
+
+3.1 Clocks
+----------
 
 The clock, reset and mode ports are connected as given in the table below.
 
@@ -55,91 +152,163 @@ test_mode      0 in func, 1 in shift
 scan_en        0 in func, 1 while shifting
 =============  ====================================================================
 
+The top's clock tree drives the core_clk pin of each quad early by the
+quad's own insertion delay, which its tree builder reads from the quad's
+Liberty view. The quad's min_clock_tree_path and max_clock_tree_path arcs
+at a clock transition of 20 ps are given in the table below in ps, with the
+arrival that the top gives the quads' clock pins (``make handoff`` at
+commit b5d7899). The transition measured at the quads' pins is 10 to 18 ps.
+
+========================================  ==============  ==============  ==============
+Figure                                    SS              TT              FF
+========================================  ==============  ==============  ==============
+Quad insertion, min and max clock tree    139.0, 180.6    105.3, 134.7    85.8, 108.8
+path
+Arrival at the quads' core_clk pins,      123.6 to 149.8  90.2 to 111.3   72.2 to 90.2
+early to late
+========================================  ==============  ==============  ==============
+
+The register access path is the only crossing between core_clk and hclk.
+The block's SDC bounds it with set_max_delay and no hold check, and chip
+constraints must not time it otherwise.
+
+3.2 Resets
+----------
+
 Each reset passes a two-flop reset synchronizer in its own domain, so the
 chip drives it from its reset controller without a synchronizer of its own.
 Any pulse that clears the synchronizer resets the whole domain, because the
 synchronized reset then stays low for two more edges. In test_mode the
 synchronizers are bypassed and the synchronized resets follow their ports,
-so the tester controls both resets directly.
+so the tester controls both resets directly. Both resets must be asserted
+together at power-up. The behaviour of each domain is given in the table
+below, and in full in the ilkn Specification, section 2.2.
 
-The register access path is the only crossing between core_clk and hclk.
-The block's SDC bounds it with set_max_delay and no hold check, and chip
-constraints must not time it otherwise. Port budgets are counted from the
-mean clock arrival at the block's registers, so the chip's clock tree must
-balance core_clk and hclk to the block's registers, using the insertion
-delay of the top's Liberty view once it exists.
+==========  ==========  ==============================  ===================================
+Domain      Reset       While asserted                  After release
+==========  ==========  ==============================  ===================================
+core_clk,   core_rst_n  outputs at their reset values   the top logic leaves reset two
+top logic               from the first core_clk edge,   edges after core_rst_n rises, then
+                        AHB accesses end with ERROR     sends a new metaframe and searches
+                                                        for lock and alignment
+core_clk,   tq_rst_n    as the top logic                one edge after the top logic
+quads       (inside)
+hclk, AHB   hresetn     ahb_hreadyout high, OKAY, no    two more hclk edges, a transfer
+slave                   transfer taken, the core runs   started in them is taken and
+                        on unchanged                    performed once the slave leaves
+                                                        reset
+==========  ==========  ==============================  ===================================
 
-3 Ports and Budgets
-===================
+4 Pins and Budgets
+==================
 
-The port groups, their edges and the delays that the block leaves to the
-chip are given in the table below. Signal pins lie on M4 on the west and
-east edges and on M5 on the north and south edges. The pin counts per edge
-are given in the ilkn Specification, section 12.
+4.1 Pin Map
+-----------
 
-=================  ======  ========  ===========  ==========================================
-Ports              Edge    Clock     Func delay   Note
-=================  ======  ========  ===========  ==========================================
-ln_*               west    core_clk  350 ps       abut the PHY gearboxes, lane 0 south,
-                                                  each pin facing its quad's pin
-us_*               east    core_clk  500 ps       middle third of the edge
-ahb_*              north   hclk      1.8 ns
-scan_in, scan_out  south   both      200 ps       hclk chain (bit 16) 800 ps
-scan_en,           south   core_clk  200 ps
+The pins of each edge of the top are given in the table below, as placed
+in the routed layout. Positions are measured from the die's south-west
+corner.
+
+=======  ======================  =====  =====  ========================================
+Edge     Ports                   Pins   Layer  Span
+=======  ======================  =====  =====  ========================================
+west     ln_* of 12 lanes        1,644  M4     y = 14.1 to 374.9 um, each pin facing
+                                               its quad's pin, lane 0 in the south
+east     us_*, core_clk          581    M4     y = 128.2 to 256.2 um (middle third),
+                                               core_clk at mid-height
+north    ahb_*, hclk             87     M5     x = 90.2 to 132.9 um, over the strip
+                                               east of the quads
+south    scan_*, test_mode,      38     M5     x = 90.2 to 132.9 um
+         core_rst_n, hresetn
+=======  ======================  =====  =====  ========================================
+
+Each lane's 137 pins lie in the band of its quad, in the quad's order from
+the south (ln_rx_data, ln_rx_valid, ln_rx_slip, ln_tx_data, ln_tx_valid). The
+PHY gearboxes abut the west edge.
+
+4.2 Budgets
+-----------
+
+The port groups, their clocks and the delays that the block leaves to the
+chip in func are given in the table below. Each counts from the mean clock
+arrival at the top's registers (section 2.3).
+
+=================  ========  ===========  ==========================================
+Ports              Clock     Func delay   Note
+=================  ========  ===========  ==========================================
+ln_*               core_clk  350 ps
+us_*               core_clk  500 ps
+ahb_*              hclk      1.8 ns
+scan_in, scan_out  both      200 ps       hclk chain (bit 16) 800 ps
+scan_en,           core_clk  200 ps
 test_mode
-core_rst_n,        south   none                   asynchronous, bounded to one period of
-hresetn                                           their clock
-=================  ======  ========  ===========  ==========================================
+core_rst_n,        none                   asynchronous, bounded to one period of
+hresetn                                   their clock
+=================  ========  ===========  ==========================================
 
 In shift mode every port other than the clocks has an input or output delay
 of 1.0 ns (ilkn Specification, section 11.2).
 
-4 Scan
-======
-
-The block has 17 scan chains, each within one clock domain. Their scan_in
-and scan_out bits are assigned as given in the table below.
-
-=============  ==========  ========  ===========================================
-Bits           Owner       Clock     Chains
-=============  ==========  ========  ===========================================
-3q+2 to 3q     u_quad q    core_clk  one per lane band of quad q (q = 0 to 3)
-15 to 12       top         core_clk  four bands of the top logic from the south
-16             top         hclk      the AHB slave
-=============  ==========  ========  ===========================================
-
-Both clocks shift at 200 MHz. scan_en drives the scan enable of every scan
-flip-flop and the test enable of every clock gate through a buffer tree
-built at placement, so it is timed as a signal in shift mode and needs no
-clock-like treatment. The four reset synchronizer flip-flops are the only
-flip-flops outside the chains. The chains are stitched by placement, and
-scan_out is tied to 0 in the RTL.
-
 5 Supplies and Power Grid
 =========================
 
-The block has one supply pair, VDD and VSS. The top's grid covers the whole
-block on M8 and M9, with its supply pins on M9, and reaches each quad's M6
-straps through via stacks. Signals use M1 to M7 at the top and M1 to M6 in
-the quads, so no layer is left for chip signals over the block.
+The block has one supply pair, VDD and VSS. Their pins are the M9 straps of
+the top's grid, 0.544 um wide and alternating at a pitch of 5.4 um for each
+net, which run north to south from y = 1.07 to 383.41 um over the whole
+block. The chip's grid connects to them from above or continues them at the
+same pitch.
+
+Under the M9 straps, M8 straps of the same width and pitch run east to west
+over the whole block, joined to M9 by vias at a cut pitch of 0.114 um. M8
+is fed from the rows through 0.120 um M5 straps at 10.8 um, and each quad's
+M6 straps are reached from M9 through via stacks. The reasons for these
+widths are given in the ilkn Specification, section 12.4.
 
 The static IR drop limit of 3% per rail is shared as 1% in a quad and 2% at
 the top, because the drops of the two levels add. The limit is counted from
 the block's M9 supply pins and assumes 2 mW per deskew memory and 3 mW per
-channel-buffer memory at full rate.
+channel-buffer memory at full rate. Run signoff-04 measured 0.41% on VDD and
+0.43% on VSS in the quad and 1.17% and 1.29% at the top.
 
-6 Lane Count
-============
+6 Scan
+======
+
+The block has 17 scan chains, each within one clock domain, stitched by
+location after placement. Their scan_in and scan_out bits and lengths are
+given in the table below (``make gds-top`` at commit b5d7899).
+
+=============  ==========  ========  ===============================  ============
+Bits           Owner       Clock     Chains                           Flops
+=============  ==========  ========  ===============================  ============
+3q to 3q+2     u_quad q    core_clk  one per lane band of quad q      1,351, 1,351
+                                     (q = 0 to 3), from the south     and 1,352
+12 to 15       top         core_clk  four bands of the top logic      1,581 to
+                                     from the south                   1,582
+16             top         hclk      the AHB slave                    80
+=============  ==========  ========  ===============================  ============
+
+Both clocks shift at 200 MHz with test_mode and scan_en at 1. scan_en
+drives the scan enable of every scan flip-flop and the test enable of every
+clock gate through a buffer tree built at placement, so it is timed as a
+signal in shift mode and needs no clock-like treatment. The four reset
+synchronizer flip-flops are the only flip-flops outside the chains, because
+the kit has no scan flip-flop with an asynchronous reset. scan_out is tied
+to 0 in the RTL, so the chains exist only in the netlist.
+
+7 Lane Count and Throughput
+===========================
 
 The link has 12 lanes, three per quad, instead of the 16 of the
-requirements, which accept 3 to 5 lanes per quad after trial synthesis. Three
-gave the cell count nearest the estimate (ilkn Specification, section 1.2).
-The payload is 138.7 Gb/s, three quarters of the 16-lane figure (ilkn
-Specification, section 9). The chip therefore connects 12 gearboxes, and the
-far end must be a 12-lane link with the same MF_LEN and the protocol choices
-of the ilkn Specification, section 5.
+requirements, which accept 3 to 5 lanes per quad after trial synthesis.
+Three gave the cell count nearest the estimate (ilkn Specification, section
+1.2). The design payload is 11,555 Mb/s per lane and 138.7 Gb/s for the
+link, three quarters of the 16-lane figure (ilkn Specification, section 9).
+The testbench's workload measured 11,511 Mb/s per enabled lane, 138,130 Mb/s
+over the 12 lanes (run signoff-04). The chip therefore connects 12
+gearboxes, and the far end must be a 12-lane link with the same MF_LEN and
+the protocol choices of the ilkn Specification, section 5.
 
-7 Memories
+8 Memories
 ==========
 
 The block contains the 16 memories given in the table below. They are the
@@ -155,26 +324,34 @@ fakeregfile_64x64   12     8.36 x 28.0  deskew, three in each quad
 fakeregfile_128x64  4      8.36 x 33.6  channel buffer, two-by-two at the hub
 ==================  =====  ===========  ===================================
 
-8 Known Limitations
+9 Known Limitations
 ===================
 
-The block is not signed off. Clock trees, routing, hold repair, IR drop,
-DRC and LVS have not been run at either level. The remaining limitations
-are given in the table below.
+The quad is signed off. The top is not, because its sign-off fails on one
+port without a buffer (run signoff-04). The limitations are given in the
+table below.
 
 =======================================  ====================================================
 Limitation                               State
 =======================================  ====================================================
-Quad port budgets assume 60 um of wire,  open (design review M3), flat timing across both
-quads 0 and 3 stand 95 to 180 um from    levels not run yet
-the hub
+us_fc_xoff[3] has no port buffer         open, the top's only failed sign-off item in run
+                                         signoff-04, to be laid out and signed off again
+Hold slack at the top's user bus         +2.0 ps in the top's sign-off and -1.1 ps at FF on
+inputs                                   us_tx_bytes[1] in flat timing (run flat-01), where
+                                         the mean arrival takes in the quads' registers
+Hand-off SDC without reconvergence       each port path can be up to its credit more
+credit                                   pessimistic than in sign-off (section 2.3)
+One extraction for every corner          the kit has one set of rules, so FF and SS differ by
+                                         their Liberty only
+Memories                                 typical-only timing with a 10% derate, assumed
+                                         power in the IR drop, black boxes in DRC and LVS
 A port takes a transfer in the cycle of  accepted (design review S6), outcomes in the ilkn
 a reset assertion (core) or in the two   Interface Specification, section 5
 hclk cycles after release (AHB)
 Lanes more than 62 words apart, enabled  open (design review M5), the link does not align
 or not, keep the search from ending      and no status bit shows why
-Reference rules for lanes that never     checked on a unit bench of rx_align only, no
-lock or are disabled (S2 to S5)          testbench run
+Reference rules for lanes that are       S2 covered by a testbench run, S3 to S5 on a unit
+disabled or lose lock (S2 to S5)         bench of rx_align only
 Packet in progress at alignment          its tail arrives without a start marker
 Data word with a damaged sync header     packet ends with us_rx_err, but a damaged word with
                                          bits 63 and 62 set can move the packet's tail to

@@ -93,6 +93,8 @@ func   1.0 GHz   250 MHz   0 / 0              operation
 shift  200 MHz   200 MHz   1 / 1              scan shift
 =====  ========  ========  =================  ==========
 
+The clock trees of both levels are described in section 12.6.
+
 The clock gates are integrated clock-gating cells behind the clock_gate
 wrapper. Their test enable is scan_en, so the gated registers shift in
 shift mode. Clock gates are used where a wide register loads rarely: lane
@@ -209,7 +211,7 @@ Lq+L-1 to Lq        the chains of u_quad q (q = 0 to 3), bits 3q+2 to 3q
 ==================  ========================================================
 
 In the RTL scan_out is tied to 0 at both levels. The chains are stitched in
-layout.
+layout, as given in section 12.7.
 
 3 Transmit Path
 ===============
@@ -1123,62 +1125,236 @@ All tq_* outputs are driven by registers. tq_rx_rd_en and tq_rx_rd_addr go
 straight to the memories' read pins, so the 0.25 ns input delay plus wire
 must leave the macro's 50 ps setup within the 1.0 ns cycle.
 
-12 Floorplan
-============
+12 Physical Design
+==================
 
-The outline is derived by the floorplan scripts from the synthesized netlist
-at three lanes per quad. Plain flip-flops are counted at the area of their
-scan twins and every port adds one buffer, so the core holds the cells at
-52% once scan is inserted. The figures below were measured in the placement
-run place-03 and replace the plan's estimate, which took an average cell of
-0.1 um2 where the netlists average about 0.19 um2 after scan insertion.
+12.1 Flow
+---------
 
-==========  ===========  ==========  ==========  ======================  =============
-Level       Cells        Cell area   Macro area  Die (um), aspect        Utilization
-            placed       (um2)       (um2)                               placed
-==========  ===========  ==========  ==========  ======================  =============
-ilkn_quad   19,557       3,057       702         83.00 x 89.37, 1.08     53.3%
-ilkn_top    45,162       5,422       1,124       127.98 x 384.48, 3.00   77.2%
-==========  ===========  ==========  ==========  ======================  =============
+Each level is laid out by the scripts of ``flow/`` in the stages given in
+the table below. Each stage saves its database, so a run restarts at the
+first stage whose inputs changed. The quad is laid out first, because the
+top is synthesized and placed against the quad's routed views.
 
-The cell area is the floorplan's count, with scan twins and port buffers.
-The top's utilization counts the four quads as macros.
+===========  =====================================================================
+Stage        Work
+===========  =====================================================================
+1_floorplan  outline from the synthesized netlist, macros, taps, pins and grid
+2_scan       plain flip-flops swapped for their scan twins
+3_place      global placement, scan chains stitched by location, port buffers,
+             setup repair and legalization
+4_cts        clock trees, then setup and hold repair at the slow and fast corners
+5_route      global route, repair on its parasitics, detailed route and fillers
+6_finish     extraction, ``final.odb``, DEF, netlist and SPEF
+views        LEF abstract and one Liberty view per corner, each corner in a
+             session of its own
+GDS          streamed from the final DEF with the kit's cells and, at the top,
+             the quad's GDS
+===========  =====================================================================
 
-The quad's core is 81.92 x 88.29 um. Its height is set by the column of
-three deskew macros (three 28.0 um macros with 2 um halos, 88.2 um), which
-stands against the east edge with one macro beside each lane band, so the
-core is stretched from the square of about 85 um to an aspect of 1.08,
-within the 1.2:1 limit. Placement repair added about one point of
-utilization.
+Every stage may add only cells of the approved list, and the setup repair
+only sizes, buffers and swaps threshold flavours, so that the logic stays as
+synthesized. The figures of this section come from the layout of
+``make handoff`` at commit b5d7899, unless a run is named.
 
-The top stacks the four quads 1.15 um from the west die edge, 8.17 um apart,
-quad 0 in the south. The strip east of them is 40.7 um wide. Its width is set
-by the hub, not by the area, which alone would need 32.9 um: the four
-8.36 x 33.6 um channel-buffer macros stand as a two-by-two cluster with 6 um
-pin-access channels west of each column (32.7 um), and a band of logic of
-8 um lies west of the cluster. The block is 3.00:1.
+12.2 Outlines
+-------------
 
-The pin counts per edge are given in the table below.
+The floorplan scripts derive each outline from the synthesized netlist.
+Plain flip-flops are counted at the area of their scan twins and every port
+adds one BUFx2 port buffer, so that the core holds the cells at the target
+utilization of 52% once scan is inserted. The outlines of both levels are
+given in the table below. The top's utilization counts the
+four quads as macros.
 
-============  =====================  ========  =============================
-Level, edge   Ports                  Pins      Pitch
-============  =====================  ========  =============================
-quad west     ln_* of 3 lanes        411       about 0.21 um over 85 um
-quad east     tq_*, clock, scan      509       about 0.17 um over 85 um
-block west    ln_* of 12 lanes       1,644     about 0.22 um over 364 um
-block east    us_*, core_clk         581       about 0.21 um over the middle
-                                               third
-block north   ahb_*, hclk            87        within 127 um
-block south   resets, scan, modes    38        within 127 um
-============  =====================  ========  =============================
+==========  ==========  ==========  =====================  ============  ============
+Level       Cell area   Macro area  Die (um)               Aspect        Utilization
+            (um2)       (um2)                                            routed
+==========  ==========  ==========  =====================  ============  ============
+ilkn_quad   3,057       702         83.00 x 89.37          1.08          55.1%
+ilkn_top    5,402       1,124       133.92 x 384.48        2.87          74.5%
+==========  ==========  ==========  =====================  ============  ============
 
-A quad has 137 pins per lane on its west edge. Its east edge also has 137
-per lane (two 64-bit words, seven strobes and the lane band's scan pair),
-2 x NUM_LANES for the two lane masks and 74 shared pins, which gives
-3 x 137 + 24 + 74 = 509.
+The quad's core needs (3,057 + 702) / 0.52 = 7,228 um2, a square of 85.0 um.
+The column of three deskew macros with their 2 um halos is
+3 x 30.0 - 2.0 um tall, plus one track grid step of 0.192 um, which is
+88.19 um. The column is kept whole, so the core is stretched to that height,
+which gives an aspect of 88.19 x 88.19 / 7,228 = 1.08 within the 1.2:1
+limit. Snapped to the 0.270 um rows and 0.054 um sites, the core is
+81.918 x 88.290 um, and a margin of 0.540 um on each side gives the die.
+Repair, clock trees and hold buffers raise the utilization from 52% to
+55.1% after routing.
 
-The static IR drop of 3% per rail is shared as 1% in a quad and 2% at the
-top, because the drops of the two levels add.
+The top's height is set by the stack of four quads, 89.37 um each, with
+three channels of 8.0 um between them, which the 0.192 um track grid widens
+to 8.17 um. With a margin of 1.08 um the core is 382.32 um and the die
+384.48 um tall. The width is the sum of the parts below.
+
+========================================  ==========  =======================================
+Part                                      Width (um)  Reason
+========================================  ==========  =======================================
+margin and lane buffer band               7.10        1.08 um margin and 6.0 um of rows for
+                                                      the 1,644 lane port buffers, snapped to
+                                                      the track grid
+quads                                     83.00
+halo east of the quads                    2.00
+strip of the top's logic                  40.72       the larger of the area need and the
+                                                      hub (below)
+========================================  ==========  =======================================
+
+The area alone would need a strip of (5,402 + 1,124) / 0.52 / 382.32 =
+32.82 um. The hub needs more, because the two columns of channel-buffer
+macros take 2 x (8.36 + 6.0 + 2.0) = 32.72 um with their pin-access
+channels and halos, and a band of logic of 8.0 um lies west of them. The
+core is 131.76 um wide and the die 133.92 um, an aspect of 2.87:1.
+
+12.3 Macros and Channels
+------------------------
+
+The quad's three deskew macros stand in one column against the east edge of
+the core, one beside each lane band, level with the lane's logic to the west
+and its group of tq\_ pins to the east. They are 30.0 um apart (28.0 um and a
+2.0 um halo) and start at (72.000, 0.576) um. Each macro has a 6.0 um
+pin-access channel west of it, where its M4 pins are, which takes buffers
+only.
+
+The top places the quads at x = 7.104 um, quad 0 at y = 1.152 um and each
+next quad 97.536 um higher. The band west of the quads and the 8.17 um
+channels between them take buffers only, because open rows there drew hub
+registers 60 um away from the hub and overflowed the global route. The lane
+buffer band is 6.0 um wide, because the quads' 2 um halo cuts it back and a
+band of 4 um left no row. The four channel-buffer macros form a two-by-two
+cluster against the east edge of the core at mid-height, from
+(105.984, 157.440) um, with a column pitch of 16.368 um and a row pitch of
+35.616 um, each with a 6.0 um pin-access channel west of it and a 2.0 um
+halo. Every macro origin lies on the 0.192 um grid, a multiple of the M4 to
+M7 pitches, so that macro pins stand on the routing tracks.
+
+12.4 Power Grid
+---------------
+
+The grid of each level is given in the table below. Each strap pair is one
+VDD and one VSS strap, and the pitch is that of one net.
+
+=========  =====  ===============  ============  ==========================================
+Level      Layer  Width (um)       Pitch (um)    Use
+=========  =====  ===============  ============  ==========================================
+both       M1,    0.018            0.54          rails along the rows
+           M2
+both       M5     0.120            10.80         straps from the rails upward
+both       M5     0.120            1.08          straps over each macro, on its M4 bars
+ilkn_quad  M6     0.544            5.40          straps and supply pins
+ilkn_top   M8     0.544            5.40          straps, vias to M5 and M9 at a cut pitch
+                                                 of 0.114 um
+ilkn_top   M9     0.544            5.40          straps and supply pins, with via stacks
+                                                 down to each quad's M6
+=========  =====  ===============  ============  ==========================================
+
+The static IR drop limit of 3% per rail is shared as 1% in a quad and 2% at
+the top, because the drops of the two levels add. The sizes follow from that
+share and from the deck, as follows.
+
+* The quad's M6 straps are 0.544 um at 5.4 um, nearly twice as wide and
+  twice as many as the first 0.288 um straps at 10.8 um, which dropped 1.27%
+  at the deskew macro of lane 2 (run signoff-01).
+* A macro's supply pins are M4 bars only 8.36 um long, which straps at
+  10.8 um can miss, so each macro has M5 straps of its own at 1.08 um. They
+  stay 0.120 um wide, because 0.216 um straps made M4 via pads that the deck
+  refuses (M4.W.3, run signoff-03).
+* At the top, the grid of the channel-buffer macros cuts the core's M5
+  straps only 0.5 um around them. At 2 um, the rows just above the cluster
+  met no strap and dropped 2.07% on VDD (run signoff-02).
+* A via stack from M5 to M8, or from a quad's M6 to M9, takes the width of
+  the upper strap on M6 and M7, where the deck allows at most 0.64 um
+  (M6.W.2 and M7.W.2, run signoff-03). M8 and M9 therefore carry 0.544 um
+  straps at 5.4 um instead of 1.6 um straps at 10.8 um.
+
+M8 runs along the rails and would block a via stack from M9 to every rail
+beneath it, so the thin M5 straps take the rails up to M8. Run signoff-04
+measured 0.41% on VDD and 0.43% on VSS in the quad and 1.17% and 1.29% at
+the top.
+
+12.5 Pins
+---------
+
+The pin counts and spans of each edge are given in the table below. Signal
+pins lie on M4 on the west and east edges and on M5 on
+the north and south edges.
+
+============  =====================  =====  ============================================
+Level, edge   Ports                  Pins   Span (um)
+============  =====================  =====  ============================================
+quad west     ln_* of 3 lanes        411    y = 13.0 to 81.1, one band per lane
+quad east     tq_*, clock, scan      509    y = 8.7 to 78.2, one group per lane
+block west    ln_* of 12 lanes       1,644  y = 14.1 to 374.9, each facing its quad pin
+block east    us_*, core_clk         581    y = 128.2 to 256.2, the middle third
+block north   ahb_*, hclk            87     x = 90.2 to 132.9, over the strip
+block south   resets, scan, modes    38     x = 90.2 to 132.9, over the strip
+============  =====================  =====  ============================================
+
+A quad has 137 pins per lane on its west edge, in the order ln_rx_data,
+ln_rx_valid, ln_rx_slip, ln_tx_data, ln_tx_valid from the south. Its east
+edge also has 137 per lane (two 64-bit words, seven strobes and the lane
+band's scan pair), 2 x NUM_LANES for the two lane masks and 74 shared pins,
+which gives 3 x 137 + 24 + 74 = 509. The shared pins stand in the middle of
+the east edge, below the group of lane 1, with core_clk at the middle of
+their stretch. Each top lane pin is placed level with the quad pin that it
+connects to, so the wire runs straight through its port buffer in the band.
+
+12.6 Clock Trees and Timing Repair
+----------------------------------
+
+Each clock tree is built from BUFx12f_ASAP7_75t_L at the root and LVT
+buffers of drive 4 to 12, never SLVT, with sink clusters of 24 and a skew
+limit of 30 ps. Clock wires are estimated with the RC of M5, on which the
+trunks are routed, because the kit's default estimate of 51 ohm/um is
+nearly three times that and made the trees deeper than needed. Clock nets
+are routed on M4 to M7 at the top and M4 to M6 in a quad. The top's tree
+drives each quad's core_clk pin earlier by the quad's insertion delay,
+which the tree builder reads from the clock tree path arcs of the quad's
+Liberty view.
+
+Once the tree is built, the SDC is read again with the clocks propagated,
+so that the port budgets count from the mean arrival of the built tree
+(section 11). From then on scan_en is left free, so that hold repair also
+covers the shift paths between scan flip-flops, which the functional mode
+never times. test_mode stays at 0, because it only switches the reset
+sources, and freed it would time the reset bypass into every quad at the
+core period, a path that no mode has.
+
+The repairs after the clock tree and after the global route time the slow
+and fast corners together, for setup and for hold. Each aims
+at a margin of 10 ps beyond the SDC's clock uncertainty (30 ps for setup
+and 8 ps for hold on core_clk), because the last repair sees the parasitics
+of the global route and the extraction after detailed routing differs from
+them. In run signoff-04 the worst hold slack was +9.1 ps in the quad and
++2.0 ps at the top, so the margin at the top was nearly used up.
+
+12.7 Scan Chains
+----------------
+
+After the floorplan, every plain flip-flop is swapped for the scan
+flip-flop of the same drive and threshold flavour (DFFHQNx1 to SDFHx1, for
+example), with SE on scan_en. The kit has no scan flip-flop with an
+asynchronous reset, so the four reset synchronizer flip-flops keep their
+masters and stay out of the chains.
+
+After global placement the scan flip-flops of each clock are split into
+equal bands from the south, one band per chain. Each band is stitched in
+rows of 1.08 um that run east and west in turn, from its scan_in bit to its
+scan_out bit, and a chain never ends on the first stage of a synchronizer.
+The chain lengths are given in the table below.
+
+=========  ========  ========  =====================  ======================
+Level      Bits      Clock     Band                   Flip-flops
+=========  ========  ========  =====================  ======================
+ilkn_quad  0 to 2    core_clk  one per lane band      1,351, 1,351, 1,352
+ilkn_top   12 to 15  core_clk  four of the top logic  1,581, 1,582, 1,581,
+                                                      1,582
+ilkn_top   16        hclk      the AHB slave          80
+=========  ========  ========  =====================  ======================
+
+Bits 0 to 11 of the top pass straight to the quads (section 2.3).
 
 13 Model Checking
 =================
