@@ -28,6 +28,7 @@ check() {
   local source="$build/$name.m"
   local log="$build/$name.log"
 
+  local start=$SECONDS
   cp "$here/$model.m" "$source"
   for setting in "$@"; do
     local constant=${setting%%=*} value=${setting#*=}
@@ -56,20 +57,21 @@ check() {
   local status=$?
   local figures
   figures=$(grep -E '^\s+[0-9]+ states, [0-9]+ rules fired in' "$log" | sed 's/^\s*//')
+  local took="$((SECONDS - start)) s with the build"
 
   if [ "$status" -eq 124 ]; then
     echo "FAIL $name: no result within $limit s"
     failures=$((failures + 1))
   elif [ "$expect" = pass ]; then
     if [ "$status" -eq 0 ] && grep -q 'No error found' "$log" && [ -n "$figures" ]; then
-      echo "PASS $name: $figures"
+      echo "PASS $name: $figures ($took)"
     else
       echo "FAIL $name: $(grep -m1 -E 'Assertion failed|Invariant|deadlock|error' "$log")"
       failures=$((failures + 1))
     fi
   else
     if grep -q "Assertion failed: .*$expect" "$log" && [ -n "$figures" ]; then
-      echo "PASS $name (counterexample as expected: $expect): $figures"
+      echo "PASS $name (counterexample as expected: $expect): $figures ($took)"
       echo "    $(grep -m1 '^Startstate' "$log")"
       echo "    $(grep -c '^Rule ' "$log") rules to the error, trace in $log"
     else
@@ -95,4 +97,4 @@ if [ "$failures" -ne 0 ]; then
   echo "MODEL FAIL: $failures configuration(s)"
   exit 1
 fi
-echo "MODEL PASS"
+echo "MODEL PASS in $SECONDS s"
