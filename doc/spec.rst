@@ -1381,34 +1381,49 @@ The alignment model runs the receive side cycle by cycle: 3 lanes in two
 quads, a cadence of 2 words in 11 cycles (gaps of 5 and 6), a metaframe of
 9 words with 5 payload rows, a deskew table of 4 entries per lane, the
 reference search with the candidate rule of section 4.4, the row read and a
-mask switch at any metaframe. Lanes 1
-and 2 start at any cadence phase and up to one word ahead of or behind
-lane 0.
+mask switch at any metaframe. Lanes 1 and 2 start at any cadence phase and
+up to one word ahead of or behind lane 0.
 
-The models leave out word lock, scrambling, the CRC computations and the
-value of data words. The synchronization, scrambler state and skip words are
-one framing word in the lane mask model. The lane mask model has no cycle
-timing, and the alignment model has no stream content.
+Both models leave out word lock, scrambling, the CRC computations and the
+value of data words. What each model leaves out beyond that is given in the
+table below.
+
+============  ==============================================================
+Model         Left out
+============  ==============================================================
+mask_switch   cycle timing (words move in steps), the separate framing
+              words (synchronization, scrambler state and skip are one
+              word), more than 3 lanes, 3 payload rows or two mask writes,
+              and skew beyond 2 words
+rx_align      stream content and control words, the real cadence and
+              metaframe length, more than 3 lanes or a skew of more than one
+              word, and the RTL's reference rule with its search set,
+              disabled lanes and confirmed mask (section 4.4)
+============  ==============================================================
 
 13.2 Results
 ------------
 
-The results of the last run are given in the table below. The whole run
-takes about 3 minutes. An expected counterexample is searched with one
-thread, so its trace is the shortest one and the same on every run.
+``make model`` runs both models on a clean checkout in 255 s with two
+threads (commit d18442d), 38 s for the three configurations of the lane mask
+model and 217 s for the five of the alignment model, each within the
+five minutes that a model may take outside CI. The results of that run are
+given in the table below, with the verifier's time and the time with the
+build of the model. An expected counterexample is searched with one thread,
+so its trace is the shortest one and the same on every run.
 
-=========================  ========  ===========  ============  =====  =============================
-Configuration              Expected  States       Rules fired   Time   Result
-=========================  ========  ===========  ============  =====  =============================
-mask_switch                pass      1,021,872    4,064,944     8 s    no error
-mask_switch_all_crc32      fail      206,495      877,185       4 s    fill word taken as stream word
-mask_switch_short_mf       fail      100,729      259,293       1 s    stream word dropped
-rx_align                   pass      19,313,965   19,908,559    63 s   no error
-rx_align_read1             pass      18,802,135   19,396,729    64 s   no error
-rx_align_read1_lockrow     fail      407,722      407,722       2 s    stale entry read
-rx_align_lockrow           fail      511,084      511,084       3 s    output cycle changed
-rx_align_own_latency       fail      511,084      511,084       2 s    output cycle changed
-=========================  ========  ===========  ============  =====  =============================
+=========================  ========  ===========  ============  ========  ======  =============================
+Configuration              Expected  States       Rules fired   Verifier  Total   Result
+=========================  ========  ===========  ============  ========  ======  =============================
+mask_switch                pass      1,021,872    4,064,944     10 s      18 s    no error
+mask_switch_all_crc32      fail      206,495      877,185       5 s       13 s    fill word taken as stream word
+mask_switch_short_mf       fail      100,729      259,293       0 s       7 s     stream word dropped
+rx_align                   pass      19,313,965   19,908,559    90 s      96 s    no error
+rx_align_read1             pass      18,802,135   19,396,729    91 s      96 s    no error
+rx_align_read1_lockrow     fail      407,722      407,722       3 s       9 s     stale entry read
+rx_align_lockrow           fail      511,084      511,084       3 s       8 s     output cycle changed
+rx_align_own_latency       fail      511,084      511,084       4 s       8 s     output cycle changed
+=========================  ========  ===========  ============  ========  ======  =============================
 
 The configurations differ from the models only in constants.
 mask_switch_all_crc32 lets the diagnostic words of all lanes fail.
