@@ -448,6 +448,9 @@ Beats of two channels in one cycle     Not possible: one beat per cycle. Channel
 Beat offered in the cycle in which     us_tx_ready still stands from the edge before. The beat is taken at
 core_rst_n asserts                     the next edge and lost, because tx_ingress is cleared at that edge.
                                        From that edge on us_tx_ready is low.
+Mask report at the edge at which       RX_MASK takes the next mask as it stood before that edge. The report
+RX_MASK takes the next mask            loads the next mask at the same edge and applies from the next
+                                       metaframe's first row.
 Mask reports of two quads in one       The lowest-numbered quad's mask is taken. All lanes announce the same
 edge                                   mask, so the reports differ only after an error that CRC32 missed.
 Write and read of one deskew address   The memory returns the old word. rx_align never does this: every lane
@@ -477,9 +480,18 @@ after hresetn rises                    transfer. ahb_hreadyout is low from the e
                                        OKAY with correct data, or ERROR during a core reset.
 First access after hresetn             It may wait for an access interrupted by the reset to finish in the
                                        core, and completes within 20 hclk cycles of its address phase.
+AHB transfer while another access is   Not possible: ahb_hreadyout stays low until the access completes, so
+in flight                              the next address phase waits, and accesses are performed in order.
+Read of STATUS, LANE_LOCK, TX_MASK,    The read samples the register at one core_clk edge and returns the
+RX_MASK, FAR_XON or ALIGN_SET in the   value before or after the change (order free), never a mix of the two.
+cycle in which it changes
+MF_LEN and LANE_MASK written in one    Each applies as given for it alone. Neither write moves the other.
+metaframe
 COUNTER_CLEAR while a counter          The clear wins. An event in the same core_clk cycle as the clear is
 increments                             not counted, and later events are.
 Counter read while it increments       The read returns the value before or after the increment (order free).
+tq_cnt_addr and tq_cnt_clear sampled   tq_cnt_data returns the counter as it stood before the clear.
+at one edge of a quad
 STATUS bit 2 write 1 and a new zero    Not possible: accesses are serialized, so each is applied in order.
 mask write
 MF_LEN written under traffic           The transmitter finishes the metaframe in progress and applies the new
