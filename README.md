@@ -98,16 +98,39 @@ Open:
 The project needs the `signoff` command, the ASAP7 platform under
 `$FLOW_HOME`, KLayout for the GDS, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with
-Verilator, Python 3 and tclsh.
+Verilator, Python 3 and tclsh. The Murphi models need the Debian package
+rumur.
 
 | Command | Action |
 |---|---|
 | `make ci` | The checks that CI runs (the test command) |
 | `make signoff` | Both levels from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI, about two hours) |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` |
-| `make gds-quad gds-top` | Each level to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the cell-list script of each level in `build/handoff` |
-| `make model` | Murphi models (needs the Debian package rumur; outside CI) |
+| `make gds-quad gds-top` | Each level to GDS (about 7 minutes with three threads) |
+| `make handoff` | The hand-off of both levels in `build/handoff`, from the routed build, with the netlists checked against the approved cell list (about 2 minutes after the layout) |
+| `make model` | Both Murphi models (about 4 minutes with two threads, outside CI) |
 
-Results go to `build/`. `runs/` keeps the table of runs and a record of each
-run that decided something.
+Thread counts are set with `LAYOUT_THREADS`, `PLACE_THREADS` and
+`SYNTH_THREADS`. Results go to `build/`. `runs/` keeps the table of runs and
+a record of each run that decided something.
+
+The hand-off holds, for each level, the GDS, the LEF abstract, Liberty at
+SS, TT and FF, the routed netlist, the SPEF, the SDC of the func and shift
+modes at each corner, which needs no file outside the hand-off, and the
+cell-list script with the list it cuts. The top's folder also holds the
+quad's views that its sign-off read. What each view rests on is given in
+the integration notes ([doc/integration.rst](doc/integration.rst)), which
+the hand-off carries as its README.
+
+## Release
+
+Release 1.0 is the hand-off of a build whose sign-off passes at both
+levels. It is built by `make signoff` on a clean checkout, which ends with
+`make handoff`, and is named by the commit and run below.
+
+| Item | Value |
+|---|---|
+| Commit | to be filled in at release |
+| Sign-off run | to be filled in at release |
+| Hand-off | `build/handoff`, with `BUILD` and `SHA256SUMS` |
+| Open items | none: `signoff/pending` is empty and both levels pass the release bars |
