@@ -96,7 +96,7 @@ define handoff_level
 .PHONY: handoff-$(1)
 handoff-$(1): build/$(1)/final.gds $(call views_of,$(1)) $(call handoff_sdc_of,$(1)) $(APPROVED) \
               $(if $(2),build/$(2)/final.gds $(call views_of,$(2)))
-	@rm -rf $(HANDOFF)/$(1)
+	@rm -rf $(HANDOFF)/$(1) $(HANDOFF)/BUILD $(HANDOFF)/SHA256SUMS
 	@mkdir -p $(HANDOFF)/$(1)
 	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
