@@ -74,6 +74,7 @@ if {$step eq "write"} {
   read_sdc $project_sdc
   sta::worst_slack -max
 
+  # Statements, continued lines joined
   set source [open $project_sdc]
   set statements {}
   set statement ""
@@ -85,6 +86,7 @@ if {$step eq "write"} {
   }
   close $source
 
+  # Helper calls replaced by numbers
   set offsets [dict create]
   set notes {}
   set body ""
@@ -121,6 +123,7 @@ if {$step eq "write"} {
   }
   if {![dict size $offsets]} { error "$project_sdc takes no clock arrival" }
 
+  # Hand-off SDC, under a banner of its own
   set sdc [open $handoff_sdc w]
   puts $sdc "# [string repeat - 77]"
   puts $sdc "# [file tail $handoff_sdc] : $level, $mode mode, $corner corner, standalone"
@@ -135,6 +138,7 @@ if {$step eq "write"} {
   puts -nonewline $sdc [string trimleft [regsub {^(\s*#[^\n]*\n)+} $body ""] "\n"]
   close $sdc
 
+  # Port times of the project's SDC
   set channel [open $reference w]
   puts $channel [join [port_times] "\n"]
   close $channel
