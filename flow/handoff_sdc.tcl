@@ -20,10 +20,8 @@ set ::clock_tree_built 1
 # Port times
 # -----------------------------------------------------------------------------
 
-# Arrival at every input and required time at every output, without the
-# reconvergence credit. The project's SDC counts from a register inside the
-# block, whose tree shares buffers with the paths, and the credit it earns
-# there is path by path, so it cannot be written as a number.
+# Reconvergence credit is turned off, because the project's SDC earns it
+# path by path through its register inside the block and no number holds it
 proc port_times {} {
   set ::sta_crpr_enabled 0
   set lines {}
@@ -39,6 +37,7 @@ proc port_times {} {
   return [lmap line $lines { regsub -all {\s+} [string trim $line] " " }]
 }
 
+# Tokens equal, numbers within 0.01 ps
 proc same_times {first second} {
   set first [regexp -all -inline {[^\s:]+} $first]
   set second [regexp -all -inline {[^\s:]+} $second]
@@ -53,7 +52,7 @@ proc same_times {first second} {
   return 1
 }
 
-# Arrival of the rising clock edge at a pin, {early late} in ps
+# Rising clock arrival, early and late
 proc clock_arrival {clock pin} {
   with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
