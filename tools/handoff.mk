@@ -5,6 +5,7 @@
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
+# One session of the script
 # $(1) level, $(2) mode, $(3) corner, $(4) step
 define handoff_session
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) STEP=$(4) $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit \
@@ -12,9 +13,9 @@ define handoff_session
 	  || { tail -n 20 build/$(1)/logs/handoff_$(2)_$(3)_$(4).log; rm -f $$@; exit 1; }
 endef
 
-# The check session fails on a port whose times differ. A warning while the
-# written file is read (an unknown command or a name that matches nothing)
-# is caught here from the log, between the session's two marks.
+# Written, read back and compared
+# A warning while the written file is read (an unknown command or a name that
+# matches nothing) is caught from the log, between the session's two marks.
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc_rule
 build/$(1)/handoff_sdc/$(1).$(2).$(3).sdc: build/$(1)/final.odb constraints/$(1).$(2).sdc flow/handoff_sdc.tcl
