@@ -26,8 +26,8 @@ The Reset column gives the value of an output while the reset of its domain
 is asserted. The output takes it at the first edge of its clock after the
 reset asserts, because the reset synchronizer asserts at once and the
 registers clear at that edge. It keeps that value while its logic is held in
-reset after the reset port rises: for two more edges in the top logic and
-the AHB slave, and for three in the quads. ahb_hreadyout is the exception
+reset after the reset port rises, which is two more edges in the top logic
+and the AHB slave and three in the quads. ahb_hreadyout is the exception
 given in section 2.5.
 
 2 ilkn_top Ports
@@ -213,13 +213,13 @@ A transfer starts at an hclk edge with ahb_hsel, ahb_hready and ahb_htrans
 NONSEQ or SEQ. It takes wait states while the access crosses into the core
 and back (section 4.3), and completes within 10 hclk cycles of its address
 phase. IDLE and BUSY transfers complete with zero wait states and OKAY. The
-ERROR response takes two cycles: ahb_hresp high with ahb_hreadyout low, then
-both high.
+ERROR response takes two cycles, the first with ahb_hresp high and
+ahb_hreadyout low and the second with both high.
 
 ahb_hreadyout is high while hresetn is low, and a master must keep
 ahb_htrans IDLE then. A transfer whose address phase is sampled at the first
 or second hclk edge after hresetn rises, while the reset synchronizer still
-holds the slave, is taken: ahb_hreadyout is low from the next edge, and the
+holds the slave, is taken. ahb_hreadyout is low from the next edge, and the
 access is performed once the slave leaves reset. This transfer, and the
 first one after an access interrupted by hresetn, completes within 20 hclk
 cycles of its address phase (section 5).
@@ -321,7 +321,7 @@ rx_align sets tq_rx_rd_addr of quad q at W + 1 + floor(L x q / 4) and holds
 it until every lane of the quad has read the row.
 
 The CRC32 check of a diagnostic word ends at edge 4. The quad reports one
-mask per metaframe: tq_rx_mask takes the mask of the first diagnostic word
+mask per metaframe. tq_rx_mask takes the mask of the first diagnostic word
 that passes CRC32 on a metaframe-locked lane of the quad, and
 tq_rx_mask_valid is high for one cycle, both from edge 5 of that word. If
 several lanes pass in the same cycle, the lowest-numbered lane's mask is

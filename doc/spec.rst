@@ -522,14 +522,14 @@ model decided the following.
   values, which no design can avoid while a row leaves together. The latency
   figures of section 10 are counted from the row's arrival for this reason.
 
-The model's full-period rule keeps a candidate: the lane that wrote the
+The model's full-period rule keeps as its candidate the lane that wrote the
 first payload word last, replaced during the 134 edges by any lane with
 fewer writes. The RTL uses the rule of section 4.3 instead, which was not
 model-checked, and neither were the search set, the disabled lanes and the
 confirmed mask of that section. The RTL's rule chooses a lane that is
 latest or level on every row, and the model's two passing results follow
-directly from that property: each row's last write is the reference lane's,
-two edges before the first read of the row. The model measures the time from
+directly from that property, because each row's last write is the reference
+lane's, two edges before the first read of the row. The model measures the time from
 a row's last write to its read, so the stages after the read, the four
 deframer stages included, do not change its results.
 
@@ -584,7 +584,7 @@ carries no field. The next control word of the stream fails CRC24 as well,
 because its check starts after the damaged word, so CRC24_ERRORS counts two,
 and the packet ends with us_rx_err. A data word whose header was damaged to
 10 keeps its bit 63. If that bit is set, its fields act as those of any
-failing control word: it can end the packet early, with the rest following
+failing control word. It can end the packet early, with the rest following
 without a start marker, and if it carries the burst bit (bit 62) and names
 another channel, the rest of the packet is delivered on that channel and
 ends there with us_rx_err. Changing the header from 01 to 10 takes two bit
@@ -830,7 +830,7 @@ the group that holds the control word, one edge before stage B forms it
 The framer counts control words modulo G = CAL_LEN/16 with a counter n,
 which core reset alone sets to 0. A control word sets bit 56 when n is 0,
 and n then becomes (n + 1) mod G. A new CAL_LEN takes effect with the next
-control word that the framer forms: that word sets bit 56 when n mod G is 0
+control word that the framer forms. That word sets bit 56 when n mod G is 0
 for the new G, and the count continues from there. A mask switch does not
 touch the count.
 
