@@ -1145,7 +1145,9 @@ Stage        Work
              setup repair and legalization
 4_cts        clock trees, then setup and hold repair at the slow and fast corners
 5_route      global route, repair on its parasitics, detailed route and fillers
-6_finish     extraction, ``final.odb``, DEF, netlist and SPEF
+6_eco        setup and hold repair of each mode at the slow and fast corners on
+             extracted parasitics, then the touched nets routed again
+7_finish     extraction, ``final.odb``, DEF, netlist and SPEF
 views        LEF abstract and one Liberty view per corner, each corner in a
              session of its own
 GDS          streamed from the final DEF with the kit's cells and, at the top,
@@ -1329,6 +1331,15 @@ and 8 ps for hold on core_clk), because the last repair sees the parasitics
 of the global route and the extraction after detailed routing differs from
 them. In run signoff-04 the worst hold slack was +9.1 ps in the quad and
 +2.0 ps at the top, so the margin at the top was nearly used up.
+
+The ECO stage therefore repairs the routed layout once more, on parasitics
+extracted with the same rules as the final views. It runs once in the func
+mode and once in the shift mode, at the slow and fast corners together, and
+keeps the logic and the port buffers as they are (sizing, buffering and
+threshold swaps only). The unchanged cells stay where they are, the new and
+resized ones are legalized around them, and only the nets that meet a new,
+resized or moved cell are routed again before the fillers return. The
+figures of this section come from a layout without this stage.
 
 12.7 Scan Chains
 ----------------
