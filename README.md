@@ -119,8 +119,8 @@ SS, TT and FF, the routed netlist, the SPEF, the SDC of the func and shift
 modes at each corner, which needs no file outside the hand-off, and the
 cell-list script with the list it cuts. The top's folder also holds the
 quad's views that its sign-off read. What each view rests on is given in
-the integration notes ([doc/integration.rst](doc/integration.rst)), which
-the hand-off carries as its README.
+the ilkn Integration Notes, section 2, which the hand-off carries as its
+README.
 
 ## Release
 
