@@ -157,7 +157,7 @@ quad's own insertion delay, which its tree builder reads from the quad's
 Liberty view. The quad's min_clock_tree_path and max_clock_tree_path arcs
 at a clock transition of 20 ps are given in the table below in ps, with the
 arrival that the top gives the quads' clock pins (``make handoff`` at
-commit b5d7899). The transition measured at the quads' pins is 10 to 18 ps.
+commit b5d7899). The transition measured at the quads' pins is 9 to 18 ps.
 
 ========================================  ==============  ==============  ==============
 Figure                                    SS              TT              FF
