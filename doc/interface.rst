@@ -26,8 +26,8 @@ The Reset column gives the value of an output while the reset of its domain
 is asserted. The output takes it at the first edge of its clock after the
 reset asserts, because the reset synchronizer asserts at once and the
 registers clear at that edge. It keeps that value while its logic is held in
-reset after the reset port rises: for two more edges in the top logic and
-the AHB slave, and for three in the quads. ahb_hreadyout is the exception
+reset after the reset port rises, which is two more edges in the top logic
+and the AHB slave and three in the quads. ahb_hreadyout is the exception
 given in section 2.5.
 
 2 ilkn_top Ports
@@ -213,13 +213,13 @@ A transfer starts at an hclk edge with ahb_hsel, ahb_hready and ahb_htrans
 NONSEQ or SEQ. It takes wait states while the access crosses into the core
 and back (section 4.3), and completes within 10 hclk cycles of its address
 phase. IDLE and BUSY transfers complete with zero wait states and OKAY. The
-ERROR response takes two cycles: ahb_hresp high with ahb_hreadyout low, then
-both high.
+ERROR response takes two cycles, the first with ahb_hresp high and
+ahb_hreadyout low and the second with both high.
 
 ahb_hreadyout is high while hresetn is low, and a master must keep
 ahb_htrans IDLE then. A transfer whose address phase is sampled at the first
 or second hclk edge after hresetn rises, while the reset synchronizer still
-holds the slave, is taken: ahb_hreadyout is low from the next edge, and the
+holds the slave, is taken. ahb_hreadyout is low from the next edge, and the
 access is performed once the slave leaves reset. This transfer, and the
 first one after an access interrupted by hresetn, completes within 20 hclk
 cycles of its address phase (section 5).
@@ -321,7 +321,7 @@ rx_align sets tq_rx_rd_addr of quad q at W + 1 + floor(L x q / 4) and holds
 it until every lane of the quad has read the row.
 
 The CRC32 check of a diagnostic word ends at edge 4. The quad reports one
-mask per metaframe: tq_rx_mask takes the mask of the first diagnostic word
+mask per metaframe. tq_rx_mask takes the mask of the first diagnostic word
 that passes CRC32 on a metaframe-locked lane of the quad, and
 tq_rx_mask_valid is high for one cycle, both from edge 5 of that word. If
 several lanes pass in the same cycle, the lowest-numbered lane's mask is
@@ -475,6 +475,9 @@ Beats of two channels in one cycle     Not possible: one beat per cycle. Channel
 Beat offered in the cycle in which     us_tx_ready still stands from the edge before. The beat is taken at
 core_rst_n asserts                     the next edge and lost, because tx_ingress is cleared at that edge.
                                        From that edge on us_tx_ready is low.
+Mask report at the edge at which       RX_MASK takes the next mask as it stood before that edge. The report
+RX_MASK takes the next mask            loads the next mask at the same edge and applies from the next
+                                       metaframe's first row.
 Mask reports of two quads in one       The lowest-numbered quad's mask is taken. All lanes announce the same
 edge                                   mask, so the reports differ only after an error that CRC32 missed.
 Write and read of one deskew address   The memory returns the old word. rx_align never does this: every lane
@@ -504,9 +507,18 @@ after hresetn rises                    transfer. ahb_hreadyout is low from the e
                                        OKAY with correct data, or ERROR during a core reset.
 First access after hresetn             It may wait for an access interrupted by the reset to finish in the
                                        core, and completes within 20 hclk cycles of its address phase.
+AHB transfer while another access is   Not possible: ahb_hreadyout stays low until the access completes, so
+in flight                              the next address phase waits, and accesses are performed in order.
+Read of STATUS, LANE_LOCK, TX_MASK,    The read samples the register at one core_clk edge and returns the
+RX_MASK, FAR_XON or ALIGN_SET in the   value before or after the change (order free), never a mix of the two.
+cycle in which it changes
+MF_LEN and LANE_MASK written in one    Each applies as given for it alone. Neither write moves the other.
+metaframe
 COUNTER_CLEAR while a counter          The clear wins. An event in the same core_clk cycle as the clear is
 increments                             not counted, and later events are.
 Counter read while it increments       The read returns the value before or after the increment (order free).
+tq_cnt_addr and tq_cnt_clear sampled   tq_cnt_data returns the counter as it stood before the clear.
+at one edge of a quad
 STATUS bit 2 write 1 and a new zero    Not possible: accesses are serialized, so each is applied in order.
 mask write
 MF_LEN written under traffic           The transmitter finishes the metaframe in progress and applies the new
