@@ -121,11 +121,12 @@ set hold_margin       10
 # by which the sign-off's extraction and flat timing can differ
 set eco_setup_margin  10
 set eco_hold_margin   15
-# Above M4 the top has no pins to reach, so the detailed router needs less
-# spare room there. M6 is the only horizontal layer over the channel-buffer
-# macros, and all the nets to the second column of macros and to the user
-# pins facing the cluster cross the first column on it.
-set route_adjustments {M2-M4 0.25 M5-M7 0.10}
+# The global route keeps room for pin access only on the layers with pins
+# to reach: M2 for the cells' M1 pins and M4 for the macros'. M6 is the only
+# horizontal layer over the channel-buffer macros, which every net to the
+# second column and to the user pins facing the cluster crosses, and M3 is
+# the hub's local vertical layer (run route-03).
+set route_adjustments {M2 0.25 M3 0.10 M4 0.25 M5-M7 0.10}
 set route_iterations  64
 set pin_via_keepout_macros {fakeregfile_128x64}
 set pin_via_keepout   0.060

@@ -21,8 +21,10 @@ estimate_parasitics -global_routing
 repair_stage 5_route
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $results/reports/5_route_congestion.rpt
+
+# An incremental update after the repair left 3 gcell edges over capacity,
+# so the repaired netlist is routed globally again from the start
+global_route -congestion_report_file $results/reports/5_route_congestion.rpt -verbose
 
 # The kit's LEF carries no antenna rules, so this is expected to find nothing
 set antenna_global [check_antennas -report_file $results/reports/5_route_antenna_global.rpt]
