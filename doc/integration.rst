@@ -253,7 +253,7 @@ of 1.0 ns (ilkn Specification, section 11.2).
 =========================
 
 The block has one supply pair, VDD and VSS. Their pins are the M9 straps of
-the top's grid, 0.544 um wide and alternating at a pitch of 5.4 um for each
+the top's grid, 0.544 um wide and alternating at a pitch of 10.8 um for each
 net, which run north to south from y = 1.07 to 383.41 um over the whole
 block. The chip's grid connects to them from above or continues them at the
 same pitch.

@@ -1145,8 +1145,9 @@ Stage        Work
              setup repair and legalization
 4_cts        clock trees, then setup and hold repair at the slow and fast corners
 5_route      global route, repair on its parasitics, detailed route and fillers
-6_eco        setup and hold repair of each mode at the slow and fast corners on
-             extracted parasitics, then the touched nets routed again
+6_eco_func,  setup and hold repair of one mode each, at the slow and fast
+6_eco_shift  corners on extracted parasitics, then the touched nets routed
+             again
 7_finish     extraction, ``final.odb``, DEF, netlist and SPEF
 views        LEF abstract and one Liberty view per corner, each corner in a
              session of its own
@@ -1246,9 +1247,9 @@ both       M1,    0.018            0.54          rails along the rows
 both       M5     0.120            10.80         straps from the rails upward
 both       M5     0.120            1.08          straps over each macro, on its M4 bars
 ilkn_quad  M6     0.544            5.40          straps and supply pins
-ilkn_top   M8     0.544            5.40          straps, vias to M5 and M9 at a cut pitch
+ilkn_top   M8     0.544            10.80         straps, vias to M5 and M9 at a cut pitch
                                                  of 0.114 um
-ilkn_top   M9     0.544            5.40          straps and supply pins, with via stacks
+ilkn_top   M9     0.544            10.80         straps and supply pins, with via stacks
                                                  down to each quad's M6
 =========  =====  ===============  ============  ==========================================
 
@@ -1269,7 +1270,13 @@ share and from the deck, as follows.
 * A via stack from M5 to M8, or from a quad's M6 to M9, takes the width of
   the upper strap on M6 and M7, where the deck allows at most 0.64 um
   (M6.W.2 and M7.W.2, run signoff-03). M8 and M9 therefore carry 0.544 um
-  straps at 5.4 um instead of 1.6 um straps at 10.8 um.
+  straps instead of 1.6 um straps.
+* Each such via stack has an M6 pad as tall as the M8 strap. Over the
+  channel-buffer macros, whose own M5 straps stand 1.08 um apart, no M6
+  track passes along an M8 strap, and M6 is the only horizontal signal layer
+  there. At a pitch of 5.4 um a fifth of M6 was lost and the global route
+  overflowed over the first column of macros (run route-03), so the M8 and
+  M9 straps stand 10.8 um apart.
 
 M8 runs along the rails and would block a via stack from M9 to every rail
 beneath it, so the thin M5 straps take the rails up to M8. Run signoff-04
@@ -1320,9 +1327,11 @@ Once the tree is built, the SDC is read again with the clocks propagated,
 so that the port budgets count from the mean arrival of the built tree
 (section 11). From then on scan_en is left free, so that hold repair also
 covers the shift paths between scan flip-flops, which the functional mode
-never times. test_mode stays at 0, because it only switches the reset
-sources, and freed it would time the reset bypass into every quad at the
-core period, a path that no mode has.
+never times. scan_en then gets a bound of 5 ns, the shift period, because
+freed it would be timed at the core period, and into the hclk flip-flops
+under the crossing's bound, a path that no mode has. test_mode stays at 0,
+because it only switches the reset sources, and freed it would time the
+reset bypass into every quad at the core period.
 
 The repairs after the clock tree and after the global route time the slow
 and fast corners together, for setup and for hold. Each aims
@@ -1333,13 +1342,17 @@ them. In run signoff-04 the worst hold slack was +9.1 ps in the quad and
 +2.0 ps at the top, so the margin at the top was nearly used up.
 
 The ECO stage therefore repairs the routed layout once more, on parasitics
-extracted with the same rules as the final views. It runs once in the func
-mode and once in the shift mode, at the slow and fast corners together, and
-keeps the logic and the port buffers as they are (sizing, buffering and
-threshold swaps only). The unchanged cells stay where they are, the new and
-resized ones are legalized around them, and only the nets that meet a new,
-resized or moved cell are routed again before the fillers return. The
-figures of this section come from a layout without this stage.
+extracted with the same rules as the final views, which gave the same hold
+slack as the sign-off's extraction within 0.2 ps. It runs once in the func
+mode and once in the shift mode, each with its signed-off SDC, at the slow
+and fast corners together, and keeps the logic and the port buffers as
+they are (sizing, buffering and threshold swaps only). It aims at 10 ps of
+setup and 15 ps of hold, because flat timing of the block read a top
+input's hold 3.1 ps worse than the top's own sign-off (runs signoff-04 and
+flat-01), and up to 6 ps is allowed for such differences. The
+unchanged cells stay where they are, the new and resized ones are
+legalized around them, and only the nets that meet a new, resized or moved
+cell are routed again before the fillers return.
 
 12.7 Scan Chains
 ----------------
