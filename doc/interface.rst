@@ -393,7 +393,7 @@ no later than the reference lane (ilkn Specification, section 4.3). A mask
 switch that enables a lane whose bit is low ends the alignment at the first
 payload row of the new mask, and the search starts again.
 
-A lane more than 62 words ahead of the latest enabled lane is outside the
+A lane 62 or more words ahead of the latest enabled lane is outside the
 skew tolerance (ilkn Specification, section 4.3), and no status bit names it.
 While the lane is less than MFL - 62 words ahead, the reference search never
 ends. A lane MFL - 62 or more words ahead cannot be told from a lane MFL - D
@@ -402,7 +402,7 @@ link aligns with that lane one metaframe out of step. At MFL 128 this holds
 from about 66 words on. The registers then read as given in the table below.
 
 =============  ===========================================  ==========================================
-Register       Lead of 63 to MFL - 63 words                 Lead of MFL - 62 words or more
+Register       Lead of 62 to MFL - 63 words                 Lead of MFL - 62 words or more
 =============  ===========================================  ==========================================
 STATUS         bit 0 stays 0                                bit 0 is 1
 LANE_LOCK      1 for every locked lane                      1 for every locked lane

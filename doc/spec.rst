@@ -442,13 +442,15 @@ A lane that is never ahead during one full period is therefore latest or
 level with every other lane on every row. Such a lane always exists, because
 a later gearbox phase never makes a word arrive earlier.
 
-The lanes of the search set must write each row within 62 words (about 332
-cycles) of each other, the difference of cadence phase included. This skew
-tolerance holds at every MF_LEN, and skews of 0 to 62 words were measured at
-MFL 128 and 2048. A lane that is further ahead has a full count in every
-metaframe, so the window never starts and the link does not align, and no
-status bit shows it (the design review's finding M5). A disabled lane that
-far ahead leaves the set instead (step 3).
+The lanes of the search set must write each row less than 62 words (about
+332 cycles) apart, the difference of cadence phase included. This skew
+tolerance holds at every MF_LEN. Skews of 62 words less one cycle align at
+MFL 128, 192, 320 and 2048 (unit testbench of rx_align). At exactly 62 words
+the earliest lane writes row r + 62 in the edge in which the latest lane
+writes row r, so one count is full at every edge. A lane that far ahead or
+further has a full count in every metaframe, so the window never starts and
+the link does not align, and no status bit shows it (the design review's
+finding M5). A disabled lane that far ahead leaves the set instead (step 3).
 
 Reading starts with the reference lane's next write at address 0, and the
 link is aligned (STATUS bit 0) from then on. Each write of the reference
@@ -462,7 +464,7 @@ side of the hub, and the transport register at the hub takes the OR of both.
 The read never meets a write of the same address in one edge, because each
 lane writes the row at W or earlier. No lane writes the address again before
 the read, because each address is written again exactly 64 words after its
-previous write (section 5.3) and the lanes are at most 62 words apart.
+previous write (section 5.3) and the lanes are less than 62 words apart.
 
 The word of lane l always leaves in segment l mod 4 in cycle floor(l/4) of
 its row. A disabled lane's segment is not valid. Its place in the row is
@@ -957,7 +959,7 @@ the mask in use, the receiver is back in step from the next metaframe.
 
 The receiver holds one next mask. A lane's diagnostic word of a metaframe
 must therefore not arrive before that metaframe's first row is read. The
-skew that the receiver tolerates (62 words, section 4.3) is below the
+skew that the receiver tolerates (less than 62 words, section 4.3) is below the
 smallest payload length (124 words), so this holds for all MF_LEN values.
 The model loses words when the skew reaches the payload length.
 

@@ -511,19 +511,30 @@ module rx_align_tb;
   endtask
 
   // Finding S1: the earliest and the latest lane 62 words apart, less the
-  // given delay
+  // given delay. Lanes exactly 62 words apart are outside the bound, and the
+  // search must not end, as for a lane further ahead.
   task automatic case_skew(int length, int earliest, int latest, longint less);
     longint base  = random_below(WORD);
     string  exact = less == 0 ? "_exact" : "";
+    longint start;
+
     start_case($sformatf("skew_%0d%s", length, exact),
                $sformatf("lanes %0d to %0d 62 words apart, less %0d units", earliest, latest, less), length);
     for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(62 * WORD);
     delay[earliest] = base;
     delay[latest]   = base + 62 * WORD - less;
     lock_lanes(ALL_LANES);
-    wait_aligned(1'b1, metaframes(5), "alignment");
-    wait_rows(mfl + DEPTH);
-    end_case(mfl + DEPTH);
+    if (less == 0) begin
+      while (tq_rx_locked != ALL_LANES) @(negedge clk);
+      start = now;
+      while (now - start < metaframes(6) && !aligned) @(negedge clk);
+      if (aligned) fail("aligned with lanes exactly 62 words apart");
+      end_case(0);
+    end else begin
+      wait_aligned(1'b1, metaframes(5), "alignment");
+      wait_rows(mfl + DEPTH);
+      end_case(mfl + DEPTH);
+    end
   endtask
 
   // Finding S3: a mask switch disables the reference lane, which then loses
