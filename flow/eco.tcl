@@ -61,8 +61,36 @@ foreach {layers adjustment} $route_adjustments {
 }
 remove_fillers
 global_route -start_incremental
+# Hold cells must leave the setup margin in hand: without it three of them
+# stood in series on a shared net at the head of the top's worst setup path,
+# which kept 3.9 ps
 repair_timing -setup -sequence {size buffer vt_swap} -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Hold cells are the weakest buffers, and one at the root of a long net broke
+# the slew limit (in the quad, a deskew read address shared by two macros
+# 60 um apart). Each net over the limit gets a buffer after its driver.
+# repair_design is not used here, because it also buffered 2,800 nets into
+# and over the quads for sharper edges and lost 170 ps of setup at the top.
+set slew_buffer BUFx4_ASAP7_75t_R
+require_approved $slew_buffer
+report_check_types -max_slew -violators > $results/reports/${stage}_slew.rpt
+set channel [open $results/reports/${stage}_slew.rpt]
+set slew_report [read $channel]
+close $channel
+set slew_nets {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $slew_report] {
+  if {[string first / $pin] < 0} {
+    puts "eco $mode: port $pin over the slew limit, left to its port buffer"
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $pin]]
+  if {[lsearch -exact $slew_nets [get_full_name $net]] < 0} { lappend slew_nets [get_full_name $net] }
+}
+foreach net $slew_nets {
+  insert_buffer -buffer_cell $slew_buffer -net $net -buffer_name slew_buffer
+}
+puts "eco $mode: [llength $slew_nets] nets over the slew limit buffered"
 
 # Unchanged cells are locked while the new and resized ones are legalized
 set locked {}
