@@ -238,7 +238,7 @@ proc repair_stage {stage} {
   puts $report [format "hold_tns_ps        %8.1f" [sta::total_negative_slack -min]]
   close $report
   repair_timing -setup -sequence {size buffer unbuffer vt_swap} -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 }
 
 proc save_stage {name} {
