@@ -34,6 +34,39 @@ mutants-quad:
 mutants-top:
 	$(SIGNOFF) run signoff/ilkn_top.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top
 
+# Register crossing bench, built once and run at each hclk period. The model
+# is compiled without optimization, which cuts its build from about 30 s to
+# 11 s and costs 4 s in the runs.
+CROSSING_DIR     := build/crossing
+CROSSING_PERIODS := 4.0 1.1 9.3
+CROSSING_JOBS    ?= 4
+CROSSING_FILES    = rtl/ilkn_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv \
+                    rtl/ahb_slave.sv rtl/csr.sv \
+                    $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+                    $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                    tb/ahb_master.sv tb/crossing/quad_counters.sv tb/crossing/crossing_tb.sv
+
+.PHONY: crossing-bench
+crossing-bench:
+	@rm -rf $(CROSSING_DIR)
+	@mkdir -p $(CROSSING_DIR)
+	verilator --binary --timing --assert -j $(CROSSING_JOBS) --top-module crossing_tb \
+	  -Wno-fatal -Wno-SPECIFYIGN -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  --Mdir $(CROSSING_DIR)/obj $(CROSSING_FILES) \
+	  > $(CROSSING_DIR)/build.log 2>&1 || { tail -20 $(CROSSING_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for period in $(CROSSING_PERIODS); do \
+	  log=$(CROSSING_DIR)/hclk_$$period.log; \
+	  timeout 60 $(CROSSING_DIR)/obj/Vcrossing_tb +hclk_ns=$$period > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    echo "crossing-bench hclk $$period ns: PASS"; \
+	  else \
+	    echo "crossing-bench hclk $$period ns: FAIL (exit $$status, log $$log)"; \
+	    grep -E "ERROR|%Error|BENCH FAIL" $$log | head -n 10; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing
 # -----------------------------------------------------------------------------
@@ -153,7 +186,7 @@ model:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_CHECKS := bench-quad bench-top \
+CI_CHECKS := bench-quad bench-top crossing-bench \
              cells check-cells-bad synth-quad synth-top check-cells \
              place-quad check-cells-placed-quad check-place-quad check-place-bad \
              check-floorplan-quad check-floorplan-bad equiv-placed-quad \
