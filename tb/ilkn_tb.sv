@@ -66,12 +66,13 @@ module ilkn_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // The fabric clock starts at an odd offset, so its edges drift against core_clk
-  localparam realtime HCLK_PERIOD = 4.0;
+  // The fabric clock starts at an odd offset, so its edges never meet core_clk's
+  real hclk_ns = 4.0;
 
   initial begin
+    void'($value$plusargs("hclk_ns=%f", hclk_ns));
     #1.37;
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever #(hclk_ns / 2.0) hclk = ~hclk;
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -1209,13 +1210,13 @@ module ilkn_tb;
     fork
       begin
         @(posedge hclk);
-        address_phase = $realtime + HCLK_PERIOD;
+        address_phase = $realtime + hclk_ns;
         u_ahb.access(1'b1, MF_LEN, SHORT_MFL, 3'd2, data, error, aborted);
         ended = $realtime - address_phase;
       end
       begin
         @(posedge hclk);
-        #(HCLK_PERIOD + offset);
+        #(hclk_ns + offset);
         core_rst_n = 1'b0;
         #(width);
         core_rst_n = 1'b1;
@@ -1299,7 +1300,7 @@ module ilkn_tb;
         $display("NOTE pulse %0.2f ns after the address phase: %s at %0.2f ns, MF_LEN %0d",
                  pulse_offsets[i], error ? "ERROR" : "OKAY", ended, data);
       end
-      if (!error && ended - 2 * HCLK_PERIOD > pulse_offsets[i] + period_ns && data != SHORT_MFL) begin
+      if (!error && ended - 2 * hclk_ns > pulse_offsets[i] + period_ns && data != SHORT_MFL) begin
         fail($sformatf("write of MF_LEN ended OKAY %0.2f ns after a core reset pulse at %0.2f ns, reads %0d",
                        ended, pulse_offsets[i], data));
       end
@@ -1372,10 +1373,10 @@ module ilkn_tb;
 
   task automatic fabric_reset_pulse(int hclk_cycles);
     @(posedge hclk);
-    #0.7;
+    #(hclk_ns * 0.175);
     hresetn = 1'b0;
     repeat (hclk_cycles) @(posedge hclk);
-    #0.5;
+    #(hclk_ns / 8.0);
     hresetn = 1'b1;
   endtask
 
@@ -1583,12 +1584,48 @@ module ilkn_tb;
   // fabric_races: hresetn against writes in flight, first access after it
   // ---------------------------------------------------------------------------
 
-  localparam int      CUT_TRIALS = 80;
-  localparam realtime CUT_STEP   = 0.41;
+  // The sweep runs at the bench's hclk period, then near the core period and
+  // at a slower one. Its times are fractions of the hclk period. Steps of
+  // 0.1025 periods (0.41 ns at 4 ns) never land on an edge after the first,
+  // and the request of a write to an idle crossing rises at the third edge
+  // after the one before its address phase (12 ns at 4 ns), so a cut after
+  // that edge must leave the write performed. The other periods take every
+  // other step, to keep the run short.
+
+  localparam int  CUT_TRIALS = 80;
+  localparam real CUT_STEP   = 0.1025;
+  localparam real RAISE_EDGE = 3.0;
+
+  // hclk periods of the later sweeps, in core periods, and their trials
+  localparam real NEAR_CORE_PERIODS = 1.1;
+  localparam real SLOW_PERIODS      = 9.3;
+  localparam int  NEAR_CORE_TRIALS  = 84;
+  localparam int  SLOW_TRIALS       = 40;
+
+  // Near the core period, cuts in the cycle after the raise edge, each with a
+  // reset of one edge and a read at the first edge after it. At that period
+  // the read can start before the core has taken the interrupted write.
+  localparam int  RAISE_TRIALS = 8;
+  localparam real RAISE_START  = 3.05;
+  localparam real RAISE_STEP   = 0.1125;
+
+  // Transfer limits in hclk cycles: 7 cycles plus 10 core periods, which is
+  // the specification's 10 at 4 ns, and twice that for the first transfer
+  // after an interrupted access (20 at 4 ns)
+  function automatic int transfer_limit();
+    return 7 + int'($ceil(10.0 * period_ns / hclk_ns));
+  endfunction
+
+  task automatic set_hclk(real period);
+    @(posedge hclk);
+    hclk_ns = period;
+    repeat (2) @(posedge hclk);
+    u_ahb.completion_limit = transfer_limit();
+  endtask
 
   // hresetn asserted offset ns after the hclk edge before the address phase
-  // of a write and held for the given number of hclk edges. Returns just
-  // after the synchronous release.
+  // of a write, held low for the given number of hclk edges and released
+  // just after the last of them
   task automatic cut_write(logic [11:0] address, logic [31:0] value, realtime offset, int hold);
     logic [31:0] data;
     logic        error;
@@ -1602,11 +1639,11 @@ module ilkn_tb;
         @(posedge hclk);
         #(offset);
         hresetn = 1'b0;
+        repeat (hold) @(posedge hclk);
+        #(hclk_ns / 8.0);
+        hresetn = 1'b1;
       end
     join
-    repeat (hold) @(posedge hclk);
-    #0.5;
-    hresetn = 1'b1;
   endtask
 
   // Access whose address phase is sampled at the next hclk edge, which the
@@ -1624,30 +1661,39 @@ module ilkn_tb;
   // A write whose request rose before the reset must be performed, before
   // the first access after the reset. Any other write may be lost. Nothing
   // else may change, in particular no register may take a value that was
-  // never written.
-  task automatic cut_sweep();
+  // never written. LANE_MASK is read after each write to it. MF_LEN and
+  // STATUS are never addressed here and STATUS bit 2 is sticky, so they are
+  // read once at the end.
+  task automatic cut_sweep(int trials, real step, real start = 0.0, logic after_raise = 1'b0);
     logic [31:0] cal_len = 32'd3;
     logic [31:0] data;
 
     cal_len_changed = 1'b1;
-    u_ahb.completion_limit = 20;
-    for (int trial = 0; trial < CUT_TRIALS; trial++) begin
-      realtime     offset  = CUT_STEP * trial;
-      logic        to_mask = trial % 2 == 1;
+    for (int trial = 0; trial < trials; trial++) begin
+      realtime     offset  = hclk_ns * (start + step * trial);
+      logic        to_mask = !after_raise && trial % 2 == 1;
+      int          hold    = after_raise ? 1 : 1 + trial % 3;
+      logic        read    = after_raise || trial % 4 < 2;
       logic [31:0] value   = cal_len % 3 + 1;
       logic [31:0] fresh   = value % 3 + 1;
       string       what;
 
       if (to_mask) what = $sformatf("hresetn %0.2f ns into a write of %0h to LANE_MASK", offset, ALL_LANES);
       else         what = $sformatf("hresetn %0.2f ns into a write of %0d to CAL_LEN", offset, value);
-      cut_write(to_mask ? LANE_MASK : CAL_LEN, to_mask ? ALL_LANES : value, offset, 1 + trial % 3);
+      what = $sformatf("%s at hclk %0.2f ns", what, hclk_ns);
+
+      // The acknowledge of the last read falls first, so the crossing is idle
+      wait_cycles(4);
+      repeat (2) @(posedge hclk);
+      cut_write(to_mask ? LANE_MASK : CAL_LEN, to_mask ? ALL_LANES : value, offset, hold);
 
       // The first access reads, or writes a third value and reads it back
-      if (trial % 4 < 2) begin
+      u_ahb.completion_limit = 2 * transfer_limit();
+      if (read) begin
         first_access(1'b0, CAL_LEN, 32'd0, data, {what, ", first read after it"});
         if (data != cal_len && (to_mask || data != value)) begin
           fail($sformatf("%s: CAL_LEN reads %0d, before %0d", what, data, cal_len));
-        end else if (!to_mask && offset >= 16.0 && data != value) begin
+        end else if (!to_mask && offset > RAISE_EDGE * hclk_ns && data != value) begin
           fail($sformatf("%s: CAL_LEN reads %0d, the write was lost although its request had risen", what, data));
         end
         cal_len = data;
@@ -1659,13 +1705,12 @@ module ilkn_tb;
         end
         cal_len = data;
       end
+      u_ahb.completion_limit = transfer_limit();
       if (verbose) $display("NOTE %s: CAL_LEN %0d", what, cal_len);
-
-      u_ahb.expect_value(LANE_MASK, ALL_LANES);
-      u_ahb.expect_value(MF_LEN, SHORT_MFL);
-      u_ahb.expect_value(STATUS, 32'h1, 32'h7);
+      if (to_mask) u_ahb.expect_value(LANE_MASK, ALL_LANES);
     end
-    u_ahb.completion_limit = 10;
+    u_ahb.expect_value(MF_LEN, SHORT_MFL);
+    u_ahb.expect_value(STATUS, 32'h1, 32'h7);
     u_ahb.write(CAL_LEN, 32'd3);
     cal_len_expected = 64;
     wait_cycles(64);
@@ -1674,8 +1719,9 @@ module ilkn_tb;
 
   task automatic run_fabric_races();
     logic [31:0] data;
+    real         base_hclk = hclk_ns;
 
-    watchdog_cycles = 80_000;
+    watchdog_cycles = 120_000;
     lanes_spread(6);
     bring_up(SHORT_MFL);
     feed_mode  = FEED_RANDOM;
@@ -1684,18 +1730,24 @@ module ilkn_tb;
     // hready comes from the other slaves outside this slave's data phase, so
     // the slave cannot hold off a transfer at the first edges after hresetn
     u_ahb.shared_bus = 1'b1;
-    cut_sweep();
+    cut_sweep(CUT_TRIALS, CUT_STEP);
+    set_hclk(NEAR_CORE_PERIODS * period_ns);
+    cut_sweep(NEAR_CORE_TRIALS, 2.0 * CUT_STEP);
+    cut_sweep(RAISE_TRIALS, RAISE_STEP, RAISE_START, 1'b1);
+    set_hclk(SLOW_PERIODS * period_ns);
+    cut_sweep(SLOW_TRIALS, 2.0 * CUT_STEP);
+    set_hclk(base_hclk);
 
     // A transfer at the second edge after the release, and one at the first
     // edge after a long reset
-    u_ahb.completion_limit = 20;
+    u_ahb.completion_limit = 2 * transfer_limit();
     fabric_reset_pulse(2);
     @(posedge hclk);
     first_access(1'b0, ID, 32'd0, data, "read of ID at the second hclk edge after hresetn");
     if (data != ID_VALUE) fail($sformatf("ID reads %08h at the second hclk edge after hresetn", data));
     fabric_reset_pulse(8);
     first_access(1'b1, LANE_MASK, 32'h1, data, "write of LANE_MASK at the first hclk edge after hresetn");
-    u_ahb.completion_limit = 10;
+    u_ahb.completion_limit = transfer_limit();
     wait_register(TX_MASK, 32'h1, '1, 20_000, "lane 0 alone after hresetn");
     u_ahb.write(LANE_MASK, ALL_LANES);
     wait_register(RX_MASK, ALL_LANES, '1, 20_000, "all lanes again");
