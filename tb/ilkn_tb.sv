@@ -1200,6 +1200,20 @@ module ilkn_tb;
     return 1'b0;
   endfunction
 
+  // Core reset pulses at the near-core hclk period, which the hclk side
+  // always sees
+  localparam int      FAST_PULSES      = 12;
+  localparam realtime FAST_PULSE_STEP  = 1.7;
+  localparam realtime FAST_PULSE_WIDTH = 3.0;
+
+  task automatic wait_words(int lane, int count);
+    int words = 0;
+    while (words < count) begin
+      @(posedge core_clk);
+      if (ln_rx_valid[lane]) words++;
+    end
+  endtask
+
   // A core reset pulse placed a given time after the address phase of a
   // write to MF_LEN. Returns the time from the address phase to the edge
   // that ended the transfer.
@@ -1230,6 +1244,7 @@ module ilkn_tb;
     logic        aborted;
     int          early_lanes [4] = '{LOCKED_LANE, 3, 6, LANES - 1};
     realtime     pulse_offsets [8] = '{4.0, 5.5, 8.0, 12.0, 16.0, 18.0, 20.05, 22.0};
+    real         base_hclk = hclk_ns;
 
     watchdog_cycles = 120_000;
     lanes_spread(3);
@@ -1306,6 +1321,45 @@ module ilkn_tb;
       end
     end
 
+    // At hclk 1.1 core periods, core reset pulses that the hclk side sees at
+    // steps across a write, each followed at once by reads of ID until one
+    // ends OKAY. A core that finished the interrupted access after the reset
+    // would raise a late acknowledge, which at this period can end such a
+    // read with the write's read data.
+    set_hclk(NEAR_CORE_PERIODS * period_ns);
+    for (int trial = 0; trial < FAST_PULSES; trial++) begin
+      realtime offset = FAST_PULSE_STEP * trial;
+      int      reads  = 0;
+      logic    okay   = 1'b0;
+      fork
+        begin
+          @(posedge hclk);
+          u_ahb.access(1'b1, MF_LEN, SHORT_MFL, 3'd2, data, error, aborted);
+        end
+        begin
+          @(posedge hclk);
+          #(hclk_ns + offset);
+          core_rst_n = 1'b0;
+          #(FAST_PULSE_WIDTH);
+          core_rst_n = 1'b1;
+        end
+      join
+      while (!okay && reads < 12) begin
+        u_ahb.access(1'b0, ID, 32'd0, 3'd2, data, error, aborted);
+        reads++;
+        okay = !error;
+      end
+      if (!okay) begin
+        fail($sformatf("no read of ID ended OKAY after a core reset at %0.2f ns into a write at hclk %0.2f ns",
+                       offset, hclk_ns));
+      end else if (data != ID_VALUE) begin
+        fail($sformatf("ID reads %08h after a core reset at %0.2f ns into a write at hclk %0.2f ns",
+                       data, offset, hclk_ns));
+      end
+      wait_cycles(20);
+    end
+    set_hclk(base_hclk);
+
     // A core reset that the hclk side sees in the cycle after an address
     // phase ends that transfer with ERROR
     fork
@@ -1323,16 +1377,21 @@ module ilkn_tb;
     join
     if (!error) fail("write whose address phase met the core reset on the hclk side completed with OKAY");
 
+    // Lane N-1 hunts for word lock again. A bad header makes it slip, which
+    // clears its count of good headers, and 50 more words bring that count
+    // to about 46, short of word lock, when the second reset comes.
+    slip_count[LANES-1] = 0;
+    u_gearbox.break_headers(LANES - 1, 1, 1, 10);
+    begin
+      longint start = cycle;
+      while (slip_count[LANES-1] == 0 && cycle - start < 2000) @(posedge core_clk);
+    end
+    if (slip_count[LANES-1] == 0) fail($sformatf("lane %0d did not slip on a bad header while it hunted", LANES - 1));
+    wait_words(LANES - 1, 50);
+
     // A second reset while lane N-1 still hunts for word lock. Each lane
     // counts from zero again, so a bad header after 45 good words must slip
     // it, and one after 73 good words on lane 0 comes after lock and counts.
-    begin
-      int words = 0;
-      while (words < 30) begin
-        @(posedge core_clk);
-        if (ln_rx_valid[LANES-1]) words++;
-      end
-    end
     @(negedge core_clk);
     core_rst_n = 1'b0;
     wait_cycles(3);
