@@ -10,6 +10,7 @@ include tools/flow.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/timing.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
@@ -34,12 +35,30 @@ mutants-quad:
 mutants-top:
 	$(SIGNOFF) run signoff/ilkn_top.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top
 
+# Unit testbench of rx_align. Its misses are listed in signoff/pending as
+# rx_align_bench:CASE. RX_ALIGN_RTL takes another copy of the unit.
+VERILATOR       ?= verilator
+BENCH_THREADS   ?= 4
+RX_ALIGN_RTL    ?= rtl/rx_align.sv
+RX_ALIGN_BENCH  := build/rx_align_bench
+
+.PHONY: rx-align-bench
+rx-align-bench:
+	@rm -rf $(RX_ALIGN_BENCH)
+	@mkdir -p $(RX_ALIGN_BENCH)
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) --top-module rx_align_tb -Wno-fatal \
+	  --Mdir $(RX_ALIGN_BENCH)/obj rtl/ilkn_pkg.sv $(RX_ALIGN_RTL) tb/rx_align/rx_align_tb.sv \
+	  > $(RX_ALIGN_BENCH)/build.log 2>&1 || { tail -20 $(RX_ALIGN_BENCH)/build.log; exit 1; }
+	timeout 300 $(RX_ALIGN_BENCH)/obj/Vrx_align_tb > $(RX_ALIGN_BENCH)/run.log 2>&1; \
+	  status=$$?; grep "^CASE\|^BENCH\|^ERROR" $(RX_ALIGN_BENCH)/run.log | head -60; \
+	  [ $$status -eq 0 ] || { echo "rx-align-bench: exit $$status"; exit 1; }
+	bash scripts/bench_misses.sh $(RX_ALIGN_BENCH)/run.log rx_align_bench signoff/pending
+
 # Register crossing bench, built once and run at each hclk period. The model
 # is compiled without optimization, which cuts its build from about 30 s to
 # 11 s and costs 4 s in the runs.
 CROSSING_DIR     := build/crossing
 CROSSING_PERIODS := 4.0 1.1 9.3
-CROSSING_JOBS    ?= 4
 CROSSING_FILES    = rtl/ilkn_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv \
                     rtl/ahb_slave.sv rtl/csr.sv \
                     $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -50,7 +69,7 @@ CROSSING_FILES    = rtl/ilkn_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_
 crossing-bench:
 	@rm -rf $(CROSSING_DIR)
 	@mkdir -p $(CROSSING_DIR)
-	verilator --binary --timing --assert -j $(CROSSING_JOBS) --top-module crossing_tb \
+	$(VERILATOR) --binary --timing --assert -j $(BENCH_THREADS) --top-module crossing_tb \
 	  -Wno-fatal -Wno-SPECIFYIGN -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 	  --Mdir $(CROSSING_DIR)/obj $(CROSSING_FILES) \
 	  > $(CROSSING_DIR)/build.log 2>&1 || { tail -20 $(CROSSING_DIR)/build.log; exit 1; }
@@ -117,32 +136,47 @@ gds-top: build/ilkn_top/final.gds
 # -----------------------------------------------------------------------------
 # Hand-off views of each level
 # -----------------------------------------------------------------------------
-# GDS, LEF abstract, Liberty at SS, TT and FF, routed netlist, extracted
-# parasitics, the constraints of both modes and the cell-list script, each
-# level in build/handoff/LEVEL
+# Every view comes from the routed build in build/LEVEL. The SDC of each mode
+# and corner stands alone (tools/handoff.mk), and the netlists are checked
+# against the approved list as they lie in the hand-off.
 
 HANDOFF := build/handoff
 
-# $(1) level
+# $(1) level, $(2) block whose views the level's sign-off read
 define handoff_level
 .PHONY: handoff-$(1)
-handoff-$(1): build/$(1)/final.gds $(call views_of,$(1))
-	@rm -rf $(HANDOFF)/$(1)
+handoff-$(1): build/$(1)/final.gds $(call views_of,$(1)) $(call handoff_sdc_of,$(1)) $(APPROVED) \
+              $(if $(2),build/$(2)/final.gds $(call views_of,$(2)))
+	@rm -rf $(HANDOFF)/$(1) $(HANDOFF)/BUILD $(HANDOFF)/SHA256SUMS
 	@mkdir -p $(HANDOFF)/$(1)
 	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/$(1)/$(1).lef $(foreach corner,slow typical fast,build/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
 	cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
-	cp scripts/cell_list.tcl build/cells/approved.txt $(HANDOFF)/$(1)/
-	@ls $(HANDOFF)/$(1)
+	cp $(call views_of,$(1)) $(call handoff_sdc_of,$(1)) $(HANDOFF)/$(1)/
+	cp scripts/cell_list.tcl $(APPROVED) $(HANDOFF)/$(1)/
+	$(if $(2),mkdir -p $(HANDOFF)/$(1)/$(2))
+	$(if $(2),cp build/$(2)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds)
+	$(if $(2),cp build/$(2)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v)
+	$(if $(2),cp $(call views_of,$(2)) $(HANDOFF)/$(1)/$(2)/)
+	@for netlist in $(HANDOFF)/$(1)/$(1).v $(if $(2),$(HANDOFF)/$(1)/$(2)/$(2).v); do \
+	  echo "cells: $$$$netlist"; \
+	  $(CHECK_CELLS) $$$$netlist || { rm -rf $(HANDOFF)/$(1); exit 1; }; \
+	done
 endef
 
-$(eval $(call handoff_level,ilkn_quad))
-$(eval $(call handoff_level,ilkn_top))
+$(eval $(call handoff_level,ilkn_quad,))
+$(eval $(call handoff_level,ilkn_top,ilkn_quad))
 
 .PHONY: handoff
 handoff: handoff-ilkn_quad handoff-ilkn_top
+	@mkdir -p $(HANDOFF)/doc
+	cp doc/integration.rst $(HANDOFF)/README.rst
+	cp doc/spec.rst doc/interface.rst $(HANDOFF)/doc/
+	@{ echo "commit   $$(git rev-parse --short HEAD)"; \
+	   git diff --quiet HEAD || echo "changes  the working tree differs from the commit"; \
+	   echo "built    $$(date -u +%Y-%m-%dT%H:%MZ)"; } > $(HANDOFF)/BUILD
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/BUILD
 
 # -----------------------------------------------------------------------------
 # Sign-off of both levels (outside CI)
@@ -186,7 +220,7 @@ model:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_CHECKS := bench-quad bench-top crossing-bench \
+CI_CHECKS := bench-quad bench-top rx-align-bench crossing-bench \
              cells check-cells-bad synth-quad synth-top check-cells \
              place-quad check-cells-placed-quad check-place-quad check-place-bad \
              check-floorplan-quad check-floorplan-bad equiv-placed-quad \

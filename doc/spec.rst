@@ -93,6 +93,8 @@ func   1.0 GHz   250 MHz   0 / 0              operation
 shift  200 MHz   200 MHz   1 / 1              scan shift
 =====  ========  ========  =================  ==========
 
+The clock trees of both levels are described in section 12.6.
+
 The clock gates are integrated clock-gating cells behind the clock_gate
 wrapper. Their test enable is scan_en, so the gated registers shift in
 shift mode. Clock gates are used where a wide register loads rarely: lane
@@ -172,7 +174,13 @@ a crossing request, which is handled as follows.
 The crossing request is not cleared by hresetn, so both resets must be
 asserted together at power-up. It stays high until the core acknowledges, and
 the hclk side never raises a new request while the core is still performing
-one that the reset interrupted. The request rises one hclk edge after the
+one that the reset interrupted. The address of a transfer is taken at its
+start into a register of its own. The crossing's address, write flag and
+write data registers are loaded only while the request and the synchronized
+acknowledge are both low, so they stand still from the raise edge until the
+core has seen the request fall, whatever the ratio of the two clock
+frequencies. A transfer that starts while the handshake of an interrupted
+access is still in progress is held in wait states until it has ended. The request rises one hclk edge after the
 write data are taken. An hresetn assertion just before the edge that takes
 the address or the data, which may disturb what the master drives, has
 settled by the raise edge, and that access is not performed. An hresetn
@@ -203,7 +211,7 @@ Lq+L-1 to Lq        the chains of u_quad q (q = 0 to 3), bits 3q+2 to 3q
 ==================  ========================================================
 
 In the RTL scan_out is tied to 0 at both levels. The chains are stitched in
-layout.
+layout, as given in section 12.7.
 
 3 Transmit Path
 ===============
@@ -434,13 +442,15 @@ A lane that is never ahead during one full period is therefore latest or
 level with every other lane on every row. Such a lane always exists, because
 a later gearbox phase never makes a word arrive earlier.
 
-The lanes of the search set must write each row within 62 words (about 332
-cycles) of each other, the difference of cadence phase included. This skew
-tolerance holds at every MF_LEN, and skews of 0 to 62 words were measured at
-MFL 128 and 2048. A lane that is further ahead has a full count in every
-metaframe, so the window never starts and the link does not align, and no
-status bit shows it (the design review's finding M5). A disabled lane that
-far ahead leaves the set instead (step 3).
+The lanes of the search set must write each row less than 62 words (about
+332 cycles) apart, the difference of cadence phase included. This skew
+tolerance holds at every MF_LEN. Skews of 62 words less one cycle align at
+MFL 128, 192, 320 and 2048 (unit testbench of rx_align). At exactly 62 words
+the earliest lane writes row r + 62 in the edge in which the latest lane
+writes row r, so one count is full at every edge. A lane that far ahead or
+further has a full count in every metaframe, so the window never starts and
+the link does not align, and no status bit shows it (the design review's
+finding M5). A disabled lane that far ahead leaves the set instead (step 3).
 
 Reading starts with the reference lane's next write at address 0, and the
 link is aligned (STATUS bit 0) from then on. Each write of the reference
@@ -454,7 +464,7 @@ side of the hub, and the transport register at the hub takes the OR of both.
 The read never meets a write of the same address in one edge, because each
 lane writes the row at W or earlier. No lane writes the address again before
 the read, because each address is written again exactly 64 words after its
-previous write (section 5.3) and the lanes are at most 62 words apart.
+previous write (section 5.3) and the lanes are less than 62 words apart.
 
 The word of lane l always leaves in segment l mod 4 in cycle floor(l/4) of
 its row. A disabled lane's segment is not valid. Its place in the row is
@@ -514,14 +524,14 @@ model decided the following.
   values, which no design can avoid while a row leaves together. The latency
   figures of section 10 are counted from the row's arrival for this reason.
 
-The model's full-period rule keeps a candidate: the lane that wrote the
+The model's full-period rule keeps as its candidate the lane that wrote the
 first payload word last, replaced during the 134 edges by any lane with
 fewer writes. The RTL uses the rule of section 4.3 instead, which was not
 model-checked, and neither were the search set, the disabled lanes and the
 confirmed mask of that section. The RTL's rule chooses a lane that is
 latest or level on every row, and the model's two passing results follow
-directly from that property: each row's last write is the reference lane's,
-two edges before the first read of the row. The model measures the time from
+directly from that property, because each row's last write is the reference
+lane's, two edges before the first read of the row. The model measures the time from
 a row's last write to its read, so the stages after the read, the four
 deframer stages included, do not change its results.
 
@@ -576,7 +586,7 @@ carries no field. The next control word of the stream fails CRC24 as well,
 because its check starts after the damaged word, so CRC24_ERRORS counts two,
 and the packet ends with us_rx_err. A data word whose header was damaged to
 10 keeps its bit 63. If that bit is set, its fields act as those of any
-failing control word: it can end the packet early, with the rest following
+failing control word. It can end the packet early, with the rest following
 without a start marker, and if it carries the burst bit (bit 62) and names
 another channel, the rest of the packet is delivered on that channel and
 ends there with us_rx_err. Changing the header from 01 to 10 takes two bit
@@ -822,7 +832,7 @@ the group that holds the control word, one edge before stage B forms it
 The framer counts control words modulo G = CAL_LEN/16 with a counter n,
 which core reset alone sets to 0. A control word sets bit 56 when n is 0,
 and n then becomes (n + 1) mod G. A new CAL_LEN takes effect with the next
-control word that the framer forms: that word sets bit 56 when n mod G is 0
+control word that the framer forms. That word sets bit 56 when n mod G is 0
 for the new G, and the count continues from there. A mask switch does not
 touch the count.
 
@@ -949,7 +959,7 @@ the mask in use, the receiver is back in step from the next metaframe.
 
 The receiver holds one next mask. A lane's diagnostic word of a metaframe
 must therefore not arrive before that metaframe's first row is read. The
-skew that the receiver tolerates (62 words, section 4.3) is below the
+skew that the receiver tolerates (less than 62 words, section 4.3) is below the
 smallest payload length (124 words), so this holds for all MF_LEN values.
 The model loses words when the skew reaches the payload length.
 
@@ -980,9 +990,11 @@ Address                       Name           Function
 0x100 + 0x20 x lane + 4 x k   LANE_COUNTER   counter k (0 to 4) of a lane
 ============================  =============  ================================
 
-An access crosses with a level request and acknowledge. The AHB side holds
-the address and write data and raises the request one hclk edge after it
-takes the write data. The request passes sync_2ff into core_clk. The core
+An access crosses with a level request and acknowledge. The AHB side loads
+the address and write data into the crossing registers while the request and
+the acknowledge are both low, and raises the request at the next hclk edge.
+Those registers do not change again until the acknowledge has fallen, so the
+core may copy them at any time while it sees the request. The request passes sync_2ff into core_clk. The core
 performs the access in six core_clk cycles and raises the acknowledge, which
 passes sync_2ff back. The AHB side then ends the transfer with ahb_hreadyout
 and lowers the request, and the core lowers the acknowledge when it sees the
@@ -1115,62 +1127,260 @@ All tq_* outputs are driven by registers. tq_rx_rd_en and tq_rx_rd_addr go
 straight to the memories' read pins, so the 0.25 ns input delay plus wire
 must leave the macro's 50 ps setup within the 1.0 ns cycle.
 
-12 Floorplan
-============
+12 Physical Design
+==================
 
-The outline is derived by the floorplan scripts from the synthesized netlist
-at three lanes per quad. Plain flip-flops are counted at the area of their
-scan twins and every port adds one buffer, so the core holds the cells at
-52% once scan is inserted. The figures below were measured in the placement
-run place-03 and replace the plan's estimate, which took an average cell of
-0.1 um2 where the netlists average about 0.19 um2 after scan insertion.
+12.1 Flow
+---------
 
-==========  ===========  ==========  ==========  ======================  =============
-Level       Cells        Cell area   Macro area  Die (um), aspect        Utilization
-            placed       (um2)       (um2)                               placed
-==========  ===========  ==========  ==========  ======================  =============
-ilkn_quad   19,557       3,057       702         83.00 x 89.37, 1.08     53.3%
-ilkn_top    45,162       5,422       1,124       127.98 x 384.48, 3.00   77.2%
-==========  ===========  ==========  ==========  ======================  =============
+Each level is laid out by the scripts of ``flow/`` in the stages given in
+the table below. Each stage saves its database, so a run restarts at the
+first stage whose inputs changed. The quad is laid out first, because the
+top is synthesized and placed against the quad's routed views.
 
-The cell area is the floorplan's count, with scan twins and port buffers.
-The top's utilization counts the four quads as macros.
+===========  =====================================================================
+Stage        Work
+===========  =====================================================================
+1_floorplan  outline from the synthesized netlist, macros, taps, pins and grid
+2_scan       plain flip-flops swapped for their scan twins
+3_place      global placement, scan chains stitched by location, port buffers,
+             setup repair and legalization
+4_cts        clock trees, then setup and hold repair at the slow and fast corners
+5_route      global route, repair on its parasitics, detailed route and fillers
+6_eco_func,  setup and hold repair of one mode each, at the slow and fast
+6_eco_shift  corners on extracted parasitics, then the touched nets routed
+             again
+7_finish     extraction, ``final.odb``, DEF, netlist and SPEF
+views        LEF abstract and one Liberty view per corner, each corner in a
+             session of its own
+GDS          streamed from the final DEF with the kit's cells and, at the top,
+             the quad's GDS
+===========  =====================================================================
 
-The quad's core is 81.92 x 88.29 um. Its height is set by the column of
-three deskew macros (three 28.0 um macros with 2 um halos, 88.2 um), which
-stands against the east edge with one macro beside each lane band, so the
-core is stretched from the square of about 85 um to an aspect of 1.08,
-within the 1.2:1 limit. Placement repair added about one point of
-utilization.
+Every stage may add only cells of the approved list, and the setup repair
+only sizes, buffers and swaps threshold flavours, so that the logic stays as
+synthesized. The figures of this section come from the layout of
+``make handoff`` at commit b5d7899, unless a run is named.
 
-The top stacks the four quads 1.15 um from the west die edge, 8.17 um apart,
-quad 0 in the south. The strip east of them is 40.7 um wide. Its width is set
-by the hub, not by the area, which alone would need 32.9 um: the four
-8.36 x 33.6 um channel-buffer macros stand as a two-by-two cluster with 6 um
-pin-access channels west of each column (32.7 um), and a band of logic of
-8 um lies west of the cluster. The block is 3.00:1.
+12.2 Outlines
+-------------
 
-The pin counts per edge are given in the table below.
+The floorplan scripts derive each outline from the synthesized netlist.
+Plain flip-flops are counted at the area of their scan twins and every port
+adds one BUFx2 port buffer, so that the core holds the cells at the target
+utilization of 52% once scan is inserted. The outlines of both levels are
+given in the table below. The top's utilization counts the
+four quads as macros.
 
-============  =====================  ========  =============================
-Level, edge   Ports                  Pins      Pitch
-============  =====================  ========  =============================
-quad west     ln_* of 3 lanes        411       about 0.21 um over 85 um
-quad east     tq_*, clock, scan      509       about 0.17 um over 85 um
-block west    ln_* of 12 lanes       1,644     about 0.22 um over 364 um
-block east    us_*, core_clk         581       about 0.21 um over the middle
-                                               third
-block north   ahb_*, hclk            87        within 127 um
-block south   resets, scan, modes    38        within 127 um
-============  =====================  ========  =============================
+==========  ==========  ==========  =====================  ============  ============
+Level       Cell area   Macro area  Die (um)               Aspect        Utilization
+            (um2)       (um2)                                            routed
+==========  ==========  ==========  =====================  ============  ============
+ilkn_quad   3,057       702         83.00 x 89.37          1.08          55.1%
+ilkn_top    5,402       1,124       133.92 x 384.48        2.87          74.5%
+==========  ==========  ==========  =====================  ============  ============
 
-A quad has 137 pins per lane on its west edge. Its east edge also has 137
-per lane (two 64-bit words, seven strobes and the lane band's scan pair),
-2 x NUM_LANES for the two lane masks and 74 shared pins, which gives
-3 x 137 + 24 + 74 = 509.
+The quad's core needs (3,057 + 702) / 0.52 = 7,228 um2, a square of 85.0 um.
+The column of three deskew macros with their 2 um halos is
+3 x 30.0 - 2.0 um tall, plus one track grid step of 0.192 um, which is
+88.19 um. The column is kept whole, so the core is stretched to that height,
+which gives an aspect of 88.19 x 88.19 / 7,228 = 1.08 within the 1.2:1
+limit. Snapped to the 0.270 um rows and 0.054 um sites, the core is
+81.918 x 88.290 um, and a margin of 0.540 um on each side gives the die.
+Repair, clock trees and hold buffers raise the utilization from 52% to
+55.1% after routing.
 
-The static IR drop of 3% per rail is shared as 1% in a quad and 2% at the
-top, because the drops of the two levels add.
+The top's height is set by the stack of four quads, 89.37 um each, with
+three channels of 8.0 um between them, which the 0.192 um track grid widens
+to 8.17 um. With a margin of 1.08 um the core is 382.32 um and the die
+384.48 um tall. The width is the sum of the parts below.
+
+========================================  ==========  =======================================
+Part                                      Width (um)  Reason
+========================================  ==========  =======================================
+margin and lane buffer band               7.10        1.08 um margin and 6.0 um of rows for
+                                                      the 1,644 lane port buffers, snapped to
+                                                      the track grid
+quads                                     83.00
+halo east of the quads                    2.00
+strip of the top's logic                  40.72       the larger of the area need and the
+                                                      hub (below)
+========================================  ==========  =======================================
+
+The area alone would need a strip of (5,402 + 1,124) / 0.52 / 382.32 =
+32.82 um. The hub needs more, because the two columns of channel-buffer
+macros take 2 x (8.36 + 6.0 + 2.0) = 32.72 um with their pin-access
+channels and halos, and a band of logic of 8.0 um lies west of them. The
+core is 131.76 um wide and the die 133.92 um, an aspect of 2.87:1.
+
+12.3 Macros and Channels
+------------------------
+
+The quad's three deskew macros stand in one column against the east edge of
+the core, one beside each lane band, level with the lane's logic to the west
+and its group of tq\_ pins to the east. They are 30.0 um apart (28.0 um and a
+2.0 um halo) and start at (72.000, 0.576) um. Each macro has a 6.0 um
+pin-access channel west of it, where its M4 pins are, which takes buffers
+only.
+
+The top places the quads at x = 7.104 um, quad 0 at y = 1.152 um and each
+next quad 97.536 um higher. The band west of the quads and the 8.17 um
+channels between them take buffers only, because open rows there drew hub
+registers 60 um away from the hub and overflowed the global route. The lane
+buffer band is 6.0 um wide, because the quads' 2 um halo cuts it back and a
+band of 4 um left no row. The four channel-buffer macros form a two-by-two
+cluster against the east edge of the core at mid-height, from
+(105.984, 157.440) um, with a column pitch of 16.368 um and a row pitch of
+35.616 um, each with a 6.0 um pin-access channel west of it and a 2.0 um
+halo. Every macro origin lies on the 0.192 um grid, a multiple of the M4 to
+M7 pitches, so that macro pins stand on the routing tracks.
+
+12.4 Power Grid
+---------------
+
+The grid of each level is given in the table below. Each strap pair is one
+VDD and one VSS strap, and the pitch is that of one net.
+
+=========  =====  ===============  ============  ==========================================
+Level      Layer  Width (um)       Pitch (um)    Use
+=========  =====  ===============  ============  ==========================================
+both       M1,    0.018            0.54          rails along the rows
+           M2
+both       M5     0.120            10.80         straps from the rails upward
+both       M5     0.120            1.08          straps over each macro, on its M4 bars
+ilkn_quad  M6     0.544            5.40          straps and supply pins
+ilkn_top   M8     0.544            10.80         straps, vias to M5 and M9 at a cut pitch
+                                                 of 0.114 um
+ilkn_top   M9     0.544            10.80         straps and supply pins, with via stacks
+                                                 down to each quad's M6
+=========  =====  ===============  ============  ==========================================
+
+The static IR drop limit of 3% per rail is shared as 1% in a quad and 2% at
+the top, because the drops of the two levels add. The sizes follow from that
+share and from the deck, as follows.
+
+* The quad's M6 straps are 0.544 um at 5.4 um, nearly twice as wide and
+  twice as many as the first 0.288 um straps at 10.8 um, which dropped 1.27%
+  at the deskew macro of lane 2 (run signoff-01).
+* A macro's supply pins are M4 bars only 8.36 um long, which straps at
+  10.8 um can miss, so each macro has M5 straps of its own at 1.08 um. They
+  stay 0.120 um wide, because 0.216 um straps made M4 via pads that the deck
+  refuses (M4.W.3, run signoff-03).
+* At the top, the grid of the channel-buffer macros cuts the core's M5
+  straps only 0.5 um around them. At 2 um, the rows just above the cluster
+  met no strap and dropped 2.07% on VDD (run signoff-02).
+* A via stack from M5 to M8, or from a quad's M6 to M9, takes the width of
+  the upper strap on M6 and M7, where the deck allows at most 0.64 um
+  (M6.W.2 and M7.W.2, run signoff-03). M8 and M9 therefore carry 0.544 um
+  straps instead of 1.6 um straps.
+* Each such via stack has an M6 pad as tall as the M8 strap. Over the
+  channel-buffer macros, whose own M5 straps stand 1.08 um apart, no M6
+  track passes along an M8 strap, and M6 is the only horizontal signal layer
+  there. At a pitch of 5.4 um a fifth of M6 was lost and the global route
+  overflowed over the first column of macros (run route-03), so the M8 and
+  M9 straps stand 10.8 um apart.
+
+M8 runs along the rails and would block a via stack from M9 to every rail
+beneath it, so the thin M5 straps take the rails up to M8. Run signoff-04
+measured 0.41% on VDD and 0.43% on VSS in the quad and 1.17% and 1.29% at
+the top.
+
+12.5 Pins
+---------
+
+The pin counts and spans of each edge are given in the table below. Signal
+pins lie on M4 on the west and east edges and on M5 on
+the north and south edges.
+
+============  =====================  =====  ============================================
+Level, edge   Ports                  Pins   Span (um)
+============  =====================  =====  ============================================
+quad west     ln_* of 3 lanes        411    y = 13.0 to 81.1, one band per lane
+quad east     tq_*, clock, scan      509    y = 8.7 to 78.2, one group per lane
+block west    ln_* of 12 lanes       1,644  y = 14.1 to 374.9, each facing its quad pin
+block east    us_*, core_clk         581    y = 128.2 to 256.2, the middle third
+block north   ahb_*, hclk            87     x = 90.2 to 132.9, over the strip
+block south   resets, scan, modes    38     x = 90.2 to 132.9, over the strip
+============  =====================  =====  ============================================
+
+A quad has 137 pins per lane on its west edge, in the order ln_rx_data,
+ln_rx_valid, ln_rx_slip, ln_tx_data, ln_tx_valid from the south. Its east
+edge also has 137 per lane (two 64-bit words, seven strobes and the lane
+band's scan pair), 2 x NUM_LANES for the two lane masks and 74 shared pins,
+which gives 3 x 137 + 24 + 74 = 509. The shared pins stand in the middle of
+the east edge, below the group of lane 1, with core_clk at the middle of
+their stretch. Each top lane pin is placed level with the quad pin that it
+connects to, so the wire runs straight through its port buffer in the band.
+
+12.6 Clock Trees and Timing Repair
+----------------------------------
+
+Each clock tree is built from BUFx12f_ASAP7_75t_L at the root and LVT
+buffers of drive 4 to 12, never SLVT, with sink clusters of 24 and a skew
+limit of 30 ps. Clock wires are estimated with the RC of M5, on which the
+trunks are routed, because the kit's default estimate of 51 ohm/um is
+nearly three times that and made the trees deeper than needed. Clock nets
+are routed on M4 to M7 at the top and M4 to M6 in a quad. The top's tree
+drives each quad's core_clk pin earlier by the quad's insertion delay,
+which the tree builder reads from the clock tree path arcs of the quad's
+Liberty view.
+
+Once the tree is built, the SDC is read again with the clocks propagated,
+so that the port budgets count from the mean arrival of the built tree
+(section 11). From then on scan_en is left free, so that hold repair also
+covers the shift paths between scan flip-flops, which the functional mode
+never times. scan_en then gets a bound of 5 ns, the shift period, because
+freed it would be timed at the core period, and into the hclk flip-flops
+under the crossing's bound, a path that no mode has. test_mode stays at 0,
+because it only switches the reset sources, and freed it would time the
+reset bypass into every quad at the core period.
+
+The repairs after the clock tree and after the global route time the slow
+and fast corners together, for setup and for hold. Each aims
+at a margin of 10 ps beyond the SDC's clock uncertainty (30 ps for setup
+and 8 ps for hold on core_clk), because the last repair sees the parasitics
+of the global route and the extraction after detailed routing differs from
+them. In run signoff-04 the worst hold slack was +9.1 ps in the quad and
++2.0 ps at the top, so the margin at the top was nearly used up.
+
+The ECO stage therefore repairs the routed layout once more, on parasitics
+extracted with the same rules as the final views, which gave the same hold
+slack as the sign-off's extraction within 0.2 ps. It runs once in the func
+mode and once in the shift mode, each with its signed-off SDC, at the slow
+and fast corners together, and keeps the logic and the port buffers as
+they are (sizing, buffering and threshold swaps only). It aims at 10 ps of
+setup and 15 ps of hold, because flat timing of the block read a top
+input's hold 3.1 ps worse than the top's own sign-off (runs signoff-04 and
+flat-01), and up to 6 ps is allowed for such differences. The
+unchanged cells stay where they are, the new and resized ones are
+legalized around them, and only the nets that meet a new, resized or moved
+cell are routed again before the fillers return.
+
+12.7 Scan Chains
+----------------
+
+After the floorplan, every plain flip-flop is swapped for the scan
+flip-flop of the same drive and threshold flavour (DFFHQNx1 to SDFHx1, for
+example), with SE on scan_en. The kit has no scan flip-flop with an
+asynchronous reset, so the four reset synchronizer flip-flops keep their
+masters and stay out of the chains.
+
+After global placement the scan flip-flops of each clock are split into
+equal bands from the south, one band per chain. Each band is stitched in
+rows of 1.08 um that run east and west in turn, from its scan_in bit to its
+scan_out bit, and a chain never ends on the first stage of a synchronizer.
+The chain lengths are given in the table below.
+
+=========  ========  ========  =====================  ======================
+Level      Bits      Clock     Band                   Flip-flops
+=========  ========  ========  =====================  ======================
+ilkn_quad  0 to 2    core_clk  one per lane band      1,351, 1,351, 1,352
+ilkn_top   12 to 15  core_clk  four of the top logic  1,581, 1,582, 1,581,
+                                                      1,582
+ilkn_top   16        hclk      the AHB slave          80
+=========  ========  ========  =====================  ======================
+
+Bits 0 to 11 of the top pass straight to the quads (section 2.3).
 
 13 Model Checking
 =================
@@ -1197,34 +1407,49 @@ The alignment model runs the receive side cycle by cycle: 3 lanes in two
 quads, a cadence of 2 words in 11 cycles (gaps of 5 and 6), a metaframe of
 9 words with 5 payload rows, a deskew table of 4 entries per lane, the
 reference search with the candidate rule of section 4.4, the row read and a
-mask switch at any metaframe. Lanes 1
-and 2 start at any cadence phase and up to one word ahead of or behind
-lane 0.
+mask switch at any metaframe. Lanes 1 and 2 start at any cadence phase and
+up to one word ahead of or behind lane 0.
 
-The models leave out word lock, scrambling, the CRC computations and the
-value of data words. The synchronization, scrambler state and skip words are
-one framing word in the lane mask model. The lane mask model has no cycle
-timing, and the alignment model has no stream content.
+Both models leave out word lock, scrambling, the CRC computations and the
+value of data words. What each model leaves out beyond that is given in the
+table below.
+
+============  ==============================================================
+Model         Left out
+============  ==============================================================
+mask_switch   cycle timing (words move in steps), the separate framing
+              words (synchronization, scrambler state and skip are one
+              word), more than 3 lanes, 3 payload rows or two mask writes,
+              and skew beyond 2 words
+rx_align      stream content and control words, the real cadence and
+              metaframe length, more than 3 lanes or a skew of more than one
+              word, and the RTL's reference rule with its search set,
+              disabled lanes and confirmed mask (section 4.4)
+============  ==============================================================
 
 13.2 Results
 ------------
 
-The results of the last run are given in the table below. The whole run
-takes about 3 minutes. An expected counterexample is searched with one
-thread, so its trace is the shortest one and the same on every run.
+``make model`` runs both models on a clean checkout in 255 s with two
+threads (commit d18442d), 38 s for the three configurations of the lane mask
+model and 217 s for the five of the alignment model, each within the
+five minutes that a model may take outside CI. The results of that run are
+given in the table below, with the verifier's time and the time with the
+build of the model. An expected counterexample is searched with one thread,
+so its trace is the shortest one and the same on every run.
 
-=========================  ========  ===========  ============  =====  =============================
-Configuration              Expected  States       Rules fired   Time   Result
-=========================  ========  ===========  ============  =====  =============================
-mask_switch                pass      1,021,872    4,064,944     8 s    no error
-mask_switch_all_crc32      fail      206,495      877,185       4 s    fill word taken as stream word
-mask_switch_short_mf       fail      100,729      259,293       1 s    stream word dropped
-rx_align                   pass      19,313,965   19,908,559    63 s   no error
-rx_align_read1             pass      18,802,135   19,396,729    64 s   no error
-rx_align_read1_lockrow     fail      407,722      407,722       2 s    stale entry read
-rx_align_lockrow           fail      511,084      511,084       3 s    output cycle changed
-rx_align_own_latency       fail      511,084      511,084       2 s    output cycle changed
-=========================  ========  ===========  ============  =====  =============================
+=========================  ========  ===========  ============  ========  ======  =============================
+Configuration              Expected  States       Rules fired   Verifier  Total   Result
+=========================  ========  ===========  ============  ========  ======  =============================
+mask_switch                pass      1,021,872    4,064,944     10 s      18 s    no error
+mask_switch_all_crc32      fail      206,495      877,185       5 s       13 s    fill word taken as stream word
+mask_switch_short_mf       fail      100,729      259,293       0 s       7 s     stream word dropped
+rx_align                   pass      19,313,965   19,908,559    90 s      96 s    no error
+rx_align_read1             pass      18,802,135   19,396,729    91 s      96 s    no error
+rx_align_read1_lockrow     fail      407,722      407,722       3 s       9 s     stale entry read
+rx_align_lockrow           fail      511,084      511,084       3 s       8 s     output cycle changed
+rx_align_own_latency       fail      511,084      511,084       4 s       8 s     output cycle changed
+=========================  ========  ===========  ============  ========  ======  =============================
 
 The configurations differ from the models only in constants.
 mask_switch_all_crc32 lets the diagnostic words of all lanes fail.

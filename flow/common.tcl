@@ -163,6 +163,12 @@ proc read_built_sdc {} {
   set ::clock_tree_built 1
   read_sdc [filtered_sdc constraints/$level.func.sdc $results/flow.sdc {set_case_analysis .*scan_en}]
   set_propagated_clock [all_clocks]
+
+  # Freed, scan_en would be timed at the core period, and into hclk flops
+  # under the crossing's bound without clock latency, which left 80 ps of
+  # false misses on the AHB slave's scan enables. It switches only in shift,
+  # whose period is 5 ns.
+  set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # Copy of an SDC without the statements that match a pattern
@@ -378,6 +384,32 @@ proc port_bits {port} {
     if {$name eq $port || [string match "$port\\\[*\\\]" $name]} { lappend bits $name }
   }
   return [lsort -dictionary $bits]
+}
+
+# Signal ports that switch but do not meet exactly one buffer. Clock ports
+# are left out, because the root buffer of the clock tree stands there.
+proc clock_ports {} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend names [get_full_name $source] }
+  }
+  return $names
+}
+
+proc unbuffered_ports {} {
+  set clock_ports [clock_ports]
+  set found {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[$bterm getName] in $clock_ports} { continue }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} { continue }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && [regexp {^(BUFx|HB[0-9])} [$master getName]]} { continue }
+    lappend found $bterm
+  }
+  return $found
 }
 
 proc all_port_names {} {

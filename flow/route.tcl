@@ -12,15 +12,19 @@ set_wire_rc -clock -layer M5
 
 set top_layer [lindex $signal_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $results/reports/5_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_stage 5_route
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $results/reports/5_route_congestion.rpt
+
+# An incremental update after the repair left 3 gcell edges over capacity,
+# so the repaired netlist is routed globally again from the start
+global_route -congestion_report_file $results/reports/5_route_congestion.rpt -verbose
 
 # The kit's LEF carries no antenna rules, so this is expected to find nothing
 set antenna_global [check_antennas -report_file $results/reports/5_route_antenna_global.rpt]
