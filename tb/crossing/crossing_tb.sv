@@ -504,7 +504,7 @@ module crossing_tb;
     logic [31:0] value       = new_value(target, expected_value(target));
     int          pulses      = clear_pulses;
     int          pulses_expected;
-    int          raises_before = raises;
+    int          raised_from = raises;
     logic        raised      = 1'b0;
     string       request;
     logic [31:0] data;
@@ -521,7 +521,7 @@ module crossing_tb;
       begin
         @(posedge hclk);
         #(offset);
-        raised  = raises > raises_before;
+        raised  = raises > raised_from;
         hresetn = 1'b0;
         repeat (edges_low) @(posedge hclk);
         #(hclk_ns / 8.0);
@@ -539,7 +539,7 @@ module crossing_tb;
     end
     pulses_expected = pulses + int'(to_clear && raised);
 
-    // The first access reads, or writes a third value and reads it back
+    // The first access reads the register, or writes a third value
     u_ahb.completion_limit = first_limit;
     if (first_read) begin
       logic [11:0] probe    = to_clear ? counter_address(PROBE_LANE, PROBE_COUNTER) : target;
@@ -572,7 +572,7 @@ module crossing_tb;
     int          span;
     int          trials;
 
-    // Length of an undisturbed write, which the cuts cover with two edges more
+    // Length of an undisturbed write, which the cuts cover with three edges more
     @(posedge hclk);
     u_ahb.access(1'b1, CAL_LEN, 32'd3, 3'd2, data, error, aborted);
     cal_len_value = 32'd3;
