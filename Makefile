@@ -220,16 +220,24 @@ model:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_CHECKS := bench-quad bench-top rx-align-bench crossing-bench \
-             cells check-cells-bad synth-quad synth-top check-cells \
-             place-quad check-cells-placed-quad check-place-quad check-place-bad \
-             check-floorplan-quad check-floorplan-bad equiv-placed-quad \
-             scan-shift-quad check-scan-bad xcheck-quad \
-             early-quad early-top mutants-quad mutants-top
+# Two lanes run side by side, because the benches and mutants share no
+# target with the flow: together they took 22 minutes one after the other
+CI_FUNCTION_CHECKS := bench-quad bench-top rx-align-bench crossing-bench mutants-quad mutants-top
+CI_FLOW_CHECKS     := cells check-cells-bad synth-quad synth-top check-cells \
+                      place-quad check-cells-placed-quad check-place-quad check-place-bad \
+                      check-floorplan-quad check-floorplan-bad equiv-placed-quad \
+                      scan-shift-quad check-scan-bad xcheck-quad \
+                      early-quad early-top
 
 .PHONY: ci
 ci:
-	bash scripts/run_checks.sh $(CI_CHECKS)
+	@mkdir -p build/checks
+	@bash scripts/run_checks.sh $(CI_FUNCTION_CHECKS) > build/checks/function_lane.txt 2>&1 & \
+	function_lane=$$!; \
+	bash scripts/run_checks.sh $(CI_FLOW_CHECKS); flow_status=$$?; \
+	wait $$function_lane; function_status=$$?; \
+	cat build/checks/function_lane.txt; \
+	[ $$flow_status -eq 0 ] && [ $$function_status -eq 0 ]
 
 .PHONY: help
 help:
