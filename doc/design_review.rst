@@ -217,7 +217,7 @@ S1   MF_LEN is 2000 and one lane runs 20 words       serious   MF_LEN takes mult
      ahead. The last 12 rows of a metaframe share              deskew address is written again exactly 64      MF_LEN values that are not
      deskew addresses with the first 12 rows of the            words later. The skew tolerance is less than    multiples of 64.
      next one, written only 16 words later. The                62 words at every MF_LEN.                       run=reset_fabric, MFL 192 with
-     lane ahead overwrites them before they are                                                                60 to 61 words of lane skew.
+     lane ahead overwrites them before they are                                                                59 to 61 words of lane skew.
      read, so 12 words are lost and 12 repeated in                                                             rx_align:skew_128, skew_192,
      every metaframe.                                                                                          skew_320 and skew_2048, 62
                                                                                                                words less one cycle, every

@@ -1581,14 +1581,16 @@ module ilkn_tb;
     end
   endtask
 
-  // Lane 0 earliest and the reference lane latest by 61 words, near the skew
+  // Lane 0 earliest and the reference lane latest by 60 words, near the skew
   // tolerance, at an MF_LEN that is not a power of two (finding S1). The
   // others lie at random in between. Each lane's gearbox starts once it holds
   // its skew and three words more, so where the transmit cadence stands at
-  // that moment moves the skew by up to a word. From the netlist's random
-  // starts 60.1 words were measured, so the floor of the check is 60 words.
+  // that moment moves the skew by up to a word either way. From the
+  // netlists' random starts 61 words configured gave 60.1 words in the quad's
+  // run and 62 or more in the top's, where the link never aligned, so 60
+  // words are configured and at least 59 required.
   localparam int WIDE_MFL     = 192;
-  localparam int WIDE_SKEW    = 61;
+  localparam int WIDE_SKEW    = 60;
   localparam int WIDE_LATEST  = 7;
   int            wide_phase_early = 0;
   int            wide_phase_late  = 0;
@@ -1621,7 +1623,7 @@ module ilkn_tb;
       if (first >= 0 && last - first > widest) widest = last - first;
     end
     $display("NOTE lane skew up to %0d cycles (%0.2f words) at MFL %0d", widest, real'(widest) * CADENCE_WORDS / CADENCE_CYCLES, WIDE_MFL);
-    if (widest * CADENCE_WORDS < 60 * CADENCE_CYCLES) fail($sformatf("lane skew of %0d cycles is below 60 words", widest));
+    if (widest * CADENCE_WORDS < 59 * CADENCE_CYCLES) fail($sformatf("lane skew of %0d cycles is below 59 words", widest));
     feed_mode  = FEED_RANDOM;
     feed_limit = 16;
     wait_cycles(1500);
