@@ -393,3 +393,29 @@ R5   A lane absent at lock is enabled later, its     serious   Already handled. 
                                                                                                                no CRC24 error
 ===  ==============================================  ========  ==============================================  ===============================
 
+
+8 Review of the Register Crossing
+=================================
+
+A review of the register crossing against the top's sign-off configuration,
+whose qualified crossing rests on holding registers that stand still while
+the synchronized request or acknowledge loads them, found the fault in the
+table below. The register crossing bench is described in the testbench's
+README, section 9.
+
+===  ==============================================  ========  ==============================================  ===============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ===============================
+C1   hresetn cuts a write after its request has      serious   The address is taken at the start into          crossing_tb (make
+     risen, and a transfer starts at the first                 registers of its own. The crossing registers    crossing-bench), the rule
+     hclk edge after the release. The start                    load only in CAPTURE while the request and the  asserted at hclk 4.0, 1.1 and
+     reloads the address and data holding                      synchronized acknowledge are both low, so a     9.3 ns with hresetn across a
+     registers while the interrupted request is                transfer after an interrupted one waits there   write and core reset pulses,
+     still up. This is safe only while hclk runs               until that handshake has ended, at any ratio    and every outcome checked.
+     at a quarter of core_clk, where the core has              of the two clocks.                              run=fabric_races at hclk 4 ns,
+     taken the request before the start. Near the                                                              1.1 and 9.3 core periods. Both
+     core period the core performs the new                                                                     fail on the slave before the
+     transfer's direction in place of the write.                                                               fix, the run at 1.1 core
+                                                                                                               periods only. Zero-delay RTL
+                                                                                                               simulation, no netlist
+===  ==============================================  ========  ==============================================  ===============================
