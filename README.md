@@ -65,6 +65,11 @@ Closed:
 - The quad is signed off (SIGNOFF PASS, run signoff-04). The top passes
   28 checks, DRC, LVS, IR drop, slack in both modes and the check of
   levels among them.
+- The register crossing holds its address and data registers still while
+  an access is in flight, whatever the ratio of the clocks (review finding
+  C1). The register crossing bench asserts it at hclk 4.0, 1.1 and 9.3 ns
+  (`make crossing-bench`, in CI), and the fabric_races run sweeps hresetn
+  across writes at three hclk periods.
 - CI (`make ci`) runs the bench with coverage and mutants at both levels,
   synthesis, the quad's placement with its checks and equivalence, the scan
   and reset checks on the placed quad, and the early sign-off of both levels.
@@ -86,10 +91,6 @@ Open:
   fraction of a cycle: at exactly 62 words the search never ends (listed in
   `signoff/pending`). The race of review case R2 cannot be shown in RTL
   simulation. `doc/design_review.rst` gives what covers each finding.
-- The AHB slave reloads its address and data holding registers on a new
-  start while a request cut by an hclk reset is still up. It relies on the
-  core taking them within three core cycles, which holds because hclk runs
-  at a quarter of core_clk; no check states it.
 - The top's hold slack (+2.0 ps) and the flat miss leave no margin for the
   4 to 6 ps by which flat timing can differ; a hold margin on the user bus
   inputs is the next change to the top's repair.
