@@ -60,8 +60,8 @@ level's folder when one does not pass.
 2.2 Provenance
 --------------
 
-Every view below comes from the layout of run signoff-04, made by
-``make signoff`` on a clean checkout of commit bf4b1a3. The column Estimate
+Every view below comes from the layout of run signoff-05, made by
+``make signoff`` on a clean checkout of commit 7ad16e4. The column Estimate
 names what a view rests on other than the layout and the kit.
 
 ==================  ===========  ==========================  ==================================
@@ -82,14 +82,15 @@ SDC, both levels    SS, TT, FF   the level's SDC of each     as the Liberty, for
                                  database and SPEF
 Quad views at the   SS, TT, FF   as the quad's own views     as the quad's own views
 top
-IR drop figures     none         signoff-04                  2 mW per deskew memory and 3 mW
+IR drop figures     none         signoff-05                  2 mW per deskew memory and 3 mW
                                                              per channel-buffer memory, assumed
-DRC and LVS         none         signoff-04                  the memories are black boxes
+DRC and LVS         none         signoff-05                  the memories are black boxes
 ==================  ===========  ==========================  ==================================
 
-The kit has one set of extraction rules (``rcx_patterns.rules``), so the
-flow extracts each level once, after routing, and every corner uses that
-SPEF with its own Liberty.
+The kit has one set of extraction rules (``rcx_patterns.rules``), so every
+corner uses one SPEF with its own Liberty. The flow extracts each level
+after routing for each pass of the ECO stage and once more for the final
+views, whose SPEF is handed over.
 
 2.3 Constraints
 ---------------

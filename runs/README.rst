@@ -34,6 +34,13 @@ signoff-02  top        signoff   met       0          met       0         0     
 signoff-03  top        drc       +17.7     0          +10.0     0         458    37,518
 signoff-04  quad       signoff   +115.7    0          +9.1      2         0      3,252
 signoff-04  top        signoff   +64.6     0          +2.0      131       0      6,514
+route-03    top        5_route   n/a       n/a        n/a       148, 0    n/a    n/a
+place-04    quad       3_place   +86.0     0          +6.9      0         n/a    3,850
+place-04    top        3_place   +30.2     0          +21.0     0         n/a    37,568
+eco-01      quad       final     +113.7    0          +18.2     0         0      3,994
+eco-01      top        final     +8.0      0          +15.1     0         0      38,460
+bench-01    top        bench     n/a       n/a        n/a       n/a       n/a    n/a
+bench-02    both       bench     n/a       n/a        n/a       n/a       n/a    n/a
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
@@ -43,3 +50,9 @@ classes that stock blocks do not have. The rows of signoff-04 give the
 sign-off command's slacks over both modes and every corner, the global
 route's overflow before detailed routing, and the cell area of the level's
 own cells (the quads and macros left out at the top).
+
+The row of route-03 gives the global route's edges over capacity before and
+after its changes. The rows of place-04 and eco-01 come from the layout of
+commit 7ad16e4, which run signoff-05 repeats: place-04 after placement with
+ideal clocks, eco-01 after the ECO stage on the extracted database. The
+bench runs change no layout and give their figures in their records.

@@ -39,7 +39,7 @@ level's own, 3.1 ps on the path above.
 
 The table below gives the layout's own figures on the extracted database,
 in func mode, before the ECO (after routing) and after it (final), from the
-build of commit bb2d838 that run signoff-05 repeats.
+build of commit 7ad16e4 that run signoff-05 is made from.
 
 =========  =============  ==========  =========
 Level      Figure         Before ECO  After ECO
