@@ -6,7 +6,7 @@
 # Inputs
 # -----------------------------------------------------------------------------
 
-# The quad's views are estimates from its placed database until it is routed
+# The quad's LEF and timing views, written from its routed database
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
                      build/ilkn_quad/ilkn_quad.lef]
 set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
