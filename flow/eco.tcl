@@ -72,9 +72,17 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 # 60 um apart). Each net over the limit gets a buffer after its driver.
 # repair_design is not used here, because it also buffered 2,800 nets into
 # and over the quads for sharper edges and lost 170 ps of setup at the top.
+# The timer leaves the nets of scan_en and test_mode, which each mode holds
+# constant, without slews, but the sign-off judges them, and the top's
+# test_mode net to the quads was over the limit. The mode pins are freed for
+# the check and held again after it.
 set slew_buffer BUFx4_ASAP7_75t_R
 require_approved $slew_buffer
+set mode_pins [get_ports {scan_en test_mode}]
+set mode_value [dict get {func 0 shift 1} $mode]
+unset_case_analysis $mode_pins
 report_check_types -max_slew -violators > $results/reports/${stage}_slew.rpt
+set_case_analysis $mode_value $mode_pins
 set channel [open $results/reports/${stage}_slew.rpt]
 set slew_report [read $channel]
 close $channel
@@ -84,8 +92,12 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLA
     puts "eco $mode: port $pin over the slew limit, left to its port buffer"
     continue
   }
-  set net [get_nets -of_objects [get_pins $pin]]
-  if {[lsearch -exact $slew_nets [get_full_name $net]] < 0} { lappend slew_nets [get_full_name $net] }
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  if {[[[block] findNet $net] isDoNotTouch]} {
+    puts "eco $mode: $pin over the slew limit on a port net, left to its port buffer"
+    continue
+  }
+  if {[lsearch -exact $slew_nets $net] < 0} { lappend slew_nets $net }
 }
 foreach net $slew_nets {
   insert_buffer -buffer_cell $slew_buffer -net $net -buffer_name slew_buffer
