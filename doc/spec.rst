@@ -1354,7 +1354,12 @@ input's hold 3.1 ps worse than the top's own sign-off (runs signoff-04 and
 flat-01), and up to 6 ps is allowed for such differences. The
 unchanged cells stay where they are, the new and resized ones are
 legalized around them, and only the nets that meet a new, resized or moved
-cell are routed again before the fillers return.
+cell are routed again before the fillers return. Every net over the slew
+limit then gets a BUFx4 after its driver, and the nets of scan_en and
+test_mode are checked with their case analysis lifted, because the
+sign-off judges their slews although each mode holds them constant.
+repair_design is not used there, because on the routed top it buffered
+2,800 nets into and over the quads and lost 170 ps of setup.
 
 12.7 Scan Chains
 ----------------
