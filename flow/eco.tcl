@@ -81,6 +81,7 @@ require_approved $slew_buffer
 set mode_pins [get_ports {scan_en test_mode}]
 set mode_value [dict get {func 0 shift 1} $mode]
 unset_case_analysis $mode_pins
+if {[info exists eco_slew_limit]} { set_max_transition $eco_slew_limit [current_design] }
 report_check_types -max_slew -violators > $results/reports/${stage}_slew.rpt
 set_case_analysis $mode_value $mode_pins
 set channel [open $results/reports/${stage}_slew.rpt]

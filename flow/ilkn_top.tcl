@@ -121,6 +121,9 @@ set hold_margin       10
 # by which the sign-off's extraction and flat timing can differ
 set eco_setup_margin  10
 set eco_hold_margin   15
+# The sign-off read one pin's slew 1.4 ps over the kit's 320 ps where the
+# layout's timer read it under, so the top's ECO buffers nets from 304 ps
+set eco_slew_limit    304
 # The global route keeps room for pin access only on the layers with pins
 # to reach: M2 for the cells' M1 pins and M4 for the macros'. M6 is the only
 # horizontal layer over the channel-buffer macros, which every net to the
