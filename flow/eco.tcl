@@ -105,12 +105,39 @@ foreach net $slew_nets {
 }
 puts "eco $mode: [llength $slew_nets] nets over the slew limit buffered"
 
+# The repairs may move a port's buffer towards its loads, which leaves a long
+# port net that no repair may touch: the sign-off read 0.321 ns of slew on
+# scan_in[11]'s, whose buffer, a hold cell by then, stood 162 um from the
+# pin. A buffer that far goes back beside its pin, as a BUFx4 that can drive
+# the wire beyond it.
+set core [[block] getCoreArea]
+set reach [expr {int($port_buffer_reach * [[block] getDbUnitsPerMicron])}]
+set returned 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} { continue }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$buffer getLocation] x y
+  if {hypot($x - $pin_x, $y - $pin_y) <= $reach} { continue }
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  replace_cell $buffer $slew_buffer
+  incr returned
+}
+puts "eco $mode: $returned port buffers returned beside their pins"
+
 # Unchanged cells are locked while the new and resized ones are legalized
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {![dict exists $routed $name]} { continue }
-  if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} { continue }
+  if {[dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { continue }
   if {[$inst getPlacementStatus] ne "PLACED"} { continue }
   $inst setPlacementStatus LOCKED
   lappend locked $inst

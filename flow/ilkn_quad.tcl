@@ -97,6 +97,7 @@ set hold_margin       10
 # by which the sign-off's extraction and flat timing can differ
 set eco_setup_margin  10
 set eco_hold_margin   15
+set port_buffer_reach 100.0
 set route_adjustments {M2-M6 0.25}
 set route_iterations  64
 set pin_via_keepout_macros {}

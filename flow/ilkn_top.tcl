@@ -121,6 +121,7 @@ set hold_margin       10
 # by which the sign-off's extraction and flat timing can differ
 set eco_setup_margin  10
 set eco_hold_margin   15
+set port_buffer_reach 100.0
 # The sign-off read one pin's slew 1.4 ps over the kit's 320 ps where the
 # layout's timer read it under, so the top's ECO buffers nets from 304 ps
 set eco_slew_limit    304
