@@ -1359,7 +1359,12 @@ limit then gets a BUFx4 after its driver, and the nets of scan_en and
 test_mode are checked with their case analysis lifted, because the
 sign-off judges their slews although each mode holds them constant.
 repair_design is not used there, because on the routed top it buffered
-2,800 nets into and over the quads and lost 170 ps of setup.
+2,800 nets into and over the quads and lost 170 ps of setup. A port's
+buffer that the repairs have moved more than 100 um from its pin goes back
+beside the pin as a BUFx4, because the port net may not be repaired and its
+slew grows with its length. At the top the sign-off's slews run up to 24 ps
+above the layout's own on such nets, so its ECO buffers every net from
+304 ps, 95% of the kit's limit of 320 ps.
 
 12.7 Scan Chains
 ----------------
