@@ -13,7 +13,7 @@ ilkn Integration Notes
 ilkn is delivered as one hard block, ilkn_top, which holds four placed
 copies of the hardened partition ilkn_quad. The chip instantiates ilkn_top
 only. Its die is 133.92 x 384.48 um and the quad's 83.00 x 89.37 um (run
-signoff-04). The four quads are stacked on the west edge behind a band of
+signoff-05). The four quads are stacked on the west edge behind a band of
 lane port buffers, and the top's own logic and the four channel-buffer
 memories lie in a strip east of them. The block uses every metal layer from
 M1 to M9, so no chip signal can be routed over it.
@@ -61,7 +61,8 @@ level's folder when one does not pass.
 --------------
 
 Every view below comes from the layout of run signoff-05, made by
-``make signoff`` on a clean checkout of commit 7ad16e4. The column Estimate
+``make signoff`` on a clean checkout of commit dd5755f, in which the top
+was laid out and signed off again at commit ef2b651. The column Estimate
 names what a view rests on other than the layout and the kit.
 
 ==================  ===========  ==========================  ==================================
@@ -304,8 +305,8 @@ requirements, which accept 3 to 5 lanes per quad after trial synthesis.
 Three gave the cell count nearest the estimate (ilkn Specification, section
 1.2). The design payload is 11,555 Mb/s per lane and 138.7 Gb/s for the
 link, three quarters of the 16-lane figure (ilkn Specification, section 9).
-The testbench's workload measured 11,511 Mb/s per enabled lane, 138,130 Mb/s
-over the 12 lanes (run signoff-04). The chip therefore connects 12
+The testbench's workload measured 11,511 Mb/s per enabled lane, 138,127 Mb/s
+over the 12 lanes (run signoff-05). The chip therefore connects 12
 gearboxes, and the far end must be a 12-lane link with the same MF_LEN and
 the protocol choices of the ilkn Specification, section 5.
 
@@ -328,18 +329,15 @@ fakeregfile_128x64  4      8.36 x 33.6  channel buffer, two-by-two at the hub
 9 Known Limitations
 ===================
 
-The quad is signed off. The top is not, because its sign-off fails on one
-port without a buffer (run signoff-04). The limitations are given in the
-table below.
+Both levels are signed off (run signoff-05). The limitations are given in
+the table below.
 
 =======================================  ====================================================
 Limitation                               State
 =======================================  ====================================================
-us_fc_xoff[3] has no port buffer         open, the top's only failed sign-off item in run
-                                         signoff-04, to be laid out and signed off again
-Hold slack at the top's user bus         +2.0 ps in the top's sign-off and -1.1 ps at FF on
-inputs                                   us_tx_bytes[1] in flat timing (run flat-01), where
-                                         the mean arrival takes in the quads' registers
+Setup margin at the top                  +11.2 ps in the top's sign-off and +5.7 ps in
+                                         flat timing (run flat-02), on the lane counter
+                                         read from quad 0
 Hand-off SDC without reconvergence       each port path can be up to its credit more
 credit                                   pessimistic than in sign-off (section 2.3)
 One extraction for every corner          the kit has one set of rules, so FF and SS differ by
@@ -349,10 +347,11 @@ Memories                                 typical-only timing with a 10% derate, 
 A port takes a transfer in the cycle of  accepted (design review S6), outcomes in the ilkn
 a reset assertion (core) or in the two   Interface Specification, section 5
 hclk cycles after release (AHB)
-Lanes more than 62 words apart, enabled  open (design review M5), the link does not align
-or not, keep the search from ending      and no status bit shows why
-Reference rules for lanes that are       S2 covered by a testbench run, S3 to S5 on a unit
-disabled or lose lock (S2 to S5)         bench of rx_align only
+Lanes 62 or more words apart, enabled,  the link does not align and no status bit shows
+keep the search from ending              why (design review M5, outcome specified in the
+                                         ilkn Interface Specification, section 4.2)
+Reference rules for lanes that are       S2 covered by a testbench run, S3 to S5 by the
+disabled or lose lock (S2 to S5)         unit testbench of rx_align only
 Packet in progress at alignment          its tail arrives without a start marker
 Data word with a damaged sync header     packet ends with us_rx_err, but a damaged word with
                                          bits 63 and 62 set can move the packet's tail to

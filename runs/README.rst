@@ -38,7 +38,7 @@ route-03    top        5_route   n/a       n/a        n/a       148, 0    n/a   
 place-04    quad       3_place   +86.0     0          +6.9      0         n/a    3,850
 place-04    top        3_place   +30.2     0          +21.0     0         n/a    37,568
 eco-01      quad       final     +113.7    0          +18.2     0         0      3,994
-eco-01      top        final     +8.0      0          +15.1     0         0      38,460
+eco-01      top        final     +5.2      0          +15.1     0         0      38,462
 bench-01    top        bench     n/a       n/a        n/a       n/a       n/a    n/a
 bench-02    both       bench     n/a       n/a        n/a       n/a       n/a    n/a
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
@@ -53,6 +53,6 @@ own cells (the quads and macros left out at the top).
 
 The row of route-03 gives the global route's edges over capacity before and
 after its changes. The rows of place-04 and eco-01 come from the layout of
-commit 7ad16e4, which run signoff-05 repeats: place-04 after placement with
+commit ef2b651, which run signoff-05 signed off: place-04 after placement with
 ideal clocks, eco-01 after the ECO stage on the extracted database. The
 bench runs change no layout and give their figures in their records.

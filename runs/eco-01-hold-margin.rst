@@ -39,26 +39,29 @@ level's own, 3.1 ps on the path above.
 
 The table below gives the layout's own figures on the extracted database,
 in func mode, before the ECO (after routing) and after it (final), from the
-build of commit 7ad16e4 that run signoff-05 is made from.
+build of commit ef2b651 that run signoff-05 signed off.
 
 =========  =============  ==========  =========
 Level      Figure         Before ECO  After ECO
 =========  =============  ==========  =========
 ilkn_quad  setup, SS      +113.7 ps   +113.7 ps
 ilkn_quad  hold, FF       +7.6 ps     +18.2 ps
-ilkn_top   setup, SS      -20.5 ps    +8.0 ps
+ilkn_top   setup, SS      -20.5 ps    +5.2 ps
 ilkn_top   hold, FF       +7.8 ps     +15.1 ps
 =========  =============  ==========  =========
 
-The quad's ECO added 524 hold cells in func mode and 412 in shift mode and
-routed 1,056 and 822 nets again. The top's added 1,442 and 57 and routed
-3,044 and 116 nets again. Each incremental detailed route ended with no
-violation.
+The quad's ECO added 524 hold cells in func mode and 412 in shift mode,
+buffered 3 nets over the slew limit and routed 1,056 and 822 nets again.
+The top's added 1,442 and 70 hold cells, buffered 2 nets over its slew
+limit of 304 ps (the test_mode net to the quads among them, found with the
+mode pins' case analysis lifted), returned 10 port buffers beside their pins
+(scan_in[3] to [11] and core_rst_n) and routed 3,068 and 144 nets again. Each incremental
+detailed route ended with no violation.
 
 Flat timing of the same build (make flat-timing) meets hold by +15.1 ps at
 FF in both modes, on a shift path inside the channel buffer's sideband
 (u_tx_path.u_chan_buf.g_side[0].side[27] to g_side[7].side[107]), and setup
-by +8.0 ps at SS. The input of run flat-01 now meets hold by +38.5 ps::
+by +8.0 ps at SS (build of commit bb2d838, before the last slew change). The input of run flat-01 now meets hold by +38.5 ps::
 
    hold, FF, func   us_tx_bytes[1] -> u_tx_path.u_ingress.in_bytes[1]   top +38.5 (layout, extracted)
 
