@@ -269,8 +269,8 @@ widths are given in the ilkn Specification, section 12.4.
 The static IR drop limit of 3% per rail is shared as 1% in a quad and 2% at
 the top, because the drops of the two levels add. The limit is counted from
 the block's M9 supply pins and assumes 2 mW per deskew memory and 3 mW per
-channel-buffer memory at full rate. Run signoff-04 measured 0.41% on VDD and
-0.43% on VSS in the quad and 1.17% and 1.29% at the top.
+channel-buffer memory at full rate. Run signoff-05 measured 0.41% on VDD and
+0.43% on VSS in the quad and 1.58% and 1.78% at the top.
 
 6 Scan
 ======

@@ -1281,8 +1281,8 @@ share and from the deck, as follows.
   M9 straps stand 10.8 um apart.
 
 M8 runs along the rails and would block a via stack from M9 to every rail
-beneath it, so the thin M5 straps take the rails up to M8. Run signoff-04
-measured 0.41% on VDD and 0.43% on VSS in the quad and 1.17% and 1.29% at
+beneath it, so the thin M5 straps take the rails up to M8. Run signoff-05
+measured 0.41% on VDD and 0.43% on VSS in the quad and 1.58% and 1.78% at
 the top.
 
 12.5 Pins
@@ -1364,7 +1364,9 @@ buffer that the repairs have moved more than 100 um from its pin goes back
 beside the pin as a BUFx4, because the port net may not be repaired and its
 slew grows with its length. At the top the sign-off's slews run up to 24 ps
 above the layout's own on such nets, so its ECO buffers every net from
-304 ps, 95% of the kit's limit of 320 ps.
+304 ps, 95% of the kit's limit of 320 ps. With the stage, run signoff-05
+met hold by +17.8 ps in the quad and +14.4 ps at the top, and flat timing
+by +15.1 ps (run flat-02).
 
 12.7 Scan Chains
 ----------------

@@ -41,6 +41,9 @@ eco-01      quad       final     +113.7    0          +18.2     0         0     
 eco-01      top        final     +5.2      0          +15.1     0         0      38,462
 bench-01    top        bench     n/a       n/a        n/a       n/a       n/a    n/a
 bench-02    both       bench     n/a       n/a        n/a       n/a       n/a    n/a
+signoff-05  quad       signoff   +123.6    0          +17.8     0         0      3,263
+signoff-05  top        signoff   +11.2     0          +14.4     0         0      7,470
+flat-02     both       flat      +5.7      0          +15.1     n/a       n/a    n/a
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
@@ -56,3 +59,7 @@ after its changes. The rows of place-04 and eco-01 come from the layout of
 commit ef2b651, which run signoff-05 signed off: place-04 after placement with
 ideal clocks, eco-01 after the ECO stage on the extracted database. The
 bench runs change no layout and give their figures in their records.
+
+The rows of signoff-05 give the sign-off command's slacks over both modes
+and every corner, as those of signoff-04 do, and flat-02 the flat timing of
+that build.

@@ -5,35 +5,37 @@ ilkn_quad,bench_payload_mbps,138127
 ilkn_quad,bench_rx_latency_cycles,13
 ilkn_quad,bench_rx_latency_spread_cycles,0
 ilkn_quad,bench_tx_latency_cycles,12
-ilkn_quad,cell_area_um2,3252.42
+ilkn_quad,cell_area_um2,3263.4
 ilkn_quad,core_area_um2,6131.21
 ilkn_quad,die_area_um2,7417.53
+ilkn_quad,die_aspect,1.07677
 ilkn_quad,excepted_endpoints,0
 ilkn_quad,exceptions,4
-ilkn_quad,hold_slack_ns,0.009125
+ilkn_quad,hold_slack_ns,0.017813
 ilkn_quad,period_ns,1
-ilkn_quad,power_mw,27.0092
-ilkn_quad,setup_slack_ns,0.115694
+ilkn_quad,power_mw,27.0928
+ilkn_quad,setup_slack_ns,0.123564
 ilkn_quad,synth_cells,17914
 ilkn_quad,timed_endpoints,17698
-ilkn_quad,wire_length_um,128598
+ilkn_quad,wire_length_um,128817
 ilkn_top,bench_cycles,93679
 ilkn_top,bench_lanes,12
 ilkn_top,bench_payload_mbps,138127
 ilkn_top,bench_rx_latency_cycles,13
 ilkn_top,bench_rx_latency_spread_cycles,0
 ilkn_top,bench_tx_latency_cycles,12
-ilkn_top,cell_area_um2,6514.04
+ilkn_top,cell_area_um2,7469.57
 ilkn_top,core_area_um2,50374.5
 ilkn_top,die_area_um2,51489.6
+ilkn_top,die_aspect,2.87097
 ilkn_top,excepted_endpoints,252
 ilkn_top,exceptions,16
-ilkn_top,hold_slack_ns,0.002028
+ilkn_top,hold_slack_ns,0.014366
 ilkn_top,max_delays_ns,10
 ilkn_top,payload_mbps_per_lane,11510.6
 ilkn_top,period_ns,1
-ilkn_top,power_mw,155.478
-ilkn_top,setup_slack_ns,0.06461
-ilkn_top,synth_cells,34354
-ilkn_top,timed_endpoints,32146
-ilkn_top,wire_length_um,528840
+ilkn_top,power_mw,156.915
+ilkn_top,setup_slack_ns,0.011193
+ilkn_top,synth_cells,34764
+ilkn_top,timed_endpoints,32190
+ilkn_top,wire_length_um,591399

@@ -9,92 +9,92 @@ list, in two levels: `ilkn_top` and four copies of the hardened partition
 (12 lanes, 16 SRAMs in all), which brings the block nearest the 113,000 cells
 of the requirements (run synth-01).
 
-<img src="runs/signoff-04-ilkn_top.png" alt="ilkn_top routed" width="160">
+<img src="runs/signoff-05-ilkn_top.png" alt="ilkn_top routed" width="160">
 
-The picture shows `ilkn_top` routed (run signoff-04): the four quads stacked
+The picture shows `ilkn_top` routed (run signoff-05): the four quads stacked
 on the west edge behind the band of lane port buffers, and the top's logic
 and channel-buffer macros in the strip east of them.
 
 ## Targets and results
 
-The figures below come from commit bf4b1a3: the layout of `make signoff`
-on a clean checkout and the whole sign-off run of each level in that build
-(run signoff-04), the flat timing of both levels (run flat-01), and the
-testbench figures of the sign-off command's bench check in that run. The
-quad is signed off; the top is not, and the design is therefore not signed
-off (see Status).
+The figures below come from run signoff-05: `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit dd5755f, in which the
+top, whose first run failed on seven pins over the slew limit, was laid out
+and signed off again at commit ef2b651 with the quad's layout unchanged, and
+the project's own checks and the hand-off followed (its record is in
+`runs/`). The testbench figures are those of the sign-off's bench check in
+that run. Both levels are signed off: SIGNOFF PASS at the quad and at the
+top, and the project's own checks passed.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +115.7 ps, top +64.6 ps; hold: quad +9.1 ps, top +2.0 ps | signoff-04 |
-| Flat timing of both levels, SS and FF | slack not negative | across the quads' edges: setup +87.3 ps, hold +17.8 ps; whole design: hold -1.1 ps at FF on one top input (open) | flat-01 |
-| Payload per enabled lane | at least 11,400 Mb/s | 11,511 Mb/s (138,130 over 12 lanes) | signoff-04, bench workload |
-| Coverage of lines and branches | at least 90% | quad 100% and 99.05%, top 99.84% and 99.52% | signoff-04 |
-| Transmit latency | at most 13 cycles | 12 | signoff-04, bench latency |
-| Receive latency | at most 15 cycles | 13 (11 + floor(l/4)) | signoff-04, bench latency |
-| Receive latency spread after lock | 0 | 0 | signoff-04, bench latency |
-| Cells, block | about 113,000 | 106,010 synthesized (4 x 17,914 + 34,354), at 3 lanes per quad | signoff-04 |
-| Approved cells, SLVT share of each level | none outside the list, at most 28% | none outside; quad 0.1%, top 6.7% (routed netlists) | signoff-04 |
-| Quad outline | square within 1.2:1 at 52% | 83.00 x 89.37 um, 1.08:1, 55.1% after routing | signoff-04 |
-| Block outline | about 3:1, channels at most 10 um | 133.92 x 384.48 um, 2.87:1, channels 8.17 um | signoff-04 |
-| Static IR drop | 1% in a quad, 2% at the top | quad 0.41% VDD, 0.43% VSS; top 1.17% VDD, 1.29% VSS | signoff-04 |
-| DRC, LVS | no class of error beyond a stock block's | pass at both levels | signoff-04 |
-| Sign-off | SIGNOFF PASS at every level | quad SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 28 passed, electrical failed on one port without a buffer | signoff-04 |
+| Sign-off | SIGNOFF PASS at every level | quad SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, the quad's run read by its levels check) | signoff-05, dd5755f and ef2b651 |
+| Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +123.6 ps, top +11.2 ps; hold: quad +17.8 ps, top +14.4 ps | signoff-05, ef2b651 |
+| Flat timing of both levels, both modes, SS and FF | slack not negative | setup +5.7 ps at SS, hold +15.1 ps at FF; across the quads' edges setup +5.7 ps quad to top and +9.1 ps top to quad, hold +53.8 and +32.6 ps | flat-02, ef2b651 |
+| Netlist check of each level | no instance outside the approved list, SLVT at most 28% | none outside; SLVT quad 0.2%, top 12.5% (routed netlists, also on the hand-off) | signoff-05, ef2b651 |
+| Line rate | about three of four bus words a cycle | 11,511 Mb/s per enabled lane, 138,127 Mb/s over 12 lanes | signoff-05 bench workload, ef2b651 |
+| Transmit latency | at most 13 cycles | 12 | signoff-05 bench latency, ef2b651 |
+| Receive latency | at most 15 cycles | 13 (11 + floor(l/4)) | signoff-05 bench latency, ef2b651 |
+| Receive latency constant after lock | spread 0 | 0, mask switches and realignment included | signoff-05 bench latency and mask_switch, ef2b651 |
+| Lane disabled under traffic | no lost or repeated word, calendar unbroken | lane 2 disabled and enabled again under traffic, every word and calendar entry checked | signoff-05 bench mask_switch, ef2b651 |
+| Coverage of lines and branches | at least 90% | quad 100% of lines and 99.05% of branches, top 99.84% and 99.52% | signoff-05, ef2b651 |
+| Cells, block | about 113,000 | 106,420 (4 x 17,914 + 34,764) synthesized, at 3 lanes per quad | signoff-05, ef2b651 |
+| Quad outline | square within 1.2:1, at most 7,500 um2 | 83.00 x 89.37 um, 7,417.5 um2, aspect 1.077 | signoff-05, ef2b651 |
+| Block outline | about 3:1, at most 51,750 um2, channels at most 10 um | 133.92 x 384.48 um, 51,490 um2, 2.87:1, channels 8.17 um | signoff-05, ef2b651 |
+| Static IR drop | 1% in a quad, 2% at the top | quad 0.41% VDD, 0.43% VSS; top 1.58% VDD, 1.78% VSS | signoff-05, ef2b651 |
+| DRC, LVS | no class of error beyond a stock block's | pass at both levels; the memories are black boxes | signoff-05, ef2b651 |
+| Global route before detailed routing | no overflow | 0 edges over capacity at both levels | route-03, ef2b651 |
+| CI | about 20 minutes | 20 min 14 s, two lanes side by side | bench-02, bb2d838 |
 
 ## Status
 
 The RTL is frozen at commit fdcf7b1. From that commit on, a change to
 `rtl/` needs a reason from a report, a review or a failing test, written in
-its commit message.
+its commit message; the only one since is the register crossing of commit
+00a6b01 (review finding C1).
 
 Closed:
 
 - Specification, interface specification, integration notes and the design
-  review table, with three rounds of review (`doc/`), and Murphi models of
-  the mask switch and the receive alignment (`make model`).
-- RTL of every unit, and the self-checking testbench with twelve runs,
-  including directed runs for the third review's five cases.
+  review table (`doc/`), and Murphi models of the mask switch and the
+  receive alignment (`make model`, about 4 minutes).
+- RTL of every unit, the self-checking testbench with twelve runs, and unit
+  testbenches of rx_align and of the register crossing. Every serious
+  review finding names a run, unit bench case or assertion that CI runs;
+  only the hardware race of review case R2 cannot be shown in RTL
+  simulation (ilkn Design Review, in `doc/`).
 - Both levels from synthesis through scan, floorplan, placement, clock
-  trees, routing and extraction to GDS (`flow/`), the quad's LEF and timing
-  views for each corner, and the hand-off views of both levels
-  (`make handoff`).
+  trees, routing, an ECO stage on the extracted database and extraction to
+  GDS (`flow/`), with the views of each level for each corner and the
+  hand-off (`make handoff`). Every port keeps its buffer through every
+  repair (run place-04), detailed routing starts from a global route
+  without overflow at both levels (run route-03), and the ECO keeps 15 ps
+  of hold at both levels (run eco-01).
+- Both levels are signed off in one clean-checkout run (signoff-05): the
+  quad at commit dd5755f and the top, laid out again in that checkout, at
+  commit ef2b651, with the quad's layout unchanged. signoff/pending is
+  empty.
 - The project's own checks, run by `make signoff` on the routed netlists:
   the cell list and SLVT cap, a scan shift through every chain at 200 MHz
-  (seen to fail on a cut chain), a four-state reset check, flat timing
-  across the hierarchy and the clock tree report.
-- The quad is signed off (SIGNOFF PASS, run signoff-04). The top passes
-  28 checks, DRC, LVS, IR drop, slack in both modes and the check of
-  levels among them.
-- The register crossing holds its address and data registers still while
-  an access is in flight, whatever the ratio of the clocks (review finding
-  C1). The register crossing bench asserts it at hclk 4.0, 1.1 and 9.3 ns
-  (`make crossing-bench`, in CI), and the fabric_races run sweeps hresetn
-  across writes at three hclk periods.
-- CI (`make ci`) runs the bench with coverage and mutants at both levels,
-  synthesis, the quad's placement with its checks and equivalence, the scan
-  and reset checks on the placed quad, and the early sign-off of both levels.
+  (seen to fail on a cut chain), a four-state reset check, flat timing in
+  both modes at both corners (run flat-02) and the clock tree report.
+- CI (`make ci`, about 20 minutes) runs the benches with coverage and
+  mutants at both levels, both unit benches, synthesis, the quad's placement
+  with its checks and equivalence, the scan and reset checks on the placed
+  quad, and the early sign-off of both levels.
 
 Open:
 
-- The top's sign-off fails on one item, listed in `signoff/pending`: the
-  user bus input `us_fc_xoff[3]` has lost its port buffer at placement,
-  most likely to the setup repair, whose moves include taking buffers out.
-  The repair must keep port buffers, and the top must be laid out and
-  signed off again.
-- Flat timing misses hold by 1.1 ps at FF on one top input
-  (`us_tx_bytes[1]`, also in `signoff/pending`), because flat the port
-  budget counts from a mean clock arrival that takes in the quads'
-  registers. The top's own sign-off meets that path by 2.0 ps, which is
-  thin.
-- Review finding M5 has no status bit for a lane too far ahead; its outcome
-  is specified. The receive alignment misses its skew tolerance by a
-  fraction of a cycle: at exactly 62 words the search never ends (listed in
-  `signoff/pending`). The race of review case R2 cannot be shown in RTL
-  simulation. `doc/design_review.rst` gives what covers each finding.
-- The top's hold slack (+2.0 ps) and the flat miss leave no margin for the
-  4 to 6 ps by which flat timing can differ; a hold margin on the user bus
-  inputs is the next change to the top's repair.
-- Mutants that survive and why are listed in `tb/README.rst`.
+- Release 1.0. `signoff run --release` of each level, which cannot be
+  combined with `--record`, has not been run on the signed-off build, so the
+  release section below names no commit yet.
+- Review finding M5 has no status bit for a lane 62 or more words ahead;
+  its outcome is specified in the ilkn Interface Specification, section
+  4.2. Three mutants of the top survive, each argued in the testbench
+  document (`tb/`), section 5, and not proved.
+- The top's setup margin is thin: +11.2 ps in its sign-off, on the path
+  from the framer's row register into quad 3, and +5.7 ps in flat timing,
+  on the lane counter read from quad 0 (runs signoff-05 and flat-02).
 
 ## Use
 
@@ -127,13 +127,15 @@ README.
 
 ## Release
 
-Release 1.0 is the hand-off of a build whose sign-off passes at both
-levels. It is built by `make signoff` on a clean checkout, which ends with
-`make handoff`, and is named by the commit and run below.
+Release 1.0 will be the hand-off of a build whose sign-off passes at both
+levels and whose `signoff run --release` passes at each level. It is built
+by `make signoff` on a clean checkout, which ends with `make handoff`. It
+has not been made yet: the build of run signoff-05 passes sign-off at both
+levels, but its release runs have not been made.
 
 | Item | Value |
 |---|---|
-| Commit | to be filled in at release |
-| Sign-off run | to be filled in at release |
+| Commit | none yet |
+| Sign-off run | signoff-05 (commit ef2b651) is the candidate |
 | Hand-off | `build/handoff`, with `BUILD` and `SHA256SUMS` |
-| Open items | none: `signoff/pending` is empty and both levels pass the release bars |
+| Open items | `signoff/pending` is empty; the release runs are not made |
