@@ -113,7 +113,7 @@ compared without reconvergence pessimism removal. The project's SDC earns
 that credit between its reference register and each path's own registers,
 path by path, so the copy can be pessimistic by up to the credit of a port
 path. The worst setup and hold slack of every mode and corner came out the
-same with both files (``make handoff`` at commit b5d7899).
+same with both files (``make handoff`` of run signoff-05, commit ef2b651).
 
 The mean arrivals of that build are given in the table below, in ps. They
 count from the clock port as driven by BUFx2_ASAP7_75t_R, the driving cell
@@ -122,9 +122,9 @@ of the SDC.
 =========  ========  ===========  ===========  ===========
 Level      Clock     SS           TT           FF
 =========  ========  ===========  ===========  ===========
-ilkn_top   core_clk  305.7        223.9        178.2
-ilkn_top   hclk      110.3        78.9         61.5
-ilkn_quad  core_clk  175.5        128.0        101.7
+ilkn_top   core_clk  313.6        231.7        185.7
+ilkn_top   hclk      115.5        85.2         67.8
+ilkn_quad  core_clk  184.7        135.1        107.4
 =========  ========  ===========  ===========  ===========
 
 The chip's clock tree must therefore balance the registers outside the
@@ -159,7 +159,9 @@ quad's own insertion delay, which its tree builder reads from the quad's
 Liberty view. The quad's min_clock_tree_path and max_clock_tree_path arcs
 at a clock transition of 20 ps are given in the table below in ps, with the
 arrival that the top gives the quads' clock pins (``make handoff`` at
-commit b5d7899). The transition measured at the quads' pins is 9 to 18 ps.
+commit b5d7899, a layout before the ECO stage, not measured again on the
+build of run signoff-05). The transition measured at the quads' pins is 9
+to 18 ps.
 
 ========================================  ==============  ==============  ==============
 Figure                                    SS              TT              FF
@@ -277,7 +279,8 @@ channel-buffer memory at full rate. Run signoff-05 measured 0.41% on VDD and
 
 The block has 17 scan chains, each within one clock domain, stitched by
 location after placement. Their scan_in and scan_out bits and lengths are
-given in the table below (``make gds-top`` at commit b5d7899).
+given in the table below (the scan trace of run signoff-05, commit
+ef2b651).
 
 =============  ==========  ========  ===============================  ============
 Bits           Owner       Clock     Chains                           Flops
@@ -347,7 +350,7 @@ Memories                                 typical-only timing with a 10% derate, 
 A port takes a transfer in the cycle of  accepted (design review S6), outcomes in the ilkn
 a reset assertion (core) or in the two   Interface Specification, section 5
 hclk cycles after release (AHB)
-Lanes 62 or more words apart, enabled,  the link does not align and no status bit shows
+Enabled lanes 62 or more words apart     the link does not align and no status bit shows
 keep the search from ending              why (design review M5, outcome specified in the
                                          ilkn Interface Specification, section 4.2)
 Reference rules for lanes that are       S2 covered by a testbench run, S3 to S5 by the

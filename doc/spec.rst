@@ -1160,7 +1160,8 @@ GDS          streamed from the final DEF with the kit's cells and, at the top,
 Every stage may add only cells of the approved list, and the setup repair
 only sizes, buffers and swaps threshold flavours, so that the logic stays as
 synthesized. The figures of this section come from the layout of
-``make handoff`` at commit b5d7899, unless a run is named.
+``make handoff`` at commit b5d7899, made before the ECO stage existed, unless
+a run is named. The signed-off figures are those of run signoff-05.
 
 12.2 Outlines
 -------------

@@ -44,6 +44,8 @@ bench-02    both       bench     n/a       n/a        n/a       n/a       n/a   
 signoff-05  quad       signoff   +123.6    0          +17.8     0         0      3,263
 signoff-05  top        signoff   +11.2     0          +14.4     0         0      7,470
 flat-02     both       flat      +5.7      0          +15.1     n/a       n/a    n/a
+trial-01    both       partial   n/a       n/a        n/a       n/a       n/a    n/a
+ci-01       both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
@@ -63,3 +65,7 @@ bench runs change no layout and give their figures in their records.
 The rows of signoff-05 give the sign-off command's slacks over both modes
 and every corner, as those of signoff-04 do, and flat-02 the flat timing of
 that build.
+
+trial-01 gathers the partial sign-off runs made on working builds before
+run signoff-05, and ci-01 the CI runs with two lanes; their figures are in
+their records.

@@ -3,9 +3,9 @@
    eco-01-hold-margin.rst : hold margin restored by an ECO stage
    -----------------------------------------------------------------------------
 
-====================================
+=====================================
 Run eco-01: hold margin after routing
-====================================
+=====================================
 
 Run signoff-04 met hold at the top by only +2.0 ps, and flat timing
 (run flat-01) missed it by 1.1 ps, both at FF on one user bus input::

@@ -80,7 +80,7 @@ Q        none                                                 10
 R        100 rounds of congestion repair in place of the      10
          early end
 S        adjustment 0.20 on M2 to M4                          4
-T        placement density 0.66 in place of 0.72             5
+T        placement density 0.66 in place of 0.72              5
 U        S and T together                                     2
 Y        adjustment 0.15 on M3                                1
 Z        adjustment 0.15 on M2 to M4                          2

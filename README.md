@@ -29,7 +29,7 @@ top, and the project's own checks passed.
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | quad SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, the quad's run read by its levels check) | signoff-05, dd5755f and ef2b651 |
-| Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +123.6 ps, top +11.2 ps; hold: quad +17.8 ps, top +14.4 ps | signoff-05, ef2b651 |
+| Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +123.6 ps, top +11.2 ps; hold: quad +17.8 ps, top +14.4 ps | signoff-05, quad dd5755f, top ef2b651 |
 | Flat timing of both levels, both modes, SS and FF | slack not negative | setup +5.7 ps at SS, hold +15.1 ps at FF; across the quads' edges setup +5.7 ps quad to top and +9.1 ps top to quad, hold +53.8 and +32.6 ps | flat-02, ef2b651 |
 | Netlist check of each level | no instance outside the approved list, SLVT at most 28% | none outside; SLVT quad 0.2%, top 12.5% (routed netlists, also on the hand-off) | signoff-05, ef2b651 |
 | Line rate | about three of four bus words a cycle | 11,511 Mb/s per enabled lane, 138,127 Mb/s over 12 lanes | signoff-05 bench workload, ef2b651 |
@@ -39,12 +39,12 @@ top, and the project's own checks passed.
 | Lane disabled under traffic | no lost or repeated word, calendar unbroken | lane 2 disabled and enabled again under traffic, every word and calendar entry checked | signoff-05 bench mask_switch, ef2b651 |
 | Coverage of lines and branches | at least 90% | quad 100% of lines and 99.05% of branches, top 99.84% and 99.52% | signoff-05, ef2b651 |
 | Cells, block | about 113,000 | 106,420 (4 x 17,914 + 34,764) synthesized, at 3 lanes per quad | signoff-05, ef2b651 |
-| Quad outline | square within 1.2:1, at most 7,500 um2 | 83.00 x 89.37 um, 7,417.5 um2, aspect 1.077 | signoff-05, ef2b651 |
+| Quad outline | square within 1.2:1, at most 7,500 um2 | 83.00 x 89.37 um, 7,417.5 um2, aspect 1.077 | signoff-05, dd5755f |
 | Block outline | about 3:1, at most 51,750 um2, channels at most 10 um | 133.92 x 384.48 um, 51,490 um2, 2.87:1, channels 8.17 um | signoff-05, ef2b651 |
 | Static IR drop | 1% in a quad, 2% at the top | quad 0.41% VDD, 0.43% VSS; top 1.58% VDD, 1.78% VSS | signoff-05, ef2b651 |
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels; the memories are black boxes | signoff-05, ef2b651 |
 | Global route before detailed routing | no overflow | 0 edges over capacity at both levels | route-03, ef2b651 |
-| CI | about 20 minutes | 19 min 38 s, two lanes side by side, 23 checks passed (.ci/run, empty HOME, clean clone) | af900c1 |
+| CI | about 20 minutes | 19 min 38 s, two lanes side by side, 23 checks passed (.ci/run, empty HOME, clean clone) | ci-01b, af900c1 |
 
 ## Status
 
