@@ -157,19 +157,20 @@ scan_en        0 in func, 1 while shifting
 The top's clock tree drives the core_clk pin of each quad early by the
 quad's own insertion delay, which its tree builder reads from the quad's
 Liberty view. The quad's min_clock_tree_path and max_clock_tree_path arcs
-at a clock transition of 20 ps are given in the table below in ps, with the
-arrival that the top gives the quads' clock pins (``make handoff`` at
-commit b5d7899, a layout before the ECO stage, not measured again on the
-build of run signoff-05). The transition measured at the quads' pins is 9
-to 18 ps.
+at a clock transition of 20 ps, and the arrival and transition that the
+top gives the quads' clock pins, are given in the table below in ps. They
+were read from the Liberty views and from the timer, one corner per
+session, on the routed top with its SPEF and the func SDC, in the build of
+run signoff-05.
 
 ========================================  ==============  ==============  ==============
 Figure                                    SS              TT              FF
 ========================================  ==============  ==============  ==============
-Quad insertion, min and max clock tree    139.0, 180.6    105.3, 134.7    85.8, 108.8
+Quad insertion, min and max clock tree    147.4, 180.2    111.6, 135.7    90.9, 110.5
 path
-Arrival at the quads' core_clk pins,      123.6 to 149.8  90.2 to 111.3   72.2 to 90.2
+Arrival at the quads' core_clk pins,      132.7 to 163.2  98.1 to 122.6   78.5 to 100.3
 early to late
+Transition at the quads' core_clk pins    16.9 to 25.1    13.3 to 19.1    11.7 to 16.4
 ========================================  ==============  ==============  ==============
 
 The register access path is the only crossing between core_clk and hclk.

@@ -1159,9 +1159,8 @@ GDS          streamed from the final DEF with the kit's cells and, at the top,
 
 Every stage may add only cells of the approved list, and the setup repair
 only sizes, buffers and swaps threshold flavours, so that the logic stays as
-synthesized. The figures of this section come from the layout of
-``make handoff`` at commit b5d7899, made before the ECO stage existed, unless
-a run is named. The signed-off figures are those of run signoff-05.
+synthesized. The figures of this section come from the layout of run
+signoff-05 unless another run is named.
 
 12.2 Outlines
 -------------
@@ -1177,8 +1176,8 @@ four quads as macros.
 Level       Cell area   Macro area  Die (um)               Aspect        Utilization
             (um2)       (um2)                                            routed
 ==========  ==========  ==========  =====================  ============  ============
-ilkn_quad   3,057       702         83.00 x 89.37          1.08          55.1%
-ilkn_top    5,402       1,124       133.92 x 384.48        2.87          74.5%
+ilkn_quad   3,057       702         83.00 x 89.37          1.08          55.2%
+ilkn_top    5,422       1,124       133.92 x 384.48        2.87          76.4%
 ==========  ==========  ==========  =====================  ============  ============
 
 The quad's core needs (3,057 + 702) / 0.52 = 7,228 um2, a square of 85.0 um.
@@ -1189,7 +1188,7 @@ which gives an aspect of 88.19 x 88.19 / 7,228 = 1.08 within the 1.2:1
 limit. Snapped to the 0.270 um rows and 0.054 um sites, the core is
 81.918 x 88.290 um, and a margin of 0.540 um on each side gives the die.
 Repair, clock trees and hold buffers raise the utilization from 52% to
-55.1% after routing.
+55.2% after routing.
 
 The top's height is set by the stack of four quads, 89.37 um each, with
 three channels of 8.0 um between them, which the 0.192 um track grid widens
@@ -1208,8 +1207,8 @@ strip of the top's logic                  40.72       the larger of the area nee
                                                       hub (below)
 ========================================  ==========  =======================================
 
-The area alone would need a strip of (5,402 + 1,124) / 0.52 / 382.32 =
-32.82 um. The hub needs more, because the two columns of channel-buffer
+The area alone would need a strip of (5,422 + 1,124) / 0.52 / 382.32 =
+32.9 um. The hub needs more, because the two columns of channel-buffer
 macros take 2 x (8.36 + 6.0 + 2.0) = 32.72 um with their pin-access
 channels and halos, and a band of logic of 8.0 um lies west of them. The
 core is 131.76 um wide and the die 133.92 um, an aspect of 2.87:1.
