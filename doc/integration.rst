@@ -62,7 +62,10 @@ level's folder when one does not pass.
 
 Every view below comes from the layout of run signoff-05, made by
 ``make signoff`` on a clean checkout of commit dd5755f, in which the top
-was laid out and signed off again at commit ef2b651. The column Estimate
+was laid out and signed off again at commit ef2b651. Release 1.0 (run
+release-01) laid out commit 1a2eec2 from a clean checkout with the same DEF
+and netlists at both levels, signed it off with the release bars and built
+the released hand-off from it. The column Estimate
 names what a view rests on other than the layout and the kit.
 
 ==================  ===========  ==========================  ==================================

@@ -46,6 +46,8 @@ signoff-05  top        signoff   +11.2     0          +14.4     0         0     
 flat-02     both       flat      +5.7      0          +15.1     n/a       n/a    n/a
 trial-01    both       partial   n/a       n/a        n/a       n/a       n/a    n/a
 ci-01       both       ci        n/a       n/a        n/a       n/a       n/a    n/a
+release-01  quad       signoff   +123.6    0          +17.8     0         0      3,263
+release-01  top        signoff   +11.2     0          +14.4     0         0      7,470
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
@@ -69,3 +71,7 @@ that build.
 trial-01 gathers the partial sign-off runs made on working builds before
 run signoff-05, and ci-01 the CI runs with two lanes; their figures are in
 their records.
+
+The rows of release-01 give the sign-off command's figures of release 1.0,
+made with the release bars on a clean checkout of commit 1a2eec2, as those
+of signoff-05 do. Its layout is identical to that of signoff-05.

@@ -24,11 +24,14 @@ and signed off again at commit ef2b651 with the quad's layout unchanged, and
 the project's own checks and the hand-off followed (its record is in
 `runs/`). The testbench figures are those of the sign-off's bench check in
 that run. Both levels are signed off: SIGNOFF PASS at the quad and at the
-top, and the project's own checks passed.
+top, and the project's own checks passed. Run release-01, `make signoff`
+with the release bars on a clean checkout of commit 1a2eec2, laid out the
+same DEF at both levels and gave SIGNOFF PASS at both levels with the same
+figures, and the project's own checks passed again.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | quad SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, the quad's run read by its levels check) | signoff-05, dd5755f and ef2b651 |
+| Sign-off | SIGNOFF PASS at every level | quad SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, the quad's run read by its levels check); with the release bars and the record check, 29 and 30 checks | signoff-05, dd5755f and ef2b651; release-01, 1a2eec2 |
 | Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +123.6 ps, top +11.2 ps; hold: quad +17.8 ps, top +14.4 ps | signoff-05, quad dd5755f, top ef2b651 |
 | Flat timing of both levels, both modes, SS and FF | slack not negative | setup +5.7 ps at SS, hold +15.1 ps at FF; across the quads' edges setup +5.7 ps quad to top and +9.1 ps top to quad, hold +53.8 and +32.6 ps | flat-02, ef2b651 |
 | Netlist check of each level | no instance outside the approved list, SLVT at most 28% | none outside; SLVT quad 0.2%, top 12.5% (routed netlists, also on the hand-off) | signoff-05, ef2b651 |
@@ -82,12 +85,12 @@ Closed:
   mutants at both levels, both unit benches, synthesis, the quad's placement
   with its checks and equivalence, the scan and reset checks on the placed
   quad, and the early sign-off of both levels.
+- Release 1.0 (run release-01, commit 1a2eec2): `make signoff` with the
+  release bars on a clean checkout gave SIGNOFF PASS at both levels, the
+  project's own checks passed and the hand-off was built.
 
 Open:
 
-- Release 1.0. `signoff run --release` of each level, which cannot be
-  combined with `--record`, has not been run on the signed-off build, so the
-  release section below names no commit yet.
 - Review finding M5 has no status bit for a lane 62 or more words ahead;
   its outcome is specified in the ilkn Interface Specification, section
   4.2. Three mutants of the top survive, each argued in the testbench
@@ -109,6 +112,7 @@ rumur.
 | `make ci` | The checks that CI runs (the test command) |
 | `make signoff` | Both levels from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI, about two hours) |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` |
+| `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which admit no open item (it cannot renew `runs/signoff.csv`) |
 | `make gds-quad gds-top` | Each level to GDS (about 7 minutes with three threads) |
 | `make handoff` | The hand-off of both levels in `build/handoff`, from the routed build, with the netlists checked against the approved cell list (about 2 minutes after the layout) |
 | `make model` | Both Murphi models (about 4 minutes with two threads, outside CI) |
@@ -127,15 +131,17 @@ README.
 
 ## Release
 
-Release 1.0 will be the hand-off of a build whose sign-off passes at both
-levels and whose `signoff run --release` passes at each level. It is built
-by `make signoff` on a clean checkout, which ends with `make handoff`. It
-has not been made yet: the build of run signoff-05 passes sign-off at both
-levels, but its release runs have not been made.
+Release 1.0 is the hand-off built by run release-01. A fresh clone of
+commit 1a2eec2 was laid out to GDS, and `make signoff
+SIGNOFF_FLAGS=--release` then ran the whole sign-off of each level with the
+release bars, which admit no open item, the project's own checks and `make
+handoff`. Its layout is identical to that of run signoff-05, and its
+sign-off figures equal those of `runs/signoff.csv`.
 
 | Item | Value |
 |---|---|
-| Commit | none yet |
-| Sign-off run | signoff-05 (commit ef2b651) is the candidate |
-| Hand-off | `build/handoff`, with `BUILD` and `SHA256SUMS` |
-| Open items | `signoff/pending` is empty; the release runs are not made |
+| Release | 1.0 |
+| Commit | 1a2eec2 |
+| Sign-off run | release-01: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top (30 checks), six of the project's own checks passed |
+| Hand-off | `build/handoff`: for each level the GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, SDC of func and shift at each corner, and the cell-list script with its list; the quad's views in the top's folder; the integration notes as `README.rst`, both specifications, `BUILD` and `SHA256SUMS` (checksums in the record of release-01) |
+| Open items | none in `signoff/pending`; the weaknesses listed under Open above stay |
