@@ -11,6 +11,7 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/timing.mk
 include tools/handoff.mk
+include tools/mutants.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff

@@ -48,6 +48,7 @@ trial-01    both       partial   n/a       n/a        n/a       n/a       n/a   
 ci-01       both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 release-01  quad       signoff   +123.6    0          +17.8     0         0      3,263
 release-01  top        signoff   +11.2     0          +14.4     0         0      7,470
+bench-03    top        proof     n/a       n/a        n/a       n/a       n/a    n/a
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
@@ -75,3 +76,6 @@ their records.
 The rows of release-01 give the sign-off command's figures of release 1.0,
 made with the release bars on a clean checkout of commit 1a2eec2, as those
 of signoff-05 do. Its layout is identical to that of signoff-05.
+
+bench-03 gives the equivalence proofs of the three surviving mutants, which
+change no layout; its outcomes are in its record.

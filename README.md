@@ -94,7 +94,10 @@ Open:
 - Review finding M5 has no status bit for a lane 62 or more words ahead;
   its outcome is specified in the ilkn Interface Specification, section
   4.2. Three mutants of the top survive, each argued in the testbench
-  document (`tb/`), section 5, and not proved.
+  document (`tb/`), section 5, to change no output. `make mutant-proofs`
+  proves the one in rx_framing equal to its RTL; for the other two, in
+  tx_cadence and in the channel buffer's read enable, eqcheck gives no
+  answer, so their proofs fail and stay listed (run bench-03).
 - The top's setup margin is thin: +11.2 ps in its sign-off, on the path
   from the framer's row register into quad 3, and +5.7 ps in flat timing,
   on the lane counter read from quad 0 (runs signoff-05 and flat-02).
@@ -116,6 +119,7 @@ rumur.
 | `make gds-quad gds-top` | Each level to GDS (about 7 minutes with three threads) |
 | `make handoff` | The hand-off of both levels in `build/handoff`, from the routed build, with the netlists checked against the approved cell list (about 2 minutes after the layout) |
 | `make model` | Both Murphi models (about 4 minutes with two threads, outside CI) |
+| `make mutant-proofs` | Equivalence proofs of the surviving mutants (about 15 minutes, outside CI; two of three give no answer) |
 
 Thread counts are set with `LAYOUT_THREADS`, `PLACE_THREADS` and
 `SYNTH_THREADS`. Results go to `build/`. `runs/` keeps the table of runs and
