@@ -47,7 +47,7 @@ figures, and the project's own checks passed again.
 | Static IR drop | 1% in a quad, 2% at the top | quad 0.41% VDD, 0.43% VSS; top 1.58% VDD, 1.78% VSS | signoff-05, ef2b651 |
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels; the memories are black boxes | signoff-05, ef2b651 |
 | Global route before detailed routing | no overflow | 0 edges over capacity at both levels | route-03, ef2b651 |
-| CI | about 20 minutes | 19 min 38 s, two lanes side by side, 23 checks passed (.ci/run, empty HOME, clean clone) | ci-01b, af900c1 |
+| CI | about 20 minutes | 17 min 59 s, two lanes side by side, 23 checks passed (.ci/run, empty HOME, clean clone) | ci-01c, 002aa53 |
 
 ## Status
 
