@@ -34,6 +34,7 @@ signoff-02  top        signoff   met       0          met       0         0     
 signoff-03  top        drc       +17.7     0          +10.0     0         458    37,518
 signoff-04  quad       signoff   +115.7    0          +9.1      2         0      3,252
 signoff-04  top        signoff   +64.6     0          +2.0      131       0      6,514
+flat-01     both       flat      +57.7     0          -1.1      n/a       n/a    n/a
 route-03    top        5_route   n/a       n/a        n/a       148, 0    n/a    n/a
 place-04    quad       3_place   +86.0     0          +6.9      0         n/a    3,850
 place-04    top        3_place   +30.2     0          +21.0     0         n/a    37,568
@@ -67,7 +68,8 @@ bench runs change no layout and give their figures in their records.
 
 The rows of signoff-05 give the sign-off command's slacks over both modes
 and every corner, as those of signoff-04 do, and flat-02 the flat timing of
-that build.
+that build. flat-01 gives the flat timing of the build of signoff-04, whose
+hold miss of 1.1 ps led to the ECO stage.
 
 trial-01 gathers the partial sign-off runs made on working builds before
 run signoff-05, and ci-01 the CI runs with two lanes; their figures are in

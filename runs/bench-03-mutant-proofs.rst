@@ -47,6 +47,17 @@ sram_2p_128x64_15          24,101       14 min    no answer: no relation found b
                                                   the two designs' read data registers
 =========================  ===========  ========  ======================================
 
+The set-up came from three earlier attempts in a scratch folder, with the
+same tools. Mutants written from the testbench document's wording changed
+more than the drawn ones (the read enable of all four macros, and all three
+registers under ``switched``), so the patches were redrawn from the sign-off
+command's list of mutants, which names the exact pin and register. A proof
+on chan_buf and tx_sched with all four memories (94,546 cells) used its
+whole 30-minute budget without an answer and reported that the memories
+have no reset, so the wrapper was cut to the first macro with the other
+words free, and the memory was coupled. The rx_framing mutant was proved in
+every form it was tried in, and the other two gave no answer in every form.
+
 Only the mutant of rx_framing is proved. For the other two, eqcheck pairs
 the registers that the mutant changes and finds that they differ, but no
 run in its search shows a difference at a port, and it finds no invariant

@@ -60,7 +60,7 @@ Closed:
 
 - Specification, interface specification, integration notes and the design
   review table (`doc/`), and Murphi models of the mask switch and the
-  receive alignment (`make model`, about 4 minutes).
+  receive alignment (`make model`, 255 s at commit d18442d).
 - RTL of every unit, the self-checking testbench with twelve runs, and unit
   testbenches of rx_align and of the register crossing. Every serious
   review finding names a run, unit bench case or assertion that CI runs;
@@ -81,7 +81,7 @@ Closed:
   the cell list and SLVT cap, a scan shift through every chain at 200 MHz
   (seen to fail on a cut chain), a four-state reset check, flat timing in
   both modes at both corners (run flat-02) and the clock tree report.
-- CI (`make ci`, about 20 minutes) runs the benches with coverage and
+- CI (`make ci`, 17 min 59 s in run ci-01c) runs the benches with coverage and
   mutants at both levels, both unit benches, synthesis, the quad's placement
   with its checks and equivalence, the scan and reset checks on the placed
   quad, and the early sign-off of both levels.
@@ -113,13 +113,13 @@ rumur.
 | Command | Action |
 |---|---|
 | `make ci` | The checks that CI runs (the test command) |
-| `make signoff` | Both levels from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI, about two hours) |
+| `make signoff` | Both levels from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI; 8 minutes of layout and 94 of sign-off, checks and hand-off in run release-01, commit 1a2eec2) |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which admit no open item (it cannot renew `runs/signoff.csv`) |
-| `make gds-quad gds-top` | Each level to GDS (about 7 minutes with three threads) |
-| `make handoff` | The hand-off of both levels in `build/handoff`, from the routed build, with the netlists checked against the approved cell list (about 2 minutes after the layout) |
-| `make model` | Both Murphi models (about 4 minutes with two threads, outside CI) |
-| `make mutant-proofs` | Equivalence proofs of the surviving mutants (about 15 minutes, outside CI; two of three give no answer) |
+| `make gds-quad gds-top` | Each level to GDS (8 minutes for both at the default thread counts in run release-01) |
+| `make handoff` | The hand-off of both levels in `build/handoff`, from the routed build, with the netlists checked against the approved cell list (3 minutes after the layout in run release-01) |
+| `make model` | Both Murphi models (255 s with two threads at commit d18442d, outside CI) |
+| `make mutant-proofs` | Equivalence proofs of the surviving mutants (15 minutes with four jobs in run bench-03, commit 002aa53, outside CI; two of three give no answer, so it fails) |
 
 Thread counts are set with `LAYOUT_THREADS`, `PLACE_THREADS` and
 `SYNTH_THREADS`. Results go to `build/`. `runs/` keeps the table of runs and
