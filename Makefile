@@ -40,15 +40,16 @@ mutants-top:
 # rx_align_bench:CASE. RX_ALIGN_RTL takes another copy of the unit.
 VERILATOR       ?= verilator
 BENCH_THREADS   ?= 4
-RX_ALIGN_RTL    ?= rtl/rx_align.sv
-RX_ALIGN_BENCH  := build/rx_align_bench
+RX_ALIGN_TREE   ?= .
+RX_ALIGN_RTL    ?= $(RX_ALIGN_TREE)/rtl/rx_align.sv
+RX_ALIGN_BENCH  ?= build/rx_align_bench
 
 .PHONY: rx-align-bench
 rx-align-bench:
 	@rm -rf $(RX_ALIGN_BENCH)
 	@mkdir -p $(RX_ALIGN_BENCH)
 	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) --top-module rx_align_tb -Wno-fatal \
-	  --Mdir $(RX_ALIGN_BENCH)/obj rtl/ilkn_pkg.sv $(RX_ALIGN_RTL) tb/rx_align/rx_align_tb.sv \
+	  --Mdir $(RX_ALIGN_BENCH)/obj rtl/ilkn_pkg.sv $(RX_ALIGN_RTL) $(RX_ALIGN_TREE)/tb/rx_align/rx_align_tb.sv \
 	  > $(RX_ALIGN_BENCH)/build.log 2>&1 || { tail -20 $(RX_ALIGN_BENCH)/build.log; exit 1; }
 	timeout 300 $(RX_ALIGN_BENCH)/obj/Vrx_align_tb > $(RX_ALIGN_BENCH)/run.log 2>&1; \
 	  status=$$?; grep "^CASE\|^BENCH\|^ERROR" $(RX_ALIGN_BENCH)/run.log | head -60; \
@@ -86,6 +87,30 @@ crossing-bench:
 	  fi; \
 	done; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Release 1.1: the LANE_AHEAD ECO's sources
+# -----------------------------------------------------------------------------
+# The released rtl/ and tb/ stay as they are. The patches in eco/ are applied
+# to a copy, and files whose content is unchanged keep their dates, so that
+# only what a patch changed is built again.
+ECO_SRC := build/eco/src
+
+.PHONY: eco-source
+eco-source:
+	@rm -rf build/eco/staging
+	@mkdir -p build/eco/staging $(ECO_SRC)
+	@cp -r rtl tb build/eco/staging/
+	@for patch in eco/*.patch; do \
+	  patch -s -p1 -d build/eco/staging < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	done
+	@rsync -rc --delete build/eco/staging/ $(ECO_SRC)/
+	@rm -rf build/eco/staging
+	@echo "eco-source: $(ECO_SRC) from $$(ls eco/*.patch | tr '\n' ' ')"
+
+.PHONY: rx-align-bench-eco
+rx-align-bench-eco: eco-source
+	$(MAKE) --no-print-directory rx-align-bench RX_ALIGN_TREE=$(ECO_SRC) RX_ALIGN_BENCH=build/rx_align_bench_eco
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing
