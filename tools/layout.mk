@@ -64,7 +64,8 @@ $(eval $(call layout_level,ilkn_top,flow/floorplan_top.tcl))
 # Each level's LEF abstract and timing views come from its routed database,
 # each corner's view written in a session of its own. The top reads the
 # quad's as a block; the top's own are hand-off views.
-views_of = build/$(1)/$(1).lef $(foreach corner,slow typical fast,build/$(1)/$(1)_$(corner).lib)
+views_in = build/$(2)/$(1).lef $(foreach corner,slow typical fast,build/$(2)/$(1)_$(corner).lib)
+views_of = $(call views_in,$(1),$(1))
 
 define views_level
 $$(call views_of,$(1)) &: build/$(1)/final.odb flow/abstract.tcl
