@@ -12,6 +12,7 @@ include tools/sim.mk
 include tools/timing.mk
 include tools/handoff.mk
 include tools/mutants.mk
+include tools/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
@@ -94,7 +95,7 @@ crossing-bench:
 # The released rtl/ and tb/ stay as they are. The patches in eco/ are applied
 # to a copy, and files whose content is unchanged keep their dates, so that
 # only what a patch changed is built again.
-ECO_SRC := build/eco/src
+ECO_SRC ?= build/eco/src
 
 .PHONY: eco-source
 eco-source:
@@ -138,22 +139,23 @@ KIT_LEFS       = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS        = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS     = $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
 
-# $(1) level, $(2) extra LEFs, $(3) extra GDS
+# $(1) level, $(2) extra LEFs, $(3) extra GDS, $(4) folder if not the level's
 define gds_level
-build/$(1)/final.gds: build/$(1)/final.odb $(3)
+build/$(or $(4),$(1))/final.gds: build/$(or $(4),$(1))/final.odb $(3)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(KIT_DIR)/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
-	  --lef-files $(KIT_LEFS) $(MACRO_LEFS) $(2) --reference-dir build/$(1)
+	  --template $(KIT_DIR)/KLayout/asap7.lyt --output build/$(or $(4),$(1))/klayout.lyt \
+	  --lef-files $(KIT_LEFS) $(MACRO_LEFS) $(2) --reference-dir build/$(or $(4),$(1))
 	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=$(1) \
-	  -rd in_def=build/$(1)/final.def -rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" \
-	  -rd out_file=build/$(1)/final.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/7_gds.log 2>&1 \
-	  || { tail -20 build/$(1)/logs/7_gds.log; exit 1; }
-	@! grep -n "ERROR" build/$(1)/logs/7_gds.log
+	  -rd in_def=build/$(or $(4),$(1))/final.def -rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" \
+	  -rd out_file=build/$(or $(4),$(1))/final.gds -rd tech_file=build/$(or $(4),$(1))/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(or $(4),$(1))/logs/7_gds.log 2>&1 \
+	  || { tail -20 build/$(or $(4),$(1))/logs/7_gds.log; exit 1; }
+	@! grep -n "ERROR" build/$(or $(4),$(1))/logs/7_gds.log
 endef
 
 $(eval $(call gds_level,ilkn_quad,,))
 $(eval $(call gds_level,ilkn_top,build/ilkn_quad/ilkn_quad.lef,build/ilkn_quad/final.gds))
+$(eval $(call gds_level,ilkn_top,build/ilkn_quad/ilkn_quad.lef,build/ilkn_quad/final.gds,ilkn_top_eco))
 
 .PHONY: gds-quad gds-top
 gds-quad: build/ilkn_quad/final.gds
@@ -168,41 +170,48 @@ gds-top: build/ilkn_top/final.gds
 
 HANDOFF := build/handoff
 
-# $(1) level, $(2) block whose views the level's sign-off read
+# $(1) level, $(2) block whose views the level's sign-off read, $(3) the
+# level's build folder if not its name, $(4) hand-off folder, $(5) target
 define handoff_level
-.PHONY: handoff-$(1)
-handoff-$(1): build/$(1)/final.gds $(call views_of,$(1)) $(call handoff_sdc_of,$(1)) $(APPROVED) \
-              $(if $(2),build/$(2)/final.gds $(call views_of,$(2)))
-	@rm -rf $(HANDOFF)/$(1) $(HANDOFF)/BUILD $(HANDOFF)/SHA256SUMS
-	@mkdir -p $(HANDOFF)/$(1)
-	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(call views_of,$(1)) $(call handoff_sdc_of,$(1)) $(HANDOFF)/$(1)/
-	cp scripts/cell_list.tcl $(APPROVED) $(HANDOFF)/$(1)/
-	$(if $(2),mkdir -p $(HANDOFF)/$(1)/$(2))
-	$(if $(2),cp build/$(2)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds)
-	$(if $(2),cp build/$(2)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v)
-	$(if $(2),cp $(call views_of,$(2)) $(HANDOFF)/$(1)/$(2)/)
-	@for netlist in $(HANDOFF)/$(1)/$(1).v $(if $(2),$(HANDOFF)/$(1)/$(2)/$(2).v); do \
+.PHONY: $(5)
+$(5): build/$(or $(3),$(1))/final.gds $(call views_in,$(1),$(or $(3),$(1))) \
+      $(call handoff_sdc_of,$(1),$(3)) $(APPROVED) $(if $(2),build/$(2)/final.gds $(call views_of,$(2)))
+	@rm -rf $(4)/$(1) $(4)/BUILD $(4)/SHA256SUMS
+	@mkdir -p $(4)/$(1)
+	cp build/$(or $(3),$(1))/final.gds $(4)/$(1)/$(1).gds
+	cp build/$(or $(3),$(1))/final.v $(4)/$(1)/$(1).v
+	cp build/$(or $(3),$(1))/final.spef $(4)/$(1)/$(1).spef
+	cp $(call views_in,$(1),$(or $(3),$(1))) $(call handoff_sdc_of,$(1),$(3)) $(4)/$(1)/
+	cp scripts/cell_list.tcl $(APPROVED) $(4)/$(1)/
+	$(if $(2),mkdir -p $(4)/$(1)/$(2))
+	$(if $(2),cp build/$(2)/final.gds $(4)/$(1)/$(2)/$(2).gds)
+	$(if $(2),cp build/$(2)/final.v $(4)/$(1)/$(2)/$(2).v)
+	$(if $(2),cp $(call views_of,$(2)) $(4)/$(1)/$(2)/)
+	@for netlist in $(4)/$(1)/$(1).v $(if $(2),$(4)/$(1)/$(2)/$(2).v); do \
 	  echo "cells: $$$$netlist"; \
-	  $(CHECK_CELLS) $$$$netlist || { rm -rf $(HANDOFF)/$(1); exit 1; }; \
+	  $(CHECK_CELLS) $$$$netlist || { rm -rf $(4)/$(1); exit 1; }; \
 	done
 endef
 
-$(eval $(call handoff_level,ilkn_quad,))
-$(eval $(call handoff_level,ilkn_top,ilkn_quad))
+# $(1) hand-off folder, $(2) release
+define handoff_documents
+	@mkdir -p $(1)/doc
+	cp doc/integration.rst $(1)/README.rst
+	cp doc/spec.rst doc/interface.rst $(1)/doc/
+	@{ $(if $(2),echo "release  $(2)";) \
+	   echo "commit   $$(git rev-parse --short HEAD)"; \
+	   git diff --quiet HEAD || echo "changes  the working tree differs from the commit"; \
+	   echo "built    $$(date -u +%Y-%m-%dT%H:%MZ)"; } > $(1)/BUILD
+	cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(1)/BUILD
+endef
+
+$(eval $(call handoff_level,ilkn_quad,,,$(HANDOFF),handoff-ilkn_quad))
+$(eval $(call handoff_level,ilkn_top,ilkn_quad,,$(HANDOFF),handoff-ilkn_top))
 
 .PHONY: handoff
 handoff: handoff-ilkn_quad handoff-ilkn_top
-	@mkdir -p $(HANDOFF)/doc
-	cp doc/integration.rst $(HANDOFF)/README.rst
-	cp doc/spec.rst doc/interface.rst $(HANDOFF)/doc/
-	@{ echo "commit   $$(git rev-parse --short HEAD)"; \
-	   git diff --quiet HEAD || echo "changes  the working tree differs from the commit"; \
-	   echo "built    $$(date -u +%Y-%m-%dT%H:%MZ)"; } > $(HANDOFF)/BUILD
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@cat $(HANDOFF)/BUILD
+	$(call handoff_documents,$(HANDOFF),)
 
 # -----------------------------------------------------------------------------
 # Sign-off of both levels (outside CI)
@@ -233,6 +242,51 @@ scan-shift-final:
 
 xcheck-final:
 	$(MAKE) --no-print-directory xcheck $(FINAL_NETLISTS)
+
+# -----------------------------------------------------------------------------
+# Release 1.1: the LANE_AHEAD ECO and its sign-off (outside CI)
+# -----------------------------------------------------------------------------
+# Release 1.0 is built to GDS as above, the ECO is applied to its routed top
+# (tools/eco.mk), and the ECO's top is signed off whole. The quad is left as
+# released, so its own whole run stands for it and for the top's check of
+# levels. The project's own checks then run on the ECO's netlists, and the
+# hand-off of 1.1 is built in build/handoff_eco.
+
+HANDOFF_ECO := build/handoff_eco
+ECO_NETLISTS := QUAD_SIM_NETLIST=build/ilkn_quad/final.v TOP_SIM_NETLIST=build/ilkn_top_eco/final.v \
+                TOP_SCAN_LOG= TOP_SCAN=build/ilkn_top_eco/scan
+
+$(eval $(call handoff_level,ilkn_quad,,,$(HANDOFF_ECO),handoff-eco-ilkn_quad))
+$(eval $(call handoff_level,ilkn_top,ilkn_quad,ilkn_top_eco,$(HANDOFF_ECO),handoff-eco-ilkn_top))
+
+.PHONY: signoff-eco gds-top-eco signoff-top-eco signoff-scripts-eco handoff-eco \
+        check-cells-eco scan-shift-eco xcheck-eco flat-timing-eco
+signoff-eco: signoff-quad signoff-top-eco signoff-scripts-eco handoff-eco
+
+gds-top-eco: eco-source build/ilkn_top/final.gds
+	$(MAKE) --no-print-directory build/ilkn_top_eco/final.gds $(ECO_VIEWS)
+
+signoff-top-eco: gds-top-eco signoff-quad
+	$(SIGNOFF) run signoff/ilkn_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ilkn_top_eco
+
+signoff-scripts-eco: gds-top-eco build/ilkn_quad/final.gds
+	bash scripts/run_checks.sh check-cells-eco scan-shift-eco xcheck-eco flat-timing-eco
+
+check-cells-eco:
+	$(CHECK_CELLS) build/ilkn_top_eco/final.v
+
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift-top $(ECO_NETLISTS)
+
+xcheck-eco:
+	$(MAKE) --no-print-directory xcheck-top $(ECO_NETLISTS)
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing TIMING_TOP_V=build/ilkn_top_eco/final.v \
+	  TIMING_TOP_SPEF=build/ilkn_top_eco/final.spef TIMING_OUT=build/flat_eco
+
+handoff-eco: gds-top-eco handoff-eco-ilkn_quad handoff-eco-ilkn_top
+	$(call handoff_documents,$(HANDOFF_ECO),1.1)
 
 # -----------------------------------------------------------------------------
 # Protocol models (outside CI)

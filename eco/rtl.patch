@@ -1,6 +1,6 @@
 diff -ru a/rtl/csr.sv b/rtl/csr.sv
 --- a/rtl/csr.sv	2026-12-20 22:08:58.768422997 +0000
-+++ b/rtl/csr.sv	2026-12-20 22:08:59.032139244 +0000
++++ b/rtl/csr.sv	2026-12-20 22:12:06.610167270 +0000
 @@ -31,6 +31,8 @@
    input  logic [NUM_LANES-1:0]          align_set,
    input  logic [NUM_CHANNELS-1:0]       far_xon,
@@ -18,7 +18,7 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
    localparam logic [9:0]  WORD_COUNTER_BASE  = 10'h040;
    localparam int          COUNTERS_PER_LANE  = 5;
    localparam logic [31:0] ID_VALUE           = 32'h494C_4B4E;
-@@ -113,17 +116,19 @@
+@@ -113,16 +116,20 @@
      .gated_clk   (access_clk)
    );
  
@@ -26,9 +26,9 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
 +  logic [31:0]          read_value;
 +  logic [NUM_LANES-1:0] lane_ahead_read;
  
-+  // LANE_AHEAD joins the read data at the register's input, away from the
-+  // lane counter path through read_value. Its term is zero outside the last
-+  // cycle of a LANE_AHEAD read, so the register holds between accesses.
++  // LANE_AHEAD is ORed into the read data at the register's input, after
++  // the lane counter path through read_value. Its term is zero outside the
++  // last cycle of a LANE_AHEAD read.
    always_ff @(posedge access_clk) begin
      if (start) begin
        word  <= reg_addr;
@@ -37,12 +37,12 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
      end
 -    if (done) begin
 -      reg_rdata <= write ? '0 : read_value;
--    end
-+    reg_rdata <= (done ? (write ? '0 : read_value) : reg_rdata) | 32'(lane_ahead_read);
++    if (done || lane_ahead_hit) begin
++      reg_rdata <= (done ? (write ? '0 : read_value) : reg_rdata) | 32'(lane_ahead_read);
+     end
    end
  
-   // ---------------------------------------------------------------------------
-@@ -143,6 +148,23 @@
+@@ -143,6 +150,23 @@
    assign write_done     = done & write;
  
    // ---------------------------------------------------------------------------
@@ -108,7 +108,7 @@ diff -ru a/rtl/ilkn_top.sv b/rtl/ilkn_top.sv
    // Link status sent in the diagnostic words
 diff -ru a/rtl/rx_align.sv b/rtl/rx_align.sv
 --- a/rtl/rx_align.sv	2026-12-20 22:08:58.768835921 +0000
-+++ b/rtl/rx_align.sv	2026-12-20 22:08:59.031461303 +0000
++++ b/rtl/rx_align.sv	2026-12-20 22:25:28.106334380 +0000
 @@ -15,6 +15,10 @@
    input  logic [NUM_QUADS*NUM_LANES-1:0]        tq_rx_mask,
    input  logic [NUM_QUADS-1:0]                  tq_rx_mask_valid,
@@ -130,7 +130,7 @@ diff -ru a/rtl/rx_align.sv b/rtl/rx_align.sv
  );
  
    localparam int                    COUNT_BITS  = 6;
-@@ -307,6 +312,65 @@
+@@ -307,6 +312,77 @@
      end
    end
  
@@ -140,9 +140,18 @@ diff -ru a/rtl/rx_align.sv b/rtl/rx_align.sv
 +  // First payload words are grouped into rounds, each closed once every
 +  // candidate has written one. A lane whose count fills while its round is
 +  // open is 62 words or more ahead of the round's latest lane. A round still
-+  // open after 2 x MF_LEN cycles opened inside the lanes' spread and not at
-+  // its start, so it is dropped with its marks.
++  // open after half a metaframe did not start after the largest gap between
++  // the lanes, so it is dropped with its marks. Half a metaframe is 2.68 x
++  // MF_LEN cycles, taken as 43/16 x MF_LEN. The limit is registered, because
++  // MF_LEN comes from the registers at the far end of the block.
 +  localparam int ROUND_BITS = 15;
++
++  logic [ROUND_BITS-1:0] round_limit;
++
++  always_ff @(posedge clk) begin
++    round_limit <= {cfg_mfl, 1'b0} + ROUND_BITS'(cfg_mfl[13:1]) + ROUND_BITS'(cfg_mfl[13:3])
++                 + ROUND_BITS'(cfg_mfl[13:4]);
++  end
 +
 +  logic                  searching;
 +  logic                  round_open;
@@ -160,11 +169,14 @@ diff -ru a/rtl/rx_align.sv b/rtl/rx_align.sv
 +  assign round_first     = first & candidate;
 +  assign round_seen_next = round_seen | round_first;
 +  assign round_closing   = (round_open | (|round_first)) & ((round_seen_next & candidate) == candidate);
-+  assign round_expired   = round_open & (round_cycles >= {cfg_mfl, 1'b0});
++  assign round_expired   = round_open & (round_cycles >= round_limit);
 +
++  // A seen lane's count is full after this edge if it is full and does not
++  // restart, or if it writes its 63rd word now
 +  always_comb begin
 +    for (int l = 0; l < NUM_LANES; l++) begin
-+      round_filled[l] = round_open & round_seen[l] & candidate[l] & (count_next[l] == COUNT_FULL);
++      round_filled[l] = round_open & round_seen[l] & candidate[l]
++                      & ((full[l] & ~first[l]) | (write[l] & (count[l] == COUNT_FULL - COUNT_BITS'(1))));
 +    end
 +  end
 +

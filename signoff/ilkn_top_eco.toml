@@ -24,12 +24,17 @@ gds   = "build/ilkn_top_eco/final.gds"
 [frozen]
 start  = "build/ilkn_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_rx_path.u_align.round_*", "u_rx_path.u_align.lane_ahead*", "u_csr.lane_ahead_hit*"]
-reason = "the new flip-flops are new sinks of the core clock tree's leaf nets"
+except = ["u_rx_path.u_align.round_*", "u_rx_path.u_align.lane_ahead*", "u_csr.lane_ahead_hit*",
+          "eco_clock_*"]
+reason = "the new flip-flops are new sinks of the core clock tree, and the copies of leaf buffers that drive them new cells of it"
 
 [[goal]]
 figure = "cells_added"
-max    = 400                               # the ECO plan's estimate with room for repair
+max    = 800                               # cones, joins, clock copies and repair
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2000                              # touched nets and the router's neighbours
 
 [[goal]]
 figure = "cells_removed"
