@@ -21,7 +21,7 @@ SIGNOFF_OUT := build/signoff
 # Function: lock, design and testbench at both levels
 # -----------------------------------------------------------------------------
 
-.PHONY: bench-quad bench-top mutants-quad mutants-top
+.PHONY: bench-quad bench-top mutants-quad mutants-top bench-top-eco mutants-top-eco
 
 bench-quad:
 	$(SIGNOFF) run signoff/ilkn_quad.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_quad
@@ -29,7 +29,6 @@ bench-quad:
 bench-top:
 	$(SIGNOFF) run signoff/ilkn_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top
 
-MUTANT_CORES ?= 8
 
 mutants-quad:
 	$(SIGNOFF) run signoff/ilkn_quad.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_quad
@@ -37,13 +36,21 @@ mutants-quad:
 mutants-top:
 	$(SIGNOFF) run signoff/ilkn_top.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top
 
+# The patched top of release 1.1, from the copy that eco-source makes
+bench-top-eco: eco-source
+	$(SIGNOFF) run signoff/ilkn_top_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top_eco
+
+mutants-top-eco: eco-source
+	$(SIGNOFF) run signoff/ilkn_top_eco.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top_eco
+
 # Unit testbench of rx_align. Its misses are listed in signoff/pending as
-# rx_align_bench:CASE. RX_ALIGN_RTL takes another copy of the unit.
+# RX_ALIGN_NAME:CASE. RX_ALIGN_TREE takes another copy of the sources.
 VERILATOR       ?= verilator
 BENCH_THREADS   ?= 4
 RX_ALIGN_TREE   ?= .
 RX_ALIGN_RTL    ?= $(RX_ALIGN_TREE)/rtl/rx_align.sv
 RX_ALIGN_BENCH  ?= build/rx_align_bench
+RX_ALIGN_NAME   ?= rx_align_bench
 
 .PHONY: rx-align-bench
 rx-align-bench:
@@ -55,18 +62,22 @@ rx-align-bench:
 	timeout 300 $(RX_ALIGN_BENCH)/obj/Vrx_align_tb > $(RX_ALIGN_BENCH)/run.log 2>&1; \
 	  status=$$?; grep "^CASE\|^BENCH\|^ERROR" $(RX_ALIGN_BENCH)/run.log | head -60; \
 	  [ $$status -eq 0 ] || { echo "rx-align-bench: exit $$status"; exit 1; }
-	bash scripts/bench_misses.sh $(RX_ALIGN_BENCH)/run.log rx_align_bench signoff/pending
+	bash scripts/bench_misses.sh $(RX_ALIGN_BENCH)/run.log $(RX_ALIGN_NAME) signoff/pending
 
 # Register crossing bench, built once and run at each hclk period. The model
 # is compiled without optimization, which cuts its build from about 30 s to
-# 11 s and costs 4 s in the runs.
-CROSSING_DIR     := build/crossing
+# 11 s and costs 4 s in the runs. CROSSING_TREE takes another copy of the
+# sources. A period that fails is a miss only if signoff/pending lists it as
+# CROSSING_NAME:hclk_PERIOD, and a listed period that passes fails.
+CROSSING_TREE    ?= .
+CROSSING_DIR     ?= build/crossing
+CROSSING_NAME    ?= crossing_bench
 CROSSING_PERIODS := 4.0 1.1 9.3
-CROSSING_FILES    = rtl/ilkn_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv \
-                    rtl/ahb_slave.sv rtl/csr.sv \
+CROSSING_FILES    = $(addprefix $(CROSSING_TREE)/rtl/,ilkn_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv \
+                    ahb_slave.sv csr.sv) \
                     $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
                     $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-                    tb/ahb_master.sv tb/crossing/quad_counters.sv tb/crossing/crossing_tb.sv
+                    $(addprefix $(CROSSING_TREE)/tb/,ahb_master.sv crossing/quad_counters.sv crossing/crossing_tb.sv)
 
 .PHONY: crossing-bench
 crossing-bench:
@@ -79,9 +90,16 @@ crossing-bench:
 	@failed=0; \
 	for period in $(CROSSING_PERIODS); do \
 	  log=$(CROSSING_DIR)/hclk_$$period.log; \
+	  listed=$$(grep -c "^$(CROSSING_NAME):hclk_$$period " signoff/pending); \
 	  timeout 60 $(CROSSING_DIR)/obj/Vcrossing_tb +hclk_ns=$$period > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
-	    echo "crossing-bench hclk $$period ns: PASS"; \
+	    if [ $$listed -ne 0 ]; then \
+	      echo "crossing-bench hclk $$period ns: PASS, but listed as a miss; remove its row from signoff/pending"; failed=1; \
+	    else \
+	      echo "crossing-bench hclk $$period ns: PASS"; \
+	    fi; \
+	  elif [ $$listed -ne 0 ]; then \
+	    echo "crossing-bench hclk $$period ns: FAIL, a listed miss (exit $$status, log $$log)"; \
 	  else \
 	    echo "crossing-bench hclk $$period ns: FAIL (exit $$status, log $$log)"; \
 	    grep -E "ERROR|%Error|BENCH FAIL" $$log | head -n 10; failed=1; \
@@ -109,21 +127,29 @@ eco-source:
 	@rm -rf build/eco/staging
 	@echo "eco-source: $(ECO_SRC) from $$(ls eco/*.patch | tr '\n' ' ')"
 
-.PHONY: rx-align-bench-eco
+.PHONY: rx-align-bench-eco crossing-bench-eco
 rx-align-bench-eco: eco-source
-	$(MAKE) --no-print-directory rx-align-bench RX_ALIGN_TREE=$(ECO_SRC) RX_ALIGN_BENCH=build/rx_align_bench_eco
+	$(MAKE) --no-print-directory rx-align-bench RX_ALIGN_TREE=$(ECO_SRC) RX_ALIGN_BENCH=build/rx_align_bench_eco \
+	  RX_ALIGN_NAME=rx_align_bench_eco
+
+crossing-bench-eco: eco-source
+	$(MAKE) --no-print-directory crossing-bench CROSSING_TREE=$(ECO_SRC) CROSSING_DIR=build/crossing_eco \
+	  CROSSING_NAME=crossing_bench_eco
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing
 # -----------------------------------------------------------------------------
 
-.PHONY: early-quad early-top
+.PHONY: early-quad early-top early-top-eco
 
 early-quad: build/ilkn_quad/3_place.odb
 	$(SIGNOFF) run signoff/ilkn_quad.toml --early build/ilkn_quad/3_place.def --out $(SIGNOFF_OUT)/early_quad
 
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ilkn_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
+
+early-top-eco: synth-top-eco
+	$(SIGNOFF) run signoff/ilkn_top_eco.toml --early $(ECO_NETLIST) --out $(SIGNOFF_OUT)/early_top_eco
 
 # -----------------------------------------------------------------------------
 # GDS, streamed by KLayout with the platform's layer map
@@ -300,24 +326,31 @@ model:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Two lanes run side by side, because the benches and mutants share no
-# target with the flow: together they took 22 minutes one after the other
-CI_FUNCTION_CHECKS := bench-quad bench-top rx-align-bench crossing-bench mutants-quad mutants-top
+# Four lanes run side by side, because the benches and mutants share no
+# target with the flow: the quad's function checks, the top's, those of the
+# patched top of release 1.1, and the flow. Each mutant run takes five cores.
+MUTANT_CORES       ?= 5
+CI_QUAD_CHECKS     := bench-quad rx-align-bench crossing-bench mutants-quad
+CI_TOP_CHECKS      := bench-top mutants-top
+CI_ECO_CHECKS      := rx-align-bench-eco crossing-bench-eco bench-top-eco mutants-top-eco
 CI_FLOW_CHECKS     := cells check-cells-bad synth-quad synth-top check-cells \
                       place-quad check-cells-placed-quad check-place-quad check-place-bad \
                       check-floorplan-quad check-floorplan-bad equiv-placed-quad \
                       scan-shift-quad check-scan-bad xcheck-quad \
-                      early-quad early-top
+                      early-quad early-top early-top-eco
 
 .PHONY: ci
 ci:
 	@mkdir -p build/checks
-	@bash scripts/run_checks.sh $(CI_FUNCTION_CHECKS) > build/checks/function_lane.txt 2>&1 & \
-	function_lane=$$!; \
+	@bash scripts/run_checks.sh $(CI_QUAD_CHECKS) > build/checks/quad_lane.txt 2>&1 & quad_lane=$$!; \
+	bash scripts/run_checks.sh $(CI_TOP_CHECKS) > build/checks/top_lane.txt 2>&1 & top_lane=$$!; \
+	bash scripts/run_checks.sh $(CI_ECO_CHECKS) > build/checks/eco_lane.txt 2>&1 & eco_lane=$$!; \
 	bash scripts/run_checks.sh $(CI_FLOW_CHECKS); flow_status=$$?; \
-	wait $$function_lane; function_status=$$?; \
-	cat build/checks/function_lane.txt; \
-	[ $$flow_status -eq 0 ] && [ $$function_status -eq 0 ]
+	wait $$quad_lane; quad_status=$$?; \
+	wait $$top_lane; top_status=$$?; \
+	wait $$eco_lane; eco_status=$$?; \
+	cat build/checks/quad_lane.txt build/checks/top_lane.txt build/checks/eco_lane.txt; \
+	[ $$flow_status -eq 0 ] && [ $$quad_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$eco_status -eq 0 ]
 
 .PHONY: help
 help:

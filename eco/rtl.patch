@@ -1,6 +1,6 @@
 diff -ru a/rtl/csr.sv b/rtl/csr.sv
 --- a/rtl/csr.sv	2026-12-20 22:08:58.768422997 +0000
-+++ b/rtl/csr.sv	2026-12-20 22:12:06.610167270 +0000
++++ b/rtl/csr.sv	2026-12-20 23:07:11.919082497 +0000
 @@ -31,6 +31,8 @@
    input  logic [NUM_LANES-1:0]          align_set,
    input  logic [NUM_CHANNELS-1:0]       far_xon,
@@ -18,14 +18,16 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
    localparam logic [9:0]  WORD_COUNTER_BASE  = 10'h040;
    localparam int          COUNTERS_PER_LANE  = 5;
    localparam logic [31:0] ID_VALUE           = 32'h494C_4B4E;
-@@ -113,16 +116,20 @@
+@@ -113,16 +116,21 @@
      .gated_clk   (access_clk)
    );
  
 -  logic [31:0] read_value;
+-
 +  logic [31:0]          read_value;
++  logic                 lane_ahead_hit;
 +  logic [NUM_LANES-1:0] lane_ahead_read;
- 
++
 +  // LANE_AHEAD is ORed into the read data at the register's input, after
 +  // the lane counter path through read_value. Its term is zero outside the
 +  // last cycle of a LANE_AHEAD read.
@@ -42,14 +44,12 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
      end
    end
  
-@@ -143,6 +150,23 @@
+@@ -143,6 +151,21 @@
    assign write_done     = done & write;
  
    // ---------------------------------------------------------------------------
 +  // LANE_AHEAD clear and read
 +  // ---------------------------------------------------------------------------
-+  logic lane_ahead_hit;
-+
 +  assign lane_ahead_clear = {NUM_LANES{write_done & (word == WORD_LANE_AHEAD)}} & wdata[NUM_LANES-1:0];
 +
 +  always_ff @(posedge clk) begin
@@ -108,7 +108,7 @@ diff -ru a/rtl/ilkn_top.sv b/rtl/ilkn_top.sv
    // Link status sent in the diagnostic words
 diff -ru a/rtl/rx_align.sv b/rtl/rx_align.sv
 --- a/rtl/rx_align.sv	2026-12-20 22:08:58.768835921 +0000
-+++ b/rtl/rx_align.sv	2026-12-20 22:25:28.106334380 +0000
++++ b/rtl/rx_align.sv	2026-12-20 23:52:18.680056248 +0000
 @@ -15,6 +15,10 @@
    input  logic [NUM_QUADS*NUM_LANES-1:0]        tq_rx_mask,
    input  logic [NUM_QUADS-1:0]                  tq_rx_mask_valid,
@@ -130,7 +130,7 @@ diff -ru a/rtl/rx_align.sv b/rtl/rx_align.sv
  );
  
    localparam int                    COUNT_BITS  = 6;
-@@ -307,6 +312,77 @@
+@@ -307,6 +312,74 @@
      end
    end
  
@@ -138,12 +138,12 @@ diff -ru a/rtl/rx_align.sv b/rtl/rx_align.sv
 +  // Lanes ahead of the skew tolerance
 +  // ---------------------------------------------------------------------------
 +  // First payload words are grouped into rounds, each closed once every
-+  // candidate has written one. A lane whose count fills while its round is
-+  // open is 62 words or more ahead of the round's latest lane. A round still
-+  // open after half a metaframe did not start after the largest gap between
-+  // the lanes, so it is dropped with its marks. Half a metaframe is 2.68 x
-+  // MF_LEN cycles, taken as 43/16 x MF_LEN. The limit is registered, because
-+  // MF_LEN comes from the registers at the far end of the block.
++  // candidate has written one. A lane whose count is full when its round
++  // closes is 62 words or more ahead of the round's latest lane. A round
++  // still open after half a metaframe did not start after the largest gap
++  // between the lanes, so it is dropped. Half a metaframe is 2.68 x MF_LEN
++  // cycles, taken as 43/16 x MF_LEN. The limit is registered, because MF_LEN
++  // comes from the registers at the far end of the block.
 +  localparam int ROUND_BITS = 15;
 +
 +  logic [ROUND_BITS-1:0] round_limit;
@@ -156,7 +156,6 @@ diff -ru a/rtl/rx_align.sv b/rtl/rx_align.sv
 +  logic                  searching;
 +  logic                  round_open;
 +  logic [NUM_LANES-1:0]  round_seen;
-+  logic [NUM_LANES-1:0]  round_marked;
 +  logic [ROUND_BITS-1:0] round_cycles;
 +  logic [NUM_LANES-1:0]  round_first;
 +  logic [NUM_LANES-1:0]  round_seen_next;
@@ -180,18 +179,16 @@ diff -ru a/rtl/rx_align.sv b/rtl/rx_align.sv
 +    end
 +  end
 +
-+  assign lane_ahead_set = (searching & round_closing & ~round_expired) ? (round_marked | round_filled) & candidate : '0;
++  assign lane_ahead_set = (searching & round_closing & ~round_expired) ? round_filled : '0;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || !searching || round_closing || round_expired) begin
 +      round_open   <= 1'b0;
 +      round_seen   <= '0;
-+      round_marked <= '0;
 +      round_cycles <= '0;
 +    end else if (round_open || (|round_first)) begin
 +      round_open   <= 1'b1;
 +      round_seen   <= round_seen_next;
-+      round_marked <= round_marked | round_filled;
 +      round_cycles <= round_cycles + ROUND_BITS'(1);
 +    end
 +  end

@@ -119,7 +119,8 @@ foreach line $patch_lines {
       set twin [scan_twin_of $master]
       if {$twin ne ""} { set master $twin }
       require_approved $master
-      set inst [odb::dbInst_create [block] [$db findMaster $master] $name]
+      # Bus indices in a register's name are escaped, as in the released cells
+      set inst [odb::dbInst_create [block] [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
       if {$twin ne ""} { lappend new_flops $inst }
       lappend new_cells $inst
     }
@@ -128,7 +129,7 @@ foreach line $patch_lines {
       [[[block] findInst $name] findITerm $pin] connect [patch_net $target]
     }
     clock {
-      dict set clock_references [lindex $line 1] [lrange $line 2 end]
+      dict set clock_references [string map {[ \\[ ] \\]} [lindex $line 1]] [lrange $line 2 end]
     }
   }
 }
@@ -483,26 +484,67 @@ release_held $held
 check_placement
 set touched_nets [route_changed $released_cells $results/reports/5_patch_drc_1.rpt]
 
+# Two rounds on the extraction of the routed patch: the first repairs on the
+# wires of the first route, and the second catches the detours that the
+# router took for the first round's changes
+foreach round {2 3} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/5_patch.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/5_patch.spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  set routed [cell_states]
+  global_route -start_incremental
+  set held [hold_released]
+  repair_design
+  repair_timing -setup -setup_margin $eco_patch_setup_margin -sequence {size buffer vt_swap}
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_patch_setup_margin
+  detailed_placement
+  release_held $held
+  check_placement
+  foreach net [route_changed $routed $results/reports/5_patch_drc_$round.rpt] {
+    if {[lsearch -exact $touched_nets $net] < 0} { lappend touched_nets $net }
+  }
+}
+
+# The router's detours around the new wires slow a few released paths into
+# quad 3. They are recovered by swapping combinational cells on each path
+# below the margin to the SLVT flavour of the same cell, one at a time from
+# the path's start, which keeps every cell in place and every wire as routed,
+# since the flavours share one layout. Flip-flops are never SLVT.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_patch.spef
 foreach corner $corners {
   read_spef -corner $corner $results/5_patch.spef
 }
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-set routed [cell_states]
-global_route -start_incremental
-set held [hold_released]
-repair_design
-repair_timing -setup -setup_margin $eco_patch_setup_margin -sequence {size buffer vt_swap}
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-detailed_placement
-release_held $held
-check_placement
-foreach net [route_changed $routed $results/reports/5_patch_drc_2.rpt] {
-  if {[lsearch -exact $touched_nets $net] < 0} { lappend touched_nets $net }
+set threshold_swaps 0
+for {set pass 0} {$pass < 40} {incr pass} {
+  set ends [find_timing_paths -path_delay max -slack_max $eco_swap_setup_margin -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} { break }
+  set swap ""
+  foreach point [get_property [lindex $ends 0] points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    set split [string last / $pin_name]
+    if {$split < 0} { continue }
+    set inst [[block] findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} { continue }
+    if {![regexp {^(.*)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] - cell]} { continue }
+    if {[lsearch -exact $approved_cells ${cell}_ASAP7_75t_SL] < 0} { continue }
+    set swap [list $inst [$db findMaster ${cell}_ASAP7_75t_SL]]
+    break
+  }
+  if {$swap eq ""} { break }
+  lassign $swap inst master
+  puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$master getName]"
+  $inst swapMaster $master
+  incr threshold_swaps
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 filler_placement $filler_cells
 global_connect
@@ -532,6 +574,7 @@ foreach line [list \
     [format "cells_moved      %6d" $moved] \
     [format "nets_touched     %6d" [llength $touched_nets]] \
     [format "clock_copies     %6d" $clock_copies] \
+    [format "threshold_swaps  %6d" $threshold_swaps] \
     [format "scan_segment     %6d" [llength $order]]] {
   puts "eco: $line"
   puts $channel $line

@@ -20,3 +20,8 @@ set eco_patch_setup_margin 30
 # much setup slack, so that the reset tree's path into quad 3 (+18.9 ps) is
 # never loaded
 set eco_leaf_slack 100
+
+# Released paths that the router's detours made slower are brought back to
+# the release's worst setup slack in the flow's timing (+5.2 ps) by
+# threshold swaps alone
+set eco_swap_setup_margin 5

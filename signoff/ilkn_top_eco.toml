@@ -34,7 +34,7 @@ max    = 800                               # cones, joins, clock copies and repa
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2000                              # touched nets and the router's neighbours
+max    = 4500                              # touched nets and the router's neighbours
 
 [[goal]]
 figure = "cells_removed"
