@@ -419,3 +419,60 @@ C1   hresetn cuts a write after its request has      serious   The address is ta
                                                                                                                periods only. Zero-delay RTL
                                                                                                                simulation, no netlist
 ===  ==============================================  ========  ==============================================  ===============================
+
+
+9 Review of the LANE_AHEAD ECO Plan
+===================================
+
+The plan of the LANE_AHEAD ECO (ilkn ECO Plan, section 1), which closes
+finding M5 in release 1.1, was reviewed against the requirements and both
+specifications by working the cases of the table below through its rule,
+cycle by cycle: lanes exactly 61 and 62 words ahead at MFL 128, 192 and
+2048, a mask switch during a search, a clear and a set at one edge, each
+reset alone in mid-search, and a read over the register crossing at hclk
+periods of 4.0, 1.1 and 9.3 ns. The review ran nothing.
+
+===  ==============================================  ========  ==============================================  ===============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ===============================
+E1   With rounds limited to 2 x MF_LEN cycles        serious   The limit is half a metaframe, 43/16 x MF_LEN   rx_align:lane_ahead cases at
+     (0.373 of a metaframe), a lane 62 words ahead             cycles. Only the round after the largest gap    MFL 2048 and 128 (ilkn
+     at MFL 128 never sets its bit, because the                between first payload words can close, so a     testbench, section 8)
+     rounds from either side last 332 and 353                  lead of 62 words or more up to half a
+     cycles. At MFL 2048 leads from 764 to 1,284               metaframe names the leading lanes at every
+     words set nothing, and from 1,285 words the               length, 62 and 63 words at MFL 128. Above half
+     other eleven lanes are named.                             a metaframe the lanes behind are named, as the
+                                                               specification states.
+E2   The 53 new flip-flops on the nearest leaf       serious   Four or more new flip-flops on one leaf get a   run eco-02: the release's
+     nets load them from 24 to about 50 sinks,                 copy of its buffer on the same parent net, at   repair stages in both modes
+     which clocks released sinks later, among them             most 24 each, so released sinks keep their      at SS and FF, and the ECO's
+     u_csr.counter_value at the end of the flat                load. The release's repair stages run again     sign-off and flat timing
+     worst path. Repairing only paths through new              on the ECO, in both modes at both corners,
+     cells would not see it.                                   with the slew buffers, and flat timing is run
+                                                               on the ECO's netlist.
+E3   The second case of the Interface                minor     The second case starts at a lead of MFL - 61    Specification text only; not
+     Specification's section 4.2 starts at MFL -               words, and the table says so.                   simulated
+     61, not MFL - 62: at MFL - 62 the lanes behind
+     are full at the closing edge and are named.
+E4   A lane 332 cycles ahead (61.94 words) writes    minor     Specified: a lane within one cycle of 62 words  Specification text only; not
+     row r + 62 one edge late on some rows. At MFL             may set its bit and the link may still align    simulated
+     2048 the search is held for three metaframes,             later. Software reads LANE_AHEAD while STATUS
+     the bit is set, and the link then aligns with             bit 0 is 0.
+     the bit still set.
+E5   The plan stitches the new flip-flops "in        minor     The stage places the new cells first and then   scan shift check on the ECO's
+     placement order" before they are placed, and              stitches them. The chain's length is given in   netlist (make signoff-eco)
+     the chain grows from 1,581 to 1,635 flip-flops            the ECO's record.
+E6   Removing the displaced fillers conflicts with   minor     Fillers are removed and placed again as in the  frozen check of the ECO's
+     a frozen placement that lets no released cell             release's ECO stage. They are physical cells    sign-off
+     be removed.                                               and not counted as logic.
+E7   The plan leaves out the register map entry,     minor     The Interface Specification's register map,     partly: rx_align:lane_ahead
+     the word-write rule of the clear, the                     sections 4.2 and 5 and the reset section of     cases and run=lane_ahead; no
+     concurrent cases of a set against a clear and             the Specification are brought to the patched    run resets the fabric alone in
+     a read at a change, and tests of each reset               design. The unit testbench resets the core in   a search
+     alone during a search.                                    a search.
+===  ==============================================  ========  ==============================================  ===============================
+
+Finding M5 is closed in release 1.1 by the LANE_AHEAD register, for a lead of
+62 words up to half a metaframe. A lead beyond half a metaframe names the
+lanes behind, and a lead of MFL - 61 words or more still aligns one metaframe
+out of step, as the Interface Specification, section 4.2, states.

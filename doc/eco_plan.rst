@@ -45,31 +45,39 @@ far, decide.
 3. A lane that writes its first payload word while the round is open is
    seen. The round closes at the edge at which every candidate has been
    seen.
-4. A seen lane whose count becomes full at an edge at which the round is
-   open, the closing edge included, is marked.
-5. If the round closes fewer than 2 x MF_LEN core_clk cycles after the edge
-   that opened it, the LANE_AHEAD bit of every marked candidate is set at
-   the closing edge. The next first payload word opens the next round.
-6. A round still open 2 x MF_LEN cycles after it opened is dropped with
-   its marks, and the next first payload word opens a new round. A round
-   is also dropped when the search leaves SEARCH (alignment goes on, or a
+4. If the round closes fewer than 43/16 x MF_LEN core_clk cycles after the
+   edge that opened it (half a metaframe, 2.68 x MF_LEN cycles, rounded
+   up), the LANE_AHEAD bit is set at the closing edge for every seen
+   candidate whose count is full after that edge. The next first payload
+   word opens the next round.
+5. A round still open 43/16 x MF_LEN cycles after it opened is dropped, and
+   the next first payload word opens a new round. A round is also dropped
+   when the search leaves SEARCH (alignment goes on, or a
    lost lock or a confirmed mask restarts it).
 
-A lane exactly 62 words ahead of the latest lane reaches a full count in
-the edge in which the latest lane writes its first payload word, which
-closes the round (ilkn Specification, section 4.3), so its bit is set. A
+A lane whose count fills while the round is open stays full until its next
+first payload word, a metaframe later, so the state of the counts at the
+closing edge is enough. A lane exactly 62 words ahead of the latest lane
+reaches a full count in the edge in which the latest lane writes its first
+payload word, which closes the round (ilkn Specification, section 4.3), so
+its bit is set. A
 lane 62 words less one cycle ahead is full one edge after the round has
 closed, and no bit is set, which matches the skew tolerance. A round that
 opens in the middle of the enabled lanes lasts nearly a metaframe, so it is
 dropped, and the following round opens at the earliest lane.
 
-2 x MF_LEN cycles are 0.373 metaframes of words. A lead of d words over the
-latest lane, with the enabled lanes behind the lead spread over s words,
-sets the bits of the leading lanes when d + s is less than 0.373 x MF_LEN,
-and sets no bit from there up to 0.627 x MF_LEN. At MF_LEN 128 no lead of 62
-words or more sets a bit, because such a round lasts more than 47.7 words.
-The second case of the table (a lead of MF_LEN - 62 words or more, which
-looks like a lane behind) lets the search end, so no bit is set.
+Only the round that opens after the largest gap between first payload
+words can close within half a metaframe. A lead of 62 words or more that
+keeps the round within half a metaframe therefore names the leading lanes
+at every length: 62 and 63 words at MF_LEN 128, up to about 1,000 words at
+MF_LEN 2048. Beyond half a metaframe the round from the other side is the
+shorter one, and the lanes behind are named, which is the same skew seen
+from them. A lane within one cycle of 62 words writes some rows one edge
+late, so its bit may be set in one search and the link may still align in
+a later one. The bits are therefore read while STATUS bit 0 is 0. The
+second case of the Interface Specification's table starts at a lead of
+MF_LEN - 61 words, which looks like a lane behind by less than 62 words,
+lets the search end and sets no bit.
 
 1.2 Clear, Resets and Access Order
 ----------------------------------
@@ -91,8 +99,9 @@ netlist, layout and views, and the top's ECO reads them unchanged.
 =============  =====================================================================
 Unit           Change
 =============  =====================================================================
-rx_align       round state: open flag, seen and marked bits per lane, a 15-bit cycle
-               count; the LANE_AHEAD bits; MF_LEN and a clear per lane as new inputs
+rx_align       round state: open flag, a seen bit per lane, a 15-bit cycle
+               count and its limit; the LANE_AHEAD bits; MF_LEN and a clear per lane
+               as new inputs
 csr            write decode of the clear, a read hit flag and the read join
 rx_path        passes the LANE_AHEAD bits, the clears and MF_LEN
 ilkn_top       connects them
@@ -101,27 +110,39 @@ ilkn_top       connects them
 3 Cells
 =======
 
-The new flip-flops are counted from the RTL, and the gates from the
-synthesis of the same logic in release 1.0 terms, about four gates a
-flip-flop for counters and comparators. The table below gives the estimate,
-which the ECO's goals bound.
+The new flip-flops are counted from the RTL. The gates are those of the
+fan-in cones of the new flip-flops in the synthesis of the patched RTL,
+which the ECO stage copies (section 7). The table below gives the counts
+of the patch of this release and what the layout adds to them.
 
-====================================  ==========  =====  ==================
+====================================  ==========  =====  =========================
 Logic                                 Flip-flops  Gates  Comment
-====================================  ==========  =====  ==================
-round open, seen, marked (1 + 2 x 12)  25          75     per-lane AND-OR
-round cycle count and its limit        15          60     incrementer, compare
-LANE_AHEAD, set and clear              12          36
-read hit flag and decode               1           8
-read join into reg_rdata[11:0]         0           12     one AO21 a bit
-buffers and hold cells after repair    0           40
-Total                                  53          231    284 cells
-====================================  ==========  =====  ==================
+====================================  ==========  =====  =========================
+round open and seen                   13                 1 + 12
+round cycle count and limit           30                 15 + 15, limit registered
+LANE_AHEAD and read hit flag          13                 12 + 1
+cones of the new flip-flops                       393    from the synthesis
+read join into reg_rdata[11:0]                    24     a NOR2 and an OR2 a bit
+clock buffer copies                               7      at most 24 sinks each
+repair of the new logic                           240    at most 60% of the cones
+Total                                 56          664    720 cells
+====================================  ==========  =====  =========================
 
-The ECO's goal on cells added is 400, which leaves room for the timing
-repair around the new logic, and on cells removed and moved is 0. The new
-cells take about 30 um2 at the top's cell sizes, against about 12,000 um2
+The count of the cones follows from the RTL, about seven gates a flip-flop,
+most of them in the two 15-bit comparisons and the 15-bit incrementer.
+The repair allowance covers buffers on the wires from the registers at the
+north end to the hub and the upsizing of cells that synthesis sized for its
+fan-out estimate. The ECO's goals are at most 800 cells added, and no cell
+removed or moved. The new cells take about 65 um2, against about 7,800 um2
 of free rows in the top's strip.
+
+Every net that meets a new, resized or moved cell is routed again: the
+cones' own nets (about 500), the released leaves and clock parents that
+gain loads (about 200), and the repair's nets, about 1,000 in all. The
+router also takes up and routes again the released wires in the regions
+that it opens for them, about three for each net routed again in the trial
+runs of the stage. The goal on nets rerouted is therefore 4,500, about 7%
+of the top's 68,700 nets.
 
 4 Read Data
 ===========
@@ -130,23 +151,30 @@ The flat worst setup path (+5.7 ps, run flat-02) runs from quad 0's counter
 output into u_csr.counter_value, ahead of the register read mux. The new
 register joins after that flip-flop. A read hit flag is loaded one edge
 before the last cycle of an access to LANE_AHEAD, and each of bits 11:0 of
-reg_rdata takes an AO21 at its data input: the released input ORed with the
-hit flag ANDed with the LANE_AHEAD bit. The flag is 0 outside that cycle,
-so every other read, and every write, returns what release 1.0 returns.
-The AO21 lengthens only the paths into reg_rdata, which leave a full core
-cycle from counter_value and the other registers, and the path from
-tq_cnt_data into counter_value is not touched.
+reg_rdata takes the released input ORed with the hit flag ANDed with the
+LANE_AHEAD bit, as a NOR2 of the flip-flops' inverted outputs and an OR2.
+The flag is 0 outside that cycle, so every other read, and every write,
+returns what release 1.0 returns. The join lengthens only the paths into
+reg_rdata, which leave a full core cycle from counter_value and the other
+registers, and the path from tq_cnt_data into counter_value is not touched.
 
-5 Scan
-======
+5 Clock and Scan
+================
 
-The 53 new flip-flops are scan flip-flops on core_clk. They form one
-segment, in placement order, that is inserted into the top's core chain
-whose flip-flops lie nearest to them: the connection from one flip-flop of
-that chain to the next is cut, and the segment stands between them. The
-chain keeps its scan_in and scan_out ports and grows by 53. The project's
-scan shift check reads the chain order from the ECO's database, so it
-covers the new order.
+Each new flip-flop takes the clock of the nearest released flip-flop that
+synthesis put on the same clock. Where four or more new flip-flops share
+one leaf, they get a copy of that leaf's buffer on the same parent net,
+with at most 24 sinks, so that the released sinks of the leaf keep their
+load and the new ones the leaf's latency. A new flip-flop takes scan_en
+from the same neighbour, at a leaf of scan_en's buffer tree.
+
+The 56 new flip-flops are scan flip-flops on core_clk. Once placed they form
+one segment, in nearest-neighbour order, that is cut into the top's core
+chain at the released flip-flop nearest to them: the link from that
+flip-flop to the next is cut, and the segment stands between them. The
+chain keeps its scan_in and scan_out ports and grows by 56, which lengthens
+its shift by about 4% against the other core chains. The project's scan shift check traces the chains in the
+ECO's netlist, so it covers the new order.
 
 6 Frozen Items
 ==============
@@ -162,31 +190,39 @@ pins            pin shapes
 pin_order       edge and order of the pins
 outline         die and core
 placement       no released cell moved or removed
-clock_tree      except the new flip-flops, which are new sinks of existing leaf nets
+clock_tree      except the new flip-flops and buffer copies, new sinks and cells of it
 ==============  =======================================================================
 
 The netlist and logic items cannot hold, since the ECO changes logic. equiv
 compares the ECO's netlist with the synthesized patched RTL, and rtl with
-the patched RTL.
+the patched RTL. Filler cells are removed and placed again around the new
+cells, as in the release's own ECO stage.
 
 7 ECO Stage
 ===========
 
-The stage runs on the released database (final.odb) of ilkn_top.
+The stage runs on the released database (final.odb) of ilkn_top, and its
+steps are these.
 
 1. The patched RTL is synthesized by the release's synthesis script.
 2. The fan-in cones of the new flip-flops are copied from that netlist
-   into the database, down to registers and ports that exist there by
-   name. The AO21 joins are added by script, since the read mux is
-   already in the database.
-3. The new flip-flops become scan flip-flops and are stitched as in
-   section 5.
-4. New cells are placed near their pins and legalized with every released
-   cell locked. The fillers that they displace are removed.
-5. Only nets that meet a new or changed cell are routed again.
-6. The database is extracted, setup and hold are repaired on the paths
-   through the new cells with released cells kept in place, and the final
-   views are written.
+   into the database, down to registers, named cells and ports that exist
+   there. A register whose name differs only in the kind that synthesis
+   appends to it is the same register. The read joins are added by script.
+3. Each new cell is placed at the mean of the cells that share its nets,
+   and legalized with every released cell locked.
+4. Clock, scan_en and scan chain are connected as in section 5. A new pin
+   on a leaf that the layout buffered (the synchronized core reset, for
+   one) joins the nearest net of that buffer tree whose released paths
+   keep 100 ps of setup slack, never the root.
+5. The new logic is repaired on placement parasitics, routed, extracted
+   and repaired again. Each repair runs with every released cell and every
+   net that a released cell drives held, so that only new cells change.
+6. Only nets that meet a new, resized or moved cell are routed again.
+7. The release's repair stages run on the result in both modes at both
+   corners, with their margins set below the released slack (setup 0,
+   hold 10 ps), so that only paths that the ECO made worse are repaired.
+   The release's finishing and view stages follow.
 
 8 Tests
 =======

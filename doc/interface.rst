@@ -364,6 +364,9 @@ Address                    Name            Access  Reset           Fields
 0x028                      COUNTER_CLEAR   WO      none            any word write clears every counter, reads 0
 0x02C                      ALIGN_SET       RO      0               [N-1:0] lanes of the alignment search set, 0
                                                                    while STATUS bit 0 is 0
+0x030                      LANE_AHEAD      RO/W1C  0               [N-1:0] lanes 62 words or more ahead of the
+                                                                   latest lane in a search (write 1 to clear,
+                                                                   release 1.1 and later)
 0x100 + 0x20 l + 4 k       LANE_COUNTER    RO      0               counter k of lane l, saturating (k 0 to 4, 5 to
                                                                    7 read 0)
 =========================  ==============  ======  ==============  ==================================================
@@ -394,17 +397,18 @@ switch that enables a lane whose bit is low ends the alignment at the first
 payload row of the new mask, and the search starts again.
 
 A lane 62 or more words ahead of the latest enabled lane is outside the
-skew tolerance (ilkn Specification, section 4.3), and no status bit names it.
-While the lane is less than MFL - 62 words ahead, the reference search never
-ends. A lane MFL - 62 or more words ahead cannot be told from a lane MFL - D
-words behind, D being its lead, because metaframes carry no number, and the
-link aligns with that lane one metaframe out of step. At MFL 128 this holds
-from about 66 words on. The registers then read as given in the table below.
+skew tolerance (ilkn Specification, section 4.3). While its lead is less
+than MFL - 61 words, the reference search never ends. A lane MFL - 61 or
+more words ahead cannot be told from a lane MFL - D words behind, D being
+its lead, because metaframes carry no number, and the link aligns with that
+lane one metaframe out of step. At MFL 128 this holds from 67 words on. The
+registers then read as given in the table below.
 
 =============  ===========================================  ==========================================
-Register       Lead of 62 to MFL - 63 words                 Lead of MFL - 62 words or more
+Register       Lead of 62 to MFL - 62 words                 Lead of MFL - 61 words or more
 =============  ===========================================  ==========================================
 STATUS         bit 0 stays 0                                bit 0 is 1
+LANE_AHEAD     bit set for the leading lanes (below)        no change
 LANE_LOCK      1 for every locked lane                      1 for every locked lane
 RX_MASK        the last confirmed mask                      as in normal operation
 ALIGN_SET      0                                            every lane of the search
@@ -412,13 +416,49 @@ CRC24_ERRORS   no change                                    rises, and packets e
 Counters       no change                                    no change
 =============  ===========================================  ==========================================
 
-The CRC24 errors of the second case follow from the mixed words and were not
-simulated. In the first case software cannot tell which lane is too far ahead. The far end
-should disable the enabled lanes one at a time with its LANE_MASK. Once the
-mask without the lane that is too far ahead is confirmed, that lane leaves the
-search and the link aligns, with its ALIGN_SET bit at 0. The skew must be
-brought within 62 words before the lane is enabled again. In the second case
-the same search applies to the lane whose disabling stops the CRC24 errors.
+The CRC24 errors of the second case follow from the mixed words and were
+not simulated. In the first case LANE_AHEAD names the lanes that are too
+far ahead. The far end should disable them with its LANE_MASK. Once the
+mask without them is confirmed, they leave the search and the link aligns,
+with their ALIGN_SET bits at 0. The skew must be brought within 62 words
+before such a lane is enabled again. In the second case the lane is found
+by disabling the enabled lanes one at a time until the CRC24 errors stop.
+Release 1.0 has no LANE_AHEAD register, so 0x030 reads 0 there and the
+first case is also found one lane at a time.
+
+LANE_AHEAD bit l is set by the following rule while the search is in its
+SEARCH state (ilkn Specification, section 4.3). The lanes that take part
+are those of the search set that RX_MASK enables, so a disabled lane never
+sets its bit.
+
+1. A round opens at an edge at which one or more of these lanes write
+   their first payload word while no round is open. Those lanes are seen.
+2. A lane that writes its first payload word while the round is open is
+   seen. The round closes at the edge at which every lane has been seen.
+3. If the round closes fewer than 43/16 x MF_LEN core_clk cycles after the
+   edge that opened it, bit l is set at the closing edge for every seen
+   lane l whose count of words since its first payload word is full (63)
+   after that edge. The next first payload word opens the next round.
+4. A round still open 43/16 x MF_LEN cycles after it opened is dropped. A
+   round is also dropped when the search leaves SEARCH.
+
+43/16 x MF_LEN cycles is half a metaframe (2.68 x MF_LEN), rounded up, and
+only the round that opens after the largest gap between first payload words
+closes within it. A lane exactly 62 words ahead becomes full in the edge in
+which the latest lane writes its first payload word, so its bit is set, and
+a lane 62 words less one cycle ahead sets none. A lead of 62 words or more
+that keeps the round within half a metaframe sets the bits of the leading
+lanes: 62 and 63 words at MFL 128, up to about 1,000 words at MFL 2048.
+Beyond half a metaframe the lanes behind are named instead, which is the
+same skew seen from them. A lane within one cycle of 62 words writes some
+rows one edge late, so its bit may be set in one search while the link
+aligns in a later one. LANE_AHEAD should therefore be read while STATUS bit
+0 is 0. The limit follows a write of MF_LEN one edge later.
+
+A word write with bit l set clears bit l. Byte and halfword writes are
+ignored, as for every register. A bit stays set until it is cleared or the
+core is reset. core_rst_n clears every bit and drops the round. hresetn
+alone changes neither.
 
 An ignored MF_LEN write leaves the register unchanged, sets no status bit
 and completes OKAY. A new length applies as given in the ilkn
@@ -510,8 +550,14 @@ First access after hresetn             It may wait for an access interrupted by 
 AHB transfer while another access is   Not possible: ahb_hreadyout stays low until the access completes, so
 in flight                              the next address phase waits, and accesses are performed in order.
 Read of STATUS, LANE_LOCK, TX_MASK,    The read samples the register at one core_clk edge and returns the
-RX_MASK, FAR_XON or ALIGN_SET in the   value before or after the change (order free), never a mix of the two.
-cycle in which it changes
+RX_MASK, FAR_XON, ALIGN_SET or         value before or after the change (order free), never a mix of the two.
+LANE_AHEAD in the cycle in which it
+changes
+LANE_AHEAD clear and set of one bit    The set wins and the bit stays 1. A clear of the value just read
+at one edge                            therefore loses no bit that was set after the read.
+Round closing at the edge at which     The round's bits are set at that edge, and the search restarts.
+a confirmed mask or a lost lock
+restarts the search
 MF_LEN and LANE_MASK written in one    Each applies as given for it alone. Neither write moves the other.
 metaframe
 COUNTER_CLEAR while a counter          The clear wins. An event in the same core_clk cycle as the clear is

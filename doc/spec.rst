@@ -126,7 +126,8 @@ asserted:
 * us_tx_ready is low, ln_tx_valid is low, ln_rx_slip is low and the
   us_rx_* outputs are 0, so no port accepts or presents a transfer;
 * the core registers return to their reset values, including LANE_MASK,
-  MF_LEN, CAL_LEN and all counters, and the lanes lose word lock;
+  MF_LEN, CAL_LEN, LANE_AHEAD and all counters, and the lanes lose word
+  lock;
 * an AHB transfer to any address completes with the two-cycle ERROR
   response, without a core access. The hclk side sees the core reset
   through a sync_2ff of the core's synchronized reset, so this view lags
@@ -158,7 +159,7 @@ Interface Specification, section 2.2.
 While hresetn is asserted:
 
 * the core keeps running on its last configuration, traffic continues and
-  no counter or status bit changes;
+  no counter or status bit changes (LANE_AHEAD included);
 * ahb_hreadyout is high and ahb_hresp is OKAY, and no transfer is taken;
 * an access whose crossing request was raised before hresetn asserted is
   performed by the core exactly once (a write takes effect) and its result
@@ -449,8 +450,9 @@ MFL 128, 192, 320 and 2048 (unit testbench of rx_align). At exactly 62 words
 the earliest lane writes row r + 62 in the edge in which the latest lane
 writes row r, so one count is full at every edge. A lane that far ahead or
 further has a full count in every metaframe, so the window never starts and
-the link does not align, and no status bit shows it (the design review's
-finding M5). A disabled lane that far ahead leaves the set instead (step 3).
+the link does not align. From release 1.1 the LANE_AHEAD register names
+such lanes (ilkn Interface Specification, section 4.2). A disabled lane that
+far ahead leaves the set instead (step 3).
 
 Reading starts with the reference lane's next write at address 0, and the
 link is aligned (STATUS bit 0) from then on. Each write of the reference
