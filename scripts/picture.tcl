@@ -16,7 +16,23 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 if {$level eq "ilkn_top"} {
   read_lef build/ilkn_quad/ilkn_quad.lef
 }
-read_def build/$level/$stage.def
+set folder [expr {[info exists ::env(PICTURE_FOLDER)] ? $::env(PICTURE_FOLDER) : "build/$level"}]
+read_def $folder/$stage.def
+
+# With PICTURE_ONLY (patterns), only the cells that match are drawn, to
+# show where an ECO placed its cells. The picture takes the suffix _only.
+set suffix ""
+if {[info exists ::env(PICTURE_ONLY)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set keep 0
+    foreach pattern $::env(PICTURE_ONLY) {
+      if {[string match $pattern [$inst getName]]} { set keep 1 }
+    }
+    if {!$keep} { odb::dbInst_destroy $inst }
+  }
+  set suffix _only
+}
+set wires [expr {$suffix eq "" ? "true" : "false"}]
 
 # About 1600 pixels on the long side, margins included, or PICTURE_PIXELS.
 # The viewer leaves out cells less than a pixel high, so a row is never drawn
@@ -31,4 +47,6 @@ set resolution [expr {min(max([$die dx], [$die dy]) / double($pixels), $row / 1.
 save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  [file normalize build/$level/$stage.png]
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
+  [file normalize $folder/$stage$suffix.png]
