@@ -287,18 +287,22 @@ M4   The outcome of an MF_LEN change is              minor     The transmitter a
      change at their next word 0, so the two                   write still makes them disagree is specified.   the last value written. No run
      disagree for one metaframe at every write                                                                 writes MF_LEN under traffic or
      under traffic.                                                                                            checks the receive lanes
-M5   A lane more than 62 words ahead keeps the       minor     No status bit. The outcome, and the search      rx_align:far_ahead: a lane 70
-     search from ending, and nothing shows why the             that finds the lane through the far end's       words ahead at MFL 2048, no
-     link does not align.                                      mask, are specified in the ilkn Interface       alignment for six metaframes
-                                                               Specification, section 4.2.                     with LANE_LOCK all ones and
+M5   A lane more than 62 words ahead keeps the       minor     Release 1.1: the LANE_AHEAD register names      release 1.1: rx_align:far_ahead,
+     search from ending, and nothing shows why the             the lanes 62 words or more ahead of the latest  skew_2048_exact, skew_128_exact
+     link does not align.                                      lane (ilkn Interface Specification, section     and ahead_disabled of the
+                                                               4.2; section 9 below). Release 1.0 has no       patched unit bench; run=
+                                                               status bit, and its outcome and the search      lane_ahead of the patched top
+                                                               through the far end's mask are specified        bench. Release 1.0:
+                                                               there.                                          rx_align:far_ahead, a lane 70
+                                                                                                               words ahead at MFL 2048, no
+                                                                                                               alignment for six metaframes
+                                                                                                               with LANE_LOCK all ones and
                                                                                                                ALIGN_SET 0, then the far end
                                                                                                                disables it and the link
                                                                                                                aligns.
                                                                                                                rx_align:far_ahead_short, at
                                                                                                                MFL 128 the link aligns one
-                                                                                                               metaframe out of step. Outcome
-                                                                                                               in the ilkn Interface
-                                                                                                               Specification, section 4.2
+                                                                                                               metaframe out of step
 ===  ==============================================  ========  ==============================================  ===============================
 
 Finding S2 is covered by the phase_skew run. Findings S3 to S5 are covered
@@ -312,8 +316,9 @@ than 62 words apart. The specification now bounds the skew below 62 words,
 and the case at exactly 62 words requires the outcome of finding M5.
 The registers run checks that the metaframe in progress keeps its length
 when MF_LEN is written, but no run writes MF_LEN under traffic. Finding M3
-is closed by flat timing (run flat-01), M5 has no status bit and its outcome is specified in the ilkn Interface
-Specification, section 4.2. At MFL 128 a lane 66 or more words ahead aligns
+is closed by flat timing (run flat-01), and M5 is closed in release 1.1 by
+the LANE_AHEAD register, while release 1.0 has no status bit and its outcome
+is specified in the ilkn Interface Specification, section 4.2. At MFL 128 a lane 66 or more words ahead aligns
 one metaframe out of step instead of holding the search. S6 is fixed for AHB
 and accepted for the user bus with its outcomes specified in the ilkn
 Specification, section 2.2, and the ilkn Interface Specification,
@@ -435,9 +440,10 @@ periods of 4.0, 1.1 and 9.3 ns. The review ran nothing.
 ===  ==============================================  ========  ==============================================  ===============================
 No.  Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ===============================
-E1   With rounds limited to 2 x MF_LEN cycles        serious   The limit is half a metaframe, 43/16 x MF_LEN   rx_align:lane_ahead cases at
-     (0.373 of a metaframe), a lane 62 words ahead             cycles. Only the round after the largest gap    MFL 2048 and 128 (ilkn
-     at MFL 128 never sets its bit, because the                between first payload words can close, so a     testbench, section 8)
+E1   With rounds limited to 2 x MF_LEN cycles        serious   The limit is half a metaframe, 43/16 x MF_LEN   rx_align:skew_128_exact,
+     (0.373 of a metaframe), a lane 62 words ahead             cycles. Only the round after the largest gap    skew_2048_exact, far_ahead,
+     at MFL 128 never sets its bit, because the                between first payload words can close, so a     round_limit_515 and 516 of the
+                                                                                                               patched unit bench
      rounds from either side last 332 and 353                  lead of 62 words or more up to half a
      cycles. At MFL 2048 leads from 764 to 1,284               metaframe names the leading lanes at every
      words set nothing, and from 1,285 words the               length, 62 and 63 words at MFL 128. Above half
@@ -465,14 +471,29 @@ E5   The plan stitches the new flip-flops "in        minor     The stage places 
 E6   Removing the displaced fillers conflicts with   minor     Fillers are removed and placed again as in the  frozen check of the ECO's
      a frozen placement that lets no released cell             release's ECO stage. They are physical cells    sign-off
      be removed.                                               and not counted as logic.
-E7   The plan leaves out the register map entry,     minor     The Interface Specification's register map,     partly: rx_align:lane_ahead
-     the word-write rule of the clear, the                     sections 4.2 and 5 and the reset section of     cases and run=lane_ahead; no
-     concurrent cases of a set against a clear and             the Specification are brought to the patched    run resets the fabric alone in
-     a read at a change, and tests of each reset               design. The unit testbench resets the core in   a search
-     alone during a search.                                    a search.
+E7   The plan leaves out the register map entry,     minor     The Interface Specification's register map,     rx_align:ahead_clear (set over
+     the word-write rule of the clear, the                     sections 4.2 and 5 and the reset section of     clear); every unit bench case's
+     concurrent cases of a set against a clear and             the Specification are brought to the patched    reset clears the bits that the
+     a read at a change, and tests of each reset               design. Tests of each reset alone are added.    case before set in a search;
+     alone during a search.                                                                                    run=lane_ahead (hresetn alone
+                                                                                                               keeps the bit); the crossing
+                                                                                                               bench's reads and clears at
+                                                                                                               three hclk periods and after
+                                                                                                               each reset
+E8   Found by the crossing bench of release 1.1,     serious   None in release 1.1, which changes only         crossing bench at hclk 1.1 ns,
+     not by the review. At hclk 1.1 ns a core                  LANE_AHEAD. The released slave and csr keep     listed as the miss
+     reset pulse of 0.6 ns lands just after the                their handshake, and the case stays a listed    crossing_bench_eco:hclk_1.1;
+     core's synchronizer has taken a request. The              miss. At hclk 4.0 and 9.3 ns the same trials    it passes at 4.0 and 9.3 ns
+     slave ends the transfer with ERROR, the core              pass.
+     performs the write after it, and that
+     acknowledge meets the next transfer's request
+     edge, so the slave waits in WAIT_ACK for ever.
 ===  ==============================================  ========  ==============================================  ===============================
 
 Finding M5 is closed in release 1.1 by the LANE_AHEAD register, for a lead of
 62 words up to half a metaframe. A lead beyond half a metaframe names the
 lanes behind, and a lead of MFL - 61 words or more still aligns one metaframe
-out of step, as the Interface Specification, section 4.2, states.
+out of step, as the Interface Specification, section 4.2, states. Finding E8
+holds for release 1.0 as well, whose crossing bench does not reach that
+phase, and it bounds the fix of finding C1, which was made for any ratio of
+the two clocks. The hclk period of the specification is 4.0 ns.

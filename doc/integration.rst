@@ -135,6 +135,41 @@ block against the block's clock pins plus these arrivals. The Liberty view
 of each level gives its insertion delay as the min_clock_tree_path and
 max_clock_tree_path arcs of its clock pins.
 
+2.4 Release 1.1
+---------------
+
+Release 1.1 adds the LANE_AHEAD register (ilkn Interface Specification,
+section 4.2) as a functional ECO on the routed top of release 1.0, and
+leaves every port, pin, port budget and latency as released. ``make
+signoff-eco`` builds release 1.0 to GDS, applies the ECO to its routed top
+(the ilkn ECO Plan, section 7), signs off the top of the ECO, runs the
+project's own checks on its netlist and builds the hand-off of 1.1 in
+``build/handoff_eco``, laid out as section 2.1 gives. ``make signoff`` and
+``make handoff`` still build release 1.0. The provenance of each view of
+1.1 is given in the table below.
+
+==================  ============================================================
+View                Built from
+==================  ============================================================
+ilkn_quad, every    release 1.0's build of the quad, unchanged: its layout,
+view                netlist, SPEF, Liberty and SDC are those of section 2.2
+ilkn_top GDS        the ECO's final DEF (build/ilkn_top_eco), with the quad's GDS
+ilkn_top LEF and    the ECO's routed database and SPEF, one session each corner,
+Liberty             as for release 1.0
+ilkn_top netlist,   the ECO's routed database and its extraction
+SPEF
+ilkn_top SDC        the top's SDC of each mode on the ECO's routed database and
+                    SPEF, written and read back as section 2.3 gives
+==================  ============================================================
+
+The ECO adds 688 cells to the top and moves or removes none. Its pins,
+outline, clock ports and port budgets are those of release 1.0, so the
+chip's integration of 1.0 holds for 1.1. The new flip-flops hang on copies
+of the leaf buffers of the released clock tree and count in the mean clock
+arrival of section 2.3: at SS the top's core_clk mean moves from 313.6 to
+314.6 ps, and its hclk mean stays at 115.5 ps (``make handoff-eco`` on the
+build of run eco-02). The hand-off SDC of 1.1 carries these figures.
+
 3 Clocks and Resets
 ===================
 

@@ -50,6 +50,8 @@ ci-01       both       ci        n/a       n/a        n/a       n/a       n/a   
 release-01  quad       signoff   +123.6    0          +17.8     0         0      3,263
 release-01  top        signoff   +11.2     0          +14.4     0         0      7,470
 bench-03    top        proof     n/a       n/a        n/a       n/a       n/a    n/a
+eco-02      top        final     +5.4      0          +15.1     n/a       0      38,534
+ci-02a      both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
@@ -81,3 +83,8 @@ of signoff-05 do. Its layout is identical to that of signoff-05.
 
 bench-03 gives the equivalence proofs of the three surviving mutants, which
 change no layout; its outcomes are in its record.
+
+The row of eco-02 gives the layout's own figures of the LANE_AHEAD ECO on
+the routed top of release 1.0, after its last stage, as those of eco-01 do;
+its area is the top's placed cell area with the quads. ci-02a is the CI run
+with four lanes that added the patched design's benches.

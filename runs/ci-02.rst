@@ -1,0 +1,36 @@
+..
+   -----------------------------------------------------------------------------
+   ci-02.rst : CI with the patched design's benches in four lanes
+   -----------------------------------------------------------------------------
+
+=====================================
+Run ci-02: CI with release 1.1 checks
+=====================================
+
+Release 1.1 adds four function checks of the patched design to CI: the
+unit benches of rx_align and of the register crossing on the patched copy,
+the top bench with coverage (``bench-top-eco``) and the mutants drawn on the
+patched RTL (``mutants-top-eco``), whose draw also runs the bench's
+lane_ahead run. The flow lane gains the early sign-off of the patched top
+on its synthesized netlist (``early-top-eco``). The function checks were
+one lane of 19 minutes, so ``make ci`` now runs four lanes side by side:
+the quad's function checks, the top's, the patched top's, and the flow. Each
+mutant run takes five cores.
+
+.ci/run was run on a clean clone of commit b79da36 with an empty HOME
+(ci-02a). A whole sign-off run with eight jobs (signoff-06) ran beside it
+all the time, so its times are longer than CI's own.
+
+=======  =======  ===========  ==========  ===========  ==========  ==========  =================
+Part     Commit   Checks       Flow lane   Quad lane    Top lane    ECO lane    Wall time
+=======  =======  ===========  ==========  ===========  ==========  ==========  =================
+ci-02a   b79da36  28 passed    18 passed   4 passed     2 passed    4 passed    29 min 16 s
+=======  =======  ===========  ==========  ===========  ==========  ==========  =================
+
+The longest lane was the top's: bench-top 264 s and mutants-top 1,370 s.
+The patched top's took mutants-top-eco 1,320 s, bench-top-eco 305 s,
+crossing-bench-eco 73 s and rx-align-bench-eco 58 s, and the flow
+lane about 20 minutes, of which the early sign-off of the three
+configurations took 831 s. The crossing bench of the patched design fails
+at hclk 1.1 ns, which signoff/pending lists as a miss, and passes at 4.0
+and 9.3 ns. CI alone on an idle machine was not timed.

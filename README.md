@@ -88,12 +88,18 @@ Closed:
 - Release 1.0 (run release-01, commit 1a2eec2): `make signoff` with the
   release bars on a clean checkout gave SIGNOFF PASS at both levels, the
   project's own checks passed and the hand-off was built.
+- Release 1.1 work, the LANE_AHEAD register of review finding M5 as a
+  functional ECO on the routed top of 1.0: its plan and review (ilkn ECO
+  Plan and ilkn Design Review, section 9, in `doc/`), the RTL and test
+  patches in `eco/`, the ECO stage (`flow/eco_patch.tcl`, run eco-02), its
+  sign-off configuration `signoff/ilkn_top_eco.toml`, and CI on the patched
+  design beside the released one (run ci-02a).
 
 Open:
 
-- Review finding M5 has no status bit for a lane 62 or more words ahead;
-  its outcome is specified in the ilkn Interface Specification, section
-  4.2. Three mutants of the top survive, each argued in the testbench
+- Release 1.0 has no status bit for a lane 62 or more words ahead (review
+  finding M5); its outcome is specified in the ilkn Interface
+  Specification, section 4.2. Release 1.1 adds it. Three mutants of the top survive, each argued in the testbench
   document (`tb/`), section 5, to change no output. `make mutant-proofs`
   proves the one in rx_framing equal to its RTL; for the other two, in
   tx_cadence and in the channel buffer's read enable, eqcheck gives no
@@ -119,6 +125,9 @@ rumur.
 | `make gds-quad gds-top` | Each level to GDS (8 minutes for both at the default thread counts in run release-01) |
 | `make handoff` | The hand-off of both levels in `build/handoff`, from the routed build, with the netlists checked against the approved cell list (3 minutes after the layout in run release-01) |
 | `make model` | Both Murphi models (255 s with two threads at commit d18442d, outside CI) |
+| `make signoff-eco` | Release 1.1: release 1.0 to GDS, the LANE_AHEAD ECO on its routed top, the whole sign-off of the ECO's top (`signoff/ilkn_top_eco.toml`) after the quad's, the project's own checks on the ECO's netlist and the hand-off of 1.1 in `build/handoff_eco` (outside CI) |
+| `make eco-source` | The patched copy of `rtl/` and `tb/` in `build/eco/src`, from the patches in `eco/` |
+| `make gds-top-eco` | The ECO's top to GDS and views, from release 1.0's routed top (run eco-02) |
 | `make mutant-proofs` | Equivalence proofs of the surviving mutants (15 minutes with four jobs in run bench-03, commit 002aa53, outside CI; two of three give no answer, so it fails) |
 
 Thread counts are set with `LAYOUT_THREADS`, `PLACE_THREADS` and
