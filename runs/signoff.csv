@@ -39,3 +39,24 @@ ilkn_top,setup_slack_ns,0.011193
 ilkn_top,synth_cells,34764
 ilkn_top,timed_endpoints,32190
 ilkn_top,wire_length_um,591399
+ilkn_top_eco,bench_cycles,93679
+ilkn_top_eco,bench_lanes,12
+ilkn_top_eco,bench_payload_mbps,138127
+ilkn_top_eco,bench_rx_latency_cycles,13
+ilkn_top_eco,bench_rx_latency_spread_cycles,0
+ilkn_top_eco,bench_tx_latency_cycles,12
+ilkn_top_eco,cell_area_um2,7541.74
+ilkn_top_eco,core_area_um2,50374.5
+ilkn_top_eco,die_area_um2,51489.6
+ilkn_top_eco,die_aspect,2.87097
+ilkn_top_eco,excepted_endpoints,252
+ilkn_top_eco,exceptions,16
+ilkn_top_eco,hold_slack_ns,0.014366
+ilkn_top_eco,max_delays_ns,10
+ilkn_top_eco,payload_mbps_per_lane,11510.6
+ilkn_top_eco,period_ns,1
+ilkn_top_eco,power_mw,157.063
+ilkn_top_eco,setup_slack_ns,0.006731
+ilkn_top_eco,synth_cells,34469
+ilkn_top_eco,timed_endpoints,32414
+ilkn_top_eco,wire_length_um,603456
