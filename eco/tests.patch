@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-20 23:52:20.679222140 +0000
-+++ b/tb/README.rst	2026-12-20 23:58:59.698897264 +0000
++++ b/tb/README.rst	2026-12-21 01:16:22.147659582 +0000
 @@ -23,8 +23,9 @@
                             positions, scrambler state and seed, CRC32 of every
                             metaframe, announced mask, and the 25-in-134 cadence
@@ -179,6 +179,31 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Skew bound
  ~~~~~~~~~~
+@@ -729,6 +827,24 @@
+ 9.3 ns   Slower than 4 ns, with edges that drift against ``core_clk``
+ =======  ======================================================================
+ 
++In release 1.1 the bench also drives ``csr``'s ``lane_ahead`` input, which
++changes at random every 1 to 8 ``core_clk`` cycles, and watches its
++``lane_ahead_clear`` output. Every read of LANE_AHEAD (0x030) must return a
++value that stood at a ``core_clk`` edge during the transfer, never a mix of
++two. A word write must pulse exactly the written bits of the clear for one
++cycle, and no other access, byte and halfword writes to 0x030 included, may
++raise it. Accesses to 0x030 during a core reset end with ERROR and clear
++nothing, and the first accesses after each reset behave as the ilkn
++Interface Specification, section 5, gives. The unmapped probe address is
++0x034. ``make crossing-bench-eco`` builds and runs this copy. It passes at
++4.0 and 9.3 ns. At 1.1 ns it hangs in step 4 (review finding E8): a core
++reset pulse of 0.6 ns just after the core's synchronizer has taken a request
++lets the core perform the write after the slave's ERROR, and that
++acknowledge meets the next transfer's request edge, so the slave waits in
++WAIT_ACK. The period stands in ``signoff/pending`` as the listed miss
++``crossing_bench_eco:hclk_1.1``, and the target fails if it passes or if
++another period fails.
++
+ The bench was seen to fail on the frozen slave of commit fdcf7b1, written
+ by ``git show fdcf7b1:rtl/ahb_slave.sv`` to a scratch folder and named in
+ ``CROSSING_FILES`` in place of ``rtl/ahb_slave.sv``. The target then failed
 diff -ruN a/tb/ahb_master.sv b/tb/ahb_master.sv
 --- a/tb/ahb_master.sv	2026-12-20 23:52:20.679398010 +0000
 +++ b/tb/ahb_master.sv	2026-12-20 23:52:20.691535281 +0000

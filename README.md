@@ -93,7 +93,12 @@ Closed:
   Plan and ilkn Design Review, section 9, in `doc/`), the RTL and test
   patches in `eco/`, the ECO stage (`flow/eco_patch.tcl`, run eco-02), its
   sign-off configuration `signoff/ilkn_top_eco.toml`, and CI on the patched
-  design beside the released one (run ci-02a).
+  design beside the released one (run ci-02a). The ECO adds 688 cells to
+  the top and moves or removes none, and its top passed the whole sign-off
+  with its frozen and goals checks (run signoff-06, commit b79da36). The
+  project's own checks passed on its netlist: the cell list, the scan shift
+  through every chain (one core chain 56 longer), the four-state reset
+  check, and flat timing (+5.4 ps at SS, +15.1 ps hold at FF).
 
 Open:
 
@@ -106,7 +111,22 @@ Open:
   answer, so their proofs fail and stay listed (run bench-03).
 - The top's setup margin is thin: +11.2 ps in its sign-off, on the path
   from the framer's row register into quad 3, and +5.7 ps in flat timing,
-  on the lane counter read from quad 0 (runs signoff-05 and flat-02).
+  on the lane counter read from quad 0 (runs signoff-05 and flat-02). The
+  ECO of 1.1 takes its top to +6.7 ps and flat timing to +5.4 ps, because
+  the router's detours around the new wires lengthen the framer's paths
+  into quad 3 (runs signoff-06 and eco-02).
+- The crossing bench of 1.1 hangs at hclk 1.1 ns after a core reset pulse
+  of 0.6 ns in the released handshake of the slave and csr (ilkn Design
+  Review, finding E8). It is listed in `signoff/pending`, and passes at 4.0
+  ns, the specification's period, and at 9.3 ns. Release 1.0 has the same
+  handshake.
+- The top bench holds the twelve runs that a bench may have, so its
+  lane_ahead run on the patched design is an extra bench, which the
+  sign-off runs only in its mutants check and not at a release.
+- Two hand-made changes of the new logic are not caught by the benches: a
+  round kept open when the search leaves SEARCH, and rounds that a disabled
+  lane's first payload word also opens (testbench document of the patched
+  copy, section 8).
 
 ## Use
 
