@@ -53,6 +53,7 @@ bench-03    top        proof     n/a       n/a        n/a       n/a       n/a   
 eco-02      top        final     +5.4      0          +15.1     n/a       0      38,534
 ci-02a      both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 signoff-06  top        signoff   +6.7      0          +14.4     n/a       0      7,542
+bench-04    top        bench     n/a       n/a        n/a       n/a       n/a    n/a
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
