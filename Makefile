@@ -44,7 +44,7 @@ mutants-top-eco: eco-source
 	$(SIGNOFF) run signoff/ilkn_top_eco.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top_eco
 
 # Unit testbench of rx_align. Its misses are listed in signoff/pending as
-# RX_ALIGN_NAME:CASE. RX_ALIGN_TREE takes another copy of the sources.
+# RX_ALIGN_NAME/CASE. RX_ALIGN_TREE takes another copy of the sources.
 VERILATOR       ?= verilator
 BENCH_THREADS   ?= 4
 RX_ALIGN_TREE   ?= .
@@ -68,7 +68,7 @@ rx-align-bench:
 # is compiled without optimization, which cuts its build from about 30 s to
 # 11 s and costs 4 s in the runs. CROSSING_TREE takes another copy of the
 # sources. A period that fails is a miss only if signoff/pending lists it as
-# CROSSING_NAME:hclk_PERIOD, and a listed period that passes fails.
+# CROSSING_NAME/hclk_PERIOD, and a listed period that passes fails.
 CROSSING_TREE    ?= .
 CROSSING_DIR     ?= build/crossing
 CROSSING_NAME    ?= crossing_bench
@@ -90,7 +90,7 @@ crossing-bench:
 	@failed=0; \
 	for period in $(CROSSING_PERIODS); do \
 	  log=$(CROSSING_DIR)/hclk_$$period.log; \
-	  listed=$$(grep -c "^$(CROSSING_NAME):hclk_$$period " signoff/pending); \
+	  listed=$$(grep -c "^$(CROSSING_NAME)/hclk_$$period " signoff/pending); \
 	  timeout 60 $(CROSSING_DIR)/obj/Vcrossing_tb +hclk_ns=$$period > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
 	    if [ $$listed -ne 0 ]; then \

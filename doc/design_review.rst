@@ -482,7 +482,7 @@ E7   The plan leaves out the register map entry,     minor     The Interface Spe
                                                                                                                each reset
 E8   Found by the crossing bench of release 1.1,     serious   None in release 1.1, which changes only         crossing bench at hclk 1.1 ns,
      not by the review. At hclk 1.1 ns a core                  LANE_AHEAD. The released slave and csr keep     listed as the miss
-     reset pulse of 0.6 ns lands just after the                their handshake, and the case stays a listed    crossing_bench_eco:hclk_1.1;
+     reset pulse of 0.6 ns lands just after the                their handshake, and the case stays a listed    crossing_bench_eco/hclk_1.1;
      core's synchronizer has taken a request. The              miss. At hclk 4.0 and 9.3 ns the same trials    it passes at 4.0 and 9.3 ns
      slave ends the transfer with ERROR, the core              pass.
      performs the write after it, and that

@@ -136,7 +136,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +the disabled lanes 80 and 90 words ahead must leave every bit clear. The bench drives ``cfg_mfl`` with the case's MFL.
 +
  The target passes when the cases that fail are exactly those listed in
- ``signoff/pending`` as ``rx_align_bench:CASE``, and fails when the bench does
+ ``signoff/pending`` as ``rx_align_bench/CASE``, and fails when the bench does
 -not reach its verdict. It takes about 40 s, most of it to compile.
 +not reach its verdict. It takes about 45 s, most of it to compile.
  
@@ -198,7 +198,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +lets the core perform the write after the slave's ERROR, and that
 +acknowledge meets the next transfer's request edge, so the slave waits in
 +WAIT_ACK. The period stands in ``signoff/pending`` as the listed miss
-+``crossing_bench_eco:hclk_1.1``, and the target fails if it passes or if
++``crossing_bench_eco/hclk_1.1``, and the target fails if it passes or if
 +another period fails.
 +
  The bench was seen to fail on the frozen slave of commit fdcf7b1, written

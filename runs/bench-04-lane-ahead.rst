@@ -21,7 +21,7 @@ rx_align unit bench            22 cases PASS (``make rx-align-bench-eco``, 58 s 
 top bench, twelve runs         16 of 16 items PASS (sign-off bench check, run signoff-06)
 top bench, lane_ahead run      BENCH PASS, 29,555 cycles, 1.6 s of simulation
 crossing bench                 PASS at hclk 4.0 and 9.3 ns; hangs at 1.1 ns, the listed
-                               miss crossing_bench_eco:hclk_1.1 (review finding E8)
+                               miss crossing_bench_eco/hclk_1.1 (review finding E8)
 mutants drawn on the patch     29 of 30 and 18 of 20 caught, the survivors those of 1.0
 =============================  ==========================================================
 

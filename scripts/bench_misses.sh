@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 # Usage: bench_misses.sh LOG NAME PENDING
 # Passes when the bench ran to its verdict and the cases that failed are
-# exactly those listed in PENDING as NAME:CASE. An unlisted failure fails,
+# exactly those listed in PENDING as NAME/CASE. An unlisted failure fails,
 # and so does a listed case that passed or did not run.
 
 log=$1
@@ -22,7 +22,7 @@ fi
 
 failed=$(sed -n 's/^CASE \([^ ]*\) FAIL.*/\1/p' "$log" | sort)
 passed=$(sed -n 's/^CASE \([^ ]*\) PASS.*/\1/p' "$log" | sort)
-listed=$(sed -n "s/^$name:\([^ ]*\) .*/\1/p" "$pending" | sort)
+listed=$(sed -n "s|^$name/\([^ ]*\) .*|\1|p" "$pending" | sort)
 status=0
 
 for case_name in $failed; do
