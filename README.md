@@ -75,8 +75,8 @@ Closed:
   of hold at both levels (run eco-01).
 - Both levels are signed off in one clean-checkout run (signoff-05): the
   quad at commit dd5755f and the top, laid out again in that checkout, at
-  commit ef2b651, with the quad's layout unchanged. signoff/pending is
-  empty.
+  commit ef2b651, with the quad's layout unchanged. signoff/pending holds
+  no row of a sign-off check, only the project's own misses below.
 - The project's own checks, run by `make signoff` on the routed netlists:
   the cell list and SLVT cap, a scan shift through every chain at 200 MHz
   (seen to fail on a cut chain), a four-state reset check, flat timing in
@@ -108,7 +108,8 @@ Open:
   document (`tb/`), section 5, to change no output. `make mutant-proofs`
   proves the one in rx_framing equal to its RTL; for the other two, in
   tx_cadence and in the channel buffer's read enable, eqcheck gives no
-  answer, so their proofs fail and stay listed (run bench-03).
+  answer, so their proofs fail and stand in `signoff/pending` as misses
+  (run bench-03).
 - The top's setup margin is thin: +11.2 ps in its sign-off, on the path
   from the framer's row register into quad 3, and +5.7 ps in flat timing,
   on the lane counter read from quad 0 (runs signoff-05 and flat-02). The
