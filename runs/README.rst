@@ -54,6 +54,8 @@ eco-02      top        final     +5.4      0          +15.1     n/a       0     
 ci-02a      both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 signoff-06  top        signoff   +6.7      0          +14.4     n/a       0      7,542
 bench-04    top        bench     n/a       n/a        n/a       n/a       n/a    n/a
+release-02  quad       signoff   +123.6    0          +17.8     0         0      3,263
+release-02  top        signoff   +6.7      0          +14.4     n/a       0      7,542
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
@@ -92,3 +94,10 @@ its area is the top's placed cell area with the quads. ci-02a is the CI run
 with four lanes that added the patched design's benches. signoff-06 gives
 the sign-off command's figures of the ECO's top, as signoff-05 does for
 the released top.
+
+bench-04 gives the tests of LANE_AHEAD on the patched design and their
+failures on release 1.0. The rows of release-02 give the sign-off command's
+figures of release 1.1, made with the release bars on a clean checkout of
+commit 21599d5: the quad of release 1.0, whose layout is identical to that
+of signoff-05, and the ECO's top, whose layout is identical to that of
+eco-02 and signoff-06.

@@ -99,12 +99,21 @@ Closed:
   project's own checks passed on its netlist: the cell list, the scan shift
   through every chain (one core chain 56 longer), the four-state reset
   check, and flat timing (+5.4 ps at SS, +15.1 ps hold at FF).
+- Release 1.1 (run release-02, commit 21599d5): `make signoff-eco` with the
+  release bars on a clean checkout rebuilt release 1.0 unchanged, applied
+  the ECO with the same result as run eco-02, gave SIGNOFF PASS at the quad
+  and at the ECO's top, passed the project's own checks on the ECO's
+  netlist and built the hand-off of 1.1.
 
 Open:
 
 - Release 1.0 has no status bit for a lane 62 or more words ahead (review
   finding M5); its outcome is specified in the ilkn Interface
-  Specification, section 4.2. Release 1.1 adds it. Three mutants of the top survive, each argued in the testbench
+  Specification, section 4.2. Release 1.1 names such a lane for a lead of
+  62 words up to half a metaframe. A larger lead names the lanes behind,
+  and a lead of MFL - 61 words or more still aligns one metaframe out of
+  step with no bit set, as that section states.
+- Three mutants of the top survive, each argued in the testbench
   document (`tb/`), section 5, to change no output. `make mutant-proofs`
   proves the one in rx_framing equal to its RTL; for the other two, in
   tx_cadence and in the channel buffer's read enable, eqcheck gives no
@@ -146,7 +155,7 @@ rumur.
 | `make gds-quad gds-top` | Each level to GDS (8 minutes for both at the default thread counts in run release-01) |
 | `make handoff` | The hand-off of both levels in `build/handoff`, from the routed build, with the netlists checked against the approved cell list (3 minutes after the layout in run release-01) |
 | `make model` | Both Murphi models (255 s with two threads at commit d18442d, outside CI) |
-| `make signoff-eco` | Release 1.1: release 1.0 to GDS, the LANE_AHEAD ECO on its routed top, the whole sign-off of the ECO's top (`signoff/ilkn_top_eco.toml`) after the quad's, the project's own checks on the ECO's netlist and the hand-off of 1.1 in `build/handoff_eco` (outside CI) |
+| `make signoff-eco` | Release 1.1: release 1.0 to GDS, the LANE_AHEAD ECO on its routed top, the whole sign-off of the ECO's top (`signoff/ilkn_top_eco.toml`) after the quad's, the project's own checks on the ECO's netlist and the hand-off of 1.1 in `build/handoff_eco` (outside CI; 57 minutes with eight sign-off jobs in run release-02, commit 21599d5) |
 | `make eco-source` | The patched copy of `rtl/` and `tb/` in `build/eco/src`, from the patches in `eco/` |
 | `make gds-top-eco` | The ECO's top to GDS and views, from release 1.0's routed top (run eco-02) |
 | `make mutant-proofs` | Equivalence proofs of the surviving mutants (15 minutes with four jobs in run bench-03, commit 002aa53, outside CI; two of three give no answer, so it fails) |
@@ -179,3 +188,22 @@ sign-off figures equal those of `runs/signoff.csv`.
 | Sign-off run | release-01: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top (30 checks), six of the project's own checks passed |
 | Hand-off | `build/handoff`: for each level the GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, SDC of func and shift at each corner, and the cell-list script with its list; the quad's views in the top's folder; the integration notes as `README.rst`, both specifications, `BUILD` and `SHA256SUMS` (checksums in the record of release-01) |
 | Open items | none in `signoff/pending`; the weaknesses listed under Open above stay |
+
+Release 1.1 adds the LANE_AHEAD register (ilkn Interface Specification,
+section 4.2) to release 1.0 as a functional ECO on the routed top, and is
+the hand-off built by run release-02. A fresh clone of commit 21599d5 was
+built by `make signoff-eco SIGNOFF_FLAGS=--release`, which laid out release
+1.0 again, applied the ECO, ran the whole sign-off of the quad and of the
+ECO's top with the release bars, the project's own checks on the ECO's
+netlist and the hand-off. Release 1.0's layout and the ECO's came out
+identical to those of runs signoff-05 and eco-02. `make signoff` and `make
+handoff` still build release 1.0.
+
+| Item | Value |
+|---|---|
+| Release | 1.1 |
+| Commit | 21599d5 |
+| Sign-off run | release-02: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top_eco (31 checks, frozen and goals included), four of the project's own checks on the ECO's netlist passed |
+| ECO | 688 cells added (goal 800), 0 moved or removed, 10 resized, 3,570 nets routed again (goal 4,500); top setup +11.2 to +6.7 ps and hold +14.4 ps before and after in sign-off; flat setup +5.7 to +5.4 ps and hold +15.1 ps before and after (runs signoff-05, flat-02, signoff-06 and release-02) |
+| Hand-off | `build/handoff_eco`: the quad's views of release 1.0 and the ECO top's views, in the layout of release 1.0's hand-off (checksums in the record of release-02) |
+| Open items | in `signoff/pending`, the crossing bench of 1.1 at hclk 1.1 ns (review finding E8) and the two undecided mutant proofs, none of them a sign-off check; the weaknesses listed under Open above stay |
