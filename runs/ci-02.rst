@@ -25,6 +25,7 @@ all the time, so its times are longer than CI's own.
 Part     Commit   Checks       Flow lane   Quad lane    Top lane    ECO lane    Wall time
 =======  =======  ===========  ==========  ===========  ==========  ==========  =================
 ci-02a   b79da36  28 passed    18 passed   4 passed     2 passed    4 passed    29 min 16 s
+ci-02b   87efcd2  28 passed    18 passed   4 passed     2 passed    4 passed    13 min 0 s
 =======  =======  ===========  ==========  ===========  ==========  ==========  =================
 
 The longest lane was the top's: bench-top 264 s and mutants-top 1,370 s.
@@ -33,4 +34,12 @@ crossing-bench-eco 73 s and rx-align-bench-eco 58 s, and the flow
 lane about 20 minutes, of which the early sign-off of the three
 configurations took 831 s. The crossing bench of the patched design fails
 at hclk 1.1 ns, which signoff/pending lists as a miss, and passes at 4.0
-and 9.3 ns. CI alone on an idle machine was not timed.
+and 9.3 ns.
+
+ci-02b ran .ci/run again, on a clean clone of commit 87efcd2 with an empty
+HOME, on another machine of 15 cores and after the release run had ended.
+Only unit bench builds of up to four threads ran beside it, for part of the
+time. Its longest lane was the patched top's, in which mutants-top-eco took
+641 s and bench-top-eco 86 s. mutants-top took 599 s and mutants-quad
+246 s. The checks of the flow lane took 352 s in all, of which the early
+sign-off of the three configurations took 230 s.
