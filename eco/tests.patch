@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-20 23:52:20.679222140 +0000
-+++ b/tb/README.rst	2026-12-21 01:16:22.147659582 +0000
+--- a/tb/README.rst	2026-12-21 04:17:23.532716520 +0000
++++ b/tb/README.rst	2026-12-21 04:20:56.181454472 +0000
 @@ -23,8 +23,9 @@
                             positions, scrambler state and seed, CRC32 of every
                             metaframe, announced mask, and the 25-in-134 cadence
@@ -94,7 +94,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The last two were first run through the sign-off command's mutant build of
  the bench (``+signoff_mutant=98`` and ``97``), where reset_core failed with
  ``ID reads 00000000 after a core reset at 3.40 ns into a write at hclk
-@@ -576,16 +622,44 @@
+@@ -576,16 +622,75 @@
  ``disabled_behind_20``
  ``far_ahead``             2048    Lane 5 enabled and 70 words ahead: no alignment for six
                                    metaframes, LANE_LOCK all ones, RX_MASK unchanged,
@@ -123,6 +123,23 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                                  whole-cycle delays and the other lanes within 300 edges
 +                                  of lane 10. A round closing one edge before the limit
 +                                  sets bit 2, and one closing at it sets nothing
++``round_disabled``        256     Lanes 3 and 11 as in ``ahead_disabled``. Bit 3 is
++                                  cleared three times and must return within a
++                                  metaframe each time, because lane 11 writes its first
++                                  payload word between rounds and opens none
++``round_restart``         256     Lanes 0 to 2 70 words ahead of lanes 3 to 8, lanes 9
++                                  to 11 20 words further ahead. A confirmed mask without
++                                  lane 4 restarts the search after the first payload
++                                  words of lanes 9 to 11 and before those of lanes 0 to
++                                  2, which the bench confirms. After a clear no bit may
++                                  be set when lanes 3 to 8 write theirs, and the next
++                                  round sets bits 0 to 2 and 9 to 11
++``round_masked``          256     Lanes 0 to 2 70 words ahead of lanes 9 to 11, lanes 3
++                                  to 8 30 words ahead. A confirmed mask without lanes 9
++                                  to 11 restarts the search just before their first
++                                  payload words, when they are the only lanes the open
++                                  round lacks, which the bench confirms. No bit may be
++                                  set one edge later, and the link aligns without them
  ========================  ======  ======================================================
  
 +The round limit, 43/16 x MFL edges, is given once by ``round_limit()`` in
@@ -135,51 +152,82 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``far_ahead_short`` at MFL 128, the skews of 62 words less one cycle, and
 +the disabled lanes 80 and 90 words ahead must leave every bit clear. The bench drives ``cfg_mfl`` with the case's MFL.
 +
++A model of LANE_AHEAD, written from the rules of the ilkn Interface
++Specification, section 4.2, predicts the register at every edge of every
++case, resets included, and the first difference from ``lane_ahead`` fails
++the case ("LANE_AHEAD 007, the rules give 000"). The model takes each lane's
++writes and first payload words from ``tq_rx_wr`` and ``tq_rx_wr_first`` one
++edge after their write edge, because the hub sees them through its transport
++register. It keeps each lane's count up to 63 and the open round with its
++age against 43/16 x MFL edges, taking MFL from the edge before, and applies
++the clears with the set winning. Only the SEARCH state and the search set
++are read from inside ``rx_align``, because no port shows them. No case
++changes MFL within a case, so the one-edge delay of the limit is modelled
++but not exercised.
++
  The target passes when the cases that fail are exactly those listed in
  ``signoff/pending`` as ``rx_align_bench/CASE``, and fails when the bench does
 -not reach its verdict. It takes about 40 s, most of it to compile.
-+not reach its verdict. It takes about 45 s, most of it to compile.
++not reach its verdict. It takes about 30 s on four cores, all but 2 s of it
++to compile.
  
  Each case was seen to fail on a copy of ``rtl/rx_align.sv`` changed in a
  scratch folder, as the table below gives (first message of the case).
-@@ -614,10 +688,34 @@
+@@ -614,10 +719,52 @@
  No overflow test                  ``far_ahead``, ``ties_1_2``: "lane 1 holds word 195, expected
                                    word 259"
  Full count at 50                  ``skew_128`` to ``skew_2048``: "alignment: STATUS bit 0 not 1"
-+LANE_AHEAD set term tied to 0,    ``far_ahead``: "LANE_AHEAD 000 before the far end disabled
-+as in release 1.0                 lane 5, expected 020", ``skew_128_exact``,
-+                                  ``skew_2048_exact``, ``ahead_clear``, ``ahead_disabled``,
-+                                  ``round_limit_515``
-+Rounds without expiry             Nearly every case, first ``ties_1_2``: "LANE_AHEAD 026,
-+                                  only 000 may be set"
++LANE_AHEAD set term tied to 0,    ``skew_128_exact``: "LANE_AHEAD 000, the rules give 010",
++as in release 1.0                 ``far_ahead``, ``skew_2048_exact``, ``ahead_clear``,
++                                  ``ahead_disabled``, ``round_limit_515`` and the three round
++                                  cases
++Rounds without expiry             Every case, first ``ties_1_2``: "LANE_AHEAD 026, the rules
++                                  give 000"
 +Expiry one edge late (``>`` for   ``round_limit_516``: "LANE_AHEAD 004 at the end, only 000
 +``>=``)                           may be set"
-+Rounds over the whole search      ``disabled_ahead_80``, ``disabled_ahead_90``: "LANE_AHEAD
-+set, disabled lanes included      800, only 000 may be set"
++Rounds over the whole search      ``disabled_ahead_80``: "LANE_AHEAD 800, the rules give 000",
++set, disabled lanes included      ``disabled_ahead_90``, ``ahead_disabled``,
++                                  ``round_disabled``, ``round_restart``
++Round kept open when the search   ``round_restart``: "LANE_AHEAD 007, the rules give 000"
++leaves SEARCH (``!searching``
++taken out of the clear)
++Rounds that a disabled lane's     ``round_disabled``: "LANE_AHEAD 000, the rules give 008"
++first payload word also opens
++(``|(first & member)`` in the
++two opening terms)
++Set term without ``searching``    ``round_masked``: "LANE_AHEAD 007, the rules give 000"
  ================================  =============================================================
  
--``scripts/bench_misses.sh`` failed on each of these runs, naming every case
++The last seven rows changed ``rtl/rx_align.sv`` in a scratch copy of the
++release 1.1 sources that ``make eco-source`` writes to ``build/eco/src``,
++and the bench ran on that copy through ``RX_ALIGN_TREE``.
+ ``scripts/bench_misses.sh`` failed on each of these runs, naming every case
 -that failed without a row in ``signoff/pending``.
-+The last four rows changed the release 1.1 copy that ``make eco-source``
-+writes to ``build/eco/src/rtl/rx_align.sv``, and the bench ran on it with
-+``RX_ALIGN_TREE=build/eco/src``. ``scripts/bench_misses.sh`` failed on each
-+of these runs, naming every case that failed without a row in
-+``signoff/pending``.
++that failed without a row in ``signoff/pending``. Their messages are those
++of the bench with the model, which passes on the unchanged copy.
 +
-+Four other changes to the new logic of the release 1.1 copy were not
-+caught by any case. The set term without ``searching`` or without the
-+candidates gives the same bits, because no round is open outside SEARCH and
-+the candidates do not change within it. A round kept open when the search
-+leaves SEARCH was not caught, because no case leaves SEARCH with a round
-+open in which a lane is full. Rounds that a disabled lane's first payload
-+word also opens were caught by ``ahead_disabled`` against the rule of 2 x
-+MFL edges, but not against the rule of half a metaframe: there the round
-+that the disabled lane opens expires, and a later round names the same lane
-+up to a metaframe later, which no case times.
++One change to the new logic of the release 1.1 copy is caught by no case.
++The set term without the candidates gives the same bits, because the lanes
++seen in a round are candidates at every edge at which the set term can act.
++The candidates do not change within SEARCH, and the round is cleared at the
++first edge outside it. A proof by the equivalence checker that the change
++alters no output gave no answer within its budget of 10 min.
++
++Three changes that earlier survived are now caught. A round kept open when
++the search leaves SEARCH still holds the first payload words of lanes 9 to
++11 in ``round_restart``, so it closes when lanes 3 to 8 write theirs and
++sets bits 0 to 2 a metaframe early. Rounds that a disabled lane's first
++payload word also opens are caught by ``round_disabled``, because the round
++that lane 11 opens expires before the latest lane writes, and bit 3 returns
++two metaframes after a clear instead of one. The set term without
++``searching`` was thought to give the same bits, but the round is still
++open in the first cycle after the search leaves SEARCH. In
++``round_masked`` it closes at that edge on the new mask and sets bits 0
++to 2.
  
  Skew bound
  ~~~~~~~~~~
-@@ -729,6 +827,24 @@
+@@ -729,6 +876,24 @@
  9.3 ns   Slower than 4 ns, with edges that drift against ``core_clk``
  =======  ======================================================================
  
@@ -205,8 +253,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  by ``git show fdcf7b1:rtl/ahb_slave.sv`` to a scratch folder and named in
  ``CROSSING_FILES`` in place of ``rtl/ahb_slave.sv``. The target then failed
 diff -ruN a/tb/ahb_master.sv b/tb/ahb_master.sv
---- a/tb/ahb_master.sv	2026-12-20 23:52:20.679398010 +0000
-+++ b/tb/ahb_master.sv	2026-12-20 23:52:20.691535281 +0000
+--- a/tb/ahb_master.sv	2026-12-21 04:17:23.545310616 +0000
++++ b/tb/ahb_master.sv	2026-12-21 04:17:23.547872179 +0000
 @@ -39,6 +39,10 @@
    logic        sequence_error   [SEQUENCE_MAX];
    int          sequence_cycles  [SEQUENCE_MAX];
@@ -237,8 +285,8 @@ diff -ruN a/tb/ahb_master.sv b/tb/ahb_master.sv
          address_index++;
          if (address_index < count) begin
 diff -ruN a/tb/ilkn_tb.sv b/tb/ilkn_tb.sv
---- a/tb/ilkn_tb.sv	2026-12-20 23:52:20.679901604 +0000
-+++ b/tb/ilkn_tb.sv	2026-12-20 23:52:20.692203584 +0000
+--- a/tb/ilkn_tb.sv	2026-12-21 04:17:23.557783534 +0000
++++ b/tb/ilkn_tb.sv	2026-12-21 04:17:23.560615985 +0000
 @@ -24,6 +24,7 @@
    localparam logic [11:0] CRC24_ERRORS  = 12'h024;
    localparam logic [11:0] COUNTER_CLEAR = 12'h028;
@@ -403,8 +451,8 @@ diff -ruN a/tb/ilkn_tb.sv b/tb/ilkn_tb.sv
      endcase
      finish_run();
 diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
---- a/tb/rx_align/rx_align_tb.sv	2026-12-20 23:52:20.680572702 +0000
-+++ b/tb/rx_align/rx_align_tb.sv	2026-12-20 23:56:49.310214344 +0000
+--- a/tb/rx_align/rx_align_tb.sv	2026-12-21 04:17:23.567909841 +0000
++++ b/tb/rx_align/rx_align_tb.sv	2026-12-21 04:20:56.184875597 +0000
 @@ -43,6 +43,9 @@
    logic [LANES-1:0]                  lane_locked;
    logic [LANES-1:0]                  rx_mask;
@@ -441,7 +489,20 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
    longint origin = 0;
  
    longint delay       [LANES];
-@@ -339,6 +344,63 @@
+@@ -117,6 +122,12 @@
+     return units <= 0 ? 0 : (units + WORD - 1) / WORD;
+   endfunction
+ 
++  // Edge at which the lane writes its next first payload word after edge e
++  function automatic longint next_first(int lane, longint e);
++    longint word = word_after(lane, e - 2);
++    return write_edge(lane, (word + mfl - 4) / mfl * mfl + 3);
++  endfunction
++
+   function automatic int position(longint word);
+     return int'(word % mfl);
+   endfunction
+@@ -339,6 +350,132 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -464,6 +525,75 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
 +  function automatic longint round_limit(int length);
 +    return 43 * length / 16;
 +  endfunction
++
++  // ---------------------------------------------------------------------------
++  // LANE_AHEAD model
++  // ---------------------------------------------------------------------------
++  // The register is predicted from the ports at every edge. The hub sees the
++  // quads' writes through one transport register, so they count one edge
++  // after their write edge. Only the SEARCH state and the search set are
++  // taken from inside the design.
++
++  logic [LANES-1:0] model_write    = '0;
++  logic [LANES-1:0] model_first    = '0;
++  int               model_count    [LANES];
++  longint           model_limit    = 0;
++  logic             round_open     = 1'b0;
++  longint           round_age      = 0;
++  logic [LANES-1:0] round_seen     = '0;
++  logic [LANES-1:0] model_ahead    = '0;
++  logic             model_reported = 1'b0;
++
++  always @(posedge clk) begin
++    automatic logic             searching = dut.state == dut.SEARCH;
++    automatic logic [LANES-1:0] lanes     = dut.member & rx_mask;
++    automatic logic [LANES-1:0] arriving  = model_first & lanes;
++    automatic logic [LANES-1:0] full      = '0;
++    automatic logic [LANES-1:0] set       = '0;
++
++    // Writes since each lane's first payload word
++    for (int lane = 0; lane < LANES; lane++) begin
++      if (!rst_n) model_count[lane] = 0;
++      else if (model_first[lane]) model_count[lane] = 1;
++      else if (model_write[lane] && model_count[lane] > 0 && model_count[lane] < 63) model_count[lane]++;
++      full[lane] = model_count[lane] == 63;
++    end
++
++    // Rounds
++    if (!rst_n || !searching) begin
++      round_open = 1'b0;
++    end else begin
++      if (round_open) begin
++        round_age++;
++        round_seen |= arriving;
++      end else if (arriving != '0) begin
++        round_open = 1'b1;
++        round_age  = 0;
++        round_seen = arriving;
++      end
++      if (round_open && round_age >= model_limit) begin
++        round_open = 1'b0;
++      end else if (round_open && (lanes & ~round_seen) == '0) begin
++        set        = round_seen & full;
++        round_open = 1'b0;
++      end
++    end
++
++    // Register, clear and set at one edge
++    model_ahead = rst_n ? (model_ahead & ~lane_ahead_clear) | set : '0;
++
++    // Transport register and round limit
++    model_write = rst_n ? tq_rx_wr : '0;
++    model_first = rst_n ? tq_rx_wr_first : '0;
++    model_limit = round_limit(mfl);
++  end
++
++  always @(negedge clk) begin
++    if (lane_ahead !== model_ahead && !model_reported) begin
++      fail($sformatf("LANE_AHEAD %h, the rules give %h", lane_ahead, model_ahead));
++      model_reported = 1'b1;
++    end
++  end
 +
 +  task automatic wait_ahead(int lane, longint timeout, string what);
 +    longint start = now;
@@ -505,7 +635,7 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
    // Case helpers
    // ---------------------------------------------------------------------------
  
-@@ -372,6 +434,10 @@
+@@ -372,6 +509,11 @@
      wait_edges(4);
      case_name   = name;
      case_title  = title;
@@ -513,20 +643,24 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
 +    lane_ahead_clear = '0;
 +    ahead_allowed    = '0;
 +    ahead_reported   = 1'b0;
++    model_reported   = 1'b0;
      alias_lane  = -1;
      case_errors = 0;
      case_rows   = 0;
-@@ -382,6 +448,9 @@
+@@ -382,6 +524,12 @@
  
    task automatic end_case(int rows_needed);
      if (case_rows < rows_needed) fail($sformatf("%0d rows checked, at least %0d needed", case_rows, rows_needed));
 +    if ((lane_ahead & ~ahead_allowed) !== '0 && !ahead_reported) begin
 +      fail($sformatf("LANE_AHEAD %h at the end, only %h may be set", lane_ahead, ahead_allowed));
 +    end
++    if (lane_ahead !== model_ahead && !model_reported) begin
++      fail($sformatf("LANE_AHEAD %h at the end, the rules give %h", lane_ahead, model_ahead));
++    end
      $display("CASE %s %s: %s, MFL %0d, %0d rows checked, %0d errors", case_name, case_errors ? "FAIL" : "PASS",
               case_title, mfl, case_rows, case_errors);
      if (case_errors) failed_cases = {failed_cases, " ", case_name};
-@@ -512,10 +581,13 @@
+@@ -512,10 +660,13 @@
  
    // Finding S1: the earliest and the latest lane 62 words apart, less the
    // given delay. Lanes exactly 62 words apart are outside the bound, and the
@@ -541,7 +675,7 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
      longint start;
  
      start_case($sformatf("skew_%0d%s", length, exact),
-@@ -523,12 +595,17 @@
+@@ -523,12 +674,17 @@
      for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(62 * WORD);
      delay[earliest] = base;
      delay[latest]   = base + 62 * WORD - less;
@@ -559,7 +693,7 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
        end_case(0);
      end else begin
        wait_aligned(1'b1, metaframes(5), "alignment");
-@@ -693,8 +770,9 @@
+@@ -693,8 +849,9 @@
  
    // Finding M5: an enabled lane 70 words ahead of the latest lane at MFL
    // 2048. The search does not end, STATUS bit 0 stays 0 with every lane
@@ -571,7 +705,7 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
    task automatic case_far_ahead();
      int     far  = 5;
      longint base = 80 * WORD;
-@@ -702,6 +780,7 @@
+@@ -702,6 +859,7 @@
      longint from;
  
      start_case("far_ahead", $sformatf("enabled lane %0d 70 words ahead", far), 2048);
@@ -579,7 +713,7 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
      for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
      delay[far] = base - 70 * WORD;
      lock_lanes(ALL_LANES);
-@@ -712,11 +791,20 @@
+@@ -712,11 +870,20 @@
      if (lane_locked !== ALL_LANES || rx_mask !== ALL_LANES || align_set !== '0) begin
        fail($sformatf("LANE_LOCK %h, RX_MASK %h, ALIGN_SET %h", lane_locked, rx_mask, align_set));
      end
@@ -600,7 +734,7 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
      wait_rows(mfl);
      end_case(mfl);
    endtask
-@@ -739,6 +827,94 @@
+@@ -739,6 +906,241 @@
      end_case(mfl);
    endtask
  
@@ -692,10 +826,157 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
 +    end_case(0);
 +  endtask
 +
++  // As ahead_disabled, with bit 3 cleared at each set. The disabled lane
++  // writes its first payload word between rounds, 140 words before the
++  // latest lane, and opens no round, so the next round sets the bit again
++  // one metaframe later.
++  task automatic case_round_disabled();
++    int     far      = 3;
++    int     disabled = LANES - 1;
++    int     last     = LANES / 2;
++    longint base     = 150 * WORD;
++
++    start_case("round_disabled", $sformatf("lane %0d 70 words ahead, cleared, disabled lane %0d 140 words ahead",
++                                           far, disabled), 256);
++    ahead_allowed = lane_bit(far);
++    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
++    delay[far]      = base - 70 * WORD;
++    delay[disabled] = base - 140 * WORD;
++    mask_from.push_back(0);
++    mask_value.push_back(ALL_LANES & ~lane_bit(disabled));
++    lock_lanes(ALL_LANES & ~lane_bit(last));
++    wait_mask(ALL_LANES & ~lane_bit(disabled), "confirmed mask");
++    lock_lanes(lane_bit(last));
++    wait_ahead(far, metaframes(4), "enabled lane 70 words ahead");
++    repeat (3) begin
++      pulse_clear(lane_bit(far));
++      wait_ahead(far, metaframes(1), "next round after a clear");
++    end
++    end_case(0);
++  endtask
++
++  // Lanes 0 to 2 70 words ahead of lanes 3 to 8 at MFL 256, and lanes 9 to
++  // 11 20 words ahead of lanes 0 to 2, so that every round opens with lanes
++  // 9 to 11 and sets the bits of both leading quads. The far end then
++  // disables lane 4. Quad 0 reports the mask first, so the confirmed mask
++  // restarts the search after the first payload words of lanes 9 to 11 and
++  // before those of lanes 0 to 2, with a round open. That round is dropped,
++  // and the round that lanes 0 to 2 open waits for lanes 9 to 11 until it
++  // expires. After a clear no bit may be set before the following round.
++  task automatic case_round_restart();
++    logic [LANES-1:0] leading  = LANES'((1 << LANES_PER_QUAD) - 1);
++    logic [LANES-1:0] furthest = leading << (LANES - LANES_PER_QUAD);
++    int               dropped  = 4;
++    longint           base     = 3 * WORD;
++    longint           from;
++    longint           restart;
++    longint           opening  = NEVER;
++    longint           stale    = NEVER;
++    longint           closing  = 0;
++    longint           start;
++
++    start_case("round_restart", $sformatf("search restarted with a round open, lane %0d disabled", dropped), 256);
++    ahead_allowed = leading | furthest;
++    for (int lane = 0; lane < LANES; lane++) begin
++      if (leading[lane])       delay[lane] = base + random_below(2 * WORD);
++      else if (furthest[lane]) delay[lane] = base + (mfl - 20) * WORD + random_below(2 * WORD);
++      else                     delay[lane] = base + 70 * WORD + random_below(2 * WORD);
++    end
++    lock_lanes(ALL_LANES);
++    start = now;
++    while (lane_ahead !== ahead_allowed && now - start < metaframes(4)) @(negedge clk);
++    if (lane_ahead !== ahead_allowed) fail($sformatf("LANE_AHEAD %h before the mask change, expected %h", lane_ahead,
++                                                     ahead_allowed));
++
++    far_end_mask(ALL_LANES & ~lane_bit(dropped), from);
++    wait_mask(ALL_LANES & ~lane_bit(dropped), "confirmed mask without lane 4");
++    restart = now;
++    pulse_clear(ALL_LANES);
++
++    // The restart must fall inside the round
++    for (int lane = 0; lane < LANES; lane++) begin
++      if (leading[lane] && next_first(lane, restart) < opening) opening = next_first(lane, restart);
++      if (furthest[lane] && next_first(lane, restart) < stale) stale = next_first(lane, restart);
++      if (!leading[lane] && !furthest[lane] && lane != dropped && next_first(lane, restart) > closing) begin
++        closing = next_first(lane, restart);
++      end
++    end
++    $display("NOTE restart at edge %0d, first payload words of lanes 0 to 2 from edge %0d, round closing at %0d",
++             restart, opening, closing);
++    if (opening <= restart || stale < closing) begin
++      fail($sformatf("restart at edge %0d not between the first payload words of lanes 9 to 11 and 0 to 2", restart));
++    end
++
++    while (now < closing + 2) @(negedge clk);
++    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h when lanes 3 to 8 end the dropped round", lane_ahead));
++    start = now;
++    while (lane_ahead === '0 && now - start < metaframes(1)) @(negedge clk);
++    if (lane_ahead !== ahead_allowed) begin
++      fail($sformatf("LANE_AHEAD %h at the next round, expected %h", lane_ahead, ahead_allowed));
++    end
++    end_case(0);
++  endtask
++
++  // Lanes 0 to 2 70 words ahead of lanes 9 to 11 and lanes 3 to 8 30 words
++  // ahead at MFL 256, so that each round closes with lanes 9 to 11 and sets
++  // bits 0 to 2. The far end then disables lanes 9 to 11, and quad 3
++  // confirms the mask just before their first payload words, when they are
++  // the only lanes the open round has not seen. The search restarts there
++  // and the round is dropped, so no bit may be set one edge later, when the
++  // round would close on the new mask. A clear is held from the mask change
++  // until the restart, and the link then aligns without lanes 9 to 11.
++  task automatic case_round_masked();
++    logic [LANES-1:0] leading = LANES'((1 << LANES_PER_QUAD) - 1);
++    logic [LANES-1:0] latest  = leading << (LANES - LANES_PER_QUAD);
++    longint           base    = 3 * WORD;
++    longint           from;
++    longint           restart;
++    longint           closing = NEVER;
++    longint           seen    = NEVER;
++    longint           start;
++
++    start_case("round_masked", "lanes not yet seen in a round disabled by a confirmed mask", 256);
++    ahead_allowed = leading;
++    for (int lane = 0; lane < LANES; lane++) begin
++      if (latest[lane])       delay[lane] = base + random_below(2 * WORD);
++      else if (leading[lane]) delay[lane] = base + (mfl - 70) * WORD + random_below(2 * WORD);
++      else                    delay[lane] = base + (mfl - 30) * WORD + random_below(2 * WORD);
++    end
++    lock_lanes(ALL_LANES);
++    start = now;
++    while (lane_ahead !== leading && now - start < metaframes(4)) @(negedge clk);
++    if (lane_ahead !== leading) begin
++      fail($sformatf("LANE_AHEAD %h before the mask change, expected %h", lane_ahead, leading));
++    end
++
++    lane_ahead_clear = ALL_LANES;
++    far_end_mask(~latest, from);
++    wait_mask(~latest, "confirmed mask without lanes 9 to 11");
++    restart = now;
++    lane_ahead_clear = '0;
++
++    // Every lane still enabled must have been seen in the open round
++    for (int lane = 0; lane < LANES; lane++) begin
++      if (latest[lane] && next_first(lane, restart) < closing) closing = next_first(lane, restart);
++      if (!latest[lane] && next_first(lane, restart) < seen) seen = next_first(lane, restart);
++    end
++    $display("NOTE restart at edge %0d, first payload words of lanes 9 to 11 from edge %0d", restart, closing);
++    if (seen < closing) begin
++      fail($sformatf("restart at edge %0d not between the first payload words of lanes 3 to 8 and 9 to 11", restart));
++    end
++
++    wait_edges(2);
++    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h after the restart, expected 000", lane_ahead));
++    ahead_allowed = '0;
++    wait_aligned(1'b1, metaframes(4), "alignment without lanes 9 to 11");
++    wait_rows(mfl);
++    end_case(mfl);
++  endtask
++
    initial begin
      $display("RUN rx_align unit bench, %0d lanes", LANES);
      wait_edges(8);
-@@ -759,6 +935,11 @@
+@@ -759,6 +1161,14 @@
      case_disabled_far(-20);
      case_far_ahead();
      case_far_ahead_short();
@@ -704,6 +985,9 @@ diff -ruN a/tb/rx_align/rx_align_tb.sv b/tb/rx_align/rx_align_tb.sv
 +    case_ahead_disabled();
 +    case_round_limit(round_limit(192) - 1);
 +    case_round_limit(round_limit(192));
++    case_round_disabled();
++    case_round_restart();
++    case_round_masked();
  
      if (errors == 0) $display("BENCH PASS");
      else             $display("BENCH FAIL: %0d errors in%s", errors, failed_cases);

@@ -135,10 +135,10 @@ Open:
 - The top bench holds the twelve runs that a bench may have, so its
   lane_ahead run on the patched design is an extra bench, which the
   sign-off runs only in its mutants check and not at a release.
-- Two hand-made changes of the new logic are not caught by the benches: a
-  round kept open when the search leaves SEARCH, and rounds that a disabled
-  lane's first payload word also opens (testbench document of the patched
-  copy, section 8).
+- One hand-made change of the new logic is not caught by the benches: the
+  LANE_AHEAD set term without the candidates, which gives the same bits by
+  the argument of the testbench document of the patched copy, section 8. A
+  proof of that argument gave no answer within 10 minutes (run bench-05).
 
 ## Use
 
