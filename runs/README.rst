@@ -57,6 +57,7 @@ signoff-06  top        signoff   +6.7      0          +14.4     n/a       0     
 bench-04    top        bench     n/a       n/a        n/a       n/a       n/a    n/a
 release-02  quad       signoff   +123.6    0          +17.8     0         0      3,263
 release-02  top        signoff   +6.7      0          +14.4     n/a       0      7,542
+bench-05    top        bench     n/a       n/a        n/a       n/a       n/a    n/a
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
@@ -102,4 +103,5 @@ failures on release 1.0. The rows of release-02 give the sign-off command's
 figures of release 1.1, made with the release bars on a clean checkout of
 commit 21599d5: the quad of release 1.0, whose layout is identical to that
 of signoff-05, and the ECO's top, whose layout is identical to that of
-eco-02 and signoff-06.
+eco-02 and signoff-06. bench-05 gives the rx_align unit bench of release
+1.1 after it gained a model of LANE_AHEAD, and the mutants that it catches.
