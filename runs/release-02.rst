@@ -147,3 +147,9 @@ unit benches, run ci-02b), nor the lane_ahead run of the top bench outside
 the mutants check, since a release's bench check leaves extra benches out.
 The figures that rest on the SRAMs' abstract and typical-only views (paths
 that touch the channel buffer macros, power and IR drop) are estimates.
+
+Commit e97f616, made after this run, adds a model of LANE_AHEAD and three
+cases to the rx_align unit bench of the patched copy (run bench-05). It
+changes neither the design nor the top bench that this run's sign-off ran,
+and the patched copy's RTL and top bench files are byte-identical before
+and after it.
