@@ -53,6 +53,7 @@ bench-03    top        proof     n/a       n/a        n/a       n/a       n/a   
 eco-02      top        final     +5.4      0          +15.1     n/a       0      38,534
 ci-02a      both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 ci-02b      both       ci        n/a       n/a        n/a       n/a       n/a    n/a
+ci-02c      both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 signoff-06  top        signoff   +6.7      0          +14.4     n/a       0      7,542
 bench-04    top        bench     n/a       n/a        n/a       n/a       n/a    n/a
 release-02  quad       signoff   +123.6    0          +17.8     0         0      3,263
@@ -94,7 +95,8 @@ The row of eco-02 gives the layout's own figures of the LANE_AHEAD ECO on
 the routed top of release 1.0, after its last stage, as those of eco-01 do;
 its area is the top's placed cell area with the quads. ci-02a is the CI run
 with four lanes that added the patched design's benches, and ci-02b the same
-CI on a later commit with no sign-off run beside it. signoff-06 gives
+CI on later commits with no sign-off run beside it (ci-02b and ci-02c).
+signoff-06 gives
 the sign-off command's figures of the ECO's top, as signoff-05 does for
 the released top.
 

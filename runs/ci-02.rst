@@ -26,6 +26,7 @@ Part     Commit   Checks       Flow lane   Quad lane    Top lane    ECO lane    
 =======  =======  ===========  ==========  ===========  ==========  ==========  =================
 ci-02a   b79da36  28 passed    18 passed   4 passed     2 passed    4 passed    29 min 16 s
 ci-02b   87efcd2  28 passed    18 passed   4 passed     2 passed    4 passed    13 min 0 s
+ci-02c   e276aa8  28 passed    18 passed   4 passed     2 passed    4 passed    13 min 9 s
 =======  =======  ===========  ==========  ===========  ==========  ==========  =================
 
 The longest lane was the top's: bench-top 264 s and mutants-top 1,370 s.
@@ -43,3 +44,8 @@ time. Its longest lane was the patched top's, in which mutants-top-eco took
 641 s and bench-top-eco 86 s. mutants-top took 599 s and mutants-quad
 246 s. The checks of the flow lane took 352 s in all, of which the early
 sign-off of the three configurations took 230 s.
+
+ci-02c ran .ci/run the same way on a clean clone of commit e276aa8, which
+adds the model of LANE_AHEAD and three cases to the patched rx_align bench
+(run bench-05), with nothing beside it. rx-align-bench-eco took 36 s with
+25 cases, mutants-top-eco 646 s and mutants-top 603 s.

@@ -47,7 +47,7 @@ figures, and the project's own checks passed again.
 | Static IR drop | 1% in a quad, 2% at the top | quad 0.41% VDD, 0.43% VSS; top 1.58% VDD, 1.78% VSS | signoff-05, ef2b651 |
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels; the memories are black boxes | signoff-05, ef2b651 |
 | Global route before detailed routing | no overflow | 0 edges over capacity at both levels | route-03, ef2b651 |
-| CI | about 20 minutes | 13 min 0 s, four lanes side by side, 28 checks passed, the patched design's included (.ci/run, empty HOME, clean clone) | ci-02b, 87efcd2 |
+| CI | about 20 minutes | 13 min 9 s, four lanes side by side, 28 checks passed, the patched design's included (.ci/run, empty HOME, clean clone) | ci-02c, e276aa8 |
 
 ## Status
 
@@ -81,7 +81,7 @@ Closed:
   the cell list and SLVT cap, a scan shift through every chain at 200 MHz
   (seen to fail on a cut chain), a four-state reset check, flat timing in
   both modes at both corners (run flat-02) and the clock tree report.
-- CI (`make ci`, 13 min 0 s in run ci-02b) runs the benches with coverage and
+- CI (`make ci`, 13 min 9 s in run ci-02c) runs the benches with coverage and
   mutants at both levels, both unit benches, synthesis, the quad's placement
   with its checks and equivalence, the scan and reset checks on the placed
   quad, and the early sign-off of both levels. It also runs the patched
