@@ -94,11 +94,10 @@ change no layout; its outcomes are in its record.
 The row of eco-02 gives the layout's own figures of the LANE_AHEAD ECO on
 the routed top of release 1.0, after its last stage, as those of eco-01 do;
 its area is the top's placed cell area with the quads. ci-02a is the CI run
-with four lanes that added the patched design's benches, and ci-02b the same
-CI on later commits with no sign-off run beside it (ci-02b and ci-02c).
-signoff-06 gives
-the sign-off command's figures of the ECO's top, as signoff-05 does for
-the released top.
+with four lanes that added the patched design's benches, and ci-02b and
+ci-02c are the same CI on later commits with no sign-off run beside it.
+signoff-06 gives the sign-off command's figures of the ECO's top, as
+signoff-05 does for the released top.
 
 bench-04 gives the tests of LANE_AHEAD on the patched design and their
 failures on release 1.0. The rows of release-02 give the sign-off command's
