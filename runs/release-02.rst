@@ -26,6 +26,16 @@ ECO top sign-off (ilkn_top_eco.toml)         34 min
 own checks and hand-off of 1.1               2 min
 ===========================================  ==========
 
+Two earlier starts of this run did not finish. The first, on commit
+39a1b01, ended when its machine was replaced, after the quad's sign-off had
+passed with the release bars. The second, on commit 2d7e640, was stopped
+during the quad's sign-off, because the project's own rows in
+signoff/pending still had keys with a colon, which the requirements keep
+for the sign-off command's checks. Commit 21599d5 keys them as NAME/CASE.
+The crossing bench was then seen to fail with its row removed, and the
+rx_align bench's list check with a passing case listed, and both passed
+with the list as committed.
+
 Release 1.0 was rebuilt unchanged. The final DEF of each level is
 byte-identical to that of runs signoff-05 and release-01 (quad MD5
 3fe6539844d02e972439ce2407654150, top 597c2611fa5cccdfc9553b0857cc0e5b),

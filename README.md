@@ -7,13 +7,13 @@ built in SystemVerilog for the ASAP7 kit at 1.0 GHz with a yield-approved cell
 list, in two levels: `ilkn_top` and four copies of the hardened partition
 `ilkn_quad`. After the first synthesis the partition carries three lanes
 (12 lanes, 16 SRAMs in all), which brings the block nearest the 113,000 cells
-of the requirements (run synth-01).
+of the requirements (run synth-01, commit 9e093d7).
 
 <img src="runs/signoff-05-ilkn_top.png" alt="ilkn_top routed" width="160">
 
-The picture shows `ilkn_top` routed (run signoff-05): the four quads stacked
-on the west edge behind the band of lane port buffers, and the top's logic
-and channel-buffer macros in the strip east of them.
+The picture shows `ilkn_top` routed (run signoff-05, commit ef2b651): the
+four quads stacked on the west edge behind the band of lane port buffers,
+and the top's logic and channel-buffer macros in the strip east of them.
 
 ## Targets and results
 
@@ -72,7 +72,8 @@ Closed:
   hand-off (`make handoff`). Every port keeps its buffer through every
   repair (run place-04), detailed routing starts from a global route
   without overflow at both levels (run route-03), and the ECO keeps 15 ps
-  of hold at both levels (run eco-01).
+  of hold at both levels (run eco-01), all three on the layout of commit
+  ef2b651.
 - Both levels are signed off in one clean-checkout run (signoff-05): the
   quad at commit dd5755f and the top, laid out again in that checkout, at
   commit ef2b651, with the quad's layout unchanged. signoff/pending holds
@@ -80,8 +81,9 @@ Closed:
 - The project's own checks, run by `make signoff` on the routed netlists:
   the cell list and SLVT cap, a scan shift through every chain at 200 MHz
   (seen to fail on a cut chain), a four-state reset check, flat timing in
-  both modes at both corners (run flat-02) and the clock tree report.
-- CI (`make ci`, 13 min 9 s in run ci-02c) runs the benches with coverage and
+  both modes at both corners (run flat-02, commit ef2b651) and the clock
+  tree report.
+- CI (`make ci`, 13 min 9 s in run ci-02c, commit e276aa8) runs the benches with coverage and
   mutants at both levels, both unit benches, synthesis, the quad's placement
   with its checks and equivalence, the scan and reset checks on the placed
   quad, and the early sign-off of both levels. It also runs the patched
@@ -93,14 +95,19 @@ Closed:
 - Release 1.1 work, the LANE_AHEAD register of review finding M5 as a
   functional ECO on the routed top of 1.0: its plan and review (ilkn ECO
   Plan and ilkn Design Review, section 9, in `doc/`), the RTL and test
-  patches in `eco/`, the ECO stage (`flow/eco_patch.tcl`, run eco-02), its
-  sign-off configuration `signoff/ilkn_top_eco.toml`, and CI on the patched
-  design beside the released one (run ci-02a). The ECO adds 688 cells to
+  patches in `eco/`, the ECO stage (`flow/eco_patch.tcl`, run eco-02,
+  commit b79da36), its sign-off configuration `signoff/ilkn_top_eco.toml`,
+  and CI on the patched design beside the released one (run ci-02a, commit
+  b79da36). The ECO adds 688 cells to
   the top and moves or removes none, and its top passed the whole sign-off
   with its frozen and goals checks (run signoff-06, commit b79da36). The
   project's own checks passed on its netlist: the cell list, the scan shift
   through every chain (one core chain 56 longer), the four-state reset
-  check, and flat timing (+5.4 ps at SS, +15.1 ps hold at FF).
+  check, and flat timing (+5.4 ps at SS, +15.1 ps hold at FF), in run
+  eco-02 at commit b79da36 and again in run release-02 at commit 21599d5.
+- The rx_align unit bench of 1.1 checks LANE_AHEAD at every edge against a
+  model of the register's rules, and three more hand-made changes of the
+  new logic fail it (run bench-05, commit e97f616).
 - Release 1.1 (run release-02, commit 21599d5): `make signoff-eco` with the
   release bars on a clean checkout rebuilt release 1.0 unchanged, applied
   the ECO with the same result as run eco-02, gave SIGNOFF PASS at the quad
@@ -119,26 +126,31 @@ Open:
   document (`tb/`), section 5, to change no output. `make mutant-proofs`
   proves the one in rx_framing equal to its RTL; for the other two, in
   tx_cadence and in the channel buffer's read enable, eqcheck gives no
-  answer, so their proofs fail and stand in `signoff/pending` as misses
-  (run bench-03).
+  answer, so their proofs fail (run bench-03, commit 002aa53). They stand
+  in `signoff/pending` as the misses `mutant_proof/tx_cadence_167` and
+  `mutant_proof/sram_2p_128x64_15`.
 - The top's setup margin is thin: +11.2 ps in its sign-off, on the path
   from the framer's row register into quad 3, and +5.7 ps in flat timing,
-  on the lane counter read from quad 0 (runs signoff-05 and flat-02). The
-  ECO of 1.1 takes its top to +6.7 ps and flat timing to +5.4 ps, because
-  the router's detours around the new wires lengthen the framer's paths
-  into quad 3 (runs signoff-06 and eco-02).
+  on the lane counter read from quad 0 (runs signoff-05 and flat-02, commit
+  ef2b651). The ECO of 1.1 takes its top to +6.7 ps and flat timing to +5.4
+  ps, because the router's detours around the new wires lengthen the
+  framer's paths into quad 3 (runs signoff-06 and eco-02, commit b79da36,
+  and release-02, commit 21599d5).
 - The crossing bench of 1.1 hangs at hclk 1.1 ns after a core reset pulse
   of 0.6 ns in the released handshake of the slave and csr (ilkn Design
-  Review, finding E8). It is listed in `signoff/pending`, and passes at 4.0
-  ns, the specification's period, and at 9.3 ns. Release 1.0 has the same
-  handshake.
+  Review, finding E8). It stands in `signoff/pending` as the miss
+  `crossing_bench_eco/hclk_1.1`, and passes at 4.0 ns, the specification's
+  period, and at 9.3 ns (run bench-04, and CI run ci-02c at commit
+  e276aa8). Release 1.0 has the same handshake. The fix would change the
+  released handshake, which the ECO leaves as it is.
 - The top bench holds the twelve runs that a bench may have, so its
   lane_ahead run on the patched design is an extra bench, which the
   sign-off runs only in its mutants check and not at a release.
 - One hand-made change of the new logic is not caught by the benches: the
   LANE_AHEAD set term without the candidates, which gives the same bits by
   the argument of the testbench document of the patched copy, section 8. A
-  proof of that argument gave no answer within 10 minutes (run bench-05).
+  proof of that argument gave no answer within 10 minutes (run bench-05,
+  commit e97f616). That proof is not part of `make mutant-proofs`.
 
 ## Use
 
@@ -154,12 +166,12 @@ rumur.
 | `make signoff` | Both levels from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI; 8 minutes of layout and 94 of sign-off, checks and hand-off in run release-01, commit 1a2eec2) |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which admit no open item (it cannot renew `runs/signoff.csv`) |
-| `make gds-quad gds-top` | Each level to GDS (8 minutes for both at the default thread counts in run release-01) |
-| `make handoff` | The hand-off of both levels in `build/handoff`, from the routed build, with the netlists checked against the approved cell list (3 minutes after the layout in run release-01) |
+| `make gds-quad gds-top` | Each level to GDS (8 minutes for both at the default thread counts in run release-01, commit 1a2eec2) |
+| `make handoff` | The hand-off of both levels in `build/handoff`, from the routed build, with the netlists checked against the approved cell list (3 minutes after the layout in run release-01, commit 1a2eec2) |
 | `make model` | Both Murphi models (255 s with two threads at commit d18442d, outside CI) |
 | `make signoff-eco` | Release 1.1: release 1.0 to GDS, the LANE_AHEAD ECO on its routed top, the whole sign-off of the ECO's top (`signoff/ilkn_top_eco.toml`) after the quad's, the project's own checks on the ECO's netlist and the hand-off of 1.1 in `build/handoff_eco` (outside CI; 57 minutes with eight sign-off jobs in run release-02, commit 21599d5) |
 | `make eco-source` | The patched copy of `rtl/` and `tb/` in `build/eco/src`, from the patches in `eco/` |
-| `make gds-top-eco` | The ECO's top to GDS and views, from release 1.0's routed top (run eco-02) |
+| `make gds-top-eco` | The ECO's top to GDS and views, from release 1.0's routed top (run eco-02, commit b79da36; 5 minutes in run release-02, commit 21599d5) |
 | `make mutant-proofs` | Equivalence proofs of the surviving mutants (15 minutes with four jobs in run bench-03, commit 002aa53, outside CI; two of three give no answer, so it fails) |
 
 Thread counts are set with `LAYOUT_THREADS`, `PLACE_THREADS` and
@@ -206,6 +218,6 @@ handoff` still build release 1.0.
 | Release | 1.1 |
 | Commit | 21599d5 |
 | Sign-off run | release-02: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top_eco (31 checks, frozen and goals included), four of the project's own checks on the ECO's netlist passed |
-| ECO | 688 cells added (goal 800), 0 moved or removed, 10 resized, 3,570 nets routed again (goal 4,500); top setup +11.2 to +6.7 ps and hold +14.4 ps before and after in sign-off; flat setup +5.7 to +5.4 ps and hold +15.1 ps before and after (runs signoff-05, flat-02, signoff-06 and release-02) |
+| ECO | 688 cells added (goal 800), 0 moved or removed, 10 resized, 3,570 nets routed again (goal 4,500); top setup +11.2 to +6.7 ps and hold +14.4 ps before and after in sign-off; flat setup +5.7 to +5.4 ps and hold +15.1 ps before and after (before: runs signoff-05 and flat-02, commit ef2b651; after: runs signoff-06 and eco-02, commit b79da36, and release-02, commit 21599d5) |
 | Hand-off | `build/handoff_eco`: the quad's views of release 1.0 and the ECO top's views, in the layout of release 1.0's hand-off (checksums in the record of release-02) |
-| Open items | in `signoff/pending`, the crossing bench of 1.1 at hclk 1.1 ns (review finding E8) and the two undecided mutant proofs, none of them a sign-off check; the weaknesses listed under Open above stay |
+| Open items | three rows in `signoff/pending`, none of them a sign-off check: `crossing_bench_eco/hclk_1.1` (the crossing bench of 1.1 hangs at hclk 1.1 ns, review finding E8), `mutant_proof/tx_cadence_167` and `mutant_proof/sram_2p_128x64_15` (their equivalence proofs give no answer); the weaknesses listed under Open above stay |
