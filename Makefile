@@ -12,7 +12,6 @@ include tools/sim.mk
 include tools/timing.mk
 include tools/handoff.mk
 include tools/mutants.mk
-include tools/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
@@ -21,27 +20,20 @@ SIGNOFF_OUT := build/signoff
 # Function: lock, design and testbench at both levels
 # -----------------------------------------------------------------------------
 
-.PHONY: bench-quad bench-top mutants-quad mutants-top bench-top-eco mutants-top-eco
+.PHONY: bench-quad bench-top mutants-quad mutants-top
 
 bench-quad:
-	$(SIGNOFF) run signoff/ilkn_quad.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_quad
+	$(SIGNOFF) run signoff/ilkn16_quad.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_quad
 
 bench-top:
-	$(SIGNOFF) run signoff/ilkn_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top
+	$(SIGNOFF) run signoff/ilkn16_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top
 
 
 mutants-quad:
-	$(SIGNOFF) run signoff/ilkn_quad.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_quad
+	$(SIGNOFF) run signoff/ilkn16_quad.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_quad
 
 mutants-top:
-	$(SIGNOFF) run signoff/ilkn_top.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top
-
-# The patched top of release 1.1, from the copy that eco-source makes
-bench-top-eco: eco-source
-	$(SIGNOFF) run signoff/ilkn_top_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top_eco
-
-mutants-top-eco: eco-source
-	$(SIGNOFF) run signoff/ilkn_top_eco.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top_eco
+	$(SIGNOFF) run signoff/ilkn16_top.toml --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants_top
 
 # Unit testbench of rx_align. Its misses are listed in signoff/pending as
 # RX_ALIGN_NAME/CASE. RX_ALIGN_TREE takes another copy of the sources.
@@ -108,48 +100,16 @@ crossing-bench:
 	exit $$failed
 
 # -----------------------------------------------------------------------------
-# Release 1.1: the LANE_AHEAD ECO's sources
-# -----------------------------------------------------------------------------
-# The released rtl/ and tb/ stay as they are. The patches in eco/ are applied
-# to a copy, and files whose content is unchanged keep their dates, so that
-# only what a patch changed is built again.
-ECO_SRC ?= build/eco/src
-
-.PHONY: eco-source
-eco-source:
-	@rm -rf build/eco/staging
-	@mkdir -p build/eco/staging $(ECO_SRC)
-	@cp -r rtl tb build/eco/staging/
-	@for patch in eco/*.patch; do \
-	  patch -s -p1 -d build/eco/staging < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
-	done
-	@rsync -rc --delete build/eco/staging/ $(ECO_SRC)/
-	@rm -rf build/eco/staging
-	@echo "eco-source: $(ECO_SRC) from $$(ls eco/*.patch | tr '\n' ' ')"
-
-.PHONY: rx-align-bench-eco crossing-bench-eco
-rx-align-bench-eco: eco-source
-	$(MAKE) --no-print-directory rx-align-bench RX_ALIGN_TREE=$(ECO_SRC) RX_ALIGN_BENCH=build/rx_align_bench_eco \
-	  RX_ALIGN_NAME=rx_align_bench_eco
-
-crossing-bench-eco: eco-source
-	$(MAKE) --no-print-directory crossing-bench CROSSING_TREE=$(ECO_SRC) CROSSING_DIR=build/crossing_eco \
-	  CROSSING_NAME=crossing_bench_eco
-
-# -----------------------------------------------------------------------------
 # Constraints and taps before routing
 # -----------------------------------------------------------------------------
 
-.PHONY: early-quad early-top early-top-eco
+.PHONY: early-quad early-top
 
-early-quad: build/ilkn_quad/3_place.odb
-	$(SIGNOFF) run signoff/ilkn_quad.toml --early build/ilkn_quad/3_place.def --out $(SIGNOFF_OUT)/early_quad
+early-quad: build/ilkn16_quad/3_place.odb
+	$(SIGNOFF) run signoff/ilkn16_quad.toml --early build/ilkn16_quad/3_place.def --out $(SIGNOFF_OUT)/early_quad
 
 early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/ilkn_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
-
-early-top-eco: synth-top-eco
-	$(SIGNOFF) run signoff/ilkn_top_eco.toml --early $(ECO_NETLIST) --out $(SIGNOFF_OUT)/early_top_eco
+	$(SIGNOFF) run signoff/ilkn16_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
 
 # -----------------------------------------------------------------------------
 # GDS, streamed by KLayout with the platform's layer map
@@ -179,13 +139,12 @@ build/$(or $(4),$(1))/final.gds: build/$(or $(4),$(1))/final.odb $(3)
 	@! grep -n "ERROR" build/$(or $(4),$(1))/logs/7_gds.log
 endef
 
-$(eval $(call gds_level,ilkn_quad,,))
-$(eval $(call gds_level,ilkn_top,build/ilkn_quad/ilkn_quad.lef,build/ilkn_quad/final.gds))
-$(eval $(call gds_level,ilkn_top,build/ilkn_quad/ilkn_quad.lef,build/ilkn_quad/final.gds,ilkn_top_eco))
+$(eval $(call gds_level,ilkn16_quad,,))
+$(eval $(call gds_level,ilkn16_top,build/ilkn16_quad/ilkn16_quad.lef,build/ilkn16_quad/final.gds))
 
 .PHONY: gds-quad gds-top
-gds-quad: build/ilkn_quad/final.gds
-gds-top: build/ilkn_top/final.gds
+gds-quad: build/ilkn16_quad/final.gds
+gds-top: build/ilkn16_top/final.gds
 
 # -----------------------------------------------------------------------------
 # Hand-off views of each level
@@ -194,7 +153,7 @@ gds-top: build/ilkn_top/final.gds
 # and corner stands alone (tools/handoff.mk), and the netlists are checked
 # against the approved list as they lie in the hand-off.
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff_ilkn16
 
 # $(1) level, $(2) block whose views the level's sign-off read, $(3) the
 # level's build folder if not its name, $(4) hand-off folder, $(5) target
@@ -232,11 +191,11 @@ define handoff_documents
 	@cat $(1)/BUILD
 endef
 
-$(eval $(call handoff_level,ilkn_quad,,,$(HANDOFF),handoff-ilkn_quad))
-$(eval $(call handoff_level,ilkn_top,ilkn_quad,,$(HANDOFF),handoff-ilkn_top))
+$(eval $(call handoff_level,ilkn16_quad,,,$(HANDOFF),handoff-ilkn16_quad))
+$(eval $(call handoff_level,ilkn16_top,ilkn16_quad,,$(HANDOFF),handoff-ilkn16_top))
 
 .PHONY: handoff
-handoff: handoff-ilkn_quad handoff-ilkn_top
+handoff: handoff-ilkn16_quad handoff-ilkn16_top
 	$(call handoff_documents,$(HANDOFF),)
 
 # -----------------------------------------------------------------------------
@@ -248,18 +207,18 @@ handoff: handoff-ilkn_quad handoff-ilkn_top
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 6
-FINAL_NETLISTS := QUAD_SIM_NETLIST=build/ilkn_quad/final.v TOP_SIM_NETLIST=build/ilkn_top/final.v
+FINAL_NETLISTS := QUAD_SIM_NETLIST=build/ilkn16_quad/final.v TOP_SIM_NETLIST=build/ilkn16_top/final.v
 
 .PHONY: signoff signoff-quad signoff-top signoff-scripts scan-shift-final xcheck-final
 signoff: signoff-quad signoff-top signoff-scripts handoff
 
-signoff-quad: build/ilkn_quad/final.gds
-	$(SIGNOFF) run signoff/ilkn_quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ilkn_quad
+signoff-quad: build/ilkn16_quad/final.gds
+	$(SIGNOFF) run signoff/ilkn16_quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ilkn16_quad
 
-signoff-top: build/ilkn_top/final.gds signoff-quad
-	$(SIGNOFF) run signoff/ilkn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ilkn_top
+signoff-top: build/ilkn16_top/final.gds signoff-quad
+	$(SIGNOFF) run signoff/ilkn16_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ilkn16_top
 
-signoff-scripts: build/ilkn_quad/final.gds build/ilkn_top/final.gds
+signoff-scripts: build/ilkn16_quad/final.gds build/ilkn16_top/final.gds
 	bash scripts/run_checks.sh check-cells-final check-scan-bad scan-shift-final xcheck-final \
 	  flat-timing clock-report
 
@@ -270,49 +229,57 @@ xcheck-final:
 	$(MAKE) --no-print-directory xcheck $(FINAL_NETLISTS)
 
 # -----------------------------------------------------------------------------
-# Release 1.1: the LANE_AHEAD ECO and its sign-off (outside CI)
+# Releases 1.0 and 1.1, rebuilt from their release commits (outside CI)
 # -----------------------------------------------------------------------------
-# Release 1.0 is built to GDS as above, the ECO is applied to its routed top
-# (tools/eco.mk), and the ECO's top is signed off whole. The quad is left as
-# released, so its own whole run stands for it and for the top's check of
-# levels. The project's own checks then run on the ECO's netlists, and the
-# hand-off of 1.1 is built in build/handoff_eco.
+# Each release is cloned at its commit into build/release-VERSION/tree and
+# built there by its own Makefile at its own thread counts. release-V-layout
+# stops at the final DEFs and compares them with those of the release runs
+# (release-01 and release-02); release-V runs the release's whole sign-off
+# with the release bars.
 
-HANDOFF_ECO := build/handoff_eco
-ECO_NETLISTS := QUAD_SIM_NETLIST=build/ilkn_quad/final.v TOP_SIM_NETLIST=build/ilkn_top_eco/final.v \
-                TOP_SCAN_LOG= TOP_SCAN=build/ilkn_top_eco/scan
+RELEASE_1.0_COMMIT  := 1a2eec29588cd79cb234b49446564508eff10d57
+RELEASE_1.1_COMMIT  := 21599d59c62c6f0a2dd4a3a0a4ddd4dd6e0d0f84
+RELEASE_1.0_DEFS    := ilkn_quad:3fe6539844d02e972439ce2407654150 \
+                       ilkn_top:597c2611fa5cccdfc9553b0857cc0e5b
+RELEASE_1.1_DEFS    := $(RELEASE_1.0_DEFS) ilkn_top_eco:6a32da7a2b80b57bff8cbdaaf43ebe72
+RELEASE_1.0_SIGNOFF := signoff
+RELEASE_1.1_SIGNOFF := signoff-eco
+RELEASE_1.1_PREPARE := eco-source
 
-$(eval $(call handoff_level,ilkn_quad,,,$(HANDOFF_ECO),handoff-eco-ilkn_quad))
-$(eval $(call handoff_level,ilkn_top,ilkn_quad,ilkn_top_eco,$(HANDOFF_ECO),handoff-eco-ilkn_top))
+release_tree = build/release-$(1)/tree
 
-.PHONY: signoff-eco gds-top-eco signoff-top-eco signoff-scripts-eco handoff-eco \
-        check-cells-eco scan-shift-eco xcheck-eco flat-timing-eco
-signoff-eco: signoff-quad signoff-top-eco signoff-scripts-eco handoff-eco
+# $(1) release
+define release_targets
+.PHONY: release-$(1)-source release-$(1)-layout release-$(1)
+release-$(1)-source:
+	@rm -rf $(call release_tree,$(1))
+	@mkdir -p $$(dir $(call release_tree,$(1)))
+	git clone -q --no-checkout . $(call release_tree,$(1))
+	git -C $(call release_tree,$(1)) checkout -q $(RELEASE_$(1)_COMMIT)
+	@echo "release $(1): $(call release_tree,$(1)) at $$$$(git -C $(call release_tree,$(1)) rev-parse --short HEAD)"
 
-gds-top-eco: eco-source build/ilkn_top/final.gds
-	$(MAKE) --no-print-directory build/ilkn_top_eco/final.gds $(ECO_VIEWS)
+release-$(1)-layout: release-$(1)-source
+	$(if $(RELEASE_$(1)_PREPARE),$(MAKE) --no-print-directory -C $(call release_tree,$(1)) $(RELEASE_$(1)_PREPARE))
+	$(MAKE) --no-print-directory -C $(call release_tree,$(1)) \
+	  $(foreach def,$(RELEASE_$(1)_DEFS),build/$(word 1,$(subst :, ,$(def)))/final.odb)
+	@failed=0; \
+	for def in $(RELEASE_$(1)_DEFS); do \
+	  level=$$$${def%%:*}; expected=$$$${def#*:}; \
+	  actual=$$$$(md5sum < $(call release_tree,$(1))/build/$$$$level/final.def | cut -d' ' -f1); \
+	  if [ "$$$$actual" = "$$$$expected" ]; then \
+	    echo "release $(1) $$$$level final.def: $$$$actual, equal to the release's"; \
+	  else \
+	    echo "release $(1) $$$$level final.def: $$$$actual, the release's is $$$$expected"; failed=1; \
+	  fi; \
+	done; \
+	exit $$$$failed
 
-signoff-top-eco: gds-top-eco signoff-quad
-	$(SIGNOFF) run signoff/ilkn_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ilkn_top_eco
+release-$(1): release-$(1)-source
+	$(MAKE) --no-print-directory -C $(call release_tree,$(1)) $(RELEASE_$(1)_SIGNOFF) SIGNOFF_FLAGS=--release
+endef
 
-signoff-scripts-eco: gds-top-eco build/ilkn_quad/final.gds
-	bash scripts/run_checks.sh check-cells-eco scan-shift-eco xcheck-eco flat-timing-eco
-
-check-cells-eco:
-	$(CHECK_CELLS) build/ilkn_top_eco/final.v
-
-scan-shift-eco:
-	$(MAKE) --no-print-directory scan-shift-top $(ECO_NETLISTS)
-
-xcheck-eco:
-	$(MAKE) --no-print-directory xcheck-top $(ECO_NETLISTS)
-
-flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing TIMING_TOP_V=build/ilkn_top_eco/final.v \
-	  TIMING_TOP_SPEF=build/ilkn_top_eco/final.spef TIMING_OUT=build/flat_eco
-
-handoff-eco: gds-top-eco handoff-eco-ilkn_quad handoff-eco-ilkn_top
-	$(call handoff_documents,$(HANDOFF_ECO),1.1)
+$(eval $(call release_targets,1.0))
+$(eval $(call release_targets,1.1))
 
 # -----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -326,34 +293,33 @@ model:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Four lanes run side by side, because the benches and mutants share no
-# target with the flow: the quad's function checks, the top's, those of the
-# patched top of release 1.1, and the flow. Each mutant run takes five cores.
+# Three lanes run side by side, because the benches and mutants share no
+# target with the flow: the quad's function checks, the top's, and the flow.
+# Each mutant run takes five cores. Releases 1.0 and 1.1 are built from their
+# own commits, whose sources main no longer changes, so their benches are
+# not run here.
 MUTANT_CORES       ?= 5
 CI_QUAD_CHECKS     := bench-quad rx-align-bench crossing-bench mutants-quad
 CI_TOP_CHECKS      := bench-top mutants-top
-CI_ECO_CHECKS      := rx-align-bench-eco crossing-bench-eco bench-top-eco mutants-top-eco
 CI_FLOW_CHECKS     := cells check-cells-bad synth-quad synth-top check-cells \
                       place-quad check-cells-placed-quad check-place-quad check-place-bad \
                       check-floorplan-quad check-floorplan-bad equiv-placed-quad \
                       scan-shift-quad check-scan-bad xcheck-quad \
-                      early-quad early-top early-top-eco
+                      early-quad early-top
 
 .PHONY: ci
 ci:
 	@mkdir -p build/checks
 	@bash scripts/run_checks.sh $(CI_QUAD_CHECKS) > build/checks/quad_lane.txt 2>&1 & quad_lane=$$!; \
 	bash scripts/run_checks.sh $(CI_TOP_CHECKS) > build/checks/top_lane.txt 2>&1 & top_lane=$$!; \
-	bash scripts/run_checks.sh $(CI_ECO_CHECKS) > build/checks/eco_lane.txt 2>&1 & eco_lane=$$!; \
 	bash scripts/run_checks.sh $(CI_FLOW_CHECKS); flow_status=$$?; \
 	wait $$quad_lane; quad_status=$$?; \
 	wait $$top_lane; top_status=$$?; \
-	wait $$eco_lane; eco_status=$$?; \
-	cat build/checks/quad_lane.txt build/checks/top_lane.txt build/checks/eco_lane.txt; \
-	[ $$flow_status -eq 0 ] && [ $$quad_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$eco_status -eq 0 ]
+	cat build/checks/quad_lane.txt build/checks/top_lane.txt; \
+	[ $$flow_status -eq 0 ] && [ $$quad_status -eq 0 ] && [ $$top_status -eq 0 ]
 
 .PHONY: help
 help:
 	@echo "make ci            the checks that CI runs"
 	@echo "make model         the Murphi models of the mask switch and receive alignment"
-	@echo "make place-quad    ilkn_quad from synthesis to placement (also place-top)"
+	@echo "make place-quad    ilkn16_quad from synthesis to placement (also place-top)"

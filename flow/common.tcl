@@ -5,9 +5,6 @@
 set level   $::env(LEVEL)
 set results build/$level
 source flow/$level.tcl
-if {[info exists ::env(FLOW_OVERRIDE)]} {
-  eval $::env(FLOW_OVERRIDE)
-}
 
 # -----------------------------------------------------------------------------
 # Kit

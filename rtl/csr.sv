@@ -31,6 +31,8 @@ module csr
   input  logic [NUM_LANES-1:0]          align_set,
   input  logic [NUM_CHANNELS-1:0]       far_xon,
   input  logic [FAIL_COUNT_BITS-1:0] crc24_fail_count,
+  input  logic [NUM_LANES-1:0]          lane_ahead,
+  output logic [NUM_LANES-1:0]          lane_ahead_clear,
 
   // Lane counters in the quads
   output logic [5:0]                    tq_cnt_addr,
@@ -53,6 +55,7 @@ module csr
   localparam logic [9:0]  WORD_CRC24_ERRORS  = 10'h009;
   localparam logic [9:0]  WORD_COUNTER_CLEAR = 10'h00A;
   localparam logic [9:0]  WORD_ALIGN_SET     = 10'h00B;
+  localparam logic [9:0]  WORD_LANE_AHEAD    = 10'h00C;
   localparam logic [9:0]  WORD_COUNTER_BASE  = 10'h040;
   localparam int          COUNTERS_PER_LANE  = 5;
   localparam logic [31:0] ID_VALUE           = 32'h494C_4B4E;
@@ -113,16 +116,21 @@ module csr
     .gated_clk   (access_clk)
   );
 
-  logic [31:0] read_value;
+  logic [31:0]          read_value;
+  logic                 lane_ahead_hit;
+  logic [NUM_LANES-1:0] lane_ahead_read;
 
+  // LANE_AHEAD is ORed into the read data at the register's input, after
+  // the lane counter path through read_value. Its term is zero outside the
+  // last cycle of a LANE_AHEAD read.
   always_ff @(posedge access_clk) begin
     if (start) begin
       word  <= reg_addr;
       write <= reg_write;
       wdata <= reg_wdata;
     end
-    if (done) begin
-      reg_rdata <= write ? '0 : read_value;
+    if (done || lane_ahead_hit) begin
+      reg_rdata <= (done ? (write ? '0 : read_value) : reg_rdata) | 32'(lane_ahead_read);
     end
   end
 
@@ -141,6 +149,21 @@ module csr
   assign counter_hit    = (word >= WORD_COUNTER_BASE) & (counter_lane < 7'(NUM_LANES))
                         & (counter_index < 3'(COUNTERS_PER_LANE));
   assign write_done     = done & write;
+
+  // ---------------------------------------------------------------------------
+  // LANE_AHEAD clear and read
+  // ---------------------------------------------------------------------------
+  assign lane_ahead_clear = {NUM_LANES{write_done & (word == WORD_LANE_AHEAD)}} & wdata[NUM_LANES-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_ahead_hit <= 1'b0;
+    end else begin
+      lane_ahead_hit <= busy & (count == ACCESS_LAST - 3'd1) & ~write & (word == WORD_LANE_AHEAD);
+    end
+  end
+
+  assign lane_ahead_read = {NUM_LANES{lane_ahead_hit}} & lane_ahead;
 
   // ---------------------------------------------------------------------------
   // Lane counter read

@@ -15,6 +15,10 @@ module rx_align
   input  logic [NUM_QUADS*NUM_LANES-1:0]        tq_rx_mask,
   input  logic [NUM_QUADS-1:0]                  tq_rx_mask_valid,
 
+  // Metaframe length and LANE_AHEAD clears from the registers
+  input  logic [13:0]                           cfg_mfl,
+  input  logic [NUM_LANES-1:0]                  lane_ahead_clear,
+
   // Row reads
   output logic [NUM_LANES-1:0]                  tq_rx_rd_en,
   output logic [NUM_QUADS*DESKEW_ADDR_BITS-1:0] tq_rx_rd_addr,
@@ -24,7 +28,8 @@ module rx_align
   output logic                                  aligned,
   output logic [NUM_LANES-1:0]                  lane_locked,
   output logic [NUM_LANES-1:0]                  rx_mask,
-  output logic [NUM_LANES-1:0]                  align_set
+  output logic [NUM_LANES-1:0]                  align_set,
+  output logic [NUM_LANES-1:0]                  lane_ahead
 );
 
   localparam int                    COUNT_BITS  = 6;
@@ -304,6 +309,74 @@ module rx_align
   always_ff @(posedge clk) begin
     if (state == OBSERVE && window == '0) begin
       reference <= latest;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes ahead of the skew tolerance
+  // ---------------------------------------------------------------------------
+  // First payload words are grouped into rounds, each closed once every
+  // candidate has written one. A lane whose count is full when its round
+  // closes is 62 words or more ahead of the round's latest lane. A round
+  // still open after half a metaframe did not start after the largest gap
+  // between the lanes, so it is dropped. Half a metaframe is 2.68 x MF_LEN
+  // cycles, taken as 43/16 x MF_LEN. The limit is registered, because MF_LEN
+  // comes from the registers at the far end of the block.
+  localparam int ROUND_BITS = 15;
+
+  logic [ROUND_BITS-1:0] round_limit;
+
+  always_ff @(posedge clk) begin
+    round_limit <= {cfg_mfl, 1'b0} + ROUND_BITS'(cfg_mfl[13:1]) + ROUND_BITS'(cfg_mfl[13:3])
+                 + ROUND_BITS'(cfg_mfl[13:4]);
+  end
+
+  logic                  searching;
+  logic                  round_open;
+  logic [NUM_LANES-1:0]  round_seen;
+  logic [ROUND_BITS-1:0] round_cycles;
+  logic [NUM_LANES-1:0]  round_first;
+  logic [NUM_LANES-1:0]  round_seen_next;
+  logic [NUM_LANES-1:0]  round_filled;
+  logic                  round_closing;
+  logic                  round_expired;
+  logic [NUM_LANES-1:0]  lane_ahead_set;
+
+  assign searching       = state == SEARCH;
+  assign round_first     = first & candidate;
+  assign round_seen_next = round_seen | round_first;
+  assign round_closing   = (round_open | (|round_first)) & ((round_seen_next & candidate) == candidate);
+  assign round_expired   = round_open & (round_cycles >= round_limit);
+
+  // A seen lane's count is full after this edge if it is full and does not
+  // restart, or if it writes its 63rd word now
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      round_filled[l] = round_open & round_seen[l] & candidate[l]
+                      & ((full[l] & ~first[l]) | (write[l] & (count[l] == COUNT_FULL - COUNT_BITS'(1))));
+    end
+  end
+
+  assign lane_ahead_set = (searching & round_closing & ~round_expired) ? round_filled : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !searching || round_closing || round_expired) begin
+      round_open   <= 1'b0;
+      round_seen   <= '0;
+      round_cycles <= '0;
+    end else if (round_open || (|round_first)) begin
+      round_open   <= 1'b1;
+      round_seen   <= round_seen_next;
+      round_cycles <= round_cycles + ROUND_BITS'(1);
+    end
+  end
+
+  // A set wins over a clear of the same bit at one edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_ahead <= '0;
+    end else begin
+      lane_ahead <= (lane_ahead & ~lane_ahead_clear) | lane_ahead_set;
     end
   end
 

@@ -19,6 +19,10 @@ module rx_path
   output logic [NUM_LANES-1:0]                    tq_rx_rd_en,
   output logic [NUM_QUADS*DESKEW_ADDR_BITS-1:0]   tq_rx_rd_addr,
 
+  // Registers
+  input  logic [13:0]                             cfg_mfl,
+  input  logic [NUM_LANES-1:0]                    lane_ahead_clear,
+
   // Receive user bus
   output logic [SEGMENTS-1:0]                     us_rx_valid,
   output logic [SEGMENTS*64-1:0]                  us_rx_data,
@@ -34,7 +38,8 @@ module rx_path
   output logic [NUM_LANES-1:0]                    rx_mask,
   output logic [NUM_LANES-1:0]                    align_set,
   output logic [NUM_CHANNELS-1:0]                 far_xon,
-  output logic [FAIL_COUNT_BITS-1:0]              crc24_fail_count
+  output logic [FAIL_COUNT_BITS-1:0]              crc24_fail_count,
+  output logic [NUM_LANES-1:0]                    lane_ahead
 );
 
   logic [SEGMENTS-1:0]    row_valid;
@@ -52,11 +57,14 @@ module rx_path
     .tq_rx_mask_valid (tq_rx_mask_valid),
     .tq_rx_rd_en      (tq_rx_rd_en),
     .tq_rx_rd_addr    (tq_rx_rd_addr),
+    .cfg_mfl          (cfg_mfl),
+    .lane_ahead_clear (lane_ahead_clear),
     .row_valid        (row_valid),
     .aligned          (aligned),
     .lane_locked      (lane_locked),
     .rx_mask          (rx_mask),
-    .align_set        (align_set)
+    .align_set        (align_set),
+    .lane_ahead       (lane_ahead)
   );
 
   rx_destripe u_destripe (

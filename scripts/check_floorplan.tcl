@@ -39,14 +39,14 @@ proc um {value} {
 # Counts of "lanes" follow the lane ports of the placed design, and a level's
 # own chains take the last bits of the scan bus in the order given.
 set targets [dict create \
-  ilkn_quad {
+  ilkn16_quad {
     utilization {51 56}  aspect {1.0 1.2}  signal_layers {M1 M6}  supply_pins M6
     chains {core_clk lanes}  macro fakeregfile_64x64  macros lanes
     lane_ports {ln_rx_data ln_rx_valid ln_rx_slip ln_tx_data ln_tx_valid
                 tq_tx_word tq_tx_ctrl tq_tx_load tq_rx_rd_en tq_rx_word tq_rx_ctrl
                 tq_rx_wr tq_rx_wr_first tq_rx_locked scan_in scan_out}
   } \
-  ilkn_top {
+  ilkn16_top {
     utilization {}       aspect {2.6 3.4}  signal_layers {M1 M7}  supply_pins M9
     chains {core_clk 4 hclk 1}  macro fakeregfile_128x64  macros 4
     lane_ports {ln_rx_data ln_rx_valid ln_rx_slip ln_tx_data ln_tx_valid}
@@ -74,7 +74,7 @@ set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 lassign [dict get $target aspect] low high
 check [expr {$aspect >= $low && $aspect <= $high}] \
   [format "die %.2f x %.2f um, aspect %.2f within %s to %s" $die_width $die_height $aspect $low $high]
-if {$level eq "ilkn_top"} {
+if {$level eq "ilkn16_top"} {
   check [expr {$die_height > $die_width}] "die is taller than wide"
 }
 
@@ -168,7 +168,7 @@ set columns [llength [lsort -unique -real $xs]]
 set rows [llength [lsort -unique -real $ys]]
 check [expr {$columns * $rows >= [llength $macros] && $columns * ($rows - 1) < [llength $macros]}] \
   "macros form a cluster of $columns columns and $rows rows"
-if {$level eq "ilkn_quad"} {
+if {$level eq "ilkn16_quad"} {
   check [expr {[tcl::mathfunc::min {*}$xs] >= $die_width / 2.0}] "deskew cluster in the east half"
   set by_name [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]]
   set ordered 1
@@ -190,13 +190,13 @@ if {$level eq "ilkn_quad"} {
 # Quads at the top
 # -----------------------------------------------------------------------------
 
-if {$level eq "ilkn_top"} {
+if {$level eq "ilkn16_top"} {
   set named {}
   foreach inst $blocks {
-    if {[[$inst getMaster] getName] eq "ilkn_quad"} { lappend named [list [$inst getName] $inst] }
+    if {[[$inst getMaster] getName] eq "ilkn16_quad"} { lappend named [list [$inst getName] $inst] }
   }
   set stack [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
-  check [expr {[llength $stack] == 4}] "four ilkn_quad blocks"
+  check [expr {[llength $stack] == 4}] "four ilkn16_quad blocks"
   set previous ""
   foreach inst $stack {
     set box [$inst getBBox]
@@ -234,7 +234,7 @@ proc pin_y {bterm} {
   return [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-if {$level eq "ilkn_quad"} {
+if {$level eq "ilkn16_quad"} {
   set sides {
     ln_* west  tq_* east  scan_* east  test_mode east  core_clk east
   }
@@ -284,7 +284,7 @@ foreach edge {west east} {
   foreach bterm $bterms {
     set name [$bterm getName]
     if {[pin_side $bterm] ne $edge} { continue }
-    if {$level eq "ilkn_top" && ![string match ln_* $name]} { continue }
+    if {$level eq "ilkn16_top" && ![string match ln_* $name]} { continue }
     set lane [lane_of $name]
     if {$lane < 0} { continue }
     set y [pin_y $bterm]
@@ -306,7 +306,7 @@ foreach edge {west east} {
   check $ordered "$edge lane pins grouped in lane order from the south ([llength $found] lanes)"
 }
 
-if {$level eq "ilkn_top"} {
+if {$level eq "ilkn16_top"} {
   set outside 0
   set user 0
   foreach bterm $bterms {
@@ -485,7 +485,7 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
         continue
       }
       if {[[$what getMTerm] getName] eq "SI"} { set next [$what getInst] }
-      if {[[[$what getInst] getMaster] getName] eq "ilkn_quad"} {
+      if {[[[$what getInst] getMaster] getName] eq "ilkn16_quad"} {
         lappend quad_pins "[[$what getInst] getName]/[[$what getMTerm] getName]"
       }
     }
@@ -530,7 +530,7 @@ dict for {name seen} $scan_flops {
   if {!$seen} { incr unchained }
 }
 check [expr {$unchained == 0}] "every scan flop in a chain ($unchained left out)"
-check [expr {$quad_bits == ($level eq "ilkn_top" ? $lanes : 0)}] \
+check [expr {$quad_bits == ($level eq "ilkn16_top" ? $lanes : 0)}] \
   "$bus_width scan bits, $quad_bits of them to the quads, one per lane"
 
 # -----------------------------------------------------------------------------

@@ -12,33 +12,33 @@ set quad_view    [string map [list @corner@ $corner] $::env(QUAD_VIEW)]
 set quads        {u_quad0 u_quad1 u_quad2 u_quad3}
 
 switch $scope {
-  ilkn_quad {
-    set design   ilkn_quad
+  ilkn16_quad {
+    set design   ilkn16_quad
     set netlists [list $quad_netlist]
     set spefs    [list $quad_spef ""]
-    set out_dir  build/ilkn_quad/reports
+    set out_dir  build/ilkn16_quad/reports
   }
-  ilkn_top {
-    set design   ilkn_top
+  ilkn16_top {
+    set design   ilkn16_top
     set netlists [list $top_netlist]
     set spefs    [list $top_spef ""]
-    set out_dir  build/ilkn_top/reports
+    set out_dir  build/ilkn16_top/reports
   }
   flat {
-    set design   ilkn_top
+    set design   ilkn16_top
     set netlists [list $quad_netlist $top_netlist]
     set spefs    [list $top_spef ""]
     foreach quad $quads { lappend spefs $quad_spef $quad }
     set out_dir  $::env(TIMING_OUT)
   }
-  default { error "LEVEL must be ilkn_quad, ilkn_top or flat, not '$scope'" }
+  default { error "LEVEL must be ilkn16_quad, ilkn16_top or flat, not '$scope'" }
 }
 set sdc constraints/$design.func.sdc
 
 set parasitics [expr {[lindex $spefs 0] eq "" ? "none" : "spef"}]
 set inputs [concat $netlists $sdc]
 if {$parasitics eq "spef"} { lappend inputs {*}[dict keys $spefs] }
-if {$scope eq "ilkn_top"} { lappend inputs $quad_view }
+if {$scope eq "ilkn16_top"} { lappend inputs $quad_view }
 foreach path $inputs {
   if {$path eq "" || ![file exists $path]} { error "missing input '$path'" }
 }
@@ -59,7 +59,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 lappend libs $platform/lib/NLDM/fakeregfile_64x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib
-if {$scope eq "ilkn_top"} { lappend libs $quad_view }
+if {$scope eq "ilkn16_top"} { lappend libs $quad_view }
 foreach lib $libs { read_liberty $lib }
 
 foreach netlist $netlists { read_verilog $netlist }
@@ -124,7 +124,7 @@ foreach clock [all_clocks] {
     if {$name ni [clock_names $pin]} { continue }
     dict lappend groups [list $name [owner $pin] 2 macros] [insertion $pin $edge]
   }
-  if {$scope eq "ilkn_top"} {
+  if {$scope eq "ilkn16_top"} {
     foreach pin [get_pins -quiet [lmap quad $quads { string cat $quad /core_clk }]] {
       if {$name ni [clock_names $pin]} { continue }
       dict lappend groups [list $name [owner $pin] 3 "quad clock pins"] [insertion $pin $edge]

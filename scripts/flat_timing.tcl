@@ -12,7 +12,7 @@ set quad_spef       [string map [list @corner@ $corner] $::env(QUAD_SPEF)]
 set clocks          $::env(TIMING_CLOCKS)
 set unannotated_max $::env(UNANNOTATED_LIMIT)
 set quads           {u_quad0 u_quad1 u_quad2 u_quad3}
-set sdc             constraints/ilkn_top.$mode.sdc
+set sdc             constraints/ilkn16_top.$mode.sdc
 
 if {$clocks ni {propagated ideal}} {
   error "clocks must be propagated or ideal, not '$clocks'"
@@ -53,12 +53,12 @@ foreach lib $libs {
 # as hierarchical instances for read_spef -path
 read_verilog $quad_netlist
 read_verilog $top_netlist
-if {![link_design ilkn_top]} { error "ilkn_top does not link" }
+if {![link_design ilkn16_top]} { error "ilkn16_top does not link" }
 
 foreach quad $quads {
   set found [get_cells -quiet $quad]
   if {![llength $found] || ![get_property $found is_hierarchical]} {
-    error "$quad is not linked as a hierarchical instance of ilkn_quad"
+    error "$quad is not linked as a hierarchical instance of ilkn16_quad"
   }
 }
 
@@ -200,7 +200,7 @@ proc section {channel title} {
 set name ${mode}_$corner
 set report_path $out_dir/$name.rpt
 set report [open $report_path w]
-puts $report "Flat timing of ilkn_top, mode $mode, corner $corner"
+puts $report "Flat timing of ilkn16_top, mode $mode, corner $corner"
 puts $report ""
 foreach {label value} [list \
     "Top netlist"  $top_netlist \
@@ -287,7 +287,7 @@ puts $channel $line
 close $channel
 
 set summary [open $out_dir/summary.txt w]
-puts $summary "Flat timing of ilkn_top in ps: worst slack and total negative slack over all,"
+puts $summary "Flat timing of ilkn16_top in ps: worst slack and total negative slack over all,"
 puts $summary "then the worst slack of paths from a quad to the top, from the top to a quad"
 puts $summary "and from quad to quad (none where no path crosses)."
 puts $summary ""

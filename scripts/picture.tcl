@@ -13,8 +13,8 @@ foreach vt {R L SL} {
 foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
-if {$level eq "ilkn_top"} {
-  read_lef build/ilkn_quad/ilkn_quad.lef
+if {$level eq "ilkn16_top"} {
+  read_lef build/ilkn16_quad/ilkn16_quad.lef
 }
 set folder [expr {[info exists ::env(PICTURE_FOLDER)] ? $::env(PICTURE_FOLDER) : "build/$level"}]
 read_def $folder/$stage.def

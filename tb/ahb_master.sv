@@ -39,6 +39,10 @@ module ahb_master (
   logic        sequence_error   [SEQUENCE_MAX];
   int          sequence_cycles  [SEQUENCE_MAX];
 
+  // Bus value of hwdata in the data phase of a read, which the slave must
+  // ignore
+  logic [31:0] read_hwdata = '0;
+
   // With a shared bus, hready comes from this slave only in its own data
   // phase, and from the other slaves, which are always ready, otherwise
   logic shared_bus = 1'b0;
@@ -118,7 +122,7 @@ module ahb_master (
       end
     end while (!ready_before);
     go_idle();
-    hwdata <= write ? wdata : 32'd0;
+    hwdata <= write ? wdata : read_hwdata;
 
     // Data phase
     do begin
@@ -183,7 +187,7 @@ module ahb_master (
         sequence_cycles[data_index] = 0;
         sequence_error[data_index]  = 1'b0;
         sequence_rdata[data_index]  = '0;
-        hwdata <= sequence_write[data_index] ? sequence_wdata[data_index] : 32'd0;
+        hwdata <= sequence_write[data_index] ? sequence_wdata[data_index] : read_hwdata;
 
         address_index++;
         if (address_index < count) begin

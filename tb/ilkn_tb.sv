@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// ilkn_tb.sv : self-checking top-level testbench of ilkn_top
+// ilkn_tb.sv : self-checking top-level testbench of ilkn16_top
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -24,6 +24,7 @@ module ilkn_tb;
   localparam logic [11:0] CRC24_ERRORS  = 12'h024;
   localparam logic [11:0] COUNTER_CLEAR = 12'h028;
   localparam logic [11:0] ALIGN_SET     = 12'h02C;
+  localparam logic [11:0] LANE_AHEAD    = 12'h030;
   localparam logic [11:0] LANE_COUNTER  = 12'h100;
 
   localparam logic [31:0] ID_VALUE      = 32'h494C_4B4E;
@@ -169,7 +170,7 @@ module ilkn_tb;
   assign #PIN_DELAY ahb_hsize_pin   = ahb_hsize;
   assign #PIN_DELAY ahb_hwdata_pin  = ahb_hwdata;
 
-  ilkn_top dut (
+  ilkn16_top dut (
     .core_clk      (core_clk),
     .hclk          (hclk),
     .core_rst_n    (core_rst_n),
@@ -713,6 +714,9 @@ module ilkn_tb;
     mfl_free = 1'b0;
   endtask
 
+  // Packets sent while the receiver was not aligned, which never arrive
+  int unreceived [CHANNELS] = '{default: 0};
+
   task automatic drain(longint timeout);
     longint start = cycle;
     logic    done;
@@ -721,14 +725,17 @@ module ilkn_tb;
       wait_cycles(50);
       done = u_driver.queued_total() == 0;
       for (int c = 0; c < CHANNELS; c++) begin
-        if (u_scoreboard.packets[c] != u_driver.sent[c] || u_stream.packets[c] != u_driver.sent[c]) done = 1'b0;
+        if (u_scoreboard.packets[c] + unreceived[c] != u_driver.sent[c] || u_stream.packets[c] != u_driver.sent[c]) begin
+          done = 1'b0;
+        end
       end
     end while (!done && cycle - start < timeout);
     for (int c = 0; c < CHANNELS; c++) begin
-      if (u_driver.queued(c) != 0 || u_scoreboard.packets[c] != u_driver.sent[c] ||
+      if (u_driver.queued(c) != 0 || u_scoreboard.packets[c] + unreceived[c] != u_driver.sent[c] ||
           u_stream.packets[c] != u_driver.sent[c]) begin
-        fail($sformatf("channel %0d: %0d packets sent, %0d on the lanes, %0d received, %0d still queued",
-                       c, u_driver.sent[c], u_stream.packets[c], u_scoreboard.packets[c], u_driver.queued(c)));
+        fail($sformatf("channel %0d: %0d packets sent, %0d on the lanes, %0d received, %0d lost before alignment, %0d still queued",
+                       c, u_driver.sent[c], u_stream.packets[c], u_scoreboard.packets[c], unreceived[c],
+                       u_driver.queued(c)));
       end
     end
   endtask
@@ -2408,6 +2415,114 @@ module ilkn_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // lane_ahead: LANE_AHEAD names a lane 70 words ahead
+  // ---------------------------------------------------------------------------
+
+  // At MFL 256 a round lasts at most 512 cycles (95 words), so a lead of 70
+  // words with the other lanes within 3 words of each other is named
+  localparam int AHEAD_MFL  = 256;
+  localparam int AHEAD_LEAD = 70;
+
+  // Every write returns read data 0, as in release 1.0
+  task automatic write_lane_ahead(logic [31:0] data);
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    @(posedge hclk);
+    u_ahb.access(1'b1, LANE_AHEAD, data, 3'd2, rdata, error, aborted);
+    if (error || aborted || rdata != '0) begin
+      fail($sformatf("write of %08h to LANE_AHEAD: ERROR %0d, aborted %0d, read data %08h", data, error, aborted, rdata));
+    end
+  endtask
+
+  task automatic run_lane_ahead();
+    int          far     = 6;
+    logic [31:0] far_bit = 32'd1 << far;
+    logic [31:0] without = ALL_LANES & ~far_bit;
+    int          received;
+    logic        on_lanes;
+    longint      drained;
+
+    watchdog_cycles = 60_000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_gearbox.configure(lane, lane == far ? 0 : AHEAD_LEAD + random_below(3), random_below(CADENCE_CYCLES),
+                          random_below(67));
+    end
+    release_resets();
+    set_mfl(AHEAD_MFL);
+    wait_register(LANE_LOCK, ALL_LANES, '1, 100_000, "metaframe lock with lane 6 ahead");
+    wait_metaframes(1);
+    mfl_free = 1'b0;
+
+    // Search held under traffic, nothing delivered
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 16;
+    wait_metaframes(3);
+    u_ahb.expect_value(STATUS, 32'h0, 32'h1);
+    u_ahb.expect_value(ALIGN_SET, 32'h0);
+    u_ahb.expect_value(RX_MASK, ALL_LANES);
+    u_ahb.expect_value(LANE_AHEAD, far_bit);
+
+    // The transmitter drains before alignment, so that no packet is cut
+    drained   = cycle;
+    feed_mode = FEED_OFF;
+    do begin
+      wait_cycles(50);
+      on_lanes = u_driver.queued_total() == 0;
+      for (int c = 0; c < CHANNELS; c++) if (u_stream.packets[c] != u_driver.sent[c]) on_lanes = 1'b0;
+    end while (!on_lanes && cycle - drained < 20_000);
+    wait_cycles(200);
+    received = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      received += u_scoreboard.packets[c];
+      unreceived[c] = u_driver.sent[c];
+    end
+    if (received != 0 || sent_total() == 0) fail($sformatf("%0d packets received of %0d sent before alignment", received, sent_total()));
+    $display("NOTE %0d packets sent while the search was held, %0d received", sent_total(), received);
+
+    // Far end disables the lane
+    u_ahb.write(LANE_MASK, without);
+    wait_register(RX_MASK, without, '1, 20_000, "mask without lane 6 confirmed");
+    wait_register(STATUS, 32'h1, 32'h1, 20_000, "link alignment without lane 6");
+    u_ahb.expect_value(ALIGN_SET, without);
+    u_ahb.expect_value(LANE_AHEAD, far_bit);
+
+    // Writes of zero or of other bits, writes elsewhere, reads with ones on
+    // the write data bus and a fabric reset keep the bit
+    write_lane_ahead(32'h0);
+    write_lane_ahead(~far_bit);
+    u_ahb.write(ID, 32'hFFFF_FFFF);
+    u_ahb.write(STATUS, 32'hFFFF_FFFF);
+    u_ahb.read_hwdata = '1;
+    u_ahb.expect_value(LANE_AHEAD, far_bit);
+    u_ahb.expect_value(LANE_AHEAD, far_bit);
+    u_ahb.read_hwdata = '0;
+    fabric_reset_pulse(5);
+    wait_cycles(40);
+    u_ahb.expect_value(LANE_AHEAD, far_bit);
+
+    write_lane_ahead(far_bit);
+    u_ahb.expect_value(LANE_AHEAD, 32'h0);
+
+    // Traffic after alignment, every word checked
+    latency_clear();
+    measure_rx = 1'b1;
+    feed_mode  = FEED_RANDOM;
+    wait_metaframes(3);
+    drain(20_000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == far && rx_count[lane] != 0) fail($sformatf("%0d words received on disabled lane %0d", rx_count[lane], lane));
+      if (lane != far && (rx_count[lane] == 0 || rx_min[lane] != 11 + lane / 4 || rx_max[lane] != 11 + lane / 4)) begin
+        fail($sformatf("lane %0d receive latency %0d to %0d over %0d words, design value %0d",
+                       lane, rx_min[lane], rx_max[lane], rx_count[lane], 11 + lane / 4));
+      end
+    end
+    u_ahb.expect_value(CRC24_ERRORS, 32'h0);
+    u_ahb.expect_value(STATUS, 32'h1, 32'h1);
+    u_ahb.expect_value(LANE_AHEAD, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -2427,6 +2542,7 @@ module ilkn_tb;
       "phase_skew":    run_phase_skew();
       "calendar_xoff": run_calendar_xoff();
       "model_check":   run_model_check();
+      "lane_ahead":    run_lane_ahead();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

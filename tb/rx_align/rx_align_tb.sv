@@ -43,6 +43,9 @@ module rx_align_tb;
   logic [LANES-1:0]                  lane_locked;
   logic [LANES-1:0]                  rx_mask;
   logic [LANES-1:0]                  align_set;
+  logic [LANES-1:0]                  lane_ahead_clear = '0;
+  logic [LANES-1:0]                  lane_ahead;
+  int                                mfl = 128;
 
   rx_align dut (
     .clk              (clk),
@@ -52,13 +55,16 @@ module rx_align_tb;
     .tq_rx_locked     (tq_rx_locked),
     .tq_rx_mask       (tq_rx_mask),
     .tq_rx_mask_valid (tq_rx_mask_valid),
+    .cfg_mfl          (14'(mfl)),
+    .lane_ahead_clear (lane_ahead_clear),
     .tq_rx_rd_en      (tq_rx_rd_en),
     .tq_rx_rd_addr    (tq_rx_rd_addr),
     .row_valid        (row_valid),
     .aligned          (aligned),
     .lane_locked      (lane_locked),
     .rx_mask          (rx_mask),
-    .align_set        (align_set)
+    .align_set        (align_set),
+    .lane_ahead       (lane_ahead)
   );
 
   // ---------------------------------------------------------------------------
@@ -84,7 +90,6 @@ module rx_align_tb;
   // 25-in-134 cadence at its own phase and word skew. A lane is locked for
   // the words from lock_word (a synchronization word) up to unlock_word.
 
-  int     mfl    = 128;
   longint origin = 0;
 
   longint delay       [LANES];
@@ -115,6 +120,12 @@ module rx_align_tb;
   function automatic longint word_after(int lane, longint e);
     longint units = CYCLE * (e + 1 - origin) - delay[lane];
     return units <= 0 ? 0 : (units + WORD - 1) / WORD;
+  endfunction
+
+  // Edge at which the lane writes its next first payload word after edge e
+  function automatic longint next_first(int lane, longint e);
+    longint word = word_after(lane, e - 2);
+    return write_edge(lane, (word + mfl - 4) / mfl * mfl + 3);
   endfunction
 
   function automatic int position(longint word);
@@ -339,6 +350,132 @@ module rx_align_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // LANE_AHEAD bits
+  // ---------------------------------------------------------------------------
+  // A case lists in ahead_allowed the lanes that it puts 62 words or more
+  // ahead of the latest enabled lane. Any other bit fails, once per case.
+
+  logic [LANES-1:0] ahead_allowed  = '0;
+  logic             ahead_reported = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n && (lane_ahead & ~ahead_allowed) !== '0 && !ahead_reported) begin
+      fail($sformatf("LANE_AHEAD %h, only %h may be set", lane_ahead, ahead_allowed));
+      ahead_reported = 1'b1;
+    end
+  end
+
+  // Edges after which an open round is dropped
+  function automatic longint round_limit(int length);
+    return 43 * length / 16;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // LANE_AHEAD model
+  // ---------------------------------------------------------------------------
+  // The register is predicted from the ports at every edge. The hub sees the
+  // quads' writes through one transport register, so they count one edge
+  // after their write edge. Only the SEARCH state and the search set are
+  // taken from inside the design.
+
+  logic [LANES-1:0] model_write    = '0;
+  logic [LANES-1:0] model_first    = '0;
+  int               model_count    [LANES];
+  longint           model_limit    = 0;
+  logic             round_open     = 1'b0;
+  longint           round_age      = 0;
+  logic [LANES-1:0] round_seen     = '0;
+  logic [LANES-1:0] model_ahead    = '0;
+  logic             model_reported = 1'b0;
+
+  always @(posedge clk) begin
+    automatic logic             searching = dut.state == dut.SEARCH;
+    automatic logic [LANES-1:0] lanes     = dut.member & rx_mask;
+    automatic logic [LANES-1:0] arriving  = model_first & lanes;
+    automatic logic [LANES-1:0] full      = '0;
+    automatic logic [LANES-1:0] set       = '0;
+
+    // Writes since each lane's first payload word
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n) model_count[lane] = 0;
+      else if (model_first[lane]) model_count[lane] = 1;
+      else if (model_write[lane] && model_count[lane] > 0 && model_count[lane] < 63) model_count[lane]++;
+      full[lane] = model_count[lane] == 63;
+    end
+
+    // Rounds
+    if (!rst_n || !searching) begin
+      round_open = 1'b0;
+    end else begin
+      if (round_open) begin
+        round_age++;
+        round_seen |= arriving;
+      end else if (arriving != '0) begin
+        round_open = 1'b1;
+        round_age  = 0;
+        round_seen = arriving;
+      end
+      if (round_open && round_age >= model_limit) begin
+        round_open = 1'b0;
+      end else if (round_open && (lanes & ~round_seen) == '0) begin
+        set        = round_seen & full;
+        round_open = 1'b0;
+      end
+    end
+
+    // Register, clear and set at one edge
+    model_ahead = rst_n ? (model_ahead & ~lane_ahead_clear) | set : '0;
+
+    // Transport register and round limit
+    model_write = rst_n ? tq_rx_wr : '0;
+    model_first = rst_n ? tq_rx_wr_first : '0;
+    model_limit = round_limit(mfl);
+  end
+
+  always @(negedge clk) begin
+    if (lane_ahead !== model_ahead && !model_reported) begin
+      fail($sformatf("LANE_AHEAD %h, the rules give %h", lane_ahead, model_ahead));
+      model_reported = 1'b1;
+    end
+  end
+
+  task automatic wait_ahead(int lane, longint timeout, string what);
+    longint start = now;
+    while (!lane_ahead[lane] && now - start < timeout) @(negedge clk);
+    if (lane_ahead !== lane_bit(lane)) begin
+      fail($sformatf("%s: LANE_AHEAD %h, expected %h within %0d edges", what, lane_ahead, lane_bit(lane), timeout));
+    end
+  endtask
+
+  task automatic pulse_clear(logic [LANES-1:0] lanes);
+    lane_ahead_clear = lanes;
+    @(negedge clk);
+    lane_ahead_clear = '0;
+  endtask
+
+  // The clear stands over the close of a round that sets the bit. The bit
+  // must fall at the first edge, rise at the closing edge and fall again at
+  // the next.
+  task automatic clear_over_set(int lane, longint timeout);
+    longint start;
+
+    lane_ahead_clear = ALL_LANES;
+    @(negedge clk);
+    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h one edge after a clear of every bit", lane_ahead));
+
+    start = now;
+    while (!lane_ahead[lane] && now - start < timeout) @(negedge clk);
+    if (lane_ahead !== lane_bit(lane)) begin
+      fail($sformatf("LANE_AHEAD %h with the clear held over a round, expected %h at its close", lane_ahead,
+                     lane_bit(lane)));
+    end else begin
+      @(negedge clk);
+      if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h one edge after a set under a held clear", lane_ahead));
+    end
+    lane_ahead_clear = '0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Case helpers
   // ---------------------------------------------------------------------------
 
@@ -372,6 +509,11 @@ module rx_align_tb;
     wait_edges(4);
     case_name   = name;
     case_title  = title;
+    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h in reset", lane_ahead));
+    lane_ahead_clear = '0;
+    ahead_allowed    = '0;
+    ahead_reported   = 1'b0;
+    model_reported   = 1'b0;
     alias_lane  = -1;
     case_errors = 0;
     case_rows   = 0;
@@ -382,6 +524,12 @@ module rx_align_tb;
 
   task automatic end_case(int rows_needed);
     if (case_rows < rows_needed) fail($sformatf("%0d rows checked, at least %0d needed", case_rows, rows_needed));
+    if ((lane_ahead & ~ahead_allowed) !== '0 && !ahead_reported) begin
+      fail($sformatf("LANE_AHEAD %h at the end, only %h may be set", lane_ahead, ahead_allowed));
+    end
+    if (lane_ahead !== model_ahead && !model_reported) begin
+      fail($sformatf("LANE_AHEAD %h at the end, the rules give %h", lane_ahead, model_ahead));
+    end
     $display("CASE %s %s: %s, MFL %0d, %0d rows checked, %0d errors", case_name, case_errors ? "FAIL" : "PASS",
              case_title, mfl, case_rows, case_errors);
     if (case_errors) failed_cases = {failed_cases, " ", case_name};
@@ -512,10 +660,13 @@ module rx_align_tb;
 
   // Finding S1: the earliest and the latest lane 62 words apart, less the
   // given delay. Lanes exactly 62 words apart are outside the bound, and the
-  // search must not end, as for a lane further ahead.
+  // search must not end, as for a lane further ahead. Their round lasts 332
+  // or 333 edges, so where that is within the round limit the earliest
+  // lane's LANE_AHEAD bit must be set and no other.
   task automatic case_skew(int length, int earliest, int latest, longint less);
     longint base  = random_below(WORD);
     string  exact = less == 0 ? "_exact" : "";
+    logic   named = less == 0 && 62 * WORD / CYCLE + 1 < round_limit(length);
     longint start;
 
     start_case($sformatf("skew_%0d%s", length, exact),
@@ -523,12 +674,17 @@ module rx_align_tb;
     for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(62 * WORD);
     delay[earliest] = base;
     delay[latest]   = base + 62 * WORD - less;
+    if (named) ahead_allowed = lane_bit(earliest);
     lock_lanes(ALL_LANES);
     if (less == 0) begin
       while (tq_rx_locked != ALL_LANES) @(negedge clk);
       start = now;
       while (now - start < metaframes(6) && !aligned) @(negedge clk);
       if (aligned) fail("aligned with lanes exactly 62 words apart");
+      if (named && lane_ahead !== lane_bit(earliest)) begin
+        fail($sformatf("LANE_AHEAD %h with lane %0d exactly 62 words ahead, expected %h", lane_ahead, earliest,
+                       lane_bit(earliest)));
+      end
       end_case(0);
     end else begin
       wait_aligned(1'b1, metaframes(5), "alignment");
@@ -693,8 +849,9 @@ module rx_align_tb;
 
   // Finding M5: an enabled lane 70 words ahead of the latest lane at MFL
   // 2048. The search does not end, STATUS bit 0 stays 0 with every lane
-  // locked, RX_MASK keeps its value and ALIGN_SET reads 0. Disabling the lane
-  // at the far end lets the link align without it.
+  // locked, RX_MASK keeps its value, ALIGN_SET reads 0 and LANE_AHEAD names
+  // the lane. Disabling the lane at the far end lets the link align without
+  // it, and the bit stays until it is cleared.
   task automatic case_far_ahead();
     int     far  = 5;
     longint base = 80 * WORD;
@@ -702,6 +859,7 @@ module rx_align_tb;
     longint from;
 
     start_case("far_ahead", $sformatf("enabled lane %0d 70 words ahead", far), 2048);
+    ahead_allowed = lane_bit(far);
     for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
     delay[far] = base - 70 * WORD;
     lock_lanes(ALL_LANES);
@@ -712,11 +870,20 @@ module rx_align_tb;
     if (lane_locked !== ALL_LANES || rx_mask !== ALL_LANES || align_set !== '0) begin
       fail($sformatf("LANE_LOCK %h, RX_MASK %h, ALIGN_SET %h", lane_locked, rx_mask, align_set));
     end
+    if (lane_ahead !== lane_bit(far)) begin
+      fail($sformatf("LANE_AHEAD %h before the far end disabled lane %0d, expected %h", lane_ahead, far, lane_bit(far)));
+    end
 
     far_end_mask(ALL_LANES & ~lane_bit(far), from);
     wait_mask(ALL_LANES & ~lane_bit(far), "confirmed mask without the lane ahead");
     wait_aligned(1'b1, metaframes(4), "alignment without the lane ahead");
     if (align_set[far]) fail($sformatf("ALIGN_SET keeps lane %0d", far));
+    if (lane_ahead !== lane_bit(far)) fail($sformatf("LANE_AHEAD %h after alignment, expected %h", lane_ahead, lane_bit(far)));
+
+    // Cleared while aligned, the bit must stay clear
+    pulse_clear(lane_bit(far));
+    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h after a clear of lane %0d", lane_ahead, far));
+    ahead_allowed = '0;
     wait_rows(mfl);
     end_case(mfl);
   endtask
@@ -735,6 +902,241 @@ module rx_align_tb;
     lock_lanes(ALL_LANES);
     wait_aligned(1'b1, metaframes(5), "alignment one metaframe out of step");
     if (align_set !== ALL_LANES) fail($sformatf("ALIGN_SET %h", align_set));
+    wait_rows(mfl);
+    end_case(mfl);
+  endtask
+
+  // A lane 70 words ahead at MFL 256, whose bit is set at every round. A
+  // clear of the other bits leaves it, a clear held over a round's close
+  // loses to the set, and a clear alone clears it.
+  task automatic case_ahead_clear();
+    int     far  = LANES - 4;
+    longint base = 80 * WORD;
+
+    start_case("ahead_clear", $sformatf("clear and set of lane %0d 70 words ahead", far), 256);
+    ahead_allowed = lane_bit(far);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
+    delay[far] = base - 70 * WORD;
+    lock_lanes(ALL_LANES);
+    wait_ahead(far, metaframes(5), "lane 70 words ahead");
+    wait_edges(100);
+    if (lane_ahead !== lane_bit(far)) fail($sformatf("LANE_AHEAD %h 100 edges after its set", lane_ahead));
+
+    pulse_clear(ALL_LANES & ~lane_bit(far));
+    if (lane_ahead !== lane_bit(far)) fail($sformatf("LANE_AHEAD %h after a clear of the other lanes", lane_ahead));
+
+    clear_over_set(far, metaframes(2));
+
+    wait_ahead(far, metaframes(2), "next round after the held clear");
+    wait_edges(10);
+    pulse_clear(lane_bit(far));
+    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h after a clear of lane %0d alone", lane_ahead, far));
+    wait_ahead(far, metaframes(2), "next round after the clear");
+    end_case(0);
+  endtask
+
+  // An enabled lane 70 words ahead and a disabled lane 140 words ahead at
+  // MFL 256. Rounds follow the enabled lanes alone, so the disabled lane is
+  // never named and cannot stretch a round past its limit of 128 words.
+  task automatic case_ahead_disabled();
+    int     far      = 3;
+    int     disabled = LANES - 1;
+    int     last     = LANES / 2;
+    longint base     = 150 * WORD;
+    longint start;
+
+    start_case("ahead_disabled", $sformatf("lane %0d 70 words ahead, disabled lane %0d 140 words ahead", far, disabled),
+               256);
+    ahead_allowed = lane_bit(far);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
+    delay[far]      = base - 70 * WORD;
+    delay[disabled] = base - 140 * WORD;
+    mask_from.push_back(0);
+    mask_value.push_back(ALL_LANES & ~lane_bit(disabled));
+    lock_lanes(ALL_LANES & ~lane_bit(last));
+    wait_mask(ALL_LANES & ~lane_bit(disabled), "confirmed mask");
+    lock_lanes(lane_bit(last));
+    wait_ahead(far, metaframes(4), "enabled lane 70 words ahead");
+    start = now;
+    while (now - start < metaframes(3)) @(negedge clk);
+    if (lane_ahead !== lane_bit(far)) begin
+      fail($sformatf("LANE_AHEAD %h three metaframes on, expected %h", lane_ahead, lane_bit(far)));
+    end
+    end_case(0);
+  endtask
+
+  // Lane 2 ahead of lane N-2 by exactly the round limit at MFL 192, or by
+  // one edge less. Every delay is a whole number of cycles, so the lead is
+  // the same on every word, and the other lanes lie within 300 edges (56
+  // words) of lane N-2. A round that closes at the limit has expired and
+  // sets no bit.
+  task automatic case_round_limit(longint apart);
+    int     early = 2;
+    int     late  = LANES - 2;
+    longint base  = 120 * CYCLE;
+    logic   named = apart < round_limit(192);
+    longint start;
+
+    start_case($sformatf("round_limit_%0d", apart),
+               $sformatf("lane %0d %0d edges ahead of lane %0d", early, apart, late), 192);
+    if (named) ahead_allowed = lane_bit(early);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + CYCLE * (apart - 300 + random_below(300));
+    delay[early] = base;
+    delay[late]  = base + CYCLE * apart;
+    lock_lanes(ALL_LANES);
+    while (tq_rx_locked != ALL_LANES) @(negedge clk);
+    start = now;
+    while (now - start < metaframes(5) && !lane_ahead[early]) @(negedge clk);
+    if (named && lane_ahead !== lane_bit(early)) begin
+      fail($sformatf("LANE_AHEAD %h with a round of %0d edges, expected %h", lane_ahead, apart, lane_bit(early)));
+    end
+    if (aligned) fail($sformatf("aligned with lane %0d %0d edges ahead", early, apart));
+    end_case(0);
+  endtask
+
+  // As ahead_disabled, with bit 3 cleared at each set. The disabled lane
+  // writes its first payload word between rounds, 140 words before the
+  // latest lane, and opens no round, so the next round sets the bit again
+  // one metaframe later.
+  task automatic case_round_disabled();
+    int     far      = 3;
+    int     disabled = LANES - 1;
+    int     last     = LANES / 2;
+    longint base     = 150 * WORD;
+
+    start_case("round_disabled", $sformatf("lane %0d 70 words ahead, cleared, disabled lane %0d 140 words ahead",
+                                           far, disabled), 256);
+    ahead_allowed = lane_bit(far);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
+    delay[far]      = base - 70 * WORD;
+    delay[disabled] = base - 140 * WORD;
+    mask_from.push_back(0);
+    mask_value.push_back(ALL_LANES & ~lane_bit(disabled));
+    lock_lanes(ALL_LANES & ~lane_bit(last));
+    wait_mask(ALL_LANES & ~lane_bit(disabled), "confirmed mask");
+    lock_lanes(lane_bit(last));
+    wait_ahead(far, metaframes(4), "enabled lane 70 words ahead");
+    repeat (3) begin
+      pulse_clear(lane_bit(far));
+      wait_ahead(far, metaframes(1), "next round after a clear");
+    end
+    end_case(0);
+  endtask
+
+  // Lanes 0 to 2 70 words ahead of lanes 3 to 8 at MFL 256, and lanes 9 to
+  // 11 20 words ahead of lanes 0 to 2, so that every round opens with lanes
+  // 9 to 11 and sets the bits of both leading quads. The far end then
+  // disables lane 4. Quad 0 reports the mask first, so the confirmed mask
+  // restarts the search after the first payload words of lanes 9 to 11 and
+  // before those of lanes 0 to 2, with a round open. That round is dropped,
+  // and the round that lanes 0 to 2 open waits for lanes 9 to 11 until it
+  // expires. After a clear no bit may be set before the following round.
+  task automatic case_round_restart();
+    logic [LANES-1:0] leading  = LANES'((1 << LANES_PER_QUAD) - 1);
+    logic [LANES-1:0] furthest = leading << (LANES - LANES_PER_QUAD);
+    int               dropped  = 4;
+    longint           base     = 3 * WORD;
+    longint           from;
+    longint           restart;
+    longint           opening  = NEVER;
+    longint           stale    = NEVER;
+    longint           closing  = 0;
+    longint           start;
+
+    start_case("round_restart", $sformatf("search restarted with a round open, lane %0d disabled", dropped), 256);
+    ahead_allowed = leading | furthest;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (leading[lane])       delay[lane] = base + random_below(2 * WORD);
+      else if (furthest[lane]) delay[lane] = base + (mfl - 20) * WORD + random_below(2 * WORD);
+      else                     delay[lane] = base + 70 * WORD + random_below(2 * WORD);
+    end
+    lock_lanes(ALL_LANES);
+    start = now;
+    while (lane_ahead !== ahead_allowed && now - start < metaframes(4)) @(negedge clk);
+    if (lane_ahead !== ahead_allowed) fail($sformatf("LANE_AHEAD %h before the mask change, expected %h", lane_ahead,
+                                                     ahead_allowed));
+
+    far_end_mask(ALL_LANES & ~lane_bit(dropped), from);
+    wait_mask(ALL_LANES & ~lane_bit(dropped), "confirmed mask without lane 4");
+    restart = now;
+    pulse_clear(ALL_LANES);
+
+    // The restart must fall inside the round
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (leading[lane] && next_first(lane, restart) < opening) opening = next_first(lane, restart);
+      if (furthest[lane] && next_first(lane, restart) < stale) stale = next_first(lane, restart);
+      if (!leading[lane] && !furthest[lane] && lane != dropped && next_first(lane, restart) > closing) begin
+        closing = next_first(lane, restart);
+      end
+    end
+    $display("NOTE restart at edge %0d, first payload words of lanes 0 to 2 from edge %0d, round closing at %0d",
+             restart, opening, closing);
+    if (opening <= restart || stale < closing) begin
+      fail($sformatf("restart at edge %0d not between the first payload words of lanes 9 to 11 and 0 to 2", restart));
+    end
+
+    while (now < closing + 2) @(negedge clk);
+    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h when lanes 3 to 8 end the dropped round", lane_ahead));
+    start = now;
+    while (lane_ahead === '0 && now - start < metaframes(1)) @(negedge clk);
+    if (lane_ahead !== ahead_allowed) begin
+      fail($sformatf("LANE_AHEAD %h at the next round, expected %h", lane_ahead, ahead_allowed));
+    end
+    end_case(0);
+  endtask
+
+  // Lanes 0 to 2 70 words ahead of lanes 9 to 11 and lanes 3 to 8 30 words
+  // ahead at MFL 256, so that each round closes with lanes 9 to 11 and sets
+  // bits 0 to 2. The far end then disables lanes 9 to 11, and quad 3
+  // confirms the mask just before their first payload words, when they are
+  // the only lanes the open round has not seen. The search restarts there
+  // and the round is dropped, so no bit may be set one edge later, when the
+  // round would close on the new mask. A clear is held from the mask change
+  // until the restart, and the link then aligns without lanes 9 to 11.
+  task automatic case_round_masked();
+    logic [LANES-1:0] leading = LANES'((1 << LANES_PER_QUAD) - 1);
+    logic [LANES-1:0] latest  = leading << (LANES - LANES_PER_QUAD);
+    longint           base    = 3 * WORD;
+    longint           from;
+    longint           restart;
+    longint           closing = NEVER;
+    longint           seen    = NEVER;
+    longint           start;
+
+    start_case("round_masked", "lanes not yet seen in a round disabled by a confirmed mask", 256);
+    ahead_allowed = leading;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (latest[lane])       delay[lane] = base + random_below(2 * WORD);
+      else if (leading[lane]) delay[lane] = base + (mfl - 70) * WORD + random_below(2 * WORD);
+      else                    delay[lane] = base + (mfl - 30) * WORD + random_below(2 * WORD);
+    end
+    lock_lanes(ALL_LANES);
+    start = now;
+    while (lane_ahead !== leading && now - start < metaframes(4)) @(negedge clk);
+    if (lane_ahead !== leading) begin
+      fail($sformatf("LANE_AHEAD %h before the mask change, expected %h", lane_ahead, leading));
+    end
+
+    lane_ahead_clear = ALL_LANES;
+    far_end_mask(~latest, from);
+    wait_mask(~latest, "confirmed mask without lanes 9 to 11");
+    restart = now;
+    lane_ahead_clear = '0;
+
+    // Every lane still enabled must have been seen in the open round
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (latest[lane] && next_first(lane, restart) < closing) closing = next_first(lane, restart);
+      if (!latest[lane] && next_first(lane, restart) < seen) seen = next_first(lane, restart);
+    end
+    $display("NOTE restart at edge %0d, first payload words of lanes 9 to 11 from edge %0d", restart, closing);
+    if (seen < closing) begin
+      fail($sformatf("restart at edge %0d not between the first payload words of lanes 3 to 8 and 9 to 11", restart));
+    end
+
+    wait_edges(2);
+    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h after the restart, expected 000", lane_ahead));
+    ahead_allowed = '0;
+    wait_aligned(1'b1, metaframes(4), "alignment without lanes 9 to 11");
     wait_rows(mfl);
     end_case(mfl);
   endtask
@@ -759,6 +1161,14 @@ module rx_align_tb;
     case_disabled_far(-20);
     case_far_ahead();
     case_far_ahead_short();
+    case_skew(2048, 0, LANES - 1, 0);
+    case_ahead_clear();
+    case_ahead_disabled();
+    case_round_limit(round_limit(192) - 1);
+    case_round_limit(round_limit(192));
+    case_round_disabled();
+    case_round_restart();
+    case_round_masked();
 
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL: %0d errors in%s", errors, failed_cases);

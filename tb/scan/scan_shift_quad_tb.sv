@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// scan_shift_quad_tb.sv : scan shift of the ilkn_quad netlist
+// scan_shift_quad_tb.sv : scan shift of the ilkn16_quad netlist
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -49,7 +49,7 @@ module scan_shift_quad_tb;
   logic                        tq_rx_mask_valid;
   logic [31:0]                 tq_cnt_data;
 
-  ilkn_quad dut (.*);
+  ilkn16_quad dut (.*);
 
   logic done;
 

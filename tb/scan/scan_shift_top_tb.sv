@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// scan_shift_top_tb.sv : scan shift of the ilkn_top netlist with its quads
+// scan_shift_top_tb.sv : scan shift of the ilkn16_top netlist with its quads
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -57,7 +57,7 @@ module scan_shift_top_tb;
   logic                             ahb_hresp;
   logic [31:0]                      ahb_hrdata;
 
-  ilkn_top dut (.*);
+  ilkn16_top dut (.*);
 
   logic done;
 

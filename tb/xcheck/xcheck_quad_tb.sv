@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// xcheck_quad_tb.sv : unknown control outputs of ilkn_quad after reset
+// xcheck_quad_tb.sv : unknown control outputs of ilkn16_quad after reset
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -49,7 +49,7 @@ module xcheck_quad_tb;
   logic [31:0]                 tq_cnt_data;
   logic [SCAN_CHAINS_QUAD-1:0] scan_out;
 
-  ilkn_quad dut (.*);
+  ilkn16_quad dut (.*);
 
   // Unknown outputs, with the time each was first seen
   realtime first_unknown [string];

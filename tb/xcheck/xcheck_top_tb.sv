@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// xcheck_top_tb.sv : unknown control outputs of ilkn_top after reset
+// xcheck_top_tb.sv : unknown control outputs of ilkn16_top after reset
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -60,7 +60,7 @@ module xcheck_top_tb;
   logic [31:0]                      ahb_hrdata;
   logic [SCAN_CHAINS_TOP-1:0]       scan_out;
 
-  ilkn_top dut (.*);
+  ilkn16_top dut (.*);
 
   // Unknown outputs, with the time each was first seen
   realtime first_unknown [string];

@@ -1,10 +1,10 @@
 {
-  "top": "ilkn_quad",
+  "top": "ilkn16_quad",
   "files": ["rtl/ilkn_pkg.sv",
             "rtl/clock_gate.sv",
             "rtl/crc32_word.sv",
             "rtl/deskew.sv",
-            "rtl/ilkn_quad.sv",
+            "rtl/ilkn16_quad.sv",
             "rtl/lane_counters.sv",
             "rtl/rx_framing.sv",
             "rtl/rx_lane.sv",
@@ -25,7 +25,7 @@
               "rtl/crc24_check.sv",
               "rtl/crc24_word.sv",
               "rtl/csr.sv",
-              "rtl/ilkn_top.sv",
+              "rtl/ilkn16_top.sv",
               "rtl/reset_sync.sv",
               "rtl/rx_align.sv",
               "rtl/rx_deframer.sv",
@@ -68,7 +68,7 @@
   "model": "model/ilkn_model.py",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/ilkn_quad.tcl", "sdc": ["constraints/ilkn_quad.func.sdc"]},
+  "flow": {"config": "flow/ilkn16_quad.tcl", "sdc": ["constraints/ilkn16_quad.func.sdc"]},
   "goal": {"figure": "logic_cells", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Interlaken Protocol Definition, Revision 1.2"]}
 }

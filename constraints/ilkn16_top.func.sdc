@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# ilkn_top.func.sdc : controller top level, functional mode
+# ilkn16_top.func.sdc : controller top level, functional mode
 # -----------------------------------------------------------------------------
 # Times are in ps and loads in fF, the units of the ASAP7 Liberty.
 

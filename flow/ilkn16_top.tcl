@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# ilkn_top.tcl : layout settings of the top level
+# ilkn16_top.tcl : layout settings of the top level
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
@@ -8,9 +8,9 @@
 
 # The quad's LEF and timing views, written from its routed database
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-                     build/ilkn_quad/ilkn_quad.lef]
+                     build/ilkn16_quad/ilkn16_quad.lef]
 set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
-                     build/ilkn_quad/ilkn_quad_@corner@.lib]
+                     build/ilkn16_quad/ilkn16_quad_@corner@.lib]
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -18,7 +18,7 @@ set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x
 
 set core_utilization  0.52
 set core_margin       1.080
-set quad_master       ilkn_quad
+set quad_master       ilkn16_quad
 set quad_channel      8.0
 # Every port of the block is buffered, the lane ports too, so their 1,644
 # buffers get a band of rows between the die's west edge and the quads. The

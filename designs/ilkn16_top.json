@@ -1,6 +1,6 @@
 {
-  "top": "ilkn_top",
-  "files": ["build/eco/src/rtl/ilkn_pkg.sv", "build/eco/src/rtl/[!i]*.sv", "build/eco/src/rtl/ilkn_[!p]*.sv"],
+  "top": "ilkn16_top",
+  "files": ["rtl/ilkn_pkg.sv", "rtl/[!i]*.sv", "rtl/ilkn16_*.sv"],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
@@ -13,13 +13,13 @@
   "bench": {
     "top": "ilkn_tb",
     "files": ["model/ilkn_ref_pkg.sv",
-              "build/eco/src/tb/ahb_master.sv",
-              "build/eco/src/tb/gearbox.sv",
-              "build/eco/src/tb/lane_monitor.sv",
-              "build/eco/src/tb/rx_scoreboard.sv",
-              "build/eco/src/tb/tx_stream_checker.sv",
-              "build/eco/src/tb/user_tx_driver.sv",
-              "build/eco/src/tb/ilkn_tb.sv"],
+              "tb/ahb_master.sv",
+              "tb/gearbox.sv",
+              "tb/lane_monitor.sv",
+              "tb/rx_scoreboard.sv",
+              "tb/tx_stream_checker.sv",
+              "tb/user_tx_driver.sv",
+              "tb/ilkn_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
@@ -39,9 +39,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/ilkn_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "ilkn_quad"],
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "ilkn16_quad"],
   "platform": "asap7",
-  "flow": {"config": "flow/ilkn_top.tcl", "sdc": ["constraints/ilkn_top.func.sdc"]},
+  "flow": {"config": "flow/ilkn16_top.tcl", "sdc": ["constraints/ilkn16_top.func.sdc"]},
   "goal": {"figure": "payload_mbps_per_lane", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Interlaken Protocol Definition, Revision 1.2"]}
 }

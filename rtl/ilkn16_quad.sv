@@ -1,8 +1,8 @@
 // -----------------------------------------------------------------------------
-// ilkn_quad.sv : lane quad partition, transmit, receive and deskew
+// ilkn16_quad.sv : lane quad partition, transmit, receive and deskew
 // -----------------------------------------------------------------------------
 
-module ilkn_quad
+module ilkn16_quad
   import ilkn_pkg::*;
 (
   input  logic                          core_clk,

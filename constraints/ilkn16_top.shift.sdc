@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# ilkn_top.shift.sdc : controller top level, scan shift mode
+# ilkn16_top.shift.sdc : controller top level, scan shift mode
 # -----------------------------------------------------------------------------
 # Times are in ps and loads in fF, the units of the ASAP7 Liberty.
 

@@ -1,8 +1,8 @@
 // -----------------------------------------------------------------------------
-// ilkn_top.sv : Interlaken bonded-lane controller, top level
+// ilkn16_top.sv : Interlaken bonded-lane controller, top level
 // -----------------------------------------------------------------------------
 
-module ilkn_top
+module ilkn16_top
   import ilkn_pkg::*;
 (
   input  logic                              core_clk,
@@ -132,6 +132,8 @@ module ilkn_top
   logic [NUM_LANES-1:0]          align_set;
   logic [NUM_CHANNELS-1:0]       far_xon;
   logic [FAIL_COUNT_BITS-1:0]    crc24_fail_count;
+  logic [NUM_LANES-1:0]          lane_ahead;
+  logic [NUM_LANES-1:0]          lane_ahead_clear;
 
   csr u_csr (
     .clk               (core_clk),
@@ -154,6 +156,8 @@ module ilkn_top
     .align_set         (align_set),
     .far_xon           (far_xon),
     .crc24_fail_count  (crc24_fail_count),
+    .lane_ahead        (lane_ahead),
+    .lane_ahead_clear  (lane_ahead_clear),
     .tq_cnt_addr       (tq_cnt_addr),
     .tq_cnt_clear      (tq_cnt_clear),
     .tq_cnt_data       (tq_cnt_data)
@@ -221,6 +225,8 @@ module ilkn_top
     .tq_rx_mask_valid (tq_rx_mask_valid),
     .tq_rx_rd_en      (tq_rx_rd_en),
     .tq_rx_rd_addr    (tq_rx_rd_addr),
+    .cfg_mfl          (cfg_mfl),
+    .lane_ahead_clear (lane_ahead_clear),
     .us_rx_valid      (us_rx_valid),
     .us_rx_data       (us_rx_data),
     .us_rx_chan       (us_rx_chan),
@@ -233,7 +239,8 @@ module ilkn_top
     .rx_mask          (rx_mask),
     .align_set        (align_set),
     .far_xon          (far_xon),
-    .crc24_fail_count (crc24_fail_count)
+    .crc24_fail_count (crc24_fail_count),
+    .lane_ahead       (lane_ahead)
   );
 
   // Link status sent in the diagnostic words
@@ -244,7 +251,7 @@ module ilkn_top
   // ---------------------------------------------------------------------------
   // Lane quads, quad 0 at the south end
   // ---------------------------------------------------------------------------
-  ilkn_quad u_quad0 (
+  ilkn16_quad u_quad0 (
     .core_clk         (core_clk),
     .tq_rst_n         (core_rst),
     .tq_lane_base     (5'(0 * LANES_PER_QUAD)),
@@ -279,7 +286,7 @@ module ilkn_top
     .scan_out         (scan_out[0*SCAN_CHAINS_QUAD +: SCAN_CHAINS_QUAD])
   );
 
-  ilkn_quad u_quad1 (
+  ilkn16_quad u_quad1 (
     .core_clk         (core_clk),
     .tq_rst_n         (core_rst),
     .tq_lane_base     (5'(1 * LANES_PER_QUAD)),
@@ -314,7 +321,7 @@ module ilkn_top
     .scan_out         (scan_out[1*SCAN_CHAINS_QUAD +: SCAN_CHAINS_QUAD])
   );
 
-  ilkn_quad u_quad2 (
+  ilkn16_quad u_quad2 (
     .core_clk         (core_clk),
     .tq_rst_n         (core_rst),
     .tq_lane_base     (5'(2 * LANES_PER_QUAD)),
@@ -349,7 +356,7 @@ module ilkn_top
     .scan_out         (scan_out[2*SCAN_CHAINS_QUAD +: SCAN_CHAINS_QUAD])
   );
 
-  ilkn_quad u_quad3 (
+  ilkn16_quad u_quad3 (
     .core_clk         (core_clk),
     .tq_rst_n         (core_rst),
     .tq_lane_base     (5'(3 * LANES_PER_QUAD)),

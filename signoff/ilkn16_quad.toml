@@ -1,14 +1,14 @@
 # -----------------------------------------------------------------------------
-# ilkn_quad.toml : lane quad sign-off configuration
+# ilkn16_quad.toml : lane quad sign-off configuration
 # -----------------------------------------------------------------------------
 
-include = "signoff/ilkn_quad.limits.toml"
-design  = "designs/ilkn_quad.json"
+include = "signoff/ilkn16_quad.limits.toml"
+design  = "designs/ilkn16_quad.json"
 
 [files]
-synth = "build/ilkn_quad/synth/ilkn_quad.v"
-def   = "build/ilkn_quad/final.def"
-gds   = "build/ilkn_quad/final.gds"
+synth = "build/ilkn16_quad/synth/ilkn16_quad.v"
+def   = "build/ilkn16_quad/final.def"
+gds   = "build/ilkn16_quad/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -16,11 +16,11 @@ gds   = "build/ilkn_quad/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ilkn_quad.func.sdc"]
+sdc  = ["constraints/ilkn16_quad.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ilkn_quad.shift.sdc"]
+sdc  = ["constraints/ilkn16_quad.shift.sdc"]
 
 # -----------------------------------------------------------------------------
 # Port budgets, derived in the ilkn specification

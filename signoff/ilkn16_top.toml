@@ -1,21 +1,39 @@
 # -----------------------------------------------------------------------------
-# ilkn_top.toml : controller top-level sign-off configuration
+# ilkn16_top.toml : controller top-level sign-off configuration
 # -----------------------------------------------------------------------------
 
-include = "signoff/ilkn_top.limits.toml"
-design  = "designs/ilkn_top.json"
+include = "signoff/ilkn16_top.limits.toml"
+design  = "designs/ilkn16_top.json"
 
 # The quad's timing views; an early run before all three exist may point the
 # missing ones at the slow view (-D quad_typical=...)
 [vars]
-quad_slow    = "build/ilkn_quad/ilkn_quad_slow.lib"
-quad_typical = "build/ilkn_quad/ilkn_quad_typical.lib"
-quad_fast    = "build/ilkn_quad/ilkn_quad_fast.lib"
+quad_slow    = "build/ilkn16_quad/ilkn16_quad_slow.lib"
+quad_typical = "build/ilkn16_quad/ilkn16_quad_typical.lib"
+quad_fast    = "build/ilkn16_quad/ilkn16_quad_fast.lib"
 
 [files]
-synth = "build/ilkn_top/synth/ilkn_top.v"
-def   = "build/ilkn_top/final.def"
-gds   = "build/ilkn_top/final.gds"
+synth = "build/ilkn16_top/synth/ilkn16_top.v"
+def   = "build/ilkn16_top/final.def"
+gds   = "build/ilkn16_top/final.gds"
+
+# -----------------------------------------------------------------------------
+# Lane ahead run
+# -----------------------------------------------------------------------------
+# The top testbench holds the most runs a bench may have, so the run that
+# checks LANE_AHEAD stands as a bench of its own on the same top
+
+[[extra_bench]]
+top      = "ilkn_tb"
+files    = ["model/ilkn_ref_pkg.sv",
+            "tb/ahb_master.sv",
+            "tb/gearbox.sv",
+            "tb/lane_monitor.sv",
+            "tb/rx_scoreboard.sv",
+            "tb/tx_stream_checker.sv",
+            "tb/user_tx_driver.sv",
+            "tb/ilkn_tb.sv"]
+plusargs = ["+test=lane_ahead"]
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -23,11 +41,11 @@ gds   = "build/ilkn_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ilkn_top.func.sdc"]
+sdc  = ["constraints/ilkn16_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ilkn_top.shift.sdc"]
+sdc  = ["constraints/ilkn16_top.shift.sdc"]
 
 # -----------------------------------------------------------------------------
 # Test port and shift budgets
@@ -58,9 +76,9 @@ name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
 [[macro]]
-name = "ilkn_quad"
-lef  = "build/ilkn_quad/ilkn_quad.lef"
-gds  = "build/ilkn_quad/final.gds"
+name = "ilkn16_quad"
+lef  = "build/ilkn16_quad/ilkn16_quad.lef"
+gds  = "build/ilkn16_quad/final.gds"
 lib  = { slow = "$quad_slow", typical = "$quad_typical", fast = "$quad_fast" }
 
 # -----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# ilkn_quad.func.sdc : lane quad, functional mode
+# ilkn16_quad.shift.sdc : lane quad, scan shift mode
 # -----------------------------------------------------------------------------
 # Times are in ps and loads in fF, the units of the ASAP7 Liberty.
 
@@ -7,7 +7,7 @@
 # core_clk
 # -----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
@@ -15,10 +15,10 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Functional mode: scan shift off, so every clock gate follows its enable
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the quad uses its own registered copy of tq_rst_n
-set_case_analysis 0 [get_ports test_mode]
+# Shift mode: every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: tq_rst_n drives the flops' resets directly, past its register
+set_case_analysis 1 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
 # Derates
@@ -47,18 +47,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Lane ports, west edge, abutting the top's lane pins
-set lane_inputs  [get_ports {ln_rx_data* ln_rx_valid*}]
-set lane_outputs [get_ports {ln_tx_data* ln_tx_valid* ln_rx_slip*}]
-set_input_delay  {*}$outside -max 380 $lane_inputs
-set_input_delay  {*}$outside -min 0   $lane_inputs
-set_output_delay {*}$outside -max 380 $lane_outputs
-set_output_delay {*}$outside -min 0   $lane_outputs
-
-# Top-facing ports, east edge, with the test ports grouped beside them
-set east_inputs  [get_ports -filter "direction == input" {tq_* scan_in* scan_en test_mode}]
-set east_outputs [get_ports -filter "direction == output" {tq_* scan_out*}]
-set_input_delay  {*}$outside -max 250 $east_inputs
-set_input_delay  {*}$outside -min 0   $east_inputs
-set_output_delay {*}$outside -max 250 $east_outputs
-set_output_delay {*}$outside -min 0   $east_outputs
+# Every port but the clock takes 20% of the shift period, scan ports included
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay  {*}$outside -max 1000 $inputs
+set_input_delay  {*}$outside -min 0    $inputs
+set_output_delay {*}$outside -max 1000 $outputs
+set_output_delay {*}$outside -min 0    $outputs
