@@ -16,20 +16,20 @@ DONT_USE      := $(CELLS_DIR)/dont_use.txt
 RTL_FILES     := rtl/ilkn_pkg.sv $(filter-out rtl/ilkn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 KIT_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-QUAD_SYNTH    := $(BUILD_DIR)/ilkn_quad/synth
-TOP_SYNTH     := $(BUILD_DIR)/ilkn_top/synth
-QUAD_NETLIST  := $(QUAD_SYNTH)/ilkn_quad.v
-TOP_NETLIST   := $(TOP_SYNTH)/ilkn_top.v
+QUAD_SYNTH    := $(BUILD_DIR)/ilkn16_quad/synth
+TOP_SYNTH     := $(BUILD_DIR)/ilkn16_top/synth
+QUAD_NETLIST  := $(QUAD_SYNTH)/ilkn16_quad.v
+TOP_NETLIST   := $(TOP_SYNTH)/ilkn16_top.v
 
 QUAD_MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_64x64.lib
 # The top is synthesized against the timing view of the routed quad, so the
 # quad is laid out first
-QUAD_VIEW       := $(BUILD_DIR)/ilkn_quad/ilkn_quad_slow.lib
+QUAD_VIEW       := $(BUILD_DIR)/ilkn16_quad/ilkn16_quad_slow.lib
 TOP_MACRO_LIBS  := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(QUAD_VIEW)
 
 PHYSICAL      := $(CELLS_DIR)/physical.txt
 CHECK_CELLS   := $(PYTHON) scripts/check_cells.py --approved $(APPROVED) --physical $(PHYSICAL) \
-                 --macro 'fakeregfile_*' --macro ilkn_quad
+                 --macro 'fakeregfile_*' --macro ilkn16_quad
 
 .PHONY: cells synth synth-quad synth-top check-cells check-cells-quad check-cells-top \
         check-cells-placed-quad check-cells-bad eqcheck-quad eqcheck-top
@@ -51,16 +51,16 @@ synth: synth-quad synth-top
 synth-quad: $(QUAD_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(QUAD_NETLIST): tools/synth.tcl constraints/ilkn_quad.func.sdc $(RTL_FILES) $(DONT_USE)
+$(QUAD_NETLIST): tools/synth.tcl constraints/ilkn16_quad.func.sdc $(RTL_FILES) $(DONT_USE)
 	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl ilkn_quad $(@D) $(CELLS_DIR) $(SYNTH_THREADS) \
+	$(SYNTH) tools/synth.tcl ilkn16_quad $(@D) $(CELLS_DIR) $(SYNTH_THREADS) \
 	    $(RTL_FILES) -- $(QUAD_MACRO_LIBS) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^area|^worst slack" $(@D)/synth.log
 
-$(TOP_NETLIST): tools/synth.tcl constraints/ilkn_top.func.sdc $(RTL_FILES) $(DONT_USE) $(QUAD_VIEW)
+$(TOP_NETLIST): tools/synth.tcl constraints/ilkn16_top.func.sdc $(RTL_FILES) $(DONT_USE) $(QUAD_VIEW)
 	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl ilkn_top $(@D) $(CELLS_DIR) $(SYNTH_THREADS) \
+	$(SYNTH) tools/synth.tcl ilkn16_top $(@D) $(CELLS_DIR) $(SYNTH_THREADS) \
 	    $(RTL_FILES) -- $(TOP_MACRO_LIBS) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^area|^worst slack" $(@D)/synth.log
@@ -78,18 +78,18 @@ check-cells-top: $(TOP_NETLIST) $(APPROVED)
 	$(CHECK_CELLS) $(TOP_NETLIST)
 
 # The placed quad holds the scan flops, port buffers and repair cells too
-check-cells-placed-quad: $(BUILD_DIR)/ilkn_quad/3_place.odb $(APPROVED)
-	$(CHECK_CELLS) $(BUILD_DIR)/ilkn_quad/3_place.v
+check-cells-placed-quad: $(BUILD_DIR)/ilkn16_quad/3_place.odb $(APPROVED)
+	$(CHECK_CELLS) $(BUILD_DIR)/ilkn16_quad/3_place.v
 
 # The routed netlists hold every clock, hold and repair cell and the fillers
 .PHONY: check-cells-final check-cells-final-quad check-cells-final-top
 check-cells-final: check-cells-final-quad check-cells-final-top
 
-check-cells-final-quad: $(BUILD_DIR)/ilkn_quad/final.odb $(APPROVED)
-	$(CHECK_CELLS) $(BUILD_DIR)/ilkn_quad/final.v
+check-cells-final-quad: $(BUILD_DIR)/ilkn16_quad/final.odb $(APPROVED)
+	$(CHECK_CELLS) $(BUILD_DIR)/ilkn16_quad/final.v
 
-check-cells-final-top: $(BUILD_DIR)/ilkn_top/final.odb $(APPROVED)
-	$(CHECK_CELLS) $(BUILD_DIR)/ilkn_top/final.v
+check-cells-final-top: $(BUILD_DIR)/ilkn16_top/final.odb $(APPROVED)
+	$(CHECK_CELLS) $(BUILD_DIR)/ilkn16_top/final.v
 
 # Passes only when the check refuses the bad netlist for both of its faults
 check-cells-bad: $(APPROVED)

@@ -8,7 +8,7 @@ HANDOFF_CORNERS := slow typical fast
 # One session of the script
 # $(1) level, $(2) mode, $(3) corner, $(4) step, $(5) folder if not the level's
 define handoff_session
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) STEP=$(4) $(if $(5),FLOW_OVERRIDE='source flow/$(5).tcl') \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) STEP=$(4) \
 	  $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	  -log build/$(or $(5),$(1))/logs/handoff_$(2)_$(3)_$(4).log flow/handoff_sdc.tcl > /dev/null 2>&1 \
 	  || { tail -n 20 build/$(or $(5),$(1))/logs/handoff_$(2)_$(3)_$(4).log; rm -f $$@; exit 1; }
@@ -29,10 +29,8 @@ build/$(or $(4),$(1))/handoff_sdc/$(1).$(2).$(3).sdc: build/$(or $(4),$(1))/fina
 	  build/$(or $(4),$(1))/logs/handoff_$(2)_$(3)_check.log
 endef
 
-$(foreach level,ilkn_quad ilkn_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+$(foreach level,ilkn16_quad ilkn16_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rule,ilkn_top,$(mode),$(corner),ilkn_top_eco))))
 
 # $(1) level, $(2) folder if not the level's
 handoff_sdc_of = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\

@@ -8,10 +8,10 @@ SIM_TIMEOUT  ?= 900
 PYTHON       ?= python3
 
 # Placed netlists by default; sign-off passes the routed ones
-QUAD_SIM_NETLIST ?= build/ilkn_quad/3_place.v
-TOP_SIM_NETLIST  ?= build/ilkn_top/3_place.v
-QUAD_SCAN_LOG    ?= build/ilkn_quad/logs/3_place.log
-TOP_SCAN_LOG     ?= build/ilkn_top/logs/3_place.log
+QUAD_SIM_NETLIST ?= build/ilkn16_quad/3_place.v
+TOP_SIM_NETLIST  ?= build/ilkn16_top/3_place.v
+QUAD_SCAN_LOG    ?= build/ilkn16_quad/logs/3_place.log
+TOP_SCAN_LOG     ?= build/ilkn16_top/logs/3_place.log
 BAD_CHAIN        ?= 1
 
 # -----------------------------------------------------------------------------
@@ -64,12 +64,12 @@ endef
 # Scan shift
 # -----------------------------------------------------------------------------
 
-QUAD_SCAN := build/ilkn_quad/scan
-TOP_SCAN  := build/ilkn_top/scan
+QUAD_SCAN := build/ilkn16_quad/scan
+TOP_SCAN  := build/ilkn16_top/scan
 
 QUAD_SHIFT_FILES = tb/scan/scan_shifter.sv tb/scan/scan_shift_quad_tb.sv $(QUAD_SIM_FILES)
 TOP_SHIFT_FILES  = tb/scan/scan_shifter.sv tb/scan/scan_shift_top_tb.sv $(TOP_SIM_FILES)
-BAD_SHIFT_FILES  = $(subst $(QUAD_SIM_NETLIST),$(QUAD_SCAN)/bad/ilkn_quad.v,$(QUAD_SHIFT_FILES))
+BAD_SHIFT_FILES  = $(subst $(QUAD_SIM_NETLIST),$(QUAD_SCAN)/bad/ilkn16_quad.v,$(QUAD_SHIFT_FILES))
 
 .PHONY: scan-shift scan-shift-quad scan-shift-top check-scan-bad
 scan-shift: scan-shift-quad scan-shift-top
@@ -77,7 +77,7 @@ scan-shift: scan-shift-quad scan-shift-top
 scan-shift-quad: $(FLAVOUR_MODELS)
 	$(call require,$(QUAD_SIM_NETLIST) $(QUAD_SCAN_LOG))
 	@mkdir -p $(QUAD_SCAN)
-	$(PYTHON) scripts/scan_chains.py trace $(QUAD_SIM_NETLIST) --top ilkn_quad \
+	$(PYTHON) scripts/scan_chains.py trace $(QUAD_SIM_NETLIST) --top ilkn16_quad \
 	    $(if $(QUAD_SCAN_LOG),--placement-log $(QUAD_SCAN_LOG)) \
 	    -o $(QUAD_SCAN)/chains.txt > $(QUAD_SCAN)/trace.log; \
 	  status=$$?; cat $(QUAD_SCAN)/trace.log; exit $$status
@@ -87,8 +87,8 @@ scan-shift-quad: $(FLAVOUR_MODELS)
 scan-shift-top: $(FLAVOUR_MODELS)
 	$(call require,$(TOP_SIM_NETLIST) $(QUAD_SIM_NETLIST) $(TOP_SCAN_LOG))
 	@mkdir -p $(TOP_SCAN)
-	$(PYTHON) scripts/scan_chains.py trace $(TOP_SIM_NETLIST) --top ilkn_top \
-	    --block ilkn_quad=$(QUAD_SIM_NETLIST) \
+	$(PYTHON) scripts/scan_chains.py trace $(TOP_SIM_NETLIST) --top ilkn16_top \
+	    --block ilkn16_quad=$(QUAD_SIM_NETLIST) \
 	    $(if $(TOP_SCAN_LOG),--placement-log $(TOP_SCAN_LOG)) \
 	    -o $(TOP_SCAN)/chains.txt > $(TOP_SCAN)/trace.log; \
 	  status=$$?; cat $(TOP_SCAN)/trace.log; exit $$status
@@ -100,11 +100,11 @@ scan-shift-top: $(FLAVOUR_MODELS)
 check-scan-bad: $(FLAVOUR_MODELS)
 	$(call require,$(QUAD_SIM_NETLIST))
 	@mkdir -p $(QUAD_SCAN)/bad
-	$(PYTHON) scripts/scan_chains.py trace $(QUAD_SIM_NETLIST) --top ilkn_quad \
+	$(PYTHON) scripts/scan_chains.py trace $(QUAD_SIM_NETLIST) --top ilkn16_quad \
 	    -o $(QUAD_SCAN)/bad/chains.txt > $(QUAD_SCAN)/bad/trace.log \
 	  || { cat $(QUAD_SCAN)/bad/trace.log; exit 1; }
-	$(PYTHON) scripts/scan_chains.py break $(QUAD_SIM_NETLIST) --top ilkn_quad \
-	    --chain $(BAD_CHAIN) -o $(QUAD_SCAN)/bad/ilkn_quad.v
+	$(PYTHON) scripts/scan_chains.py break $(QUAD_SIM_NETLIST) --top ilkn16_quad \
+	    --chain $(BAD_CHAIN) -o $(QUAD_SCAN)/bad/ilkn16_quad.v
 	@$(call simulate,scan_shift_quad_tb,$(QUAD_SCAN)/bad/shift.log,$(BAD_SHIFT_FILES),+chains=$(QUAD_SCAN)/bad/chains.txt); \
 	  log=$(QUAD_SCAN)/bad/shift.log; \
 	  if [ $$status -eq 1 ] && grep -q "SCAN FAIL  1 of" $$log \
@@ -123,12 +123,12 @@ xcheck: xcheck-quad xcheck-top
 
 xcheck-quad: $(FLAVOUR_MODELS)
 	$(call require,$(QUAD_SIM_NETLIST))
-	@mkdir -p build/ilkn_quad/xcheck
-	@$(call simulate,xcheck_quad_tb,build/ilkn_quad/xcheck/xcheck.log,tb/xcheck/xcheck_quad_tb.sv $(QUAD_SIM_FILES)); \
-	  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" build/ilkn_quad/xcheck/xcheck.log
+	@mkdir -p build/ilkn16_quad/xcheck
+	@$(call simulate,xcheck_quad_tb,build/ilkn16_quad/xcheck/xcheck.log,tb/xcheck/xcheck_quad_tb.sv $(QUAD_SIM_FILES)); \
+	  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" build/ilkn16_quad/xcheck/xcheck.log
 
 xcheck-top: $(FLAVOUR_MODELS)
 	$(call require,$(TOP_SIM_NETLIST) $(QUAD_SIM_NETLIST))
-	@mkdir -p build/ilkn_top/xcheck
-	@$(call simulate,xcheck_top_tb,build/ilkn_top/xcheck/xcheck.log,tb/xcheck/xcheck_top_tb.sv $(TOP_SIM_FILES)); \
-	  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" build/ilkn_top/xcheck/xcheck.log
+	@mkdir -p build/ilkn16_top/xcheck
+	@$(call simulate,xcheck_top_tb,build/ilkn16_top/xcheck/xcheck.log,tb/xcheck/xcheck_top_tb.sv $(TOP_SIM_FILES)); \
+	  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" build/ilkn16_top/xcheck/xcheck.log

@@ -58,8 +58,8 @@ set_dont_use $barred
 # Design
 # -----------------------------------------------------------------------------
 
-if {$level eq "ilkn_top"} {
-    read_rtl -top $level -blackbox ilkn_quad -ignore_assertions $rtl_files
+if {$level eq "ilkn16_top"} {
+    read_rtl -top $level -blackbox ilkn16_quad -ignore_assertions $rtl_files
 } else {
     read_rtl -top $level -ignore_assertions $rtl_files
 }

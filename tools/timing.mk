@@ -10,11 +10,11 @@ TIMING_CORNERS    ?= slow fast
 
 # Routed netlists and their extraction; @corner@ stands for slow or fast
 TIMING_STAGE      ?= final
-TIMING_TOP_V      ?= build/ilkn_top/$(TIMING_STAGE).v
-TIMING_QUAD_V     ?= build/ilkn_quad/$(TIMING_STAGE).v
-TIMING_TOP_SPEF   ?= build/ilkn_top/$(TIMING_STAGE).spef
-TIMING_QUAD_SPEF  ?= build/ilkn_quad/$(TIMING_STAGE).spef
-TIMING_QUAD_VIEW  ?= build/ilkn_quad/ilkn_quad_@corner@.lib
+TIMING_TOP_V      ?= build/ilkn16_top/$(TIMING_STAGE).v
+TIMING_QUAD_V     ?= build/ilkn16_quad/$(TIMING_STAGE).v
+TIMING_TOP_SPEF   ?= build/ilkn16_top/$(TIMING_STAGE).spef
+TIMING_QUAD_SPEF  ?= build/ilkn16_quad/$(TIMING_STAGE).spef
+TIMING_QUAD_VIEW  ?= build/ilkn16_quad/ilkn16_quad_@corner@.lib
 TIMING_CLOCKS     ?= propagated
 UNANNOTATED_LIMIT ?= 10
 
@@ -57,7 +57,7 @@ flat-timing-placed:
 # Clock tree of each level and of the flat design, one session per corner
 # -----------------------------------------------------------------------------
 
-CLOCK_SCOPES ?= ilkn_quad ilkn_top flat
+CLOCK_SCOPES ?= ilkn16_quad ilkn16_top flat
 
 .PHONY: clock-report
 clock-report:
