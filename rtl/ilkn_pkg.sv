@@ -5,7 +5,7 @@
 package ilkn_pkg;
 
   // Sizes
-  localparam int LANES_PER_QUAD   = 3;
+  localparam int LANES_PER_QUAD   = 4;
   localparam int NUM_QUADS        = 4;
   localparam int NUM_LANES        = NUM_QUADS * LANES_PER_QUAD;
   localparam int NUM_CHANNELS     = 8;
