@@ -20,6 +20,9 @@ module rx_align_tb;
 
   localparam logic [LANES-1:0] ALL_LANES = '1;
 
+  // First lane of the last quad
+  localparam int LAST_QUAD_LANE = LANES - LANES_PER_QUAD;
+
   // ---------------------------------------------------------------------------
   // Clock, reset and device under test
   // ---------------------------------------------------------------------------
@@ -261,16 +264,25 @@ module rx_align_tb;
     automatic longint t = now;
     automatic longint read_at = t + 1;
 
+    // Row complete: checked if still aligned. This comes before the reads,
+    // because with four read cycles a row can start at the edge after the
+    // check and would otherwise overwrite the row that is still unchecked.
+    if (row_edge >= 0 && t == row_edge + ROW_CYCLES) begin
+      if (aligned) check_row();
+      row_edge = -1;
+    end
+
     // Reads sampled at edge t+1
     if (rst_n) begin
       automatic logic row_start = 1'b0;
       for (int lane = 0; lane < SEGMENTS && lane < LANES; lane++) row_start |= tq_rx_rd_en[lane];
       if (row_start) begin
         for (int lane = 0; lane < SEGMENTS && lane < LANES; lane++) begin
-          if (!tq_rx_rd_en[lane]) fail($sformatf("lanes 0 to 3 do not read together at edge %0d", read_at));
+          if (!tq_rx_rd_en[lane]) fail($sformatf("lanes 0 to %0d do not read together at edge %0d", SEGMENTS - 1, read_at));
         end
         if (!aligned && !was_aligned) fail($sformatf("row read at edge %0d while not aligned", read_at));
         if (row_edge >= 0 && read_at - row_edge < ROW_CYCLES) fail("row started before the last one was read");
+        if (row_edge >= 0 && read_at - row_edge == ROW_CYCLES && aligned) check_row();
         row_edge = read_at;
         row_mask = rx_mask;
         row_set  = align_set;
@@ -289,12 +301,6 @@ module rx_align_tb;
         end
         if (due) row_entry[lane] = memory[lane][read_address(lane)];
       end
-    end
-
-    // Row complete: checked if still aligned
-    if (row_edge >= 0 && t == row_edge + ROW_CYCLES) begin
-      if (aligned) check_row();
-      row_edge = -1;
     end
 
     // Segment valid bits follow the read data
@@ -507,6 +513,10 @@ module rx_align_tb;
     mask_value.delete();
     row_latency.delete();
     wait_edges(4);
+
+    // A row read just before the reset leaves segment valid bits due after it
+    valid_expected.delete();
+    row_edge    = -1;
     case_name   = name;
     case_title  = title;
     if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h in reset", lane_ahead));
@@ -606,6 +616,10 @@ module rx_align_tb;
 
   function automatic logic [LANES-1:0] lane_bit(int lane);
     return LANES'(1) << lane;
+  endfunction
+
+  function automatic string lane_range(int first, int last);
+    return $sformatf("lanes %0d to %0d", first, last);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -935,6 +949,41 @@ module rx_align_tb;
     end_case(0);
   endtask
 
+  // The highest lane 70 words ahead at MFL 256, named alone at every round.
+  // A clear of the other bits leaves its bit and a clear of it alone clears
+  // it until the next round. Once the far end disables the lane, the link
+  // aligns without it and the bit stays until it is cleared.
+  task automatic case_ahead_top();
+    int     far  = LANES - 1;
+    longint base = 80 * WORD;
+    longint from;
+
+    start_case("ahead_top", $sformatf("highest lane %0d 70 words ahead", far), 256);
+    ahead_allowed = lane_bit(far);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + random_below(3 * WORD);
+    delay[far] = base - 70 * WORD;
+    lock_lanes(ALL_LANES);
+    wait_ahead(far, metaframes(5), "highest lane 70 words ahead");
+    if (aligned) fail($sformatf("aligned with lane %0d 70 words ahead", far));
+
+    pulse_clear(ALL_LANES & ~lane_bit(far));
+    if (lane_ahead !== lane_bit(far)) fail($sformatf("LANE_AHEAD %h after a clear of the other lanes", lane_ahead));
+    pulse_clear(lane_bit(far));
+    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h after a clear of lane %0d", lane_ahead, far));
+    wait_ahead(far, metaframes(2), "next round after the clear");
+
+    far_end_mask(ALL_LANES & ~lane_bit(far), from);
+    wait_mask(ALL_LANES & ~lane_bit(far), "confirmed mask without the highest lane");
+    wait_aligned(1'b1, metaframes(4), "alignment without the highest lane");
+    if (align_set[far]) fail($sformatf("ALIGN_SET keeps lane %0d", far));
+    if (lane_ahead !== lane_bit(far)) fail($sformatf("LANE_AHEAD %h after alignment, expected %h", lane_ahead, lane_bit(far)));
+    pulse_clear(lane_bit(far));
+    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h after a clear while aligned", lane_ahead));
+    ahead_allowed = '0;
+    wait_rows(mfl);
+    end_case(mfl);
+  endtask
+
   // An enabled lane 70 words ahead and a disabled lane 140 words ahead at
   // MFL 256. Rounds follow the enabled lanes alone, so the disabled lane is
   // never named and cannot stretch a round past its limit of 128 words.
@@ -1023,14 +1072,14 @@ module rx_align_tb;
     end_case(0);
   endtask
 
-  // Lanes 0 to 2 70 words ahead of lanes 3 to 8 at MFL 256, and lanes 9 to
-  // 11 20 words ahead of lanes 0 to 2, so that every round opens with lanes
-  // 9 to 11 and sets the bits of both leading quads. The far end then
-  // disables lane 4. Quad 0 reports the mask first, so the confirmed mask
-  // restarts the search after the first payload words of lanes 9 to 11 and
-  // before those of lanes 0 to 2, with a round open. That round is dropped,
-  // and the round that lanes 0 to 2 open waits for lanes 9 to 11 until it
-  // expires. After a clear no bit may be set before the following round.
+  // The lanes of quad 0 70 words ahead of the middle quads at MFL 256, and
+  // the lanes of the last quad 20 words ahead of quad 0, so that every round
+  // opens with the last quad and sets the bits of both leading quads. The far
+  // end then disables lane 4. Quad 0 reports the mask first, so the confirmed
+  // mask restarts the search after the first payload words of the last quad
+  // and before those of quad 0, with a round open. That round is dropped, and
+  // the round that quad 0 opens waits for the last quad until it expires.
+  // After a clear no bit may be set before the following round.
   task automatic case_round_restart();
     logic [LANES-1:0] leading  = LANES'((1 << LANES_PER_QUAD) - 1);
     logic [LANES-1:0] furthest = leading << (LANES - LANES_PER_QUAD);
@@ -1057,7 +1106,7 @@ module rx_align_tb;
                                                      ahead_allowed));
 
     far_end_mask(ALL_LANES & ~lane_bit(dropped), from);
-    wait_mask(ALL_LANES & ~lane_bit(dropped), "confirmed mask without lane 4");
+    wait_mask(ALL_LANES & ~lane_bit(dropped), $sformatf("confirmed mask without lane %0d", dropped));
     restart = now;
     pulse_clear(ALL_LANES);
 
@@ -1069,14 +1118,18 @@ module rx_align_tb;
         closing = next_first(lane, restart);
       end
     end
-    $display("NOTE restart at edge %0d, first payload words of lanes 0 to 2 from edge %0d, round closing at %0d",
-             restart, opening, closing);
+    $display("NOTE restart at edge %0d, first payload words of %s from edge %0d, round closing at %0d",
+             restart, lane_range(0, LANES_PER_QUAD - 1), opening, closing);
     if (opening <= restart || stale < closing) begin
-      fail($sformatf("restart at edge %0d not between the first payload words of lanes 9 to 11 and 0 to 2", restart));
+      fail($sformatf("restart at edge %0d not between the first payload words of %s and %s", restart,
+                     lane_range(LAST_QUAD_LANE, LANES - 1), lane_range(0, LANES_PER_QUAD - 1)));
     end
 
     while (now < closing + 2) @(negedge clk);
-    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h when lanes 3 to 8 end the dropped round", lane_ahead));
+    if (lane_ahead !== '0) begin
+      fail($sformatf("LANE_AHEAD %h when %s end the dropped round", lane_ahead,
+                     lane_range(LANES_PER_QUAD, LAST_QUAD_LANE - 1)));
+    end
     start = now;
     while (lane_ahead === '0 && now - start < metaframes(1)) @(negedge clk);
     if (lane_ahead !== ahead_allowed) begin
@@ -1085,14 +1138,14 @@ module rx_align_tb;
     end_case(0);
   endtask
 
-  // Lanes 0 to 2 70 words ahead of lanes 9 to 11 and lanes 3 to 8 30 words
-  // ahead at MFL 256, so that each round closes with lanes 9 to 11 and sets
-  // bits 0 to 2. The far end then disables lanes 9 to 11, and quad 3
-  // confirms the mask just before their first payload words, when they are
-  // the only lanes the open round has not seen. The search restarts there
-  // and the round is dropped, so no bit may be set one edge later, when the
-  // round would close on the new mask. A clear is held from the mask change
-  // until the restart, and the link then aligns without lanes 9 to 11.
+  // The lanes of quad 0 70 words ahead of the last quad and the middle quads
+  // 30 words ahead at MFL 256, so that each round closes with the last quad
+  // and sets the bits of quad 0. The far end then disables the last quad,
+  // which confirms the mask just before its first payload words, when its
+  // lanes are the only ones the open round has not seen. The search restarts
+  // there and the round is dropped, so no bit may be set one edge later, when
+  // the round would close on the new mask. A clear is held from the mask
+  // change until the restart, and the link then aligns without the last quad.
   task automatic case_round_masked();
     logic [LANES-1:0] leading = LANES'((1 << LANES_PER_QUAD) - 1);
     logic [LANES-1:0] latest  = leading << (LANES - LANES_PER_QUAD);
@@ -1119,7 +1172,7 @@ module rx_align_tb;
 
     lane_ahead_clear = ALL_LANES;
     far_end_mask(~latest, from);
-    wait_mask(~latest, "confirmed mask without lanes 9 to 11");
+    wait_mask(~latest, $sformatf("confirmed mask without %s", lane_range(LAST_QUAD_LANE, LANES - 1)));
     restart = now;
     lane_ahead_clear = '0;
 
@@ -1128,15 +1181,17 @@ module rx_align_tb;
       if (latest[lane] && next_first(lane, restart) < closing) closing = next_first(lane, restart);
       if (!latest[lane] && next_first(lane, restart) < seen) seen = next_first(lane, restart);
     end
-    $display("NOTE restart at edge %0d, first payload words of lanes 9 to 11 from edge %0d", restart, closing);
+    $display("NOTE restart at edge %0d, first payload words of %s from edge %0d", restart,
+             lane_range(LAST_QUAD_LANE, LANES - 1), closing);
     if (seen < closing) begin
-      fail($sformatf("restart at edge %0d not between the first payload words of lanes 3 to 8 and 9 to 11", restart));
+      fail($sformatf("restart at edge %0d not between the first payload words of %s and %s", restart,
+                     lane_range(LANES_PER_QUAD, LAST_QUAD_LANE - 1), lane_range(LAST_QUAD_LANE, LANES - 1)));
     end
 
     wait_edges(2);
-    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h after the restart, expected 000", lane_ahead));
+    if (lane_ahead !== '0) fail($sformatf("LANE_AHEAD %h after the restart, expected 0", lane_ahead));
     ahead_allowed = '0;
-    wait_aligned(1'b1, metaframes(4), "alignment without lanes 9 to 11");
+    wait_aligned(1'b1, metaframes(4), $sformatf("alignment without %s", lane_range(LAST_QUAD_LANE, LANES - 1)));
     wait_rows(mfl);
     end_case(mfl);
   endtask
@@ -1163,6 +1218,7 @@ module rx_align_tb;
     case_far_ahead_short();
     case_skew(2048, 0, LANES - 1, 0);
     case_ahead_clear();
+    case_ahead_top();
     case_ahead_disabled();
     case_round_limit(round_limit(192) - 1);
     case_round_limit(round_limit(192));
