@@ -29,16 +29,18 @@ module crossing_tb;
 
   localparam logic [31:0] ID_VALUE      = 32'h494C_4B4E;
   localparam logic [31:0] ALL_LANES     = 32'((64'd1 << NUM_LANES) - 1);
+  localparam logic [31:0] TOP_LANE      = 32'(64'd1 << (NUM_LANES - 1));
   localparam logic [31:0] MFL_RESET     = 32'(MFL_DEFAULT);
   localparam logic [31:0] CAL_LEN_RESET = 32'(CAL_LEN_DEFAULT / 16 - 1);
 
-  // Status inputs of the register block, held at fixed patterns
-  localparam logic [31:0] LOCK_PATTERN   = 32'h0000_05A3 & ALL_LANES;
-  localparam logic [31:0] TX_PATTERN     = 32'h0000_0F0F & ALL_LANES;
-  localparam logic [31:0] RX_PATTERN     = 32'h0000_00FF & ALL_LANES;
-  localparam logic [31:0] ALIGN_PATTERN  = 32'h0000_03C3 & ALL_LANES;
+  // Status inputs of the register block, held at fixed patterns. Each has
+  // ones and zeros among the lanes of every quad up to 20 lanes.
+  localparam logic [31:0] LOCK_PATTERN   = 32'h000A_E5A3 & ALL_LANES;
+  localparam logic [31:0] TX_PATTERN     = 32'h0005_4F0F & ALL_LANES;
+  localparam logic [31:0] RX_PATTERN     = 32'h0009_C0FF & ALL_LANES;
+  localparam logic [31:0] ALIGN_PATTERN  = 32'h0006_A3C3 & ALL_LANES;
   localparam logic [31:0] XON_PATTERN    = 32'h0000_00B7;
-  localparam logic [31:0] AHEAD_PATTERN  = 32'h0000_0A5C & ALL_LANES;
+  localparam logic [31:0] AHEAD_PATTERN  = 32'h0003_9A5C & ALL_LANES;
 
   // Lane counter read in the cut trials that clear the counters
   localparam int PROBE_LANE    = NUM_LANES - 2;
@@ -450,7 +452,7 @@ module crossing_tb;
 
   function automatic string stood_list();
     string text = "";
-    foreach (ahead_stood[value]) text = {text, $sformatf(" %03h", value)};
+    foreach (ahead_stood[value]) text = {text, $sformatf(" %h", value)};
     return text;
   endfunction
 
@@ -482,7 +484,7 @@ module crossing_tb;
       clears_seen.push_back(lane_ahead_clear);
       clears_total++;
       if (clear_before != '0) begin
-        miss("clear_width", $sformatf("lane_ahead_clear %03h after %03h in the cycle before", lane_ahead_clear,
+        miss("clear_width", $sformatf("lane_ahead_clear %h after %h in the cycle before", lane_ahead_clear,
                                       clear_before));
       end
     end
@@ -491,7 +493,7 @@ module crossing_tb;
 
   function automatic string clear_list(logic [NUM_LANES-1:0] clears [$]);
     string text = "";
-    foreach (clears[i]) text = {text, $sformatf(" %03h", clears[i])};
+    foreach (clears[i]) text = {text, $sformatf(" %h", clears[i])};
     return clears.size() == 0 ? " none" : text;
   endfunction
 
@@ -523,8 +525,8 @@ module crossing_tb;
     logic [31:0] data;
     logic        error;
     logic        aborted;
-    logic [31:0] writes [8] = '{32'h0000_0FFF, 32'h0000_0001, 32'h0000_0800, 32'hFFFF_F5A5, 32'hFFFF_F000,
-                                32'h0000_0000, 32'h8000_0A5A, 32'h0000_0FFF};
+    logic [31:0] writes [8] = '{ALL_LANES, 32'h0000_0001, TOP_LANE, 32'hFFFF_F5A5, ~ALL_LANES,
+                                32'h0000_0000, 32'h8000_0A5A | TOP_LANE, ALL_LANES};
     int          sampled [2] = '{0, 0};
     logic [NUM_LANES-1:0] first;
 
@@ -554,7 +556,7 @@ module crossing_tb;
       @(negedge core_clk);
       open_window();
       u_ahb.read(LANE_AHEAD, data);
-      check_ahead_value("read_mix", data, $sformatf("bits toggling between %03h and %03h", ahead_base, ~ahead_base));
+      check_ahead_value("read_mix", data, $sformatf("bits toggling between %h and %h", ahead_base, ~ahead_base));
       if (data[NUM_LANES-1:0] == ahead_base)  sampled[0]++;
       if (data[NUM_LANES-1:0] == ~ahead_base) sampled[1]++;
     end
@@ -623,6 +625,9 @@ module crossing_tb;
     u_ahb.write(CAL_LEN, 32'h0000_0005);
     cal_len_value = 32'd1;
     check_config("read/write fields");
+    u_ahb.write(LANE_MASK, ~ALL_LANES | TOP_LANE);
+    lane_mask_value = TOP_LANE;
+    check_config("mask of the highest lane alone");
     u_ahb.write(LANE_MASK, ~ALL_LANES);
     mask_rejected = 1'b1;
     check_config("mask write of zero");
@@ -654,9 +659,10 @@ module crossing_tb;
     end
     check_config("unmapped writes");
 
-    // Lane counters through the quads' read port, and one clear pulse per write
+    // Lane counters of every lane through the quads' read port, and one clear
+    // pulse per write
     u_counters.fill();
-    for (int lane = 0; lane < NUM_LANES; lane += LANES_PER_QUAD - 1) begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
       for (int counter = 0; counter < 8; counter++) begin
         u_ahb.expect_value(counter_address(lane, counter), counter < 5 ? counter_pattern(lane, counter) : 32'd0);
       end
