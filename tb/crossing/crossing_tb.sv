@@ -872,6 +872,8 @@ module crossing_tb;
     logic        error;
     logic        aborted;
     logic        acknowledged_after;
+    logic        hung;
+    realtime     address_edge;
     string       what;
 
     expect_defaults();
@@ -887,7 +889,7 @@ module crossing_tb;
         own_request = 1'b0;
         reset_seen  = 0;
         ack_seen    = 0;
-        u_ahb.access(1'b1, target, value, 3'd2, data, error, aborted);
+        guarded_access(1'b1, target, value, what, data, error, aborted, hung, address_edge);
         watching = 1'b0;
       end
       begin
@@ -898,6 +900,11 @@ module crossing_tb;
         core_rst_n = 1'b1;
       end
     join
+    if (hung) begin
+      recover();
+      u_ahb.completion_limit = transfer_limit;
+      return;
+    end
     u_ahb.completion_limit = transfer_limit;
     if (error != (reset_seen != 0 && (ack_seen == 0 || reset_seen <= ack_seen))) begin
       fail($sformatf("%s: response %0d, with the core reset seen at hclk edge %0d and the acknowledge at %0d",
@@ -912,7 +919,13 @@ module crossing_tb;
     if (!error) pulses_okay++;
     if (acknowledged_after) pulses_after++;
 
-    u_ahb.read(target, data);
+    @(posedge hclk);
+    guarded_access(1'b0, target, 32'd0, {what, ", read back"}, data, error, aborted, hung, address_edge);
+    if (hung) begin
+      recover();
+      return;
+    end
+    if (error) fail($sformatf("%s: read back of %03h completed with ERROR", what, target));
     if (data == value) begin
       record_write(target, value);
     end else if (data != expected_value(target)) begin
@@ -1020,6 +1033,562 @@ module crossing_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Resets in each phase of a write
+  // ---------------------------------------------------------------------------
+  // One reset pulse is placed in a phase of a write, found from the crossing's
+  // request and acknowledge, and the next transfer follows at once. Writes are
+  // seen where they take effect, at the register block's outputs, so that a
+  // write performed late, twice or with another value shows whatever the
+  // handshake does.
+
+  typedef enum {BEFORE_RAISE, CROSSING, ACCESS, ACK_BACK, REQUEST_FALL} phase_t;
+
+  localparam int PLACES = 4;
+
+  function automatic string phase_name(phase_t phase);
+    case (phase)
+      BEFORE_RAISE: return "before the request rises";
+      CROSSING:     return "while the request crosses";
+      ACCESS:       return "while the core performs the access";
+      ACK_BACK:     return "while the acknowledge crosses back";
+      default:      return "while the request falls";
+    endcase
+  endfunction
+
+  // Crossing events
+  realtime request_rise = 0.0;
+  realtime request_fall = 0.0;
+  realtime hclk_edge    = 0.0;
+
+  always @(posedge reg_req) request_rise = $realtime;
+  always @(negedge reg_req) request_fall = $realtime;
+  always @(posedge hclk)    hclk_edge    = $realtime;
+
+  // k-th edge strictly after time t
+  function automatic realtime core_edge_after(realtime t, int k);
+    int n = int'($floor((t - CORE_PERIOD / 2.0) / CORE_PERIOD + 1.0e-6)) + k;
+    return CORE_PERIOD / 2.0 + n * CORE_PERIOD;
+  endfunction
+
+  function automatic logic same_time(realtime a, realtime b);
+    return a - b < 0.001 && b - a < 0.001;
+  endfunction
+
+  function automatic realtime hclk_edge_after(realtime t, int k);
+    realtime first = hclk_start + hclk_ns / 2.0;
+    int      n     = int'($floor((t - first) / hclk_ns + 1.0e-6)) + k;
+    return first + n * hclk_ns;
+  endfunction
+
+  // Writes that took effect, out of core reset, with the core_clk edge at
+  // which each did
+  logic                 effects_on  = 1'b0;
+  realtime              effect_edge = 0.0;
+  realtime              effect_time    [$];
+  logic [11:0]          effect_address [$];
+  logic [31:0]          effect_value   [$];
+  logic [NUM_LANES-1:0] mask_before;
+  logic [13:0]          mfl_before;
+  logic [1:0]           cal_len_before;
+
+  task automatic note_effect(logic [11:0] address, logic [31:0] value);
+    effect_time.push_back(effect_edge);
+    effect_address.push_back(address);
+    effect_value.push_back(value);
+  endtask
+
+  // An edge at which the core was out of reset takes the clear pulses, and a
+  // register that changed at it was written. Both are sampled before the
+  // edge updates them, so that a reset asserted just after the edge cannot
+  // hide an effect.
+  logic edge_out_of_reset = 1'b0;
+
+  always @(posedge core_clk) begin
+    edge_out_of_reset = core_rst === 1'b1;
+    effect_edge       = $realtime;
+    if (effects_on && edge_out_of_reset) begin
+      if (tq_cnt_clear)           note_effect(COUNTER_CLEAR, 32'd0);
+      if (lane_ahead_clear != '0) note_effect(LANE_AHEAD, 32'(lane_ahead_clear));
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (effects_on && edge_out_of_reset) begin
+      if (cfg_mask != mask_before)       note_effect(LANE_MASK, 32'(cfg_mask));
+      if (cfg_mfl != mfl_before)         note_effect(MF_LEN, 32'(cfg_mfl));
+      if (cfg_cal_len != cal_len_before) note_effect(CAL_LEN, 32'(cfg_cal_len));
+    end
+    mask_before    = cfg_mask;
+    mfl_before     = cfg_mfl;
+    cal_len_before = cfg_cal_len;
+  end
+
+  function automatic logic [31:0] effect_of(logic [11:0] address, logic [31:0] value);
+    case (address)
+      LANE_MASK:     return value & ALL_LANES;
+      MF_LEN:        return value & 32'h3FFF;
+      CAL_LEN:       return value & 32'h3;
+      LANE_AHEAD:    return value & ALL_LANES;
+      default:       return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(logic [11:0] address);
+    case (address)
+      LANE_MASK: return ALL_LANES;
+      MF_LEN:    return MFL_RESET;
+      CAL_LEN:   return CAL_LEN_RESET;
+      default:   return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic config_register(logic [11:0] address);
+    return address == LANE_MASK || address == MF_LEN || address == CAL_LEN;
+  endfunction
+
+  // Word for a message, as a string so that it is not padded
+  function automatic string choose(logic condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  // Misses of these trials, counted by check
+  int reset_misses [string];
+
+  task automatic reset_miss(string check, string message);
+    if (!reset_misses.exists(check)) reset_misses[check] = 0;
+    reset_misses[check]++;
+    bench_errors++;
+    if (reset_misses[check] <= 4) $display("ERROR %0.3f ns: E8 %s: %s", $realtime, check, message);
+  endtask
+
+  // Back to power-up, after a transfer that hung
+  task automatic recover();
+    hresetn    = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (16) @(posedge core_clk);
+    repeat (4) @(posedge hclk);
+    #(hclk_ns / 8.0);
+    hresetn = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (20) @(posedge core_clk);
+    repeat (4) @(posedge hclk);
+    expect_defaults();
+    clears_seen.delete();
+    clears_expected.delete();
+    u_counters.fill();
+  endtask
+
+  // A transfer that has not completed 2 x first_limit hclk cycles after its
+  // address phase is ended by hresetn, the only way a master can take the bus
+  // back, and the caller then resets both domains
+  logic    guard_done = 1'b0;
+  int      hangs      = 0;
+
+  task automatic guarded_access(input logic write, input logic [11:0] address, input logic [31:0] value,
+                                input string what, output logic [31:0] data, output logic error,
+                                output logic aborted, output logic hung, output realtime address_edge);
+    int limit = 2 * first_limit;
+    int edges = 0;
+    hung       = 1'b0;
+    guard_done = 1'b0;
+    fork
+      begin
+        u_ahb.access(write, address, value, 3'd2, data, error, aborted);
+        guard_done = 1'b1;
+      end
+      begin
+        @(posedge hclk);
+        address_edge = $realtime;
+        while (!guard_done && edges < limit) begin
+          @(posedge hclk or posedge guard_done);
+          if (!guard_done) edges++;
+        end
+        if (!guard_done) begin
+          hung = 1'b1;
+          hangs++;
+          reset_miss("hang", $sformatf("%s: %s of %03h not completed %0d hclk cycles after its address phase at %0.3f ns (reg_req %b, reg_ack %b, ahb_hreadyout %b)",
+                                       what, choose(write, "write", "read"), address, limit, address_edge, reg_req, reg_ack,
+                                       ahb_hreadyout));
+          hresetn = 1'b0;
+          wait (guard_done);
+        end
+      end
+    join
+  endtask
+
+  task automatic wait_idle();
+    int edges = 0;
+    while ((reg_req !== 1'b0 || reg_ack !== 1'b0) && edges < 4 * first_limit) begin
+      @(posedge hclk);
+      edges++;
+    end
+    if (reg_req !== 1'b0 || reg_ack !== 1'b0) begin
+      reset_miss("idle", $sformatf("crossing not idle %0d hclk cycles after a trial (reg_req %b, reg_ack %b)", edges,
+                                   reg_req, reg_ack));
+      recover();
+    end
+    repeat (2) @(posedge hclk);
+  endtask
+
+  // Core edges from the raise of a request to its acknowledge, measured on an
+  // undisturbed write
+  int ack_edges = 9;
+
+  function automatic int access_edge(int place);
+    int last = ack_edges - 1 > 3 ? ack_edges - 1 : 3;
+    return 3 + place * (last - 3) / (PLACES - 1);
+  endfunction
+
+  function automatic string placement(phase_t phase, int place);
+    case (phase)
+      BEFORE_RAISE: return $sformatf("%0.2f hclk periods after the address phase", 0.15 + 0.45 * place);
+      CROSSING:     return $sformatf("%0.2f ns after core_clk edge %0d of the request", place % 2 ? 0.55 : 0.05,
+                                     1 + place / 2);
+      ACCESS:       return $sformatf("0.05 ns after core_clk edge %0d of the request", access_edge(place));
+      ACK_BACK:     return $sformatf("%0.2f hclk periods and 0.05 ns after reg_ack rose", 0.45 * place);
+      default:      return $sformatf("%0.2f ns after reg_req fell", 0.05 + 0.5 * place);
+    endcase
+  endfunction
+
+  // Asserts the reset of the trial in its phase. Starts just after the edge
+  // before the address phase.
+  task automatic place_reset(logic fabric, phase_t phase, int place, logic long_reset, string what,
+                             output realtime asserted, output realtime released);
+    realtime address_edge;
+    realtime deadline;
+    realtime at     = 0.0;
+    realtime anchor = -1.0;
+    logic    holds;
+
+    @(posedge hclk);
+    address_edge = $realtime;
+    deadline     = address_edge + first_limit * hclk_ns;
+    case (phase)
+      BEFORE_RAISE: begin
+        anchor = address_edge;
+        at     = address_edge + hclk_ns * (0.15 + 0.45 * place);
+      end
+      CROSSING, ACCESS: begin
+        while (request_rise <= address_edge && $realtime < deadline) #0.05;
+        if (request_rise > address_edge) begin
+          anchor = request_rise;
+          at     = phase == CROSSING ? core_edge_after(anchor, 1 + place / 2) + (place % 2 ? 0.55 : 0.05)
+                                     : core_edge_after(anchor, access_edge(place)) + 0.05;
+        end
+      end
+      ACK_BACK: begin
+        while (ack_rise <= address_edge && $realtime < deadline) #0.05;
+        if (ack_rise > address_edge) begin
+          anchor = ack_rise;
+          at     = anchor + 0.05 + 0.45 * place * hclk_ns;
+        end
+      end
+      default: begin
+        while (request_fall <= address_edge && $realtime < deadline) #0.05;
+        if (request_fall > address_edge) begin
+          anchor = request_fall;
+          at     = anchor + 0.05 + 0.5 * place * CORE_PERIOD;
+        end
+      end
+    endcase
+
+    asserted = -1.0;
+    released = -1.0;
+    if (anchor < 0.0) begin
+      reset_miss("phase", $sformatf("%s: the crossing never reached the anchor of the phase", what));
+      return;
+    end
+    if (at > $realtime) #(at - $realtime);
+
+    // The crossing must still be in the phase
+    case (phase)
+      BEFORE_RAISE: holds = request_rise <= address_edge && !reg_req;
+      CROSSING:     holds = reg_req && !reg_ack;
+      ACCESS:       holds = reg_req && !reg_ack;
+      ACK_BACK:     holds = reg_req && reg_ack;
+      default:      holds = !reg_req && reg_ack;
+    endcase
+    if (!holds) reset_miss("phase", $sformatf("%s: reg_req %b and reg_ack %b at the reset", what, reg_req, reg_ack));
+
+    asserted = $realtime;
+    if (fabric) begin
+      hresetn = 1'b0;
+      repeat (1 + place % 3) @(posedge hclk);
+      #(hclk_ns / 8.0);
+      hresetn = 1'b1;
+    end else if (long_reset) begin
+      core_rst_n = 1'b0;
+      #(0.6 + 6.0 * hclk_ns);
+      @(posedge hclk);
+      #(hclk_ns / 8.0);
+      core_rst_n = 1'b1;
+    end else begin
+      core_rst_n = 1'b0;
+      #0.6;
+      core_rst_n = 1'b1;
+    end
+    released = $realtime;
+  endtask
+
+  int reset_trials   = 0;
+  bit tenths_run [10];
+
+  // Tenth of the core period in which time t falls after a core_clk edge
+  function automatic int core_tenth(realtime t);
+    realtime phase = (t - CORE_PERIOD / 2.0) / CORE_PERIOD;
+    return int'($floor(10.0 * (phase - $floor(phase)) + 1.0e-6)) % 10;
+  endfunction
+
+  int reset_errors   = 0;
+  int reset_aborted  = 0;
+  int reset_followed = 0;
+
+  // One write cut by one reset, the transfer after it and the outcome
+  task automatic reset_trial(logic fabric, phase_t phase, int place, logic long_reset, logic [11:0] target,
+                             int gap = 0, int tenth = -1);
+    logic [31:0] held   = expected_value(target);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [11:0] probe;
+    logic        error;
+    logic        aborted;
+    logic        hung;
+    logic        raised;
+    logic        write_error;
+    realtime     address_edge;
+    realtime     next_edge;
+    realtime     asserted;
+    realtime     released;
+    realtime     ready_bound;
+    realtime     late_at  = 0.0;
+    int          performed = 0;
+    int          late      = 0;
+    string       reset;
+    string       what;
+    string       response;
+
+    wait_idle();
+
+    // Address phase at an hclk edge in the given tenth of the core period
+    if (tenth >= 0) begin
+      int edges = 0;
+      while (core_tenth(hclk_edge_after($realtime, 1)) != tenth && edges < 20) begin
+        @(posedge hclk);
+        edges++;
+      end
+      if (core_tenth(hclk_edge_after($realtime, 1)) != tenth) return;
+      tenths_run[tenth] = 1'b1;
+    end
+    do value = new_value(target, held);
+    while (!fabric && config_register(target) && value == reset_value(target));
+    reset = fabric ? $sformatf("hresetn for %0d edges", 1 + place % 3)
+                   : long_reset ? "core_rst_n of 0.6 ns and 6 hclk periods" : "core_rst_n of 0.6 ns";
+    what  = $sformatf("%s %s (%s) in a write of %0h to %03h at hclk %0.2f ns", reset, phase_name(phase),
+                      placement(phase, place), value, target, hclk_ns);
+    if (gap > 0) what = $sformatf("%s, next transfer %0d hclk cycles later", what, gap);
+    if (tenth >= 0) what = $sformatf("%s, address phase %0.1f ns after a core_clk edge", what, 0.1 * tenth);
+    reset_trials++;
+
+    // Write and reset
+    effect_time.delete();
+    effect_address.delete();
+    effect_value.delete();
+    effects_on = 1'b1;
+    u_ahb.completion_limit = first_limit;
+    if (tenth < 0) @(posedge hclk);
+    fork
+      guarded_access(1'b1, target, value, what, data, error, aborted, hung, address_edge);
+      place_reset(fabric, phase, place, long_reset, what, asserted, released);
+    join
+    if (hung || asserted < 0.0) begin
+      effects_on = 1'b0;
+      recover();
+      u_ahb.completion_limit = transfer_limit;
+      return;
+    end
+    raised      = request_rise > address_edge && request_rise < asserted;
+    write_error = error && !aborted;
+    response    = aborted ? "aborted by hresetn" : error ? "ERROR" : "OKAY";
+    if (error) reset_errors++;
+    if (aborted) reset_aborted++;
+    if (fabric && error) reset_miss("response", $sformatf("%s: ERROR while only hresetn was asserted", what));
+
+    // Next transfer, just after an edge and at the first edge after the
+    // release when that comes last
+    if ($realtime - hclk_edge > hclk_ns / 4.0) @(posedge hclk);
+    repeat (gap) @(posedge hclk);
+    if (fabric) begin
+      probe    = target == COUNTER_CLEAR ? counter_address(PROBE_LANE, PROBE_COUNTER) : target;
+      expected = target == COUNTER_CLEAR ? (raised ? 32'd0 : counter_pattern(PROBE_LANE, PROBE_COUNTER))
+                                         : (raised ? effect_of(target, value) : held);
+      if (target == LANE_AHEAD) open_window();
+      guarded_access(1'b0, probe, 32'd0, {what, ", next read"}, data, error, aborted, hung, next_edge);
+      if (hung) begin
+        effects_on = 1'b0;
+        recover();
+        u_ahb.completion_limit = transfer_limit;
+        return;
+      end
+      if (!same_time(next_edge, hclk_edge_after(released, 1))) begin
+        reset_miss("phase", $sformatf("%s: next address phase at %0.3f ns, not at the first edge after the release",
+                                      what, next_edge));
+      end
+      if (error || aborted) begin
+        reset_miss("next_transfer", $sformatf("%s (%s): next read of %03h %s", what, response, probe,
+                                              choose(error, "ended with ERROR", "aborted")));
+      end else if (u_ahb.last_cycles < 2) begin
+        reset_miss("next_transfer", $sformatf("%s (%s): next read of %03h OKAY without a wait state", what,
+                                              response, probe));
+      end else if (target == LANE_AHEAD) begin
+        check_ahead_value("after_hresetn", data, {what, ", next read"});
+      end else if (data != expected) begin
+        reset_miss("next_transfer", $sformatf("%s (%s, request %sraised): next read of %03h gives %08h, expected %08h",
+                                              what, response, choose(raised, "", "not "), probe, data, expected));
+      end
+    end else begin
+      ready_bound = hclk_edge_after(core_edge_after(released, 2), 3);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        guarded_access(1'b0, ID, 32'd0, $sformatf("%s, read %0d after it", what, attempt), data, error, aborted, hung,
+                       next_edge);
+        if (hung) begin
+          effects_on = 1'b0;
+          recover();
+          u_ahb.completion_limit = transfer_limit;
+          return;
+        end
+        if (long_reset && attempt == 0 && same_time(next_edge, hclk_edge_after(released, 1)) && !error) begin
+          reset_miss("first_cycle", $sformatf("%s: read in the first hclk cycle after the release ended OKAY", what));
+        end
+        if (aborted) begin
+          reset_miss("next_transfer", $sformatf("%s (%s): read %0d after it aborted", what, response, attempt));
+          break;
+        end else if (error && next_edge > ready_bound) begin
+          reset_miss("next_transfer", $sformatf("%s (%s): read %0d after it ended with ERROR, its address phase at %0.3f ns later than %0.3f ns",
+                                                what, response, attempt, next_edge, ready_bound));
+          break;
+        end else if (!error) begin
+          if (data != ID_VALUE) begin
+            reset_miss("next_transfer", $sformatf("%s (%s): read %0d after it gives %08h, not the ID", what, response,
+                                                  attempt, data));
+          end
+          break;
+        end
+      end
+    end
+    reset_followed++;
+
+    // Effects, once every acknowledge has come back
+    repeat (first_limit) @(posedge hclk);
+    effects_on = 1'b0;
+    foreach (effect_time[i]) begin
+      if (effect_address[i] != target) begin
+        reset_miss("foreign_write", $sformatf("%s: %03h took %08h at %0.3f ns, which no transfer wrote", what,
+                                              effect_address[i], effect_value[i], effect_time[i]));
+      end else if (effect_value[i] != effect_of(target, value)) begin
+        reset_miss("foreign_value", $sformatf("%s: %03h took %08h at %0.3f ns, the master sent %08h", what, target,
+                                              effect_value[i], effect_time[i], value));
+      end else begin
+        performed++;
+        if (effect_time[i] > asserted) begin
+          late++;
+          late_at = effect_time[i];
+        end
+      end
+    end
+    if (fabric) begin
+      if (performed != int'(raised)) begin
+        reset_miss(performed > 1 ? "twice" : raised ? "lost_write" : "extra_write",
+                   $sformatf("%s: the write took effect %0d times, its request %s before hresetn", what, performed,
+                             choose(raised, "rose", "did not rise")));
+      end
+    end else begin
+      if (performed > 1) begin
+        reset_miss("twice", $sformatf("%s (%s): the write took effect %0d times, the last at %0.3f ns", what,
+                                      response, performed, late_at));
+      end
+      if (write_error && late > 0) begin
+        reset_miss("late_write", $sformatf("%s: the write took effect at %0.3f ns, after the reset at %0.3f ns, and ended with ERROR",
+                                           what, late_at, asserted));
+      end
+      if (!write_error && performed == 0) begin
+        reset_miss("lost_write", $sformatf("%s: ended OKAY, but the write never took effect", what));
+      end
+    end
+
+    // Register read back after the reset
+    if (!fabric && config_register(target)) begin
+      expected = write_error || late == 0 ? reset_value(target) : effect_of(target, value);
+      guarded_access(1'b0, target, 32'd0, {what, ", read back"}, data, error, aborted, hung, next_edge);
+      if (hung) begin
+        recover();
+        u_ahb.completion_limit = transfer_limit;
+        return;
+      end
+      if (error || aborted) begin
+        reset_miss("read_back", $sformatf("%s (%s): read back of %03h %s", what, response, target,
+                                          choose(error, "ended with ERROR", "aborted")));
+      end else if (data != expected) begin
+        reset_miss("read_back", $sformatf("%s (%s): %03h reads %08h after the reset, expected %08h", what, response,
+                                          target, data, expected));
+      end
+    end
+    u_ahb.completion_limit = transfer_limit;
+
+    // Remaining registers, with what the write actually did
+    if (!fabric) expect_defaults();
+    if (fabric ? performed > 0 : late > 0) record_write(target, value);
+    clears_seen.delete();
+    clears_expected.delete();
+    if (verbose) $display("NOTE %s: %s, %0d effects, %0d after the reset", what, response, performed, late);
+    check_config(what);
+    if (target == COUNTER_CLEAR) u_counters.fill();
+  endtask
+
+  task automatic reset_sweep();
+    logic [11:0] targets [5] = '{CAL_LEN, MF_LEN, LANE_MASK, LANE_AHEAD, COUNTER_CLEAR};
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    realtime     first_edge;
+
+    // Core edges from the raise to the acknowledge of an undisturbed write
+    wait_idle();
+    @(posedge hclk);
+    u_ahb.access(1'b1, CAL_LEN, 32'd1, 3'd2, data, error, aborted);
+    cal_len_value = 32'd1;
+    first_edge = core_edge_after(request_rise, 1);
+    ack_edges  = int'($floor((ack_rise - first_edge) / CORE_PERIOD + 0.5)) + 1;
+    $display("NOTE reset phases: acknowledge at core_clk edge %0d after the request", ack_edges);
+
+    // The review's case first: a short core reset just after the core's
+    // request synchronizer has taken the request, at every phase of hclk
+    // against core_clk that the period gives, and the next transfer after
+    // up to seven idle cycles
+    for (int tenth = 0; tenth < 10; tenth++) begin
+      for (int gap = 0; gap < 8; gap++) reset_trial(1'b0, CROSSING, 0, 1'b0, gap % 2 ? CAL_LEN : MF_LEN, gap, tenth);
+    end
+    begin
+      string tenths = "";
+      foreach (tenths_run[tenth]) if (tenths_run[tenth]) tenths = {tenths, $sformatf(" %0.1f", 0.1 * tenth)};
+      $display("NOTE reset phases: review case with the address phase at%s ns after a core_clk edge", tenths);
+    end
+
+    for (int fabric = 0; fabric < 2; fabric++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        for (int place = 0; place < PLACES; place++) begin
+          for (int long_reset = 0; long_reset < 2 - fabric; long_reset++) begin
+            reset_trial(1'(fabric), phase_t'(phase), place, 1'(long_reset), targets[(phase + place + 2 * long_reset) % 5]);
+          end
+        end
+      end
+    end
+    $display("NOTE reset phases: %0d trials, %0d writes ended with ERROR and %0d aborted, %0d followed by a transfer, %0d hangs",
+             reset_trials, reset_errors, reset_aborted, reset_followed, hangs);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -1052,6 +1621,7 @@ module crossing_tb;
     check_lane_ahead();
     cut_sweep();
     core_reset_accesses();
+    reset_sweep();
     pulse_sweep();
 
     $display("NOTE %0d hresetn cuts, %0d writes performed; %0d core reset pulses, %0d OKAY, %0d acknowledged after the pulse",
@@ -1060,6 +1630,7 @@ module crossing_tb;
     $display("NOTE LANE_AHEAD: %0d reads checked, %0d of them while the bits changed, %0d clear pulses",
              ahead_reads, ahead_moved, clears_total);
     foreach (ahead_misses[check]) $display("NOTE LANE_AHEAD %s: %0d misses", check, ahead_misses[check]);
+    foreach (reset_misses[check]) $display("NOTE E8 %s: %0d misses", check, reset_misses[check]);
     if (bench_errors + ahb_errors == 0) begin
       $display("BENCH PASS");
     end else begin
