@@ -10,6 +10,9 @@ package ilkn_ref_pkg;
 
   // The lane count is the design's own, from its size package
   localparam int LANES            = ilkn_pkg::NUM_LANES;
+  localparam int LANES_PER_QUAD   = ilkn_pkg::LANES_PER_QUAD;
+  localparam int QUADS            = ilkn_pkg::NUM_QUADS;
+  localparam int SEGMENTS         = ilkn_pkg::SEGMENTS;
   localparam int CHANNELS         = 8;
   localparam int CAL_STEP         = 16;
   localparam int CADENCE_CYCLES   = 134;

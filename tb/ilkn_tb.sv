@@ -487,6 +487,11 @@ module ilkn_tb;
   int          rx_max   [LANES];
   int          rx_count [LANES];
 
+  // Lanes 4c to 4c+3 leave in cycle c of their row
+  function automatic int design_latency(int lane);
+    return 11 + lane / SEGMENTS;
+  endfunction
+
   task automatic latency_clear();
     for (int lane = 0; lane < LANES; lane++) begin
       rx_min[lane]   = 1 << 30;
@@ -549,6 +554,7 @@ module ilkn_tb;
           longint edge_in;
           lane    = int'(word_place[word][63:32]);
           edge_in = row_arrival(word_place[word][31:0]);
+          if (s != lane % SEGMENTS) fail($sformatf("word %h of lane %0d received in segment %0d", word, lane, s));
           if (measure_rx && edge_in >= 0) begin
             int latency;
             latency = int'(cycle - edge_in);
@@ -903,9 +909,9 @@ module ilkn_tb;
         if (rx_max[lane] > rx_latency) rx_latency = rx_max[lane];
         if (rx_max[lane] - rx_min[lane] > spread) spread = rx_max[lane] - rx_min[lane];
         $display("NOTE lane %0d receive latency %0d to %0d over %0d words", lane, rx_min[lane], rx_max[lane], rx_count[lane]);
-        if (rx_min[lane] != 11 + lane / 4 || rx_max[lane] != 11 + lane / 4) begin
+        if (rx_min[lane] != design_latency(lane) || rx_max[lane] != design_latency(lane)) begin
           fail($sformatf("lane %0d receive latency %0d to %0d, design value %0d",
-                         lane, rx_min[lane], rx_max[lane], 11 + lane / 4));
+                         lane, rx_min[lane], rx_max[lane], design_latency(lane)));
         end
       end else if (lane == 0) begin
         fail("no receive latency measured on lane 0");
@@ -1796,9 +1802,9 @@ module ilkn_tb;
                      u_scoreboard.joint_markers - joint_before, u_stream.joint_markers - joint_sent));
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rx_count[lane] == 0 || rx_min[lane] != 11 + lane / 4 || rx_max[lane] != 11 + lane / 4) begin
+      if (rx_count[lane] == 0 || rx_min[lane] != design_latency(lane) || rx_max[lane] != design_latency(lane)) begin
         fail($sformatf("lane %0d receive latency %0d to %0d over %0d words after the late lane was enabled, design value %0d",
-                       lane, rx_min[lane], rx_max[lane], rx_count[lane], 11 + lane / 4));
+                       lane, rx_min[lane], rx_max[lane], rx_count[lane], design_latency(lane)));
       end
     end
     u_ahb.expect_value(CRC24_ERRORS, 32'd0);
@@ -1990,8 +1996,10 @@ module ilkn_tb;
     logic        error;
     logic        aborted;
     logic [11:0] read_only [8] = '{ID, LANE_LOCK, TX_MASK, RX_MASK, FAR_XON, CRC24_ERRORS, ALIGN_SET, LANE_COUNTER};
-    logic [11:0] unmapped  [9] = '{12'h030, 12'h034, 12'h0FC, 12'h114, 12'h118, 12'h11C,
-                                   LANE_COUNTER + 12'(32 * LANES), 12'h7FC, 12'hFFC};
+    logic [11:0] unmapped  [11] = '{12'h034, 12'h0FC, 12'h114, 12'h118, 12'h11C, LANE_COUNTER + 12'(32 * LANES - 4),
+                                    LANE_COUNTER + 12'(32 * LANES), LANE_COUNTER + 12'(32 * LANES + 16),
+                                    LANE_COUNTER + 12'(32 * 31), 12'h7FC, 12'hFFC};
+    logic [31:0] top_lane  = 32'd1 << (LANES - 1);
     logic [31:0] rejected  [6] = '{32'd127, 32'd8193, 32'd0, 32'd4000, 32'd130, 32'd2050};
     logic [31:0] accepted  [4] = '{32'd8192, 32'd4032, 32'd2048, 32'd128};
 
@@ -2012,6 +2020,7 @@ module ilkn_tb;
     u_ahb.expect_value(CRC24_ERRORS, 32'd0);
     u_ahb.expect_value(COUNTER_CLEAR, 32'd0);
     u_ahb.expect_value(ALIGN_SET, 32'd0);
+    u_ahb.expect_value(LANE_AHEAD, 32'd0);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int counter = 0; counter <= COUNTER_METAFRAME; counter++) begin
         u_ahb.expect_value(counter_address(lane, counter), 32'd0);
@@ -2037,6 +2046,8 @@ module ilkn_tb;
     // Read/write fields
     u_ahb.write(LANE_MASK, 32'h1234_5A5A);
     u_ahb.expect_value(LANE_MASK, 32'h1234_5A5A & ALL_LANES);
+    u_ahb.write(LANE_MASK, top_lane);
+    u_ahb.expect_value(LANE_MASK, top_lane);
     u_ahb.write(LANE_MASK, ALL_LANES);
     cal_len_changed = 1'b1;
     for (int value = 0; value < 4; value++) begin
@@ -2069,8 +2080,9 @@ module ilkn_tb;
       u_ahb.expect_value(unmapped[i], 32'd0);
     end
 
-    // STATUS: mask_rejected is set by a mask of zero and cleared by writing one
-    u_ahb.write(LANE_MASK, 32'd0);
+    // STATUS: mask_rejected is set by a mask without lanes, whatever the bits
+    // above them, and cleared by writing one
+    u_ahb.write(LANE_MASK, ~ALL_LANES);
     u_ahb.expect_value(LANE_MASK, ALL_LANES);
     u_ahb.expect_value(STATUS, 32'h4, 32'hFFFF_FFFD);
     u_ahb.write(STATUS, 32'h3);
@@ -2157,7 +2169,9 @@ module ilkn_tb;
   task automatic run_phase_skew();
     watchdog_cycles = 100_000;
     for (int lane = 0; lane < 8; lane++) u_gearbox.configure(lane, 0, 30 + lane, random_below(67));
-    for (int lane = 8; lane < LANES; lane++) u_gearbox.configure(lane, (lane - 8) % 3, 27 * (lane - 8), random_below(67));
+    for (int lane = 8; lane < LANES; lane++) begin
+      u_gearbox.configure(lane, (lane - 8) % 3, CADENCE_CYCLES * (lane - 8) / (LANES - 8), random_below(67));
+    end
     bring_up(SHORT_MFL);
 
     latency_clear();
@@ -2208,7 +2222,7 @@ module ilkn_tb;
     drain(20_000);
     for (int lane = 0; lane < LANES; lane++) begin
       if (rx_count[lane] == 0) fail($sformatf("no word received on lane %0d after the new alignment", lane));
-      if (rx_max[lane] != rx_min[lane] || rx_min[lane] != 11 + lane / 4) begin
+      if (rx_max[lane] != rx_min[lane] || rx_min[lane] != design_latency(lane)) begin
         fail($sformatf("lane %0d receive latency %0d to %0d after the new alignment", lane, rx_min[lane], rx_max[lane]));
       end
     end
@@ -2512,9 +2526,9 @@ module ilkn_tb;
     drain(20_000);
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane == far && rx_count[lane] != 0) fail($sformatf("%0d words received on disabled lane %0d", rx_count[lane], lane));
-      if (lane != far && (rx_count[lane] == 0 || rx_min[lane] != 11 + lane / 4 || rx_max[lane] != 11 + lane / 4)) begin
+      if (lane != far && (rx_count[lane] == 0 || rx_min[lane] != design_latency(lane) || rx_max[lane] != design_latency(lane))) begin
         fail($sformatf("lane %0d receive latency %0d to %0d over %0d words, design value %0d",
-                       lane, rx_min[lane], rx_max[lane], rx_count[lane], 11 + lane / 4));
+                       lane, rx_min[lane], rx_max[lane], rx_count[lane], design_latency(lane)));
       end
     end
     u_ahb.expect_value(CRC24_ERRORS, 32'h0);
