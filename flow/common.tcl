@@ -5,6 +5,7 @@
 set level   $::env(LEVEL)
 set results build/$level
 source flow/$level.tcl
+source scripts/layout_buffers.tcl
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -119,8 +120,9 @@ proc require_approved {names} {
 }
 
 proc set_parasitics {} {
-  global platform
+  global platform signal_wire_rc
   source $platform/setRC.tcl
+  set_wire_rc -signal {*}$signal_wire_rc
   # The kit leaves M8 and M9 without resistance, which stops the grid analysis
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3

@@ -39,6 +39,7 @@ repair_stage 4_cts
 detailed_placement
 check_placement
 estimate_parasitics -placement
+report_layout_buffers 4_cts $results/reports/4_cts_buffers.rpt
 save_stage 4_cts
 
 # -----------------------------------------------------------------------------

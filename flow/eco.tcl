@@ -174,6 +174,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
 filler_placement $filler_cells
 global_connect
 check_placement
+report_layout_buffers $stage $results/reports/${stage}_buffers.rpt
 save_stage $stage
 
 # -----------------------------------------------------------------------------

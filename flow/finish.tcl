@@ -22,6 +22,7 @@ foreach corner $corners {
 # Views
 # -----------------------------------------------------------------------------
 
+report_layout_buffers final $results/reports/final_buffers.rpt
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v

@@ -27,20 +27,20 @@ set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 # the lane's logic to the west and its group of tq_ pins to the east, and
 # leaves the west of the core whole. The core is stretched to the column's
 # height when the aspect limit allows (three lanes need 88.2 um against a
-# square core of about 85 um); otherwise the macros fold into more columns.
+# square core of about 85 um); otherwise they stand in one row.
 proc column_height {rows} {
   global macro_height macro_halo track_grid
   return [expr {$rows * ($macro_height + $macro_halo) - $macro_halo + $track_grid}]
 }
 set columns 1
+set south_row 0
 set stretched [column_height $lanes]
 if {$stretched > $core_height} {
   if {$stretched * $stretched / $core_area <= $max_aspect} {
     set core_height $stretched
   } else {
-    while {[column_height [expr {($lanes + $columns - 1) / $columns}]] > $core_height} {
-      incr columns
-    }
+    set columns $lanes
+    set south_row 1
   }
 }
 
@@ -61,9 +61,22 @@ make_kit_tracks
 # Deskew macros
 # -----------------------------------------------------------------------------
 
-# Lane l's macro goes to row l/columns and column l%columns of the cluster,
-# against the east edge of the core so that no short row is left beside it
-place_macro_cluster $deskew $columns [expr {$die_width - $core_margin}] [expr {$die_height / 2.0}]
+# Lane l's macro goes to column l of the cluster, against the east edge of
+# the core so that no short row is left beside it. Four lanes need a column
+# of 118.2 um against a square core of 98.3 um. Folded into a two-by-two
+# cluster in the middle of the east edge, the macros stood between the lane
+# logic and the east pins, every word between them crossed the cluster on
+# M6, the only layer that runs east and west over a macro, and 4 gcell edges
+# of M6 were left over capacity (run ilkn16-layout-01). They therefore stand
+# in one row along the south edge, and the pins of both edges keep above it,
+# so that the lane logic and its east-west wiring lie clear of the macros.
+set macro_center_y [expr {$die_height / 2.0}]
+set pin_low 0.5
+if {$south_row} {
+  set macro_center_y [expr {$core_margin + $macro_height / 2.0}]
+  set pin_low [expr {$core_margin + $macro_height + $macro_halo}]
+}
+place_macro_cluster $deskew $columns [expr {$die_width - $core_margin}] $macro_center_y
 
 # -----------------------------------------------------------------------------
 # Rows and taps
@@ -95,11 +108,11 @@ foreach port [all_port_names] {
   if {[lsearch -exact $grouped $port] < 0} { lappend shared $port }
 }
 
-set band [expr {$die_height / $lanes}]
+set band [expr {($die_height - $pin_low) / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set pins [dict get $groups west,$lane]
-  set low [expr {$lane * $band + 0.5}]
-  set high [expr {($lane + 1) * $band - 0.5}]
+  set low [expr {$pin_low + $lane * $band}]
+  set high [expr {$pin_low + ($lane + 1) * $band - 0.5}]
   set_io_pin_constraint -region left:$low-$high -pin_names $pins
   set_io_pin_constraint -group -order -pin_names $pins
 }
@@ -113,9 +126,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 set total 0
 foreach group $east_order { incr total [llength $group] }
-set low 0.5
+set low $pin_low
 foreach group $east_order {
-  set high [expr {$low + ($die_height - 1.0) * [llength $group] / $total}]
+  set high [expr {$low + ($die_height - 0.5 - $pin_low) * [llength $group] / $total}]
   set_io_pin_constraint -region right:$low-$high -pin_names $group
   if {$group ne $shared} {
     set_io_pin_constraint -group -order -pin_names $group

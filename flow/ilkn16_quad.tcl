@@ -79,6 +79,9 @@ set scan_row_height   1.08
 # -----------------------------------------------------------------------------
 
 set place_density     0.60
+# Signal wires are estimated on the layers that the long nets of the routed
+# 1.x quad lie on, 71% of the kit's average resistance (run ilkn16-wire-01)
+set signal_wire_rc    {-resistance 2.3007e-02 -capacitance 1.7670e-01}
 set place_options     {}
 set port_buffer       BUFx2_ASAP7_75t_R
 set report_paths      10
@@ -98,7 +101,12 @@ set hold_margin       10
 set eco_setup_margin  10
 set eco_hold_margin   15
 set port_buffer_reach 100.0
-set route_adjustments {M2-M6 0.25}
+# The global route keeps room for pin access only on the pin layers, M2 for
+# the cells' M1 pins and M4 for the macros' (as at the top, run route-03).
+# M6 is the only layer that runs east and west over the deskew macros, and
+# with a reserve of 0.25 one row of nine gcell edges over the first macro
+# stayed over capacity (run ilkn16-layout-01).
+set route_adjustments {M2 0.25 M3 0.10 M4 0.25 M5-M6 0.10}
 set route_iterations  64
 set pin_via_keepout_macros {}
 set pin_via_keepout   0.060

@@ -103,6 +103,9 @@ set scan_row_height   1.08
 # detailed routing (run route-01), so the hub is placed at 0.72 and cells in
 # crowded routes are swelled.
 set place_density     0.72
+# Signal wires are estimated on the layers that the long nets of the routed
+# 1.x top lie on, 65% of the kit's average resistance (run ilkn16-wire-01)
+set signal_wire_rc    {-resistance 2.1145e-02 -capacitance 1.6349e-01}
 set place_options     {-routability_driven}
 set port_buffer       BUFx2_ASAP7_75t_R
 set report_paths      10

@@ -186,6 +186,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+report_layout_buffers 3_place $results/reports/3_place_buffers.rpt
 save_stage 3_place
 write_verilog $results/3_place.v
 

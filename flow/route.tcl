@@ -10,6 +10,10 @@ set_wire_rc -clock -layer M5
 # Global route
 # -----------------------------------------------------------------------------
 
+# The router writes its congestion report only when an edge is over, so an
+# old one is removed first
+file delete -force $results/reports/5_route_congestion.rpt
+
 set top_layer [lindex $signal_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 foreach {layers adjustment} $route_adjustments {
@@ -61,4 +65,5 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+report_layout_buffers 5_route $results/reports/5_route_buffers.rpt
 save_stage 5_route
