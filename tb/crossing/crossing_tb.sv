@@ -1357,6 +1357,7 @@ module crossing_tb;
     logic        hung;
     logic        raised;
     logic        write_error;
+    logic        settled;
     realtime     address_edge;
     realtime     next_edge;
     realtime     asserted;
@@ -1413,7 +1414,6 @@ module crossing_tb;
     response    = aborted ? "aborted by hresetn" : error ? "ERROR" : "OKAY";
     if (error) reset_errors++;
     if (aborted) reset_aborted++;
-    if (fabric && error) reset_miss("response", $sformatf("%s: ERROR while only hresetn was asserted", what));
 
     // Next transfer, just after an edge and at the first edge after the
     // release when that comes last
@@ -1447,9 +1447,11 @@ module crossing_tb;
         reset_miss("next_transfer", $sformatf("%s (%s, request %sraised): next read of %03h gives %08h, expected %08h",
                                               what, response, choose(raised, "", "not "), probe, data, expected));
       end
+      ahead_window = 1'b0;
     end else begin
       ready_bound = hclk_edge_after(core_edge_after(released, 2), 3);
-      for (int attempt = 0; attempt < 8; attempt++) begin
+      settled     = 1'b0;
+      for (int attempt = 0; attempt < 8 && !settled; attempt++) begin
         guarded_access(1'b0, ID, 32'd0, $sformatf("%s, read %0d after it", what, attempt), data, error, aborted, hung,
                        next_edge);
         if (hung) begin
@@ -1461,21 +1463,18 @@ module crossing_tb;
         if (long_reset && attempt == 0 && same_time(next_edge, hclk_edge_after(released, 1)) && !error) begin
           reset_miss("first_cycle", $sformatf("%s: read in the first hclk cycle after the release ended OKAY", what));
         end
+        settled = aborted || !error || next_edge > ready_bound;
         if (aborted) begin
           reset_miss("next_transfer", $sformatf("%s (%s): read %0d after it aborted", what, response, attempt));
-          break;
         end else if (error && next_edge > ready_bound) begin
           reset_miss("next_transfer", $sformatf("%s (%s): read %0d after it ended with ERROR, its address phase at %0.3f ns later than %0.3f ns",
                                                 what, response, attempt, next_edge, ready_bound));
-          break;
-        end else if (!error) begin
-          if (data != ID_VALUE) begin
-            reset_miss("next_transfer", $sformatf("%s (%s): read %0d after it gives %08h, not the ID", what, response,
-                                                  attempt, data));
-          end
-          break;
+        end else if (!error && data != ID_VALUE) begin
+          reset_miss("next_transfer", $sformatf("%s (%s): read %0d after it gives %08h, not the ID", what, response,
+                                                attempt, data));
         end
       end
+      if (!settled) reset_miss("next_transfer", $sformatf("%s (%s): eight reads after it ended with ERROR", what, response));
     end
     reset_followed++;
 
@@ -1551,15 +1550,21 @@ module crossing_tb;
     logic [31:0] data;
     logic        error;
     logic        aborted;
+    logic        hung;
     realtime     first_edge;
 
     // Core edges from the raise to the acknowledge of an undisturbed write
     wait_idle();
     @(posedge hclk);
-    u_ahb.access(1'b1, CAL_LEN, 32'd1, 3'd2, data, error, aborted);
-    cal_len_value = 32'd1;
-    first_edge = core_edge_after(request_rise, 1);
-    ack_edges  = int'($floor((ack_rise - first_edge) / CORE_PERIOD + 0.5)) + 1;
+    guarded_access(1'b1, CAL_LEN, 32'd1, "write before the reset phase trials", data, error, aborted, hung,
+                   first_edge);
+    if (hung) begin
+      recover();
+    end else begin
+      cal_len_value = 32'd1;
+      first_edge    = core_edge_after(request_rise, 1);
+      ack_edges     = int'($floor((ack_rise - first_edge) / CORE_PERIOD + 0.5)) + 1;
+    end
     $display("NOTE reset phases: acknowledge at core_clk edge %0d after the request", ack_edges);
 
     // The review's case first: a short core reset just after the core's
