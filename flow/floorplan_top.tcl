@@ -11,7 +11,7 @@ load_netlist
 
 # Height from the stacked quads; the top's own logic takes a strip east
 # of them, wide enough for its area at the target utilization and for the
-# channel-buffer cluster beside a band of logic
+# channel-buffer columns beside a band of logic
 set quads [macros_of $quad_master]
 set chan_buf [macros_of $chan_buf_macro]
 if {![llength $quads] || ![llength $chan_buf]} {
@@ -67,7 +67,20 @@ create_blockage -soft -region [list $core_margin $core_margin $quad_x [expr {$di
 foreach y [lrange $quad_ys 1 end] {
   create_blockage -soft -region [list $core_margin [expr {$y - $quad_channel}] $quad_east $y]
 }
-place_macro_cluster $chan_buf $chan_buf_columns [expr {$die_width - $core_margin}] [expr {$die_height / 2.0}]
+# The channel buffers stand against the east edge in two columns, one just
+# north and one just south of the user pins, which take the middle third of
+# that edge. As one cluster of two columns at mid-height they set the strip
+# at 40.7 um (the cluster and a band of logic), which made the block 2.83:1,
+# and the user pins in front of them were reached across the first column
+# on M6 (runs route-03 and ilkn16-place-01).
+set macro_height [to_um [$macro_lib getHeight]]
+set column_height [expr {2 * $macro_height + $macro_halo}]
+set half [expr {[llength $chan_buf] / 2}]
+set east_x [expr {$die_width - $core_margin}]
+place_macro_cluster [lrange $chan_buf 0 [expr {$half - 1}]] $chan_buf_columns $east_x \
+  [expr {$die_height / 3.0 - $macro_halo - $column_height / 2.0}]
+place_macro_cluster [lrange $chan_buf $half end] $chan_buf_columns $east_x \
+  [expr {2.0 * $die_height / 3.0 + $macro_halo + $column_height / 2.0}]
 
 # -----------------------------------------------------------------------------
 # Rows and taps

@@ -25,7 +25,7 @@ set quad_channel      8.0
 # band is cut back by the quads' 2 um halo, and a 4 um band left no row.
 set lane_buffer_band  6.0
 set chan_buf_macro    fakeregfile_128x64
-set chan_buf_columns  2
+set chan_buf_columns  1
 set macro_halo        2.0
 set macro_channel     6.0
 set logic_band        8.0

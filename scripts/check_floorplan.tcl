@@ -7,7 +7,7 @@ source flow/$level.tcl
 if {[info exists ::env(FLOW_OVERRIDE)]} {
   eval $::env(FLOW_OVERRIDE)
 }
-read_db build/$level/3_place.odb
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$level/3_place.odb"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -163,27 +163,50 @@ foreach inst $macros {
 }
 
 # A cluster fills its columns and rows with no empty row. The quad's deskew
-# macros rise in lane order; the channel buffers form a two-by-two cluster.
+# macros stand in one row along the south edge in lane order from the west,
+# with every signal pin above them; the channel buffers stand in two columns
+# of two against the east edge, beside the user pins' middle third.
 set columns [llength [lsort -unique -real $xs]]
 set rows [llength [lsort -unique -real $ys]]
 check [expr {$columns * $rows >= [llength $macros] && $columns * ($rows - 1) < [llength $macros]}] \
   "macros form a cluster of $columns columns and $rows rows"
 if {$level eq "ilkn16_quad"} {
-  check [expr {[tcl::mathfunc::min {*}$xs] >= $die_width / 2.0}] "deskew cluster in the east half"
+  set row_top 0.0
+  set east_end 0.0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set row_top [expr {max($row_top, [um [$box yMax]])}]
+    set east_end [expr {max($east_end, [um [$box xMax]])}]
+  }
+  check [expr {$rows == 1 && [tcl::mathfunc::min {*}$ys] <= [um [$core yMin]] + 0.2}] \
+    "deskew macros in one row along the south edge"
+  check [expr {$east_end >= [um [$core xMax]] - $macro_halo - 0.2}] "deskew row against the east edge"
   set by_name [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]]
   set ordered 1
   set previous -1
   foreach pair $by_name {
-    set y [um [[[lindex $pair 1] getBBox] yMin]]
-    if {$y < $previous} { set ordered 0 }
-    set previous $y
+    set x [um [[[lindex $pair 1] getBBox] xMin]]
+    if {$x < $previous} { set ordered 0 }
+    set previous $x
   }
-  check $ordered "deskew macros in lane order from the south"
+  check $ordered "deskew macros in lane order from the west"
+  set low_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+    if {[um [[$bterm getBBox] yMin]] < $row_top} { incr low_pins }
+  }
+  check [expr {$low_pins == 0}] "every signal pin above the deskew row ($low_pins below)"
 } else {
-  check [expr {$columns == 2 && $rows == 2}] "channel buffers form a two-by-two cluster"
-  set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-  check [expr {abs($middle - $die_height / 2.0) < 0.1 * $die_height}] "channel-buffer cluster at mid-height"
-  check [expr {[tcl::mathfunc::max {*}$xs] > $die_width * 0.6}] "channel-buffer cluster at the east side"
+  set south 0
+  set north 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[um [$box yMax]] <= $die_height / 3.0} { incr south }
+    if {[um [$box yMin]] >= 2.0 * $die_height / 3.0} { incr north }
+  }
+  check [expr {$columns == 1 && $south == 2 && $north == 2}] \
+    "channel buffers in a column of two on each side of the middle third ($south south, $north north)"
+  check [expr {[tcl::mathfunc::max {*}$xs] > $die_width * 0.6}] "channel buffers at the east side"
 }
 
 # -----------------------------------------------------------------------------
