@@ -31,6 +31,16 @@ module ilkn_tb;
   localparam logic [31:0] ALL_LANES     = 32'((64'd1 << LANES) - 1);
   localparam logic [31:0] LOWER_HALF    = 32'((64'd1 << (LANES / 2)) - 1);
   localparam logic [31:0] FIVE_LANES    = 32'h25 | 32'(64'd5 << (LANES - 3));
+  localparam logic [31:0] LAST_QUAD     = ALL_LANES & ~32'((64'd1 << (LANES - LANES_PER_QUAD)) - 1);
+
+  // One lane of every quad: 0, 5, 10 and 15 at four lanes a quad
+  function automatic logic [31:0] diagonal();
+    logic [31:0] lanes = '0;
+    for (int quad = 0; quad < QUADS; quad++) lanes[quad * LANES_PER_QUAD + quad % LANES_PER_QUAD] = 1'b1;
+    return lanes;
+  endfunction
+
+  localparam logic [31:0] DIAGONAL_LANES = diagonal();
 
   localparam int COUNTER_CRC32      = 0;
   localparam int COUNTER_HEADER     = 1;
@@ -587,7 +597,70 @@ module ilkn_tb;
         announced_mask[0] == forbidden_mask) begin
       fail($sformatf("mask %h was announced although a later write replaced it", forbidden_mask));
     end
+    if (word_valid[0] && word_kind[0] == KIND_DIAG && bench_rst_n && !mask_allowed(announced_mask[0], word_cycle)) begin
+      fail($sformatf("diagnostic words announce mask %h, LANE_MASK was written %h at cycle %0d, %h before it",
+                     announced_mask[0], mask_written, mask_written_at, mask_earlier));
+    end
   end
+
+  // ---------------------------------------------------------------------------
+  // LANE_MASK as written on the bus
+  // ---------------------------------------------------------------------------
+
+  // Word writes with a lane bit set, taken from the pins. A write that ends
+  // OKAY sets the mask. One cut by hresetn may or may not be performed, so
+  // its value stays allowed until the next write ends.
+  logic [LANES-1:0] mask_written    = '1;
+  logic [LANES-1:0] mask_earlier    = '1;
+  logic [LANES-1:0] mask_open       = '1;
+  longint           mask_written_at = 0;
+  logic             mask_phase      = 1'b0;
+  logic             bus_ready;
+  logic             bus_error;
+
+  always @(negedge hclk) begin
+    bus_ready = ahb_hreadyout;
+    bus_error = ahb_hresp;
+  end
+
+  always @(negedge hresetn) if (mask_phase) mask_open = ahb_hwdata_pin[LANES-1:0];
+
+  always @(posedge core_clk) begin
+    if (!bench_rst_n) begin
+      mask_written = '1;
+      mask_earlier = '1;
+      mask_open    = '1;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      mask_phase = 1'b0;
+    end else begin
+      if (mask_phase && bus_ready) begin
+        if (!bus_error && ahb_hwdata_pin[LANES-1:0] != '0) begin
+          mask_earlier    = mask_written;
+          mask_written    = ahb_hwdata_pin[LANES-1:0];
+          mask_written_at = cycle;
+        end
+        mask_open  = mask_written;
+        mask_phase = 1'b0;
+      end else if (mask_phase && ahb_hwdata_pin[LANES-1:0] != '0) begin
+        mask_open = ahb_hwdata_pin[LANES-1:0];
+      end
+      if (ahb_hready_pin && ahb_hsel_pin && ahb_htrans_pin[1]) begin
+        mask_phase = ahb_hwrite_pin && ahb_hsize_pin == 3'd2 && ahb_haddr_pin[11:2] == LANE_MASK[11:2];
+      end
+    end
+  end
+
+  // The diagnostic words carry the value that LANE_MASK held two edges
+  // before the last payload slot, sampled by the gearbox five edges later,
+  // so a write that ended within four cycles of the word may not be in them
+  function automatic logic mask_allowed(logic [LANES-1:0] announced, longint seen);
+    return announced == mask_written || announced == mask_open ||
+           (announced == mask_earlier && mask_written_at >= seen - 4);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Traffic source
@@ -968,6 +1041,7 @@ module ilkn_tb;
     u_ahb.write(LANE_MASK, 32'(mask));
     u_ahb.expect_value(STATUS, 32'h2, 32'h2);
     wait_register(TX_MASK, 32'(mask), '1, 20_000, phase);
+    if (active_mask != LANES'(mask)) fail($sformatf("%s: lanes striped by mask %h, TX_MASK reads %h", phase, active_mask, mask));
     wait_register(RX_MASK, 32'(mask), '1, 20_000, phase);
     wait_metaframes(1);
     u_ahb.expect_value(STATUS, 32'h1, 32'h3);
@@ -1004,6 +1078,15 @@ module ilkn_tb;
     switch_mask(ALL_LANES & ~32'h4, "lane 2 disabled");
     u_ahb.expect_value(ALIGN_SET, ALL_LANES);
     switch_mask(ALL_LANES, "lane 2 enabled again");
+
+    // One lane of every quad off, the reference lane among them. Then the
+    // last quad goes off while the others come back, and on again. Every
+    // lane stays in the alignment set.
+    switch_mask(ALL_LANES & ~DIAGONAL_LANES, "one lane of every quad disabled");
+    u_ahb.expect_value(ALIGN_SET, ALL_LANES);
+    switch_mask(ALL_LANES & ~LAST_QUAD, "last quad disabled, the others whole");
+    u_ahb.expect_value(ALIGN_SET, ALL_LANES);
+    switch_mask(ALL_LANES, "last quad enabled again");
 
     // Two writes before one diagnostic slot: the second wins
     wait_metaframe_start();
@@ -2429,7 +2512,7 @@ module ilkn_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // lane_ahead: LANE_AHEAD names a lane 70 words ahead
+  // lane_ahead: LANE_AHEAD names two lanes 70 words ahead
   // ---------------------------------------------------------------------------
 
   // At MFL 256 a round lasts at most 512 cycles (95 words), so a lead of 70
@@ -2450,21 +2533,24 @@ module ilkn_tb;
   endtask
 
   task automatic run_lane_ahead();
-    int          far     = 6;
-    logic [31:0] far_bit = 32'd1 << far;
-    logic [31:0] without = ALL_LANES & ~far_bit;
+    int          far_low  = 6;
+    int          far_high = LANES - 1;
+    logic [31:0] low_bit  = 32'd1 << far_low;
+    logic [31:0] high_bit = 32'd1 << far_high;
+    logic [31:0] far_bits = low_bit | high_bit;
+    logic [31:0] without  = ALL_LANES & ~far_bits;
     int          received;
     logic        on_lanes;
     longint      drained;
 
     watchdog_cycles = 60_000;
     for (int lane = 0; lane < LANES; lane++) begin
-      u_gearbox.configure(lane, lane == far ? 0 : AHEAD_LEAD + random_below(3), random_below(CADENCE_CYCLES),
+      u_gearbox.configure(lane, far_bits[lane] ? 0 : AHEAD_LEAD + random_below(3), random_below(CADENCE_CYCLES),
                           random_below(67));
     end
     release_resets();
     set_mfl(AHEAD_MFL);
-    wait_register(LANE_LOCK, ALL_LANES, '1, 100_000, "metaframe lock with lane 6 ahead");
+    wait_register(LANE_LOCK, ALL_LANES, '1, 100_000, "metaframe lock with lanes 6 and N-1 ahead");
     wait_metaframes(1);
     mfl_free = 1'b0;
 
@@ -2475,7 +2561,7 @@ module ilkn_tb;
     u_ahb.expect_value(STATUS, 32'h0, 32'h1);
     u_ahb.expect_value(ALIGN_SET, 32'h0);
     u_ahb.expect_value(RX_MASK, ALL_LANES);
-    u_ahb.expect_value(LANE_AHEAD, far_bit);
+    u_ahb.expect_value(LANE_AHEAD, far_bits);
 
     // The transmitter drains before alignment, so that no packet is cut
     drained   = cycle;
@@ -2494,28 +2580,31 @@ module ilkn_tb;
     if (received != 0 || sent_total() == 0) fail($sformatf("%0d packets received of %0d sent before alignment", received, sent_total()));
     $display("NOTE %0d packets sent while the search was held, %0d received", sent_total(), received);
 
-    // Far end disables the lane
+    // Far end disables both lanes
     u_ahb.write(LANE_MASK, without);
-    wait_register(RX_MASK, without, '1, 20_000, "mask without lane 6 confirmed");
-    wait_register(STATUS, 32'h1, 32'h1, 20_000, "link alignment without lane 6");
+    wait_register(RX_MASK, without, '1, 20_000, "mask without lanes 6 and N-1 confirmed");
+    wait_register(STATUS, 32'h1, 32'h1, 20_000, "link alignment without lanes 6 and N-1");
     u_ahb.expect_value(ALIGN_SET, without);
-    u_ahb.expect_value(LANE_AHEAD, far_bit);
+    u_ahb.expect_value(LANE_AHEAD, far_bits);
 
     // Writes of zero or of other bits, writes elsewhere, reads with ones on
-    // the write data bus and a fabric reset keep the bit
+    // the write data bus and a fabric reset keep both bits
     write_lane_ahead(32'h0);
-    write_lane_ahead(~far_bit);
+    write_lane_ahead(~far_bits);
     u_ahb.write(ID, 32'hFFFF_FFFF);
     u_ahb.write(STATUS, 32'hFFFF_FFFF);
     u_ahb.read_hwdata = '1;
-    u_ahb.expect_value(LANE_AHEAD, far_bit);
-    u_ahb.expect_value(LANE_AHEAD, far_bit);
+    u_ahb.expect_value(LANE_AHEAD, far_bits);
+    u_ahb.expect_value(LANE_AHEAD, far_bits);
     u_ahb.read_hwdata = '0;
     fabric_reset_pulse(5);
     wait_cycles(40);
-    u_ahb.expect_value(LANE_AHEAD, far_bit);
+    u_ahb.expect_value(LANE_AHEAD, far_bits);
 
-    write_lane_ahead(far_bit);
+    // Each bit clears alone
+    write_lane_ahead(low_bit);
+    u_ahb.expect_value(LANE_AHEAD, high_bit);
+    write_lane_ahead(high_bit);
     u_ahb.expect_value(LANE_AHEAD, 32'h0);
 
     // Traffic after alignment, every word checked
@@ -2525,8 +2614,9 @@ module ilkn_tb;
     wait_metaframes(3);
     drain(20_000);
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane == far && rx_count[lane] != 0) fail($sformatf("%0d words received on disabled lane %0d", rx_count[lane], lane));
-      if (lane != far && (rx_count[lane] == 0 || rx_min[lane] != design_latency(lane) || rx_max[lane] != design_latency(lane))) begin
+      if (far_bits[lane] && rx_count[lane] != 0) fail($sformatf("%0d words received on disabled lane %0d", rx_count[lane], lane));
+      if (!far_bits[lane] && (rx_count[lane] == 0 || rx_min[lane] != design_latency(lane) ||
+                              rx_max[lane] != design_latency(lane))) begin
         fail($sformatf("lane %0d receive latency %0d to %0d over %0d words, design value %0d",
                        lane, rx_min[lane], rx_max[lane], rx_count[lane], design_latency(lane)));
       end
