@@ -28,7 +28,11 @@ set chan_buf_macro    fakeregfile_128x64
 set chan_buf_columns  1
 set macro_halo        2.0
 set macro_channel     6.0
-set logic_band        8.0
+# The band west of the channel-buffer columns carries the hub's buses to the
+# quads north and south of it, past the macros, over which M5 is taken by
+# their supply straps. At 16.6 um it left 15 gcell edges over capacity
+# beside and over the columns (run ilkn16-route-01), so it is 20 um.
+set logic_band        20.0
 set row_min_width     2.0
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
@@ -129,11 +133,11 @@ set port_buffer_reach 100.0
 # layout's timer read it under, so the top's ECO buffers nets from 304 ps
 set eco_slew_limit    304
 # The global route keeps room for pin access only on the layers with pins
-# to reach: M2 for the cells' M1 pins and M4 for the macros'. M6 is the only
-# horizontal layer over the channel-buffer macros, which every net to the
-# second column and to the user pins facing the cluster crosses, and M3 is
-# the hub's local vertical layer (run route-03).
-set route_adjustments {M2 0.25 M3 0.10 M4 0.25 M5-M7 0.10}
+# to reach: M2 for the cells' M1 pins and M4 for the macros' and the quads'
+# (run route-03). M3 is the hub's local vertical layer. M5 carries the buses
+# along the quads' east edges, and with a reserve of 0.10 one edge of it
+# beside quad 2 stayed over capacity (run ilkn16-route-01).
+set route_adjustments {M2 0.25 M3 0.10 M4 0.25 M5-M7 0.05}
 set route_iterations  64
 set pin_via_keepout_macros {fakeregfile_128x64}
 set pin_via_keepout   0.060
