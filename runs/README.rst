@@ -59,6 +59,7 @@ bench-04    top        bench     n/a       n/a        n/a       n/a       n/a   
 release-02  quad       signoff   +123.6    0          +17.8     0         0      3,263
 release-02  top        signoff   +6.7      0          +14.4     n/a       0      7,542
 bench-05    top        bench     n/a       n/a        n/a       n/a       n/a    n/a
+rebuild-01  both       layout    n/a       n/a        n/a       n/a       n/a    n/a
 ==========  =========  ========  ========  =========  ========  ========  =====  ===========
 
 Area is the placed cell area without fillers, including the four quads at
@@ -106,3 +107,32 @@ commit 21599d5: the quad of release 1.0, whose layout is identical to that
 of signoff-05, and the ECO's top, whose layout is identical to that of
 eco-02 and signoff-06. bench-05 gives the rx_align unit bench of release
 1.1 after it gained a model of LANE_AHEAD, and the mutants that it catches.
+
+rebuild-01 gives the layout-only rebuild of releases 1.0 and 1.1 from
+their release commits, once main carried the 16-lane derivative, with every
+final DEF identical to the release's.
+
+16-Lane Derivative
+==================
+
+The runs of ilkn16 carry its name. The table below gives their figures on
+the same terms as the table above; the area at the top includes the four
+quads.
+
+================  =========  ========  ========  =========  ========  ========  =====  ===========
+Run               Level      Stage     WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
+================  =========  ========  ========  =========  ========  ========  =====  ===========
+ilkn16-wire-01    both       measure   n/a       n/a        n/a       n/a       n/a    n/a
+ilkn16-synth-01   both       synth     n/a       n/a        n/a       n/a       n/a    see record
+ilkn16-layout-01  quad       3_place   +45.4     0          +13.8     n/a       n/a    5,166
+ilkn16-layout-01  quad       final     +65.1     0          +17.2     0         0      5,389
+ilkn16-place-01   top        3_place   +55.9     0          +21.0     n/a       n/a    47,636
+ilkn16-route-01   top        final     -10.3     -10.3      +15.7     1, 0      0      48,141
+================  =========  ========  ========  =========  ========  ========  =====  ===========
+
+ilkn16-wire-01 measured release 1.x's routed layouts for the derivative's
+signal wire estimate and buffer counts. The rows of ilkn16-layout-01,
+ilkn16-place-01 and ilkn16-route-01 give the layout's own figures of the
+build at commit b9f6d3a (the quad's from commit 4d9215a, unchanged since),
+the route's overflow as the first and the second global route of the route
+stage, and the area of the placed cells with the macros.
