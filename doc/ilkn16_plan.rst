@@ -90,41 +90,66 @@ of the east edge. The AHB slave and the registers sit at the north end.
 ===========
 
 The outline is derived from the first synthesis by the floorplan scripts, as
-in release 1.x. The first synthesis gives a quad of 23,846 cells, 4,072 um2
+in release 1.x. The first synthesis gives a quad of 23,842 cells, 4,072 um2
 of cells and 936 um2 of macros, so a square core at 52% is 98.0 x 98.3 um
-and the die 99.1 x 99.4 um. Four quads with channels of 8 um make a stack
-of about 422 um. At about 3:1 the block is about 141 um wide, so about
-42 um of the width lies outside the quads: the band of lane port buffers
-west of them (6 um), the quads' halo, and a strip of about 34 um east of
-them for the top's own logic and the channel-buffer cluster (17 x 67 um).
-Release 1.x had about 51 um outside its 83 um quads.
+and the die 99.09 x 99.36 um (run ilkn16-synth-01).
 
-The top's own logic grows little with the lane count, while the strip is
-about a fifth narrower, so the strip is placed at a higher density than in
-release 1.x. Its utilization is stated with the first placement. If the
-strip cannot hold the logic at the placement density, the block widens
-within the aspect goal (2.85 to 3.15), which allows a strip of about 25 to
-39 um.
+Four deskew macros need a column of 118.2 um, which a square quad cannot
+hold. Folded into a two-by-two cluster in the middle of the east edge they
+stood between the lane logic and the east pins, and the global route
+overflowed on M6 over them. They therefore stand in one row along the south
+edge of the quad, against its east edge, in lane order from the west, and
+the pins of both edges stand above the row (run ilkn16-layout-01). The
+quad's pins then take 68 um of each edge.
+
+Four quads with channels of 8.17 um make a stack of 422.3 um. Release 1.x's
+two-by-two cluster of channel-buffer macros with its 8 um band of logic
+would set the strip east of the quads at 40.7 um and the block at 2.83:1,
+under the aspect goal. The channel buffers therefore stand in two columns of
+two against the east edge, one just south and one just north of the user
+pins' middle third, so that no user pin faces a macro. The strip's width is
+the larger of the top's own area at 52% (31.0 um) and the macro column with
+a band of 20 um beside it, which carries the hub's buses to the north and
+south quads past the macros (run ilkn16-route-01). The table below gives
+the outline of commit b9f6d3a.
+
+==============================  ====================================
+Item                            Value
+==============================  ====================================
+Quad                            99.09 x 99.36 um, 9,846 um2, 1.003:1
+Block                           145.64 x 424.44 um, 61,815 um2, 2.91:1
+Channels between quads          8.17 um
+Strip east of the quads         36.4 um, 45% utilized at placement
+Outside the quads               46.5 um of the block's width
+==============================  ====================================
+
+The strip's utilization counts the standard cells east of the quads over
+the strip less the macros. Release 1.x had about 51 um of its width
+outside its 83 um quads.
 
 6 Layout Buffering
 ==================
 
-About 29,000 of the 1.x top's 63,906 routed cells are layout buffers, and
-16,213 of them were added by slew repair at placement, with the kit's
-default signal wire estimate. That estimate is an average of all layers and
-is far more resistive than the upper layers on which the top's long nets are
-routed. The derivative:
+About 29,000 of the 1.x top's 63,906 routed cells are layout buffers. The
+measurement of its routed databases (run ilkn16-wire-01) shows that 15,624
+of them were added by setup repair in the route stage, on the global
+route's parasitics, and only 1,050 by slew and load repair at placement,
+with the kit's default signal wire estimate. That estimate is an average of
+all layers and is far more resistive than the upper layers on which the
+top's long nets are routed. The derivative:
 
-1. derives the signal wire estimate of each level from the layers on which
-   the long nets of the routed 1.x layout lie, measured by a script on that
-   layout;
+1. estimates signal wires on each level from the layers on which the long
+   nets of the routed 1.x layout lie (0.65 of the kit's resistance at the
+   top, 0.71 in the quad);
 2. buffers every port once, as in release 1.x;
-3. counts the layout's buffers by reason (port, slew and load repair, setup
-   repair, hold repair, clock tree, ECO) after every stage at both levels,
-   and compares the counts with release 1.x in the run records.
+3. counts the layout's buffers by reason (port, global placement, slew and
+   load repair, setup repair, hold repair, clock tree, ECO) after every
+   stage at both levels, and compares the counts with release 1.x in the
+   run records.
 
-The aim is fewer than half of 1.x's slew repair buffers at placement, with
-no slew or capacitance miss at sign-off.
+The first full pass has 23,178 layout buffers at the top against 29,147,
+with 383 from slew and load repair and 6,021 from setup repair (run
+ilkn16-route-01).
 
 7 Timing
 ========
@@ -136,7 +161,10 @@ both levels before the clock tree is built. The longest paths of release
 sign-off). The stack is about 10% taller, so these paths are the first
 suspects. A path that misses is shortened in the RTL, inside the latency
 budgets: transmit has one edge to spare and receive one. The register that
-a spare edge buys is placed at the quad's slice, not at the hub.
+a spare edge buys is placed at the quad's slice, not at the hub. The first
+placements met the aim without an RTL change, the quad at +45.4 ps and the
+top at +55.9 ps after placement's repair (runs ilkn16-layout-01 and
+ilkn16-place-01).
 
 8 Tests
 =======
