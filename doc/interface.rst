@@ -18,7 +18,7 @@ after the edge. No output depends combinationally on an input. The protocol
 that these ports carry is defined in the ilkn Specification, sections 4
 to 6.
 
-Widths are given for LANES_PER_QUAD = 3 (NUM_LANES = 12). Lane vectors scale
+Widths are given for LANES_PER_QUAD = 4 (NUM_LANES = 16). Lane vectors scale
 with NUM_LANES, and the scan vectors of ilkn_top have
 4 x LANES_PER_QUAD + 5 bits.
 
@@ -49,9 +49,9 @@ hresetn        in   1      AHB reset, active low, asserted asynchronously,
                            released synchronously to hclk
 scan_en        in   1      scan shift enable, also the clock gates' test enable
 test_mode      in   1      1 in shift mode: resets follow their ports directly
-scan_in        in   17     chain inputs (quad q on bits 3q+2 to 3q, top core
-                           chains on 15 to 12, top hclk chain on 16)
-scan_out       out  17     chain outputs, same order, 0 in the RTL
+scan_in        in   21     chain inputs (quad q on bits 4q+3 to 4q, top core
+                           chains on 19 to 16, top hclk chain on 20)
+scan_out       out  21     chain outputs, same order, 0 in the RTL
 =============  ===  =====  ========================================================
 
 In func, scan_en and test_mode must be 0.
@@ -65,15 +65,15 @@ table below.
 ============  ===  ==========  ===========  ==================================================
 Port          Dir  Width       Reset        Function
 ============  ===  ==========  ===========  ==================================================
-ln_tx_data    out  67 x 12     0            word for the transmit gearbox, meaningful while
+ln_tx_data    out  67 x 16     0            word for the transmit gearbox, meaningful while
                                             ln_tx_valid is high
-ln_tx_valid   out  12          0            word presented, in cycles floor(134k/25) of every
+ln_tx_valid   out  16          0            word presented, in cycles floor(134k/25) of every
                                             134-cycle period (k = 0 to 24), on all lanes at
                                             once
-ln_rx_data    in   67 x 12                  word from the receive gearbox
-ln_rx_valid   in   12                       word present, 25 in every 134 cycles, each lane
+ln_rx_data    in   67 x 16                  word from the receive gearbox
+ln_rx_valid   in   16                       word present, 25 in every 134 cycles, each lane
                                             at its own phase, gaps of 5 or 6 cycles
-ln_rx_slip    out  12          0            one-cycle pulse: shift that gearbox's word
+ln_rx_slip    out  16          0            one-cycle pulse: shift that gearbox's word
                                             boundary by one bit
 ============  ===  ==========  ===========  ==================================================
 
@@ -173,10 +173,10 @@ us_rx_bytes   out  12     0       valid bytes of the packet's last word, bits 3s
 us_rx_err     out  4      0       error flag of the packet that ends at this marker
 ============  ===  =====  ======  ========================================================
 
-Segment s of cycle c of a row carries lane 4c + s (c = 0 to 2 with 12
-lanes). A row therefore takes three consecutive cycles, and rows follow the
-reference lane's cadence, so at least two cycles without a row lie between
-them. Every field of a segment is 0 when the segment is neither a data word
+Segment s of cycle c of a row carries lane 4c + s (c = 0 to 3 with 16
+lanes). A row therefore takes four consecutive cycles, and rows follow the
+reference lane's cadence of 5 or 6 cycles, so at least one cycle without a
+row lies between them. Every field of a segment is 0 when the segment is neither a data word
 nor a marker. The markers, the error flag, the start of the stream after
 alignment and the words dropped when alignment is lost are specified in the
 ilkn Specification, section 4.5. Every us_rx output is 0 from the third
@@ -344,39 +344,40 @@ given in the ilkn Specification, section 4.6.
 ----------------
 
 The registers are 32 bits wide, in the core domain, and listed in the table
-below. Bits not listed read 0 and ignore writes. N is NUM_LANES.
+below. Bits not listed read 0 and ignore writes.
 
 =========================  ==============  ======  ==============  ==================================================
 Address                    Name            Access  Reset           Fields
 =========================  ==============  ======  ==============  ==================================================
 0x000                      ID              RO      0x494C4B4E      identification
-0x004                      LANE_MASK       RW      all N ones      [N-1:0] enabled lanes, last accepted write
+0x004                      LANE_MASK       RW      0x0000FFFF      [15:0] enabled lanes, last accepted write
 0x008                      MF_LEN          RW      2048            [13:0] metaframe length, a multiple of 64 from
                                                                    128 to 8192, other writes ignored
 0x00C                      CAL_LEN         RW      3               [1:0] 0: 16, 1: 32, 2: 48, 3: 64 entries
 0x010                      STATUS          RO/W1C  0               bit 0 link aligned, bit 1 mask switch pending,
                                                                    bit 2 mask_rejected (write 1 to clear)
-0x014                      LANE_LOCK       RO      0               [N-1:0] metaframe lock per lane
-0x018                      TX_MASK         RO      all N ones      [N-1:0] mask striping the current metaframe
-0x01C                      RX_MASK         RO      all N ones      [N-1:0] mask destriping the current metaframe
+0x014                      LANE_LOCK       RO      0               [15:0] metaframe lock per lane
+0x018                      TX_MASK         RO      0x0000FFFF      [15:0] mask striping the current metaframe
+0x01C                      RX_MASK         RO      0x0000FFFF      [15:0] mask destriping the current metaframe
 0x020                      FAR_XON         RO      0xFF            [7:0] far end's calendar state per channel, 1 = on
 0x024                      CRC24_ERRORS    RO      0               stream control words that failed CRC24,
                                                                    saturating
 0x028                      COUNTER_CLEAR   WO      none            any word write clears every counter, reads 0
-0x02C                      ALIGN_SET       RO      0               [N-1:0] lanes of the alignment search set, 0
+0x02C                      ALIGN_SET       RO      0               [15:0] lanes of the alignment search set, 0
                                                                    while STATUS bit 0 is 0
-0x030                      LANE_AHEAD      RO/W1C  0               [N-1:0] lanes 62 words or more ahead of the
+0x030                      LANE_AHEAD      RO/W1C  0               [15:0] lanes 62 words or more ahead of the
                                                                    latest lane in a search (write 1 to clear,
                                                                    release 1.1 and later)
-0x100 + 0x20 l + 4 k       LANE_COUNTER    RO      0               counter k of lane l, saturating (k 0 to 4, 5 to
-                                                                   7 read 0)
+0x100 + 0x20 l + 4 k       LANE_COUNTER    RO      0               counter k of lane l, saturating (l 0 to 15 up
+                                                                   to 0x2F0, k 0 to 4, 5 to 7 read 0)
 =========================  ==============  ======  ==============  ==================================================
 
 The lane counters are, by k: 0 CRC32 errors, 1 sync header errors, 2 word
-lock losses, 3 scrambler state mismatches and 4 metaframe errors. Addresses
-of lanes at or above N read 0. Every address outside the map reads 0 and
-ignores writes, with OKAY. Reads of any size return the whole word. Byte and
-halfword writes are ignored and complete OKAY.
+lock losses, 3 scrambler state mismatches and 4 metaframe errors. Counter
+addresses of lanes 16 and above (0x300 on) read 0. Every address
+outside the map reads 0 and ignores writes, with OKAY. Reads of any size
+return the whole word. Byte and halfword writes are ignored and complete
+OKAY.
 
 4.2 Register Behaviour
 ----------------------
@@ -573,7 +574,7 @@ Mask write while a switch is pending   The pending switch applies as announced a
 Two mask writes in one metaframe       The last write that the core performs by edge X-2 is announced, X being
                                        the quads' slot edge of the last payload word (ilkn Specification,
                                        section 6.1). The earlier value never appears on the link.
-Mask write of zero                     A write with bits N-1:0 all zero is ignored, whatever the higher bits.
+Mask write of zero                     A write with bits 15:0 all zero is ignored, whatever the higher bits.
                                        LANE_MASK keeps its value, STATUS bit 2 is set, and the access
                                        completes OKAY.
 Mask write in the cycle of the         A write that the core performs at edge X-2 or earlier is announced in
