@@ -1516,6 +1516,31 @@ module crossing_tb;
       end
     end
 
+    // Outcome that the phase gives: before the write edge as before the raise,
+    // from it on as while the acknowledge crosses back
+    if (!fabric) begin
+      logic  kept;
+      string rule;
+      case (phase)
+        ACK_BACK: begin
+          kept = performed == 1 && late == 0;
+          rule = "performed once, before the reset";
+        end
+        REQUEST_FALL: begin
+          kept = !write_error && performed == 1 && late == 0;
+          rule = "OKAY, performed once before the reset";
+        end
+        default: begin
+          kept = write_error ? performed == 0 : performed == 1 && late == 1;
+          rule = "ERROR and not performed, or OKAY and performed once after the reset";
+        end
+      endcase
+      if (!kept) begin
+        reset_miss("outcome", $sformatf("%s: %s, %0d effects, %0d after the reset, where the phase gives %s", what,
+                                        response, performed, late, rule));
+      end
+    end
+
     // Register read back after the reset
     if (!fabric && config_register(target)) begin
       expected = write_error || late == 0 ? reset_value(target) : effect_of(target, value);
