@@ -220,10 +220,9 @@ ahb_hreadyout is high while hresetn is low, and a master must keep
 ahb_htrans IDLE then. A transfer whose address phase is sampled at the first
 or second hclk edge after hresetn rises, while the reset synchronizer still
 holds the slave, is taken. ahb_hreadyout is low from the next edge, and the
-access is performed once the slave leaves reset. This transfer, the first
-one after an access interrupted by hresetn, a transfer cut by a core reset
-and the first one after it complete within 20 hclk cycles of their address
-phase (sections 4.3 and 5).
+access is performed once the slave leaves reset. This transfer, and the
+first one after an access interrupted by hresetn, completes within 20 hclk
+cycles of its address phase (section 5).
 
 3 ilkn_quad Ports
 =================
@@ -478,87 +477,16 @@ section 4.5). A counter stops at 0xFFFFFFFF.
 
 The crossing uses a level request and acknowledge. The AHB side takes the
 address at the address phase and the write data at the first edge of the
-data phase. It loads them into the crossing registers while the request and
-the acknowledge are both low, and raises the request one edge later. The
-request passes sync_2ff into core_clk. The core performs the access in six
-core_clk cycles and raises the acknowledge, which passes sync_2ff back.
-Every effect of a write takes place at the edge that raises the
-acknowledge, and the quads take the COUNTER_CLEAR pulse at that edge. A read
-samples the register at one core_clk edge. The AHB side then lowers the
-request and ends the transfer with ahb_hreadyout, and the core lowers the
-acknowledge when it sees the request low. Only one access is in flight at a
-time.
-
-While the request and the acknowledge are both low on the AHB side, the
-write flag of the crossing registers toggles at every hclk edge. It holds 0
-while hresetn is asserted and stands still from the load of an access until
-its handshake has ended. The core reads the flag as part of an access only
-while it sees the request, and otherwise counts its changes as hclk edges.
-
-The AHB side sees the core reset through a sync_2ff of the core's
-synchronized reset. It ends a transfer with ERROR and lowers the request
-when it sees the core reset before the acknowledge of that request. A core
-reset pulse shorter than an hclk period may go unseen. The core clears its
-acknowledge and any access under way, but its synchronizer of the request
-and a flag that marks the request as performed are not reset, so both
-outlive the core reset. After its synchronized reset is released the core
-starts nothing until it has seen three changes of the write flag, or 24
-core_clk cycles while the request stands and the flag cannot change. By then
-the AHB side has acted on every sample that it took of the reset, so the
-request that the core sees is final. A request that ended with ERROR has
-fallen and is never performed. A request that is still up will end OKAY, and
-the core performs it, or raises the acknowledge again without a second
-access if the request was performed before the reset. This holds for an
-hclk period longer than the core_clk period and no longer than 10 ns.
-
-The settling adds nothing to an access away from a core reset, whose
-latency is that of section 2.5. The first access after a core reset raises
-its request at the fifth hclk edge after the release at the earliest. The
-three changes come from the first three of these edges, so that access waits
-two core_clk cycles at most. A transfer whose request is up when the core
-reset ends waits for the 24 cycles, which at the hclk period of 4 ns can
-take it from 10 to 20 hclk cycles.
-
-hresetn does not clear the request. A request raised before hresetn asserts
-is performed once by the core, and its acknowledge lowers the request while
-the slave is in reset, so the result is dropped. A transfer after the
-release waits in CAPTURE until the request and the acknowledge are both low.
-
-The outcome of a write cut by a reset of one domain in each phase is given
-in the table below. A read ends with the same response and changes nothing.
-A write that ends with ERROR never takes effect after the core reset
-asserts, and no write takes effect twice.
-
-====================================  =============================================  ==================================
-Phase of the write                    core_rst_n alone                               hresetn alone
-====================================  =============================================  ==================================
-Before the request rises              ERROR if the AHB side sees the reset first,    not raised, not performed, the
-                                      also after a raise made with an older sample.  bus is in reset and gives no
-                                      Not performed. If it never sees the reset,     response
-                                      OKAY and performed once after the reset.
-While the request crosses             As before the request rises                    performed once, result dropped
-While the core performs the access    Before the write edge, as before the request   performed once, result dropped
-                                      rises. From the write edge on, as while the
-                                      acknowledge crosses back.
-While the acknowledge crosses back    Performed once, before the reset. OKAY if the  performed once, result dropped
-                                      AHB side sees the acknowledge first, ERROR if
-                                      it sees the reset first. If it sees neither,
-                                      the core acknowledges again and the transfer
-                                      ends OKAY, with the register at its reset
-                                      value.
-While the request falls               OKAY already given. The reset clears the       the handshake ends while the
-                                      acknowledge, which ends the handshake.         slave is in reset
-First cycle after the reset ends      ERROR without a core access (section 5)        taken and performed once the
-                                                                                     slave leaves reset (section 2.5)
-====================================  =============================================  ==================================
-
-Releases 1.0 and 1.1 cleared the core's synchronizer of the request with the
-core reset and had no settling time after it. The core then performed a
-request that it saw up after its reset even when the AHB side had already
-ended it with ERROR, and performed again a write whose acknowledge the reset
-had cleared. At hclk 1.1 ns the acknowledge of such a late write could meet
-the request of the next transfer, and the slave then waited in WAIT_ACK for
-ever (design review finding E8).
+data phase. It raises the request one edge later, once the request and the
+acknowledge of the previous access are both seen low, and the request passes
+sync_2ff into core_clk. The core performs the access in six core_clk
+cycles. A write takes effect at one core_clk edge, and a read samples the
+register at one core_clk edge. The core then raises the
+acknowledge, which passes sync_2ff back. The AHB side lowers the request and
+ends the transfer with ahb_hreadyout, and the core lowers the acknowledge
+when it sees the request low. Only one access is in flight at a time. The
+request is cleared by the acknowledge or by the core reset, never by
+hresetn.
 
 5 Concurrent Requests
 =====================
@@ -603,13 +531,11 @@ edge                                   at X is for the next slot.
 AHB access during a core reset         Completes with ERROR without a core access. An access in flight when
                                        core_rst_n asserts completes with OKAY if the hclk side sees its
                                        acknowledge before it sees the core reset, and otherwise with ERROR.
-                                       A write that ends with ERROR takes no effect after the reset asserts
-                                       (section 4.3).
+                                       After an ERROR its write may or may not have been performed.
 AHB access in the first cycle after    Completes with ERROR: the hclk side sees the release through sync_2ff
 core reset                             at least one hclk edge late. An address phase sampled later than
                                        2 core_clk edges plus 3 hclk edges after core_rst_n rises completes
-                                       normally. The core starts it once it has settled (section 4.3), and it
-                                       completes within 20 hclk cycles of its address phase.
+                                       normally.
 Access in flight when hresetn asserts  An access whose request was raised before hresetn asserts is
                                        performed once and its result is dropped. An access whose request was
                                        not yet raised is not performed. The bus is in reset and no ERROR is

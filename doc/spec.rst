@@ -133,7 +133,7 @@ asserted:
   through a sync_2ff of the core's synchronized reset, so this view lags
   the core by up to three hclk edges at both ends of the reset. The
   outcome of an access in flight at the assertion is given in the ilkn
-  Interface Specification, section 4.3.
+  Interface Specification, section 5.
 
 Every registered output of both levels takes its reset value at the first
 edge of its own clock after the reset asserts, because the synchronizer
@@ -180,16 +180,7 @@ start into a register of its own. The crossing's address, write flag and
 write data registers are loaded only while the request and the synchronized
 acknowledge are both low, so they stand still from the raise edge until the
 core has seen the request fall, whatever the ratio of the two clock
-frequencies. Between accesses the write flag toggles at every hclk edge and
-serves the core as a beat of hclk.
-
-In the core, the synchronizer of the crossing request and a flag that marks
-the request as performed are not reset by core_rst_n. After a core reset the
-core waits until the hclk side has acted on its samples of the reset, which
-it sees from the beat, before it starts an access. A request still up then
-is performed, or acknowledged again if the core performed it before the
-reset, so a write takes effect at most once and never after its transfer
-ended with ERROR (ilkn Interface Specification, section 4.3). A transfer that starts while the handshake of an interrupted
+frequencies. A transfer that starts while the handshake of an interrupted
 access is still in progress is held in wait states until it has ended. The request rises one hclk edge after the
 write data are taken. An hresetn assertion just before the edge that takes
 the address or the data, which may disturb what the master drives, has
@@ -1010,8 +1001,7 @@ performs the access in six core_clk cycles and raises the acknowledge, which
 passes sync_2ff back. The AHB side then ends the transfer with ahb_hreadyout
 and lowers the request, and the core lowers the acknowledge when it sees the
 request low. A new request is raised only while both the request and the
-acknowledge are low. The behaviour around a reset of either domain is given
-in the ilkn Interface Specification, section 4.3. The counters of the quads are read over tq_cnt_addr and
+acknowledge are low. The counters of the quads are read over tq_cnt_addr and
 tq_cnt_data. The quad registers both, so the data stand on tq_cnt_data two
 edges after the address is driven (ilkn Interface Specification, section
 3.3).

@@ -52,7 +52,6 @@ module ahb_slave
   logic       held_start;
   logic       crossing_idle;
   logic       load;
-  logic       beat;
   logic [9:0] start_addr;
   logic       start_write;
 
@@ -115,21 +114,8 @@ module ahb_slave
   always_ff @(posedge hold_clk) begin
     if (load) begin
       reg_addr  <= start_addr;
-      reg_wdata <= ahb_hwdata[REG_DATA_BITS-1:0];
-    end
-  end
-
-  // Write flag and idle beat
-  // While the crossing is idle the write flag toggles at every hclk edge. The
-  // core counts these changes after a core reset to see that this side has
-  // taken its last samples of the reset. It holds 0 during an hclk reset.
-  assign beat = crossing_idle & ~load & (state != REQUEST);
-
-  always_ff @(posedge hclk) begin
-    if (load) begin
       reg_write <= start_write;
-    end else if (beat) begin
-      reg_write <= hrst_n & ~reg_write;
+      reg_wdata <= ahb_hwdata[REG_DATA_BITS-1:0];
     end
   end
 

@@ -64,23 +64,12 @@ module csr
   // tq_cnt_addr, the quad's input and output registers and the transport register.
   localparam logic [2:0]  ACCESS_LAST        = 3'd5;
 
-  // Settling after a core reset: three changes of the slave's idle beat, or
-  // 24 cycles while a request is up and the beat stands still
-  localparam logic [2:0]  SETTLE_BEATS       = 3'd3;
-  localparam logic [4:0]  SETTLE_CYCLES      = 5'd24;
-
   localparam int QUAD_BITS = $clog2(NUM_QUADS);
 
   // ---------------------------------------------------------------------------
   // Access sequencing
   // ---------------------------------------------------------------------------
   logic                     request;
-  logic                     beat;
-  logic                     beat_last;
-  logic [2:0]               beats;
-  logic [4:0]               cycles;
-  logic                     settled;
-  logic                     served;
   logic                     busy;
   logic [2:0]               count;
   logic                     start;
@@ -90,60 +79,14 @@ module csr
   logic                     write;
   logic [REG_DATA_BITS-1:0] wdata;
 
-  // Not reset with the core, so that they show the slave's levels from the
-  // first cycle after a core reset
   sync_2ff #(.WIDTH(1)) u_req_sync (
     .clk   (clk),
-    .rst_n (1'b1),
+    .rst_n (rst_n),
     .d     (reg_req),
     .q     (request)
   );
 
-  sync_2ff #(.WIDTH(1)) u_beat_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (reg_write),
-    .q     (beat)
-  );
-
-  // Settling after a core reset
-  // The slave may still act on samples of the core reset for two hclk edges
-  // after the reset ends, and may drop a request it raised with an older
-  // sample. No access starts until the request level shown here is final.
-  // Beat changes count from the second edge out of reset, so at most one of
-  // them comes from an hclk edge before the release.
-  always_ff @(posedge clk) begin
-    beat_last <= beat;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beats  <= '0;
-      cycles <= '0;
-    end else begin
-      if ((beat != beat_last) && (cycles != '0) && (beats != SETTLE_BEATS)) begin
-        beats <= beats + 3'd1;
-      end
-      if (cycles != SETTLE_CYCLES) begin
-        cycles <= cycles + 5'd1;
-      end
-    end
-  end
-
-  assign settled = (beats == SETTLE_BEATS) | (cycles == SETTLE_CYCLES);
-
-  // Request already performed
-  // It outlives a core reset, so that a request whose acknowledge the reset
-  // cleared is acknowledged again instead of being performed a second time.
-  always_ff @(posedge clk) begin
-    if (!request) begin
-      served <= 1'b0;
-    end else if (done && rst_n) begin
-      served <= 1'b1;
-    end
-  end
-
-  assign start = request & ~busy & ~reg_ack & settled;
+  assign start = request & ~busy & ~reg_ack;
   assign done  = busy & (count == ACCESS_LAST);
 
   always_ff @(posedge clk) begin
@@ -151,8 +94,6 @@ module csr
       busy    <= 1'b0;
       count   <= '0;
       reg_ack <= 1'b0;
-    end else if (start && served) begin
-      reg_ack <= 1'b1;
     end else if (start) begin
       busy  <= 1'b1;
       count <= '0;
@@ -239,13 +180,11 @@ module csr
     counter_value <= tq_cnt_data[counter_quad*32 +: 32];
   end
 
-  // Issued one edge ahead, so that the quads clear at the edge that raises
-  // the acknowledge and a core reset cannot fall between the two
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tq_cnt_clear <= 1'b0;
     end else begin
-      tq_cnt_clear <= busy & (count == ACCESS_LAST - 3'd1) & write & (word == WORD_COUNTER_CLEAR);
+      tq_cnt_clear <= write_done & (word == WORD_COUNTER_CLEAR);
     end
   end
 

@@ -871,15 +871,22 @@ module crossing_tb;
     logic [31:0] data;
     logic        error;
     logic        aborted;
-    logic        acknowledged_after;
+    logic        write_error;
     logic        hung;
     realtime     address_edge;
+    realtime     asserted;
+    int          performed = 0;
+    int          late      = 0;
     string       what;
 
     expect_defaults();
     value = new_value(target, expected_value(target));
     what  = $sformatf("core reset of %0.2f ns at %0.2f ns after the address phase of a write of %0h to %03h",
                       width, offset, value, target);
+    effect_time.delete();
+    effect_address.delete();
+    effect_value.delete();
+    effects_on = 1'b1;
     u_ahb.completion_limit = first_limit;
     fork
       begin
@@ -895,46 +902,69 @@ module crossing_tb;
       begin
         @(posedge hclk);
         #(hclk_ns + offset);
+        asserted   = $realtime;
         core_rst_n = 1'b0;
         #(width);
         core_rst_n = 1'b1;
       end
     join
     if (hung) begin
+      effects_on = 1'b0;
       recover();
       u_ahb.completion_limit = transfer_limit;
       return;
     end
-    u_ahb.completion_limit = transfer_limit;
+    write_error = error;
     if (error != (reset_seen != 0 && (ack_seen == 0 || reset_seen <= ack_seen))) begin
       fail($sformatf("%s: response %0d, with the core reset seen at hclk edge %0d and the acknowledge at %0d",
                      what, error, reset_seen, ack_seen));
     end
 
-    // Wait until the hclk side sees the core out of reset
+    // Wait until the hclk side sees the core out of reset. The first access
+    // after a core reset may wait for the core to settle.
     wait (core_rst === 1'b1);
     repeat (4) @(posedge hclk);
-    acknowledged_after = !error && ack_rise > core_release;
     pulses_run++;
     if (!error) pulses_okay++;
-    if (acknowledged_after) pulses_after++;
+    if (!error && ack_rise > core_release) pulses_after++;
 
+    u_ahb.completion_limit = first_limit;
     @(posedge hclk);
     guarded_access(1'b0, target, 32'd0, {what, ", read back"}, data, error, aborted, hung, address_edge);
+    u_ahb.completion_limit = transfer_limit;
+    effects_on = 1'b0;
     if (hung) begin
       recover();
       return;
     end
     if (error) fail($sformatf("%s: read back of %03h completed with ERROR", what, target));
-    if (data == value) begin
-      record_write(target, value);
-    end else if (data != expected_value(target)) begin
-      fail($sformatf("%s: %03h reads %08h, neither the value written nor its reset value", what, target, data));
-    end else if (acknowledged_after) begin
-      fail($sformatf("%s: ended OKAY on an acknowledge at %0.3f ns after the reset ended at %0.3f ns, but the write was lost",
-                     what, ack_rise, core_release));
+
+    // The write takes effect once: before the reset, which clears it, or after
+    // it, and never after an ERROR. An OKAY may acknowledge again a write
+    // performed before the reset.
+    foreach (effect_time[i]) begin
+      if (effect_address[i] != target || effect_value[i] != effect_of(target, value)) begin
+        reset_miss("foreign_value", $sformatf("%s: %03h took %08h at %0.3f ns", what, effect_address[i],
+                                              effect_value[i], effect_time[i]));
+      end else begin
+        performed++;
+        if (effect_time[i] > asserted) late++;
+      end
     end
-    if (verbose) $display("NOTE %s: response %0d, %03h reads %08h", what, error, target, data);
+    if (performed > 1) reset_miss("twice", $sformatf("%s: the write took effect %0d times", what, performed));
+    if (write_error && late > 0) begin
+      reset_miss("late_write", $sformatf("%s: the write took effect after the reset and ended with ERROR", what));
+    end
+    if (!write_error && performed == 0) begin
+      reset_miss("lost_write", $sformatf("%s: ended OKAY, but the write never took effect", what));
+    end
+    if (data != (late > 0 ? effect_of(target, value) : expected_value(target))) begin
+      fail($sformatf("%s: %03h reads %08h, but the write took effect %0d times, %0d after the reset", what, target,
+                     data, performed, late));
+    end
+    if (late > 0) record_write(target, value);
+    if (verbose) $display("NOTE %s: response %0d, %03h reads %08h, %0d effects", what, write_error, target, data,
+                          performed);
     check_config(what);
   endtask
 
