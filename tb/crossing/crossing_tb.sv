@@ -1273,7 +1273,7 @@ module crossing_tb;
   function automatic string placement(phase_t phase, int place);
     case (phase)
       BEFORE_RAISE: return $sformatf("%0.2f hclk periods after the address phase", 0.15 + 0.45 * place);
-      CROSSING:     return $sformatf("%0.2f ns after core_clk edge %0d of the request", place % 2 ? 0.55 : 0.05,
+      CROSSING:     return $sformatf("%0.2f ns after core_clk edge %0d of the request", place % 2 != 0 ? 0.55 : 0.05,
                                      1 + place / 2);
       ACCESS:       return $sformatf("0.05 ns after core_clk edge %0d of the request", access_edge(place));
       ACK_BACK:     return $sformatf("%0.2f hclk periods and 0.05 ns after reg_ack rose", 0.45 * place);
@@ -1303,7 +1303,7 @@ module crossing_tb;
         while (request_rise <= address_edge && $realtime < deadline) #0.05;
         if (request_rise > address_edge) begin
           anchor = request_rise;
-          at     = phase == CROSSING ? core_edge_after(anchor, 1 + place / 2) + (place % 2 ? 0.55 : 0.05)
+          at     = phase == CROSSING ? core_edge_after(anchor, 1 + place / 2) + (place % 2 != 0 ? 0.55 : 0.05)
                                      : core_edge_after(anchor, access_edge(place)) + 0.05;
         end
       end
@@ -1627,7 +1627,7 @@ module crossing_tb;
     // against core_clk that the period gives, and the next transfer after
     // up to seven idle cycles
     for (int tenth = 0; tenth < 10; tenth++) begin
-      for (int gap = 0; gap < 8; gap++) reset_trial(1'b0, CROSSING, 0, 1'b0, gap % 2 ? CAL_LEN : MF_LEN, gap, tenth);
+      for (int gap = 0; gap < 8; gap++) reset_trial(1'b0, CROSSING, 0, 1'b0, gap % 2 != 0 ? CAL_LEN : MF_LEN, gap, tenth);
     end
     begin
       string tenths = "";
