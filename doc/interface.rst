@@ -222,7 +222,8 @@ or second hclk edge after hresetn rises, while the reset synchronizer still
 holds the slave, is taken. ahb_hreadyout is low from the next edge, and the
 access is performed once the slave leaves reset. This transfer, and the
 first one after an access interrupted by hresetn, completes within 20 hclk
-cycles of its address phase (section 5).
+cycles of its address phase, because it may wait for the core to answer the
+interrupted access (section 4.3).
 
 3 ilkn_quad Ports
 =================
@@ -475,18 +476,64 @@ section 4.5). A counter stops at 0xFFFFFFFF.
 4.3 Register Crossing
 ---------------------
 
-The crossing uses a level request and acknowledge. The AHB side takes the
-address at the address phase and the write data at the first edge of the
-data phase. It raises the request one edge later, once the request and the
-acknowledge of the previous access are both seen low, and the request passes
-sync_2ff into core_clk. The core performs the access in six core_clk
-cycles. A write takes effect at one core_clk edge, and a read samples the
-register at one core_clk edge. The core then raises the
-acknowledge, which passes sync_2ff back. The AHB side lowers the request and
-ends the transfer with ahb_hreadyout, and the core lowers the acknowledge
-when it sees the request low. Only one access is in flight at a time. The
-request is cleared by the acknowledge or by the core reset, never by
-hresetn.
+The crossing is a toggle handshake. The AHB side holds reg_req and the core
+holds reg_ack, and each side reads the other's toggle through sync_2ff. The
+crossing is idle while reg_req equals the synchronized reg_ack, and a
+request is pending in the core while the synchronized reg_req differs from
+reg_ack. The signals of the crossing are listed in the table below.
+
+==========  ===========  ========================================================
+Signal      Domain       Function
+==========  ===========  ========================================================
+reg_req     hclk         request toggle, inverted to issue a request
+reg_addr    hclk         word address of the request
+reg_write   hclk         1 for a word write
+reg_wdata   hclk         write data
+reg_ack     core_clk     answer toggle, set equal to the request when answered
+reg_error   core_clk     1 when the request was absorbed in reset, not performed
+reg_rdata   core_clk     read data of the answered request
+==========  ===========  ========================================================
+
+The AHB side takes the address at the address phase and the write data at
+the first edge of the data phase, which loads reg_addr, reg_write and
+reg_wdata while the crossing is idle. One edge later it inverts reg_req. The
+core sees the change two or three core_clk edges later, performs the access
+in six core_clk cycles and answers at the edge that performs a write or
+samples a read. At that edge reg_ack takes the value of the request, and
+reg_error and reg_rdata change with it. COUNTER_CLEAR reaches the quads one
+edge after the answer. The AHB side sees the answer two or three hclk edges
+later and ends the transfer, with OKAY and the read data when reg_error is 0
+and with the two-cycle ERROR response when it is 1. It waits for the answer
+to every request it has issued, whatever it sees of the core reset
+meanwhile. Only one access is in flight at a time, and the crossing is idle
+again as soon as the answer arrives.
+
+The latency is that of release 1.x, two synchronizers each way and six
+core_clk cycles of access. The data phase lasts 8 hclk cycles at the hclk
+period of 4.0 ns, 6 at 9.3 ns and 13 or 14 at 1.1 ns. A transfer that
+follows another without idle cycles takes the same time, because a new
+request no longer waits for the request and the acknowledge to return to
+zero, which cost 1 hclk cycle at 4.0 ns and 9.3 ns and 2 or 3 at 1.1 ns.
+
+While the core is in reset it absorbs every request that reaches it. It sets
+reg_ack to the request and reg_error to 1 and performs no access. reg_ack,
+reg_error and reg_rdata are not reset, and core_rst_n never makes an
+answered request look pending again. A transfer that starts while the AHB
+side sees the core in reset ends with ERROR without a request, as in
+release 1.x. This view passes through sync_2ff and lags the core reset by up
+to three hclk edges at both ends.
+
+hresetn does not change reg_req, the holding registers or either
+synchronizer. A request issued before hresetn asserts is performed exactly
+once and its answer is dropped, and the first transfer after the release
+waits in CAPTURE until the crossing is idle. reg_req is cleared only while
+the AHB side is in reset and also sees the core in reset, as at power-up,
+and the core then absorbs the change. Whenever hresetn is asserted while
+core_rst_n is asserted, or less than 5 hclk cycles after core_rst_n is
+released, core_rst_n must be asserted with it and both must be held together
+for at least 5 hclk cycles. A shorter pair can let the core leave reset
+before it has seen the cleared request, and it then performs the last
+access again.
 
 5 Concurrent Requests
 =====================
@@ -528,26 +575,13 @@ in one edge                            writes a row at or before the reference l
                                        words apart (ilkn Specification, section 4.3).
 Holding register load at the slot      The slot at edge X takes the content as it stood before X. The load
 edge                                   at X is for the next slot.
-AHB access during a core reset         Completes with ERROR without a core access. An access in flight when
-                                       core_rst_n asserts completes with OKAY if the hclk side sees its
-                                       acknowledge before it sees the core reset, and otherwise with ERROR.
-                                       After an ERROR its write may or may not have been performed.
-AHB access in the first cycle after    Completes with ERROR: the hclk side sees the release through sync_2ff
-core reset                             at least one hclk edge late. An address phase sampled later than
-                                       2 core_clk edges plus 3 hclk edges after core_rst_n rises completes
-                                       normally.
-Access in flight when hresetn asserts  An access whose request was raised before hresetn asserts is
-                                       performed once and its result is dropped. An access whose request was
-                                       not yet raised is not performed. The bus is in reset and no ERROR is
-                                       given.
+AHB access cut by a reset              Given by phase in the reset table below.
 hresetn asserted at the edge that      The order is free: the access is performed once or not at all, with
-raises the request                     the address and data of the transfer in either case.
+issues the request                     the address and data of the transfer in either case.
 AHB transfer in the two hclk cycles    The slave is still held by its reset synchronizer but takes the
 after hresetn rises                    transfer. ahb_hreadyout is low from the edge after the address phase,
                                        and the access is performed once the slave leaves reset. It completes
                                        OKAY with correct data, or ERROR during a core reset.
-First access after hresetn             It may wait for an access interrupted by the reset to finish in the
-                                       core, and completes within 20 hclk cycles of its address phase.
 AHB transfer while another access is   Not possible: ahb_hreadyout stays low until the access completes, so
 in flight                              the next address phase waits, and accesses are performed in order.
 Read of STATUS, LANE_LOCK, TX_MASK,    The read samples the register at one core_clk edge and returns the
@@ -591,3 +625,37 @@ another channel has beats              send, and the scheduler serves the other 
 FAR_XON change and a burst start in    The scheduler sees FAR_XON one cycle late. A burst decided in the first
 the same cycle                         cycle after a change of FAR_XON follows the old value.
 =====================================  ========================================================================
+
+An AHB transfer cut by a reset of one domain ends as given in the table
+below, by the phase of the crossing (section 4.3) at which the reset
+asserts. A read ends with the same response and changes nothing.
+
+=========================  ===============================================  ==========================================
+Phase                      core_rst_n alone                                 hresetn alone
+=========================  ===============================================  ==========================================
+Before the request is      ERROR without a request if the AHB side sees     Not issued and not performed. The bus is
+issued                     the reset first. Otherwise the request is        in reset and gives no response.
+                           issued, and the next two rows apply.
+Request crossing to the    Absorbed and not performed if it reaches the     Performed once, answer dropped.
+core                       core in reset, ERROR. Performed once and OKAY
+                           if it reaches the core after the reset ends.
+Core performing the        Not performed, because the access ends before    Performed once, answer dropped.
+access                     its write edge. Absorbed, ERROR.
+Answer crossing back       Performed once before the reset, OKAY. The       Performed once, answer dropped.
+                           register then holds its reset value, because
+                           the reset came after the write.
+After the reset ends       ERROR without a request while the AHB side       The first transfer waits in CAPTURE until
+                           still sees the core in reset, up to 2 core_clk   the crossing is idle and completes within
+                           edges plus 3 hclk edges after core_rst_n rises.  20 hclk cycles of its address phase.
+                           Later transfers complete normally.
+=========================  ===============================================  ==========================================
+
+No request is performed twice or after its ERROR, and the AHB side is ready
+for the next transfer as soon as the answer of its request arrives.
+
+Releases 1.0 and 1.1 use a four-phase level handshake instead. Their core
+clears its request synchronizer and its acknowledge with core_rst_n, and
+their AHB side ends a transfer with ERROR as soon as it sees the core reset.
+A write can then be performed after its ERROR, and at hclk 1.1 ns its late
+acknowledge can meet the next request, so that the slave waits in WAIT_ACK
+for ever (ilkn Design Review, finding E8).

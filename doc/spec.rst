@@ -161,31 +161,37 @@ While hresetn is asserted:
 * the core keeps running on its last configuration, traffic continues and
   no counter or status bit changes (LANE_AHEAD included);
 * ahb_hreadyout is high and ahb_hresp is OKAY, and no transfer is taken;
-* an access whose crossing request was raised before hresetn asserted is
+* an access whose crossing request was issued before hresetn asserted is
   performed by the core exactly once (a write takes effect) and its result
-  is dropped. An access whose request was not yet raised is not performed.
+  is dropped. An access whose request was not yet issued is not performed.
 
 An asynchronous assertion reaches the synchronously reset flip-flops at any
 point of the cycle, so at the first edge some of them may take their reset
 value and others their next value. In the core domain this is harmless,
-because core_rst_n clears every core register at the next edge anyway. On the
-hclk side the only state that outlives the reset is what the core does with
-a crossing request, which is handled as follows.
+because core_rst_n clears the core registers at the next edge anyway. The
+crossing's request synchronizer and its answer registers (reg_ack, reg_error
+and reg_rdata) are the exception. They are not reset, and while the core is
+in reset it answers every request that reaches it with reg_error set and
+performs no access. A core reset therefore never makes an answered request
+look new, and never leaves a request unanswered.
 
-The crossing request is not cleared by hresetn, so both resets must be
-asserted together at power-up. It stays high until the core acknowledges, and
-the hclk side never raises a new request while the core is still performing
-one that the reset interrupted. The address of a transfer is taken at its
-start into a register of its own. The crossing's address, write flag and
-write data registers are loaded only while the request and the synchronized
-acknowledge are both low, so they stand still from the raise edge until the
-core has seen the request fall, whatever the ratio of the two clock
-frequencies. A transfer that starts while the handshake of an interrupted
-access is still in progress is held in wait states until it has ended. The request rises one hclk edge after the
-write data are taken. An hresetn assertion just before the edge that takes
-the address or the data, which may disturb what the master drives, has
-settled by the raise edge, and that access is not performed. An hresetn
-assertion never writes a value or an address that the master did not send.
+On the hclk side the only state that outlives the reset is what the core
+does with a crossing request. The request toggle reg_req is not changed by
+hresetn, and the hclk side never issues a new request before the core has
+answered the last one. reg_req is cleared only while the hclk side is in
+reset and also sees the core in reset, as at power-up, and the two resets
+must then be held together as the ilkn Interface Specification, section
+4.3, requires. The address of a transfer is taken at its start into a
+register of its own. The crossing's address, write flag and write data
+registers are loaded only while the crossing is idle, so they stand still
+from the issue edge until the answer has arrived, whatever the ratio of the
+two clock frequencies. A transfer that starts before the core has answered
+an interrupted access is held in wait states until the answer arrives. The
+request is issued one hclk edge after the write data are taken. An hresetn
+assertion just before the edge that takes the address or the data, which
+may disturb what the master drives, has settled by the issue edge, and that
+access is not performed. An hresetn assertion never writes a value or an
+address that the master did not send.
 
 The AHB slave stays in reset for two more hclk edges after hresetn rises,
 which is the release of its reset synchronizer. A transfer started at one of
@@ -992,16 +998,17 @@ Address                       Name           Function
 0x100 + 0x20 x lane + 4 x k   LANE_COUNTER   counter k (0 to 4) of a lane
 ============================  =============  ================================
 
-An access crosses with a level request and acknowledge. The AHB side loads
-the address and write data into the crossing registers while the request and
-the acknowledge are both low, and raises the request at the next hclk edge.
-Those registers do not change again until the acknowledge has fallen, so the
-core may copy them at any time while it sees the request. The request passes sync_2ff into core_clk. The core
-performs the access in six core_clk cycles and raises the acknowledge, which
-passes sync_2ff back. The AHB side then ends the transfer with ahb_hreadyout
-and lowers the request, and the core lowers the acknowledge when it sees the
-request low. A new request is raised only while both the request and the
-acknowledge are low. The counters of the quads are read over tq_cnt_addr and
+An access crosses with a toggle handshake. The AHB side loads the address
+and write data into the crossing registers while the crossing is idle, and
+issues the request by inverting reg_req at the next hclk edge. reg_req
+passes sync_2ff into core_clk. The core performs the access in six core_clk
+cycles and answers by setting reg_ack equal to the request, together with
+reg_error and reg_rdata, and reg_ack passes sync_2ff back. The AHB side then
+ends the transfer with ahb_hreadyout, with ERROR when reg_error is 1. The
+crossing registers do not change until the answer has arrived, so the core
+may copy them at any time while it sees a request pending. The rules around
+a reset of either domain are given in the ilkn Interface Specification,
+sections 4.3 and 5. The counters of the quads are read over tq_cnt_addr and
 tq_cnt_data. The quad registers both, so the data stand on tq_cnt_data two
 edges after the address is driven (ilkn Interface Specification, section
 3.3).

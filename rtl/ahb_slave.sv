@@ -30,6 +30,7 @@ module ahb_slave
   output logic                     reg_write,
   output logic [REG_DATA_BITS-1:0] reg_wdata,
   input  logic                     reg_ack,
+  input  logic                     reg_error,
   input  logic [31:0]              reg_rdata
 );
 
@@ -45,7 +46,7 @@ module ahb_slave
   logic       start;
   logic       core_ready;
   logic       ack;
-  logic       raise;
+  logic       issue;
   logic       hold_enable;
   logic       hold_clk;
   logic [1:0] held;
@@ -88,7 +89,7 @@ module ahb_slave
   // Address of a started transfer
   // The address phase lasts one edge, so the address is taken at the start
   // even while the crossing registers are still busy with an earlier access.
-  assign crossing_idle = ~reg_req & ~ack;
+  assign crossing_idle = (reg_req == ack);
   assign load          = (state == CAPTURE) & crossing_idle;
   assign hold_enable   = start | load;
 
@@ -107,10 +108,10 @@ module ahb_slave
   end
 
   // Crossing holding registers
-  // They load only while the request and its acknowledge are both low, so
-  // they stand still from the raise edge until the core has seen the request
-  // fall, whatever the ratio of the two clocks. An access that follows one
-  // interrupted by an hclk reset waits in CAPTURE until that handshake ends.
+  // They load only while the crossing is idle, so they stand still from the
+  // issue edge until the core has answered, whatever the ratio of the two
+  // clocks. An access that follows one interrupted by an hclk reset waits in
+  // CAPTURE until the core has answered that request.
   always_ff @(posedge hold_clk) begin
     if (load) begin
       reg_addr  <= start_addr;
@@ -119,19 +120,19 @@ module ahb_slave
     end
   end
 
-  // Crossing request
-  // The request rises one edge after the write data are taken, so that an
-  // hresetn assertion that may have disturbed the master's address or data is
-  // already settled low at the raise edge. Once raised it stays up until the
-  // core acknowledges, even through an hclk reset, so that the handshake never
-  // loses track of an access the core is still performing.
-  assign raise = hrst_n & (state == REQUEST) & ~reg_req;
+  // Crossing request toggle
+  // A request is issued one edge after the write data are taken, so that an
+  // hresetn assertion that may have disturbed the master's address or data
+  // has already stopped the transfer. hresetn alone leaves the toggle as it
+  // is. It is cleared only with both domains in reset, as at power-up, where
+  // the core absorbs the change without an access.
+  assign issue = hrst_n & core_ready & (state == REQUEST);
 
   always_ff @(posedge hclk) begin
-    if (!core_ready || ack) begin
+    if (!hrst_n && !core_ready) begin
       reg_req <= 1'b0;
-    end else if (raise) begin
-      reg_req <= 1'b1;
+    end else if (issue) begin
+      reg_req <= ~reg_req;
     end
   end
 
@@ -161,8 +162,8 @@ module ahb_slave
           end
         end
 
-        // Wait here while the acknowledge of an earlier access is high or the
-        // request of a transfer interrupted by an hclk reset is still up
+        // Wait here while a request issued before an hclk reset is still
+        // unanswered
         CAPTURE: begin
           if (!core_ready) begin
             state     <= ERROR;
@@ -181,14 +182,19 @@ module ahb_slave
           end
         end
 
+        // Only the answer ends the wait, so no answer is ever left over for
+        // the next request. reg_error and reg_rdata changed with reg_ack and
+        // have been stable since before the synchronizer took it.
         WAIT_ACK: begin
-          if (!core_ready) begin
-            state     <= ERROR;
-            ahb_hresp <= 1'b1;
-          end else if (ack) begin
-            state         <= IDLE;
-            ahb_hreadyout <= 1'b1;
-            ahb_hrdata    <= reg_rdata;
+          if (crossing_idle) begin
+            if (reg_error) begin
+              state     <= ERROR;
+              ahb_hresp <= 1'b1;
+            end else begin
+              state         <= IDLE;
+              ahb_hreadyout <= 1'b1;
+              ahb_hrdata    <= reg_rdata;
+            end
           end
         end
 

@@ -15,6 +15,7 @@ module csr
   input  logic                          reg_write,
   input  logic [REG_DATA_BITS-1:0]      reg_wdata,
   output logic                          reg_ack,
+  output logic                          reg_error,
   output logic [31:0]                   reg_rdata,
 
   // Configuration
@@ -70,6 +71,7 @@ module csr
   // Access sequencing
   // ---------------------------------------------------------------------------
   logic                     request;
+  logic                     pending;
   logic                     busy;
   logic [2:0]               count;
   logic                     start;
@@ -79,32 +81,50 @@ module csr
   logic                     write;
   logic [REG_DATA_BITS-1:0] wdata;
 
+  // Kept through a core reset, which must not make an answered request
+  // look new again
   sync_2ff #(.WIDTH(1)) u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (reg_req),
     .q     (request)
   );
 
-  assign start = request & ~busy & ~reg_ack;
-  assign done  = busy & (count == ACCESS_LAST);
+  assign pending = (request != reg_ack);
+  assign start   = rst_n & pending & ~busy;
+  assign done    = rst_n & busy & (count == ACCESS_LAST);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy    <= 1'b0;
-      count   <= '0;
-      reg_ack <= 1'b0;
+      busy  <= 1'b0;
+      count <= '0;
     end else if (start) begin
       busy  <= 1'b1;
       count <= '0;
     end else if (busy) begin
       count <= count + 3'd1;
       if (done) begin
-        busy    <= 1'b0;
-        reg_ack <= 1'b1;
+        busy <= 1'b0;
       end
-    end else if (!request) begin
-      reg_ack <= 1'b0;
+    end
+  end
+
+  // Answer
+  // reg_ack, reg_error and reg_rdata have no reset and change only when a
+  // request is answered, so a core reset never makes an answered request
+  // look new. In reset a pending request is absorbed with an error and no
+  // access. Copying the request into reg_ack in reset also gives it a value
+  // at power-up. reg_error and reg_rdata stay unknown until the first
+  // answer, and the AHB side never reads them before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (pending) begin
+        reg_error <= 1'b1;
+      end
+      reg_ack <= request;
+    end else if (done) begin
+      reg_error <= 1'b0;
+      reg_ack   <= request;
     end
   end
 
@@ -129,8 +149,8 @@ module csr
       write <= reg_write;
       wdata <= reg_wdata;
     end
-    if (done || lane_ahead_hit) begin
-      reg_rdata <= (done ? (write ? '0 : read_value) : reg_rdata) | 32'(lane_ahead_read);
+    if (done) begin
+      reg_rdata <= (write ? '0 : read_value) | 32'(lane_ahead_read);
     end
   end
 

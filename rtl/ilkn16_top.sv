@@ -93,6 +93,7 @@ module ilkn16_top
   logic                          reg_write;
   logic [REG_DATA_BITS-1:0]      reg_wdata;
   logic                          reg_ack;
+  logic                          reg_error;
   logic [31:0]                   reg_rdata;
   logic [NUM_LANES-1:0]          cfg_mask;
   logic [13:0]                   cfg_mfl;
@@ -121,6 +122,7 @@ module ilkn16_top
     .reg_write     (reg_write),
     .reg_wdata     (reg_wdata),
     .reg_ack       (reg_ack),
+    .reg_error     (reg_error),
     .reg_rdata     (reg_rdata)
   );
 
@@ -144,6 +146,7 @@ module ilkn16_top
     .reg_write         (reg_write),
     .reg_wdata         (reg_wdata),
     .reg_ack           (reg_ack),
+    .reg_error         (reg_error),
     .reg_rdata         (reg_rdata),
     .cfg_mask          (cfg_mask),
     .cfg_mfl           (cfg_mfl),
