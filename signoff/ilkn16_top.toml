@@ -97,11 +97,11 @@ reason = "NONSEQ and SEQ start a transfer alike and IDLE and BUSY alike do not, 
 
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
-          "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
-          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
-          "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the widest writable field is MF_LEN, bits 13:0, and bits that no register lists ignore writes"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+          "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+          "ahb_hwdata[31]"]
+reason = "the widest writable fields are the 16-lane masks, bits 15:0, and bits that no register lists ignore writes"
 
 # -----------------------------------------------------------------------------
 # Scan, added by the layout
