@@ -19,7 +19,7 @@ that these ports carry is defined in the ilkn Specification, sections 4
 to 6.
 
 Widths are given for LANES_PER_QUAD = 4 (NUM_LANES = 16). Lane vectors scale
-with NUM_LANES, and the scan vectors of ilkn_top have
+with NUM_LANES, and the scan vectors of ilkn16_top have
 4 x LANES_PER_QUAD + 5 bits.
 
 The Reset column gives the value of an output while the reset of its domain
@@ -30,8 +30,8 @@ reset after the reset port rises, which is two more edges in the top logic
 and the AHB slave and three in the quads. ahb_hreadyout is the exception
 given in section 2.5.
 
-2 ilkn_top Ports
-================
+2 ilkn16_top Ports
+==================
 
 2.1 Clocks, Resets and Test
 ---------------------------
@@ -225,13 +225,13 @@ first one after an access interrupted by hresetn, completes within 20 hclk
 cycles of its address phase, because it may wait for the core to answer the
 interrupted access (section 4.3).
 
-3 ilkn_quad Ports
-=================
+3 ilkn16_quad Ports
+==================
 
 3.1 Port List
 -------------
 
-ilkn_quad has the ports listed in the table below, with L = LANES_PER_QUAD
+ilkn16_quad has the ports listed in the table below, with L = LANES_PER_QUAD
 and N = NUM_LANES. Every port is timed on core_clk.
 
 ================  ===  ======  =====  ==================================================
@@ -659,3 +659,29 @@ their AHB side ends a transfer with ERROR as soon as it sees the core reset.
 A write can then be performed after its ERROR, and at hclk 1.1 ns its late
 acknowledge can meet the next request, so that the slave waits in WAIT_ACK
 for ever (ilkn Design Review, finding E8).
+
+6 Differences from Release 1.x
+==============================
+
+This document specifies the 16-lane derivative ilkn16. Releases 1.0 and 1.1
+have three lanes per quad, and at their release commits this document
+specifies them. What a user of 1.x sees differently is given in the table
+below.
+
+=============================  ===============================  ==================================
+Item                           Release 1.x                      ilkn16
+=============================  ===============================  ==================================
+Block and partition            ilkn_top, ilkn_quad              ilkn16_top, ilkn16_quad
+ln_tx_data, ln_rx_data         804 bits                         1,072 bits
+ln_tx_valid, ln_rx_valid,      12 bits                          16 bits
+ln_rx_slip
+scan_in, scan_out              17 bits                          21 bits
+LANE_MASK, TX_MASK, RX_MASK,   [11:0]                           [15:0]
+LANE_LOCK, ALIGN_SET
+LANE_AHEAD (0x030)             [11:0], release 1.1 only         [15:0]
+LANE_COUNTER                   lanes 0 to 11, to 0x270          lanes 0 to 15, to 0x2F0
+Receive row on the user bus    three cycles                     four cycles
+Register crossing              four-phase level handshake,      toggle handshake, outcomes of
+                               which can hang after a core      section 5
+                               reset (finding E8)
+=============================  ===============================  ==================================

@@ -76,6 +76,43 @@ the link has 12 lanes and carries 12 x 11,555 Mb/s of payload (section 9).
 The block therefore has 16 memories (12 deskew and 4 channel buffer), not
 the 20 of the requirements' estimate.
 
+1.3 The 16-Lane Derivative
+--------------------------
+
+The block is also built at the planned four lanes per quad, as the
+derivative ilkn16, with release 1.1's function and the register crossing of
+section 2.2. Its levels are ilkn16_quad and ilkn16_top, and its plan is the
+ilkn16 Plan. Every rule of this document holds for it. The figures that this
+document gives for three lanes per quad differ as the table below gives;
+the ports and registers at 16 lanes are those of the ilkn Interface
+Specification.
+
+=============================  ==============================  ==================================
+Item                           Release 1.x                     ilkn16
+=============================  ==============================  ==================================
+Lanes, memories                12 lanes, 16 memories           16 lanes, 20 memories
+Levels                         ilkn_quad, ilkn_top             ilkn16_quad, ilkn16_top
+Synthesized cells              quad 17,914, top 34,764,        quad 23,842, top 36,310,
+                               block 106,420                   block 131,678 (run ilkn16-synth-01)
+Payload at line rate           12 x 11,555 Mb/s                16 x 11,555 Mb/s
+Receive latency, last lane     13 edges (lane 11)              14 edges (lane 15)
+Transmit latency               12 edges                        12 edges
+Announced mask                 bits 57:46                      bits 57:42
+Row groups of the framer       3                               4
+Scan chains                    3 a quad, 17 in all             4 a quad, 21 in all
+LANE_AHEAD register            release 1.1 only                yes
+Register crossing              level handshake, which can      toggle handshake that the core
+                               hang after a core reset         answers while in reset
+                               (design review, finding E8)
+Deskew macros in a quad        one column on the east side     one row along the south edge,
+                                                               with the pins above it
+Channel-buffer macros          two-by-two cluster at           a column of two on each side of
+                               mid-height                      the user pins' middle third
+Outline                        quad 83.00 x 89.37 um, block    quad 99.09 x 99.36 um, block
+                               133.92 x 384.48 um              145.64 x 424.44 um (run
+                                                               ilkn16-place-01)
+=============================  ==============================  ==================================
+
 2 Clocks, Resets, Modes and Scan
 ================================
 
