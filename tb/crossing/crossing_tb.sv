@@ -87,6 +87,7 @@ module crossing_tb;
   logic                       reg_write;
   logic [REG_DATA_BITS-1:0]   reg_wdata;
   logic                       reg_ack;
+  logic                       reg_error;
   logic [31:0]                reg_rdata;
   logic [NUM_LANES-1:0]       cfg_mask;
   logic [13:0]                cfg_mfl;
@@ -164,6 +165,7 @@ module crossing_tb;
     .reg_write     (reg_write),
     .reg_wdata     (reg_wdata),
     .reg_ack       (reg_ack),
+    .reg_error     (reg_error),
     .reg_rdata     (reg_rdata)
   );
 
@@ -176,6 +178,7 @@ module crossing_tb;
     .reg_write         (reg_write),
     .reg_wdata         (reg_wdata),
     .reg_ack           (reg_ack),
+    .reg_error         (reg_error),
     .reg_rdata         (reg_rdata),
     .cfg_mask          (cfg_mask),
     .cfg_mfl           (cfg_mfl),
@@ -225,36 +228,36 @@ module crossing_tb;
   // ---------------------------------------------------------------------------
   // Crossing rule
   // ---------------------------------------------------------------------------
-  // The core may copy address and data at any core edge while the request is
-  // up, and the slave takes the read data at an hclk edge while the
-  // acknowledge is up. Neither side may change what the other samples until
-  // the handshake has ended, whatever the ratio of the clocks.
+  // A request is pending from the edge that toggles reg_req until reg_ack
+  // equals it. The core may copy address and data at any core edge while a
+  // request is pending, and the slave takes the answer at an hclk edge after
+  // it. Neither side may change what the other samples in between, whatever
+  // the ratio of the clocks.
 
   logic                      rules_on = 1'b0;
   logic [REG_DATA_BITS+10:0] holding;
 
   assign holding = {reg_addr, reg_write, reg_wdata};
 
-  holding_while_busy: assert property (
-    @(posedge hclk) disable iff (!rules_on) (reg_req || reg_ack) |=> $stable(holding))
-    else $error("CROSSING holding registers changed at the hclk edge of %0.3f ns while reg_req or reg_ack was high (hclk %0.2f ns)",
+  holding_while_pending: assert property (
+    @(posedge hclk) disable iff (!rules_on) (reg_req != reg_ack) |=> $stable(holding))
+    else $error("CROSSING holding registers changed at the hclk edge of %0.3f ns while a request was pending (hclk %0.2f ns)",
                 $realtime - hclk_ns, hclk_ns);
 
-  holding_at_raise: assert property (
-    @(posedge hclk) disable iff (!rules_on) $rose(reg_req) |-> $stable(holding))
-    else $error("CROSSING holding registers changed at the hclk edge of %0.3f ns that raised reg_req (hclk %0.2f ns)",
+  holding_at_issue: assert property (
+    @(posedge hclk) disable iff (!rules_on) $changed(reg_req) |-> $stable(holding))
+    else $error("CROSSING holding registers changed at the hclk edge of %0.3f ns that issued a request (hclk %0.2f ns)",
                 $realtime - hclk_ns, hclk_ns);
 
-  read_data_while_ack: assert property (
-    @(posedge core_clk) disable iff (!rules_on) reg_ack |=> $stable(reg_rdata))
-    else $error("CROSSING reg_rdata changed at the core_clk edge of %0.3f ns while reg_ack was high (hclk %0.2f ns)",
+  answer_while_idle: assert property (
+    @(posedge core_clk) disable iff (!rules_on) (reg_ack == reg_req) |=> $stable({reg_error, reg_rdata}))
+    else $error("CROSSING reg_error or reg_rdata changed at the core_clk edge of %0.3f ns with no request pending (hclk %0.2f ns)",
                 $realtime - CORE_PERIOD, hclk_ns);
 
-  // The acknowledge is a core register, so it is low from the first core edge
-  // in reset
-  ack_in_core_reset: assert property (
-    @(posedge core_clk) disable iff (!rules_on) !core_rst |=> !reg_ack)
-    else $error("CROSSING reg_ack high at %0.3f ns after a core_clk edge in core reset", $realtime);
+  // An answer given in core reset absorbs the request and must say so
+  answer_in_core_reset: assert property (
+    @(posedge core_clk) disable iff (!rules_on) $changed(reg_ack) && !$past(core_rst) |-> reg_error)
+    else $error("CROSSING request answered in core reset without reg_error at %0.3f ns", $realtime);
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -268,15 +271,17 @@ module crossing_tb;
     if (bench_errors <= 20) $display("ERROR %0.3f ns: %s", $realtime, message);
   endtask
 
-  // Requests raised, and the times of the last acknowledge and of the last
+  // Requests issued, and the times of the last answer and of the last
   // release of the core's synchronized reset
   int      raises       = 0;
   realtime ack_rise     = 0.0;
   realtime core_release = 0.0;
 
-  always @(posedge reg_req)  raises++;
-  always @(posedge reg_ack)  ack_rise     = $realtime;
-  always @(posedge core_rst) core_release = $realtime;
+  // Edges are named, because the simulator does not update a time stamp in a
+  // block that waits for any change of a signal
+  always @(posedge reg_req or negedge reg_req) raises++;
+  always @(posedge reg_ack or negedge reg_ack) ack_rise     = $realtime;
+  always @(posedge core_rst)                   core_release = $realtime;
 
   // ---------------------------------------------------------------------------
   // Transfer limits
@@ -848,22 +853,6 @@ module crossing_tb;
   int pulses_okay  = 0;
   int pulses_after = 0;
 
-  logic watching    = 1'b0;
-  logic own_request = 1'b0;
-  int   reset_seen  = 0;
-  int   ack_seen    = 0;
-  int   fabric_edge = 0;
-
-  // Synchronizer outputs as the slave samples them at each hclk edge
-  always @(posedge hclk) begin
-    fabric_edge++;
-    if (watching) begin
-      if (!u_ahb_slave.core_ready && reset_seen == 0) reset_seen = fabric_edge;
-      if (u_ahb_slave.ack && own_request && ack_seen == 0) ack_seen = fabric_edge;
-      if (reg_req) own_request = 1'b1;
-    end
-  end
-
   task automatic pulse_trial(int trial, realtime offset, realtime width);
     logic [11:0] targets [3] = '{MF_LEN, CAL_LEN, LANE_MASK};
     logic [11:0] target      = targets[trial % 3];
@@ -892,12 +881,7 @@ module crossing_tb;
       begin
         @(posedge hclk);
         #(hclk_ns / 8.0);
-        watching    = 1'b1;
-        own_request = 1'b0;
-        reset_seen  = 0;
-        ack_seen    = 0;
         guarded_access(1'b1, target, value, what, data, error, aborted, hung, address_edge);
-        watching = 1'b0;
       end
       begin
         @(posedge hclk);
@@ -915,10 +899,6 @@ module crossing_tb;
       return;
     end
     write_error = error;
-    if (error != (reset_seen != 0 && (ack_seen == 0 || reset_seen <= ack_seen))) begin
-      fail($sformatf("%s: response %0d, with the core reset seen at hclk edge %0d and the acknowledge at %0d",
-                     what, error, reset_seen, ack_seen));
-    end
 
     // Wait until the hclk side sees the core out of reset. The first access
     // after a core reset may wait for the core to settle.
@@ -957,6 +937,9 @@ module crossing_tb;
     end
     if (!write_error && performed == 0) begin
       reset_miss("lost_write", $sformatf("%s: ended OKAY, but the write never took effect", what));
+    end
+    if (write_error && performed > 0) begin
+      reset_miss("outcome", $sformatf("%s: ended with ERROR, but the write took effect %0d times", what, performed));
     end
     if (data != (late > 0 ? effect_of(target, value) : expected_value(target))) begin
       fail($sformatf("%s: %03h reads %08h, but the write took effect %0d times, %0d after the reset", what, target,
@@ -1065,34 +1048,34 @@ module crossing_tb;
   // ---------------------------------------------------------------------------
   // Resets in each phase of a write
   // ---------------------------------------------------------------------------
-  // One reset pulse is placed in a phase of a write, found from the crossing's
-  // request and acknowledge, and the next transfer follows at once. Writes are
-  // seen where they take effect, at the register block's outputs, so that a
-  // write performed late, twice or with another value shows whatever the
-  // handshake does.
+  // One reset pulse is placed in a phase of a write, found from the changes of
+  // the crossing's request and answer, and the next transfer follows at once.
+  // Writes are seen where they take effect, at the register block's outputs,
+  // so that a write performed late, twice or with another value shows
+  // whatever the handshake does.
 
-  typedef enum {BEFORE_RAISE, CROSSING, ACCESS, ACK_BACK, REQUEST_FALL} phase_t;
+  typedef enum {BEFORE_ISSUE, CROSSING, ACCESS, ANSWER_BACK, ENDED} phase_t;
 
   localparam int PLACES = 4;
 
   function automatic string phase_name(phase_t phase);
     case (phase)
-      BEFORE_RAISE: return "before the request rises";
+      BEFORE_ISSUE: return "before the request is issued";
       CROSSING:     return "while the request crosses";
       ACCESS:       return "while the core performs the access";
-      ACK_BACK:     return "while the acknowledge crosses back";
-      default:      return "while the request falls";
+      ANSWER_BACK:  return "while the answer crosses back";
+      default:      return "after the transfer ends";
     endcase
   endfunction
 
   // Crossing events
-  realtime request_rise = 0.0;
-  realtime request_fall = 0.0;
+  realtime request_edge = 0.0;
+  realtime ready_edge   = 0.0;
   realtime hclk_edge    = 0.0;
 
-  always @(posedge reg_req) request_rise = $realtime;
-  always @(negedge reg_req) request_fall = $realtime;
-  always @(posedge hclk)    hclk_edge    = $realtime;
+  always @(posedge reg_req or negedge reg_req) request_edge = $realtime;
+  always @(posedge ahb_hreadyout)              ready_edge   = $realtime;
+  always @(posedge hclk)                       hclk_edge    = $realtime;
 
   // k-th edge strictly after time t
   function automatic realtime core_edge_after(realtime t, int k);
@@ -1127,19 +1110,19 @@ module crossing_tb;
     effect_value.push_back(value);
   endtask
 
-  // An edge at which the core was out of reset takes the clear pulses, and a
-  // register that changed at it was written. Both are sampled before the
-  // edge updates them, so that a reset asserted just after the edge cannot
-  // hide an effect.
+  // An edge at which the core was out of reset takes the LANE_AHEAD clear, and
+  // a register or a counter clear pulse that it set was written. The clear
+  // is sampled before the edge, and the rest after the edge that set them,
+  // so that a reset asserted just after that edge cannot hide an effect. A
+  // counter clear pulse lost to such a reset still counts, because the reset
+  // clears the counters too.
   logic edge_out_of_reset = 1'b0;
+  logic pulse_before      = 1'b0;
 
   always @(posedge core_clk) begin
     edge_out_of_reset = core_rst === 1'b1;
     effect_edge       = $realtime;
-    if (effects_on && edge_out_of_reset) begin
-      if (tq_cnt_clear)           note_effect(COUNTER_CLEAR, 32'd0);
-      if (lane_ahead_clear != '0) note_effect(LANE_AHEAD, 32'(lane_ahead_clear));
-    end
+    if (effects_on && edge_out_of_reset && lane_ahead_clear != '0) note_effect(LANE_AHEAD, 32'(lane_ahead_clear));
   end
 
   always @(negedge core_clk) begin
@@ -1147,7 +1130,9 @@ module crossing_tb;
       if (cfg_mask != mask_before)       note_effect(LANE_MASK, 32'(cfg_mask));
       if (cfg_mfl != mfl_before)         note_effect(MF_LEN, 32'(cfg_mfl));
       if (cfg_cal_len != cal_len_before) note_effect(CAL_LEN, 32'(cfg_cal_len));
+      if (tq_cnt_clear && !pulse_before) note_effect(COUNTER_CLEAR, 32'd0);
     end
+    pulse_before   = tq_cnt_clear === 1'b1;
     mask_before    = cfg_mask;
     mfl_before     = cfg_mfl;
     cal_len_before = cfg_cal_len;
@@ -1196,7 +1181,7 @@ module crossing_tb;
     hresetn    = 1'b0;
     core_rst_n = 1'b0;
     repeat (16) @(posedge core_clk);
-    repeat (4) @(posedge hclk);
+    repeat (6) @(posedge hclk);
     #(hclk_ns / 8.0);
     hresetn = 1'b1;
     @(negedge core_clk);
@@ -1247,18 +1232,20 @@ module crossing_tb;
     join
   endtask
 
+  // Idle means no request pending and the bus ready for four edges in a row
   task automatic wait_idle();
     int edges = 0;
-    while ((reg_req !== 1'b0 || reg_ack !== 1'b0) && edges < 4 * first_limit) begin
+    int quiet = 0;
+    while (quiet < 4 && edges < 4 * first_limit) begin
       @(posedge hclk);
       edges++;
+      quiet = reg_req === reg_ack && ahb_hreadyout === 1'b1 ? quiet + 1 : 0;
     end
-    if (reg_req !== 1'b0 || reg_ack !== 1'b0) begin
+    if (quiet < 4) begin
       reset_miss("idle", $sformatf("crossing not idle %0d hclk cycles after a trial (reg_req %b, reg_ack %b)", edges,
                                    reg_req, reg_ack));
       recover();
     end
-    repeat (2) @(posedge hclk);
   endtask
 
   // Core edges from the raise of a request to its acknowledge, measured on an
@@ -1272,19 +1259,19 @@ module crossing_tb;
 
   function automatic string placement(phase_t phase, int place);
     case (phase)
-      BEFORE_RAISE: return $sformatf("%0.2f hclk periods after the address phase", 0.15 + 0.45 * place);
+      BEFORE_ISSUE: return $sformatf("%0.2f hclk periods after the address phase", 0.15 + 0.45 * place);
       CROSSING:     return $sformatf("%0.2f ns after core_clk edge %0d of the request", place % 2 != 0 ? 0.55 : 0.05,
                                      1 + place / 2);
       ACCESS:       return $sformatf("0.05 ns after core_clk edge %0d of the request", access_edge(place));
-      ACK_BACK:     return $sformatf("%0.2f hclk periods and 0.05 ns after reg_ack rose", 0.45 * place);
-      default:      return $sformatf("%0.2f ns after reg_req fell", 0.05 + 0.5 * place);
+      ANSWER_BACK:  return $sformatf("%0.2f hclk periods and 0.05 ns after reg_ack changed", 0.45 * place);
+      default:      return $sformatf("%0.2f ns after the edge that ended it", 0.05 + 0.5 * place);
     endcase
   endfunction
 
   // Asserts the reset of the trial in its phase. Starts just after the edge
   // before the address phase.
   task automatic place_reset(logic fabric, phase_t phase, int place, logic long_reset, string what,
-                             output realtime asserted, output realtime released);
+                             output realtime asserted, output realtime released, output logic issued);
     realtime address_edge;
     realtime deadline;
     realtime at     = 0.0;
@@ -1295,19 +1282,19 @@ module crossing_tb;
     address_edge = $realtime;
     deadline     = address_edge + first_limit * hclk_ns;
     case (phase)
-      BEFORE_RAISE: begin
+      BEFORE_ISSUE: begin
         anchor = address_edge;
         at     = address_edge + hclk_ns * (0.15 + 0.45 * place);
       end
       CROSSING, ACCESS: begin
-        while (request_rise <= address_edge && $realtime < deadline) #0.05;
-        if (request_rise > address_edge) begin
-          anchor = request_rise;
+        while (request_edge <= address_edge && $realtime < deadline) #0.05;
+        if (request_edge > address_edge) begin
+          anchor = request_edge;
           at     = phase == CROSSING ? core_edge_after(anchor, 1 + place / 2) + (place % 2 != 0 ? 0.55 : 0.05)
                                      : core_edge_after(anchor, access_edge(place)) + 0.05;
         end
       end
-      ACK_BACK: begin
+      ANSWER_BACK: begin
         while (ack_rise <= address_edge && $realtime < deadline) #0.05;
         if (ack_rise > address_edge) begin
           anchor = ack_rise;
@@ -1315,9 +1302,9 @@ module crossing_tb;
         end
       end
       default: begin
-        while (request_fall <= address_edge && $realtime < deadline) #0.05;
-        if (request_fall > address_edge) begin
-          anchor = request_fall;
+        while (ready_edge <= address_edge && $realtime < deadline) #0.05;
+        if (ready_edge > address_edge) begin
+          anchor = ready_edge;
           at     = anchor + 0.05 + 0.5 * place * CORE_PERIOD;
         end
       end
@@ -1325,6 +1312,7 @@ module crossing_tb;
 
     asserted = -1.0;
     released = -1.0;
+    issued   = 1'b0;
     if (anchor < 0.0) begin
       reset_miss("phase", $sformatf("%s: the crossing never reached the anchor of the phase", what));
       return;
@@ -1333,15 +1321,18 @@ module crossing_tb;
 
     // The crossing must still be in the phase
     case (phase)
-      BEFORE_RAISE: holds = request_rise <= address_edge && !reg_req;
-      CROSSING:     holds = reg_req && !reg_ack;
-      ACCESS:       holds = reg_req && !reg_ack;
-      ACK_BACK:     holds = reg_req && reg_ack;
-      default:      holds = !reg_req && reg_ack;
+      BEFORE_ISSUE:     holds = request_edge <= address_edge;
+      CROSSING, ACCESS: holds = request_edge > address_edge && ack_rise <= request_edge;
+      ANSWER_BACK:      holds = ack_rise > request_edge && request_edge > address_edge && ahb_hreadyout === 1'b0;
+      default:          holds = ready_edge > address_edge && ahb_hreadyout === 1'b1;
     endcase
-    if (!holds) reset_miss("phase", $sformatf("%s: reg_req %b and reg_ack %b at the reset", what, reg_req, reg_ack));
+    if (!holds) begin
+      reset_miss("phase", $sformatf("%s: reg_req %b, reg_ack %b and ahb_hreadyout %b at the reset", what, reg_req,
+                                    reg_ack, ahb_hreadyout));
+    end
 
     asserted = $realtime;
+    issued   = request_edge > address_edge;
     if (fabric) begin
       hresetn = 1'b0;
       repeat (1 + place % 3) @(posedge hclk);
@@ -1431,7 +1422,7 @@ module crossing_tb;
     if (tenth < 0) @(posedge hclk);
     fork
       guarded_access(1'b1, target, value, what, data, error, aborted, hung, address_edge);
-      place_reset(fabric, phase, place, long_reset, what, asserted, released);
+      place_reset(fabric, phase, place, long_reset, what, asserted, released, raised);
     join
     if (hung || asserted < 0.0) begin
       effects_on = 1'b0;
@@ -1439,7 +1430,6 @@ module crossing_tb;
       u_ahb.completion_limit = transfer_limit;
       return;
     end
-    raised      = request_rise > address_edge && request_rise < asserted;
     write_error = error && !aborted;
     response    = aborted ? "aborted by hresetn" : error ? "ERROR" : "OKAY";
     if (error) reset_errors++;
@@ -1546,17 +1536,16 @@ module crossing_tb;
       end
     end
 
-    // Outcome that the phase gives: before the write edge as before the raise,
-    // from it on as while the acknowledge crosses back
+    // Outcome that the phase gives
     if (!fabric) begin
       logic  kept;
       string rule;
       case (phase)
-        ACK_BACK: begin
-          kept = performed == 1 && late == 0;
-          rule = "performed once, before the reset";
+        ACCESS: begin
+          kept = write_error && performed == 0;
+          rule = "ERROR, not performed";
         end
-        REQUEST_FALL: begin
+        ANSWER_BACK, ENDED: begin
           kept = !write_error && performed == 1 && late == 0;
           rule = "OKAY, performed once before the reset";
         end
@@ -1617,7 +1606,7 @@ module crossing_tb;
       recover();
     end else begin
       cal_len_value = 32'd1;
-      first_edge    = core_edge_after(request_rise, 1);
+      first_edge    = core_edge_after(request_edge, 1);
       ack_edges     = int'($floor((ack_rise - first_edge) / CORE_PERIOD + 0.5)) + 1;
     end
     $display("NOTE reset phases: acknowledge at core_clk edge %0d after the request", ack_edges);
@@ -1666,9 +1655,10 @@ module crossing_tb;
     $display("RUN crossing, hclk period %0.2f ns from %0.2f ns, core_clk period %0.2f ns, transfer limits %0d and %0d hclk cycles",
              hclk_ns, hclk_start, CORE_PERIOD, transfer_limit, first_limit);
 
-    // Release both resets, hresetn just after an hclk edge as AHB requires
+    // Release both resets, hresetn just after an hclk edge as AHB requires,
+    // after both have been held for 5 hclk cycles
     repeat (16) @(posedge core_clk);
-    @(posedge hclk);
+    repeat (6) @(posedge hclk);
     #(hclk_ns / 8.0);
     hresetn = 1'b1;
     @(negedge core_clk);
