@@ -1596,18 +1596,30 @@ module crossing_tb;
     logic        aborted;
     logic        hung;
     realtime     first_edge;
+    realtime     issued_at   = 0.0;
+    realtime     answered_at = 0.0;
 
-    // Core edges from the raise to the acknowledge of an undisturbed write
+    // Core edges from the issue to the answer of an undisturbed write, taken
+    // at the first change of each
     wait_idle();
     @(posedge hclk);
-    guarded_access(1'b1, CAL_LEN, 32'd1, "write before the reset phase trials", data, error, aborted, hung,
-                   first_edge);
+    fork
+      guarded_access(1'b1, CAL_LEN, 32'd1, "write before the reset phase trials", data, error, aborted, hung,
+                     first_edge);
+      begin
+        realtime start = $realtime;
+        while (request_edge <= start && $realtime < start + first_limit * hclk_ns) #0.05;
+        issued_at = request_edge;
+        while (ack_rise <= issued_at && $realtime < start + first_limit * hclk_ns) #0.05;
+        answered_at = ack_rise;
+      end
+    join
     if (hung) begin
       recover();
     end else begin
       cal_len_value = 32'd1;
-      first_edge    = core_edge_after(request_edge, 1);
-      ack_edges     = int'($floor((ack_rise - first_edge) / CORE_PERIOD + 0.5)) + 1;
+      first_edge    = core_edge_after(issued_at, 1);
+      ack_edges     = int'($floor((answered_at - first_edge) / CORE_PERIOD + 0.5)) + 1;
     end
     $display("NOTE reset phases: acknowledge at core_clk edge %0d after the request", ack_edges);
 
