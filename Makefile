@@ -49,7 +49,7 @@ rx-align-bench:
 	@rm -rf $(RX_ALIGN_BENCH)
 	@mkdir -p $(RX_ALIGN_BENCH)
 	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) --top-module rx_align_tb -Wno-fatal \
-	  --Mdir $(RX_ALIGN_BENCH)/obj rtl/ilkn_pkg.sv $(RX_ALIGN_RTL) $(RX_ALIGN_TREE)/tb/rx_align/rx_align_tb.sv \
+	  --Mdir $(RX_ALIGN_BENCH)/obj $(RX_ALIGN_TREE)/rtl/ilkn_pkg.sv $(RX_ALIGN_RTL) $(RX_ALIGN_TREE)/tb/rx_align/rx_align_tb.sv \
 	  > $(RX_ALIGN_BENCH)/build.log 2>&1 || { tail -20 $(RX_ALIGN_BENCH)/build.log; exit 1; }
 	timeout 300 $(RX_ALIGN_BENCH)/obj/Vrx_align_tb > $(RX_ALIGN_BENCH)/run.log 2>&1; \
 	  status=$$?; grep "^CASE\|^BENCH\|^ERROR" $(RX_ALIGN_BENCH)/run.log | head -60; \
