@@ -837,6 +837,7 @@ module ilkn_tb;
     longint window_start;
     longint window_bytes;
     longint window_cycles = WORKLOAD_MFL * CADENCE_CYCLES / CADENCE_WORDS;
+    longint window_words [4];
     real    payload_mbps;
 
     watchdog_cycles = 150_000;
@@ -857,9 +858,13 @@ module ilkn_tb;
     // Steady window of one metaframe
     window_start = cycle;
     window_bytes = u_scoreboard.payload_bytes;
+    window_words = {u_stream.stream_words, u_stream.data_words, u_stream.burst_controls, u_stream.idle_controls};
     wait_cycles(window_cycles);
     window_bytes = u_scoreboard.payload_bytes - window_bytes;
     payload_mbps = real'(window_bytes) * 8.0 * 1000.0 / real'(cycle - window_start);
+    $display("NOTE transmitted in the window: %0d stream words, %0d data, %0d burst and %0d idle control words",
+             u_stream.stream_words - window_words[0], u_stream.data_words - window_words[1],
+             u_stream.burst_controls - window_words[2], u_stream.idle_controls - window_words[3]);
 
     drain(20_000);
     $display("FIGURE lanes %0d", $countones(active_mask));

@@ -27,6 +27,9 @@ module tx_stream_checker
   int               packets [CHANNELS];
   int               bursts  [CHANNELS];
   int               joint_markers;
+  longint           data_words;
+  longint           burst_controls;
+  longint           idle_controls;
 
   // Stream state
   logic [LANES-1:0] next_mask;
@@ -55,8 +58,11 @@ module tx_stream_checker
   endfunction
 
   initial begin
-    errors        = 0;
-    joint_markers = 0;
+    errors         = 0;
+    joint_markers  = 0;
+    data_words     = 0;
+    burst_controls = 0;
+    idle_controls  = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       packets[c] = 0;
       bursts[c]  = 0;
@@ -72,6 +78,7 @@ module tx_stream_checker
     int          index;
 
     crc = crc24_update(crc, word);
+    data_words++;
     if (!burst_open) fail(lane, $sformatf("data word %h follows an idle control word", word));
     if (channel < 0 || !open[channel]) begin
       fail(lane, $sformatf("data word %h outside a packet", word));
@@ -159,6 +166,8 @@ module tx_stream_checker
 
     // Burst that follows; a data word may come only after a burst control word
     burst_open = word[62];
+    if (word[62]) burst_controls++;
+    else          idle_controls++;
     if (word[62]) begin
       int next = int'(word[39:32]);
       if (next >= CHANNELS) begin
@@ -197,6 +206,9 @@ module tx_stream_checker
       burst_words   = 0;
       stream_words  = 0;
       joint_markers = 0;
+      data_words     = 0;
+      burst_controls = 0;
+      idle_controls  = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         packets[c]   = 0;
         bursts[c]    = 0;
