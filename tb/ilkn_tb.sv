@@ -1419,12 +1419,34 @@ module ilkn_tb;
   localparam realtime FAST_PULSE_STEP  = 1.7;
   localparam realtime FAST_PULSE_WIDTH = 3.0;
 
-  task automatic wait_words(int lane, int count);
-    int words = 0;
-    while (words < count) begin
+  // Words presented on each receive lane
+  int words_in [LANES] = '{default: 0};
+
+  always @(posedge core_clk) for (int lane = 0; lane < LANES; lane++) if (ln_rx_valid[lane]) words_in[lane]++;
+
+  // Returns once every lane has received the given number of words, with
+  // the most that any lane received
+  task automatic wait_lane_words(int count, output int most);
+    int start [LANES];
+    int fewest;
+    for (int lane = 0; lane < LANES; lane++) start[lane] = words_in[lane];
+    do begin
       @(posedge core_clk);
-      if (ln_rx_valid[lane]) words++;
-    end
+      fewest = 1 << 30;
+      most   = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (words_in[lane] - start[lane] < fewest) fewest = words_in[lane] - start[lane];
+        if (words_in[lane] - start[lane] > most)   most   = words_in[lane] - start[lane];
+      end
+    end while (fewest < count);
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
   endtask
 
   // A core reset pulse placed a given time after the address phase of a
@@ -1452,10 +1474,10 @@ module ilkn_tb;
   endtask
 
   task automatic run_reset_core();
+    int          most;
     logic [31:0] data;
     logic        error;
     logic        aborted;
-    int          early_lanes [4] = '{LOCKED_LANE, 3, 6, LANES - 1};
     realtime     pulse_offsets [8] = '{4.0, 5.5, 8.0, 12.0, 16.0, 18.0, 20.05, 22.0};
     real         base_hclk = hclk_ns;
 
@@ -1509,8 +1531,7 @@ module ilkn_tb;
 
     // Lanes without bit offset and with little skew for the word lock checks
     while (gearbox_busy()) wait_cycles(10);
-    foreach (early_lanes[i]) begin
-      int lane = early_lanes[i];
+    for (int lane = 0; lane < LANES; lane++) begin
       u_gearbox.configure(lane, u_gearbox.skew[lane] > 8 ? 8 : u_gearbox.skew[lane], u_gearbox.phase[lane], 0);
     end
 
@@ -1601,29 +1622,47 @@ module ilkn_tb;
     join
     if (!error) fail("write whose address phase met the core reset on the hclk side completed with OKAY");
 
-    // Lane N-1 hunts for word lock again. A bad header makes it slip, which
-    // clears its count of good headers, and 50 more words bring that count
-    // to about 46, short of word lock, when the second reset comes.
-    slip_count[LANES-1] = 0;
-    u_gearbox.break_headers(LANES - 1, 1, 1, 10);
-    begin
-      longint start = cycle;
-      while (slip_count[LANES-1] == 0 && cycle - start < 2000) @(posedge core_clk);
-    end
-    if (slip_count[LANES-1] == 0) fail($sformatf("lane %0d did not slip on a bad header while it hunted", LANES - 1));
-    wait_words(LANES - 1, 50);
+    // Every lane locks again with its word boundary found, which leaves its
+    // count of good headers at zero
+    wait_lane_words(80, most);
 
-    // A second reset while lane N-1 still hunts for word lock. Each lane
-    // counts from zero again, so a bad header after 45 good words must slip
-    // it, and one after 73 good words on lane 0 comes after lock and counts.
+    // A reset, and a second one while every count stands at 36 words or
+    // more, short of word lock. The second must clear the counts, so a bad
+    // header 45 words after it must slip every lane.
+    core_reset_pulse(8);
+    wait_lane_words(36, most);
+    if (most > 54) fail($sformatf("a lane received %0d words while it hunted, which may have locked it", most));
     @(negedge core_clk);
     core_rst_n = 1'b0;
     wait_cycles(3);
-    foreach (early_lanes[i]) begin
-      int lane = early_lanes[i];
-      u_gearbox.break_headers(lane, 1, 1, lane == LOCKED_LANE ? 70 : 42);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_gearbox.break_headers(lane, 1, 1, 42);
       slip_count[lane] = 0;
     end
+    wait_cycles(5);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    begin
+      longint start = cycle;
+      logic   waiting;
+      do begin
+        @(posedge core_clk);
+        waiting = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) if (u_gearbox.header_faults[lane] > 0 || slip_count[lane] == 0) waiting = 1'b1;
+      end while (waiting && cycle - start < 1000);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (slip_count[lane] == 0) fail($sformatf("lane %0d did not slip on a bad header 45 words after a core reset", lane));
+    end
+
+    // A third reset, in which lane 0's gearbox takes its word boundary back.
+    // A bad header 73 words after it comes after word lock and counts.
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(3);
+    u_gearbox.configure(LOCKED_LANE, u_gearbox.skew[LOCKED_LANE], u_gearbox.phase[LOCKED_LANE], 0);
+    u_gearbox.break_headers(LOCKED_LANE, 1, 1, 70);
+    slip_count[LOCKED_LANE] = 0;
     wait_cycles(5);
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -1635,12 +1674,11 @@ module ilkn_tb;
     wait_metaframes(2);
     mfl_free = 1'b0;
     u_gearbox.allow_underflow = 1'b0;
-    foreach (early_lanes[i]) begin
-      int lane = early_lanes[i];
-      if (lane == LOCKED_LANE ? slip_count[lane] != 0 : slip_count[lane] == 0) begin
-        fail($sformatf("lane %0d slipped %0d times after a bad header at word %0d from core reset",
-                       lane, slip_count[lane], lane == LOCKED_LANE ? 73 : 45));
-      end
+    if (slip_count[LOCKED_LANE] != 0) begin
+      fail($sformatf("lane %0d slipped %0d times after a bad header at word 73 from core reset",
+                     LOCKED_LANE, slip_count[LOCKED_LANE]));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
       u_ahb.expect_value(counter_address(lane, COUNTER_HEADER), lane == LOCKED_LANE ? 1 : 0);
       u_ahb.expect_value(counter_address(lane, COUNTER_WORD_LOCK), 0);
     end
