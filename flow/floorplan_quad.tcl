@@ -68,8 +68,11 @@ make_kit_tracks
 # logic and the east pins, every word between them crossed the cluster on
 # M6, the only layer that runs east and west over a macro, and 4 gcell edges
 # of M6 were left over capacity (run ilkn16-layout-01). They therefore stand
-# in one row along the south edge, and the pins of both edges keep above it,
-# so that the lane logic and its east-west wiring lie clear of the macros.
+# in one row along the south edge, and the east pins keep above it, so that
+# the lane words between the lane logic and the east pins pass clear of the
+# macros. The west pins keep the whole edge: squeezed above the row as well,
+# they crowded the top's lane buffer band beside quad 3 until its global
+# route failed (run ilkn16-route-01).
 set macro_center_y [expr {$die_height / 2.0}]
 set pin_low 0.5
 if {$south_row} {
@@ -108,11 +111,11 @@ foreach port [all_port_names] {
   if {[lsearch -exact $grouped $port] < 0} { lappend shared $port }
 }
 
-set band [expr {($die_height - $pin_low) / $lanes}]
+set band [expr {$die_height / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set pins [dict get $groups west,$lane]
-  set low [expr {$pin_low + $lane * $band}]
-  set high [expr {$pin_low + ($lane + 1) * $band - 0.5}]
+  set low [expr {$lane * $band + 0.5}]
+  set high [expr {($lane + 1) * $band - 0.5}]
   set_io_pin_constraint -region left:$low-$high -pin_names $pins
   set_io_pin_constraint -group -order -pin_names $pins
 }

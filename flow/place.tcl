@@ -169,7 +169,16 @@ foreach bterm [[block] getBTerms] {
   lappend port_nets [$net getName]
 }
 set_dont_touch $port_nets
+
+# The functional mode holds scan_en and test_mode constant, so the timer
+# gives their nets no slew, but the sign-off judges them in every mode. At
+# 16 lanes they run the whole stack, and the ECO's one buffer after each
+# driver left 1.26 ns at quad 3's test_mode pin (run ilkn16-signoff-01), so
+# their nets are repaired here with the mode pins freed.
+set mode_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_pins
 repair_design
+set_case_analysis 0 $mode_pins
 
 # Setup repair only sizes, buffers and swaps threshold flavours, so that the
 # logic stays as synthesized and the placed netlist is proved against the RTL

@@ -164,7 +164,7 @@ foreach inst $macros {
 
 # A cluster fills its columns and rows with no empty row. The quad's deskew
 # macros stand in one row along the south edge in lane order from the west,
-# with every signal pin above them; the channel buffers stand in two columns
+# with every east pin above them; the channel buffers stand in two columns
 # of two against the east edge, beside the user pins' middle third.
 set columns [llength [lsort -unique -real $xs]]
 set rows [llength [lsort -unique -real $ys]]
@@ -193,9 +193,10 @@ if {$level eq "ilkn16_quad"} {
   set low_pins 0
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
-    if {[um [[$bterm getBBox] yMin]] < $row_top} { incr low_pins }
+    set box [$bterm getBBox]
+    if {[um [$box xMin]] > $die_width / 2.0 && [um [$box yMin]] < $row_top} { incr low_pins }
   }
-  check [expr {$low_pins == 0}] "every signal pin above the deskew row ($low_pins below)"
+  check [expr {$low_pins == 0}] "every east pin above the deskew row ($low_pins below)"
 } else {
   set south 0
   set north 0
