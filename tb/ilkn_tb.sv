@@ -752,8 +752,10 @@ module ilkn_tb;
     end
   endtask
 
+  // Both resets stay asserted together for more than five hclk cycles, as
+  // the register crossing needs at power-up
   task automatic release_resets();
-    wait_cycles(16);
+    repeat (6) @(posedge hclk);
     @(negedge hclk);
     hresetn = 1'b1;
     wait_cycles(8);
@@ -1547,12 +1549,15 @@ module ilkn_tb;
     u_ahb.expect_value(MF_LEN, 32'd2048);
 
     // Core reset pulses within one hclk cycle during writes to MF_LEN. The
-    // AHB side ends a transfer two hclk edges after it first samples the
-    // acknowledge, and an acknowledge standing before a pulse is cleared
-    // by the next core edge. A later OKAY therefore answers an access that
-    // the core performed after the pulse, and its write must hold.
+    // core answers a write at the edge that performs it, and the AHB side
+    // ends the transfer two or three hclk edges after it sees the answer,
+    // so within four hclk periods. An OKAY answered after the pulse must
+    // leave the value written, one answered before it the reset value,
+    // because the reset came after the write. An ERROR never writes.
     foreach (pulse_offsets[i]) begin
       realtime ended;
+      logic    late;
+      logic    early;
       write_with_pulse(pulse_offsets[i], 0.6, error, ended);
       wait_cycles(20);
       u_ahb.read(MF_LEN, data);
@@ -1560,9 +1565,11 @@ module ilkn_tb;
         $display("NOTE pulse %0.2f ns after the address phase: %s at %0.2f ns, MF_LEN %0d",
                  pulse_offsets[i], error ? "ERROR" : "OKAY", ended, data);
       end
-      if (!error && ended - 2 * hclk_ns > pulse_offsets[i] + period_ns && data != SHORT_MFL) begin
-        fail($sformatf("write of MF_LEN ended OKAY %0.2f ns after a core reset pulse at %0.2f ns, reads %0d",
-                       ended, pulse_offsets[i], data));
+      late  = ended - 4 * hclk_ns > pulse_offsets[i] + 0.6 + period_ns;
+      early = ended - hclk_ns <= pulse_offsets[i];
+      if (error ? data != 2048 : late ? data != SHORT_MFL : early ? data != 2048 : data != SHORT_MFL && data != 2048) begin
+        fail($sformatf("write of MF_LEN ended %s %0.2f ns after its address phase, core reset pulse at %0.2f ns, reads %0d",
+                       error ? "ERROR" : "OKAY", ended, pulse_offsets[i], data));
       end
     end
 
