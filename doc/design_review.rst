@@ -497,3 +497,76 @@ out of step, as the Interface Specification, section 4.2, states. Finding E8
 holds for release 1.0 as well, whose crossing bench does not reach that
 phase, and it bounds the fix of finding C1, which was made for any ratio of
 the two clocks. The hclk period of the specification is 4.0 ns.
+
+10 Review of the 16-Lane Derivative Plan
+========================================
+
+The ilkn16 Plan was reviewed against the requirements and both
+specifications, by working the cases of its own section 8 through it: the
+diagnostic word and a mask switch of quad 3's lanes under traffic,
+LANE_AHEAD on lane 15, receive latency at minimum fill, transmit at full
+rate over 8 channels with the calendar turning channels off, each reset
+alone in each phase of a register transfer at hclk 4.0, 1.1 and 9.3 ns, and
+the hub against the narrower strip. The review modelled the crossing as the
+specifications stated it and swept the reset's start and width. Its
+findings, and those of the first layouts, are listed in the table below. A
+test named crossing:NAME is a check of the crossing bench.
+
+===  ==============================================  ========  ==============================================  ===============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ===============================
+D1   A 0.6 ns core_rst_n pulse in any phase of a     serious   The crossing is a toggle handshake. The AHB     crossing: the reset phase
+     write, at any of the three hclk periods: the              side always waits for the core's answer, and    trials (core_rst_n and hresetn
+     write is performed after its ERROR or twice,              the core absorbs a request without performing   in five phases) and the
+     or a stale acknowledge ends the next transfer             it while in reset, so every request is          directed case of finding E8,
+     (finding E8 at 1.1 ns). At 9.3 ns the AHB                 answered once and never performed after its     at 4.0, 1.1 and 9.3 ns, all
+     side misses the pulse in 77% of phases.                   ERROR (Interface Specification, section 5).     passing; they fail on release
+                                                               The review's proposed asynchronous view of      1.1's handshake at all three.
+                                                               the core reset, which needs two more reset      run=reset_core and
+                                                               flip-flops, is not needed.                      run=reset_fabric
+D2   An access in the first cycle after a short      minor     The outcome is stated: ERROR without a request  crossing:first_cycle
+     core reset ends OKAY at 4.0 and 9.3 ns,                   while the AHB side still sees the reset, a
+     against "completes with ERROR".                           normal transfer after that.
+D3   A transfer at hclk 1.1 ns takes 12 to 16        minor     The bound is 5 hclk and 8 core_clk cycles,      crossing bench, whose limits
+     cycles, against the bound of 10 hclk cycles.              10 hclk cycles at 4.0 ns, and twice that        follow the period
+                                                               after an interrupted access.
+D4   The channel-buffer cluster with its pin         serious   The macros stand in two columns of two          runs ilkn16-place-01 and
+     channels and band of logic needs a strip of               against the east edge, one on each side of      ilkn16-route-01; the placed
+     40.7 um, which makes the block 2.83:1, under              the user pins' middle third. The strip takes    design check holds the columns
+     the aspect goal.                                          its width from the top's area and a 20 um       in CI
+                                                               band beside the columns: 36.4 um, 2.91:1.
+D5   The plan's strip width leaves out the core      minor     The plan gives the outline of the build.        run ilkn16-place-01
+     margins.
+D6   At 13 enabled lanes the last group of a row     minor     The Interface Specification states N = 5, 9     partly: the RTL takes the last
+     has one word, but the admission rule names                and 13. The RTL takes the size of the last      group's size for any N; no run
+     only 5 and 9 lanes.                                       group, so it already held at 13.                enables exactly 13 lanes
+D7   The plan says the reference lane's quad         minor     Reworded: quad 0 leaves first.                  run=latency, 11 + floor(l/4)
+     leaves first.
+D8   The plan's quad count disagrees with the        minor     27,044 was the first synthesis of earlier RTL   run ilkn16-synth-01
+     27,044 of the Specification, section 1.2, and             (run synth-01). The plan and the
+     gives no block total.                                     Specification, section 1.3, give the
+                                                               derivative's counts and the total, 131,678.
+D9   Lane vectors and figures are left at 12         minor     The Interface Specification is at 16 lanes and  not covered by a test
+     lanes in the specifications and the plan.                 lists what differs from 1.x; the
+                                                               Specification keeps 1.x's figures and lists
+                                                               the derivative's in section 1.3.
+D10  Found by the first layout. The quad's four      serious   The macros stand in one row along the south     run ilkn16-layout-01; the
+     deskew macros as a cluster in the middle of               edge, with the east pins above it.              placed design check
+     the east edge stand between the lane logic
+     and the east pins, and the global route
+     overflows on M6 over them.
+D11  Found by the layout. With the quad's west       serious   The quad's west pins take the whole edge.       run ilkn16-route-01
+     pins also above the row, the top's lane
+     buffer band beside quad 3 has 430 nets to
+     cross in 456 tracks, and its route fails.
+D12  Found by the first sign-off. test_mode runs     serious   scan_en and test_mode are repaired at           electrical check of the
+     the whole stack to the four quads, and one                placement with the mode pins freed.             sign-off
+     buffer leaves 1.26 ns of slew at quad 3.
+===  ==============================================  ========  ==============================================  ===============================
+
+The review also expected the framer's paths into quad 3, release 1.x's
+worst, to fail over the taller stack, and checked that a register at the
+quad's slice would still meet both latency bounds, with no edge to spare.
+The first layouts met the clock without it (runs ilkn16-place-01 and
+ilkn16-route-01). Finding E8 is closed in the derivative by row D1, and
+stays open in releases 1.0 and 1.1.

@@ -45,21 +45,32 @@ rx_align       top    reference search and LANE_AHEAD over 16 lanes
 rx_destripe    top    a row leaves over four cycles, quad q in cycle q; lane l
                       keeps segment l mod 4, which is its place in its quad
 rx_deframer    top    none
-csr            top    LANE_MASK, RX_MASK and LANE_AHEAD of 16 bits; counters of
-                      16 lanes; crossing fix of finding E8
+csr            top    LANE_MASK, TX_MASK, RX_MASK, LANE_LOCK, ALIGN_SET and
+                      LANE_AHEAD of 16 bits; counters of 16 lanes; crossing
+                      fix of finding E8
 ahb_slave      top    crossing fix of finding E8
 =============  =====  ========================================================
 
 The diagnostic word carries the announced mask in bits 57:42. The scan
 chains are four per quad and five of the top's own, 21 in all.
 
+The register crossing becomes a toggle handshake. The AHB side issues a
+request by inverting its request bit and then always waits for the core's
+answer, an inversion of the acknowledge bit with an error bit beside it.
+The core answers every request once: while it is in reset it absorbs the
+request without performing it and answers with the error bit set, and out
+of reset it performs the access and answers without it. No request is
+performed twice or after its ERROR, and no answer can meet a later request.
+The outcome of each phase of a transfer under either reset is given in the
+ilkn Interface Specification, section 5.
+
 3 Latency
 =========
 
 The transmit pipeline keeps its edges (ilkn Specification, section 3.4), so
-the bound of 13 keeps its spare edge. On the receive side the row of the
-reference lane's quad leaves first, and the word of lane l leaves
-floor(l/4) edges after it, so lane 15 leaves three edges after lane 0
+the bound of 13 keeps its spare edge. On the receive side quad 0's lanes
+leave first, whatever the reference lane, and the word of lane l leaves
+floor(l/4) edges after them, so lane 15 leaves three edges after lane 0
 instead of two. With the read two edges after the reference lane's write at
 minimum fill, the latest lane is sampled at edge 14 against the bound of
 15, one edge to spare. The spread stays 0, because a lane's segment and
@@ -92,7 +103,9 @@ of the east edge. The AHB slave and the registers sit at the north end.
 The outline is derived from the first synthesis by the floorplan scripts, as
 in release 1.x. The first synthesis gives a quad of 23,842 cells, 4,072 um2
 of cells and 936 um2 of macros, so a square core at 52% is 98.0 x 98.3 um
-and the die 99.09 x 99.36 um (run ilkn16-synth-01).
+and the die 99.09 x 99.36 um (run ilkn16-synth-01). With a top of 36,310
+cells of its own the block has 131,678 cells, 16.5% over the requirements'
+estimate of about 113,000, which plans these four lanes per quad.
 
 Four deskew macros need a column of 118.2 um, which a square quad cannot
 hold. Folded into a two-by-two cluster in the middle of the east edge they

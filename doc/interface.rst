@@ -136,8 +136,8 @@ of these conditions hold:
   slot that the gearbox samples by edge E+12. The condition is given in the
   table below, where G is the edge at which the gearbox samples a payload
   word (word 3 to MFL-2 of a metaframe) and N is the number of lanes in the
-  TX_MASK that stripes that word's row. The second row applies to N = 5
-  and 9.
+  TX_MASK that stripes that word's row. The second row applies to N = 5, 9
+  and 13.
 
 ==============  =================================================================
 N               Condition
@@ -211,8 +211,9 @@ ahb_hrdata      out  32     0       read data, valid with ahb_hreadyout high
 
 A transfer starts at an hclk edge with ahb_hsel, ahb_hready and ahb_htrans
 NONSEQ or SEQ. It takes wait states while the access crosses into the core
-and back (section 4.3), and completes within 10 hclk cycles of its address
-phase. IDLE and BUSY transfers complete with zero wait states and OKAY. The
+and back (section 4.3), and completes within 5 hclk cycles and 8 core_clk
+cycles of its address phase, which is 10 hclk cycles at the hclk period of
+4.0 ns. IDLE and BUSY transfers complete with zero wait states and OKAY. The
 ERROR response takes two cycles, the first with ahb_hresp high and
 ahb_hreadyout low and the second with both high.
 
@@ -221,12 +222,12 @@ ahb_htrans IDLE then. A transfer whose address phase is sampled at the first
 or second hclk edge after hresetn rises, while the reset synchronizer still
 holds the slave, is taken. ahb_hreadyout is low from the next edge, and the
 access is performed once the slave leaves reset. This transfer, and the
-first one after an access interrupted by hresetn, completes within 20 hclk
-cycles of its address phase, because it may wait for the core to answer the
-interrupted access (section 4.3).
+first one after an access interrupted by hresetn, completes within twice
+that time, 20 hclk cycles at 4.0 ns, because it may wait for the core to
+answer the interrupted access (section 4.3).
 
 3 ilkn16_quad Ports
-==================
+===================
 
 3.1 Port List
 -------------
