@@ -853,7 +853,7 @@ module ilkn_tb;
     for (int lane = 0; lane < LANES; lane++) u_gearbox.configure(lane, 0, random_below(CADENCE_CYCLES), random_below(67));
     bring_up(WORKLOAD_MFL);
 
-    feed_limit = 64;
+    feed_limit = 128;
     feed_mode  = FEED_WORKLOAD;
     wait_cycles(2000);
 
@@ -1549,15 +1549,19 @@ module ilkn_tb;
     u_ahb.expect_value(MF_LEN, 32'd2048);
 
     // Core reset pulses within one hclk cycle during writes to MF_LEN. The
-    // core answers a write at the edge that performs it, and the AHB side
-    // ends the transfer two or three hclk edges after it sees the answer,
-    // so within four hclk periods. An OKAY answered after the pulse must
-    // leave the value written, one answered before it the reset value,
-    // because the reset came after the write. An ERROR never writes.
+    // request is issued two hclk edges after the address phase and reaches
+    // the core two or three core edges later. The core answers a write at
+    // the edge that performs it, and the AHB side ends the transfer two or
+    // three hclk edges after it sees the answer, so within four hclk
+    // periods. An OKAY answered after the pulse must leave the value
+    // written, one answered before it the reset value, because the reset
+    // came after the write. An ERROR never writes, and neither does a
+    // request that had reached the core before the pulse.
     foreach (pulse_offsets[i]) begin
       realtime ended;
       logic    late;
       logic    early;
+      logic    reached;
       write_with_pulse(pulse_offsets[i], 0.6, error, ended);
       wait_cycles(20);
       u_ahb.read(MF_LEN, data);
@@ -1565,9 +1569,10 @@ module ilkn_tb;
         $display("NOTE pulse %0.2f ns after the address phase: %s at %0.2f ns, MF_LEN %0d",
                  pulse_offsets[i], error ? "ERROR" : "OKAY", ended, data);
       end
-      late  = ended - 4 * hclk_ns > pulse_offsets[i] + 0.6 + period_ns;
-      early = ended - hclk_ns <= pulse_offsets[i];
-      if (error ? data != 2048 : late ? data != SHORT_MFL : early ? data != 2048 : data != SHORT_MFL && data != 2048) begin
+      late    = ended - 4 * hclk_ns > pulse_offsets[i] + 0.6 + period_ns;
+      early   = ended - hclk_ns <= pulse_offsets[i];
+      reached = pulse_offsets[i] >= 2 * hclk_ns + 4 * period_ns;
+      if (error || early || reached ? data != 2048 : late ? data != SHORT_MFL : data != SHORT_MFL && data != 2048) begin
         fail($sformatf("write of MF_LEN ended %s %0.2f ns after its address phase, core reset pulse at %0.2f ns, reads %0d",
                        error ? "ERROR" : "OKAY", ended, pulse_offsets[i], data));
       end

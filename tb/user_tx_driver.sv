@@ -2,6 +2,8 @@
 // user_tx_driver.sv : transmit user bus driver with per-channel queues
 // -----------------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 module user_tx_driver
   import ilkn_ref_pkg::*;
 (
@@ -17,6 +19,12 @@ module user_tx_driver
 );
 
   localparam int DEPTH = 512;
+
+  // us_tx_ready comes from a register, so it holds the new cycle's value
+  // soon after the edge, and the beat is chosen from it as a user would.
+  // Chosen from the ready of the cycle before, a beat of a nearly full
+  // channel is refused every other cycle.
+  localparam realtime SELECT_DELAY = 0.05;
 
   int          queue_length   [CHANNELS][DEPTH];
   logic        queue_error    [CHANNELS][DEPTH];
@@ -131,6 +139,9 @@ module user_tx_driver
     end else if (us_tx_valid) begin
       offered_cycles = offered_cycles + 1;
     end
+
+    // The next beat follows the ready of the cycle that this edge starts
+    #(SELECT_DELAY);
 
     // Next channel by round robin, preferring one whose ready is high
     channel = -1;
