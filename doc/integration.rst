@@ -144,9 +144,12 @@ leaves every port, pin, port budget and latency as released. ``make
 signoff-eco`` builds release 1.0 to GDS, applies the ECO to its routed top
 (the ilkn ECO Plan, section 7), signs off the top of the ECO, runs the
 project's own checks on its netlist and builds the hand-off of 1.1 in
-``build/handoff_eco``, laid out as section 2.1 gives. ``make signoff`` and
-``make handoff`` still build release 1.0. The provenance of each view of
-1.1 is given in the table below.
+``build/handoff_eco``, laid out as section 2.1 gives. On main, which now
+builds the derivative of section 10, ``make release-1.0`` and ``make
+release-1.1`` clone the release commit into ``build/release-VERSION/tree``
+and run that commit's ``make signoff`` or ``make signoff-eco`` there, so
+both hand-offs come from their own release trees. The provenance of each
+view of 1.1 is given in the table below.
 
 ==================  ============================================================
 View                Built from
