@@ -27,9 +27,13 @@ Detailed routing still closed with no violation, but from an overflowed
 route. A gap of 10 um between the rows of the cluster and a reserve of 0.10
 on M5 and M6 were tried before the cause was clear, and did not clear it.
 The macros now stand in one row along the south edge, against the east edge
-of the core, in lane order from the west, and the pins of both edges stand
+of the core, in lane order from the west, and the pins of both edges stood
 above the row (commit 4d9215a). The lane logic and its east-west wiring then
 lie clear of the macros, and the global route had no edge over capacity.
+With the west pins squeezed into 68 um, though, the top's lane buffer band
+beside quad 3 later failed to route (run ilkn16-route-01), so the west pins
+take the whole edge again and only the east pins keep above the row (commit
+6efd5e8); the quad still routes without overflow.
 Variants with pins on M4 and M6, and with a wider pin channel at the first
 macro, also routed without overflow and were not taken, since the row alone
 was enough.

@@ -42,12 +42,25 @@ Build                   WNS (ps)   Hold (ps)  Cells      Overflow     DRC
 strip 31.0              +62.2      +15.3      52,402     17, 15       0
 strip 36.4              +38.6      +14.9      56,414     2, 1         0
 strip 36.4, M5 0.05     -10.3      +15.7      59,483     1, 0         0
+mode nets, west pins    +26.6      +15.2      52,476     0, 0         0
 ======================  =========  =========  =========  ===========  =====
 
-The last build misses setup by 10.3 ps on the path from the user port
-us_tx_chan[2] to tx_ingress's valid register, through three hold buffers of
-the shift mode's ECO pass (hold21939, hold27742, hold32228, 200 ps), which
-the func mode's setup cannot afford. That is left to the closure.
+The first sign-off (run ilkn16-signoff-01) was made on the last build of
+the table. Two fixes followed it (commit 6efd5e8). The nets of scan_en and
+test_mode, which the functional mode holds constant, are repaired at
+placement with the mode pins freed, because the sign-off found test_mode
+1.26 ns slow at quad 3. With their new buffer trees the global route failed
+in the lane buffer band beside quad 3 (601 edges over capacity, 430 nets to
+cross in 456 tracks there), because the quad's west pins stood in the upper
+68 um of its edge. With the quad's west pins over the whole edge again, both
+global routes ended without overflow, the route stage's setup repair added
+188 buffers, and the final stage closed at +26.6 ps of setup and +15.2 ps
+of hold, with 52,476 cells (16,490 inserted by the layout).
+
+In the sign-off's build, setup was missed by 10.3 ps on the path from the
+user port us_tx_chan[2] to tx_ingress's valid register, through three hold
+buffers of the shift mode's ECO pass (hold21939, hold27742, hold32228, 200
+ps), which the func mode's setup cannot afford.
 
 The layout buffers after the final stage, against release 1.x's routed top
 (run ilkn16-wire-01), are given below.
