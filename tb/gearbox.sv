@@ -54,6 +54,8 @@ module gearbox
   int          headers_done  [LANES];
   int          scram_bit     [LANES];
   int          scram_done    [LANES];
+  int          skip_bit      [LANES];
+  int          skip_done     [LANES];
   logic        data_header   [LANES];
   logic [63:0] data_pattern  [LANES];
   logic [63:0] data_value    [LANES];
@@ -103,6 +105,8 @@ module gearbox
       headers_done[lane]  = 0;
       scram_bit[lane]     = -1;
       scram_done[lane]    = 0;
+      skip_bit[lane]      = -1;
+      skip_done[lane]     = 0;
       data_header[lane]   = 1'b0;
       data_done[lane]     = 0;
       sync_faults[lane]       = 0;
@@ -142,6 +146,10 @@ module gearbox
 
   task automatic flip_scram(int lane, int bit_number);
     scram_bit[lane] = bit_number;
+  endtask
+
+  task automatic flip_skip(int lane, int bit_number);
+    skip_bit[lane] = bit_number;
   endtask
 
   // The next data word of the lane gets header 00, and the bits under
@@ -200,6 +208,11 @@ module gearbox
           line[scram_bit[lane]] = ~line[scram_bit[lane]];
           scram_bit[lane]       = -1;
           scram_done[lane]      = scram_done[lane] + 1;
+        end
+        if (tx_kind[lane] == KIND_SKIP && skip_bit[lane] >= 0) begin
+          line[skip_bit[lane]] = ~line[skip_bit[lane]];
+          skip_bit[lane]       = -1;
+          skip_done[lane]      = skip_done[lane] + 1;
         end
         if (tx_kind[lane] == KIND_PAYLOAD && line[65:64] == HEADER_DATA && data_header[lane]) begin
           line[65:64]        = 2'b00;

@@ -1199,32 +1199,46 @@ module ilkn_tb;
 
   // Four synchronization words missing in a row end metaframe lock at the
   // fourth, and the lane locks again at the fourth good one after the last
-  // missing word. The lock bit is polled without pause, so each read lands
-  // well within one metaframe of the word that changed it.
-  task automatic sync_relock(int lane, int words, logic [31:0] pattern);
+  // missing word. The lock bits are polled without pause, so each read lands
+  // well within one metaframe of the word that changed one.
+  task automatic sync_relock(int lanes [$], int words, logic [31:0] pattern);
     logic [31:0] data;
-    int          broken_before = u_gearbox.broken_syncs_seen[lane];
-    int          state         = 0;
-    longint      start         = cycle;
+    int          broken_before [LANES];
+    int          state         [LANES];
+    logic        busy;
+    longint      start = cycle;
 
-    u_gearbox.break_syncs(lane, words, pattern);
-    while (state < 2 && cycle - start < (words + 8) * mfl_expected * CADENCE_CYCLES / CADENCE_WORDS) begin
+    foreach (lanes[i]) begin
+      broken_before[lanes[i]] = u_gearbox.broken_syncs_seen[lanes[i]];
+      state[lanes[i]]         = 0;
+      u_gearbox.break_syncs(lanes[i], words, pattern);
+    end
+    do begin
       u_ahb.read(LANE_LOCK, data);
-      if (state == 0 && !data[lane]) begin
-        if (u_gearbox.broken_syncs_seen[lane] - broken_before != 4) begin
-          fail($sformatf("lane %0d lost metaframe lock after %0d missing synchronization words, expected 4",
-                         lane, u_gearbox.broken_syncs_seen[lane] - broken_before));
+      busy = 1'b0;
+      foreach (lanes[i]) begin
+        int lane = lanes[i];
+        if (state[lane] == 0 && !data[lane]) begin
+          if (u_gearbox.broken_syncs_seen[lane] - broken_before[lane] != 4) begin
+            fail($sformatf("lane %0d lost metaframe lock after %0d missing synchronization words, expected 4",
+                           lane, u_gearbox.broken_syncs_seen[lane] - broken_before[lane]));
+          end
+          state[lane] = 1;
+        end else if (state[lane] == 1 && data[lane]) begin
+          if (u_gearbox.syncs_seen[lane] - u_gearbox.last_broken_sync[lane] != 4) begin
+            fail($sformatf("lane %0d locked again at synchronization word %0d after the missing ones, expected 4",
+                           lane, u_gearbox.syncs_seen[lane] - u_gearbox.last_broken_sync[lane]));
+          end
+          state[lane] = 2;
         end
-        state = 1;
-      end else if (state == 1 && data[lane]) begin
-        if (u_gearbox.syncs_seen[lane] - u_gearbox.last_broken_sync[lane] != 4) begin
-          fail($sformatf("lane %0d locked again at synchronization word %0d after the missing ones, expected 4",
-                         lane, u_gearbox.syncs_seen[lane] - u_gearbox.last_broken_sync[lane]));
-        end
-        state = 2;
+        if (state[lane] < 2) busy = 1'b1;
+      end
+    end while (busy && cycle - start < (words + 8) * mfl_expected * CADENCE_CYCLES / CADENCE_WORDS);
+    foreach (lanes[i]) begin
+      if (state[lanes[i]] < 2) begin
+        fail($sformatf("lane %0d: metaframe lock %s", lanes[i], state[lanes[i]] == 0 ? "not lost" : "not regained"));
       end
     end
-    if (state < 2) fail($sformatf("lane %0d: metaframe lock %s", lane, state == 0 ? "not lost" : "not regained"));
   endtask
 
   task automatic run_errors();
@@ -1232,9 +1246,15 @@ module ilkn_tb;
     int sync_lanes   [3] = '{0, 7, LANES - 2};
     int spread_lanes [3] = '{1, 7, LANES - 2};
     int unlock_lanes [4] = '{0, 2, 8, LANES - 1};
+    int relock_lanes [$];
+    int skip_lanes   [$];
     int damaged_before;
 
     watchdog_cycles = 150_000;
+    for (int quad = 0; quad < QUADS; quad++) begin
+      relock_lanes.push_back(quad * LANES_PER_QUAD + (quad + 3) % LANES_PER_QUAD);
+      skip_lanes.push_back(quad * LANES_PER_QUAD + quad % LANES_PER_QUAD);
+    end
     lanes_spread(9);
     bring_up(SHORT_MFL);
     u_ahb.write(COUNTER_CLEAR, 32'h1);
@@ -1323,6 +1343,15 @@ module ilkn_tb;
       expected_count[4][COUNTER_CRC32]++;
     end
 
+    // Skip words with a wrong type on a lane of every place in a quad: a
+    // metaframe error, and a CRC32 error because the word is covered
+    foreach (skip_lanes[i]) begin
+      u_gearbox.flip_skip(skip_lanes[i], 60);
+      expected_count[skip_lanes[i]][COUNTER_METAFRAME]++;
+      expected_count[skip_lanes[i]][COUNTER_CRC32]++;
+    end
+    foreach (skip_lanes[i]) while (u_gearbox.skip_done[skip_lanes[i]] == 0) wait_cycles(50);
+
     // Diagnostic words
     for (int i = 0; i < 3; i++) begin
       int lane = i < 2 ? 3 : LANES - 1;
@@ -1345,12 +1374,15 @@ module ilkn_tb;
     u_ahb.expect_value(LANE_LOCK, ALL_LANES);
     u_ahb.expect_value(STATUS, 32'h1, 32'h1);
 
-    // Four in a row on lane 3, then one more after the first good one, which
-    // restarts the search for metaframe lock. The first three metaframes
-    // still end with a checked diagnostic word.
-    sync_relock(3, 6, 32'b10_1111);
-    expected_count[3][COUNTER_METAFRAME] += 4;
-    expected_count[3][COUNTER_CRC32]     += 3;
+    // Four in a row on lane 3 and on a lane of every other place in a quad,
+    // then one more after the first good one, which restarts the search for
+    // metaframe lock. The first three metaframes still end with a checked
+    // diagnostic word.
+    sync_relock(relock_lanes, 6, 32'b10_1111);
+    foreach (relock_lanes[i]) begin
+      expected_count[relock_lanes[i]][COUNTER_METAFRAME] += 4;
+      expected_count[relock_lanes[i]][COUNTER_CRC32]     += 3;
+    end
     wait_link(60_000);
     wait_metaframes(1);
 
