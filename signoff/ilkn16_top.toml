@@ -135,5 +135,6 @@ reason = "access request and acknowledge, and the synchronized core reset seen f
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_slave.reg_addr", "u_ahb_slave.reg_write", "u_ahb_slave.reg_wdata", "u_csr.reg_rdata"]
-reason = "address and data stand still while the synchronized request or acknowledge loads them"
+from   = ["u_ahb_slave.reg_addr", "u_ahb_slave.reg_write", "u_ahb_slave.reg_wdata", "u_csr.reg_rdata",
+          "u_csr.reg_error"]
+reason = "address, data and the error bit stand still from the toggle that issues or answers a request until the other side has seen it through its synchronizer"
