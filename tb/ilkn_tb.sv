@@ -1811,8 +1811,8 @@ module ilkn_tb;
     feed_limit = 16;
     wait_cycles(1500);
 
-    // Reset while a write to CAL_LEN waits for its acknowledge. Its request
-    // is up, so the core performs it.
+    // Reset while a write to CAL_LEN waits for its answer. Its request has
+    // been issued, so the core performs it.
     cal_len_changed = 1'b1;
     fork
       begin
@@ -1987,7 +1987,7 @@ module ilkn_tb;
   // The sweep runs at the bench's hclk period, then near the core period and
   // at a slower one. Its times are fractions of the hclk period. Steps of
   // 0.1025 periods (0.41 ns at 4 ns) never land on an edge after the first,
-  // and the request of a write to an idle crossing rises at the third edge
+  // and the request of a write to an idle crossing is issued at the third edge
   // after the one before its address phase (12 ns at 4 ns), so a cut after
   // that edge must leave the write performed. The other periods take every
   // other step, to keep the run short.
