@@ -3,9 +3,9 @@
    ilkn16-ci-01.rst : CI of the 16-lane derivative
    -----------------------------------------------------------------------------
 
-====================================
+======================================
 Run ilkn16-ci-01: CI of the derivative
-====================================
+======================================
 
 ``.ci/run`` ran on a fresh clone of commit 971a790 with an empty HOME and
 only PATH, FLOW_HOME and PYTHON_EXE set, while run ilkn16-signoff-02 laid

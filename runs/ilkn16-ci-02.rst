@@ -3,9 +3,9 @@
    ilkn16-ci-02.rst : CI of the derivative at the RTL freeze
    -----------------------------------------------------------------------------
 
-======================================================
+========================================================
 Run ilkn16-ci-02: CI of the derivative at the RTL freeze
-======================================================
+========================================================
 
 ``.ci/run`` ran on a fresh clone of commit 6ac7558, on a newly booted
 machine with an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE set,

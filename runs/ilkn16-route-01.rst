@@ -3,9 +3,9 @@
    ilkn16-route-01.rst : first routes of the 16-lane top
    -----------------------------------------------------------------------------
 
-===========================================
+============================================
 Run ilkn16-route-01: first routes of the top
-===========================================
+============================================
 
 The top was taken from each placement of run ilkn16-place-01 through clock
 tree, route, the ECO stage in both modes and finishing (``make

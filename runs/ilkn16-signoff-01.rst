@@ -3,9 +3,9 @@
    ilkn16-signoff-01.rst : first sign-off of the 16-lane derivative
    -----------------------------------------------------------------------------
 
-=================================================
+==================================================
 Run ilkn16-signoff-01: first sign-off, both levels
-=================================================
+==================================================
 
 A fresh clone of commit b9f6d3a, with an empty build folder, was laid out
 to GDS and signed off by ``make signoff SIGNOFF_JOBS=6``. The RTL is the

@@ -3,9 +3,9 @@
    ilkn16-synth-01.rst : first synthesis of the 16-lane derivative
    -----------------------------------------------------------------------------
 
-=============================================
+==============================================
 Run ilkn16-synth-01: first synthesis, 16 lanes
-=============================================
+==============================================
 
 Both levels of ilkn16 were synthesized with the approved cell list at the
 1.0 ns core clock, the quad at commit 5f5f585 (LANES_PER_QUAD = 4, with

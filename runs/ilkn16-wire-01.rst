@@ -3,9 +3,9 @@
    ilkn16-wire-01.rst : release 1.x's routed layouts measured for ilkn16
    -----------------------------------------------------------------------------
 
-==================================================================
+====================================================================
 Run ilkn16-wire-01: release 1.x's routed layouts measured for ilkn16
-==================================================================
+====================================================================
 
 Release 1.1 was rebuilt from its commit 21599d5 by that commit's own
 Makefile and layout stages, and the stage databases of its top (ilkn_top)

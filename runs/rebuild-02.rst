@@ -3,9 +3,9 @@
    rebuild-02.rst : releases 1.0 and 1.1 rebuilt from main at the RTL freeze
    -----------------------------------------------------------------------------
 
-===========================================================
+================================================================
 Run rebuild-02: releases 1.0 and 1.1 from main, on a new machine
-===========================================================
+================================================================
 
 Run rebuild-01 was repeated on a fresh clone of commit 6ac7558, on a newly
 booted machine with an empty build folder, while run ilkn16-signoff-02
