@@ -119,16 +119,29 @@ The runs of ilkn16 carry its name. The table below gives their figures on
 the same terms as the table above; the area at the top includes the four
 quads.
 
-================  =========  ========  ========  =========  ========  ========  =====  ===========
-Run               Level      Stage     WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
-================  =========  ========  ========  =========  ========  ========  =====  ===========
-ilkn16-wire-01    both       measure   n/a       n/a        n/a       n/a       n/a    n/a
-ilkn16-synth-01   both       synth     n/a       n/a        n/a       n/a       n/a    see record
-ilkn16-layout-01  quad       3_place   +45.4     0          +13.8     n/a       n/a    5,166
-ilkn16-layout-01  quad       final     +65.1     0          +17.2     0         0      5,389
-ilkn16-place-01   top        3_place   +55.9     0          +21.0     n/a       n/a    47,636
-ilkn16-route-01   top        final     -10.3     -10.3      +15.7     1, 0      0      48,141
-================  =========  ========  ========  =========  ========  ========  =====  ===========
+==================  =========  ========  ========  =========  ========  ========  =====  ===========
+Run                 Level      Stage     WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
+==================  =========  ========  ========  =========  ========  ========  =====  ===========
+ilkn16-wire-01      both       measure   n/a       n/a        n/a       n/a       n/a    n/a
+ilkn16-synth-01     both       synth     n/a       n/a        n/a       n/a       n/a    see record
+ilkn16-layout-01    quad       3_place   +45.4     0          +13.8     n/a       n/a    5,166
+ilkn16-layout-01    quad       final     +65.1     0          +17.2     0         0      5,389
+ilkn16-place-01     top        3_place   +55.9     0          +21.0     n/a       n/a    47,636
+ilkn16-route-01     top        final     -10.3     -10.3      +15.7     1, 0      0      48,141
+ilkn16-signoff-01   quad       signoff   +77.1     0          +16.9     0         0      5,389
+ilkn16-signoff-01   top        signoff   -5.3      -5.3       +15.3     1, 0      0      48,141
+ilkn16-ci-01        both       ci        n/a       n/a        n/a       n/a       n/a    n/a
+rebuild-01          both       layout    n/a       n/a        n/a       n/a       n/a    n/a
+ilkn16-ci-02        both       ci        n/a       n/a        n/a       n/a       n/a    n/a
+rebuild-02          both       layout    n/a       n/a        n/a       n/a       n/a    n/a
+ilkn16-signoff-02   quad       3_place   +76.3     0          +10.9     n/a       n/a    5,168
+ilkn16-signoff-02   quad       final     +120.6    0          +17.0     0         0      5,359
+ilkn16-signoff-02   quad       signoff   +125.8    0          +16.7     0         0      5,359
+ilkn16-signoff-02   top        3_place   +65.4     0          +21.0     n/a       n/a    47,673
+ilkn16-signoff-02   top        final     +26.6     0          +15.2     0, 0      0      47,742
+ilkn16-signoff-02   top        signoff   +18.9     0          +14.7     0, 0      0      47,742
+ilkn16-signoff-02   both       flat      +26.6     0          +15.2     n/a       n/a    n/a
+==================  =========  ========  ========  =========  ========  ========  =====  ===========
 
 ilkn16-wire-01 measured release 1.x's routed layouts for the derivative's
 signal wire estimate and buffer counts. The rows of ilkn16-layout-01,
@@ -136,3 +149,9 @@ ilkn16-place-01 and ilkn16-route-01 give the layout's own figures of the
 build at commit b9f6d3a (the quad's from commit 4d9215a, unchanged since),
 the route's overflow as the first and the second global route of the route
 stage, and the area of the placed cells with the macros.
+
+The rows of ilkn16-signoff-01 are the sign-off command's figures on that
+layout. The rows of ilkn16-signoff-02 give the layout's own figures after
+placement and after the final stage, the sign-off command's figures and the
+flat timing of the block with its four quads, all on the build of commit
+6ac7558, whose layout is that of commit 6efd5e8.
