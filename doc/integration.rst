@@ -408,3 +408,48 @@ MF_LEN written under traffic             a write from 12 edges before the diagno
 Counter saturation and a COUNTER_CLEAR   not tested
 in the cycle of an event
 =======================================  ====================================================
+
+10 The 16-Lane Derivative
+=========================
+
+``make signoff`` on main builds the 16-lane derivative ilkn16 and ``make
+handoff`` its views in ``build/handoff_ilkn16``, with the files of section
+2.1 under the level names ilkn16_quad and ilkn16_top. Releases 1.0 and 1.1
+are built from their own commits (section 2.4). Both levels of the
+derivative gave SIGNOFF PASS at its RTL freeze (run ilkn16-signoff-02), and
+it is not yet released. Its state is given in the README and in the run
+records. What the chip sees differently from release 1.x is
+given in the table below, from the layout of run ilkn16-signoff-02.
+
+=============================  ==============================  ==================================
+Item                           Release 1.x                     ilkn16
+=============================  ==============================  ==================================
+Block and partition            ilkn_top, ilkn_quad             ilkn16_top, ilkn16_quad
+Die, block                     133.92 x 384.48 um              145.64 x 424.44 um
+Die, quad                      83.00 x 89.37 um                99.09 x 99.36 um
+Lanes and PHY gearboxes        12, three a quad                16, four a quad
+West edge pins                 1,644, y = 14.1 to 374.9 um     2,192, y = 12.4 to 411.9 um
+East edge pins                 581, y = 128.2 to 256.2 um      581, y = 141.5 to 282.9 um
+North edge pins                87, x = 90.2 to 132.9 um        87, x = 106.3 to 117.6 um
+South edge pins                38                              46, x = 106.3 to 115.5 um
+Scan chains                    17, bits 3q to 3q+2 in quad q,  21, bits 4q to 4q+3 in quad q,
+                               top 12 to 16                    top 16 to 20 (hclk chain bit 20)
+Memories                       16: 12 deskew, 4 channel        20: 16 deskew, 4 channel buffer
+                               buffer
+Register crossing              level handshake, which can      toggle handshake, answered by the
+                               hang after a core reset         core while in reset
+Resets at power-up             asserted together               asserted together and held
+                                                               together for at least 5 hclk
+                                                               cycles (ilkn Interface
+                                                               Specification, section 4.3)
+Mean clock arrival at the      top core_clk 313.6, 231.7,      top core_clk 306.3, 226.3, 180.9;
+registers, SS, TT, FF (ps),    185.7; hclk 115.5, 85.2, 67.8;  hclk 93.1, 67.7, 53.3; quad
+section 2.3                    quad 184.7, 135.1, 107.4        184.9, 135.5, 107.8
+Static IR drop, VDD and VSS    quad 0.41%, 0.43%;              quad 0.56%, 0.65%;
+                               top 1.58%, 1.78%                top 1.87%, 1.42%
+=============================  ==============================  ==================================
+
+The port budgets of section 4.2 and the power grid of section 5 hold, with
+the M9 straps over the whole of the taller die. The hclk chain's scan_in and scan_out bit moves from 16 to 20,
+so its 800 ps budget applies to bit 20. The memories' notes of section 8
+hold for all 20.
