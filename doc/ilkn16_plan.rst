@@ -162,7 +162,9 @@ top's long nets are routed. The derivative:
 
 The first full pass has 23,178 layout buffers at the top against 29,147,
 with 383 from slew and load repair and 6,021 from setup repair (run
-ilkn16-route-01).
+ilkn16-route-01). At the RTL freeze the top has 16,490, with 358 from slew
+and load repair and 188 from setup repair, and the quad 4,929 against
+3,591 (run ilkn16-signoff-02).
 
 7 Timing
 ========

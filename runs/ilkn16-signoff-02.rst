@@ -23,7 +23,8 @@ machine before it ended. Its crossings check at the top had failed,
 because the toggle handshake's error bit was not among the qualified
 crossings of the top's configuration (added at commit 9da195d), and its
 figures were lost. The layout pictures that it drew are byte-identical to
-those of this run.
+those of this run, drawn by ``make picture-top`` and ``PICTURE_PIXELS=800
+make picture-quad`` on its final DEFs.
 
 The verdict lines::
 
