@@ -93,7 +93,9 @@ Item                           Release 1.x                     ilkn16
 Lanes, memories                12 lanes, 16 memories           16 lanes, 20 memories
 Levels                         ilkn_quad, ilkn_top             ilkn16_quad, ilkn16_top
 Synthesized cells              quad 17,914, top 34,764,        quad 23,842, top 36,310,
-                               block 106,420                   block 131,678 (run ilkn16-synth-01)
+                               block 106,420                   block 131,678 (run ilkn16-synth-01);
+                                                               top 35,991, block 131,359 at the
+                                                               RTL freeze (run ilkn16-signoff-02)
 Payload at line rate           12 x 11,555 Mb/s                16 x 11,555 Mb/s
 Receive latency, last lane     13 edges (lane 11)              14 edges (lane 15)
 Transmit latency               12 edges                        12 edges
