@@ -114,8 +114,9 @@ Open:
   on their proofs, so they stand in `signoff/pending` as the misses
   `mutant_proof/tx_cadence_167` and `mutant_proof/sram_2p_128x64_15`.
 - Not covered by the benches: the saturation of the CRC24 error counter and
-  of the lane counters (csr.sv lines 284 and 285, lane_counters.sv line 28),
-  and a COUNTER_CLEAR in the cycle of an event.
+  of the lane counters (csr.sv lines 284 and 285, lane_counters.sv line 28).
+  The fabric_races run clears the counters while events count, and checks
+  the count only between the bounds of the clearing access.
 - No run enables exactly 13 lanes, at which the last group of a row has one
   word (review row D6); the admission rule is stated for it and the RTL
   takes the group's size for any lane count.
