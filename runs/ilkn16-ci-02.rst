@@ -41,3 +41,9 @@ gate's test enable stuck at 0, touches scan mode only, and the sign-off
 command sets such changes aside without proof and draws another. Not
 covered: csr.sv lines 284 and 285 (the CRC24 error counter's saturation)
 and the else branch of lane_counters.sv line 28, as in run ilkn16-ci-01.
+
+``.ci/run`` was repeated in the same way on a fresh clone of commit
+c912dc3, which changes only documents and run records since 6ac7558, while
+``make release-1.1`` ran beside it. It passed the same 23 checks in 14 min
+37 s, with the same coverage and mutant figures; the top's mutants again
+took the longest, 730 s.
