@@ -134,6 +134,7 @@ ilkn16-ci-01        both       ci        n/a       n/a        n/a       n/a     
 rebuild-01          both       layout    n/a       n/a        n/a       n/a       n/a    n/a
 ilkn16-ci-02        both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 rebuild-02          both       layout    n/a       n/a        n/a       n/a       n/a    n/a
+rebuild-03          both       release   +6.7      0          +14.4     n/a       0      7,542
 ilkn16-signoff-02   quad       3_place   +76.3     0          +10.9     n/a       n/a    5,168
 ilkn16-signoff-02   quad       final     +120.6    0          +17.0     0         0      5,359
 ilkn16-signoff-02   quad       signoff   +125.8    0          +16.7     0         0      5,359
@@ -155,3 +156,5 @@ layout. The rows of ilkn16-signoff-02 give the layout's own figures after
 placement and after the final stage, the sign-off command's figures and the
 flat timing of the block with its four quads, all on the build of commit
 6ac7558, whose layout is that of commit 6efd5e8.
+The row of rebuild-03 gives release 1.1's top as signed off again from
+main, on the terms of the row of release-02.

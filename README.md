@@ -94,7 +94,10 @@ Closed:
   levels. Release 1.x's benches left CI, because the releases are built
   from their own commits, whose sources main does not change.
 - Releases 1.0 and 1.1 rebuilt from main with final DEFs equal to those of
-  their release runs (runs rebuild-01 and rebuild-02).
+  their release runs (runs rebuild-01 and rebuild-02), and release 1.1
+  signed off again from main by `make release-1.1` with the release bars,
+  SIGNOFF PASS at the quad and the ECO's top and the same figures and
+  views as run release-02 (run rebuild-03, 114 minutes).
 
 Open:
 
@@ -134,8 +137,8 @@ Open:
   (ilkn Interface Specification, section 4.2), as in release 1.1.
 - Releases 1.0 and 1.1 keep the crossing hang of review finding E8, which
   is fixed only in ilkn16, and release 1.0 has no LANE_AHEAD register.
-  Their whole release runs were not repeated from main; only their layouts
-  were (runs rebuild-01 and rebuild-02).
+  `make release-1.0` was not run from main, so release 1.0's top was laid
+  out again (runs rebuild-02 and rebuild-03) but not signed off again.
 
 ## Use
 
@@ -155,7 +158,7 @@ rumur.
 | `make model` | Both Murphi models (255 s with two threads at commit d18442d, outside CI) |
 | `make mutant-proofs` | Equivalence proofs of the top's surviving mutants (outside CI; two give no answer, so it fails) |
 | `make release-1.0` | Release 1.0 from its commit 1a2eec2 in `build/release-1.0/tree`: its `make signoff` with the release bars and its hand-off |
-| `make release-1.1` | Release 1.1 from its commit 21599d5 in `build/release-1.1/tree`: its `make signoff-eco` with the release bars and its hand-off |
+| `make release-1.1` | Release 1.1 from its commit 21599d5 in `build/release-1.1/tree`: its `make signoff-eco` with the release bars and its hand-off (114 minutes in run rebuild-03, beside CI) |
 | `make release-1.0-layout`, `make release-1.1-layout` | The release's final databases only, with each final DEF compared to the MD5 of its release run (runs rebuild-01 and rebuild-02: 5 to 13 minutes each, every DEF equal) |
 
 Thread counts are set with `LAYOUT_THREADS`, `PLACE_THREADS` and
@@ -182,4 +185,4 @@ sources are those of their commits, which main does not change.
 | Sign-off run | release-01: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top (30 checks), the project's own checks passed | release-02: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top_eco (31 checks), the project's own checks passed on the ECO's netlist |
 | Top setup and hold in sign-off | +11.2 ps, +14.4 ps | +6.7 ps, +14.4 ps |
 | Open at release | none in its pending list | the crossing bench hangs at hclk 1.1 ns (review finding E8, fixed in ilkn16 only); two mutant proofs give no answer |
-| Rebuilt from main | `make release-1.0`, or `make release-1.0-layout` for the DEFs alone | `make release-1.1`, or `make release-1.1-layout` |
+| Rebuilt from main | `make release-1.0`, or `make release-1.0-layout` for the DEFs alone (runs rebuild-01 and rebuild-02) | `make release-1.1` (run rebuild-03), or `make release-1.1-layout` (runs rebuild-01 and rebuild-02) |
