@@ -47,3 +47,6 @@ c912dc3, which changes only documents and run records since 6ac7558, while
 ``make release-1.1`` ran beside it. It passed the same 23 checks in 14 min
 37 s, with the same coverage and mutant figures; the top's mutants again
 took the longest, 730 s.
+
+A third run, on a fresh clone of commit 3838da8 with nothing beside it,
+passed the same 23 checks in 15 min 56 s (mutants-top 781 s).
