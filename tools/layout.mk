@@ -211,3 +211,14 @@ equiv-placed-quad: build/ilkn16_quad/3_place.odb
 	   echo "log_file: 'eqcheck_placed/eqcheck.log'"; } > $(EQ_PLACED_DIR)/job.yaml
 	cd $(realpath build/ilkn16_quad) && $(EQCHECK) --config eqcheck_placed/job.yaml > eqcheck_placed/run.log 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck_placed/eqcheck.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Strip utilization of the top, after placement and after the final stage
+# -----------------------------------------------------------------------------
+
+.PHONY: strip-utilization
+strip-utilization: build/ilkn16_top/3_place.odb build/ilkn16_top/final.odb
+	@for stage in 3_place final; do \
+	  STAGE=$$stage $(LAYOUT) -no_splash -exit scripts/strip_utilization.tcl 2>&1 | grep '^strip' \
+	    || { echo "strip-utilization: no figure for $$stage"; exit 1; }; \
+	done
