@@ -95,6 +95,13 @@ repairs hold with only the shift mode loaded, so its buffers are not held
 to func setup. That weakness caused the miss of run ilkn16-signoff-01 and
 is not fixed. The crossings check passed with the error bit listed.
 
+The strip east of the quads was measured on this build by ``make
+strip-utilization``, as the standard cells east of the quads' edge over the
+strip's core area less the macros (fillers, taps and decaps left out)::
+
+   strip 3_place: 38.36 um wide, cells 6825.1 um2, macros 1123.6 um2, utilization 45.3%
+   strip final: 38.36 um wide, cells 6798.4 um2, macros 1123.6 um2, utilization 45.1%
+
 3 Layout Buffers
 ================
 

@@ -37,13 +37,13 @@ run.
 | Placed timing, SS, ideal clocks | within about 5% of the period | setup: quad +76.3 ps, top +65.4 ps; hold: quad +10.9 ps, top +21.0 ps (the layout's own figures) | ilkn16-signoff-02, 6ac7558 |
 | Flat timing of both levels, both modes, SS and FF | slack not negative | setup +26.6 ps at SS, hold +15.2 ps at FF; across the quads' edges setup +121.1 ps quad to top and +117.0 ps top to quad, hold +56.5 and +40.4 ps | ilkn16-signoff-02, 6ac7558 |
 | Netlist check of each level | no instance outside the approved list, SLVT at most 28% | none outside; SLVT quad 2.6%, top 7.2% (routed netlists, also on the hand-off) | ilkn16-signoff-02, 6ac7558 |
-| Line rate | about three of four bus words a cycle; at least 11,400 Mb/s per lane with all 16 lanes | 11,555 Mb/s per lane, 184,875 Mb/s over 16 lanes | ilkn16-signoff-02 bench workload |
-| Transmit latency | at most 13 cycles | 12 | ilkn16-signoff-02 bench latency |
-| Receive latency | at most 15 cycles | 14 (11 + floor(l/4), lane 15 last) | ilkn16-signoff-02 bench latency |
-| Receive latency constant after lock | spread 0 | 0, mask switches and realignment included | ilkn16-signoff-02 bench latency and mask_switch |
-| Lane disabled under traffic | no lost or repeated word, calendar unbroken | lanes 0, 5, 10 and 15 switched under traffic, then all four lanes of quad 3; every word and calendar entry checked | ilkn16-signoff-02 bench mask_switch |
-| Coverage of lines and branches | at least 90% | quad 100% of lines and 99.05% of branches, top 99.84% and 99.53% | ilkn16-signoff-02 |
-| Cells, block | about 113,000, 20 SRAMs | 131,359 (4 x 23,842 + 35,991) synthesized at 4 lanes per quad, with 20 SRAMs, 16% over the requirements' estimate, against the plan's corrected 131,000; 131,678 at the first synthesis | ilkn16-signoff-02; ilkn16-synth-01 |
+| Line rate | about three of four bus words a cycle; at least 11,400 Mb/s per lane with all 16 lanes | 11,555 Mb/s per lane, 184,875 Mb/s over 16 lanes | ilkn16-signoff-02 bench workload, 6ac7558 |
+| Transmit latency | at most 13 cycles | 12 | ilkn16-signoff-02 bench latency, 6ac7558 |
+| Receive latency | at most 15 cycles | 14 (11 + floor(l/4), lane 15 last) | ilkn16-signoff-02 bench latency, 6ac7558 |
+| Receive latency constant after lock | spread 0 | 0, mask switches and realignment included | ilkn16-signoff-02 bench latency and mask_switch, 6ac7558 |
+| Lane disabled under traffic | no lost or repeated word, calendar unbroken | lanes 0, 5, 10 and 15 switched under traffic, then all four lanes of quad 3; every word and calendar entry checked | ilkn16-signoff-02 bench mask_switch, 6ac7558 |
+| Coverage of lines and branches | at least 90% | quad 100% of lines and 99.05% of branches, top 99.84% and 99.53% | ilkn16-signoff-02, 6ac7558 |
+| Cells, block | about 113,000, 20 SRAMs | 131,359 (4 x 23,842 + 35,991) synthesized at 4 lanes per quad, with 20 SRAMs, 16% over the requirements' estimate, against the plan's corrected 131,000; 131,678 at the first synthesis | ilkn16-signoff-02, 6ac7558; ilkn16-synth-01, quad 5f5f585 and top 4d9215a |
 | Quad outline | square within 1.2:1, at 52% | 99.09 x 99.36 um, 9,845.6 um2, aspect 1.003; core sized at 52%, 53.7% placed and 55.6% routed | ilkn16-signoff-02, 6ac7558 |
 | Block outline | about 3:1, channels at most 10 um | 145.64 x 424.44 um, 61,815 um2, 2.91:1 (goal 2.85 to 3.15), channels 8.17 um; strip east of the quads 38.4 um from the quads' edge, their 2 um halo included, 45.3% utilized at placement and 45.1% routed | ilkn16-signoff-02, 6ac7558 |
 | Static IR drop | 1% in a quad, 2% at the top | quad 0.56% VDD, 0.65% VSS; top 1.87% VDD, 1.42% VSS | ilkn16-signoff-02, 6ac7558 |
@@ -153,8 +153,9 @@ rumur.
 | `make ci` | The checks that CI runs (the test command) |
 | `make signoff` | Both levels of ilkn16 from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI; 122 minutes in run ilkn16-signoff-02, commit 6ac7558) |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` |
-| `make gds-quad gds-top` | Each level to GDS (3 minutes for the quad and 7 for the top in run ilkn16-signoff-02) |
+| `make gds-quad gds-top` | Each level to GDS (3 minutes for the quad and 7 for the top in run ilkn16-signoff-02, commit 6ac7558) |
 | `make handoff` | The hand-off of both levels in `build/handoff_ilkn16`, from the routed build, with the netlists checked against the approved cell list |
+| `make strip-utilization` | The utilization of the top's strip east of the quads after placement and after the final stage (run ilkn16-signoff-02, commit 6ac7558) |
 | `make model` | Both Murphi models (255 s with two threads at commit d18442d, outside CI) |
 | `make mutant-proofs` | Equivalence proofs of the top's surviving mutants (outside CI; two give no answer, so it fails) |
 | `make release-1.0` | Release 1.0 from its commit 1a2eec2 in `build/release-1.0/tree`: its `make signoff` with the release bars and its hand-off |
