@@ -112,10 +112,15 @@ Open:
   them made the top miss setup by 5.3 ps on a user port path; the layout of
   commit 6efd5e8 no longer shows it, but the flow is not changed.
 - Two mutants of the top survive, as in release 1.x: the channel buffer's
-  read enable and tx_cadence's switch strobe, each argued in the testbench
-  document (`tb/`, section 5) to change no output. eqcheck gives no answer
-  on their proofs, so they stand in `signoff/pending` as the misses
-  `mutant_proof/tx_cadence_167` and `mutant_proof/sram_2p_128x64_15`.
+  read enable stuck at 1 (sram_2p_128x64.sv line 15) and tx_cadence's
+  switch strobe stuck at 1 (tx_cadence.sv line 167), each argued in the
+  testbench document (`tb/`, section 5) to change no output. The sign-off's
+  mutants check passes with them (29 of 30, 19 of 20), but `make
+  mutant-proofs` gets no answer from eqcheck on their proofs after 10 and
+  14 minutes (run bench-03, commit 002aa53), so they stand in
+  `signoff/pending` as the misses `mutant_proof/tx_cadence_167` and
+  `mutant_proof/sram_2p_128x64_15`. The proofs were not run again on the
+  derivative.
 - Not covered by the benches: the saturation of the CRC24 error counter and
   of the lane counters (csr.sv lines 284 and 285, lane_counters.sv line 28).
   The fabric_races run clears the counters while events count, and checks
