@@ -50,3 +50,6 @@ took the longest, 730 s.
 
 A third run, on a fresh clone of commit 3838da8 with nothing beside it,
 passed the same 23 checks in 15 min 56 s (mutants-top 781 s).
+
+A fourth run, on a fresh clone of commit fe8315d, which adds the strip
+utilization target, passed the same 23 checks in 14 min 14 s.

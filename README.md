@@ -49,7 +49,7 @@ run.
 | Static IR drop | 1% in a quad, 2% at the top | quad 0.56% VDD, 0.65% VSS; top 1.87% VDD, 1.42% VSS | ilkn16-signoff-02, 6ac7558 |
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels; the memories are black boxes | ilkn16-signoff-02, 6ac7558 |
 | Global route before detailed routing | no overflow | 0 edges over capacity at both levels | ilkn16-signoff-02, 6ac7558 |
-| CI | about 20 minutes | 14 min 44 s to 15 min 56 s, three lanes side by side, 23 checks passed (.ci/run, empty HOME, clean clone) | ilkn16-ci-02, 6ac7558 to 3838da8 |
+| CI | about 20 minutes | 14 min 14 s to 15 min 56 s, three lanes side by side, 23 checks passed (.ci/run, empty HOME, clean clone) | ilkn16-ci-02, 6ac7558 to fe8315d |
 
 ## Status
 
