@@ -1193,11 +1193,15 @@ Stage        Work
 2_scan       plain flip-flops swapped for their scan twins
 3_place      global placement, scan chains stitched by location, port buffers,
              setup repair and legalization
-4_cts        clock trees, then setup and hold repair at the slow and fast corners
+4_cts        clock trees, a buffer of its own for each channel-buffer input
+             whose net also feeds logic, then setup and hold repair at the slow
+             and fast corners
 5_route      global route, repair on its parasitics, detailed route and fillers
-6_eco_func,  setup and hold repair of one mode each, at the slow and fast
-6_eco_shift  corners on extracted parasitics, then the touched nets routed
-             again
+6_eco_func,  setup and hold repair on extracted parasitics with both modes
+6_eco_shift  timed at the slow and fast corners, then the touched nets routed
+             again. The second pass repairs what the routing of the first
+             changed, and each frees the mode pins of its own mode for the
+             slew check
 7_finish     extraction, ``final.odb``, DEF, netlist and SPEF
 views        LEF abstract and one Liberty view per corner, each corner in a
              session of its own

@@ -7,11 +7,34 @@ set mode $::env(ECO_MODE)
 set from [dict get {func 5_route shift 6_eco_func} $mode]
 set stage 6_eco_$mode
 
-read_kit
+# -----------------------------------------------------------------------------
+# Modes and corners
+# -----------------------------------------------------------------------------
+
+# Both modes are timed in each pass, each at both corners, so that a cell put
+# in for one mode is held to the other's constraints. A pass that timed the
+# shift mode alone put three hold buffers at the head of a func path of the
+# top, which then missed setup by 5.3 ps.
+set modes {func shift}
+read_lef -tech $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef -library $lef }
+foreach corner $corners {
+  foreach lib [concat [corner_libs $corner] [macro_libs_of $corner]] { read_liberty $lib }
+}
 read_db $results/$from.odb
+
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
-set_propagated_clock [all_clocks]
+foreach scene_mode $modes {
+  set_mode $scene_mode
+  read_sdc constraints/$level.$scene_mode.sdc
+  set_propagated_clock [all_clocks]
+}
+foreach scene_mode $modes {
+  foreach corner $corners {
+    define_scene ${scene_mode}_$corner -mode $scene_mode \
+      -liberty [concat [corner_libs $corner] [macro_libs_of $corner]]
+  }
+}
 set_parasitics
 restrict_cells
 
@@ -19,28 +42,32 @@ restrict_cells
 # Extraction
 # -----------------------------------------------------------------------------
 
-# The same rules and corner reading as the final views, so that the repair
+# The same rules as the final views, read by every scene, so that the repair
 # sees the slacks that the routed design will be signed off with
-proc extract_corners {spef} {
-  global platform corners
+proc extract_scenes {spef} {
+  global platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
 }
 
-extract_corners $results/${stage}_before.spef
-set report [open $results/reports/${stage}_before_repair.rpt w]
-foreach line [list \
-    [format "setup_wns_ps       %8.1f" [sta::worst_slack -max]] \
-    [format "setup_tns_ps       %8.1f" [sta::total_negative_slack -max]] \
-    [format "hold_wns_ps        %8.1f" [sta::worst_slack -min]] \
-    [format "hold_tns_ps        %8.1f" [sta::total_negative_slack -min]]] {
-  puts "eco $mode before: $line"
-  puts $report $line
+proc report_scenes {path label} {
+  global modes corners
+  set report [open $path w]
+  foreach scene_mode $modes {
+    foreach corner $corners {
+      set scene ${scene_mode}_$corner
+      set line [format "%-12s setup_wns_ps %8.1f  hold_wns_ps %8.1f" $scene \
+        [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+      puts "eco $label: $line"
+      puts $report $line
+    }
+  }
+  close $report
 }
-close $report
+
+extract_scenes $results/${stage}_before.spef
+report_scenes $results/reports/${stage}_before_repair.rpt "[set mode] before"
 report_checks -path_delay min -group_path_count 10 -fields {input_pin slew cap fanout} \
   -digits 1 > $results/reports/${stage}_before_hold_paths.rpt
 
@@ -61,9 +88,9 @@ foreach {layers adjustment} $route_adjustments {
 }
 remove_fillers
 global_route -start_incremental
-# Hold cells must leave the setup margin in hand: without it three of them
-# stood in series on a shared net at the head of the top's worst setup path,
-# which kept 3.9 ps
+# Hold cells must leave the setup margin in hand in every scene: without it
+# three of them stood in series on a shared net at the head of the top's worst
+# setup path, which kept 3.9 ps
 repair_timing -setup -sequence {size buffer vt_swap} -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
@@ -78,6 +105,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 # the check and held again after it.
 set slew_buffer BUFx4_ASAP7_75t_R
 require_approved $slew_buffer
+set_mode $mode
 set mode_pins [get_ports {scan_en test_mode}]
 set mode_value [dict get {func 0 shift 1} $mode]
 unset_case_analysis $mode_pins
@@ -181,5 +209,27 @@ save_stage $stage
 # Reports
 # -----------------------------------------------------------------------------
 
-extract_corners $results/${stage}.spef
+extract_scenes $results/${stage}.spef
+report_scenes $results/reports/${stage}_scenes.rpt "[set mode] after"
 stage_report $stage
+
+# The cells of this pass, and the worst func setup through them
+set added {}
+foreach inst [[block] getInsts] {
+  if {![dict exists $routed [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    lappend added [$inst getName]
+  }
+}
+set report [open $results/reports/${stage}_added.rpt w]
+puts $report [format "cells_added        %8d" [llength $added]]
+if {[llength $added] > 0} {
+  set through [get_pins -of_objects [get_cells $added] -filter "direction == output"]
+  set paths [find_timing_paths -path_delay max -through $through -scene func_[lindex $corners 0]]
+  if {[llength $paths] > 0} {
+    puts $report [format "func_setup_ps      %8.1f" [expr {1e12 * [[lindex $paths 0] slack]}]]
+  } else {
+    puts $report "func_setup_ps      unconstrained"
+  }
+}
+close $report
+puts "eco $mode: [llength $added] cells added"
