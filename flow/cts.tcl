@@ -32,6 +32,44 @@ report_clock_skew -digits 1 > $results/reports/4_cts_skew.rpt
 report_clock_skew -hold -digits 1 >> $results/reports/4_cts_skew.rpt
 
 # -----------------------------------------------------------------------------
+# Macro inputs
+# -----------------------------------------------------------------------------
+
+# A macro input whose net also feeds logic gets a buffer of its own beside the
+# macro before any hold repair, so that the hold cells that the macro's pin
+# needs stand on its branch alone. On the shared net, three of them delayed
+# the top's worst setup path, from tx_ingress's data register to the framer,
+# by 126 ps.
+set isolated 0
+foreach master_name $hold_isolated_macros {
+  require_approved $macro_input_buffer
+  foreach inst_name [macros_of $master_name] {
+    set inst [[block] findInst $inst_name]
+    set west [to_um [expr {[[$inst getBBox] xMin]}]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      set shared 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && [[[$other getInst] getMaster] getName] ne $master_name} {
+          set shared 1
+        }
+      }
+      if {!$shared} { continue }
+      set pin_y [to_um [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]]
+      insert_buffer -buffer_cell $macro_input_buffer \
+        -load_pins [get_pins $inst_name/[[$iterm getMTerm] getName]] \
+        -location [list [expr {$west - $macro_input_offset}] $pin_y] -buffer_name macro_input
+      incr isolated
+    }
+  }
+}
+puts "cts: $isolated macro inputs buffered apart from their nets' logic"
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 

@@ -96,6 +96,9 @@ set clock_cluster_size 24
 set clock_max_skew    30
 set setup_margin      10
 set hold_margin       10
+# The quad's setup paths keep over 100 ps, so the deskew macros' inputs stay
+# on their nets as synthesized (cts.tcl)
+set hold_isolated_macros {}
 # The ECO on the extracted database keeps more hold in hand, for the few ps
 # by which the sign-off's extraction and flat timing can differ
 set eco_setup_margin  10

@@ -124,6 +124,11 @@ set clock_cluster_size 24
 set clock_max_skew    30
 set setup_margin      10
 set hold_margin       10
+# Channel-buffer inputs shared with logic get their own buffer, on which
+# hold repair pads them (cts.tcl)
+set hold_isolated_macros {fakeregfile_128x64}
+set macro_input_buffer   BUFx2_ASAP7_75t_R
+set macro_input_offset   3.0
 # The ECO on the extracted database keeps more hold in hand, for the few ps
 # by which the sign-off's extraction and flat timing can differ
 set eco_setup_margin  10

@@ -9,6 +9,7 @@ set buffer_reasons {
   tie           "tie cells of repair_design"
   setup         "setup repair"
   clock_tree    "clock tree buffers and inverters"
+  macro_input   "macro inputs buffered apart from logic"
   hold          "hold repair"
   eco_slew      "ECO slew buffers"
   other         "other insertions"
@@ -34,6 +35,7 @@ proc buffer_reason {name type rank port_index} {
   if {$type in {CORE_TIEHIGH CORE_TIELOW}} { return tie }
   if {[regexp {^(input|output)\d+$|^port_buffer\d*$} $name]} { return port }
   if {[string match clkbuf_* $name]} { return clock_tree }
+  if {[regexp {^macro_input\d+$} $name]} { return macro_input }
   if {[regexp {^hold\d+$} $name]} { return hold }
   if {[regexp {^slew_buffer\d*$} $name]} { return eco_slew }
   if {![regexp {^(rebuffer|load_slew|max_length|wire)(\d+)$} $name -> kind index]} { return other }
