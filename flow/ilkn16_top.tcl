@@ -67,7 +67,13 @@ set rail_pitch        0.54
 # blocks 0.544 um of M6 tracks, so at a 5.4 um pitch a fifth of M6 was lost
 # over the macros' dense M5 straps and the global route overflowed there
 # (run route-03). The straps stand 10.8 um apart.
-set m5_strap          {-width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.700}
+# The rows that end against a channel-buffer column reached their nearest M5
+# strap 9 um away, because the one beside the column fell within the
+# macros' grid halo and was cut, and two leaf clock buffers at such a row end
+# dropped 1.87% of VDD (run ilkn16-signoff-02). The core's M5 straps stand
+# 5.4 um apart, which halves the longest run of a rail to a strap and costs
+# M5 under 3% of its tracks.
+set m5_strap          {-width 0.120 -spacing 0.072 -pitch  5.40 -offset 2.700}
 set m8_strap          {-width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.700}
 set m9_strap          {-width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.700}
 set macro_grid_halo   0.5
@@ -130,9 +136,12 @@ set hold_isolated_macros {fakeregfile_128x64}
 set macro_input_buffer   BUFx2_ASAP7_75t_R
 set macro_input_offset   3.0
 # The ECO on the extracted database keeps more hold in hand, for the few ps
-# by which the sign-off's extraction and flat timing can differ
+# by which the sign-off's extraction and flat timing can differ. At 15 ps the
+# sign-off read 14.5 ps of hold at FF, after the channel buffer's own input
+# buffers had taken the hold cells off the framer's paths and left +64 ps of
+# setup, so the top keeps 17 ps.
 set eco_setup_margin  10
-set eco_hold_margin   15
+set eco_hold_margin   17
 set port_buffer_reach 100.0
 # The sign-off read one pin's slew 1.4 ps over the kit's 320 ps where the
 # layout's timer read it under, so the top's ECO buffers nets from 304 ps
