@@ -197,6 +197,39 @@ $(eval $(call handoff_level,ilkn16_top,ilkn16_quad,,$(HANDOFF),handoff-ilkn16_to
 .PHONY: handoff
 handoff: handoff-ilkn16_quad handoff-ilkn16_top
 	$(call handoff_documents,$(HANDOFF),)
+	$(MAKE) --no-print-directory handoff-sta
+
+# Each hand-off SDC is read alone into OpenSTA, the chip's open timer, which
+# must find no endpoint without a clock. handoff-sta-bad passes only if the
+# check fails on the quad's shift SDC with scan_en held at its port.
+STA              ?= sta
+HANDOFF_STA_OUT  := build/handoff_sta
+
+# $(1) level, $(2) mode, $(3) SDC if not the hand-off's, $(4) log
+handoff_sta_session = LEVEL=$(1) MODE=$(2) HANDOFF_LEVEL=$(HANDOFF)/$(1) $(if $(3),HANDOFF_SDC=$(3)) \
+  $(STA) -no_splash -exit scripts/handoff_sta.tcl > $(4) 2>&1; \
+  grep -q "^handoff_sta: checked" $(4) || { tail -5 $(4); echo "handoff-sta: $(1) $(2) did not run"; exit 1; }
+
+.PHONY: handoff-sta handoff-sta-bad
+handoff-sta:
+	@mkdir -p $(HANDOFF_STA_OUT)
+	@for level in ilkn16_quad ilkn16_top; do \
+	  for mode in func shift; do \
+	    log=$(HANDOFF_STA_OUT)/$$level.$$mode.log; \
+	    $(call handoff_sta_session,$$level,$$mode,,$$log); \
+	    ! grep -n "unconstrained endpoints" $$log || exit 1; \
+	    echo "handoff-sta: $$level $$mode: every endpoint has a clock"; \
+	  done; \
+	done
+
+handoff-sta-bad:
+	@mkdir -p $(HANDOFF_STA_OUT)
+	sed 's/^set_case_analysis 1 \[get_pins .*SDFH.*$$/set_case_analysis 1 [get_ports scan_en]/' \
+	  $(HANDOFF)/ilkn16_quad/ilkn16_quad.shift.slow.sdc > $(HANDOFF_STA_OUT)/port_form.sdc
+	@! cmp -s $(HANDOFF_STA_OUT)/port_form.sdc $(HANDOFF)/ilkn16_quad/ilkn16_quad.shift.slow.sdc
+	@$(call handoff_sta_session,ilkn16_quad,shift,$(HANDOFF_STA_OUT)/port_form.sdc,$(HANDOFF_STA_OUT)/bad.log)
+	@grep -n "unconstrained endpoints" $(HANDOFF_STA_OUT)/bad.log
+	@echo "handoff-sta-bad: the check fails on scan_en held at its port"
 
 # -----------------------------------------------------------------------------
 # Sign-off of both levels (outside CI)

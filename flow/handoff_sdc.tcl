@@ -114,6 +114,14 @@ if {$step eq "write"} {
       append body [format "%s-clock %s -%s %.4f %s" $head [dict get $offset clock] $bound $number [string trimleft $tail]]
       continue
     }
+    # With scan_en held at 1 the clock gates' test enable is constant, and
+    # OpenSTA then passes no rising edge through them and leaves 5,428 of the
+    # quad's registers without a clock in shift. The scan flip-flops' enables
+    # are held instead, which times the same scan paths.
+    if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$} $statement]} {
+      append body "set_case_analysis 1 \[get_pins -of_objects \[get_cells -filter \"ref_name =~ SDFH*\"\] -filter \"lib_pin_name == SE\"\]\n"
+      continue
+    }
     if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $statement] ||
         [regexp {\{\*\}\$(\w+)} $statement -> variable] && [dict exists $offsets $variable]} {
       error "statement not resolved: $statement"
