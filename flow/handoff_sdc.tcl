@@ -175,6 +175,8 @@ if {$step eq "check"} {
   set found [port_times]
   set differ 0
   foreach want $expected have $found {
+    # scan_en is held in the project's shift SDC and timed in the copy
+    if {$mode eq "shift" && $want eq "in scan_en" && [string match "in scan_en *" $have]} { continue }
     if {![same_times $want $have]} {
       if {$differ < 10} { puts "handoff_sdc: differs\n  project: $want\n  handoff: $have" }
       incr differ
