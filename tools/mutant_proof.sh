@@ -4,7 +4,8 @@
 # -----------------------------------------------------------------------------
 # Usage: mutant_proof.sh NAME TOP EXPECTED PATCH FILE...
 # EXPECTED is eqcheck's exit code that passes: 0 for an equivalent mutant,
-# 1 for a control mutant that must be found different.
+# 1 for a control mutant that must be found different. MUTANT_HINTS names a
+# hint file whose middle netlist mutant.v is the mutant's reference.
 
 set -u
 name=$1
@@ -47,6 +48,18 @@ if ! ${SYNTH:-gatesyn} ref --top "$top" "${lib_flags[@]}" --ignore-assertions \
         -o "$work/out/ref.v" --findings "$work/out/ref.findings" "${golden[@]}" > "$work/ref.log" 2>&1; then
     echo "mutant proof $name: FAIL, no reference"; tail -n 5 "$work/ref.log"; exit 1
 fi
+
+# Hints, beside the mutant's word-level reference
+hint_paths="'out/stages'"
+if [ -n "${MUTANT_HINTS:-}" ]; then
+    mkdir -p "$work/hints"
+    cp "$root/$MUTANT_HINTS" "$work/hints/hints.lec"
+    if ! ${SYNTH:-gatesyn} ref --top "$top" "${lib_flags[@]}" --ignore-assertions \
+            -o "$work/hints/mutant.v" --findings "$work/hints/mutant.findings" "${mutant[@]}" > "$work/hints.log" 2>&1; then
+        echo "mutant proof $name: FAIL, no reference of the mutant"; tail -n 5 "$work/hints.log"; exit 1
+    fi
+    hint_paths="$hint_paths, 'hints'"
+fi
 if ! ${SYNTH:-gatesyn} "$root/tools/mutant_synth.tcl" "$top" "$work/out" "${MUTANT_THREADS:-4}" \
         "${mutant[@]}" > "$work/synth.log" 2>&1; then
     echo "mutant proof $name: FAIL, the mutant does not synthesize"; tail -n 5 "$work/synth.log"; exit 1
@@ -68,19 +81,23 @@ golden_x: free
 unset_registers: ${MUTANT_UNSET:-fixed}
 coarse_cells: true
 clock: ['clk']
-hints: ['out/stages']
+hints: [$hint_paths]
 threads: ${MUTANT_THREADS:-4}
-budget_wall_s: ${MUTANT_WALL_S:-1800}
+budget_wall_s: ${MUTANT_WALL_S:-1200}
 report_json: report.json
 JOB
 
 cd "$work"
+start=$SECONDS
 ${EQCHECK:-eqcheck} --config job.yaml > eqcheck.log 2>&1
 status=$?
+elapsed=$((SECONDS - start))
 verdict=$(grep -o 'Verdict: [A-Z-]*' eqcheck.log | tail -n 1)
-if [ "$status" -eq "$expected" ]; then
-    echo "mutant proof $name: PASS, ${verdict:-no verdict} (exit $status)"
+wanted="Verdict: EQUIVALENT"
+[ "$expected" -eq 1 ] && wanted="Verdict: NOT-EQUIVALENT"
+if [ "$status" -eq "$expected" ] && [ "$verdict" = "$wanted" ]; then
+    echo "mutant proof $name: PASS, ${verdict:-no verdict} (exit $status, $elapsed s)"
     exit 0
 fi
-echo "mutant proof $name: FAIL, ${verdict:-no verdict} (exit $status, expected $expected)"
+echo "mutant proof $name: FAIL, ${verdict:-no verdict} (exit $status, expected $expected, $elapsed s)"
 exit 1

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# sim.mk : netlist scan shift and reset checks in Poppy
+# sim.mk : netlist checks and the counter bench in Poppy
 # -----------------------------------------------------------------------------
 
 SIM          ?= poppy
@@ -132,3 +132,25 @@ xcheck-top: $(FLAVOUR_MODELS)
 	@mkdir -p build/ilkn16_top/xcheck
 	@$(call simulate,xcheck_top_tb,build/ilkn16_top/xcheck/xcheck.log,tb/xcheck/xcheck_top_tb.sv $(TOP_SIM_FILES)); \
 	  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" build/ilkn16_top/xcheck/xcheck.log
+
+# -----------------------------------------------------------------------------
+# Counter saturation bench
+# -----------------------------------------------------------------------------
+
+# The top bench inside tb/counters/counters_tb.sv, which deposits the
+# counters' start values. COUNTER_RTL names another copy of the RTL.
+COUNTER_RTL   ?= rtl
+COUNTER_BENCH ?= build/counter_bench
+COUNTER_FILES  = $(COUNTER_RTL)/ilkn_pkg.sv $(filter-out %/ilkn_pkg.sv,$(wildcard $(COUNTER_RTL)/*.sv)) \
+                 macros/fakeregfile_64x64.sv macros/fakeregfile_128x64.sv \
+                 $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 -f tb/bench.f tb/counters/counters_tb.sv
+
+.PHONY: counter-bench
+counter-bench:
+	$(call require,$(COUNTER_RTL)/ilkn_pkg.sv tb/counters/counters_tb.sv)
+	@rm -rf $(COUNTER_BENCH)
+	@mkdir -p $(COUNTER_BENCH)
+	@$(call simulate,counters_tb,$(COUNTER_BENCH)/run.log,$(COUNTER_FILES),+test=saturation +period_ns=1); \
+	  grep "^BENCH" $(COUNTER_BENCH)/run.log; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(COUNTER_BENCH)/run.log && ! grep -q "BENCH FAIL" $(COUNTER_BENCH)/run.log
