@@ -328,11 +328,12 @@ model:
 
 # Three lanes run side by side, because the benches and mutants share no
 # target with the flow: the quad's function checks, the top's, and the flow.
+# The top's counter bench runs in the quad's lane, which is the shorter.
 # Each mutant run takes five cores. Releases 1.0 and 1.1 are built from their
 # own commits, whose sources main no longer changes, so their benches are
 # not run here.
 MUTANT_CORES       ?= 5
-CI_QUAD_CHECKS     := bench-quad rx-align-bench crossing-bench mutants-quad
+CI_QUAD_CHECKS     := bench-quad rx-align-bench crossing-bench counter-bench mutants-quad
 CI_TOP_CHECKS      := bench-top mutants-top
 CI_FLOW_CHECKS     := cells check-cells-bad synth-quad synth-top check-cells \
                       place-quad check-cells-placed-quad check-place-quad check-place-bad \

@@ -18,10 +18,11 @@ def   = "build/ilkn16_top/final.def"
 gds   = "build/ilkn16_top/final.gds"
 
 # -----------------------------------------------------------------------------
-# Lane ahead run
+# Lane ahead and short group runs
 # -----------------------------------------------------------------------------
-# The top testbench holds the most runs a bench may have, so the run that
-# checks LANE_AHEAD stands as a bench of its own on the same top
+# The top testbench holds the most runs a bench may have, so the runs that
+# check LANE_AHEAD and rows of 13 to 15 lanes stand as a bench of their own
+# on the same top
 
 [[extra_bench]]
 top      = "ilkn_tb"
@@ -33,7 +34,7 @@ files    = ["model/ilkn_ref_pkg.sv",
             "tb/tx_stream_checker.sv",
             "tb/user_tx_driver.sv",
             "tb/ilkn_tb.sv"]
-plusargs = ["+test=lane_ahead"]
+plusargs = ["+test=lane_ahead", "+test=short_groups"]
 
 # -----------------------------------------------------------------------------
 # Modes

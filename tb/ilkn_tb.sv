@@ -2714,6 +2714,287 @@ module ilkn_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // short_groups: 13, 14 and 15 lanes, whose rows end in a short group
+  // ---------------------------------------------------------------------------
+
+  // With 13 lanes every row ends in a group of one position, as with 5 and 9
+  // (finding D6). With 14 and 15 it ends in a group of two or three.
+  localparam logic [31:0] LAST_GROUP_ONE   = ALL_LANES & ~(32'd1 << 1 | 32'd1 << 6 | 32'd1 << (LANES - 5));
+  localparam logic [31:0] LAST_GROUP_TWO   = ALL_LANES & ~(32'd1 << 2 | 32'd1 << (LANES - 4));
+  localparam logic [31:0] LAST_GROUP_THREE = ALL_LANES & ~(32'd1 << (LANES - 1));
+
+  // Each enabled lane delivers at its design latency, a disabled one nothing
+  task automatic check_lane_latency(logic [31:0] mask, string phase);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!mask[lane] && rx_count[lane] != 0) begin
+        fail($sformatf("%s: %0d words received on disabled lane %0d", phase, rx_count[lane], lane));
+      end else if (mask[lane] && (rx_count[lane] == 0 || rx_min[lane] != design_latency(lane) ||
+                                  rx_max[lane] != design_latency(lane))) begin
+        fail($sformatf("%s: lane %0d receive latency %0d to %0d over %0d words, design value %0d",
+                       phase, lane, rx_min[lane], rx_max[lane], rx_count[lane], design_latency(lane)));
+      end
+    end
+  endtask
+
+  // Single beats at each of the 16 edges before the gearbox samples the last
+  // payload word of a metaframe, one a metaframe. With 13 lanes a beat taken
+  // 6 edges before it would put its burst control word in the row's last
+  // position and its first word after the framing slots, so the window must
+  // refuse it.
+  localparam int BOUNDARY_EDGES = 16;
+
+  task automatic boundary_edges(inout int beats);
+    for (int k = 0; k < BOUNDARY_EDGES; k++) begin
+      longint last_payload;
+      wait_metaframe_start();
+      last_payload = last_sync_cycle + (SHORT_MFL - 2) * CADENCE_CYCLES / CADENCE_WORDS;
+      wait_cycles(last_payload - BOUNDARY_EDGES + k - cycle);
+      u_driver.queue_packet(k % CHANNELS, 8 + random_below(25), 1'b0);
+      beats++;
+    end
+  endtask
+
+  task automatic set_lane_mask(logic [31:0] mask, string phase);
+    u_ahb.write(LANE_MASK, mask);
+    wait_register(TX_MASK, mask, '1, 20_000, {"transmit mask of ", phase});
+    wait_register(RX_MASK, mask, '1, 20_000, {"receive mask of ", phase});
+  endtask
+
+  task automatic short_group_traffic(logic [31:0] mask, string phase);
+    latency_clear();
+    measure_rx = 1'b1;
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 16;
+    wait_metaframes(3);
+    drain(20_000);
+    check_lane_latency(mask, {phase, ", traffic"});
+  endtask
+
+  task automatic run_short_groups();
+    int beats;
+
+    watchdog_cycles = 100_000;
+    lanes_spread(7);
+    bring_up(SHORT_MFL);
+
+    // 13 lanes: one packet of one or two beats every 135 cycles, then single
+    // beats around the metaframe boundary, every beat measured
+    set_lane_mask(LAST_GROUP_ONE, "13 lanes");
+    latency_clear();
+    measure_tx = 1'b1;
+    measure_rx = 1'b1;
+    latency_sweep(0, 64, beats);
+    boundary_offers(0, beats);
+    boundary_edges(beats);
+    drain(10_000);
+    measure_tx = 1'b0;
+    $display("NOTE 13 lanes: transmit latency up to %0d cycles over %0d beats", tx_latency_max, tx_measured);
+    if (tx_measured != beats) fail($sformatf("13 lanes: %0d beats sent, %0d found on the lanes", beats, tx_measured));
+    if (tx_latency_max > 13) fail($sformatf("13 lanes: transmit latency %0d exceeds 13 cycles", tx_latency_max));
+    check_lane_latency(LAST_GROUP_ONE, "13 lanes, single packets");
+    short_group_traffic(LAST_GROUP_ONE, "13 lanes");
+
+    set_lane_mask(LAST_GROUP_TWO, "14 lanes");
+    short_group_traffic(LAST_GROUP_TWO, "14 lanes");
+    set_lane_mask(LAST_GROUP_THREE, "15 lanes");
+    short_group_traffic(LAST_GROUP_THREE, "15 lanes");
+    u_ahb.expect_value(CRC24_ERRORS, 32'd0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // saturation: counters carried to 0xFFFFFFFF by faults, then cleared
+  // ---------------------------------------------------------------------------
+
+  // No register presets a counter, and this bench drives the design's ports
+  // alone. The start values are therefore deposited by the counter bench,
+  // which holds this one and answers preload_request. Without it the run
+  // fails.
+  logic [31:0] preload_lanes   = '0;
+  logic [31:0] preload_crc24   = '0;
+  logic        preload_request = 1'b0;
+  logic        preload_done    = 1'b0;
+
+  localparam logic [31:0] CEILING = 32'hFFFF_FFFF;
+
+  string counter_names [5] = '{"CRC32 errors", "sync header errors", "word lock losses",
+                               "scrambler state mismatches", "metaframe errors"};
+
+  task automatic expect_counter(int lane, int counter, logic [31:0] expected, string phase);
+    logic [31:0] data;
+    u_ahb.read(counter_address(lane, counter), data);
+    if (data != expected) begin
+      fail($sformatf("%s: lane %0d %s reads %08h, expected %08h", phase, lane, counter_names[counter], data, expected));
+    end
+  endtask
+
+  // Every lane counter, one value on the given lanes and another elsewhere
+  task automatic expect_lane_counters(logic [31:0] lanes, logic [31:0] on_lanes, logic [31:0] elsewhere, string phase);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int counter = 0; counter <= COUNTER_METAFRAME; counter++) begin
+        expect_counter(lane, counter, lanes[lane] ? on_lanes : elsewhere, phase);
+      end
+    end
+  endtask
+
+  task automatic expect_crc24(logic [31:0] expected, string phase);
+    logic [31:0] data;
+    u_ahb.read(CRC24_ERRORS, data);
+    if (data != expected) fail($sformatf("%s: CRC24_ERRORS reads %08h, expected %08h", phase, data, expected));
+  endtask
+
+  function automatic int stream_faults_done(int lane, logic header);
+    return header ? u_gearbox.data_done[lane] : u_gearbox.flips_done[lane];
+  endfunction
+
+  // A flipped data bit adds one to CRC24_ERRORS and to the lane's CRC32
+  // count. Header 00 on a data word of channel 4 adds two and one sync
+  // header error, as in the errors run.
+  task automatic stream_fault(int lane, logic header);
+    int damaged_before = u_scoreboard.bad_packets;
+    int done           = stream_faults_done(lane, header);
+
+    if (header) u_gearbox.break_data_header(lane);
+    else        u_gearbox.flip_data(lane, 3 + lane);
+    while (stream_faults_done(lane, header) == done) begin
+      u_driver.queue_packet(4, 64, 1'b0);
+      for (int i = 0; i < 300 && stream_faults_done(lane, header) == done; i++) wait_cycles(1);
+    end
+    if (header) u_scoreboard.expect_missing(u_gearbox.data_damaged[lane]);
+    drain(5_000);
+    wait_metaframes(1);
+    if (u_scoreboard.bad_packets - damaged_before != 1) begin
+      fail($sformatf("%0d packets ended with us_rx_err after one damaged word on lane %0d",
+                     u_scoreboard.bad_packets - damaged_before, lane));
+    end
+  endtask
+
+  // Faults of every kind on lanes that the mask disables, so that a wrong
+  // scrambler state or a lost word lock leaves the stream alone. Every
+  // counter of those lanes takes at least one event: a corrupted diagnostic
+  // word, three bad sync headers, a skip word of the wrong type, a corrupted
+  // scrambler state word (which the next correct one follows as a second
+  // mismatch), and 32 bad headers at every second word, which end word lock.
+  task automatic lane_faults(int lanes [$], logic [31:0] mask);
+    int   diag_before  [LANES];
+    int   skip_before  [LANES];
+    int   scram_before [LANES];
+    logic busy;
+
+    foreach (lanes[i]) begin
+      diag_before[lanes[i]] = u_gearbox.diag_done[lanes[i]];
+      skip_before[lanes[i]] = u_gearbox.skip_done[lanes[i]];
+      u_gearbox.flip_diag(lanes[i], 7);
+      u_gearbox.flip_skip(lanes[i], 60);
+      u_gearbox.break_headers(lanes[i], 3, 10);
+    end
+    do begin
+      wait_cycles(50);
+      busy = 1'b0;
+      foreach (lanes[i]) begin
+        int lane = lanes[i];
+        if (u_gearbox.diag_done[lane] == diag_before[lane] || u_gearbox.skip_done[lane] == skip_before[lane] ||
+            u_gearbox.header_faults[lane] > 0) busy = 1'b1;
+      end
+    end while (busy);
+
+    foreach (lanes[i]) begin
+      scram_before[lanes[i]] = u_gearbox.scram_done[lanes[i]];
+      u_gearbox.flip_scram(lanes[i], 10);
+    end
+    foreach (lanes[i]) while (u_gearbox.scram_done[lanes[i]] == scram_before[lanes[i]]) wait_cycles(50);
+    wait_metaframes(2);
+
+    foreach (lanes[i]) u_gearbox.break_headers(lanes[i], 32, 2);
+    wait_register(LANE_LOCK, 32'h0, mask, 2_000, "metaframe lock lost with word lock");
+    wait_register(LANE_LOCK, ALL_LANES, ALL_LANES, 60_000, "metaframe lock after word lock loss");
+  endtask
+
+  task automatic run_saturation();
+    int          faulted [$];
+    logic [31:0] others = ALL_LANES & ~DIAGONAL_LANES;
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+
+    watchdog_cycles = 150_000;
+    for (int lane = 0; lane < LANES; lane++) if (DIAGONAL_LANES[lane]) faulted.push_back(lane);
+    lanes_spread(9);
+    bring_up(SHORT_MFL);
+    u_ahb.write(COUNTER_CLEAR, 32'h0);
+
+    // CRC24_ERRORS two below the ceiling, every lane counter one below
+    preload_lanes   = CEILING - 1;
+    preload_crc24   = CEILING - 2;
+    preload_request = 1'b1;
+    wait_cycles(20);
+    if (!preload_done) begin
+      fail("no counter was preloaded: the run needs the counter bench around ilkn_tb");
+      return;
+    end
+    expect_crc24(CEILING - 2, "after the preload");
+    expect_lane_counters('0, '0, CEILING - 1, "after the preload");
+
+    // CRC24_ERRORS reaches the ceiling from two below by a fault that adds
+    // two, and holds against one more of each kind
+    stream_fault(faulted[0], 1'b0);
+    expect_crc24(CEILING - 1, "one flipped data bit");
+    stream_fault(faulted[1], 1'b1);
+    expect_crc24(CEILING, "a data word with header 00 from one below the ceiling");
+    stream_fault(faulted[2], 1'b0);
+    expect_crc24(CEILING, "a flipped data bit at the ceiling");
+    stream_fault(faulted[3], 1'b1);
+    expect_crc24(CEILING, "a data word with header 00 at the ceiling");
+    expect_counter(faulted[0], COUNTER_CRC32, CEILING, "one flipped data bit");
+    expect_counter(faulted[1], COUNTER_HEADER, CEILING, "one data word with header 00");
+    expect_counter(faulted[2], COUNTER_CRC32, CEILING, "one flipped data bit");
+    expect_counter(faulted[3], COUNTER_HEADER, CEILING, "one data word with header 00");
+
+    // Lane counters, on the faulted lanes disabled by the mask. The first
+    // faults carry each counter to the ceiling, the second must leave it there.
+    u_ahb.write(LANE_MASK, others);
+    wait_register(TX_MASK, others, '1, 20_000, "transmit mask without the faulted lanes");
+    wait_register(RX_MASK, others, '1, 20_000, "receive mask without the faulted lanes");
+    lane_faults(faulted, DIAGONAL_LANES);
+    expect_lane_counters(DIAGONAL_LANES, CEILING, CEILING - 1, "first lane faults");
+    expect_crc24(CEILING, "first lane faults");
+    lane_faults(faulted, DIAGONAL_LANES);
+    expect_lane_counters(DIAGONAL_LANES, CEILING, CEILING - 1, "lane faults at the ceiling");
+    expect_crc24(CEILING, "lane faults at the ceiling");
+
+    // The relocked lanes have left the alignment set, so enabling them
+    // starts a new search
+    u_ahb.expect_value(ALIGN_SET, others);
+    u_ahb.write(LANE_MASK, ALL_LANES);
+    wait_register(STATUS, 32'h0, 32'h1, 20_000, "new search with the faulted lanes enabled");
+    wait_register(STATUS, 32'h1, 32'h1, 20_000, "link alignment with the faulted lanes");
+    wait_metaframes(1);
+
+    // A halfword write to COUNTER_CLEAR is ignored, a word write clears
+    // every counter
+    @(posedge hclk);
+    u_ahb.access(1'b1, COUNTER_CLEAR, 32'h0, 3'd1, data, error, aborted);
+    if (error) fail("halfword write to COUNTER_CLEAR completed with ERROR");
+    expect_crc24(CEILING, "after a halfword write to COUNTER_CLEAR");
+    expect_counter(faulted[0], COUNTER_CRC32, CEILING, "after a halfword write to COUNTER_CLEAR");
+    u_ahb.write(COUNTER_CLEAR, 32'h0);
+    expect_crc24(32'd0, "after COUNTER_CLEAR");
+    expect_lane_counters('0, '0, 32'd0, "after COUNTER_CLEAR");
+
+    // Counting starts again from zero, and traffic with every word checked
+    stream_fault(faulted[0], 1'b0);
+    expect_crc24(32'd1, "a flipped data bit after COUNTER_CLEAR");
+    expect_counter(faulted[0], COUNTER_CRC32, 32'd1, "a flipped data bit after COUNTER_CLEAR");
+    latency_clear();
+    measure_rx = 1'b1;
+    feed_mode  = FEED_RANDOM;
+    feed_limit = 16;
+    wait_metaframes(3);
+    drain(20_000);
+    check_lane_latency(ALL_LANES, "traffic after COUNTER_CLEAR");
+    expect_crc24(32'd1, "traffic after COUNTER_CLEAR");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -2734,6 +3015,8 @@ module ilkn_tb;
       "calendar_xoff": run_calendar_xoff();
       "model_check":   run_model_check();
       "lane_ahead":    run_lane_ahead();
+      "short_groups":  run_short_groups();
+      "saturation":    run_saturation();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
