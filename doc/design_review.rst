@@ -537,9 +537,13 @@ D4   The channel-buffer cluster with its pin         serious   The macros stand 
                                                                band beside the columns: 36.4 um, 2.91:1.
 D5   The plan's strip width leaves out the core      minor     The plan gives the outline of the build.        run ilkn16-place-01
      margins.
-D6   At 13 enabled lanes the last group of a row     minor     The Interface Specification states N = 5, 9     partly: the RTL takes the last
-     has one word, but the admission rule names                and 13. The RTL takes the size of the last      group's size for any N; no run
-     only 5 and 9 lanes.                                       group, so it already held at 13.                enables exactly 13 lanes
+D6   At 13 enabled lanes the last group of a row     minor     The Interface Specification states N = 5, 9     run=short_groups: lanes 1, 6
+     has one word, but the admission rule names                and 13. The RTL takes the size of the last      and 11 off, a beat at every
+     only 5 and 9 lanes.                                       group, so it already held at 13.                cadence phase and at each of
+                                                                                                               the 16 edges before the last
+                                                                                                               payload slot, each within 13
+                                                                                                               edges, then traffic at 13, 14
+                                                                                                               and 15 lanes
 D7   The plan says the reference lane's quad         minor     Reworded: quad 0 leaves first.                  run=latency, 11 + floor(l/4)
      leaves first.
 D8   The plan's quad count disagrees with the        minor     27,044 was the first synthesis of earlier RTL   run ilkn16-synth-01
@@ -570,3 +574,84 @@ quad's slice would still meet both latency bounds, with no edge to spare.
 The first layouts met the clock without it (runs ilkn16-place-01 and
 ilkn16-route-01). Finding E8 is closed in the derivative by row D1, and
 stays open in releases 1.0 and 1.1.
+
+11 Review of the Hand-off
+=========================
+
+The hand-off of ilkn16 was reviewed as a chip team receives it, with only
+the folder that ``make handoff`` builds (its README, the views and SDCs of
+both levels, the two specifications, BUILD and SHA256SUMS) and the
+requirements. The review read every view into open chip tools: both LEFs
+with the kit's technology LEF, the Liberty views, both netlists linked with
+the kit's cells and the quad's views, the SPEF, each SDC of each mode and
+corner alone, and the GDS in KLayout. It timed the top with the quad's
+Liberty views in both modes at three corners, and flat at SS, and compared
+the pin map, the budgets and the README's figures with the views. It read
+the views of a development build of commit f3739d6, before the closure of
+run ilkn16-close-01. Its findings are listed in the table below, with the
+run that shows each fix.
+
+===  ==============================================  ========  ==============================================  ===============================
+No.  Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ===============================
+H1   Each shift SDC read alone into OpenSTA leaves   serious   The hand-off's shift SDC holds the SE pins of   make handoff (handoff-sta:
+     5,428 endpoints of the quad and 1,259 of the              the scan flip-flops at 1 and leaves scan_en     every SDC read alone into
+     top without a clock. scan_en held at 1 at its             free. Worst shift hold at FF was unchanged      OpenSTA, no endpoint without a
+     port makes the clock gates' test enable                   in the review's trial (+16.6 ps quad,           clock), and make
+     constant, and OpenSTA then passes no rising               +15.2 ps top). The project's SDC keeps the      handoff-sta-bad, which fails
+     edge through them.                                        port form, which the layout's timer and the     on the port form. Run
+                                                               sign-off time in full.                          release-03
+H2   The reset rule of the Interface                 serious   The Integration Notes, section 3.2, state the   Integration Notes, section
+     Specification, section 4.3, is not in the                 rule as the chip's obligation with both of its  3.2. No test drives a pair of
+     README, whose table says that the core runs               cases, and what breaking it does. It stays a    resets shorter than the rule
+     on unchanged under hresetn alone. A bus reset             rule for the chip's reset controller.
+     just after a core reset can repeat the last
+     register write.
+H3   The release of core_rst_n and hresetn is        serious   One statement in every document: both assert    Integration Notes, sections
+     given three ways: released synchronously                  asynchronously. hresetn is released on an hclk  3.1 and 4.2; Specification,
+     inside (README), hresetn synchronously to                 edge as AHB-Lite requires, within the setup     section 2.2
+     hclk (Specification), and a setup arc with no             arc that the Liberty view gives. core_rst_n
+     input delay in the SDC and Liberty.                       may be released at any time, because its
+                                                               synchronizer is inside, and its setup arc
+                                                               bounds only the wire to that synchronizer.
+H4   The README describes release 1.x's 12-lane      serious   The Integration Notes describe ilkn16 and its   Integration Notes, every
+     block: die, gearbox count, quad insertion,                views, with release 1.x's differences in one    section, figures from run
+     scan chains, memories and margins.                        table at the end.                               release-03
+H5   The views cannot be traced to a sign-off:       serious   The release's hand-off is built by the release  run release-03, BUILD and the
+     BUILD names a commit with a changed working               run from a clean checkout of the release        README's release table
+     tree, and the README's provenance is release              commit, which BUILD and the README name with
+     1.x's.                                                    the run.
+H6   No power figure: the Liberty views carry no     serious   The Integration Notes give each level's power   Integration Notes, section 5,
+     power, the README gives no current, and the               at TT on the workload, the current per rail,    figures from run
+     IR figures do not say where the supply was                and the IR model, ideal supplies over every     ilkn16-signoff-03
+     modelled. The LEF obstructs M8 and M9 over                M9 pin shape. The chip's bumps or pads must
+     the whole die, so a chip strap cannot cross               reach every M9 strap through V9, because the
+     them.                                                     kit has only its pad layer above M9.
+H7   DRC is described only for the memories, and     serious   The Integration Notes give the deck, the share  Integration Notes, section 8
+     the README asks the chip's GDS merge for                  of windows that it ran on, its result, and
+     memory layouts that the kit does not have.                that the 20 memories are empty cells with no
+                                                               layout anywhere in the kit.
+H8   M8 straps are said to cover the whole block,    minor     Reworded: M8 covers the strip and the           Integration Notes, section 5
+     but run over the strip and the channels only.             channels; the quads are fed from M9.
+H9   scan_en and test_mode have a 200 ps budget      minor     The budget is stated as the block's share of    Integration Notes, section 4.2
+     that nothing checks, and scan_en takes up to              the shift cycle, with the delay inside the
+     1.56 ns at SS to the scan enables.                        block, which the hand-off's shift SDC times
+                                                               to the clock gates.
+H10  The memories' 10% derate is not a bound: the    minor     The margins through the memories are given as   Integration Notes, section 8
+     kit's cells move 47% from TT to SS.                       estimates, with the derate.
+H11  The Liberty views give the cell area (29,279    minor     Stated in the Integration Notes; the LEF gives  Integration Notes, section 2.1
+     and 5,287 um2), not the footprint.                        the footprint.
+H12  The time of an AHB transfer is given as 5       minor     One bound: 7 hclk and 10 core_clk cycles, 10    Interface Specification,
+     hclk and 8 core_clk cycles (which is 7 hclk               hclk cycles at 4.0 ns, as the crossing bench    section 2.5; crossing bench
+     at 4.0 ns, not 10), and as 8 cycles.                      checks it, with 8 measured.
+===  ==============================================  ========  ==============================================  ===============================
+
+The review also found the quad's tq_cfg_mfl[13] unconnected in its netlist
+and asked whether MF_LEN 8192 still works. It does: the quad uses MF_LEN
+only as MF_LEN - 1 on 13 bits (rx_framing), and the low 13 bits of that
+difference do not depend on bit 13, so synthesis removed the input's load.
+The review confirmed the checksums, the cell list and the SLVT share, the
+pin map against the requirements' edges, the SDCs' budgets and clocks, the
+Liberty views' corner order, the SPEF annotation and the GDS's cells and
+sizes. It did not finish DRC in its time (18 rules, no marker), did not run
+LVS or a commercial timer, and had no database for IR drop.

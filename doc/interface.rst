@@ -211,9 +211,9 @@ ahb_hrdata      out  32     0       read data, valid with ahb_hreadyout high
 
 A transfer starts at an hclk edge with ahb_hsel, ahb_hready and ahb_htrans
 NONSEQ or SEQ. It takes wait states while the access crosses into the core
-and back (section 4.3), and completes within 5 hclk cycles and 8 core_clk
+and back (section 4.3), and completes within 7 hclk cycles and 10 core_clk
 cycles of its address phase, which is 10 hclk cycles at the hclk period of
-4.0 ns. IDLE and BUSY transfers complete with zero wait states and OKAY. The
+4.0 ns. The data phase measured at 4.0 ns lasts 8 hclk cycles. IDLE and BUSY transfers complete with zero wait states and OKAY. The
 ERROR response takes two cycles, the first with ahb_hresp high and
 ahb_hreadyout low and the second with both high.
 
