@@ -194,9 +194,12 @@ endef
 $(eval $(call handoff_level,ilkn16_quad,,,$(HANDOFF),handoff-ilkn16_quad))
 $(eval $(call handoff_level,ilkn16_top,ilkn16_quad,,$(HANDOFF),handoff-ilkn16_top))
 
+# A hand-off built by a run with the release bars names the release
+RELEASE_VERSION := 2.0
+
 .PHONY: handoff
 handoff: handoff-ilkn16_quad handoff-ilkn16_top
-	$(call handoff_documents,$(HANDOFF),)
+	$(call handoff_documents,$(HANDOFF),$(if $(findstring --release,$(SIGNOFF_FLAGS)),$(RELEASE_VERSION)))
 	$(MAKE) --no-print-directory handoff-sta
 
 # Each hand-off SDC is read alone into OpenSTA, the chip's open timer, which
