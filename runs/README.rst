@@ -142,6 +142,19 @@ ilkn16-signoff-02   top        3_place   +65.4     0          +21.0     n/a     
 ilkn16-signoff-02   top        final     +26.6     0          +15.2     0, 0      0      47,742
 ilkn16-signoff-02   top        signoff   +18.9     0          +14.7     0, 0      0      47,742
 ilkn16-signoff-02   both       flat      +26.6     0          +15.2     n/a       n/a    n/a
+ilkn16-close-01     top        probe A   +46.9     0          +14.7     n/a       n/a    n/a
+ilkn16-close-01     top        probe B   +47.7     0          +15.1     1, 1      0      n/a
+ilkn16-close-01     top        probe C   +64.3     0          +14.5     2, 1      0      n/a
+ilkn16-close-01     top        probe D   +54.3     0          +12.3     1, 0      0      n/a
+bench-06            top        proof     n/a       n/a        n/a       n/a       n/a    n/a
+ilkn16-ci-03        both       ci        n/a       n/a        n/a       n/a       n/a    n/a
+ilkn16-signoff-03   quad       3_place   +76.3     0          +10.9     n/a       n/a    5,168
+ilkn16-signoff-03   quad       final     +121.0    0          +17.3     0         0      5,362
+ilkn16-signoff-03   quad       signoff   +126.9    0          +17.2     0         0      5,362
+ilkn16-signoff-03   top        3_place   +68.0     0          +20.9     n/a       n/a    47,445
+ilkn16-signoff-03   top        final     +49.0     0          +17.3     2, 1      0      47,895
+ilkn16-signoff-03   top        signoff   +64.3     0          +17.1     2, 1      0      47,895
+ilkn16-signoff-03   both       flat      +49.0     0          +17.3     n/a       n/a    n/a
 ==================  =========  ========  ========  =========  ========  ========  =====  ===========
 
 ilkn16-wire-01 measured release 1.x's routed layouts for the derivative's
@@ -158,3 +171,11 @@ flat timing of the block with its four quads, all on the build of commit
 6ac7558, whose layout is that of commit 6efd5e8.
 The row of rebuild-03 gives release 1.1's top as signed off again from
 main, on the terms of the row of release-02.
+
+The rows of ilkn16-close-01 give the sign-off's setup and hold on the
+layouts of its four probes, which tried the closure's fixes in scratch
+copies of the tree, with the global route's overflow. bench-06 proves the
+top's two surviving mutants and changes no layout. The rows of
+ilkn16-signoff-03 give the closed layout, on the terms of those of
+ilkn16-signoff-02; the top's global route leaves one M6 edge over its
+reduced capacity, which detailed routing clears.
