@@ -1298,7 +1298,8 @@ Level      Layer  Width (um)       Pitch (um)    Use
 =========  =====  ===============  ============  ==========================================
 both       M1,    0.018            0.54          rails along the rows
            M2
-both       M5     0.120            10.80         straps from the rails upward
+both       M5     0.120            10.80         straps from the rails upward (ilkn16_top:
+                                                 5.40)
 both       M5     0.120            1.08          straps over each macro, on its M4 bars
 ilkn_quad  M6     0.544            5.40          straps and supply pins
 ilkn_top   M8     0.544            10.80         straps, vias to M5 and M9 at a cut pitch
@@ -1321,6 +1322,12 @@ share and from the deck, as follows.
 * At the top, the grid of the channel-buffer macros cuts the core's M5
   straps only 0.5 um around them. At 2 um, the rows just above the cluster
   met no strap and dropped 2.07% on VDD (run signoff-02).
+* In ilkn16_top the VDD strap nearest a channel-buffer column still fell
+  within that 0.5 um and was cut over the whole column, so the rows that
+  end against the column reached a strap 9 um away, and two leaf clock
+  buffers at a row end dropped 1.87% (run ilkn16-signoff-02). Its core M5
+  straps stand 5.4 um apart, which took the worst standard cell to 0.81%
+  (run ilkn16-close-01).
 * A via stack from M5 to M8, or from a quad's M6 to M9, takes the width of
   the upper strap on M6 and M7, where the deck allows at most 0.64 um
   (M6.W.2 and M7.W.2, run signoff-03). M8 and M9 therefore carry 0.544 um
