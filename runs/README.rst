@@ -155,6 +155,10 @@ ilkn16-signoff-03   top        3_place   +68.0     0          +20.9     n/a     
 ilkn16-signoff-03   top        final     +49.0     0          +17.3     2, 1      0      47,895
 ilkn16-signoff-03   top        signoff   +64.3     0          +17.1     2, 1      0      47,895
 ilkn16-signoff-03   both       flat      +49.0     0          +17.3     n/a       n/a    n/a
+release-03          quad       release   +126.9    0          +17.2     0         0      5,362
+release-03          top        release   +64.3     0          +17.1     2, 1      0      47,895
+release-03          both       flat      +49.0     0          +17.3     n/a       n/a    n/a
+rebuild-04          both       layout    n/a       n/a        n/a       n/a       n/a    n/a
 ==================  =========  ========  ========  =========  ========  ========  =====  ===========
 
 ilkn16-wire-01 measured release 1.x's routed layouts for the derivative's
@@ -178,4 +182,8 @@ copies of the tree, with the global route's overflow. bench-06 proves the
 top's two surviving mutants and changes no layout. The rows of
 ilkn16-signoff-03 give the closed layout, on the terms of those of
 ilkn16-signoff-02; the top's global route leaves one M6 edge over its
-reduced capacity, which detailed routing clears.
+reduced capacity, which detailed routing clears. The rows of release-03 give
+release 2.0, signed off with the release bars on a clean checkout of commit
+499a325, whose final DEFs equal those of ilkn16-signoff-03. rebuild-04 laid
+out releases 1.0 and 1.1 again from that checkout, with every final DEF
+equal to the release's.
