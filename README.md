@@ -11,10 +11,12 @@ ilkn16, is released as 2.0. Releases 1.0 and 1.1, at three lanes per quad
 (12 lanes, 16 SRAMs), are rebuilt from their own commits (see Releases
 below).
 
-Release 2.0 is made from the commit that adds this line, by run release-03:
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout with an empty
-build folder. The figures below are those of run ilkn16-signoff-03 on the
-same layout, which signed both levels off and renewed `runs/signoff.csv`.
+Release 2.0 is commit 499a325, signed off by run release-03: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty
+build folder and HOME, in 86 minutes. Both levels give SIGNOFF PASS with the
+release bars, the lock and record checks included, and the project's own
+checks and flat timing pass. Its hand-off is built in `build/handoff_ilkn16`
+with its BUILD note and SHA256SUMS.
 
 <img src="runs/ilkn16-signoff-03-ilkn16_top.png" alt="ilkn16_top routed" width="160">
 
@@ -25,17 +27,15 @@ columns of channel-buffer SRAMs beside the user pins.
 
 ## Targets and results
 
-The figures below come from run ilkn16-signoff-03: `make -k signoff
-SIGNOFF_FLAGS=--record` on commit 16937a0, whose layout is that of the
-closure (run ilkn16-close-01) and whose RTL is that of the RTL freeze
-(commit c077e5b). The testbench figures are those of the sign-off's bench
-check in that run. Both levels give SIGNOFF PASS, and the project's own
-checks pass (cell list, scan shift, four-state reset check, flat timing and
-clock report).
+The figures below come from run release-03 on commit 499a325, whose final
+DEFs are byte-identical to those of run ilkn16-signoff-03, the closure's
+sign-off, which renewed `runs/signoff.csv`. The layout is that of the
+closure (run ilkn16-close-01) and the RTL that of the RTL freeze (commit
+c077e5b). The testbench figures are those of the sign-off's bench check.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS ilkn16_quad (28 checks); SIGNOFF PASS ilkn16_top (29 checks, the quad's run read by its levels check); the record check is not applicable in a run that renews `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS ilkn16_quad (29 checks) and SIGNOFF PASS ilkn16_top (30 checks) with the release bars, the lock and record checks passing and the quad's run read by the top's levels check |
 | Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +126.9 ps, top +64.3 ps; hold: quad +17.2 ps, top +17.1 ps (RTL freeze: +125.8, +18.9, +16.7, +14.7) |
 | Flat timing of both levels, both modes, SS and FF | slack not negative | setup +49.0 ps at SS, hold +17.3 ps at FF; across the quads' edges setup +132.5 ps quad to top and +113.2 ps top to quad, hold +38.7 and +36.5 ps |
 | Netlist check of each level | no instance outside the approved list, SLVT at most 28% | none outside; SLVT quad 2.6%, top 9.3% (routed netlists, also on the hand-off) |
@@ -56,7 +56,8 @@ clock report).
 
 ## Status
 
-Both levels are signed off with the closure (run ilkn16-signoff-03). Release 2.0 is made from the commit that adds this README's release line, by run release-03.
+Release 2.0 is commit 499a325, signed off at both levels with the release
+bars by run release-03 on a clean checkout.
 
 The RTL is frozen at commit c077e5b, the last change to `rtl/`; the
 closure changed no RTL. From that commit on, a change to `rtl/` needs a
@@ -94,8 +95,9 @@ Closed:
   um took the rows beside the channel-buffer columns from 1.87% to 0.81%
   of VDD drop.
 - Sign-off of both levels with the closure (run ilkn16-signoff-03, which
-  renewed `runs/signoff.csv`), the project's own checks and flat timing of
-  the block with its four quads.
+  renewed `runs/signoff.csv`), and release 2.0 from a clean checkout of
+  commit 499a325 with the release bars (run release-03), each with the
+  project's own checks and flat timing of the block with its four quads.
 - The hand-off in `build/handoff_ilkn16`, whose shift SDC holds the scan
   flip-flops' enables so that OpenSTA clocks every register, and which
   `make handoff` reads into OpenSTA for each level and mode. The
@@ -107,7 +109,9 @@ Closed:
   scan and reset checks on the placed quad, and the early sign-off of both
   levels.
 - Releases 1.0 and 1.1 rebuilt from main with final DEFs equal to those of
-  their release runs (runs rebuild-01 and rebuild-02; release 1.1 signed off again in run rebuild-03).
+  their release runs (runs rebuild-01, rebuild-02 and, from release 2.0's
+  commit, rebuild-04), and release 1.1 signed off again from main (run
+  rebuild-03).
 
 Open:
 
@@ -151,7 +155,8 @@ rumur.
 | Command | Action |
 |---|---|
 | `make ci` | The checks that CI runs (the test command) |
-| `make signoff` | Both levels of ilkn16 from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI; 94 minutes with the layout built and ten sign-off jobs in run ilkn16-signoff-03) |
+| `make signoff` | Both levels of ilkn16 from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI; 86 minutes from an empty build with ten sign-off jobs and `make gds-top` beside it, run release-03) |
+| `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which admit no open item; the hand-off's BUILD note then names release 2.0 |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` |
 | `make gds-quad gds-top` | Each level to GDS (3 minutes for the quad and 7 for the top in run ilkn16-signoff-02, commit 6ac7558) |
 | `make handoff` | The hand-off of both levels in `build/handoff_ilkn16`, from the routed build, with the netlists checked against the approved cell list and each SDC read alone into OpenSTA, which must clock every endpoint |
@@ -162,7 +167,7 @@ rumur.
 | `make counter-bench` | The saturation run of the error counters, in the simulator, from start values deposited in the design (in CI; 14 s in run ilkn16-ci-03) |
 | `make release-1.0` | Release 1.0 from its commit 1a2eec2 in `build/release-1.0/tree`: its `make signoff` with the release bars and its hand-off |
 | `make release-1.1` | Release 1.1 from its commit 21599d5 in `build/release-1.1/tree`: its `make signoff-eco` with the release bars and its hand-off (114 minutes in run rebuild-03, beside CI) |
-| `make release-1.0-layout`, `make release-1.1-layout` | The release's final databases only, with each final DEF compared to the MD5 of its release run (runs rebuild-01 and rebuild-02: 5 to 13 minutes each, every DEF equal) |
+| `make release-1.0-layout`, `make release-1.1-layout` | The release's final databases only, with each final DEF compared to the MD5 of its release run (runs rebuild-01, rebuild-02 and rebuild-04: 5 to 15 minutes each, every DEF equal) |
 
 Thread counts are set with `LAYOUT_THREADS`, `PLACE_THREADS` and
 `SYNTH_THREADS`. Results go to `build/`. `runs/` keeps the table of runs and
@@ -177,15 +182,16 @@ carries as its README.
 
 ## Releases
 
-Releases 1.0 and 1.1 have three lanes per quad. Both were signed off at
-every level with the release bars, which admit no open sign-off item. Their
-sources are those of their commits, which main does not change.
+Every release was signed off at every level with the release bars, which
+admit no open item, on a clean checkout of its commit. Releases 1.0 and 1.1
+have three lanes per quad; their sources are those of their commits, which
+main does not change.
 
-| Item | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Commit | 1a2eec2 | 21599d5 |
-| Content | 12 lanes, 16 SRAMs; `ilkn_top` and four `ilkn_quad` | 1.0 with the LANE_AHEAD register as a functional ECO on the routed top (688 cells added, none moved or removed) |
-| Sign-off run | release-01: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top (30 checks), the project's own checks passed | release-02: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top_eco (31 checks), the project's own checks passed on the ECO's netlist |
-| Top setup and hold in sign-off | +11.2 ps, +14.4 ps | +6.7 ps, +14.4 ps |
-| Open at release | none in its pending list | the crossing bench hangs at hclk 1.1 ns (review finding E8, fixed in ilkn16 only); two mutant proofs give no answer |
-| Rebuilt from main | `make release-1.0`, or `make release-1.0-layout` for the DEFs alone (runs rebuild-01 and rebuild-02) | `make release-1.1` (run rebuild-03), or `make release-1.1-layout` (runs rebuild-01 and rebuild-02) |
+| Item | Release 1.0 | Release 1.1 | Release 2.0 |
+|---|---|---|---|
+| Commit | 1a2eec2 | 21599d5 | 499a325 |
+| Content | 12 lanes, 16 SRAMs; `ilkn_top` and four `ilkn_quad` | 1.0 with the LANE_AHEAD register as a functional ECO on the routed top (688 cells added, none moved or removed) | ilkn16: 16 lanes, 20 SRAMs; `ilkn16_top` and four `ilkn16_quad`, with the toggle handshake of the register crossing |
+| Sign-off run | release-01: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top (30 checks), the project's own checks passed | release-02: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top_eco (31 checks), the project's own checks passed on the ECO's netlist | release-03: SIGNOFF PASS ilkn16_quad (29 checks), SIGNOFF PASS ilkn16_top (30 checks), the project's own checks and flat timing passed |
+| Top setup and hold in sign-off | +11.2 ps, +14.4 ps | +6.7 ps, +14.4 ps | +64.3 ps, +17.1 ps |
+| Open at release | none in its pending list | the crossing bench hangs at hclk 1.1 ns (review finding E8, fixed in ilkn16 only); two mutant proofs give no answer | none in its pending list; the estimates of the memories and DRC's share of windows, saturation outside the sign-off's coverage, the chip's reset rule, the LANE_AHEAD limit and one M6 edge of the top's global route (Open, above) |
+| Rebuilt from main | `make release-1.0`, or `make release-1.0-layout` for the DEFs alone (runs rebuild-01, rebuild-02 and rebuild-04) | `make release-1.1` (run rebuild-03), or `make release-1.1-layout` (runs rebuild-01, rebuild-02 and rebuild-04) | `make signoff SIGNOFF_FLAGS=--release` on its commit |
