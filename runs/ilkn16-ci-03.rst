@@ -43,3 +43,8 @@ The top's two survivors are those proved to change no output in run
 bench-06. The coverage check still lists csr.sv lines 284 and 285 and the
 else branch of lane_counters.sv line 28, whose saturation the counter
 bench tests outside the sign-off's benches.
+
+``.ci/run`` was repeated in the same way on a fresh clone of commit 499a325,
+the commit of release 2.0, with nothing else running. It passed the same 24
+checks in 873 s (14 min 33 s), with bench-top 177 s, mutants-top 696 s,
+mutants-quad 457 s and the top's synthesis 240 s.

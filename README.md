@@ -51,8 +51,8 @@ c077e5b). The testbench figures are those of the sign-off's bench check.
 | Block outline | about 3:1, channels at most 10 um; die at most 62,450 um2 | 145.64 x 424.44 um, 61,815 um2, 2.91:1, channels 8.17 um |
 | Static IR drop | 1% in a quad, 2% at the top | quad 0.56% VDD, 0.64% VSS; top 1.73% VDD at a channel-buffer SRAM's own pins, 1.42% VSS; worst standard cell 0.81% and 0.82% |
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels on the windows drawn (36 of 100 of the quad's, 129 of 645 of the top's); the memories are black boxes |
-| Global route before detailed routing | no overflow | quad 0; top one M6 edge over its reduced capacity by one track (run ilkn16-close-01) |
-| CI | about 20 minutes | 19 min 36 s beside a sign-off on ten cores, 24 checks passed (.ci/run, empty HOME, clean clone; run ilkn16-ci-03, commit 16937a0) |
+| Global route before detailed routing | no overflow | quad 0; top two M6 edges at the first global route and one at the second, each one track over its reduced capacity, beside the south channel-buffer column; detailed routing ends with no violation (run ilkn16-close-01) |
+| CI | about 20 minutes | 14 min 33 s alone on the release commit 499a325, and 19 min 36 s beside a sign-off on ten cores on commit 16937a0, 24 checks passed each time (.ci/run, empty HOME, clean clone; run ilkn16-ci-03) |
 
 ## Status
 
@@ -103,7 +103,7 @@ Closed:
   `make handoff` reads into OpenSTA for each level and mode. The
   integration notes describe ilkn16 and its views, with the reset rule,
   the power and IR model, DRC's share and the memories' estimates.
-- CI (`make ci`, 19 min 36 s in run ilkn16-ci-03) runs the derivative's benches with coverage
+- CI (`make ci`, 14 min 33 s alone in run ilkn16-ci-03) runs the derivative's benches with coverage
   and mutants at both levels, the unit benches and the counter bench,
   synthesis, the quad's placement with its checks and equivalence, the
   scan and reset checks on the placed quad, and the early sign-off of both
