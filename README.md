@@ -103,11 +103,11 @@ Closed:
   `make handoff` reads into OpenSTA for each level and mode. The
   integration notes describe ilkn16 and its views, with the reset rule,
   the power and IR model, DRC's share and the memories' estimates.
-- CI (`make ci`, 14 min 33 s alone in run ilkn16-ci-03) runs the derivative's benches with coverage
-  and mutants at both levels, the unit benches and the counter bench,
-  synthesis, the quad's placement with its checks and equivalence, the
-  scan and reset checks on the placed quad, and the early sign-off of both
-  levels.
+- CI (`make ci`, 14 min 33 s alone in run ilkn16-ci-03) runs the
+  derivative's benches with coverage and mutants at both levels, the unit
+  benches and the counter bench, synthesis, the quad's placement with its
+  checks and equivalence, the scan and reset checks on the placed quad, and
+  the early sign-off of both levels.
 - Releases 1.0 and 1.1 rebuilt from main with final DEFs equal to those of
   their release runs (runs rebuild-01, rebuild-02 and, from release 2.0's
   commit, rebuild-04), and release 1.1 signed off again from main (run
