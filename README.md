@@ -33,26 +33,26 @@ sign-off, which renewed `runs/signoff.csv`. The layout is that of the
 closure (run ilkn16-close-01) and the RTL that of the RTL freeze (commit
 c077e5b). The testbench figures are those of the sign-off's bench check.
 
-| Target | Requirement | Measured |
-|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS ilkn16_quad (29 checks) and SIGNOFF PASS ilkn16_top (30 checks) with the release bars, the lock and record checks passing and the quad's run read by the top's levels check |
-| Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +126.9 ps, top +64.3 ps; hold: quad +17.2 ps, top +17.1 ps (RTL freeze: +125.8, +18.9, +16.7, +14.7) |
-| Flat timing of both levels, both modes, SS and FF | slack not negative | setup +49.0 ps at SS, hold +17.3 ps at FF; across the quads' edges setup +132.5 ps quad to top and +113.2 ps top to quad, hold +38.7 and +36.5 ps |
-| Netlist check of each level | no instance outside the approved list, SLVT at most 28% | none outside; SLVT quad 2.6%, top 9.3% (routed netlists, also on the hand-off) |
-| Line rate | about three of four bus words a cycle; at least 11,400 Mb/s per lane with all 16 lanes | 11,555 Mb/s per lane, 184,875 Mb/s over 16 lanes |
-| Transmit latency | at most 13 cycles | 12 |
-| Receive latency | at most 15 cycles | 14 (11 + floor(l/4), lane 15 last) |
-| Receive latency constant after lock | spread 0 | 0, mask switches and realignment included |
-| Lane disabled under traffic | no lost or repeated word, calendar unbroken | lanes 0, 5, 10 and 15 switched under traffic, then all four lanes of quad 3; rows of 13, 14 and 15 lanes; every word and calendar entry checked |
-| Coverage of lines and branches | at least 90% | quad 100% of lines and 99.05% of branches, top 99.84% and 99.53% |
-| Mutants caught | at least 85% of 30 and 70% of 20 | quad 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20; both top survivors proved to change no output (run bench-06) |
-| Cells, block | about 113,000, 20 SRAMs | 131,924 (4 x 23,842 + 36,556) synthesized, with 20 SRAMs, 17% over the requirements' estimate, against the plan's corrected 131,000; the top's synthesis reads the quad's timing view, so the closed quad took it from 35,991 to 36,556 with the RTL unchanged |
-| Quad outline | square within 1.2:1, at 52%; die at most 9,950 um2 | 99.09 x 99.36 um, 9,845.6 um2, aspect 1.003; core sized at 52%, 55.7% routed |
-| Block outline | about 3:1, channels at most 10 um; die at most 62,450 um2 | 145.64 x 424.44 um, 61,815 um2, 2.91:1, channels 8.17 um |
-| Static IR drop | 1% in a quad, 2% at the top | quad 0.56% VDD, 0.64% VSS; top 1.73% VDD at a channel-buffer SRAM's own pins, 1.42% VSS; worst standard cell 0.81% and 0.82% |
-| DRC, LVS | no class of error beyond a stock block's | pass at both levels on the windows drawn (36 of 100 of the quad's, 129 of 645 of the top's); the memories are black boxes |
-| Global route before detailed routing | no overflow | quad 0; top two M6 edges at the first global route and one at the second, each one track over its reduced capacity, beside the south channel-buffer column; detailed routing ends with no violation (run ilkn16-close-01) |
-| CI | about 20 minutes | 14 min 33 s alone on the release commit 499a325, and 19 min 36 s beside a sign-off on ten cores on commit 16937a0, 24 checks passed each time (.ci/run, empty HOME, clean clone; run ilkn16-ci-03) |
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS ilkn16_quad (29 checks) and SIGNOFF PASS ilkn16_top (30 checks) with the release bars, the lock and record checks passing and the quad's run read by the top's levels check | release-03, 499a325 |
+| Setup and hold, func and shift, SS and FF, OCV | 1.0 GHz core, 250 MHz fabric, 200 MHz shift, slack not negative | setup: quad +126.9 ps, top +64.3 ps; hold: quad +17.2 ps, top +17.1 ps (RTL freeze: +125.8, +18.9, +16.7, +14.7) | release-03, 499a325 (freeze: ilkn16-signoff-02, 6ac7558) |
+| Flat timing of both levels, both modes, SS and FF | slack not negative | setup +49.0 ps at SS, hold +17.3 ps at FF; across the quads' edges setup +132.5 ps quad to top and +113.2 ps top to quad, hold +38.7 and +36.5 ps | release-03, 499a325 |
+| Netlist check of each level | no instance outside the approved list, SLVT at most 28% | none outside; SLVT quad 2.6%, top 9.3% (routed netlists, also on the hand-off) | release-03, 499a325 |
+| Line rate | about three of four bus words a cycle; at least 11,400 Mb/s per lane with all 16 lanes | 11,555 Mb/s per lane, 184,875 Mb/s over 16 lanes | release-03 bench workload, 499a325 |
+| Transmit latency | at most 13 cycles | 12 | release-03 bench latency, 499a325 |
+| Receive latency | at most 15 cycles | 14 (11 + floor(l/4), lane 15 last) | release-03 bench latency, 499a325 |
+| Receive latency constant after lock | spread 0 | 0, mask switches and realignment included | release-03 bench latency and mask_switch, 499a325 |
+| Lane disabled under traffic | no lost or repeated word, calendar unbroken | lanes 0, 5, 10 and 15 switched under traffic, then all four lanes of quad 3; rows of 13, 14 and 15 lanes; every word and calendar entry checked | release-03 bench mask_switch and extra bench short_groups, 499a325 |
+| Coverage of lines and branches | at least 90% | quad 100% of lines and 99.05% of branches, top 99.84% and 99.53% | release-03, 499a325 |
+| Mutants caught | at least 85% of 30 and 70% of 20 | quad 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20; both top survivors proved to change no output | release-03, 499a325; proofs bench-06, on f3739d6 with the hint files of b45542b |
+| Cells, block | about 113,000, 20 SRAMs | 131,924 (4 x 23,842 + 36,556) synthesized, with 20 SRAMs, 17% over the requirements' estimate, against the plan's corrected 131,000; the top's synthesis reads the quad's timing view, so the closed quad took it from 35,991 to 36,556 with the RTL unchanged | release-03, 499a325 (synthesis of that run; freeze figure from ilkn16-signoff-02, 6ac7558) |
+| Quad outline | square within 1.2:1, at 52%; die at most 9,950 um2 | 99.09 x 99.36 um, 9,845.6 um2, aspect 1.003; core sized at 52%, 55.7% routed | release-03, 499a325 |
+| Block outline | about 3:1, channels at most 10 um; die at most 62,450 um2 | 145.64 x 424.44 um, 61,815 um2, 2.91:1, channels 8.17 um | release-03, 499a325 |
+| Static IR drop | 1% in a quad, 2% at the top | quad 0.56% VDD, 0.64% VSS; top 1.73% VDD at a channel-buffer SRAM's own pins, 1.42% VSS; worst standard cell 0.81% and 0.82% | release-03, 499a325 |
+| DRC, LVS | no class of error beyond a stock block's | pass at both levels on the windows drawn (36 of 100 of the quad's, 129 of 645 of the top's); the memories are black boxes | release-03, 499a325 |
+| Global route before detailed routing | no overflow | quad 0; top two M6 edges at the first global route and one at the second, each one track over its reduced capacity, beside the south channel-buffer column; detailed routing ends with no violation | release-03, 499a325 (route logs); cause in ilkn16-close-01 |
+| CI | about 20 minutes | 14 min 33 s alone on the release commit 499a325, and 19 min 36 s beside a sign-off on ten cores on commit 16937a0, 24 checks passed each time (.ci/run, empty HOME, clean clone) | ilkn16-ci-03, 499a325 and 16937a0 |
 
 ## Status
 
@@ -115,12 +115,13 @@ Closed:
 
 Open:
 
-- The memories are the kit's fake register files: typical-only timing with
-  a 10% derate, assumed power in the IR drop, no layout, black boxes in DRC
+- The memories are the kit's fake register files: typical-only timing with a
+  10% derate, assumed power in the IR drop, no layout, black boxes in DRC
   and LVS, so those figures are estimates. The top's worst drop, 1.73%, is
-  at a channel-buffer memory's own pins and rests on its assumed 3 mW. The
-  DRC deck ran on a drawn share of each die's windows (36 of 100 in the quad,
-  129 of 645 at the top).
+  at a channel-buffer memory's own pins and rests on its assumed 3 mW (run
+  release-03, commit 499a325). The DRC deck ran on a drawn share of each
+  die's windows (36 of 100 in the quad, 129 of 645 at the top, run
+  release-03).
 - The saturation run needs a deposit inside the design, so it runs in the
   counter bench and CI, not in the sign-off, whose coverage still lists
   csr.sv lines 284 and 285 and lane_counters.sv line 28 as not covered. A
