@@ -78,13 +78,17 @@ module tx_ingress
   // The count reserves the beat in the input register, a beat that may be
   // taken at this edge and the one that the new ready allows. Ready comes
   // straight from its flop, so it falls one edge after reset is asserted.
+  // The held count is taken at the pointers' own width, because their
+  // difference counts modulo 32.
   always_ff @(posedge clk) begin
+    logic [4:0] held;
     logic [5:0] reserved;
     if (!rst_n) begin
       us_tx_ready <= '0;
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        reserved   = 6'(wr_ptr[c] - rd_ptr[c]) + 6'(in_valid && in_chan == 3'(c)) + 6'(us_tx_ready[c]) + 6'd1;
+        held       = wr_ptr[c] - rd_ptr[c];
+        reserved   = 6'(held) + 6'(in_valid && in_chan == 3'(c)) + 6'(us_tx_ready[c]) + 6'd1;
         us_tx_ready[c] <= accept_next && reserved <= BEATS_PER_CHANNEL;
       end
     end
