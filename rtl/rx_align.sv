@@ -149,7 +149,7 @@ module rx_align
         all_seen = all_seen & seen_next[l];
       end
       if (candidate[l]) begin
-        count_overflow = count_overflow | full[l];
+        count_overflow = count_overflow | (count_next[l] == COUNT_FULL);
       end
     end
   end
@@ -261,9 +261,8 @@ module rx_align
   // A full count shows that the lane's first payload word came one metaframe
   // before the latest lane's, because a metaframe has at least 124 payload
   // words and the lanes are less than 62 words apart. Such a lane counts
-  // again from its next first payload word, and the window waits until no
-  // enabled lane's count is full. It may open one edge late, which is
-  // harmless because a lane writes at most once in five edges. A disabled
+  // again from its next first payload word, and the window waits for an edge
+  // after which no enabled lane's count is full. A disabled
   // lane whose count is still full at the first edge of the window is too
   // far ahead of the enabled lanes or behind them, so it leaves the search. A
   // lane that loses lock leaves the search for good, because it may relock at
