@@ -81,22 +81,26 @@ module rx_align
   logic [NUM_QUADS-1:0] fresh;
   logic [NUM_QUADS-1:0] same;
   logic [NUM_LANES-1:0] report;
-  logic [NUM_QUADS-1:0] report_quad;
+  logic [NUM_QUADS-1:0] report_quads;
   logic                 report_new;
   logic [NUM_QUADS-1:0] reported;
   logic                 confirmed;
 
   always_comb begin
-    report      = mask_next;
-    report_quad = '0;
+    report = mask_next;
     for (int q = NUM_QUADS - 1; q >= 0; q--) begin
       fresh[q] = announced_valid[q] & (announced[q] != '0);
       same[q]  = announced[q] == mask_next;
       if (fresh[q]) begin
-        report         = announced[q];
-        report_quad    = '0;
-        report_quad[q] = 1'b1;
+        report = announced[q];
       end
+    end
+  end
+
+  // Every quad that reports the new mask in this edge has reported it once
+  always_comb begin
+    for (int q = 0; q < NUM_QUADS; q++) begin
+      report_quads[q] = fresh[q] & (announced[q] == report);
     end
   end
 
@@ -109,7 +113,7 @@ module rx_align
       confirmed <= 1'b0;
     end else if (report_new) begin
       mask_next <= report;
-      reported  <= report_quad;
+      reported  <= report_quads;
       confirmed <= 1'b0;
     end else begin
       reported  <= reported | (fresh & same);
