@@ -52,6 +52,7 @@ module ahb_slave
   logic [1:0] held;
   logic       held_start;
   logic       crossing_idle;
+  logic       flush;
   logic       load;
   logic [9:0] start_addr;
   logic       start_write;
@@ -90,8 +91,9 @@ module ahb_slave
   // The address phase lasts one edge, so the address is taken at the start
   // even while the crossing registers are still busy with an earlier access.
   assign crossing_idle = (reg_req == ack);
+  assign flush         = ~hrst_n & ~core_ready;
   assign load          = (state == CAPTURE) & crossing_idle;
-  assign hold_enable   = start | load;
+  assign hold_enable   = start | load | flush;
 
   clock_gate u_hold_gate (
     .clk         (hclk),
@@ -111,9 +113,12 @@ module ahb_slave
   // They load only while the crossing is idle, so they stand still from the
   // issue edge until the core has answered, whatever the ratio of the two
   // clocks. An access that follows one interrupted by an hclk reset waits in
-  // CAPTURE until the core has answered that request.
+  // CAPTURE until the core has answered that request. With both domains seen
+  // in reset the held access becomes a read, ahead of the request clear below.
   always_ff @(posedge hold_clk) begin
-    if (load) begin
+    if (flush) begin
+      reg_write <= 1'b0;
+    end else if (load) begin
       reg_addr  <= start_addr;
       reg_write <= start_write;
       reg_wdata <= ahb_hwdata[REG_DATA_BITS-1:0];
@@ -124,12 +129,15 @@ module ahb_slave
   // A request is issued one edge after the write data are taken, so that an
   // hresetn assertion that may have disturbed the master's address or data
   // has already stopped the transfer. hresetn alone leaves the toggle as it
-  // is. It is cleared only with both domains in reset, as at power-up, where
-  // the core absorbs the change without an access.
+  // is. It is cleared only while the slave is in reset and sees the core in
+  // reset, as at power-up, and only once the held access is a read. The
+  // synchronized view of the core reset lags, so the core may already have
+  // left reset and take the clear as a request. It then reads the held
+  // address, which changes nothing, and never repeats a write.
   assign issue = hrst_n & core_ready & (state == REQUEST);
 
   always_ff @(posedge hclk) begin
-    if (!hrst_n && !core_ready) begin
+    if (flush && !reg_write) begin
       reg_req <= 1'b0;
     end else if (issue) begin
       reg_req <= ~reg_req;
