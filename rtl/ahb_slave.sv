@@ -6,6 +6,7 @@ module ahb_slave
   import ilkn_pkg::*;
 (
   input  logic                     hclk,
+  input  logic                     hresetn,
   input  logic                     hrst_n,
   input  logic                     core_rst_n,
   input  logic                     scan_en,
@@ -80,9 +81,15 @@ module ahb_slave
   // hresetn is released synchronously to hclk, so a master may start a
   // transfer at either of the two edges before the synchronizer lets go. The
   // start is kept until the first edge out of reset, which takes it up and
-  // clears both stages.
-  always_ff @(posedge hclk) begin
-    held <= {held[0], start} & {2{~hrst_n}};
+  // clears both stages. The reset port clears them at once, so that their
+  // power-up state never pulls ahb_hreadyout low while hresetn is low. They
+  // stay out of the scan chains, as the reset synchronizers do.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      held <= '0;
+    end else begin
+      held <= {held[0], start} & {2{~hrst_n}};
+    end
   end
 
   assign held_start = |held;

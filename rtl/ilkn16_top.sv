@@ -104,6 +104,7 @@ module ilkn16_top
 
   ahb_slave u_ahb_slave (
     .hclk          (hclk),
+    .hresetn       (hresetn),
     .hrst_n        (hclk_rst),
     .core_rst_n    (core_rst),
     .scan_en       (scan_en),
