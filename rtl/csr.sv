@@ -61,9 +61,10 @@ module csr
   localparam int          COUNTERS_PER_LANE  = 5;
   localparam logic [31:0] ID_VALUE           = 32'h494C_4B4E;
 
-  // An access lasts six cycles, one more than a lane counter needs to pass
-  // tq_cnt_addr, the quad's input and output registers and the transport register.
-  localparam logic [2:0]  ACCESS_LAST        = 3'd5;
+  // An access lasts five cycles, as a lane counter needs to pass tq_cnt_addr,
+  // the quad's input and output registers and the transport register, and
+  // is answered one edge later.
+  localparam logic [2:0]  ACCESS_LAST        = 3'd4;
 
   localparam int QUAD_BITS = $clog2(NUM_QUADS);
 
@@ -71,11 +72,13 @@ module csr
   // Access sequencing
   // ---------------------------------------------------------------------------
   logic                     request;
+  logic                     core_up;
   logic                     pending;
   logic                     busy;
   logic [2:0]               count;
   logic                     start;
   logic                     done;
+  logic                     finish;
   logic                     access_clk;
   logic [9:0]               word;
   logic                     write;
@@ -90,12 +93,19 @@ module csr
     .q     (request)
   );
 
+  // One registered copy of the core reset decides every access and answer.
+  // The reset asserts asynchronously, so flops that each sampled it could
+  // disagree at one edge, and an answer could then carry an old read value.
+  always_ff @(posedge clk) begin
+    core_up <= rst_n;
+  end
+
   assign pending = (request != reg_ack);
-  assign start   = rst_n & pending & ~busy;
-  assign done    = rst_n & busy & (count == ACCESS_LAST);
+  assign start   = core_up & pending & ~busy & ~finish;
+  assign done    = busy & (count == ACCESS_LAST);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_up) begin
       busy  <= 1'b0;
       count <= '0;
     end else if (start) begin
@@ -110,19 +120,24 @@ module csr
   end
 
   // Answer
-  // reg_ack, reg_error and reg_rdata have no reset and change only when a
-  // request is answered, so a core reset never makes an answered request
-  // look new. In reset a pending request is absorbed with an error and no
-  // access. Copying the request into reg_ack in reset also gives it a value
-  // at power-up. reg_error and reg_rdata stay unknown until the first
-  // answer, and the AHB side never reads them before it.
+  // reg_ack, reg_error and reg_rdata have no reset and change only for a
+  // request, so a core reset never makes an answered request look new. The
+  // answer follows one edge after the access writes or samples, where
+  // reg_rdata is loaded. In reset a pending request is absorbed with an
+  // error and no access. Copying the request into reg_ack in reset also
+  // gives it a value at power-up. reg_error and reg_rdata stay unknown until
+  // the first answer, and the AHB side never reads them before it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    finish <= done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_up) begin
       if (pending) begin
         reg_error <= 1'b1;
       end
       reg_ack <= request;
-    end else if (done) begin
+    end else if (finish) begin
       reg_error <= 1'b0;
       reg_ack   <= request;
     end
@@ -176,7 +191,7 @@ module csr
   assign lane_ahead_clear = {NUM_LANES{write_done & (word == WORD_LANE_AHEAD)}} & wdata[NUM_LANES-1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_up) begin
       lane_ahead_hit <= 1'b0;
     end else begin
       lane_ahead_hit <= busy & (count == ACCESS_LAST - 3'd1) & ~write & (word == WORD_LANE_AHEAD);
