@@ -209,20 +209,12 @@ time, because its synchronizer is inside the block. hresetn must be
 released on an hclk edge, as AHB-Lite requires, because a master may start
 a transfer at the first hclk edge after the release. Each reset port has a
 setup arc to its clock in the Liberty views, which is the SDC's bound on
-the wire from the port to its synchronizer (one period of the clock). The
-chip's reset controller meets it for hresetn. For core_rst_n it may be left
-untimed.
-
-The chip's reset controller must also meet the following rule (ilkn
-Interface Specification, section 4.3). Whenever hresetn is asserted while
-core_rst_n is asserted, or less than 5 hclk cycles after core_rst_n is
-released, core_rst_n must be asserted with it, and both must be held
-together for at least 5 hclk cycles. Both resets asserted together at
-power-up meet it. A shorter pair can let the core leave reset before it has
-seen the cleared register request, and the core then performs the last
-register access again, which repeats a write such as COUNTER_CLEAR. The
-block does not check the rule, and no view can express it, so it stands
-here as an obligation of the chip.
+the wire from the port to its synchronizer (one period of the clock).
+hresetn also clears the AHB slave's two start flip-flops directly, under
+the same bound. The chip's reset controller meets it for hresetn. For
+core_rst_n it may be left untimed. The two resets may be asserted and
+released in any order and for any length (ilkn Interface Specification,
+section 4.3).
 
 The behaviour of each domain is given in the table below, and in full in
 the ilkn Specification, section 2.2.
@@ -415,7 +407,6 @@ limitations are given in the table below.
 =======================================  ====================================================
 Limitation                               State
 =======================================  ====================================================
-Reset rule of section 3.2                the chip's obligation, not checked by the block
 Memories                                 typical-only timing with a 10% derate, assumed
                                          power in the IR drop, no layout, black boxes in
                                          DRC and LVS (section 8)
@@ -475,7 +466,7 @@ Memories                       16: 12 deskew, 4 channel        20: 16 deskew, 4 
                                buffer
 Register crossing              level handshake, which can      toggle handshake, answered by the
                                hang after a core reset         core while in reset
-Resets                         asserted together at power-up   the rule of section 3.2
+Resets                         asserted together at power-up   any order and length
 Mean clock arrival at the      top core_clk 313.6, 231.7,      top core_clk 328.9, 245.9,
 registers, SS, TT, FF (ps)     185.7; hclk 115.5, 85.2, 67.8;  198.6; hclk 101.2, 73.0, 57.0;
                                quad 184.7, 135.1, 107.4        quad 184.8, 135.4, 107.7

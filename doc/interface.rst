@@ -498,11 +498,12 @@ reg_rdata   core_clk     read data of the answered request
 The AHB side takes the address at the address phase and the write data at
 the first edge of the data phase, which loads reg_addr, reg_write and
 reg_wdata while the crossing is idle. One edge later it inverts reg_req. The
-core sees the change two or three core_clk edges later, performs the access
-in six core_clk cycles and answers at the edge that performs a write or
-samples a read. At that edge reg_ack takes the value of the request, and
-reg_error and reg_rdata change with it. COUNTER_CLEAR reaches the quads one
-edge after the answer. The AHB side sees the answer two or three hclk edges
+core sees the change two or three core_clk edges later and performs the
+access in five core_clk cycles, the last of which ends with the edge that
+performs a write or samples a read. reg_rdata changes at that edge. At the
+next edge the core answers: reg_ack takes the value of the request and
+reg_error changes with it. COUNTER_CLEAR reaches the quads at the answer
+edge. The AHB side sees the answer two or three hclk edges
 later and ends the transfer, with OKAY and the read data when reg_error is 0
 and with the two-cycle ERROR response when it is 1. It waits for the answer
 to every request it has issued, whatever it sees of the core reset
@@ -510,7 +511,7 @@ meanwhile. Only one access is in flight at a time, and the crossing is idle
 again as soon as the answer arrives.
 
 The latency is that of release 1.x, two synchronizers each way and six
-core_clk cycles of access. The data phase lasts 8 hclk cycles at the hclk
+core_clk cycles from the start of the access to the answer. The data phase lasts 8 hclk cycles at the hclk
 period of 4.0 ns, 6 at 9.3 ns and 13 or 14 at 1.1 ns. A transfer that
 follows another without idle cycles takes the same time, because a new
 request no longer waits for the request and the acknowledge to return to
@@ -519,22 +520,29 @@ zero, which cost 1 hclk cycle at 4.0 ns and 9.3 ns and 2 or 3 at 1.1 ns.
 While the core is in reset it absorbs every request that reaches it. It sets
 reg_ack to the request and reg_error to 1 and performs no access. reg_ack,
 reg_error and reg_rdata are not reset, and core_rst_n never makes an
-answered request look pending again. A transfer that starts while the AHB
+answered request look pending again. The core's side of the crossing
+registers the core reset once, and every access and answer is decided from
+that register. A reset that asserts close to the edge that performs a write
+or samples a read therefore gives one outcome for the whole answer: ERROR,
+or OKAY with the value read at that edge. A written register holds its
+reset value in both cases. A transfer that starts while the AHB
 side sees the core in reset ends with ERROR without a request, as in
 release 1.x. This view passes through sync_2ff and lags the core reset by up
 to three hclk edges at both ends.
 
-hresetn does not change reg_req, the holding registers or either
+hresetn alone does not change reg_req, the holding registers or either
 synchronizer. A request issued before hresetn asserts is performed exactly
 once and its answer is dropped, and the first transfer after the release
 waits in CAPTURE until the crossing is idle. reg_req is cleared only while
-the AHB side is in reset and also sees the core in reset, as at power-up,
-and the core then absorbs the change. Whenever hresetn is asserted while
-core_rst_n is asserted, or less than 5 hclk cycles after core_rst_n is
-released, core_rst_n must be asserted with it and both must be held together
-for at least 5 hclk cycles. A shorter pair can let the core leave reset
-before it has seen the cleared request, and it then performs the last
-access again.
+the AHB side is in reset and also sees the core in reset, as at power-up.
+One hclk edge before it clears reg_req, the AHB side sets reg_write to 0, so
+the held access becomes a read. The AHB side sees the core reset up to
+three hclk edges late, so the core may already have left reset when the
+cleared reg_req reaches it. It then takes the change as a request, reads the
+held address, which changes nothing, and answers. A request still in
+flight when both resets are seen is performed once or not at all. The two
+resets may therefore be asserted and released in any order and for any
+length, and no request is performed twice.
 
 5 Concurrent Requests
 =====================

@@ -212,15 +212,19 @@ crossing's request synchronizer and its answer registers (reg_ack, reg_error
 and reg_rdata) are the exception. They are not reset, and while the core is
 in reset it answers every request that reaches it with reg_error set and
 performs no access. A core reset therefore never makes an answered request
-look new, and never leaves a request unanswered.
+look new, and never leaves a request unanswered. The access and its answer
+are decided from one register that samples the core reset, so that the
+answer registers never take different branches at one edge.
 
 On the hclk side the only state that outlives the reset is what the core
 does with a crossing request. The request toggle reg_req is not changed by
 hresetn, and the hclk side never issues a new request before the core has
 answered the last one. reg_req is cleared only while the hclk side is in
-reset and also sees the core in reset, as at power-up, and the two resets
-must then be held together as the ilkn Interface Specification, section
-4.3, requires. The address of a transfer is taken at its start into a
+reset and also sees the core in reset, as at power-up. The held access is
+turned into a read one edge before, so a core that has already left reset
+and takes the clear as a request reads an address and changes nothing. The
+two resets may come in any order and for any length (ilkn Interface
+Specification, section 4.3). The address of a transfer is taken at its start into a
 register of its own. The crossing's address, write flag and write data
 registers are loaded only while the crossing is idle, so they stand still
 from the issue edge until the answer has arrived, whatever the ratio of the
@@ -236,7 +240,9 @@ The AHB slave stays in reset for two more hclk edges after hresetn rises,
 which is the release of its reset synchronizer. A transfer started at one of
 these edges is still taken. The slave notes the start, drives ahb_hreadyout
 low from the next edge and performs the access once its reset has ended, so
-the first transfer after hresetn is never lost. The timing is given in the
+the first transfer after hresetn is never lost. The two flip-flops that note
+the start are cleared by hresetn itself, so that while hresetn is low they
+never hold a start, whatever their power-up state. The timing is given in the
 ilkn Interface Specification, sections 2.5 and 5.
 
 2.3 Scan
@@ -1040,9 +1046,10 @@ Address                       Name           Function
 An access crosses with a toggle handshake. The AHB side loads the address
 and write data into the crossing registers while the crossing is idle, and
 issues the request by inverting reg_req at the next hclk edge. reg_req
-passes sync_2ff into core_clk. The core performs the access in six core_clk
-cycles and answers by setting reg_ack equal to the request, together with
-reg_error and reg_rdata, and reg_ack passes sync_2ff back. The AHB side then
+passes sync_2ff into core_clk. The core performs the access in five
+core_clk cycles, loading reg_rdata at the last edge, and answers at the next
+edge by setting reg_ack equal to the request, together with reg_error, and
+reg_ack passes sync_2ff back. The AHB side then
 ends the transfer with ahb_hreadyout, with ERROR when reg_error is 1. The
 crossing registers do not change until the answer has arrived, so the core
 may copy them at any time while it sees a request pending. The rules around
