@@ -94,9 +94,49 @@ global_route -start_incremental
 repair_timing -setup -sequence {size buffer vt_swap} -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
+# A long wire gets a BUFx4 every wire_buffer_spacing microns on the straight
+# line from its driver to the loads given, inserted from the far end back. A
+# port buffer returned beside its pin at the top drove 221 um of a scan input
+# alone and left 0.577 ns of slew at the far end.
+proc repeat_wire {driver loads buffer_cell} {
+  global wire_buffer_spacing
+  set units [[block] getDbUnitsPerMicron]
+  lassign [$driver getLocation] driver_x driver_y
+  set load_x 0.0
+  set load_y 0.0
+  foreach pin $loads {
+    lassign [[[block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+    set load_x [expr {$load_x + $x / double([llength $loads])}]
+    set load_y [expr {$load_y + $y / double([llength $loads])}]
+  }
+  set distance [expr {hypot($load_x - $driver_x, $load_y - $driver_y) / $units}]
+  set count [expr {int(ceil($distance / $wire_buffer_spacing)) - 1}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set fraction [expr {$step / ($count + 1.0)}]
+    set x [expr {($driver_x + ($load_x - $driver_x) * $fraction) / $units}]
+    set y [expr {($driver_y + ($load_y - $driver_y) * $fraction) / $units}]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name wire_buffer]
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  return [expr {max($count, 0)}]
+}
+
+proc driver_of {net_name} {
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+  return [[block] findInst [get_full_name [get_cells -of_objects $driver]]]
+}
+
+proc distance_to {inst pin} {
+  lassign [$inst getLocation] x0 y0
+  lassign [[[block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x1 y1
+  return [expr {hypot($x1 - $x0, $y1 - $y0) / [[block] getDbUnitsPerMicron]}]
+}
+
 # Hold cells are the weakest buffers, and one at the root of a long net broke
 # the slew limit (in the quad, a deskew read address shared by two macros
-# 60 um apart). Each net over the limit gets a buffer after its driver.
+# 60 um apart). Each net over the limit gets a buffer after its driver, or
+# repeaters towards its loads beyond the spacing.
 # repair_design is not used here, because it also buffered 2,800 nets into
 # and over the quads for sharper edges and lost 170 ps of setup at the top.
 # The timer leaves the nets of scan_en and test_mode, which each mode holds
@@ -115,7 +155,7 @@ set_case_analysis $mode_value $mode_pins
 set channel [open $results/reports/${stage}_slew.rpt]
 set slew_report [read $channel]
 close $channel
-set slew_nets {}
+set slew_nets [dict create]
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $slew_report] {
   if {[string first / $pin] < 0} {
     puts "eco $mode: port $pin over the slew limit, left to its port buffer"
@@ -126,18 +166,28 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLA
     puts "eco $mode: $pin over the slew limit on a port net, left to its port buffer"
     continue
   }
-  if {[lsearch -exact $slew_nets $net] < 0} { lappend slew_nets $net }
+  dict lappend slew_nets $net $pin
 }
-foreach net $slew_nets {
-  insert_buffer -buffer_cell $slew_buffer -net $net -buffer_name slew_buffer
+set repeaters 0
+dict for {net pins} $slew_nets {
+  set driver [driver_of $net]
+  set far [lmap pin $pins {
+    if {[distance_to $driver [get_pins $pin]] <= $wire_buffer_spacing} { continue }
+    get_pins $pin
+  }]
+  if {[llength $far] > 0} {
+    incr repeaters [repeat_wire $driver $far $slew_buffer]
+  } else {
+    insert_buffer -buffer_cell $slew_buffer -net $net -buffer_name slew_buffer
+  }
 }
-puts "eco $mode: [llength $slew_nets] nets over the slew limit buffered"
+puts "eco $mode: [dict size $slew_nets] nets over the slew limit buffered, $repeaters repeaters among them"
 
 # The repairs may move a port's buffer towards its loads, which leaves a long
 # port net that no repair may touch: the sign-off read 0.321 ns of slew on
 # scan_in[11]'s, whose buffer, a hold cell by then, stood 162 um from the
-# pin. A buffer that far goes back beside its pin, as a BUFx4 that can drive
-# the wire beyond it.
+# pin. A buffer that far goes back beside its pin, as a BUFx4, with
+# repeaters on the wire beyond it.
 set core [[block] getCoreArea]
 set reach [expr {int($port_buffer_reach * [[block] getDbUnitsPerMicron])}]
 set returned 0
@@ -157,8 +207,11 @@ foreach bterm [[block] getBTerms] {
   $buffer setLocation $x $y
   replace_cell $buffer $slew_buffer
   incr returned
+  set loads [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] \
+    -filter "direction == input"]
+  incr repeaters [repeat_wire $buffer $loads $slew_buffer]
 }
-puts "eco $mode: $returned port buffers returned beside their pins"
+puts "eco $mode: $returned port buffers returned beside their pins, $repeaters repeaters in all"
 
 # Unchanged cells are locked while the new and resized ones are legalized
 set locked {}

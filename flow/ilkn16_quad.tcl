@@ -101,9 +101,10 @@ set hold_margin       10
 set hold_isolated_macros {}
 # The ECO on the extracted database keeps more hold in hand, for the few ps
 # by which the sign-off's extraction and flat timing can differ
-set eco_setup_margin  10
-set eco_hold_margin   15
-set port_buffer_reach 100.0
+set eco_setup_margin    10
+set eco_hold_margin     15
+set port_buffer_reach   100.0
+set wire_buffer_spacing 100.0
 # The global route keeps room for pin access only on the pin layers, M2 for
 # the cells' M1 pins and M4 for the macros' (as at the top, run route-03).
 # M6 is the only layer that runs east and west over the deskew macros, and

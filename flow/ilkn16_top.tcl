@@ -140,12 +140,13 @@ set macro_input_offset   3.0
 # sign-off read 14.5 ps of hold at FF, after the channel buffer's own input
 # buffers had taken the hold cells off the framer's paths and left +64 ps of
 # setup, so the top keeps 17 ps.
-set eco_setup_margin  10
-set eco_hold_margin   17
-set port_buffer_reach 100.0
+set eco_setup_margin    10
+set eco_hold_margin     17
+set port_buffer_reach   100.0
+set wire_buffer_spacing 100.0
 # The sign-off read one pin's slew 1.4 ps over the kit's 320 ps where the
 # layout's timer read it under, so the top's ECO buffers nets from 304 ps
-set eco_slew_limit    304
+set eco_slew_limit      304
 # The global route keeps room for pin access only on the layers with pins
 # to reach: M2 for the cells' M1 pins and M4 for the macros' and the quads'
 # (run route-03). M3 is the hub's local vertical layer. M5 carries the buses
