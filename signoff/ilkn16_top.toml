@@ -34,7 +34,7 @@ files    = ["model/ilkn_ref_pkg.sv",
             "tb/tx_stream_checker.sv",
             "tb/user_tx_driver.sv",
             "tb/ilkn_tb.sv"]
-plusargs = ["+test=lane_ahead", "+test=short_groups"]
+plusargs = ["+test=lane_ahead", "+test=short_groups", "+test=channel_room"]
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -580,6 +580,111 @@ module ilkn_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Channel buffer room
+  // ---------------------------------------------------------------------------
+
+  // A beat counts as held in the channel buffer from the edge after the one
+  // that took it until the gearbox has sampled its last word, which bounds
+  // the buffer's count from above. Another channel's ready shows that the
+  // window is open, so ready must be high wherever that bound leaves room.
+  localparam int BUFFER_BEATS = 16;
+
+  typedef struct {
+    logic [63:0] last;
+    longint      taken;
+    longint      sent;
+  } held_beat_t;
+
+  held_beat_t held_beats [CHANNELS][$];
+  logic [7:0] ready_before  = '0;
+  logic [7:0] taken_before  = '0;
+  logic [7:0] taken_earlier = '0;
+  logic [7:0] room_refused  = '0;
+  int         room_edges    = 0;
+  int         refused_edges [CHANNELS] = '{default: 0};
+  int         refused_runs  [CHANNELS] = '{default: 0};
+
+  function automatic logic [63:0] beat_last_word(logic [255:0] data, logic eop, logic [4:0] bytes);
+    int words = !eop || bytes == 0 ? 4 : (int'(bytes) + 7) / 8;
+    return data[64 * (words - 1) +: 64];
+  endfunction
+
+  function automatic int beats_held(int channel, longint at);
+    int count = 0;
+    foreach (held_beats[channel][i]) begin
+      if (held_beats[channel][i].taken <= at - 3 &&
+          (held_beats[channel][i].sent < 0 || held_beats[channel][i].sent > at - 2)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!bench_rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) held_beats[c].delete();
+      ready_before  = '0;
+      taken_before  = '0;
+      taken_earlier = '0;
+      room_refused  = '0;
+      room_edges    = 0;
+    end else begin
+      logic [7:0] taken_now;
+
+      // Last words sampled by the gearbox. The words of a channel leave in
+      // order, so only its oldest beat not yet sent is compared.
+      if (word_valid != '0) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (word_valid[lane] && word_kind[lane] == KIND_PAYLOAD && word_header[lane] == HEADER_DATA) begin
+            int channel;
+            channel = int'(word_channel(word_clear[lane]));
+            foreach (held_beats[channel][i]) begin
+              if (held_beats[channel][i].sent < 0) begin
+                if (held_beats[channel][i].last == word_clear[lane]) held_beats[channel][i].sent = word_cycle;
+                break;
+              end
+            end
+          end
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        while (held_beats[c].size() > 0 && held_beats[c][0].sent >= 0 && held_beats[c][0].sent <= cycle - 2) begin
+          void'(held_beats[c].pop_front());
+        end
+      end
+
+      // Ready against the bound, once the first edges after reset have passed
+      if (room_edges >= 4) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (us_tx_ready[c] === 1'b0 && (us_tx_ready & ~(8'd1 << c)) != '0 &&
+              beats_held(c, cycle) + int'(taken_earlier[c]) + int'(ready_before[c]) + 1 <= BUFFER_BEATS) begin
+            if (!room_refused[c]) begin
+              refused_runs[c]++;
+              fail($sformatf("us_tx_ready[%0d] low at edge %0d while us_tx_ready is %h, with at most %0d beats of channel %0d held (%0d taken two edges before, ready %0d the cycle before)",
+                             c, cycle, us_tx_ready, beats_held(c, cycle), c, taken_earlier[c], ready_before[c]));
+            end
+            room_refused[c] = 1'b1;
+            refused_edges[c]++;
+          end else begin
+            room_refused[c] = 1'b0;
+          end
+        end
+      end
+
+      // Beat taken at this edge
+      taken_now = '0;
+      if (us_tx_valid && us_tx_ready[us_tx_chan]) begin
+        held_beats[us_tx_chan].push_back('{beat_last_word(us_tx_data, us_tx_eop, us_tx_bytes), cycle, -1});
+        taken_now[us_tx_chan] = 1'b1;
+      end
+      taken_earlier = taken_before;
+      taken_before  = taken_now;
+      ready_before  = us_tx_ready;
+      room_edges++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Metaframe events on lane 0 and announced masks
   // ---------------------------------------------------------------------------
 
@@ -2995,6 +3100,34 @@ module ilkn_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // channel_room: one channel keeps its buffer busy through pointer wraps
+  // ---------------------------------------------------------------------------
+
+  // Ten packets of 32 beats on channel 3 at MFL 2048, each beat offered at
+  // once after the last was taken. The write pointer wraps every 32 beats,
+  // so the buffer count is taken across each wrap.
+  localparam int ROOM_CHANNEL = 3;
+  localparam int ROOM_PACKETS = 10;
+  localparam int ROOM_BYTES   = 1024;
+
+  task automatic run_channel_room();
+    longint start;
+    watchdog_cycles = 20_000;
+    release_resets();
+
+    start = cycle;
+    for (int p = 0; p < ROOM_PACKETS; p++) u_driver.queue_packet(ROOM_CHANNEL, ROOM_BYTES, 1'b0);
+    while (u_stream.packets[ROOM_CHANNEL] < ROOM_PACKETS && cycle - start < 5_000) wait_cycles(10);
+    $display("NOTE %0d beats of channel %0d on the lanes after %0d cycles, ready refused in %0d cycles over %0d runs",
+             u_driver.sent[ROOM_CHANNEL] * ROOM_BYTES / 32, ROOM_CHANNEL, cycle - start, refused_edges[ROOM_CHANNEL],
+             refused_runs[ROOM_CHANNEL]);
+    if (u_driver.sent[ROOM_CHANNEL] != ROOM_PACKETS || u_stream.packets[ROOM_CHANNEL] != ROOM_PACKETS) begin
+      fail($sformatf("channel %0d: %0d of %0d packets taken and %0d on the lanes within 5,000 cycles", ROOM_CHANNEL,
+                     u_driver.sent[ROOM_CHANNEL], ROOM_PACKETS, u_stream.packets[ROOM_CHANNEL]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -3016,6 +3149,7 @@ module ilkn_tb;
       "model_check":   run_model_check();
       "lane_ahead":    run_lane_ahead();
       "short_groups":  run_short_groups();
+      "channel_room":  run_channel_room();
       "saturation":    run_saturation();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase

@@ -1196,6 +1196,150 @@ module rx_align_tb;
     end_case(mfl);
   endtask
 
+  // Every lane at one phase but one, which leads by the given number of
+  // words. MFL - 62 words is the largest lead that the search must refuse.
+  // Seen from the framing, the others then lead that lane by 62 words, and
+  // their 63rd write falls in the edge of its first payload word. A lead
+  // that keeps a round within half a metaframe names the leading lane, and
+  // a longer one names the lanes behind it.
+  task automatic case_lead(int length, int words);
+    int               far    = 5;
+    longint           base   = (words + 2) * WORD + random_below(CYCLE);
+    logic [LANES-1:0] others = ALL_LANES & ~lane_bit(far);
+    longint           start;
+
+    start_case($sformatf("lead_%0d_%0d", length, words),
+               $sformatf("lane %0d %0d words ahead of %0d level lanes", far, words, LANES - 1), length);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base;
+    delay[far] = base - words * WORD;
+    if (words * WORD / CYCLE <= round_limit(length)) ahead_allowed |= lane_bit(far);
+    if ((length - words) * WORD / CYCLE <= round_limit(length)) ahead_allowed |= others;
+    lock_lanes(ALL_LANES);
+    while (tq_rx_locked != ALL_LANES) @(negedge clk);
+
+    start = now;
+    while (now - start < metaframes(8) && !aligned) @(negedge clk);
+    if (aligned) fail($sformatf("aligned %0d edges after lock with lane %0d %0d words ahead", now - start, far, words));
+    if (lane_ahead === '0) fail($sformatf("LANE_AHEAD 0 with lane %0d %0d words ahead", far, words));
+    if (rx_mask !== ALL_LANES || align_set !== '0) fail($sformatf("RX_MASK %h, ALIGN_SET %h", rx_mask, align_set));
+    $display("NOTE LANE_AHEAD %h with lane %0d %0d words ahead", lane_ahead, far, words);
+    end_case(0);
+  endtask
+
+  // The first lane of the last quad ahead of quad 0 by 130 words less 0.2
+  // cycles at MFL 192, with the quads one cycle apart, so that quad 0 leads
+  // that lane by 62 words and 0.2 cycles. Quad 0 writes its 63rd word in
+  // the edge of that lane's first payload word or one edge before it, so
+  // no window may start. Each trial takes another phase.
+  task automatic case_lead_fifth(int trial);
+    int     far  = LAST_QUAD_LANE;
+    longint base = 132 * WORD + random_below(WORD);
+    longint start;
+
+    start_case($sformatf("lead_192_fifth_%0d", trial),
+               $sformatf("lane %0d 130 words less 0.2 cycles ahead, quads one cycle apart, trial %0d", far, trial),
+               192);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base + (lane / LANES_PER_QUAD) * CYCLE;
+    delay[far] = base - 130 * WORD + CYCLE / 5;
+
+    // Quads 0 and 1 lie within one cycle of 62 words ahead of the lane
+    for (int lane = 0; lane < 2 * LANES_PER_QUAD; lane++) ahead_allowed[lane] = 1'b1;
+    lock_lanes(ALL_LANES);
+    while (tq_rx_locked != ALL_LANES) @(negedge clk);
+
+    start = now;
+    while (now - start < metaframes(6) && !aligned) @(negedge clk);
+    if (aligned) fail($sformatf("aligned %0d edges after lock with quad 0 62 words and 0.2 cycles ahead of lane %0d",
+                                now - start, far));
+    end_case(0);
+  endtask
+
+  // Only lanes 4 and 6 enabled at MFL 128. Lanes 3 to 5 lead lane 6 by 62
+  // words less 1.04 cycles, lanes 0 to 2 by 62 words less 2.04 cycles, and
+  // the disabled lanes from 7 on by 62 words and 0.96 cycles. The window
+  // opens at lane 6's first payload word, one edge before lanes 3 and 5
+  // write their 63rd word with lane 4, so both stay in the set and only the
+  // lanes from 7 on leave it.
+  task automatic case_disabled_level();
+    int               reference = 6;
+    logic [LANES-1:0] enabled   = lane_bit(4) | lane_bit(reference);
+    logic [LANES-1:0] kept      = LANES'((1 << (reference + 1)) - 1);
+    longint           base      = 64 * WORD + random_below(WORD);
+
+    start_case("disabled_level", "disabled lanes 3 and 5 level with lane 4, lanes from 7 on 62 words and 0.96 cycles ahead",
+               128);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane < 3)              delay[lane] = base - 62 * WORD + 51;
+      else if (lane < reference) delay[lane] = base - 62 * WORD + 26;
+      else if (lane > reference) delay[lane] = base - 62 * WORD - 24;
+    end
+    delay[reference] = base;
+    mask_from.push_back(0);
+    mask_value.push_back(enabled);
+    lock_lanes(ALL_LANES & ~lane_bit(reference));
+    wait_mask(enabled, "confirmed mask of lanes 4 and 6");
+    lock_lanes(lane_bit(reference));
+    wait_aligned(1'b1, metaframes(5), "alignment on lanes 4 and 6");
+    if (align_set !== kept) fail($sformatf("ALIGN_SET %h, expected %h", align_set, kept));
+    wait_rows(mfl);
+    end_case(mfl);
+  endtask
+
+  // Far end announces lane 0 off from the start. Every lane is at one phase
+  // but the second lane of quad 2, which is the given number of words late.
+  // All quads report the mask in one edge, then quad 2 reports it again from
+  // the late lane alone, which confirms it. RX_MASK must take it before the
+  // next report of any quad.
+  task automatic case_confirm_quad(int words);
+    int               late   = 2 * LANES_PER_QUAD + 1;
+    logic [LANES-1:0] mask   = ALL_LANES & ~lane_bit(0);
+    longint           base   = 3 * WORD + random_below(WORD);
+    longint           second = -1;
+    longint           third  = -1;
+    longint           loaded = -1;
+    longint           start;
+
+    start_case($sformatf("confirm_quad_2_%0d", words),
+               $sformatf("lane %0d %0d words late, quad 2 reports the mask twice", late, words), 128);
+    for (int lane = 0; lane < LANES; lane++) delay[lane] = base;
+    delay[late] = base + words * WORD;
+    mask_from.push_back(0);
+    mask_value.push_back(mask);
+    lock_lanes(ALL_LANES);
+
+    // Reports as the design samples them
+    start = now;
+    while (third < 0 && now - start < metaframes(4)) begin
+      @(posedge clk);
+      if (rx_mask === mask && loaded < 0) loaded = now;
+      if (tq_rx_mask_valid != '0) begin
+        if (second < 0 && loaded < 0 && tq_rx_mask_valid == '1) begin
+          $display("NOTE every quad reports mask %h at edge %0d", mask, now);
+        end else if (second < 0) begin
+          if (tq_rx_mask_valid != QUADS'(4)) fail($sformatf("second report from quads %b, expected quad 2 alone",
+                                                            tq_rx_mask_valid));
+          if (loaded >= 0) fail($sformatf("RX_MASK %h at edge %0d, before any quad reported it twice", rx_mask, loaded));
+          second = now;
+        end else begin
+          third = now;
+        end
+      end
+    end
+
+    if (third < 0) begin
+      fail("fewer than three mask reports within four metaframes");
+    end else if (loaded < 0) begin
+      fail($sformatf("RX_MASK %h at the next report, %0d edges after quad 2 reported %h twice, expected %h", rx_mask,
+                     third - second, mask, mask));
+    end else begin
+      $display("NOTE RX_MASK took %h %0d edges after quad 2's second report", mask, loaded - second);
+    end
+    wait_mask(mask, "confirmed mask without lane 0");
+    wait_aligned(1'b1, metaframes(5), "alignment without lane 0");
+    wait_rows(mfl);
+    end_case(mfl);
+  endtask
+
   initial begin
     $display("RUN rx_align unit bench, %0d lanes", LANES);
     wait_edges(8);
@@ -1225,6 +1369,12 @@ module rx_align_tb;
     case_round_disabled();
     case_round_restart();
     case_round_masked();
+    case_lead(128, 64);
+    case_lead(128, 66);
+    for (int trial = 0; trial < 4; trial++) case_lead_fifth(trial);
+    case_disabled_level();
+    case_confirm_quad(6);
+    case_confirm_quad(40);
 
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL: %0d errors in%s", errors, failed_cases);
