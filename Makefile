@@ -60,11 +60,14 @@ rx-align-bench:
 # is compiled without optimization, which cuts its build from about 30 s to
 # 11 s and costs 4 s in the runs. CROSSING_TREE takes another copy of the
 # sources. A period that fails is a miss only if signoff/pending lists it as
-# CROSSING_NAME/hclk_PERIOD, and a listed period that passes fails.
+# CROSSING_NAME/hclk_PERIOD, and a listed period that passes fails. The
+# power-up run starts from random flop states, one run for each seed, and is
+# listed as CROSSING_NAME/power_up_PERIOD.
 CROSSING_TREE    ?= .
 CROSSING_DIR     ?= build/crossing
 CROSSING_NAME    ?= crossing_bench
 CROSSING_PERIODS := 4.0 1.1 9.3
+CROSSING_SEEDS   := 1 2 3 4 5 6 7 8
 CROSSING_FILES    = $(addprefix $(CROSSING_TREE)/rtl/,ilkn_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv \
                     ahb_slave.sv csr.sv) \
                     $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -75,7 +78,7 @@ CROSSING_FILES    = $(addprefix $(CROSSING_TREE)/rtl/,ilkn_pkg.sv sync_2ff.sv re
 crossing-bench:
 	@rm -rf $(CROSSING_DIR)
 	@mkdir -p $(CROSSING_DIR)
-	$(VERILATOR) --binary --timing --assert -j $(BENCH_THREADS) --top-module crossing_tb \
+	$(VERILATOR) --binary --timing --assert -j $(BENCH_THREADS) --top-module crossing_tb --x-initial unique \
 	  -Wno-fatal -Wno-SPECIFYIGN -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 	  --Mdir $(CROSSING_DIR)/obj $(CROSSING_FILES) \
 	  > $(CROSSING_DIR)/build.log 2>&1 || { tail -20 $(CROSSING_DIR)/build.log; exit 1; }
@@ -96,8 +99,48 @@ crossing-bench:
 	    echo "crossing-bench hclk $$period ns: FAIL (exit $$status, log $$log)"; \
 	    grep -E "ERROR|%Error|BENCH FAIL" $$log | head -n 10; failed=1; \
 	  fi; \
+	  missed=""; \
+	  for seed in $(CROSSING_SEEDS); do \
+	    log=$(CROSSING_DIR)/power_up_$${period}_$$seed.log; \
+	    timeout 20 $(CROSSING_DIR)/obj/Vcrossing_tb +hclk_ns=$$period +power_up +verilator+rand+reset+2 \
+	      +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
+	    if ! [ $$status -eq 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|%Error" $$log; then \
+	      missed="$$missed $$seed"; \
+	    fi; \
+	  done; \
+	  listed=$$(grep -c "^$(CROSSING_NAME)/power_up_$$period " signoff/pending); \
+	  if [ -z "$$missed" ] && [ $$listed -ne 0 ]; then \
+	    echo "crossing-bench power-up hclk $$period ns: PASS, but listed as a miss; remove its row from signoff/pending"; failed=1; \
+	  elif [ -z "$$missed" ]; then \
+	    echo "crossing-bench power-up hclk $$period ns: PASS ($(words $(CROSSING_SEEDS)) seeds)"; \
+	  elif [ $$listed -ne 0 ]; then \
+	    echo "crossing-bench power-up hclk $$period ns: FAIL, a listed miss (seeds$$missed)"; \
+	  else \
+	    echo "crossing-bench power-up hclk $$period ns: FAIL (seeds$$missed, logs $(CROSSING_DIR)/power_up_$${period}_SEED.log)"; \
+	    for seed in $$missed; do grep -E "ERROR|%Error|BENCH FAIL" $(CROSSING_DIR)/power_up_$${period}_$$seed.log | head -n 2; done; \
+	    failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
+
+# Structural check of the core reset at the answer registers of csr. The
+# unit is synthesized alone, and rst_n may reach reg_ack, reg_error and
+# reg_rdata (data input or clock gate enable) only through one flip-flop.
+# CROSSING_TREE takes another copy of the sources here too.
+CSR_ANSWER_DIR ?= build/csr_answer
+
+.PHONY: csr-answer-check
+csr-answer-check:
+	@rm -rf $(CSR_ANSWER_DIR)
+	@mkdir -p $(CSR_ANSWER_DIR)
+	@$(SYNTH) tools/csr_answer.tcl $(CROSSING_TREE)/rtl $(CSR_ANSWER_DIR) > $(CSR_ANSWER_DIR)/check.log 2>&1; \
+	  status=$$?; grep "^ANSWER" $(CSR_ANSWER_DIR)/check.log; \
+	  if [ $$status -eq 0 ] && grep -q "^ANSWER PASS" $(CSR_ANSWER_DIR)/check.log; then \
+	    echo "csr-answer-check: PASS"; \
+	  else \
+	    grep -q "^ANSWER" $(CSR_ANSWER_DIR)/check.log || tail -5 $(CSR_ANSWER_DIR)/check.log; \
+	    echo "csr-answer-check: FAIL (exit $$status, log $(CSR_ANSWER_DIR)/check.log)"; exit 1; \
+	  fi
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -336,7 +379,7 @@ model:
 # own commits, whose sources main no longer changes, so their benches are
 # not run here.
 MUTANT_CORES       ?= 5
-CI_QUAD_CHECKS     := bench-quad rx-align-bench crossing-bench counter-bench mutants-quad
+CI_QUAD_CHECKS     := bench-quad rx-align-bench crossing-bench csr-answer-check counter-bench mutants-quad
 CI_TOP_CHECKS      := bench-top mutants-top
 CI_FLOW_CHECKS     := cells check-cells-bad synth-quad synth-top check-cells \
                       place-quad check-cells-placed-quad check-place-quad check-place-bad \

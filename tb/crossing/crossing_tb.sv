@@ -58,9 +58,13 @@ module crossing_tb;
   logic   hclk       = 1'b0;
   logic   core_rst_n = 1'b1;
   logic   hresetn    = 1'b1;
+  logic   power_up   = $test$plusargs("power_up");
 
+  // With +power_up both resets fall at time 0, before any clock edge, and the
+  // flops start from the simulator's random state. The fall from the declared
+  // value is still an edge, which the asynchronous clears need in simulation.
   initial begin
-    #0.2;
+    if (!power_up) #0.2;
     core_rst_n = 1'b0;
     hresetn    = 1'b0;
   end
@@ -145,7 +149,9 @@ module crossing_tb;
     .rst_n_out (hclk_rst)
   );
 
+  // The implicit connection takes hresetn where the slave has that port
   ahb_slave u_ahb_slave (
+    .*,
     .hclk          (hclk),
     .hrst_n        (hclk_rst),
     .core_rst_n    (core_rst),
@@ -232,16 +238,25 @@ module crossing_tb;
   // equals it. The core may copy address and data at any core edge while a
   // request is pending, and the slave takes the answer at an hclk edge after
   // it. Neither side may change what the other samples in between, whatever
-  // the ratio of the clocks.
+  // the ratio of the clocks. The one exception is the clear of reg_write
+  // while the slave is in reset and sees the core in reset (ilkn Interface
+  // Specification, section 4.3).
 
   logic                      rules_on = 1'b0;
   logic [REG_DATA_BITS+10:0] holding;
+  logic                      both_resets_seen;
 
-  assign holding = {reg_addr, reg_write, reg_wdata};
+  assign holding          = {reg_addr, reg_write, reg_wdata};
+  assign both_resets_seen = !u_ahb_slave.hrst_n && !u_ahb_slave.core_ready;
 
   holding_while_pending: assert property (
-    @(posedge hclk) disable iff (!rules_on) (reg_req != reg_ack) |=> $stable(holding))
+    @(posedge hclk) disable iff (!rules_on) (reg_req != reg_ack) |=> $stable({reg_addr, reg_wdata}))
     else $error("CROSSING holding registers changed at the hclk edge of %0.3f ns while a request was pending (hclk %0.2f ns)",
+                $realtime - hclk_ns, hclk_ns);
+
+  write_flag_while_pending: assert property (
+    @(posedge hclk) disable iff (!rules_on) (reg_req != reg_ack) && !both_resets_seen |=> $stable(reg_write))
+    else $error("CROSSING reg_write changed at the hclk edge of %0.3f ns while a request was pending without both resets seen (hclk %0.2f ns)",
                 $realtime - hclk_ns, hclk_ns);
 
   holding_at_issue: assert property (
@@ -254,9 +269,11 @@ module crossing_tb;
     else $error("CROSSING reg_error or reg_rdata changed at the core_clk edge of %0.3f ns with no request pending (hclk %0.2f ns)",
                 $realtime - CORE_PERIOD, hclk_ns);
 
-  // An answer given in core reset absorbs the request and must say so
+  // An answer given in core reset absorbs the request and must say so. The
+  // answer follows the edge that performs the access, so one given at the
+  // first edge in reset may still be OKAY for an access performed before it.
   answer_in_core_reset: assert property (
-    @(posedge core_clk) disable iff (!rules_on) $changed(reg_ack) && !$past(core_rst) |-> reg_error)
+    @(posedge core_clk) disable iff (!rules_on) $changed(reg_ack) && !$past(core_rst, 2) |-> reg_error)
     else $error("CROSSING request answered in core reset without reg_error at %0.3f ns", $realtime);
 
   // ---------------------------------------------------------------------------
@@ -1248,12 +1265,14 @@ module crossing_tb;
     end
   endtask
 
-  // Core edges from the raise of a request to its acknowledge, measured on an
-  // undisturbed write
-  int ack_edges = 9;
+  // Core edges from the raise of a request to its acknowledge and to the
+  // edge that performs the write, measured on an undisturbed write. The
+  // places of the access phase stay below the write edge.
+  int ack_edges   = 9;
+  int write_edges = 9;
 
   function automatic int access_edge(int place);
-    int last = ack_edges - 1 > 3 ? ack_edges - 1 : 3;
+    int last = write_edges - 1 > 3 ? write_edges - 1 : 3;
     return 3 + place * (last - 3) / (PLACES - 1);
   endfunction
 
@@ -1602,6 +1621,10 @@ module crossing_tb;
     // Core edges from the issue to the answer of an undisturbed write, taken
     // at the first change of each
     wait_idle();
+    effect_time.delete();
+    effect_address.delete();
+    effect_value.delete();
+    effects_on = 1'b1;
     @(posedge hclk);
     fork
       guarded_access(1'b1, CAL_LEN, 32'd1, "write before the reset phase trials", data, error, aborted, hung,
@@ -1614,14 +1637,18 @@ module crossing_tb;
         answered_at = ack_rise;
       end
     join
+    effects_on = 1'b0;
     if (hung) begin
       recover();
     end else begin
       cal_len_value = 32'd1;
       first_edge    = core_edge_after(issued_at, 1);
       ack_edges     = int'($floor((answered_at - first_edge) / CORE_PERIOD + 0.5)) + 1;
+      write_edges   = ack_edges;
+      if (effect_time.size() > 0) write_edges = int'($floor((effect_time[0] - first_edge) / CORE_PERIOD + 0.5)) + 1;
     end
-    $display("NOTE reset phases: acknowledge at core_clk edge %0d after the request", ack_edges);
+    $display("NOTE reset phases: write at core_clk edge %0d and acknowledge at edge %0d after the request",
+             write_edges, ack_edges);
 
     // The review's case first: a short core reset just after the core's
     // request synchronizer has taken the request, at every phase of hclk
@@ -1650,6 +1677,416 @@ module crossing_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Both resets after a write
+  // ---------------------------------------------------------------------------
+  // hresetn and a core_rst_n pulse of 1 to 24 core cycles follow a write in
+  // one of five orders, or cut it in one of two more. An answered write must
+  // never take effect again, and the first read once the hclk side sees the
+  // core out of reset returns the reset value, or the counter filled at the
+  // core's release.
+
+  int trial_misses [string];
+
+  task automatic trial_miss(string test, string check, string message);
+    string key = {test, " ", check};
+    if (!trial_misses.exists(key)) trial_misses[key] = 0;
+    trial_misses[key]++;
+    bench_errors++;
+    if (trial_misses[key] <= 4) $display("ERROR %0.3f ns: %s %s: %s", $realtime, test, check, message);
+  endtask
+
+  typedef enum {CORE_INSIDE, CORE_FIRST, CORE_ACROSS, CORE_AFTER, FABRIC_INSIDE, WRITE_CUT, ISSUE_RACE} pair_order_t;
+
+  function automatic string order_name(pair_order_t order, int pulse);
+    case (order)
+      CORE_INSIDE:  return $sformatf("core_rst_n of %0d core cycles inside hresetn", pulse);
+      CORE_FIRST:   return $sformatf("core_rst_n of %0d core cycles, then hresetn", pulse);
+      CORE_ACROSS:  return $sformatf("core_rst_n of %0d core cycles across the hresetn release", pulse);
+      CORE_AFTER:   return $sformatf("core_rst_n of %0d core cycles after the hresetn release", pulse);
+      WRITE_CUT:    return $sformatf("hresetn in the write, then core_rst_n of %0d core cycles", pulse);
+      ISSUE_RACE:   return $sformatf("core_rst_n of %0d core cycles in the write, hresetn just after", pulse);
+      default:      return $sformatf("core_rst_n around hresetn, released %0d core cycles after it", pulse);
+    endcase
+  endfunction
+
+  int pair_trials  = 0;
+  int pair_cleared = 0;
+
+  task automatic pair_trial(pair_order_t order, int pulse, logic [11:0] target);
+    logic [31:0] value        = new_value(target, reset_value(target));
+    int          fabric_edges = 6 + pulse % 7;
+    realtime     offset       = 0.05 + 0.23 * (pulse % 4);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [11:0] probe;
+    logic        error;
+    logic        aborted;
+    logic        hung;
+    logic        fabric_done = 1'b0;
+    logic        write_done  = 1'b0;
+    realtime     address_edge;
+    realtime     start;
+    realtime     fabric_at;
+    realtime     core_at;
+    realtime     first_reset;
+    realtime     core_rise   = 0.0;
+    realtime     fabric_rise = 0.0;
+    realtime     ready_bound;
+    int          raises_before;
+    int          late = 0;
+    int          kept = 0;
+    string       what;
+
+    what = $sformatf("%s, hresetn for %0d edges, after a write of %0h to %03h at hclk %0.2f ns",
+                     order_name(order, pulse), fabric_edges, value, target, hclk_ns);
+    wait_idle();
+
+    // The write must leave reg_req set, so that a clear of the toggle is a
+    // change that the core can take as a request
+    if (reg_req !== 1'b0) u_ahb.read(ID, data);
+
+    // Write, answered long before any reset, or cut by hresetn
+    effect_time.delete();
+    effect_address.delete();
+    effect_value.delete();
+    effects_on = 1'b1;
+    @(posedge hclk);
+    if (order == WRITE_CUT || order == ISSUE_RACE) begin
+      fork
+        begin
+          u_ahb.access(1'b1, target, value, 3'd2, data, error, aborted);
+          write_done = 1'b1;
+        end
+      join_none
+    end else begin
+      u_ahb.access(1'b1, target, value, 3'd2, data, error, aborted);
+      if (error || aborted) trial_miss("reset_pairs", "write", {what, ": the write did not end OKAY"});
+      repeat (4) @(posedge hclk);
+      write_done = 1'b1;
+    end
+
+    // Resets
+    #0.3;
+    start = $realtime;
+    case (order)
+      WRITE_CUT: begin
+        fabric_at = start + (1 + pulse % 4) * hclk_ns + offset;
+        core_at   = fabric_at + (1 + pulse % 2) * hclk_ns;
+      end
+      ISSUE_RACE: begin
+        core_at   = start + (1 + pulse % 3) * hclk_ns + offset;
+        fabric_at = core_at + 0.2 + 0.1 * (pulse % 4);
+      end
+      CORE_INSIDE: begin
+        fabric_at = start;
+        core_at   = start + (2 + pulse % 3) * hclk_ns + offset;
+      end
+      CORE_FIRST: begin
+        core_at   = start;
+        fabric_at = start + (1 + pulse % 3) * hclk_ns + offset;
+      end
+      CORE_ACROSS: begin
+        fabric_at = start;
+        core_at   = start + (fabric_edges - 1) * hclk_ns + offset;
+      end
+      CORE_AFTER: begin
+        fabric_at = start;
+        core_at   = start + (fabric_edges + 1 + pulse % 3) * hclk_ns + offset;
+      end
+      default: begin
+        core_at   = start;
+        fabric_at = start + 2.0 * hclk_ns + offset;
+      end
+    endcase
+    first_reset   = fabric_at < core_at ? fabric_at : core_at;
+    raises_before = raises;
+    fork
+      begin
+        #(fabric_at - $realtime);
+        hresetn = 1'b0;
+        repeat (fabric_edges) @(posedge hclk);
+        #(hclk_ns / 8.0);
+        hresetn     = 1'b1;
+        fabric_rise = $realtime;
+        fabric_done = 1'b1;
+      end
+      begin
+        #(core_at - $realtime);
+        core_rst_n = 1'b0;
+        if (order == FABRIC_INSIDE) wait (fabric_done);
+        #(pulse * CORE_PERIOD);
+        core_rst_n = 1'b1;
+        core_rise  = $realtime;
+
+        // Counters filled as the core leaves reset, so that a repeated clear
+        // shows in the first read
+        @(posedge core_rst);
+        u_counters.fill();
+      end
+    join
+    wait (write_done);
+    pair_trials++;
+    if (raises != raises_before) pair_cleared++;
+
+    // First read, as soon as the hclk side sees the core out of reset. A cut
+    // write may still be performed once after the core reset.
+    ready_bound = hclk_edge_after(core_edge_after(core_rise, 2), 3);
+    while (hclk_edge < ready_bound - 0.001) @(posedge hclk);
+    u_ahb.completion_limit = first_limit;
+    probe = target == COUNTER_CLEAR ? counter_address(PROBE_LANE, PROBE_COUNTER) : target;
+    guarded_access(1'b0, probe, 32'd0, {what, ", first read"}, data, error, aborted, hung, address_edge);
+    u_ahb.completion_limit = transfer_limit;
+    effects_on = 1'b0;
+    if (hung) begin
+      recover();
+      return;
+    end
+    foreach (effect_time[i]) begin
+      if (effect_time[i] > first_reset) late++;
+      if (effect_time[i] > core_rise && (order == WRITE_CUT || order == ISSUE_RACE)) kept++;
+    end
+    if (target == COUNTER_CLEAR) expected = kept > 0 ? 32'd0 : counter_pattern(PROBE_LANE, PROBE_COUNTER);
+    else                         expected = kept > 0 ? effect_of(target, value) : reset_value(target);
+    if (error || aborted) begin
+      trial_miss("reset_pairs", "first_read", $sformatf("%s: first read of %03h at %0.3f ns %s", what, probe,
+                                                        address_edge, choose(error, "ended with ERROR", "aborted")));
+    end else if (data != expected) begin
+      trial_miss("reset_pairs", "first_read", $sformatf("%s: first read of %03h gives %08h, expected %08h", what,
+                                                        probe, data, expected));
+    end
+
+    // The write took effect once, before the resets, or at most once if cut
+    if (order == WRITE_CUT || order == ISSUE_RACE) begin
+      if (effect_time.size() > 1) begin
+        trial_miss("reset_pairs", "repeated", $sformatf("%s: the cut write took effect %0d times", what,
+                                                        effect_time.size()));
+      end
+    end else begin
+      if (late > 0) begin
+        trial_miss("reset_pairs", "repeated", $sformatf("%s: the write took effect again after the first reset at %0.3f ns (%0d times)",
+                                                        what, first_reset, late));
+      end
+      if (effect_time.size() - late != 1) begin
+        trial_miss("reset_pairs", "write", $sformatf("%s: the write took effect %0d times before the resets", what,
+                                                     effect_time.size() - late));
+      end
+    end
+    if (verbose) begin
+      $display("NOTE %s: reg_req changed %0d times in the resets, first read %08h", what, raises - raises_before, data);
+    end
+
+    expect_defaults();
+    if (kept > 0) record_write(target, value);
+    check_config(what);
+    u_counters.fill();
+  endtask
+
+  task automatic pair_sweep(pair_order_t first, pair_order_t last, string writes);
+    int trials  = pair_trials;
+    int cleared = pair_cleared;
+    for (int order = first; order <= last; order++) begin
+      for (int pulse = 1; pulse <= 24; pulse++) begin
+        pair_trial(pair_order_t'(order), pulse, LANE_MASK);
+        pair_trial(pair_order_t'(order), pulse, COUNTER_CLEAR);
+      end
+    end
+    $display("NOTE reset pairs after %s: %0d trials, reg_req cleared in %0d", writes, pair_trials - trials,
+             pair_cleared - cleared);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset at the answering edges
+  // ---------------------------------------------------------------------------
+  // A core_rst_n pulse of 2.5 ns asserts at picosecond offsets around the
+  // last three core_clk edges of an access. The access ends with ERROR, or
+  // OKAY with its own data. A read never returns the data of the read before
+  // it, and a write leaves the register at its reset value.
+
+  localparam int EDGE_KINDS = 3;
+  localparam realtime EDGE_OFFSETS [11] = '{-0.3, -0.1, -0.02, -0.005, -0.001, 0.0, 0.001, 0.005, 0.02, 0.1, 0.3};
+
+  int answer_edges  = 9;
+  int edge_trials   = 0;
+  int edge_errors   = 0;
+
+  task automatic edge_trial(int kind, int from_last, realtime offset);
+    logic        write          = kind == 2;
+    logic [11:0] before_address = kind == 1 ? STATUS : ID;
+    logic [11:0] address        = kind == 0 ? STATUS : kind == 1 ? ID : LANE_MASK;
+    logic [31:0] before_value;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    logic        hung;
+    realtime     address_edge;
+    realtime     start;
+    realtime     at;
+    realtime     released = -1.0;
+    realtime     ready_bound;
+    string       what;
+
+    wait_idle();
+    expect_defaults();
+    before_value = before_address == ID ? ID_VALUE : expected_value(before_address);
+    expected     = address == ID ? ID_VALUE : expected_value(address);
+    value        = write ? new_value(LANE_MASK, ALL_LANES) : 32'd0;
+    what = $sformatf("core_rst_n %0.3f ns from core_clk edge %0d of a %s of %03h after a read of %03h at hclk %0.2f ns",
+                     offset, answer_edges + from_last, choose(write, "write", "read"), address, before_address, hclk_ns);
+
+    // Access before, whose read data stand in reg_rdata
+    u_ahb.read(before_address, data);
+    if (data != before_value) begin
+      trial_miss("answer_edges", "setup", $sformatf("%s: %03h reads %08h before the trial", what, before_address, data));
+    end
+
+    // Access under test and the reset
+    start = $realtime;
+    u_ahb.completion_limit = first_limit;
+    fork
+      guarded_access(write, address, value, what, data, error, aborted, hung, address_edge);
+      begin
+        while (request_edge <= start && $realtime < start + first_limit * hclk_ns) #0.05;
+        at = core_edge_after(request_edge, answer_edges + from_last) + offset;
+        if (request_edge <= start || at < $realtime) begin
+          trial_miss("answer_edges", "phase", {what, ": the request was not seen in time"});
+        end else begin
+          #(at - $realtime);
+          core_rst_n = 1'b0;
+          #2.5;
+          core_rst_n = 1'b1;
+          released   = $realtime;
+        end
+      end
+    join
+    u_ahb.completion_limit = transfer_limit;
+    edge_trials++;
+    if (hung || released < 0.0) begin
+      recover();
+      return;
+    end
+    if (error) edge_errors++;
+
+    if (aborted) begin
+      trial_miss("answer_edges", "response", {what, ": aborted"});
+    end else if (!error && !write && data != expected) begin
+      trial_miss("answer_edges", data == before_value ? "stale_read" : "read_value",
+                 $sformatf("%s: OKAY with %08h, expected %08h (the read before gave %08h)", what, data, expected,
+                           before_value));
+    end
+
+    // Next transfer once the hclk side sees the core out of reset
+    ready_bound = hclk_edge_after(core_edge_after(released, 2), 3);
+    while (hclk_edge < ready_bound - 0.001) @(posedge hclk);
+    u_ahb.completion_limit = first_limit;
+    guarded_access(1'b0, write ? LANE_MASK : ID, 32'd0, {what, ", next read"}, data, error, aborted, hung,
+                   address_edge);
+    u_ahb.completion_limit = transfer_limit;
+    if (hung) begin
+      recover();
+      return;
+    end
+    if (error || aborted) begin
+      trial_miss("answer_edges", "next_transfer", {what, ": the next read did not end OKAY"});
+    end else if (write && data != ALL_LANES) begin
+      trial_miss("answer_edges", "write_kept", $sformatf("%s: LANE_MASK reads %08h after the reset, expected %08h",
+                                                         what, data, ALL_LANES));
+    end else if (!write && data != ID_VALUE) begin
+      trial_miss("answer_edges", "next_transfer", $sformatf("%s: the next read gives %08h, not the ID", what, data));
+    end
+    if (verbose) $display("NOTE %s: %s", what, choose(error, "ERROR", "OKAY"));
+  endtask
+
+  task automatic edge_sweep();
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    logic        hung;
+    realtime     address_edge;
+    realtime     issued_at   = 0.0;
+    realtime     answered_at = 0.0;
+
+    // Core edges from the request to the answer of an undisturbed read
+    wait_idle();
+    @(posedge hclk);
+    fork
+      guarded_access(1'b0, ID, 32'd0, "read before the answering edge trials", data, error, aborted, hung,
+                     address_edge);
+      begin
+        realtime start = $realtime;
+        while (request_edge <= start && $realtime < start + first_limit * hclk_ns) #0.05;
+        issued_at = request_edge;
+        while (ack_rise <= issued_at && $realtime < start + first_limit * hclk_ns) #0.05;
+        answered_at = ack_rise;
+      end
+    join
+    if (hung || answered_at <= issued_at) begin
+      trial_miss("answer_edges", "phase", "no answer to the read before the trials");
+      recover();
+      return;
+    end
+    answer_edges = int'($floor((answered_at - core_edge_after(issued_at, 1)) / CORE_PERIOD + 0.5)) + 1;
+
+    for (int kind = 0; kind < EDGE_KINDS; kind++) begin
+      for (int from_last = -2; from_last <= 0; from_last++) begin
+        foreach (EDGE_OFFSETS[i]) edge_trial(kind, from_last, EDGE_OFFSETS[i]);
+      end
+    end
+    $display("NOTE answering edges: read answered at core_clk edge %0d after the request, %0d trials, %0d ended with ERROR",
+             answer_edges, edge_trials, edge_errors);
+    expect_defaults();
+    check_config("after the answering edge trials");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Power-up
+  // ---------------------------------------------------------------------------
+  // Both resets are low from time 0 and the bus is idle. Every AHB output must
+  // hold its reset value from the first hclk edge.
+
+  task automatic check_reset_outputs(string when);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0) begin
+      trial_miss("power_up", "reset_value", $sformatf("%s: ahb_hreadyout %b, ahb_hresp %b, ahb_hrdata %08h", when,
+                                                      ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    end
+  endtask
+
+  task automatic power_up_trial();
+    int          seed = 0;
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+
+    void'($value$plusargs("verilator+seed+%d", seed));
+
+    // Outputs sampled a quarter period after each edge
+    for (int count = 1; count <= 6; count++) begin
+      @(posedge hclk);
+      #(hclk_ns / 4.0);
+      check_reset_outputs($sformatf("hclk edge %0d with hresetn low since time 0 (seed %0d)", count, seed));
+    end
+    @(posedge hclk);
+    #(hclk_ns / 8.0);
+    hresetn = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int count = 1; count <= 4; count++) begin
+      @(posedge hclk);
+      #(hclk_ns / 4.0);
+      check_reset_outputs($sformatf("idle hclk edge %0d after the release (seed %0d)", count, seed));
+    end
+    repeat (20) @(posedge core_clk);
+    @(posedge hclk);
+    u_ahb.access(1'b0, ID, 32'd0, 3'd2, data, error, aborted);
+    if (error || aborted || data != ID_VALUE) begin
+      trial_miss("power_up", "first_read", $sformatf("read of ID after power-up gives %08h, %s (seed %0d)", data,
+                                                     choose(error, "ERROR", "OKAY"), seed));
+    end
+    $display("NOTE power-up: seed %0d, hclk %0.2f ns", seed, hclk_ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -1666,6 +2103,14 @@ module crossing_tb;
     u_ahb.completion_limit = transfer_limit;
     $display("RUN crossing, hclk period %0.2f ns from %0.2f ns, core_clk period %0.2f ns, transfer limits %0d and %0d hclk cycles",
              hclk_ns, hclk_start, CORE_PERIOD, transfer_limit, first_limit);
+
+    if (power_up) begin
+      power_up_trial();
+      foreach (trial_misses[key]) $display("NOTE %s: %0d misses", key, trial_misses[key]);
+      if (bench_errors + ahb_errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL power-up: %0d errors", bench_errors + ahb_errors);
+      $finish;
+    end
 
     // Release both resets, hresetn just after an hclk edge as AHB requires,
     // after both have been held for 5 hclk cycles
@@ -1685,6 +2130,12 @@ module crossing_tb;
     core_reset_accesses();
     reset_sweep();
     pulse_sweep();
+    pair_sweep(CORE_INSIDE, FABRIC_INSIDE, "answered writes");
+    edge_sweep();
+
+    // Writes cut by both resets come last, because a crossing assertion that
+    // fails there stops the run
+    pair_sweep(WRITE_CUT, ISSUE_RACE, "cut writes");
 
     $display("NOTE %0d hresetn cuts, %0d writes performed; %0d core reset pulses, %0d OKAY, %0d acknowledged after the pulse",
              cuts, cuts_kept, pulses_run, pulses_okay, pulses_after);
@@ -1693,6 +2144,7 @@ module crossing_tb;
              ahead_reads, ahead_moved, clears_total);
     foreach (ahead_misses[check]) $display("NOTE LANE_AHEAD %s: %0d misses", check, ahead_misses[check]);
     foreach (reset_misses[check]) $display("NOTE E8 %s: %0d misses", check, reset_misses[check]);
+    foreach (trial_misses[key]) $display("NOTE %s: %0d misses", key, trial_misses[key]);
     if (bench_errors + ahb_errors == 0) begin
       $display("BENCH PASS");
     end else begin
