@@ -352,8 +352,9 @@ Bits           Owner       Clock     Chains                           Flops
 Both clocks shift at 200 MHz with test_mode and scan_en at 1. scan_en
 drives the scan enable of every scan flip-flop and the test enable of every
 clock gate through a buffer tree built at placement. The four reset
-synchronizer flip-flops are the only flip-flops outside the chains, because
-the kit has no scan flip-flop with an asynchronous reset. scan_out is tied
+synchronizer flip-flops and the AHB slave's two start flip-flops are the
+only flip-flops outside the chains, because the kit has no scan flip-flop
+with an asynchronous reset. scan_out is tied
 to 0 in the RTL, so the chains exist only in the netlist.
 
 7 Lane Count and Throughput

@@ -539,8 +539,11 @@ One hclk edge before it clears reg_req, the AHB side sets reg_write to 0, so
 the held access becomes a read. The AHB side sees the core reset up to
 three hclk edges late, so the core may already have left reset when the
 cleared reg_req reaches it. It then takes the change as a request, reads the
-held address, which changes nothing, and answers. A request still in
-flight when both resets are seen is performed once or not at all. The two
+held address, which changes nothing, and answers. This clear of reg_write
+is the only change of a holding register while a request may be pending. A
+request still in flight when both resets are seen takes either value of
+reg_write and is performed once or not at all. The core uses the write flag
+four core_clk edges after it takes it, so that the value has settled. The two
 resets may therefore be asserted and released in any order and for any
 length, and no request is performed twice.
 

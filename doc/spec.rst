@@ -148,8 +148,9 @@ released through reset_sync (two flip-flops) in its own domain. hresetn must
 be released synchronously to hclk, as AHB-Lite requires, because a master may
 start a transfer at the first hclk edge after the release. Every other
 flip-flop has a synchronous reset or none, so that it can be a scan
-flip-flop. The four reset synchronizer flip-flops are the only flip-flops
-outside the scan chains. In test_mode the synchronized resets follow their
+flip-flop. The four reset synchronizer flip-flops and the AHB slave's two
+start flip-flops, which hresetn clears, are the only flip-flops outside the
+scan chains. In test_mode the synchronized resets follow their
 ports directly.
 
 A quad receives the synchronized core reset on tq_rst_n. The quad's reset
@@ -228,7 +229,10 @@ Specification, section 4.3). The address of a transfer is taken at its start int
 register of its own. The crossing's address, write flag and write data
 registers are loaded only while the crossing is idle, so they stand still
 from the issue edge until the answer has arrived, whatever the ratio of the
-two clock frequencies. A transfer that starts before the core has answered
+two clock frequencies. The clear of the write flag with both resets seen is
+the one exception. A request still in flight then takes either value of
+the flag and is performed once or not at all, and the core uses the flag
+four core_clk edges after it takes it, so that the value has settled. A transfer that starts before the core has answered
 an interrupted access is held in wait states until the answer arrives. The
 request is issued one hclk edge after the write data are taken. An hresetn
 assertion just before the edge that takes the address or the data, which
@@ -1440,8 +1444,8 @@ by +15.1 ps (run flat-02).
 After the floorplan, every plain flip-flop is swapped for the scan
 flip-flop of the same drive and threshold flavour (DFFHQNx1 to SDFHx1, for
 example), with SE on scan_en. The kit has no scan flip-flop with an
-asynchronous reset, so the four reset synchronizer flip-flops keep their
-masters and stay out of the chains.
+asynchronous reset, so the four reset synchronizer flip-flops and the AHB
+slave's two start flip-flops keep their masters and stay out of the chains.
 
 After global placement the scan flip-flops of each clock are split into
 equal bands from the south, one band per chain. Each band is stitched in

@@ -6,8 +6,9 @@ source flow/common.tcl
 load_stage $results/1_floorplan.odb
 
 # The kit has no scan flop with an asynchronous reset, so flops with one (the
-# reset synchronizers) keep their master and stay out of the chains. Scan
-# inputs are left open here and stitched by location after placement.
+# reset synchronizers and the AHB slave's start flops) keep their master and
+# stay out of the chains. Scan inputs are left open here and stitched by
+# location after placement.
 set db [ord::get_db]
 set scan_enable_net [[[block] findBTerm $scan_enable] getNet]
 set swapped [dict create]

@@ -125,6 +125,12 @@ from   = ["core_rst_n", "hresetn"]
 reason = "test_mode routes the raw reset ports past reset_sync to every flop, so the tester controls reset during shift"
 
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_slave.held*"]
+reason = "hresetn clears the two flops that keep a start taken in the edges while reset_sync still holds the slave, so that their power-up state never reaches ahb_hreadyout; hresetn is released on an hclk edge, and the SDC bounds its wire to them to one hclk period like its wire to reset_sync"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "hresetn"]
 reason = "asserted asynchronously and released through reset_sync in their own domains"
@@ -138,4 +144,4 @@ reason = "access request and acknowledge, and the synchronized core reset seen f
 scheme = "qualified"
 from   = ["u_ahb_slave.reg_addr", "u_ahb_slave.reg_write", "u_ahb_slave.reg_wdata", "u_csr.reg_rdata",
           "u_csr.reg_error"]
-reason = "address, data and the error bit stand still from the toggle that issues or answers a request until the other side has seen it through its synchronizer"
+reason = "address, data and the error bit stand still from the toggle that issues or answers a request until the other side has seen it through its synchronizer; only a reset of both domains turns reg_write to a read while a request may be in flight, and the core uses the flag it took no earlier than four core_clk edges later"
