@@ -57,3 +57,31 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	@MUTANT_THREADS=$(MUTANT_THREADS) MUTANT_WALL_S=$(MUTANT_WALL_S) MUTANT_UNSET=$(or $($*_unset),fixed) \
 	  MUTANT_HINTS=$($*_hints) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) \
 	  tools/mutant_proof.sh $* $($*_top) $($*_expect) $(MUTANT_CASES)/$*.patch $($*_files)
+
+# -----------------------------------------------------------------------------
+# Survivors that only a four-state netlist shows
+# -----------------------------------------------------------------------------
+# The top's flush held at 0 (ahb_slave.sv:101) changes, in two-state
+# simulation from any start, only when the first transfer after both resets
+# completes. It leaves the request toggle unknown after power-up, which the
+# netlist reset check sees. The mutated top is synthesized against the routed
+# quad's view and checked with the routed quad; the check must fail.
+MUTANT_XCHECK := build/mutant_xcheck
+
+.PHONY: mutant-xcheck
+mutant-xcheck: $(FLAVOUR_MODELS) $(DONT_USE)
+	$(call require,$(QUAD_VIEW) build/ilkn16_quad/final.v)
+	@rm -rf $(MUTANT_XCHECK)
+	@mkdir -p $(MUTANT_XCHECK)/rtl $(MUTANT_XCHECK)/synth
+	@cp $(RTL_FILES) $(MUTANT_XCHECK)/rtl/
+	@patch -s -d $(MUTANT_XCHECK)/rtl -p2 < $(MUTANT_CASES)/ahb_slave_101.patch
+	@$(SYNTH) tools/synth.tcl ilkn16_top $(MUTANT_XCHECK)/synth $(CELLS_DIR) $(SYNTH_THREADS) \
+	    $(addprefix $(MUTANT_XCHECK)/,$(RTL_FILES)) -- $(TOP_MACRO_LIBS) > $(MUTANT_XCHECK)/synth/synth.log 2>&1 \
+	    || { tail -20 $(MUTANT_XCHECK)/synth/synth.log; exit 1; }
+	@$(call simulate,xcheck_top_tb,$(MUTANT_XCHECK)/xcheck.log,tb/xcheck/xcheck_top_tb.sv \
+	    $(subst $(TOP_SIM_NETLIST) $(QUAD_SIM_NETLIST),$(MUTANT_XCHECK)/synth/ilkn16_top.v build/ilkn16_quad/final.v,$(TOP_SIM_FILES))); \
+	  if [ $$status -ne 124 ] && grep -q "^XCHECK FAIL" $(MUTANT_XCHECK)/xcheck.log; then \
+	    echo "mutant-xcheck ahb_slave_101: PASS, the reset check fails on the mutant"; \
+	  else \
+	    echo "mutant-xcheck ahb_slave_101: FAIL, the reset check did not fail on the mutant (exit $$status)"; exit 1; \
+	  fi
