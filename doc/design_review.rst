@@ -601,12 +601,12 @@ H1   Each shift SDC read alone into OpenSTA leaves   serious   The hand-off's sh
      constant, and OpenSTA then passes no rising               +15.2 ps top). The project's SDC keeps the      handoff-sta-bad, which fails
      edge through them.                                        port form, which the layout's timer and the     on the port form. Run
                                                                sign-off time in full.                          release-03
-H2   The reset rule of the Interface                 serious   The Integration Notes, section 3.2, state the   Integration Notes, section
-     Specification, section 4.3, is not in the                 rule as the chip's obligation with both of its  3.2. No test drives a pair of
-     README, whose table says that the core runs               cases, and what breaking it does. It stays a    resets shorter than the rule
-     on unchanged under hresetn alone. A bus reset             rule for the chip's reset controller.
-     just after a core reset can repeat the last
-     register write.
+H2   The reset rule of the Interface                 serious   The rule is gone. The slave turns the held      crossing bench, reset pairs and
+     Specification, section 4.3, is not in the                 access into a read before it clears the         cut writes at 1.1, 4.0 and
+     README, whose table says that the core runs               request toggle, so no order or length of the    9.3 ns (run bench-07)
+     on unchanged under hresetn alone. A bus reset             two resets repeats a write (Interface
+     just after a core reset can repeat the last               Specification, section 4.3; Integration
+     register write.                                           Notes, section 3.2).
 H3   The release of core_rst_n and hresetn is        serious   One statement in every document: both assert    Integration Notes, sections
      given three ways: released synchronously                  asynchronously. hresetn is released on an hclk  3.1 and 4.2; Specification,
      inside (README), hresetn synchronously to                 edge as AHB-Lite requires, within the setup     section 2.2

@@ -159,6 +159,13 @@ release-03          quad       release   +126.9    0          +17.2     0       
 release-03          top        release   +64.3     0          +17.1     2, 1      0      47,895
 release-03          both       flat      +49.0     0          +17.3     n/a       n/a    n/a
 rebuild-04          both       layout    n/a       n/a        n/a       n/a       n/a    n/a
+bench-07            top        bench     n/a       n/a        n/a       n/a       n/a    n/a
+ilkn16-signoff-04   quad       final     +121.0    0          +17.3     0         0      5,362
+ilkn16-signoff-04   quad       signoff   +126.9    0          +17.2     0         0      5,362
+ilkn16-signoff-04   top        3_place   +45.3     0          +21.4     n/a       n/a    47,702
+ilkn16-signoff-04   top        final     +72.4     0          +18.9     2, 1      0      47,705
+ilkn16-signoff-04   top        signoff   +66.2     0          +18.6     2, 1      0      47,705
+ilkn16-signoff-04   both       flat      +67.8     0          +17.3     n/a       n/a    n/a
 ==================  =========  ========  ========  =========  ========  ========  =====  ===========
 
 ilkn16-wire-01 measured release 1.x's routed layouts for the derivative's
@@ -187,3 +194,8 @@ release 2.0, signed off with the release bars on a clean checkout of commit
 499a325, whose final DEFs equal those of ilkn16-signoff-03. rebuild-04 laid
 out releases 1.0 and 1.1 again from that checkout, with every final DEF
 equal to the release's.
+
+bench-07 gives the tests of six RTL faults found at the ports of release
+2.0, each failing on its RTL and passing on the mended RTL. The rows of
+ilkn16-signoff-04 give the new layout of the mended RTL, on the terms of
+those of ilkn16-signoff-03; the quad's final DEF is release 2.0's.

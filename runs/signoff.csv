@@ -1,5 +1,5 @@
 name,figure,value
-ilkn16_quad,bench_cycles,96637
+ilkn16_quad,bench_cycles,96587
 ilkn16_quad,bench_lanes,16
 ilkn16_quad,bench_payload_mbps,184875
 ilkn16_quad,bench_rx_latency_cycles,14
@@ -13,32 +13,32 @@ ilkn16_quad,excepted_endpoints,0
 ilkn16_quad,exceptions,4
 ilkn16_quad,hold_slack_ns,0.017204
 ilkn16_quad,period_ns,1
-ilkn16_quad,power_mw,36.0572
+ilkn16_quad,power_mw,36.0566
 ilkn16_quad,setup_slack_ns,0.126871
 ilkn16_quad,synth_cells,23842
 ilkn16_quad,timed_endpoints,23622
 ilkn16_quad,wire_length_um,200640
-ilkn16_top,bench_cycles,96637
+ilkn16_top,bench_cycles,96587
 ilkn16_top,bench_lanes,16
 ilkn16_top,bench_payload_mbps,184875
 ilkn16_top,bench_rx_latency_cycles,14
 ilkn16_top,bench_rx_latency_spread_cycles,0
 ilkn16_top,bench_tx_latency_cycles,12
-ilkn16_top,cell_area_um2,7191.24
+ilkn16_top,cell_area_um2,7000.38
 ilkn16_top,core_area_um2,60587.9
 ilkn16_top,die_area_um2,61814.6
 ilkn16_top,die_aspect,2.91435
-ilkn16_top,excepted_endpoints,272
+ilkn16_top,excepted_endpoints,276
 ilkn16_top,exceptions,16
-ilkn16_top,hold_slack_ns,0.017064
+ilkn16_top,hold_slack_ns,0.018623
 ilkn16_top,max_delays_ns,10
 ilkn16_top,payload_mbps_per_lane,11554.7
 ilkn16_top,period_ns,1
-ilkn16_top,power_mw,193.9
-ilkn16_top,setup_slack_ns,0.064313
-ilkn16_top,synth_cells,36556
-ilkn16_top,timed_endpoints,34652
-ilkn16_top,wire_length_um,702321
+ilkn16_top,power_mw,193.58
+ilkn16_top,setup_slack_ns,0.066244
+ilkn16_top,synth_cells,36154
+ilkn16_top,timed_endpoints,34660
+ilkn16_top,wire_length_um,705604
 ilkn_quad,bench_cycles,93679
 ilkn_quad,bench_lanes,12
 ilkn_quad,bench_payload_mbps,138127
