@@ -20,9 +20,11 @@ the four channel-buffer memories lie in a strip east of them. The block
 uses every metal layer from M1 to M9, so no chip signal can be routed over
 it.
 
-This document describes release 2.0, made by run release-03 from the
-commit that the hand-off's BUILD note names. Releases 1.0 and 1.1, at 12
-lanes, are covered in section 10.
+This document describes ilkn16 at the commit that the hand-off's BUILD
+note names, with the figures of run ilkn16-signoff-04 (commit 633c95c).
+That build carries six RTL mends made after release 2.0 (commit 499a325,
+run release-03) and is not a release. Releases 1.0 and 1.1, at 12 lanes,
+are covered in section 10.
 
 2 Hand-off Views
 ================
@@ -73,10 +75,10 @@ fails when any endpoint has no clock (section 2.3).
 2.2 Provenance
 --------------
 
-Every view below comes from the layout of run release-03, made by ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit
-with an empty build folder. Its final DEFs are equal to those of run
-ilkn16-signoff-03, whose figures this document gives. The column Estimate
+Every view below comes from the layout of run ilkn16-signoff-04, made by
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+633c95c with an empty build folder, whose figures this document gives. The
+quad's final DEF is that of release 2.0. The column Estimate
 names what a view rests on other than the layout and the kit.
 
 ==================  ===========  ==========================  ==================================
@@ -138,14 +140,14 @@ the credit of a port path. Each copy is then read alone into OpenSTA, which
 must find every endpoint clocked.
 
 The mean arrivals are given in the table below, in ps (``make handoff`` in
-run ilkn16-signoff-03). They count from the clock port as driven by
+run ilkn16-signoff-04). They count from the clock port as driven by
 BUFx2_ASAP7_75t_R, the driving cell of the SDC.
 
 ============  ========  ===========  ===========  ===========
 Level         Clock     SS           TT           FF
 ============  ========  ===========  ===========  ===========
-ilkn16_top    core_clk  328.9        245.9        198.6
-ilkn16_top    hclk      101.2        73.0         57.0
+ilkn16_top    core_clk  323.3        241.8        195.8
+ilkn16_top    hclk      90.8         66.2         52.1
 ilkn16_quad   core_clk  184.8        135.4        107.7
 ============  ========  ===========  ===========  ===========
 
@@ -182,7 +184,7 @@ The top's clock tree drives the core_clk pin of each quad early by the
 quad's own insertion delay, which its tree builder reads from the quad's
 Liberty view. The quad's min_clock_tree_path and max_clock_tree_path arcs at
 a clock transition of 20 ps are given in the table below, in ps (Liberty
-views of run ilkn16-signoff-03).
+views of run ilkn16-signoff-04).
 
 ========================================  ==============  ==============  ==============
 Figure                                    SS              TT              FF
@@ -311,14 +313,14 @@ given in the ilkn Specification, section 12.4.
 The power of each level at TT on the testbench's sustained workload, with
 all 16 lanes and the routed netlist's parasitics, and the current that it
 draws from each rail at 0.7 V, are given in the table below (run
-ilkn16-signoff-03). The Liberty views carry no power.
+ilkn16-signoff-04). The Liberty views carry no power.
 
 ==============  ==============  ===========  ====================================
 Level           Power           Current      Note
 ==============  ==============  ===========  ====================================
 ilkn16_quad     36.1 mW         51.5 mA      one quad, its four memories at 2 mW
                                              each included
-ilkn16_top      193.9 mW        277.0 mA     the whole block, the four quads and
+ilkn16_top      193.6 mW        276.6 mA     the whole block, the four quads and
                                              the channel buffer's 3 mW a memory
                                              included
 ==============  ==============  ===========  ====================================
@@ -327,26 +329,28 @@ The static IR drop limit of 3% per rail is shared as 1% in a quad and 2% at
 the top, because the drops of the two levels add. The sign-off computes the
 drop at that power with every M9 pin shape of the level as an ideal supply,
 so a chip that feeds the straps only at their ends adds the drop along
-them. Run ilkn16-signoff-03 measured 0.56% on VDD and 0.64% on VSS in the quad
-and 1.73% and 1.42% at the top. The top's worst drop is at a channel-buffer
-memory's own supply pins, so it rests on the memory's assumed 3 mW; the
-worst standard cell of the top drops 0.81% of VDD and 0.82% of VSS.
+them. Run ilkn16-signoff-04 measured 0.56% on VDD and 0.64% on VSS in the
+quad and 1.73% and 1.42% at the top. The top's worst drop is at a
+channel-buffer memory's own supply pins, so it rests on the memory's
+assumed 3 mW. The worst standard cells of the top, two leaf clock buffers
+at the row ends beside the channel-buffer columns, drop 1.01% of VDD and
+1.01% of VSS.
 
 6 Scan
 ======
 
 The block has 21 scan chains, each within one clock domain, stitched by
 location after placement. Their scan_in and scan_out bits and lengths are
-given in the table below (the scan trace of run ilkn16-signoff-03).
+given in the table below (the scan trace of run ilkn16-signoff-04).
 
 =============  ==========  ========  ===============================  ============
 Bits           Owner       Clock     Chains                           Flops
 =============  ==========  ========  ===============================  ============
 4q to 4q+3     u_quad q    core_clk  one per lane band of quad q      1,354 or
                                      (q = 0 to 3), from the south     1,355
-16 to 19       top         core_clk  four bands of the top logic      1,629 or
-                                     from the south                   1,630
-20             top         hclk      the AHB slave                    82
+16 to 19       top         core_clk  four bands of the top logic      1,630 or
+                                     from the south                   1,631
+20             top         hclk      the AHB slave                    80
 =============  ==========  ========  ===============================  ============
 
 Both clocks shift at 200 MHz with test_mode and scan_en at 1. scan_en
@@ -354,8 +358,8 @@ drives the scan enable of every scan flip-flop and the test enable of every
 clock gate through a buffer tree built at placement. The four reset
 synchronizer flip-flops and the AHB slave's two start flip-flops are the
 only flip-flops outside the chains, because the kit has no scan flip-flop
-with an asynchronous reset. scan_out is tied
-to 0 in the RTL, so the chains exist only in the netlist.
+with an asynchronous reset. scan_out is tied to 0 in the RTL, so the chains
+exist only in the netlist.
 
 7 Lane Count and Throughput
 ===========================
@@ -363,7 +367,7 @@ to 0 in the RTL, so the chains exist only in the netlist.
 The link has the 16 lanes of the requirements, four per quad. The design
 payload is 11,555 Mb/s per lane, 184.9 Gb/s for the link (ilkn
 Specification, section 9). The testbench's workload measured 11,555 Mb/s
-per lane, 184,875 Mb/s over the 16 lanes (run ilkn16-signoff-03). The far end
+per lane, 184,875 Mb/s over the 16 lanes (run ilkn16-signoff-04). The far end
 must be a 16-lane link with the same MF_LEN and the protocol choices of the
 ilkn Specification, section 5. Fewer lanes can be enabled by LANE_MASK.
 
@@ -392,18 +396,19 @@ the hand-off's GDS, and the chip's DRC and LVS will find 20 empty places
 until a memory with a layout replaces them. The sign-off ran the kit's DRC
 deck on the GDS of each level, with the memories as black boxes, on a share
 of windows drawn by the sign-off command (36 of the quad's 100 and 129 of
-the top's 645 in run ilkn16-signoff-03). It found no violation outside the
+the top's 645 in run ilkn16-signoff-04). It found no violation outside the
 rules that the kit's stock blocks also break, which the sign-off does not
-judge (13,624 markers in 11 such rules in the quad and 81,156 in 17 at the
-top). The other windows were not checked. The kit has no LVS deck, so LVS traced metal and vias to
-the cells' pins and extracted no device. It found every pin and port on the
+judge (13,624 markers in 11 such rules in the quad and 77,114 in 18 at the
+top). The other windows were not checked. The kit has no LVS deck, so LVS
+traced metal and vias to the cells' pins and extracted no device. It found every pin and port on the
 net that the database gives it.
 
 9 Known Limitations
 ===================
 
-Both levels are signed off with the release bars (run release-03). The
-limitations are given in the table below.
+Both levels are signed off (run ilkn16-signoff-04, without the release
+bars, which release 2.0 passed in run release-03). The limitations are
+given in the table below.
 
 =======================================  ====================================================
 Limitation                               State
@@ -448,10 +453,10 @@ the LANE_AHEAD register as a functional ECO on the routed top of release
 1.0 and leaves every port, pin, budget and latency of 1.0 as released.
 
 What the chip sees differently in ilkn16 is given in the table below, from
-the layouts of runs signoff-05 (1.0) and ilkn16-signoff-03.
+the layouts of runs signoff-05 (1.0) and ilkn16-signoff-04.
 
 =============================  ==============================  ==================================
-Item                           Release 1.x                     ilkn16 (release 2.0)
+Item                           Release 1.x                     ilkn16
 =============================  ==============================  ==================================
 Block and partition            ilkn_top, ilkn_quad             ilkn16_top, ilkn16_quad
 Die, block                     133.92 x 384.48 um              145.64 x 424.44 um
@@ -468,8 +473,8 @@ Memories                       16: 12 deskew, 4 channel        20: 16 deskew, 4 
 Register crossing              level handshake, which can      toggle handshake, answered by the
                                hang after a core reset         core while in reset
 Resets                         asserted together at power-up   any order and length
-Mean clock arrival at the      top core_clk 313.6, 231.7,      top core_clk 328.9, 245.9,
-registers, SS, TT, FF (ps)     185.7; hclk 115.5, 85.2, 67.8;  198.6; hclk 101.2, 73.0, 57.0;
+Mean clock arrival at the      top core_clk 313.6, 231.7,      top core_clk 323.3, 241.8,
+registers, SS, TT, FF (ps)     185.7; hclk 115.5, 85.2, 67.8;  195.8; hclk 90.8, 66.2, 52.1;
                                quad 184.7, 135.1, 107.4        quad 184.8, 135.4, 107.7
 Static IR drop, VDD and VSS    quad 0.41%, 0.43%;              quad 0.56%, 0.64%;
                                top 1.58%, 1.78%                top 1.73%, 1.42%
