@@ -1608,35 +1608,45 @@ module crossing_tb;
     if (target == COUNTER_CLEAR) u_counters.fill();
   endtask
 
-  task automatic reset_sweep();
-    logic [11:0] targets [5] = '{CAL_LEN, MF_LEN, LANE_MASK, LANE_AHEAD, COUNTER_CLEAR};
+  // Request and answer times of one undisturbed access, each taken at the
+  // first change after the access starts
+  task automatic timed_access(logic write, logic [11:0] address, logic [31:0] value, string what,
+                              output logic hung, output realtime issued_at, output realtime answered_at);
     logic [31:0] data;
     logic        error;
     logic        aborted;
+    realtime     address_edge;
+    realtime     request_at = 0.0;
+    realtime     answer_at  = 0.0;
+    @(posedge hclk);
+    fork
+      guarded_access(write, address, value, what, data, error, aborted, hung, address_edge);
+      begin
+        realtime start = $realtime;
+        while (request_edge <= start && $realtime < start + first_limit * hclk_ns) #0.05;
+        request_at = request_edge;
+        while (ack_rise <= request_at && $realtime < start + first_limit * hclk_ns) #0.05;
+        answer_at = ack_rise;
+      end
+    join
+    issued_at   = request_at;
+    answered_at = answer_at;
+  endtask
+
+  task automatic reset_sweep();
+    logic [11:0] targets [5] = '{CAL_LEN, MF_LEN, LANE_MASK, LANE_AHEAD, COUNTER_CLEAR};
     logic        hung;
     realtime     first_edge;
-    realtime     issued_at   = 0.0;
-    realtime     answered_at = 0.0;
+    realtime     issued_at;
+    realtime     answered_at;
 
-    // Core edges from the issue to the answer of an undisturbed write, taken
-    // at the first change of each
+    // Core edges from the issue to the answer of an undisturbed write
     wait_idle();
     effect_time.delete();
     effect_address.delete();
     effect_value.delete();
     effects_on = 1'b1;
-    @(posedge hclk);
-    fork
-      guarded_access(1'b1, CAL_LEN, 32'd1, "write before the reset phase trials", data, error, aborted, hung,
-                     first_edge);
-      begin
-        realtime start = $realtime;
-        while (request_edge <= start && $realtime < start + first_limit * hclk_ns) #0.05;
-        issued_at = request_edge;
-        while (ack_rise <= issued_at && $realtime < start + first_limit * hclk_ns) #0.05;
-        answered_at = ack_rise;
-      end
-    join
+    timed_access(1'b1, CAL_LEN, 32'd1, "write before the reset phase trials", hung, issued_at, answered_at);
     effects_on = 1'b0;
     if (hung) begin
       recover();
@@ -1999,28 +2009,13 @@ module crossing_tb;
   endtask
 
   task automatic edge_sweep();
-    logic [31:0] data;
-    logic        error;
-    logic        aborted;
-    logic        hung;
-    realtime     address_edge;
-    realtime     issued_at   = 0.0;
-    realtime     answered_at = 0.0;
+    logic    hung;
+    realtime issued_at;
+    realtime answered_at;
 
     // Core edges from the request to the answer of an undisturbed read
     wait_idle();
-    @(posedge hclk);
-    fork
-      guarded_access(1'b0, ID, 32'd0, "read before the answering edge trials", data, error, aborted, hung,
-                     address_edge);
-      begin
-        realtime start = $realtime;
-        while (request_edge <= start && $realtime < start + first_limit * hclk_ns) #0.05;
-        issued_at = request_edge;
-        while (ack_rise <= issued_at && $realtime < start + first_limit * hclk_ns) #0.05;
-        answered_at = ack_rise;
-      end
-    join
+    timed_access(1'b0, ID, 32'd0, "read before the answering edge trials", hung, issued_at, answered_at);
     if (hung || answered_at <= issued_at) begin
       trial_miss("answer_edges", "phase", "no answer to the read before the trials");
       recover();
