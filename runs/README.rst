@@ -166,6 +166,7 @@ ilkn16-signoff-04   top        3_place   +45.3     0          +21.4     n/a     
 ilkn16-signoff-04   top        final     +72.4     0          +18.9     2, 1      0      47,705
 ilkn16-signoff-04   top        signoff   +66.2     0          +18.6     2, 1      0      47,705
 ilkn16-signoff-04   both       flat      +67.8     0          +17.3     n/a       n/a    n/a
+ilkn16-ci-04        both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 ==================  =========  ========  ========  =========  ========  ========  =====  ===========
 
 ilkn16-wire-01 measured release 1.x's routed layouts for the derivative's
@@ -199,3 +200,4 @@ bench-07 gives the tests of six RTL faults found at the ports of release
 2.0, each failing on its RTL and passing on the mended RTL. The rows of
 ilkn16-signoff-04 give the new layout of the mended RTL, on the terms of
 those of ilkn16-signoff-03; the quad's final DEF is release 2.0's.
+ilkn16-ci-04 is CI on the mended RTL with its new checks.
