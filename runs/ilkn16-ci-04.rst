@@ -36,4 +36,7 @@ Mutants, control           20 of 20                            19 of 20
 The top's survivors are those of run ilkn16-signoff-04:
 ``sram_2p_128x64.sv:15`` and ``tx_cadence.sv:167``, proved in run bench-06,
 and ``ahb_slave.sv:101``, which ``make mutant-xcheck`` answers outside CI.
-The run was not repeated beside a sign-off.
+The run was repeated alone on commit 6b35497, which adds the crossing
+bench's shared timing task (commit 4d07814), the README and the CI record:
+25 checks passed in 600 s, with crossing-bench at 20 s and mutants-top at
+544 s. It was not repeated beside a sign-off.
