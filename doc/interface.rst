@@ -261,7 +261,8 @@ tq_rx_rd_addr     in   6              deskew row address
 tq_rx_word        out  64 x L  0      read data, zero outside the cycle after the read
 tq_rx_ctrl        out  L       0      control flag of that entry, same timing
 tq_rx_wr          out  L       0      lane writes a payload word at the next edge
-tq_rx_wr_first    out  L       0      that write is at address 0
+tq_rx_wr_first    out  L       0      that write is the first payload word of a
+                                      metaframe (address 0)
 tq_rx_locked      out  L       0      lane metaframe-locked
 tq_rx_mask        out  N       0      mask of a diagnostic word that passed CRC32
 tq_rx_mask_valid  out  1       0      pulse: tq_rx_mask is new
@@ -309,7 +310,8 @@ tq_tx_mask_next constant from edge X-1 until it issues the next word 0
 Receive edges are counted from edge 0, at which the quad samples a word at
 ln_rx_data. A payload word is written into the lane's deskew memory at edge
 2, so tq_rx_wr[l] is high in the cycle that ends with edge 2, and
-tq_rx_wr_first[l] is high with it when the write is at address 0.
+tq_rx_wr_first[l] is high with it when the write is the first payload word
+of a metaframe (address 0).
 tq_rx_locked[l] changes at edge 2 of the word that completes or ends
 metaframe lock.
 
@@ -439,9 +441,9 @@ sets its bit.
 2. A lane that writes its first payload word while the round is open is
    seen. The round closes at the edge at which every lane has been seen.
 3. If the round closes fewer than 43/16 x MF_LEN core_clk cycles after the
-   edge that opened it, bit l is set at the closing edge for every seen
-   lane l whose count of words since its first payload word is full (63)
-   after that edge. The next first payload word opens the next round.
+   edge that opened it, bit l is set one edge after the closing edge for
+   every seen lane l whose count of words since its first payload word is
+   full (63) after the closing edge. The next first payload word opens the next round.
 4. A round still open 43/16 x MF_LEN cycles after it opened is dropped. A
    round is also dropped when the search leaves SEARCH.
 

@@ -460,7 +460,8 @@ alike, into its own deskew memory at successive addresses modulo 64,
 starting at address 0 with the first payload word of each metaframe.
 Framing words are not written, and a lane that is not metaframe-locked
 writes nothing. The lane's tq_rx_wr bit is high in the cycle that ends with
-the write edge, and tq_rx_wr_first marks the write at address 0.
+the write edge, and tq_rx_wr_first marks the write that is the first
+payload word of a metaframe (address 0).
 
 The control flag of an entry is set for every word whose sync header is not
 01. A word is therefore stored as a data word only with header 01, and a
