@@ -510,13 +510,13 @@ the link does not align. From release 1.1 the LANE_AHEAD register names
 such lanes (ilkn Interface Specification, section 4.2). A disabled lane that
 far ahead leaves the set instead (step 3).
 
-Reading starts with the reference lane's next write at address 0, and the
-link is aligned (STATUS bit 0) from then on. Each write of the reference
-lane at edge W starts the read of the same row, and lane l reads it at edge
-W + 2 + floor(l/4). All lanes of a quad read one address, so a quad whose
-lanes fall into two cycles of the row reads both with the address of the
-first. The read data stand on tq_rx_word for one cycle and are zero
-otherwise. The lanes of quads 0 and 1 are therefore ORed onto one
+Reading starts with the reference lane's next first payload word of a
+metaframe, and the link is aligned (STATUS bit 0) from then on. Each write
+of the reference lane at edge W starts the read of the same row, and lane l
+reads it at edge W + 2 + floor(l/4). All lanes of a quad read one address,
+so a quad whose lanes fall into two cycles of the row reads both with the
+address of the first. The read data stand on tq_rx_word for one cycle and
+are zero otherwise. The lanes of quads 0 and 1 are therefore ORed onto one
 four-segment bus and those of quads 2 and 3 onto another, one bus on each
 side of the hub, and the transport register at the hub takes the OR of both.
 The read never meets a write of the same address in one edge, because each
@@ -538,7 +538,10 @@ Before alignment RX_MASK can also change without a mask switch. A mask that
 one quad reports twice (section 6.2), with no other mask reported by any quad
 in between, is confirmed, which shows that the far end has it in use. While
 the link is not aligned, a confirmed mask that differs from RX_MASK is
-loaded into RX_MASK at once and the search starts again. A lane that the far
+loaded into RX_MASK at edge 8 of the diagnostic word whose report confirms
+it (the top takes the report at edge 6), and the search starts again. The
+new search counts the first payload words written from edge 9 of that word
+on. A lane that the far
 end has disabled and that never locks therefore cannot hold the link down.
 RX_MASK is all ones after core reset.
 
@@ -677,10 +680,13 @@ blocks of 64 words, the first block starting with the word after the one
 that completed the lock. The 16th invalid header within one block ends word
 lock at once, and the count restarts at 0 with each block. After a loss the
 search starts again with the next word, and the word that caused the loss
-does not pulse ln_rx_slip.
+does not pulse ln_rx_slip. The word that ends word lock is still checked in
+its slot, so it can count in counter 4, and in counter 0 in the diagnostic
+slot.
 
 Metaframe lock needs word lock. The first synchronization word found after
-word lock sets the metaframe position (word 0). The lane is metaframe-locked
+word lock sets the metaframe position (word 0). The word that completes
+word lock (the 64th) can itself be that word. The lane is metaframe-locked
 when three more synchronization words follow, each exactly MFL words after
 the previous one. A word that is not a synchronization word where one is
 expected restarts the search. A synchronization word is a control word
@@ -714,8 +720,8 @@ A counter that reaches 0xFFFFFFFF stays there. Each of the four missing
 synchronization words that end metaframe lock counts as a metaframe error.
 
 The framing checks and counters 3 and 4 take only header 10 as a control
-word, unlike the deskew flag of section 4.3. A data word received with
-header 00 or 11 is counted in counter 1 and in no other lane counter.
+word, unlike the deskew flag of section 4.3. A word with header 00 or 11
+counts in counter 1, and in counter 4 too when it stands in a framing slot.
 
 5 Lane Protocol
 ===============
@@ -797,9 +803,9 @@ Word              Bits 63:0
 synchronization   64'h78F6_78F6_78F6_78F6
 scrambler state   {6'b001010, S[57:0]}, S the scrambler state (section 5.4)
 skip              64'h1E00_0000_0000_0000
-diagnostic        {6'b011001, mask in bits 57 down to 58-NUM_LANES, zeros
-                  down to bit 34, bit 33 lane status, bit 32 link status,
-                  bits 31:0 CRC32}
+diagnostic        {6'b011001, mask in bits 57 down to 58-NUM_LANES (lane l
+                  in bit 58 - NUM_LANES + l), zeros down to bit 34, bit 33
+                  lane status, bit 32 link status, bits 31:0 CRC32}
 ================  ==========================================================
 
 In the diagnostic word, the mask is the lane mask that applies from the next
@@ -826,8 +832,9 @@ l = tq_lane_base + lane within the quad. The receiver advances its state by
 64 steps for every word it receives. From the first synchronization word
 found after word lock, it also loads its state from the word in slot 1 when
 that word has header 10 and type bits 001010, advanced 64 steps for that
-word. Once metaframe-locked, it counts a mismatch (counter 3) when the
-received state differs from its own.
+word. It loads the state at every such word, also while metaframe-locked,
+after comparing it with its own. Once metaframe-locked, it counts a
+mismatch (counter 3) when the received state differs from its own.
 
 5.5 CRC32
 ---------
@@ -851,10 +858,10 @@ Bits     Field
 =======  ====================================================================
 63       1
 62       1 burst control word, 0 idle control word
-61       SOP: the burst that follows starts a packet
+61       SOP: the burst that follows starts a packet (0 in idle control words)
 60:57    EOP format of the data before this word: 0000 none, 0001 EOP with
          error, 1bbb EOP with bbb valid bytes in the last data word
-         (000 means 8)
+         (000 means 8). 0010 to 0111 are taken as no EOP
 56       reset calendar: the first of the 16 entries is entry 0
 55:40    in-band flow control, 16 calendar entries, bit 55 first, 1 = XON
 39:32    channel of the burst that follows (0 in idle control words)
@@ -983,7 +990,7 @@ A quad reports the mask of the first diagnostic word of each metaframe that
 passes CRC32 on one of its metaframe-locked lanes, enabled or not, on
 tq_rx_mask with a tq_rx_mask_valid pulse (ilkn Interface Specification,
 section 3.3). Each report loads the receiver's next mask, except that a mask
-of zero is ignored. Of several quads that report in the same edge, the
+of zero is ignored, also for the confirmation of section 4.3. Of several quads that report in the same edge, the
 lowest-numbered one is taken. RX_MASK takes the next mask at edge W + 1,
 where W is the edge at which the reference lane writes the first payload
 word of a metaframe, so the whole first row, read from W + 2 on, is
