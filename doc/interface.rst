@@ -119,7 +119,8 @@ both high. A beat that is not taken may be changed or withdrawn in the next
 cycle, because ready is given per channel. The beats of one packet use one
 channel and come in order, and beats of different channels may interleave.
 Every beat other than the last of a packet carries 32 bytes. us_tx_bytes and
-us_tx_err are used only with us_tx_eop. us_fc_xoff is a level, sampled for
+us_tx_err are used only with us_tx_eop. A packet with us_tx_err is sent with
+the same data words as without it. us_fc_xoff is a level, sampled for
 each control word at the edge given in the ilkn Specification, section 5.8.
 
 us_tx_ready is driven by a register. It is low from the first core_clk edge
@@ -330,7 +331,9 @@ that passes CRC32 on a metaframe-locked lane of the quad, and
 tq_rx_mask_valid is high for one cycle, both from edge 5 of that word. If
 several lanes pass in the same cycle, the lowest-numbered lane's mask is
 taken. The report is armed after reset and again by the next tq_rx_wr_first
-of any lane of the quad. The quad passes every mask value, zero included.
+of any lane of the quad. A quad reports a passing diagnostic word only if it
+was armed before that edge, and a tq_rx_wr_first in the edge of a report
+does not arm it again. The quad passes every mask value, zero included.
 
 When tq_cnt_addr is sampled at edge E, tq_cnt_data holds the selected
 counter during the cycle after edge E+1, with the value the counter had
@@ -445,7 +448,8 @@ sets its bit.
    every seen lane l whose count of words since its first payload word is
    full (63) after the closing edge. The next first payload word opens the next round.
 4. A round still open 43/16 x MF_LEN cycles after it opened is dropped. A
-   round is also dropped when the search leaves SEARCH.
+   round is also dropped when the search leaves SEARCH. A first payload
+   word in the edge that drops a round opens no round.
 
 43/16 x MF_LEN cycles is half a metaframe (2.68 x MF_LEN), rounded up, and
 only the round that opens after the largest gap between first payload words
@@ -604,9 +608,10 @@ LANE_AHEAD in the cycle in which it
 changes
 LANE_AHEAD clear and set of one bit    The set wins and the bit stays 1. A clear of the value just read
 at one edge                            therefore loses no bit that was set after the read.
-Round closing at the edge at which     The round's bits are set at that edge, and the search restarts.
-a confirmed mask or a lost lock
-restarts the search
+Round closing at the edge at which     A round whose closing write is at or before edge 7 of the confirming
+a confirmed mask or a lost lock        diagnostic word, or at or before edge 3 of the word that ends an
+restarts the search                    enabled lane's metaframe lock, sets its bits. A later round is
+                                       dropped with the search, which restarts.
 MF_LEN and LANE_MASK written in one    Each applies as given for it alone. Neither write moves the other.
 metaframe
 COUNTER_CLEAR while a counter          The clear wins. An event in the same core_clk cycle as the clear is
