@@ -446,7 +446,8 @@ sets its bit.
 3. If the round closes fewer than 43/16 x MF_LEN core_clk cycles after the
    edge that opened it, bit l is set one edge after the closing edge for
    every seen lane l whose count of words since its first payload word is
-   full (63) after the closing edge. The next first payload word opens the next round.
+   full (63) after the closing edge. The next first payload word opens the
+   next round.
 4. A round still open 43/16 x MF_LEN cycles after it opened is dropped. A
    round is also dropped when the search leaves SEARCH. A first payload
    word in the edge that drops a round opens no round.
