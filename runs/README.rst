@@ -160,6 +160,8 @@ release-03          top        release   +64.3     0          +17.1     2, 1    
 release-03          both       flat      +49.0     0          +17.3     n/a       n/a    n/a
 rebuild-04          both       layout    n/a       n/a        n/a       n/a       n/a    n/a
 bench-07            top        bench     n/a       n/a        n/a       n/a       n/a    n/a
+ilkn16-signoff-04   top        trial 1   +66.1     0          +18.6     2, 1      0      47,704
+ilkn16-signoff-04   top        trial 2   +66.2     0          +18.6     2, 1      0      47,705
 ilkn16-signoff-04   quad       final     +121.0    0          +17.3     0         0      5,362
 ilkn16-signoff-04   quad       signoff   +126.9    0          +17.2     0         0      5,362
 ilkn16-signoff-04   top        3_place   +45.3     0          +21.4     n/a       n/a    47,702
@@ -199,5 +201,9 @@ equal to the release's.
 bench-07 gives the tests of six RTL faults found at the ports of release
 2.0, each failing on its RTL and passing on the mended RTL. The rows of
 ilkn16-signoff-04 give the new layout of the mended RTL, on the terms of
-those of ilkn16-signoff-03; the quad's final DEF is release 2.0's.
+those of ilkn16-signoff-03; the quad's final DEF is release 2.0's. Its
+trial rows are the sign-off command's layout checks on the working tree's
+builds before the run: trial 1 the layout of commit 8dc74a9, which failed
+crossings and electrical, and trial 2 that of commit 2d04d4b with the
+crossing entry of commit 633c95c, which passed them.
 ilkn16-ci-04 is CI on the mended RTL with its new checks.

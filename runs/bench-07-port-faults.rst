@@ -78,7 +78,8 @@ Fault 6. Seeds 1, 2, 4, 7 and 8 of the power-up run failed at each period::
 2 Passes on the mended RTL
 ==========================
 
-On the mended RTL (commits d765871 to 8dc74a9) every new test passes:
+On the mended RTL (commits d765871 to 8dc74a9, with the tests of commits
+fc42504 and 6a2c7e0 in the working tree) every new test passes:
 rx_align_bench with 35 cases, the twelve main runs and the three runs of
 the extra bench (channel_room 532 cycles, 0.03 s), the counter bench, and
 the crossing bench at 4.0, 1.1 and 9.3 ns with 8 power-up seeds each::
@@ -117,8 +118,9 @@ alone::
 3 Figures kept
 ==============
 
-The sign-off's bench check on the mended RTL gave the figures of release
-2.0: 16 lanes, 184,875 Mb/s over 16 lanes (11,555 Mb/s per lane with the
+The sign-off's bench check on the mended RTL (``--only design,bench`` on
+the working tree at commit 8dc74a9, before the new tests) gave the figures
+of release 2.0: 16 lanes, 184,875 Mb/s over 16 lanes (11,555 Mb/s per lane with the
 workload's bursts of up to 256 bytes), transmit latency 12, receive latency
 14 (11 + floor(l/4)), spread 0. The crossing bench's transfer bound of
 7 hclk cycles plus 10 ns holds at all three periods, and the first transfer

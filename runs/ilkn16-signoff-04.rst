@@ -17,9 +17,10 @@ came out byte-identical to release 2.0's.
 1 Trial Sign-off and Fixes
 ==========================
 
-The first layout of the mended RTL (the flow of commit 2337e26) was signed
-off in the working tree with every layout check (``--only``, outside the
-bench, coverage and mutants). Two checks failed::
+The first layout of the mended RTL (commit 8dc74a9, the flow of release
+2.0) was signed off in the working tree with every layout check (``--only``,
+outside the bench, coverage and mutants). Setup was +66.1 ps and hold +18.6
+ps, DRC and IR drop passed, and two checks failed::
 
    FAIL  crossings    5 of 6 items passed
          fail reset/core_rst_n: hresetn to u_ahb_slave.held[0]: stage 1 of 2 (u_ahb_slave.held[0]) must feed one flip-flop of its own clock and nothing else, ...
@@ -44,8 +45,10 @@ its loads, and on any net over the slew limit whose load lies beyond that
 distance. The func pass added 16 such repeaters, the shift pass found no
 net over the limit, and the final report listed no slew, capacitance or
 fanout miss. The quad has neither kind of net, so its layout did not
-change. The second trial passed every layout check (the goals check
-lacked only the bench's figures).
+change. The second trial, the layout of commit 2d04d4b with the crossing
+entry later committed in 633c95c, passed every layout check with setup
++66.2 ps and hold +18.6 ps (the goals check lacked only the bench's
+figures). Its top DEF is that of the run below.
 
 2 The Run
 =========

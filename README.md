@@ -12,12 +12,12 @@ ilkn16, was released as 2.0. Releases 1.0 and 1.1, at three lanes per quad
 below).
 
 Main carries release 2.0 with six RTL mends to faults found at its ports
-after the release (run bench-07). The block was laid out anew from the
-mended RTL and signed off by run ilkn16-signoff-04: `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 633c95c with an empty
-build folder and HOME, in 32 minutes. Both levels give SIGNOFF PASS, and the
-project's own checks, flat timing and the hand-off pass. This build is not
-a release.
+after the release (run bench-07, commits fc42504 and 6a2c7e0). The block was
+laid out anew from the mended RTL and signed off by run ilkn16-signoff-04:
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 633c95c
+with an empty build folder and HOME, in 32 minutes. Both levels give SIGNOFF
+PASS, and the project's own checks, flat timing and the hand-off pass. This
+build is not a release.
 
 <img src="runs/ilkn16-signoff-04-ilkn16_top.png" alt="ilkn16_top routed" width="160">
 
@@ -94,18 +94,20 @@ Closed:
   deposited just below it (testbench document in `tb/`, section 10). The
   crossing bench passes at hclk 1.1, 4.0 and 9.3 ns with its reset pairs,
   answering edges and power-up runs, and `make csr-answer-check` traces the
-  core reset into the answer registers after synthesis.
+  core reset into the answer registers after synthesis (runs bench-07
+  and ilkn16-ci-04, commit b39a227).
 - Mutants drawn at both levels. The quad catches all 30. Of the top's
   survivors, the channel buffer's read enable stuck at 1 and tx_cadence's
   switch strobe stuck at 1 are proved to change no output by `make
-  mutant-proofs` (run bench-06), and the crossing's flush held at 0, which
+  mutant-proofs` (run bench-06, commit f3739d6), and the crossing's flush held at 0, which
   in two-state simulation changes only when the first transfer after both
   resets ends, makes the netlist reset check fail (`make mutant-xcheck`,
-  run ilkn16-signoff-04). `signoff/pending` holds no row.
-- Layout closure at the frozen outline (run ilkn16-close-01), and the new
-  top of the mended RTL (run ilkn16-signoff-04), whose ECO now puts a
-  repeater every 100 um on a long wire left by a port buffer returned to
-  its pin or by a slew repair.
+  run ilkn16-signoff-04, on the build of commit 633c95c). `signoff/pending`
+  holds no row.
+- Layout closure at the frozen outline (run ilkn16-close-01, commits
+  89798cb, 852b735 and 70712d4), and the new top of the mended RTL (run
+  ilkn16-signoff-04), whose ECO now puts a repeater every 100 um on a long
+  wire left by a port buffer returned to its pin or by a slew repair.
 - Sign-off of both levels (run ilkn16-signoff-04, which renewed
   `runs/signoff.csv`), with the project's own checks and flat timing of the
   block with its four quads; release 2.0 from a clean checkout of commit
@@ -133,7 +135,7 @@ Open:
   at a channel-buffer memory's own pins and rests on its assumed 3 mW (run
   ilkn16-signoff-04, commit 633c95c). The DRC deck ran on a drawn share of
   each die's windows (36 of 100 in the quad, 129 of 645 at the top, run
-  ilkn16-signoff-04).
+  ilkn16-signoff-04, commit 633c95c).
 - The saturation run needs a deposit inside the design, so it runs in the
   counter bench and CI, not in the sign-off, whose coverage still lists
   csr.sv and lane_counters.sv lines of the counters' ceiling as not
@@ -148,7 +150,8 @@ Open:
   4.3). The crossing bench shows neither reset skew nor metastability.
 - The channel room check bounds the buffer's beats from above by those not
   yet on the lanes, so it misses a ready that falls only a few beats early
-  and cannot fire while every channel's ready is low (run bench-07).
+  and cannot fire while every channel's ready is low (run bench-07, commit
+  fc42504).
 - A lane 62 or more words ahead of the others keeps the link from aligning.
   LANE_AHEAD names the leading lanes only while their round closes within
   half a metaframe (62 and 63 words at MFL 128), and the lanes behind
@@ -158,12 +161,13 @@ Open:
   Specification, section 4.2), as in release 1.1.
 - The top's final global route leaves one M6 edge over its reduced
   capacity by one track; detailed routing ends clean (run
-  ilkn16-signoff-04).
+  ilkn16-signoff-04, commit 633c95c).
 - The hand-off SDCs were read into OpenSTA only. Their query forms
   (`-filter`, `all_inputs -no_clocks`) were not tried in another timer.
 - The benches were not run at LANES_PER_QUAD = 3 with the sign-off's
   bench; in scratch copies the top bench's model_check run fails there,
-  since its reference vectors are those of 16 lanes (run bench-07).
+  since its reference vectors are those of 16 lanes (run bench-07, commit
+  fc42504).
 - Releases 1.0 and 1.1 keep the crossing hang of review finding E8, which
   is fixed only in ilkn16, and release 1.0 has no LANE_AHEAD register.
   `make release-1.0` was not run from main, so release 1.0's top was laid
@@ -181,7 +185,7 @@ rumur.
 | Command | Action |
 |---|---|
 | `make ci` | The checks that CI runs (the test command) |
-| `make signoff` | Both levels of ilkn16 from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI; 32 minutes from an empty build with twelve sign-off jobs, run ilkn16-signoff-04) |
+| `make signoff` | Both levels of ilkn16 from a clean build to GDS, the whole sign-off run of each, the project's own checks and the hand-off views (outside CI; 32 minutes from an empty build with twelve sign-off jobs, run ilkn16-signoff-04 on commit 633c95c) |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which admit no open item; the hand-off's BUILD note then names the release in the Makefile's `RELEASE_VERSION`, which is still 2.0 (commit 499a325) and must be set before a new release |
 | `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` |
 | `make gds-quad gds-top` | Each level to GDS (3 minutes for the quad and 7 for the top in run ilkn16-signoff-02, commit 6ac7558) |
@@ -191,8 +195,8 @@ rumur.
 | `make model` | Both Murphi models (255 s with two threads at commit d18442d, outside CI) |
 | `make mutant-proofs` | Equivalence proofs of the top's surviving mutants and their controls, with the relation of each argument given to the checker (outside CI; 2 min 35 s one proof at a time with four threads, run bench-06) |
 | `make counter-bench` | The saturation run of the error counters, in the simulator, from start values deposited in the design (in CI; 14 s in run ilkn16-ci-03) |
-| `make crossing-bench`, `make csr-answer-check` | The register crossing bench at hclk 4.0, 1.1 and 9.3 ns with its power-up runs, and the trace of the core reset into csr's answer registers after synthesis (both in CI, run bench-07) |
-| `make mutant-xcheck` | The netlist reset check on the top synthesized with its surviving mutant `ahb_slave.sv:101`, which must fail (outside CI; 12 s, run ilkn16-signoff-04) |
+| `make crossing-bench`, `make csr-answer-check` | The register crossing bench at hclk 4.0, 1.1 and 9.3 ns with its power-up runs, and the trace of the core reset into csr's answer registers after synthesis (both in CI; 21 s and under a second in run ilkn16-ci-04, commit b39a227) |
+| `make mutant-xcheck` | The netlist reset check on the top synthesized with its surviving mutant `ahb_slave.sv:101`, which must fail (outside CI; 12 s in run ilkn16-signoff-04, on the build of commit 633c95c) |
 | `make release-1.0` | Release 1.0 from its commit 1a2eec2 in `build/release-1.0/tree`: its `make signoff` with the release bars and its hand-off |
 | `make release-1.1` | Release 1.1 from its commit 21599d5 in `build/release-1.1/tree`: its `make signoff-eco` with the release bars and its hand-off (114 minutes in run rebuild-03, beside CI) |
 | `make release-1.0-layout`, `make release-1.1-layout` | The release's final databases only, with each final DEF compared to the MD5 of its release run (runs rebuild-01, rebuild-02 and rebuild-04: 5 to 15 minutes each, every DEF equal) |
@@ -221,5 +225,5 @@ main does not change.
 | Content | 12 lanes, 16 SRAMs; `ilkn_top` and four `ilkn_quad` | 1.0 with the LANE_AHEAD register as a functional ECO on the routed top (688 cells added, none moved or removed) | ilkn16: 16 lanes, 20 SRAMs; `ilkn16_top` and four `ilkn16_quad`, with the toggle handshake of the register crossing |
 | Sign-off run | release-01: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top (30 checks), the project's own checks passed | release-02: SIGNOFF PASS ilkn_quad (29 checks), SIGNOFF PASS ilkn_top_eco (31 checks), the project's own checks passed on the ECO's netlist | release-03: SIGNOFF PASS ilkn16_quad (29 checks), SIGNOFF PASS ilkn16_top (30 checks), the project's own checks and flat timing passed |
 | Top setup and hold in sign-off | +11.2 ps, +14.4 ps | +6.7 ps, +14.4 ps | +64.3 ps, +17.1 ps |
-| Open at release | none in its pending list | the crossing bench hangs at hclk 1.1 ns (review finding E8, fixed in ilkn16 only); two mutant proofs give no answer | none in its pending list; the estimates of the memories and DRC's share of windows, saturation outside the sign-off's coverage, the chip's reset rule, the LANE_AHEAD limit and one M6 edge of the top's global route. Six port faults were found after the release and are mended on main only (run bench-07) |
+| Open at release | none in its pending list | the crossing bench hangs at hclk 1.1 ns (review finding E8, fixed in ilkn16 only); two mutant proofs give no answer | none in its pending list; the estimates of the memories and DRC's share of windows, saturation outside the sign-off's coverage, the chip's reset rule, the LANE_AHEAD limit and one M6 edge of the top's global route. Six port faults were found after the release and are mended on main only (run bench-07, commits fc42504 and 6a2c7e0) |
 | Rebuilt from main | `make release-1.0`, or `make release-1.0-layout` for the DEFs alone (runs rebuild-01, rebuild-02 and rebuild-04) | `make release-1.1` (run rebuild-03), or `make release-1.1-layout` (runs rebuild-01, rebuild-02 and rebuild-04) | `make signoff SIGNOFF_FLAGS=--release` on a checkout of its commit |
