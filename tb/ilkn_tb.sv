@@ -1627,7 +1627,9 @@ module ilkn_tb;
     feed_limit = 16;
     wait_cycles(1500);
 
-    // Reset between edges, during a read, with beats offered all through it
+    // Reset between edges, during a read, with beats offered all through it.
+    // The cycle also has receive words at the user port, so that every
+    // receive output must fall to its reset value.
     fork
       begin
         @(posedge hclk);
@@ -1636,13 +1638,14 @@ module ilkn_tb;
       begin
         @(posedge hclk);
         #(period_ns * 1.3);
-        for (int i = 0; i < 8 && !(us_tx_valid && us_tx_ready[us_tx_chan]); i++) #(period_ns);
+        for (int i = 0; i < 16 && !(us_tx_valid && us_tx_ready[us_tx_chan] && us_rx_valid != '0); i++) #(period_ns);
         if (us_tx_valid && us_tx_ready[us_tx_chan]) begin
           lost_beat     = us_tx_data[63:0];
           lost_beat_set = 1'b1;
         end else begin
           fail("no beat offered with us_tx_ready high when core_rst_n was to assert");
         end
+        if (us_rx_valid == '0) fail("no receive word at the user port when core_rst_n was to assert");
         u_gearbox.allow_underflow = 1'b1;
         core_rst_n = 1'b0;
         @(posedge core_clk);
