@@ -169,6 +169,8 @@ ilkn16-signoff-04   top        final     +72.4     0          +18.9     2, 1    
 ilkn16-signoff-04   top        signoff   +66.2     0          +18.6     2, 1      0      47,705
 ilkn16-signoff-04   both       flat      +67.8     0          +17.3     n/a       n/a    n/a
 ilkn16-ci-04        both       ci        n/a       n/a        n/a       n/a       n/a    n/a
+bench-08            top        bench     n/a       n/a        n/a       n/a       n/a    n/a
+ilkn16-ci-05        both       ci        n/a       n/a        n/a       n/a       n/a    n/a
 ==================  =========  ========  ========  =========  ========  ========  =====  ===========
 
 ilkn16-wire-01 measured release 1.x's routed layouts for the derivative's
@@ -207,3 +209,6 @@ builds before the run: trial 1 the layout of commit 8dc74a9, which failed
 crossings and electrical, and trial 2 that of commit 2d04d4b with the
 crossing entry of commit 633c95c, which passed them.
 ilkn16-ci-04 is CI on the mended RTL with its new checks.
+bench-08 gives the test of a lost reset of us_rx_valid, which the top
+bench's reset_core run now catches, and ilkn16-ci-05 is CI with that test.
+Neither changed the RTL or the layout.

@@ -17,7 +17,9 @@ laid out anew from the mended RTL and signed off by run ilkn16-signoff-04:
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 633c95c
 with an empty build folder and HOME, in 32 minutes. Both levels give SIGNOFF
 PASS, and the project's own checks, flat timing and the hand-off pass. This
-build is not a release.
+build is not a release. A later testbench change (run bench-08, commit
+7768a40) changed no RTL or layout file, and CI passes on it (run
+ilkn16-ci-05).
 
 <img src="runs/ilkn16-signoff-04-ilkn16_top.png" alt="ilkn16_top routed" width="160">
 
@@ -53,7 +55,7 @@ figures are those of the sign-off's bench check.
 | Static IR drop | 1% in a quad, 2% at the top | quad 0.56% VDD, 0.64% VSS; top 1.73% VDD at a channel-buffer SRAM's own pins, 1.42% VSS; worst standard cell 1.01% of each | ilkn16-signoff-04, 633c95c |
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels on the windows drawn (36 of 100 of the quad's, 129 of 645 of the top's); the memories are black boxes | ilkn16-signoff-04, 633c95c |
 | Global route before detailed routing | no overflow | quad 0; top two M6 edges at the first global route and one at the second, each one track over its reduced capacity; detailed routing ends with no violation | ilkn16-signoff-04, 633c95c (route logs) |
-| CI | about 20 minutes | 9 min 27 s alone, 25 checks passed (.ci/run, empty HOME, clean clone) | ilkn16-ci-04, b39a227 |
+| CI | about 20 minutes | 10 min 39 s alone, 25 checks passed (.ci/run, empty HOME, clean clone) | ilkn16-ci-05, 7768a40 |
 
 ## Status
 
@@ -87,6 +89,9 @@ Closed:
   the two resets now need no rule of order or length; the core's answer
   registers deciding from the reset separately, now from one register; and
   ahb_hreadyout low at power-up while hresetn is low.
+- A lost reset of us_rx_valid: reset_core now asserts the core reset only
+  in a cycle with receive words at the user port, and fails on rx_deframer
+  with that reset removed (run bench-08, commit 7768a40).
 - The top testbench's twelve runs with the channel room check in each, the
   extra bench's lane_ahead, short_groups and channel_room runs, both unit
   benches and the counter bench, whose saturation run carries
@@ -148,6 +153,10 @@ Open:
   and is performed once or not at all; the core uses the flag four
   core_clk edges after it takes it (ilkn Interface Specification, section
   4.3). The crossing bench shows neither reset skew nor metastability.
+- reset_core does not require a packet delimiter at the user port when the
+  core reset asserts. With the reset of us_rx_sop, us_rx_eop or us_rx_err
+  removed, one at a time, reset_core still passes; the other runs were not
+  tried on them (run bench-08).
 - The channel room check bounds the buffer's beats from above by those not
   yet on the lanes, so it misses a ready that falls only a few beats early
   and cannot fire while every channel's ready is low (run bench-07, commit
