@@ -37,3 +37,8 @@ The top's survivors are unchanged: ``ahb_slave.sv:101``, which
 ``tx_cadence.sv:167``, proved in run bench-06. The lost reset of
 ``us_rx_valid`` is not among the draw's mutants, so CI does not run it;
 its failure is given in run bench-08.
+
+The run was repeated alone on a fresh clone of commit f68763a, which adds
+only the records of runs bench-08 and ilkn16-ci-05 and the README's
+changes: 25 checks passed in 658 s, with bench-top at 72 s and mutants-top
+at 586 s.

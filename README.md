@@ -18,8 +18,8 @@ laid out anew from the mended RTL and signed off by run ilkn16-signoff-04:
 with an empty build folder and HOME, in 32 minutes. Both levels give SIGNOFF
 PASS, and the project's own checks, flat timing and the hand-off pass. This
 build is not a release. A later testbench change (run bench-08, commit
-7768a40) changed no RTL or layout file, and CI passes on it (run
-ilkn16-ci-05).
+7768a40) changed no RTL or layout file, and CI passes on it and on the
+records' commit f68763a (run ilkn16-ci-05).
 
 <img src="runs/ilkn16-signoff-04-ilkn16_top.png" alt="ilkn16_top routed" width="160">
 
@@ -55,7 +55,7 @@ figures are those of the sign-off's bench check.
 | Static IR drop | 1% in a quad, 2% at the top | quad 0.56% VDD, 0.64% VSS; top 1.73% VDD at a channel-buffer SRAM's own pins, 1.42% VSS; worst standard cell 1.01% of each | ilkn16-signoff-04, 633c95c |
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels on the windows drawn (36 of 100 of the quad's, 129 of 645 of the top's); the memories are black boxes | ilkn16-signoff-04, 633c95c |
 | Global route before detailed routing | no overflow | quad 0; top two M6 edges at the first global route and one at the second, each one track over its reduced capacity; detailed routing ends with no violation | ilkn16-signoff-04, 633c95c (route logs) |
-| CI | about 20 minutes | 10 min 39 s alone, 25 checks passed (.ci/run, empty HOME, clean clone) | ilkn16-ci-05, 7768a40 |
+| CI | about 20 minutes | 10 min 39 s alone, 25 checks passed (.ci/run, empty HOME, clean clone); 10 min 58 s on f68763a | ilkn16-ci-05, 7768a40 and f68763a |
 
 ## Status
 
